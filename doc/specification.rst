@@ -101,24 +101,69 @@ and Q in bits 31 to 16, in two's complement.
      - the configuration in force in the core, per carrier
    * - correlator
      - loop
-     - ``visit_done``, visit result
-     - best lag of the visit, see the correlator chapter
+     - ``vr_valid``, ``vr_carrier[2:0]``, ``vr_epoch[3:0]``, ``vr_found``,
+       ``vr_nid2[1:0]``, ``vr_pos[23:0]``, ``vr_metric[23:0]``,
+       ``vr_corr[31:0]``
+     - the best lag of a visit over the three sequences: whether its metric
+       reaches the threshold, its sequence, the decimated sample number of its
+       window's first sample, its metric and its correlation value scaled to
+       16-bit I and Q
    * - correlator
      - SSS
-     - ``peak_valid``, peak
-     - carrier, epoch, PSS sequence, position, metric
+     - ``pk_valid``, ``pk_carrier[2:0]``, ``pk_epoch[3:0]``, ``pk_nid2[1:0]``,
+       ``pk_pos[23:0]``, ``pk_metric[23:0]``
+     - a peak: the same best lag, sent only when its metric reaches the
+       threshold
+   * - loop
+     - correlator
+     - ``swap_busy``
+     - the loop is fetching or writing back a context; counted in
+       ``BLOCK_CYCLES``
    * - correlator, SSS, loop
      - reports
-     - ``*_rpt_valid``, ``*_rpt_data[63:0]``
-     - one report word; sources never wait
+     - ``corr_rpt_valid``, ``sss_rpt_valid``, ``loop_rpt_valid``, each with
+       its ``*_rpt_data[63:0]``
+     - one report word a cycle at most from each source; sources never wait
    * - register file (``aclk``)
      - core
-     - carrier configuration, thresholds, loop gains
-     - read by the core as single-cycle paths of ``clk``
+     - ``cfg_enable[7:0]``, ``cfg_bin[8][3:0]``, ``cfg_freq[8][15:0]``,
+       ``cfg_drift[8][15:0]``, ``cfg_toggle[7:0]``, ``peak_threshold[23:0]``,
+       ``loop_gains[11:0]``, ``report_enable[2:0]``
+     - read by the core as single-cycle paths of ``clk``; ``cfg_toggle[c]``
+       changes at every write to ``CARRIER_CFG``\ *c*
    * - core
      - register file (``aclk``)
-     - status, counters
+     - ``dsn[23:0]``, ``block_cycles_last[15:0]``, ``block_cycles_max[15:0]``,
+       ``report_drops[15:0]``, ``peak_drops[15:0]``, ``core_in_reset``,
+       ``bist_active``, and per carrier ``carrier_locked``,
+       ``carrier_epoch[3:0]``, ``carrier_freq[15:0]``, ``carrier_cell[31:0]``,
+       ``carrier_timing[23:0]``
      - read by the register file as single-cycle paths of ``clk``
+
+Decisions at stated positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every decision that passes between units takes effect at a stated decimated
+sample number, never at a cycle that depends on the sample spacing. The stated
+number is late enough that the unit that produces the decision has finished at
+the closest sample spacing (9 cycles). The model and the RTL then agree however
+the front end spaces its samples or drops the capture enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Takes effect
+   * - a carrier's configuration and epoch
+     - when the mixer starts decimated sample ``n`` with
+       ``n mod 64 = SLOT*c``
+   * - a visit's result and peak (visit ending at ``E``)
+     - when sample ``E + SLOT`` of that carrier is written, which is also when
+       the next slot's visit starts
+   * - the loop's new frequency for carrier ``c``
+     - at that carrier's next configuration point
+   * - the SSS unit's choice of the next peak to capture
+     - stated in the SSS chapter
 
 Global decimated sample number
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,30 @@
+{
+  "top": "jet_nwl",
+  "files": [
+    "rtl/nwl_sram_2p256x32.sv",
+    "rtl/nwl_sram_1p256x32.sv",
+    "rtl/nwl_sram_1p64x64.sv",
+    "rtl/nwl_clock_gate.sv",
+    "rtl/nwl_reset_sync.sv",
+    "rtl/jet_nwl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
+    {"port": "aclk", "period_ns": 14.284, "target_ns": 14.284}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/jet_nwl/engine.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/jet_nwl_func.sdc"]},
+  "goal": {"figure": "bench_block_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

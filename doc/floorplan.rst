@@ -1,0 +1,644 @@
+Jet-NWL floorplan and clocking
+==============================
+
+Jet-NWL is laid out as one flat block of 2,180.00 by 1,089.74 um. The sample
+path runs west to east along a central channel. The two history SRAMs face each
+other across the channel at the west end, with the filter bank's MAC units
+between them, and the four carrier buffers face each other across it at the
+east end, with the correlator lanes between them. The opening between the two
+groups holds the FFT and the mixer and carries every north-south wire that
+cannot cross an SRAM. The context SRAM lies on the north edge above the loop
+unit and the SSS scratch SRAM on the south edge below the SSS unit, each with
+its pins facing its unit.
+
+Figures marked (estimate) rest on the cell count of the requirements and on
+the kit's typical data, not on a synthesis or a layout of this design. The
+floorplan generator recomputes the outline from the synthesized netlist by the
+rule below, and the power and clock figures are replaced by the sign-off
+reports once a routed database exists. No layout has been run against these
+numbers yet.
+
+Outline
+-------
+
+The core is sized so that standard cells and macros cover 53% of it, which is
+the utilization that sign-off reports (cells and macros over the core area).
+The macro areas are the sizes in the kit's LEF files under
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef``. Every flip-flop is a scan
+flip-flop, counted as ``sg13g2_sdfrbpq_1`` (16.80 by 3.78 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count and size
+     - Area (um2)
+   * - ``u_hist0``, ``u_hist1``
+     - 2 x 702.83 x 136.97
+     - 192,533
+   * - ``u_cbuf0`` to ``u_cbuf3``
+     - 4 x 416.64 x 118.78
+     - 197,954
+   * - ``u_ctx``, ``u_sss``
+     - 2 x 784.48 x 64.36
+     - 100,978
+   * - scan flip-flops (estimate)
+     - 7,500 x 63.50
+     - 476,280
+   * - other cells, including hold delay cells and clock buffers (estimate)
+     - 23,500 x 11.0
+     - 258,500
+   * - total
+     - 31,000 cells and 8 macros
+     - 1,226,245
+
+At 53% the core needs 2,313,671 um2, which at 2:1 is 2,151 by 1,076 um. It is
+rounded to whole sites and rows, and a 10 um margin for the pins is added on
+every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - core
+     - 4,500 sites (2,160.00 um) by 283 rows (1,069.74 um), from (10.00, 10.00)
+       to (2,170.00, 1,079.74)
+   * - die
+     - 2,180.00 by 1,089.74 um, 2:1 within 0.03%
+   * - utilization
+     - 53.07% (estimate)
+   * - cell density outside the macros and their halos
+     - 43% (estimate)
+
+All coordinates in this chapter are die coordinates in um.
+
+Macro places
+------------
+
+Every signal pin of the three macros is a 0.26 um square on Metal2 on the
+macro's lower edge, so R0 turns the pins south and MX turns them north. Data
+bits run from bit 0 at the west end to the highest bit at the east end, with
+the address, enable and clock pins grouped at the middle of the edge. Two
+macros that face each other across the channel therefore have their bits in the
+same order. The clock pins lie at 336.7 to 366.1 um along the two-port macro,
+201.1 to 202.6 um along the single-port 256x32 and 385.0 to 386.5 um along the
+64x64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left
+     - Upper right
+     - Pins face
+   * - ``u_hist0``
+     - R0
+     - (20.08, 656.38)
+     - (722.91, 793.35)
+     - south, into the channel
+   * - ``u_hist1``
+     - MX
+     - (20.08, 292.61)
+     - (722.91, 429.58)
+     - north, into the channel
+   * - ``u_cbuf0``
+     - R0
+     - (1,116.40, 656.38)
+     - (1,533.04, 775.16)
+     - south, into the channel
+   * - ``u_cbuf1``
+     - R0
+     - (1,593.04, 656.38)
+     - (2,009.68, 775.16)
+     - south, into the channel
+   * - ``u_cbuf2``
+     - MX
+     - (1,116.40, 310.80)
+     - (1,533.04, 429.58)
+     - north, into the channel
+   * - ``u_cbuf3``
+     - MX
+     - (1,593.04, 310.80)
+     - (2,009.68, 429.58)
+     - north, into the channel
+   * - ``u_ctx``
+     - R0
+     - (1,224.88, 1,004.14)
+     - (2,009.36, 1,068.50)
+     - south, to the loop unit
+   * - ``u_sss``
+     - MX
+     - (1,224.88, 21.34)
+     - (2,009.36, 85.70)
+     - north, to the SSS unit
+
+Every corner lies on the 0.005 um manufacturing grid, every x on the core's
+0.48 um site grid, and the edge of each macro that faces the channel or a unit on a row
+boundary. The history pair sits against the west halo and the carrier buffers
+and edge macros against the east strip, so no row is left as a sliver beside
+them.
+
+Halos and channels
+------------------
+
+Every macro has a 10 um halo on every side, in which no cell is placed and
+wires may run. Each macro's pins are spread along 400 to 780 um of edge at
+0.5 um or more, so the router reaches them from the channel without more room
+than 10 um gives (24 Metal3 and 20 Metal2 tracks). The halo also holds the ends
+of the SRAMs' Metal5 straps. A wider halo would push the hold delay cells away
+from the SRAM inputs they serve.
+
+The central channel is 60 rows (226.80 um) between the facing macro edges,
+206.80 um of it placeable. At the east end the height left after the edge
+SRAMs and the carrier buffers with their halos is
+1,069.74 - 2 x (64.36 + 20) - 2 x (118.78 + 20) = 623.46 um. It is shared
+about equally between the loop region, the channel and the SSS region, whose
+units are of similar size (estimate), and the history pair uses the same
+channel so that the sample path runs straight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Holds
+   * - channel, west
+     - 10.00 to 732.91
+     - 439.58 to 646.38
+     - input registers, filter bank MACs, history read registers
+   * - opening
+     - 732.91 to 1,106.40
+     - full height
+     - FFT, mixer, the trunk of both clock trees
+   * - channel, east
+     - 1,106.40 to 2,019.68
+     - 439.58 to 646.38
+     - correlator lanes, window and preload, mixer write register
+   * - buffer gap
+     - 1,533.04 to 1,593.04
+     - 300.80 to 785.16
+     - north-south wires and enable buffers (40 um placeable)
+   * - loop region
+     - 1,106.40 to 2,170.00
+     - 785.16 to 994.14
+     - loop unit
+   * - SSS region
+     - 1,106.40 to 2,170.00
+     - 95.70 to 300.80
+     - SSS unit
+   * - east strip
+     - 2,019.68 to 2,170.00
+     - full height
+     - bin output register, report FIFO (16 words of 64 bits)
+   * - north-west
+     - 10.00 to 1,214.88
+     - 803.35 to 1,079.74
+     - AXI slave and register file
+   * - south-west
+     - 10.00 to 1,214.88
+     - 10.00 to 282.61
+     - BIST port registers, reset synchronizers
+
+Signals use Metal1 to Metal5. The SRAMs block Metal1 to Metal4 over their
+whole area, so only Metal5, which is horizontal, crosses them. A north-south
+wire between the channel and the loop or SSS region must pass through the
+opening, the buffer gap or the east strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch (um)
+     - Over the SRAMs
+   * - Metal1
+     - horizontal
+     - 0.42
+     - blocked
+   * - Metal2
+     - vertical
+     - 0.48
+     - blocked, holds the SRAM pins
+   * - Metal3
+     - horizontal
+     - 0.42
+     - blocked
+   * - Metal4
+     - vertical
+     - 0.48
+     - blocked, holds the SRAM supply pins
+   * - Metal5
+     - horizontal
+     - 0.42
+     - free except for the SRAM straps (about a third of the tracks)
+
+The opening gives 1,556 vertical tracks on Metal2 and Metal4 together, the
+buffer gap 250 and the east strip 626. The channel gives about 490 horizontal
+tracks on each of Metal3 and Metal5.
+
+Pins
+----
+
+Pins on the west and east edges are on Metal3 and those on the north and south
+edges on Metal4, at a 4 um pitch. Buses keep their bit order along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Span
+     - Order
+   * - west
+     - ``in_*``
+     - 26
+     - y 494.9 to 594.9, centred on the channel
+     - ``in_q`` bit 0 at the south, then ``in_i``, then ``in_valid`` and
+       ``in_capture_en`` at the north
+   * - east
+     - ``bin_*``
+     - 37
+     - y 473 to 617, on the channel
+     - ``bin_q``, ``bin_i``, ``bin_index`` and ``bin_valid``, south to north
+   * - east
+     - ``rpt_*``
+     - 66
+     - y 660 to 920
+     - ``rpt_data`` bit 0 at the south, then ``rpt_valid`` and ``rpt_ready``
+   * - north
+     - ``s_axi_*``
+     - 106
+     - x 200 to 620, above the AXI slave
+     - write address, write data, write response, read address and read data
+       channels, west to east
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``bist_*``
+     - 99
+     - x 100 to 492
+     - ``scan_in[7]`` and ``scan_out[7]`` (the ``aclk`` chain) at the west,
+       the other chains, then the BIST port
+   * - south
+     - ``rst_n``, ``clk``, ``aclk``, ``aresetn``
+     - 4
+     - x 1,070 to 1,120
+     - ``rst_n`` at 1,070, ``clk`` at 1,090 (the south centre), ``aclk`` at
+       1,100, ``aresetn`` at 1,120
+
+The two clock pins are 10 um apart so that the chip's two clock branches end
+together. The resets stand off 20 um on either side.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Role
+     - Width (um)
+     - Pitch per net (um)
+     - Placement
+   * - Metal1
+     - horizontal
+     - cell rails
+     - 0.44
+     - 7.56
+     - every row boundary, VDD and VSS alternating
+   * - Metal5
+     - horizontal
+     - straps over the standard cells
+     - 2.0
+     - 45.36
+     - each centred on a rail of its own net, VSS 26.46 above VDD
+   * - Metal5
+     - horizontal
+     - straps over each SRAM and its halo
+     - 2.0
+     - 15.12
+     - VDD and VSS alternating every 7.56
+   * - TopMetal1
+     - vertical
+     - block supply pins
+     - 8.0
+     - 100.8
+     - VDD and VSS in pairs, 4 um apart, pair centres at
+       x = 1,563.04 + 100.8 k for k = -15 to 5
+   * - TopMetal2
+     -
+     - the chip's
+     -
+     -
+     -
+
+The 21 pairs run the full core height, from x = 51.04 to 2,067.04. In each pair
+VDD lies from the centre -10 to -2 um and VSS from +2 to +10 um.
+
+Metal1 and Metal5 are both horizontal, so the rails reach TopMetal1 only through
+via stacks where a strap crosses them. Each stack has two cuts on each of Via1
+to Via4 and TopVia1, because the current is small and a stack the full width of
+the strap would take some 17 Metal2 and Metal4 tracks from every row under it.
+Two cuts take about three. The Metal5 straps over the standard cells sit on
+rails of their own net, so the stacks of the other net, which pass through
+Metal5, never meet them. Those straps only tie the TopMetal1 straps together.
+
+Over each SRAM, the Metal5 straps cross every Metal4 supply pin (``VDD``,
+``VDDARRAY`` and ``VSS``) and join them with Via4 at each crossing, and
+TopVia1 arrays join the straps to every TopMetal1 strap above. The pitch is set
+by the shortest supply band. The 64x64 macro's ``VDDARRAY`` pins span only
+18.90 um of its height (45.47 to 64.36 in R0), and a strap pattern covers
+every such band with a whole strap only if pitch plus width is at most that
+height. 15.12 + 2.0 = 17.12 um meets it for any offset, and so for both
+orientations. A 30 um pitch would leave ``u_ctx``'s array unconnected at some
+offsets.
+
+Every row segment between halos or core edges must be crossed by a strap of
+each net. A pair spans 20 um, so any segment of 120.8 um or more is crossed.
+The only shorter ones are the 40 um rows in the buffer gap, and the pattern is
+anchored so that the pair at x = 1,563.04 lies in the middle of the gap.
+
+Current
+~~~~~~~
+
+The grid is sized for 60 mW, 50 mA per rail at 1.2 V, which is the estimate
+below with a fifth added. The SRAM energies are the kit's typical Liberty
+values per access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Consumer (estimate)
+     - Basis
+     - mW
+   * - flip-flop clock pins
+     - 7,500 flip-flops, 60% of them clocked in a cycle, 26 fJ a cycle
+     - 16.4
+   * - flip-flop outputs
+     - 15% toggle rate, 20 fJ a toggle
+     - 1.9
+   * - clock tree wires and buffers
+     - 50 pF at 1.2 V and 140 MHz
+     - 10.1
+   * - logic
+     - 23,500 cells, 20% toggle rate, 15 fJ a toggle
+     - 9.9
+   * - history SRAMs
+     - 128 reads (26.0 pJ) and 8 writes (33.4 pJ) a hop, 1.92 M hops a second
+     - 6.9
+   * - carrier buffers
+     - 121 M reads and 7.7 M writes a second
+     - 3.4
+   * - context SRAM
+     - one read (39.1 pJ) and one write (50.5 pJ) per carrier a hop
+     - 1.4
+   * - SSS SRAM and context swaps
+     -
+     - 0.1
+   * - leakage
+     -
+     - 0.5
+   * - total
+     -
+     - 50.5
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The requirements allow 2% per rail, and the chip's drop from its supply to the
+block's pins adds to the block's own. The block takes 1% from its TopMetal1
+pins to the cell rails and SRAM pins (10.8 mV at 1.08 V, 12.0 mV at 1.2 V) and
+leaves 1% to the chip. The estimate below uses twice the mean current density,
+43 mA/mm2 against 21.6, to stand for the filter bank and correlator channel.
+Sheet and via resistances are those of
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef`` (Metal1
+0.135 ohm/sq, Metal2 to Metal5 0.103, TopMetal1 0.021, Via1 to Via4 20 ohm and
+TopVia1 4 ohm per cut).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment (VDD, VSS alike)
+     - Model
+     - mV
+   * - rail between stacks
+     - 1.64e-4 mA/um, 0.307 ohm/um, over 100.8 um fed at both ends
+     - 0.06
+   * - rail end, 93 um fed from one side
+     - same rail
+     - 0.22
+   * - via stack, 42 ohm
+     - 0.0165 mA
+     - 0.69
+   * - TopMetal1 strap, chip crossings 200 um apart
+     - 4.36e-3 mA/um, 2.6e-3 ohm/um
+     - 0.06
+   * - TopMetal1 strap fed at one end only
+     - same strap over 1,069.74 um
+     - 6.55
+   * - SRAM Metal5 strap to the nearest TopMetal1 strap
+     - 0.32 mA along 702.83 um, 0.052 ohm/um
+     - 0.03
+   * - worst path, chip crossings every 200 um
+     -
+     - 0.97 (0.09%)
+   * - worst path, each strap fed at one end only
+     -
+     - 7.46 (0.69%)
+
+The strap width of 8 um is what keeps the one-end case within the share. The
+pitch of 100.8 um is set by the via stacks' cost in tracks and by the row
+segments that each pair must cross, not by the drop.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The limits are the DC averages of the same technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Worst current (mA)
+     - Limit (mA)
+     - Used
+   * - Metal1 rail, 0.44 um
+     - 0.015
+     - 0.44
+     - 3.5%
+   * - Via1 to Via4 and TopVia1 cut in a stack
+     - 0.008
+     - 0.4 (TopVia1 1.4)
+     - 2%
+   * - TopMetal1 strap, fed at one end
+     - 4.7
+     - 120
+     - 3.9%
+   * - SRAM Metal5 strap, 2.0 um
+     - 0.32
+     - 4.0
+     - 8%
+
+TopMetal1 density from the grid alone is 16%, below the kit's 25% minimum, so
+that layer needs fill over the block.
+
+Clock tree
+----------
+
+``clk`` enters at the south centre, at (1,090, 0). A root buffer at the pin
+drives a trunk north through the opening to the channel, where it splits east
+and west to four quadrant taps, one for each quarter of the core. The trunk's
+vertical legs run only in the opening and the buffer gap, since no vertical
+layer is free over the SRAMs. Its branches are matched in delay, so each tap is
+about 1,400 um of wire from the pin (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, slow corner (estimate)
+     - To a register (ns)
+     - To an SRAM clock pin (ns)
+   * - pin, root buffer and trunk to the quadrant tap
+     - 1.10
+     - 1.10
+   * - two quadrant levels
+     - 0.45
+     - 0.45
+   * - SRAM branch buffer
+     -
+     - 0.20
+   * - clock gate (``sg13g2_slgcp_1``, CLK to GCLK)
+     - 0.40
+     -
+   * - leaf buffer
+     - 0.25
+     -
+   * - insertion delay
+     - 2.20
+     - 1.75
+
+The tree is built to a skew of 0.4 ns among the registers, against the limit of
+0.6 ns, and its insertion delay of 2.2 ns leaves 0.5 ns under the 2.7 ns limit
+at the port registers. Registers that run without a clock gate (the port
+registers, ``capture_en``, ``bin_valid`` and the report FIFO's output side) are
+balanced to the same insertion delay.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The 20 SRAM clock pins (``A_CLK``, ``B_CLK`` and their BIST clocks) are taken
+from the quadrant level through one buffer, so they are 0.45 ns ahead of the
+registers that drive and capture the SRAMs, within a window of 0.3 to 0.5 ns.
+The kit's slow Liberty gives hold times that no ordinary path meets. The table
+uses a clock-to-output of 0.35 ns at the slow corner and 0.13 ns at the fast
+one, and a lead of 0.20 ns at the fast corner (estimates), with 0.05 ns hold
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM input
+     - Hold, slow (ns)
+     - Slack with the lead, slow (ns)
+     - Hold, fast (ns)
+     - Slack with the lead, fast (ns)
+   * - data, two-port and 64x64
+     - 1.03, 1.05
+     - -0.30
+     - 0.40, 0.41
+     - -0.13
+   * - data, single-port 256x32
+     - 0.91
+     - -0.16
+     - 0.36
+     - -0.08
+   * - address
+     - 0.85
+     - -0.10
+     - 0.34
+     - -0.06
+   * - enables
+     - 0.38 to 0.42
+     - +0.33
+     - 0.18 to 0.19
+     - +0.09
+
+Data and address inputs, functional and BIST, therefore each get one delay
+cell, ``sg13g2_dlygate4sd3_1``, whose 0.54 ns at the slow corner turns the
+worst slack to +0.24 ns, and its 0.25 ns at the fast corner (estimate) turns
+the fast one to +0.12 ns. The enables need none. Up to 990 SRAM inputs switch,
+fewer where a port's inputs are tied, which matches the 900 delay cells
+(15,000 um2) in the cell estimate. Hold repair runs with the slow and fast
+corners both loaded.
+
+The lead is bounded at 0.5 ns because it comes off the setup budget of the SRAM
+inputs. The enables need 0.46 ns of setup at the slow corner, which leaves
+7.142 - 0.2 - 0.5 - 0.46 = 5.98 ns for the path into them. On the read side
+the lead is a gain. The data out arrives 5.32 ns after the SRAM clock, and the
+read register then has 1.82 ns of slack at the slow corner.
+
+``aclk``
+~~~~~~~~
+
+``aclk`` enters at (1,100, 0) and has its own small tree, up the opening to the
+north-west region, for about 1,200 flip-flops (estimate). It is padded so that
+its insertion delay at the register file equals ``clk``'s mean insertion delay
+of 2.2 ns, and the registers of the two clocks that exchange data form one skew
+group with the 0.6 ns limit. The skew between the two clock pins outside the
+block is covered by the integration notes and by the constraints' uncertainty
+on the crossing paths.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` drives the scan enable of every flip-flop and the test enable of
+every clock gate, about 7,800 loads (estimate). It is buffered as a tree of
+three levels with at most 24 loads on each leaf buffer, about 340 buffers
+(estimate). Both modes hold it constant by case analysis, so the tree is built
+to the library's slew and capacitance limits, not to a delay.
+
+Capture enable
+--------------
+
+``capture_en`` is registered at the west end of the channel and must reach
+every clock gate and SRAM enable of the sample path in the next cycle, with no
+timing exception. A clock gate's clock pin is ahead of the enable register's
+clock by the gate and leaf buffer delay (0.65 ns) and, at worst, by the
+register skew limit as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget, slow corner
+     - ns
+   * - period
+     - 7.142
+   * - setup uncertainty
+     - -0.20
+   * - clock gate's clock lead over the enable register's clock, 0.65 + 0.6
+     - -1.25
+   * - clock gate setup (GATE with a 0.5 ns slew)
+     - -0.30
+   * - left for the enable register and the net
+     - 5.39
+   * - enable register clock to output (estimate)
+     - 0.50
+   * - net, 2.4 mm to the farthest gate (estimate)
+     - 2.05
+   * - margin (estimate)
+     - 2.84
+
+The SRAM enables are the other end point. Their clock leads by 0.45 ns plus the
+0.6 ns skew limit and they need 0.46 ns of setup, so with an AND gate in the
+path the margin is 2.68 ns (estimate).
+
+The net is buffered as a tree from the enable register. Its trunk runs east
+along the channel at about y = 545, with a repeater every 350 um. Branches turn
+north and south in the opening (FFT, mixer) and in the buffer gap (loop unit,
+``u_ctx``, SSS unit, ``u_sss``), and the trunk ends in the east strip at the
+report writer and ``bin_valid``. The history and carrier buffer enables are
+reached from the trunk, since their pins face the channel. The net's worst path
+is reported on every run as its own group.

@@ -504,7 +504,7 @@ about 1,400 um of wire from the pin (estimate).
    * - pin, root buffer and trunk to the quadrant tap
      - 1.10
      - 1.10
-   * - two quadrant levels
+   * - three quadrant levels
      - 0.45
      - 0.45
    * - SRAM branch buffer
@@ -520,9 +520,12 @@ about 1,400 um of wire from the pin (estimate).
      - 2.20
      - 1.75
 
-The tree is built to a skew of 0.4 ns among the registers, against the limit of
-0.6 ns, and its insertion delay of 2.2 ns leaves 0.5 ns under the 2.7 ns limit
-at the port registers. Registers that run without a clock gate (the port
+Sign-off allows at most eight loads on any net of this kit, clock nets
+included, so each quadrant tap feeds about 2,000 sinks through three levels of
+buffers and a clock gate drives eight flip-flops at most, or a leaf buffer that
+does. The tree is built to a skew of 0.4 ns among the registers, against the
+limit of 0.6 ns, and its insertion delay of 2.2 ns leaves 0.5 ns under the
+2.7 ns limit at the port registers. Registers that run without a clock gate (the port
 registers, ``capture_en``, ``bin_valid`` and the report FIFO's output side) are
 balanced to the same insertion delay.
 
@@ -595,9 +598,9 @@ Scan enable
 ~~~~~~~~~~~
 
 ``scan_en`` drives the scan enable of every flip-flop and the test enable of
-every clock gate, about 7,800 loads (estimate). It is buffered as a tree of
-three levels with at most 24 loads on each leaf buffer, about 340 buffers
-(estimate). Both modes hold it constant by case analysis, so the tree is built
+every clock gate, about 7,800 loads (estimate). With at most eight loads on
+each driver it is buffered as a tree of five levels, about 1,100 buffers
+(estimate), which the cell estimate of the outline includes. Both modes hold it constant by case analysis, so the tree is built
 to the library's slew and capacitance limits, not to a delay.
 
 Capture enable
@@ -635,7 +638,8 @@ The SRAM enables are the other end point. Their clock leads by 0.45 ns plus the
 0.6 ns skew limit and they need 0.46 ns of setup, so with an AND gate in the
 path the margin is 2.68 ns (estimate).
 
-The net is buffered as a tree from the enable register. Its trunk runs east
+The net is buffered as a tree from the enable register, with at most eight
+loads on each driver. Its trunk runs east
 along the channel at about y = 545, with a repeater every 350 um. Branches turn
 north and south in the opening (FFT, mixer) and in the buffer gap (loop unit,
 ``u_ctx``, SSS unit, ``u_sss``), and the trunk ends in the east strip at the

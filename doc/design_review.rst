@@ -54,17 +54,17 @@ integration notes, and each row names the test or run that covers it.
      - high
      - ``rpt_ready`` drives the output register's load enable and the FIFO
        read pointer in the same cycle, within 3.34 ns and reported as its own
-       path group; a word that finds the FIFO full is dropped and counted.
+       path group. A word that finds the FIFO full is dropped and counted.
      - bench runs with ``rpt_ready`` held low until the FIFO fills and then
        toggled at random, where the report checker requires every word once
-       and in order and matches the drop count; sign-off port timing
+       and in order and matches the drop count, and sign-off port timing
    * - R5
      - A capture armed for carrier 5 never completes after the carrier is
        disabled or ``aresetn`` acts, and after a retune a cell that was never
        found is reported.
      - medium
      - Each carrier has an epoch that changes on enable, disable, retune and
-       ``aresetn``; a change drops its pending peaks and aborts its capture.
+       ``aresetn``, and a change drops its pending peaks and aborts its capture.
      - bench runs that arm carrier 5 and then disable it, retune it or pulse
        ``aresetn`` during the wait, where carrier 2's cell is still reported
        and carrier 5 gives no SSS report
@@ -73,7 +73,7 @@ integration notes, and each row names the test or run that covers it.
        steps the phase back once a block, or the mixer's write loses a loop
        update.
      - high
-     - Phase and frequency are separate words; the mixer alone writes the
+     - Phase and frequency are separate words. The mixer alone writes the
        phase and the loop alone writes the frequency and loop words.
      - a bench run in which the loop changes a carrier's frequency at every
        visit, across every offset of the mixer's slots, with NCO phase and
@@ -83,7 +83,7 @@ integration notes, and each row names the test or run that covers it.
        cycles left in a slot, so later visits start late and read overwritten
        samples.
      - medium
-     - The loop unit has two context register sets; the next context is
+     - The loop unit has two context register sets. The next context is
        fetched during a visit and the last one written back during the next.
      - the sustained bench run at three lanes with six carriers at the closest
        sample spacing, checking visit start times and every lag against the
@@ -102,7 +102,7 @@ integration notes, and each row names the test or run that covers it.
        upper lanes, and ``ceil(64/N)*N`` lags give a second peak near a block
        edge.
      - medium
-     - The window holds ``NUM_LANES`` samples and is preloaded whole; lags
+     - The window holds ``NUM_LANES`` samples and is preloaded whole, and lags
        beyond the 64th are masked in the last round.
      - the model's lane schedule check at three to six lanes (64 lags a visit,
        64-cycle rounds), and the bench's three-lane run

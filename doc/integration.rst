@@ -100,16 +100,16 @@ clock after the pin rises.
    * - Pin
      - Effect
    * - ``rst_n`` low
-     - the sample path, correlator, SSS unit, loop unit and report FIFO are
-       reset, and the register file keeps its contents; ``bin_valid`` and
-       ``rpt_valid`` fall at once
+     - The sample path, correlator, SSS unit, loop unit and report FIFO are
+       reset, and the register file keeps its contents. ``bin_valid`` and
+       ``rpt_valid`` fall at once.
    * - ``aresetn`` low
-     - the AXI slave and register file are reset and its ready outputs fall at
-       once; the core sees every carrier disabled from that carrier's next
-       configuration point
+     - The AXI slave and register file are reset, and the AXI ready outputs
+       fall at once. The core sees every carrier disabled from that carrier's
+       next configuration point.
    * - ``bist_en`` high
-     - the sample path is held in reset as by ``rst_n``, and the SRAMs belong to
-       the BIST port
+     - The sample path is held in reset as by ``rst_n``, and the SRAMs are
+       handed to the BIST port.
 
 Registers that the other clock reads are cleared by a copy of the reset that
 is synchronous to their own clock. A reset pin must therefore stay low for at
@@ -228,7 +228,7 @@ Chip checks
        12 fF on an output
    * - resets
      - each low for at least four edges of its own clock with that clock
-       running; ``test_mode``, ``scan_en`` and ``bist_en`` low in functional
+       running, and ``test_mode``, ``scan_en`` and ``bist_en`` low in functional
        operation
    * - supplies
      - every TopMetal1 strap joined to TopMetal2 of its net, and the chip's

@@ -536,9 +536,11 @@ The 20 SRAM clock pins (``A_CLK``, ``B_CLK`` and their BIST clocks) are taken
 from the quadrant level through one buffer, so they are 0.45 ns ahead of the
 registers that drive and capture the SRAMs, within a window of 0.3 to 0.5 ns.
 The kit's slow Liberty gives hold times that no ordinary path meets. The table
-uses a clock-to-output of 0.35 ns at the slow corner and 0.13 ns at the fast
-one, and a lead of 0.20 ns at the fast corner (estimates), with 0.05 ns hold
-uncertainty.
+takes the hold times at the smallest slews, and a launching flip-flop
+(``sg13g2_sdfrbpq_1``) with 0.29 ns from clock to output at the slow corner and
+0.12 ns at the fast one (the kit's Liberty with a 0.08 ns clock slew and 4 fF).
+The lead is 0.20 ns at the fast corner (estimate), and hold uncertainty is
+0.05 ns.
 
 .. list-table::
    :header-rows: 1
@@ -550,32 +552,33 @@ uncertainty.
      - Slack with the lead, fast (ns)
    * - data, two-port and 64x64
      - 1.03, 1.05
-     - -0.30
+     - -0.36
      - 0.40, 0.41
-     - -0.13
+     - -0.14
    * - data, single-port 256x32
      - 0.91
-     - -0.16
+     - -0.22
      - 0.36
-     - -0.08
+     - -0.09
    * - address
      - 0.85
-     - -0.10
+     - -0.16
      - 0.34
-     - -0.06
+     - -0.07
    * - enables
      - 0.38 to 0.42
-     - +0.33
+     - +0.27
      - 0.18 to 0.19
-     - +0.09
+     - +0.08
 
 Data and address inputs, functional and BIST, therefore each get one delay
-cell, ``sg13g2_dlygate4sd3_1``, whose 0.54 ns at the slow corner turns the
-worst slack to +0.24 ns, and its 0.25 ns at the fast corner (estimate) turns
-the fast one to +0.12 ns. The enables need none. Up to 990 SRAM inputs switch,
-fewer where a port's inputs are tied, which matches the 900 delay cells
-(15,000 um2) in the cell estimate. Hold repair runs with the slow and fast
-corners both loaded.
+cell, ``sg13g2_dlygate4sd3_1``. Its 0.61 ns at the slow corner and 0.26 ns at
+the fast one (same conditions) turn the worst slacks to +0.25 and +0.12 ns.
+At the low end of the window, a 0.3 ns lead, one cell still leaves +0.10 ns at
+the slow corner. The enables need none. Up to 990 SRAM inputs switch, fewer
+where a port's inputs are tied, which matches the 900 delay cells (15,000 um2)
+in the cell estimate. Hold repair runs with the slow and fast corners both
+loaded.
 
 The lead is bounded at 0.5 ns because it comes off the setup budget of the SRAM
 inputs. The enables need 0.46 ns of setup at the slow corner, which leaves

@@ -45,9 +45,10 @@ integration notes, and each row names the test or run that covers it.
      - ``bist_en`` holds the sample path in reset, the BIST unit keeps every
        memory enable low on the edges around each change, and the sample
        path restarts as after ``rst_n``.
-     - the assertion in every SRAM wrapper, the bench's BIST run entering and
-       leaving BIST mid-visit and during a freeze, and gate-level simulation
-       from random SRAM contents
+     - the assertion in every SRAM wrapper, the control unit testbench's BIST
+       run (entry while the core reads every memory, exit with an access
+       pending), the bench's BIST run entering and leaving BIST mid-visit and
+       during a freeze, and gate-level simulation from random SRAM contents
    * - R4
      - With the FIFO full and a registered ``rpt_ready`` of 1, 1, 1, 0 at the
        port, the modem takes one word twice and another is lost.
@@ -55,9 +56,11 @@ integration notes, and each row names the test or run that covers it.
      - ``rpt_ready`` drives the output register's load enable and the FIFO
        read pointer in the same cycle, within 3.34 ns and reported as its own
        path group. A word that finds the FIFO full is dropped and counted.
-     - bench runs with ``rpt_ready`` held low until the FIFO fills and then
-       toggled at random, where the report checker requires every word once
-       and in order and matches the drop count, and sign-off port timing
+     - the control unit testbench's report runs (random ready, and every
+       source writing with the modem stalled), bench runs with ``rpt_ready``
+       held low until the FIFO fills and then toggled at random, where the
+       report checker requires every word once and in order and matches the
+       drop count, and sign-off port timing
    * - R5
      - A capture armed for carrier 5 never completes after the carrier is
        disabled or ``aresetn`` acts, and after a retune a cell that was never
@@ -75,9 +78,10 @@ integration notes, and each row names the test or run that covers it.
      - high
      - Phase and frequency are separate words. The mixer alone writes the
        phase and the loop alone writes the frequency and loop words.
-     - a bench run in which the loop changes a carrier's frequency at every
-       visit, across every offset of the mixer's slots, with NCO phase and
-       mixer output matched to the model bit for bit
+     - the mixer and loop unit testbench's frequency sweep, in which the loop
+       changes a carrier's frequency at every visit across every offset of
+       the mixer's slots, with NCO phase and mixer output matched to the model
+       bit for bit
    * - R7
      - At three lanes a context swap of 16 accesses does not fit the 11 to 29
        cycles left in a slot, so later visits start late and read overwritten
@@ -85,9 +89,9 @@ integration notes, and each row names the test or run that covers it.
      - medium
      - The loop unit has two context register sets. The next context is
        fetched during a visit and the last one written back during the next.
-     - the sustained bench run at three lanes with six carriers at the closest
-       sample spacing, checking visit start times and every lag against the
-       model
+     - the correlator unit testbench at three lanes and the closest sample
+       spacing, and the sustained bench run at three lanes with six carriers,
+       checking visit start times and every lag against the model
    * - R8
      - Eight carriers with frame-synchronized cells find their peaks in the
        same order every half-frame, and a first-come rule serves the same
@@ -126,9 +130,11 @@ integration notes, and each row names the test or run that covers it.
      - Each 64-cycle round reads 63 samples and leaves one free cycle, the
        mixer's writes wait for it in a two-entry register, and
        ``block_cycles`` counts the correlator's visits and swaps.
-     - the sustained bench run, which prints ``FIGURE block_cycles`` and
-       requires every visit to take exactly 1,024 cycles (1,408 at three
-       lanes) and every swap to end before the next visit
+     - the correlator unit testbench, which requires a buffer read in every
+       cycle but the last of each round and every prefetch to end before its
+       trigger, and the sustained bench run, which prints
+       ``FIGURE block_cycles`` and requires every visit to take exactly 1,024
+       cycles (1,408 at three lanes)
    * - R12
      - Read as the planned size, the limit of 62,000 cells lets synthesis grow
        to three times the estimate before the size check fails.
@@ -165,9 +171,9 @@ integration notes, and each row names the test or run that covers it.
        that is waiting for write-back is forwarded from the register set, a
        write-back whose epoch has changed is discarded, and so are the peaks
        of a visit whose epoch changed.
-     - a bench run with one carrier enabled, whose loop state must match the
-       model at every visit, and a run that retunes a carrier in the cycle
-       after its visit ends, whose new frequency must hold
+     - the mixer and loop unit testbench with one carrier enabled, whose loop
+       state must match the model at every visit, and with a retune just
+       after a visit, whose new frequency must hold
    * - R15
      - A reset of one domain alone changes registers that the other, running
        domain samples as single-cycle paths. ``aresetn`` clears the register
@@ -177,9 +183,10 @@ integration notes, and each row names the test or run that covers it.
      - Registers read by the other domain are cleared by a copy of their own
        domain's reset that is synchronous to their clock. The copy that
        asserts at once only blocks port handshakes.
-     - bench runs that pulse each reset alone in mid-traffic and access the
-       block in the first cycle after it ends, and the sign-off check of
-       clock-domain crossings
+     - the control unit testbench's reset runs (``rst_n`` alone in
+       mid-traffic, and an access in the first cycle after each reset), bench
+       runs that pulse each reset alone in mid-traffic, and the sign-off check
+       of clock-domain crossings
    * - R16
      - Paths between ``clk`` and ``aclk`` were signed off with no allowance for
        skew between the two clock pins. A chip with 3 ns of unshared clock

@@ -134,6 +134,22 @@ same order. The clock pins lie at 336.7 to 366.1 um along the two-port macro,
      - (2,009.36, 85.70)
      - north, to the SSS unit
 
+The layout, not to scale:
+
+.. code-block:: text
+
+      north: AXI4-Lite pins
+    +------------------------------------------------------------------------+
+    | AXI slave, register file                    [ u_ctx  R0, pins down   ] |
+    |                                               loop unit                |
+    | [ u_hist0  R0, pins down  ]               [ u_cbuf0 ]   [ u_cbuf1 ]    |
+  W | input, filter bank MACs       FFT, mixer    correlator lanes    bins,  | E
+    | [ u_hist1  MX, pins up    ]               [ u_cbuf2 ]   [ u_cbuf3 ]    |
+    |                                               SSS unit        reports  |
+    | BIST registers, reset sync                  [ u_sss  MX, pins up     ] |
+    +------------------------------------------------------------------------+
+      south: scan and BIST pins            clocks and resets
+
 Every corner lies on the 0.005 um manufacturing grid, every x on the core's
 0.48 um site grid, and the edge of each macro that faces the channel or a unit on a row
 boundary. The history pair sits against the west halo and the carrier buffers
@@ -237,7 +253,7 @@ opening, the buffer gap or the east strip.
 
 The opening gives 1,556 vertical tracks on Metal2 and Metal4 together, the
 buffer gap 250 and the east strip 626. The channel gives about 490 horizontal
-tracks on each of Metal3 and Metal5.
+tracks on Metal3 and 430 on Metal5, whose straps take the rest.
 
 Pins
 ----

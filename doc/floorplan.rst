@@ -310,6 +310,11 @@ together. The resets stand off 20 um on either side.
 Power grid
 ----------
 
+The cells are fed from vertical TopMetal1 straps, which are also the block's
+supply pins, through via stacks down to the Metal1 rails. The SRAMs are fed
+through horizontal Metal5 straps that cross their Metal4 supply pins and meet
+the same TopMetal1 straps.
+
 .. list-table::
    :header-rows: 1
 

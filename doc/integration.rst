@@ -13,7 +13,7 @@ description.
 Views
 -----
 
-The project's Makefile builds every view from its own checkout.
+The block is handed to the chip as the views below.
 
 .. list-table::
    :header-rows: 1

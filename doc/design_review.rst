@@ -189,7 +189,7 @@ integration notes, and each row names the test or run that covers it.
        of clock-domain crossings
    * - R16
      - Paths between ``clk`` and ``aclk`` were signed off with no allowance for
-       skew between the two clock pins. A chip with 3 ns of unshared clock
+       skew between the two clock pins. A chip with 3 ns of separate clock
        delay and 5% variation delivers ``aclk`` 0.15 ns late, which turns zero
        hold slack into -0.10 ns.
      - high

@@ -169,7 +169,7 @@ from the SRAM inputs they serve.
 The central channel is 60 rows (226.80 um) between the facing macro edges,
 206.80 um of it placeable. At the east end the height left after the edge
 SRAMs and the carrier buffers with their halos is
-1,069.74 - 2 x (64.36 + 20) - 2 x (118.78 + 20) = 623.46 um. It is shared
+1,069.74 - 2 x (64.36 + 20) - 2 x (118.78 + 20) = 623.46 um. It is divided
 about equally between the loop region, the channel and the SSS region, whose
 units are of similar size (estimate), and the history pair uses the same
 channel so that the sample path runs straight.

@@ -81,7 +81,7 @@ seen in the block's own sign-off.
 
 The chip must check this skew in its own timing at the slow, typical and fast
 corners, with its on-chip variation applied, as the difference between the
-arrivals at the two pins. As a guide, two branches with 3 ns of unshared delay
+arrivals at the two pins. As a guide, two branches with 3 ns of separate delay
 and 5% variation differ by 0.15 ns, so the divider should sit close to the
 block and both branches should share as much of the tree as it allows.
 
@@ -198,7 +198,7 @@ The chip's horizontal TopMetal2 straps must cross the block and connect to
 every TopMetal1 strap of their net with TopVia2, at least once on each strap.
 Crossings 200 um apart or closer keep the block's own drop to about 1 mV.
 
-The 2% static IR drop allowed per rail is shared. The block takes 1% (10.8 mV
+The 2% static IR drop allowed per rail is divided. The block takes 1% (10.8 mV
 at 1.08 V) from its TopMetal1 pins to its cells and SRAMs, and was sized to
 meet it with each strap fed at one end only. The chip keeps its own drop, from
 its supply to the block's pins, within the other 1%. Until the sign-off power

@@ -144,13 +144,14 @@ module nwl_bist (
   assign bist_active = hold_q;
   assign mem_hold    = hold_q;
 
-  // access registers
+  // access registers, at most one access every second cycle
   logic       allowed;
   logic       issue;
+  logic       issued_q;
   logic [7:0] select;
   logic       access_clk;
 
-  assign allowed = (state == ACTIVE) & en_q & men_q & (wen_q | ren_q);
+  assign allowed = (state == ACTIVE) & en_q & men_q & (wen_q | ren_q) & ~issued_q;
 
   always_comb begin
     select = 8'd0;
@@ -169,8 +170,10 @@ module nwl_bist (
       sss_bist_men    <= 1'b0;
       mem_bist_wen    <= 1'b0;
       mem_bist_ren    <= 1'b0;
+      issued_q        <= 1'b0;
     end
     else begin
+      issued_q        <= issue;
       hist_bist_a_men <= {2{issue & ~half_q}} & select[1:0];
       hist_bist_b_men <= {2{issue & half_q}} & select[1:0];
       cbuf_bist_men   <= {4{issue}} & select[5:2];
@@ -199,20 +202,23 @@ module nwl_bist (
   assign wide_bist_din = {mem_bist_din, mem_bist_din};
   assign wide_bist_bm  = {{32{half_access}}, {32{~half_access}}};
 
-  // read data, one cycle after the access
+  // read data, two cycles after the access
   logic       read_q;
   logic [3:0] source_q;
   logic       capture_q;
+  logic       capture_late_q;
   logic [3:0] capture_source;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_q    <= 1'b0;
-      capture_q <= 1'b0;
+      read_q         <= 1'b0;
+      capture_q      <= 1'b0;
+      capture_late_q <= 1'b0;
     end
     else begin
-      read_q    <= issue & ren_q;
-      capture_q <= read_q;
+      read_q         <= issue & ren_q;
+      capture_q      <= read_q;
+      capture_late_q <= capture_q;
     end
   end
 
@@ -246,13 +252,14 @@ module nwl_bist (
     endcase
   end
 
-  // the select is static for the whole cycle, so this mux is the only
-  // logic allowed between an SRAM output and its capture register
+  // the macro outputs cross the die to this mux, so the capture waits a
+  // second cycle; accesses two cycles apart keep the outputs steady for it,
+  // which is what makes this a two-cycle path
   logic rdata_clk;
 
   nwl_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (capture_q),
+    .enable      (capture_late_q),
     .test_enable (scan_en),
     .gclk        (rdata_clk)
   );

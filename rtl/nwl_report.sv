@@ -98,15 +98,24 @@ module nwl_report (
       write_pointer <= write_pointer + 5'(take_count);
   end
 
-  // drop counter, read by the register file
+  // drop counter, read by the register file; a cycle's drops are added in
+  // the next enabled cycle to keep the adder off the pointer logic
+  logic [1:0]  drops_pending;
   logic        drops_clk;
   logic [16:0] drops_sum;
 
-  assign drops_sum = {1'b0, report_drops} + 17'(drop_count);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      drops_pending <= 2'd0;
+    else if (capture_en)
+      drops_pending <= drop_count;
+  end
+
+  assign drops_sum = {1'b0, report_drops} + 17'(drops_pending);
 
   nwl_clock_gate u_drops_gate (
     .clk         (clk),
-    .enable      ((capture_en & (drop_count != 2'd0)) | ~core_rst_n_sync),
+    .enable      ((capture_en & (drops_pending != 2'd0)) | ~core_rst_n_sync),
     .test_enable (scan_en),
     .gclk        (drops_clk)
   );

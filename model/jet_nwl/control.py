@@ -127,6 +127,7 @@ class ReportMerge:
         self.out_valid = 0
         self.out_data = 0
         self.drops = 0
+        self.drops_pending = 0
 
     def step(self, capture_en, words, ready):
         """Advance one clock edge.
@@ -143,8 +144,11 @@ class ReportMerge:
             else:
                 self.out_valid = 0
 
-        # writers in source order, frozen with the capture enable
+        # writers in source order, frozen with the capture enable; drops
+        # reach the count one enabled cycle later
         if capture_en:
+            self.drops = saturate_unsigned(self.drops + self.drops_pending, 16)
+            self.drops_pending = 0
             for valid, data in words:
                 if not valid:
                     continue
@@ -152,5 +156,5 @@ class ReportMerge:
                     self.fifo.append(data)
                     free -= 1
                 else:
-                    self.drops = saturate_unsigned(self.drops + 1, 16)
+                    self.drops_pending += 1
         return self.out_valid, self.out_data

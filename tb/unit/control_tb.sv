@@ -784,7 +784,7 @@ module control_tb;
   task automatic bist_read_check(input int sel, input bit half, input int address,
                                  input logic [31:0] expect_value);
     bist_access(sel, half, address, 1'b0, 1'b1, 32'd0);
-    repeat (3)
+    repeat (4)
       @(negedge clk);
     check(bist_rdata == expect_value,
           $sformatf("BIST read sel %0d half %0d address %0d gave %08x, expected %08x",
@@ -844,14 +844,38 @@ module control_tb;
 
     // write-through read on a two-port memory
     bist_access(1, 1'b1, 9, 1'b1, 1'b1, 32'hFEED_F00D);
-    repeat (3)
+    repeat (4)
       @(negedge clk);
     check(bist_rdata == 32'hFEED_F00D, "write-through read on port B");
+
+    // a request in the cycle after an access is ignored
+    @(negedge clk);
+    bist_sel   <= 4'd3;
+    bist_half  <= 1'b0;
+    bist_addr  <= 8'd17;
+    bist_wdata <= 32'h1111_0017;
+    bist_men   <= 1'b1;
+    bist_wen   <= 1'b1;
+    @(negedge clk);
+    bist_wdata <= 32'h2222_0017;
+    @(negedge clk);
+    bist_men <= 1'b0;
+    bist_wen <= 1'b0;
+    bist_read_check(3, 1'b0, 17, 32'h1111_0017);
+
+    // read data appears on the fourth edge after the request is sampled
+    bist_access(3, 1'b0, 18, 1'b1, 1'b0, 32'h3333_0018);
+    bist_access(3, 1'b0, 18, 1'b0, 1'b1, 32'd0);
+    repeat (3)
+      @(negedge clk);
+    check(bist_rdata == 32'h1111_0017, "BIST read data changed before the fourth edge");
+    @(negedge clk);
+    check(bist_rdata == 32'h3333_0018, "BIST read data late");
 
     // selects 8 to 15 reach no memory and leave the read data alone
     held = bist_rdata;
     bist_access(9, 1'b0, 9, 1'b1, 1'b1, 32'h0BAD_0BAD);
-    repeat (3)
+    repeat (4)
       @(negedge clk);
     check(bist_rdata == held, "select 9 changed the read data");
     bist_read_check(1, 1'b1, 9, 32'hFEED_F00D);

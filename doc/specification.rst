@@ -128,7 +128,7 @@ and Q in bits 31 to 16, in two's complement.
      - core
      - ``cfg_enable[7:0]``, ``cfg_bin[8][3:0]``, ``cfg_freq[8][15:0]``,
        ``cfg_drift[8][15:0]``, ``cfg_toggle[7:0]``, ``peak_threshold[23:0]``,
-       ``loop_gains[11:0]``, ``report_enable[2:0]``
+       ``loop_gains[19:0]``, ``report_enable[2:0]``
      - read by the core as single-cycle paths of ``clk``; ``cfg_toggle[c]``
        changes at every write to ``CARRIER_CFG``\ *c*
    * - core

@@ -157,8 +157,17 @@ module nwl_fft16 (
   logic [3:0] p1a_dest;
   logic [3:0] p1b_dest;
   logic [3:0] p1c_dest;
+  logic       p2a_valid;
+  logic       tag_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  nwl_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (capture_en),
+    .test_enable (scan_en),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       p1a_valid <= 1'b0;
       p1b_valid <= 1'b0;
@@ -166,13 +175,17 @@ module nwl_fft16 (
       p1a_dest  <= '0;
       p1b_dest  <= '0;
       p1c_dest  <= '0;
-    end else if (capture_en) begin
+      p2a_valid <= 1'b0;
+      fft_valid <= 1'b0;
+    end else begin
       p1a_valid <= p1_active;
       p1b_valid <= p1a_valid;
       p1c_valid <= p1b_valid;
       p1a_dest  <= p1_count;
       p1b_dest  <= p1a_dest;
       p1c_dest  <= p1b_dest;
+      p2a_valid <= p2_active;
+      fft_valid <= p2a_valid;
     end
   end
 
@@ -309,7 +322,6 @@ module nwl_fft16 (
   logic [1:0]         k2;
   logic [1:0]         k1_out;
   logic [37:0]        p2_sum;
-  logic               p2a_valid;
   logic [3:0]         p2a_index;
   logic signed [18:0] p2a_re;
   logic signed [18:0] p2a_im;
@@ -335,16 +347,6 @@ module nwl_fft16 (
 
   // output register
   logic fft_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p2a_valid <= 1'b0;
-      fft_valid <= 1'b0;
-    end else if (capture_en) begin
-      p2a_valid <= p2_active;
-      fft_valid <= p2a_valid;
-    end
-  end
 
   nwl_clock_gate u_fft_gate (
     .clk         (clk),

@@ -198,8 +198,16 @@ module nwl_pfb (
   logic       s4_last;
   logic       s4_odd;
   logic [1:0] s4_group;
+  logic       tag_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  nwl_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (capture_en),
+    .test_enable (scan_en),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_zero  <= 1'b0;
@@ -221,7 +229,7 @@ module nwl_pfb (
       s4_last  <= 1'b0;
       s4_odd   <= 1'b0;
       s4_group <= '0;
-    end else if (capture_en) begin
+    end else begin
       s1_valid <= engine_busy;
       s1_zero  <= tap_zero;
       s1_ready <= tap_ready;

@@ -528,6 +528,8 @@ in Verilator as well.
 
    * - Run
      - Checks
+   * - start
+     - no control output of the three modules is unknown after both resets
    * - register script
      - every address read at reset, written with ones, zeros and a pattern and
        read back, single and mixed byte strobes, address before data, data

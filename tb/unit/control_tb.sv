@@ -947,6 +947,16 @@ module control_tb;
     aresetn_pin = 1'b1;
     @(negedge aclk);
 
+    // no control output unknown after reset
+    check(!$isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
+                       s_axi_arready, s_axi_rvalid, s_axi_rresp}), "AXI control output unknown");
+    check(!$isunknown({cfg_enable, cfg_bin, cfg_freq, cfg_drift, cfg_toggle,
+                       peak_threshold, loop_gains, report_enable}), "configuration output unknown");
+    check(!$isunknown({rpt_valid, report_drops}), "report control output unknown");
+    check(!$isunknown({bist_active, mem_hold, mem_bist_en, mem_bist_wen, mem_bist_ren,
+                       hist_bist_a_men, hist_bist_b_men, cbuf_bist_men, ctx_bist_men,
+                       sss_bist_men, bist_rdata}), "BIST control output unknown");
+
     run_axi_script();
     run_report_case();
     run_report_saturation();

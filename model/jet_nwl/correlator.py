@@ -120,7 +120,7 @@ class Correlator:
         self.buffer_i = np.zeros((8, BUFFER_DEPTH), dtype=np.int64)
         self.buffer_q = np.zeros((8, BUFFER_DEPTH), dtype=np.int64)
         self.fill = [0] * 8
-        self.pending = None
+        self.pending = []
         self.visits = []
         self.visits_by_block = {}
 
@@ -139,11 +139,11 @@ class Correlator:
         dsn &= DSN_MASK
 
         # publish
-        pending = self.pending
-        if pending is not None and pending["carrier"] == carrier and pending["publish_dsn"] == dsn:
-            self.pending = None
-            if epochs[carrier] == pending["epoch"]:
-                events.extend(self._publish(pending))
+        for visit in list(self.pending):
+            if visit["carrier"] == carrier and visit["publish_dsn"] == dsn:
+                self.pending.remove(visit)
+                if epochs[carrier] == visit["epoch"]:
+                    events.extend(self._publish(visit))
 
         # buffer write and fill count
         self.buffer_i[carrier, dsn % BUFFER_DEPTH] = i
@@ -156,7 +156,8 @@ class Correlator:
         # visit trigger
         active = (active_mask >> carrier) & 1
         if active and carrier < self.num_carriers and dsn % 64 == slot_end(carrier, self.num_lanes):
-            self.pending = self._visit(carrier, dsn, epochs[carrier])
+            # the last result may still wait for its position, as after the last slot of a block
+            self.pending = self.pending[-1:] + [self._visit(carrier, dsn, epochs[carrier])]
 
         return events
 

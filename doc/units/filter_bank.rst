@@ -1,0 +1,558 @@
+Filter bank and FFT
+===================
+
+The sample path starts with four modules. ``nwl_input`` registers the samples
+and the capture enable at the west edge. ``nwl_pfb`` keeps the sample history
+in the two history SRAMs and computes the 16 branch outputs of a 2x
+oversampled polyphase filter bank once per hop of eight samples. ``nwl_fft16``
+turns the branch outputs into 16 bins, and ``nwl_bin_out`` streams them to the
+east edge, bin 0 first. The mixer takes the same bins from the FFT output.
+
+Every bin leaves a fixed 49 enabled cycles after the hop's last sample reaches
+the port register. The Python model ``jet_nwl.filter_bank`` (class
+``FilterBank``, constant ``LATENCY``) gives the same bins bit for bit.
+
+Function
+--------
+
+Samples are counted from reset. Hop *m* holds samples 8\ *m* to 8\ *m* + 7,
+and *s* = 8\ *m* + 7 is its last sample. Branch *p* of hop *m* is
+
+.. math::
+
+   u_p = \sum_{j=0}^{7} h_{p+16j} \, x_{s-p-16j}, \qquad p = 0 \ldots 15
+
+where *h* is the 128-tap prototype and samples before sample 0 are zero.
+Branches 8 to 15 of a hop use only samples of earlier hops, so they are
+computed after the previous hop ends. On odd hops the branches are rotated by
+eight before the transform (branch *p* goes to input *p* XOR 8), which removes
+the sign that the hop of half a transform length puts on every odd bin. The
+transform is
+
+.. math::
+
+   X_k = \frac{1}{16} \sum_{n=0}^{15} x_n \, e^{+j 2\pi nk/16}
+
+so bin *k* is the channel centred at +\ *k* times 0.96 MHz, and bins 8 to 15
+are the negative frequencies. Each bin carries a constant phase of 7\ *k*/16
+turns, the same on every hop, so a steady tone keeps its phase from hop to hop.
+
+The prototype is a Blackman-windowed sinc with its cut-off at half the
+channel spacing, scaled so that the eight taps of each branch sum to about
+2\ :sup:`15`. It is written by ``model/gen_pfb_coeffs.py`` into
+``rtl/nwl_pfb_coeffs.sv``, which must not be edited by hand. A complex tone of
+amplitude *A* at the centre of a bin gives a bin of magnitude 16\ *A*, so a
+full-scale tone gives a full-scale bin.
+
+Numerics
+--------
+
+Every stage rounds half up (adds half an LSB of the result, then shifts right)
+and saturates to its output width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+     - Computed as
+   * - sample
+     - 12-bit I and Q
+     - from ``in_i`` and ``in_q``
+   * - history word
+     - I in bits 15 to 0, Q in bits 31 to 16, each sign-extended from 12 bits
+     -
+   * - coefficient
+     - 16-bit signed, peak 32,696
+     - generated
+   * - product
+     - 28 bits
+     - sample times coefficient, for I and Q
+   * - accumulator
+     - 31 bits
+     - sum of the eight products of a branch, cannot overflow
+   * - branch output
+     - 16-bit I and Q
+     - (accumulator + 2\ :sup:`10`) >> 11, saturated
+   * - pass 1 butterfly
+     - 16-bit I and Q
+     - (sum of four terms + 2) >> 2, saturated
+   * - twiddle
+     - 16-bit signed, Q2.14, 16,384 is 1.0
+     - cos and sin of 2π\ *e*/16, rounded to nearest
+   * - pass 1 output
+     - 16-bit I and Q
+     - (complex product + 2\ :sup:`13`) >> 14, saturated
+   * - bin
+     - 16-bit I and Q, I in bits 15 to 0 of ``fft_data``
+     - (sum of four terms + 2) >> 2, saturated
+
+The transform is radix 4 in two passes. With *n* = 4\ *n*\ :sub:`1` +
+*n*\ :sub:`2` and *k* = *k*\ :sub:`1` + 4\ *k*\ :sub:`2`, pass 1 computes
+*y*\ [*n*\ :sub:`2`][*k*\ :sub:`1`] from inputs *n*\ :sub:`2`,
+*n*\ :sub:`2` + 4, *n*\ :sub:`2` + 8 and *n*\ :sub:`2` + 12 and multiplies it
+by the twiddle of exponent *e* = *n*\ :sub:`2`\ *k*\ :sub:`1`. Pass 2 combines
+*y*\ [0..3][*k*\ :sub:`1`] into bin *k*. Each butterfly output is
+*a*\ :sub:`0` + j\ :sup:`k` *a*\ :sub:`1` + (−1)\ :sup:`k` *a*\ :sub:`2` +
+(−j)\ :sup:`k` *a*\ :sub:`3`.
+
+Filter bank schedule
+--------------------
+
+The filter bank has four MAC units, each a complex sample times a real
+coefficient. When a hop's last sample is loaded into the hop bank (edge *T*),
+the MAC engine runs 32 enabled cycles in four groups of eight taps. Each group
+takes four branches, two that read even samples and two that read odd ones, so
+every cycle reads both ports of both history SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine cycles
+     - Group
+     - Branches (MAC units 0 to 3)
+     - Hop
+   * - 0 to 7
+     - 0
+     - 0, 4, 1, 5
+     - *m*
+   * - 8 to 15
+     - 1
+     - 2, 6, 3, 7
+     - *m*
+   * - 16 to 23
+     - 2
+     - 8, 12, 9, 13
+     - *m* + 1
+   * - 24 to 31
+     - 3
+     - 10, 14, 11, 15
+     - *m* + 1
+
+Within a group, cycle *j* issues tap *j*. Tap 0 of every branch is a sample of
+the hop that has just ended. These come from the hop bank, a register file of
+two hops of eight samples indexed by hop parity, so the SRAM ports are free in
+the tap-0 cycles. They write the ended hop into the history there, one even
+and one odd sample per group.
+
+A tap issued in cycle *c* is read from the SRAM at edge *c* + 1, its data are
+registered at *c* + 2 together with the hop-bank sample and the coefficient,
+the products at *c* + 3 and the accumulator at *c* + 4. The branch register
+loads the rounded sum at *c* + 5 after tap 7, which is *T* + 12 for group 0 and
+*T* + 20 for group 1.
+
+Hops must end at least 32 enabled cycles apart. At 9 cycles or more between
+samples a hop takes at least 72 cycles, and each enable drop inside a hop can
+hide at most eight enabled cycles of it, so up to five drops in one hop are
+tolerated. An assertion in ``nwl_pfb`` fires if a hop ends while the engine is
+still busy.
+
+SRAM use
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Word *a* holds
+     - Writes
+     - Reads
+   * - ``u_hist0``
+     - even sample *n*, *a* = (*n*/2) mod 256
+     - port A, engine cycles 0, 8, 16 and 24: sample 8\ *m* + 2\ *g*
+       at address 4\ *m* + *g* mod 256
+     - ports A and B, every other engine cycle
+   * - ``u_hist1``
+     - odd sample *n*, *a* = ((*n* − 1)/2) mod 256
+     - port A, the same cycles: sample 8\ *m* + 2\ *g* + 1
+     - ports A and B, every other engine cycle
+
+The filter bank is the only writer of both memories. Port B never writes. The
+oldest sample read is 127 samples before the hop's last one, so 64 words of
+each memory are live and the rest hold older samples.
+
+History not written since reset reads as zero. A saturating count of hops
+since reset gives the taps that exist: tap *j* of event *m* is read only if
+*m* ≥ 2\ *j*, and otherwise the SRAM is not enabled and the operand is forced
+to zero. Branches 8 to 15 of hop 0 are never computed. The FFT keeps a flag
+per quarter of its input store, cleared by reset, and reads an unwritten
+quarter as zero.
+
+FFT schedule
+~~~~~~~~~~~~
+
+The FFT input store holds 16 words and is written four at a time from the
+branch registers at *T* + 13 and *T* + 21. Pass 1 issues one output a cycle
+from *T* + 13, *n*\ :sub:`2` major, so the butterflies over branches 0, 1, 4
+and 5 run while group 1 is still accumulating. Each pass 1 output takes four
+stages (sum, scaling and twiddle, products, rounding) into a 16-word store.
+Pass 2 starts the cycle after pass 1 issues its last output and reads bin *k*
+in cycle *T* + 29 + *k*. Bin 0 needs *y*\ [3][0], which is written at
+*T* + 29, and each later bin finds its inputs one cycle ahead.
+
+The next hop's groups 2 and 3 write the FFT input store at *T* + 29 and
+*T* + 37. They overwrite the words of groups 0 and 1 of the same event, which
+pass 1 has read by *T* + 20 and *T* + 28.
+
+Bin latency
+~~~~~~~~~~~
+
+Latency counts enabled cycles from the edge at which the port register takes
+a hop's last sample (edge *E*\ :sub:`0`) to the edge at which bin 15 of that
+hop becomes valid on ``bin_valid``. Bin *k* is valid 34 + *k* enabled cycles
+after *E*\ :sub:`0`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Enabled cycles
+   * - port register to hop bank (*T* = *E*\ :sub:`0` + 1)
+     - 1
+   * - branches 0 to 7: 16 taps a unit, then read, register, product,
+       accumulator and branch register of the last tap
+     - 20
+   * - branch register to FFT input store
+     - 1
+   * - pass 1 butterflies over *n*\ :sub:`2` = 2 and 3 up to *y*\ [3][0]
+     - 8
+   * - pass 2 sum and output register of bin 0
+     - 2
+   * - bins 1 to 15
+     - 15
+   * - transfer register and east-edge port register
+     - 2
+   * - total
+     - 49
+   * - spare against the limit of 76
+     - 27
+
+Every register after the port registers loads only in enabled cycles, and
+every step above is a fixed number of enabled cycles, so the latency is the
+same for every hop whatever the enable does.
+
+Capture enable and bin output
+-----------------------------
+
+The port registers of ``in_valid``, ``in_capture_en``, ``in_i`` and ``in_q``
+always run. ``capture_en`` is the registered ``in_capture_en``, and
+``smp_valid`` is high when the registered ``in_valid`` and ``in_capture_en``
+are both high, so a sample counts exactly when the enable is high in its own
+cycle at the port.
+
+Every other register loads only when ``capture_en`` is 1. Register groups sit
+behind ``nwl_clock_gate`` instances whose enable includes ``capture_en``, and
+small control groups use plain enables. The SRAM enables are ANDed with
+``capture_en``, so a frozen cycle makes no access and the SRAM output keeps the
+word that the next read register will take.
+
+``nwl_bin_out`` has a transfer register and the east-edge port registers.
+``bin_valid`` is a live flip-flop that loads the transfer stage's valid ANDed
+with ``capture_en``. In a frozen cycle the bin data hold and ``bin_valid``
+falls, so each bin is valid in exactly one cycle.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - read and write on one SRAM port in one cycle
+     - cannot happen: writes use only the tap-0 cycles, in which nothing is
+       read
+   * - write and read of one SRAM word in one cycle on the two ports
+     - cannot happen, for the same reason
+   * - a sample arrives while the engine runs
+     - it goes to the other hop bank, which the engine does not read
+   * - hop *m* + 2 overwrites the hop bank of hop *m*
+     - after the next hop ends, 32 or more enabled cycles after *T*, while
+       the last use of the bank is at *T* + 25
+   * - next hop's branches 8 to 15 and the FFT's reads of the same store
+       words
+     - the writes come after the last reads (see FFT schedule)
+   * - next transform and the pass 1 store that pass 2 reads
+     - the next pass 1 writes from *T* + 49 at the earliest, after pass 2
+       reads its last word at *T* + 44; an assertion in ``nwl_fft16`` checks
+       that no transform starts while one runs
+   * - hop ends within 32 enabled cycles of the last
+     - not supported; the assertion in ``nwl_pfb`` fires
+   * - capture enable drops in any cycle
+     - every register and SRAM access of the unit waits, and ``bin_valid``
+       falls for the frozen cycles
+
+Reset
+-----
+
+``rst_n`` (the core's synchronized reset) clears the control registers: the
+port valid and enable registers, the sample and hop counts, the fill count,
+the engine, the pipeline tags, the FFT's pass counters and store flags, and
+every valid bit. The SRAM enables are low while it is asserted, and
+``bin_valid`` falls at once. Hops in flight are lost. Data registers are not
+reset, and the fill count and store flags keep old values out of every result.
+A sample in the first cycle after reset counts as sample 0 of hop 0.
+
+The unit uses no register of the register file and writes no report words.
+
+Ports
+-----
+
+``nwl_input``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - core clock and reset
+   * - ``in_valid``, ``in_capture_en``
+     - in
+     - 1 each
+     - from the west edge
+   * - ``in_i``, ``in_q``
+     - in
+     - 12 each
+     - sample
+   * - ``capture_en``
+     - out
+     - 1
+     - registered ``in_capture_en``, 0 in reset
+   * - ``smp_valid``
+     - out
+     - 1
+     - a counted sample is on ``smp_i`` and ``smp_q``
+   * - ``smp_i``, ``smp_q``
+     - out
+     - 12 each
+     - registered sample
+
+``nwl_pfb``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1 each
+     - clock, reset, test enable of the clock gates
+   * - ``capture_en``, ``smp_valid``
+     - in
+     - 1 each
+     - from ``nwl_input``
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 12 each
+     - from ``nwl_input``
+   * - ``hist0_a_men``, ``hist0_a_wen``, ``hist0_a_ren``
+     - out
+     - 1 each
+     - port A of ``u_hist0``, likewise ``hist0_b_*``, ``hist1_a_*`` and
+       ``hist1_b_*``
+   * - ``hist0_a_addr``
+     - out
+     - 8
+     - word address
+   * - ``hist0_a_din``
+     - out
+     - 32
+     - write data
+   * - ``hist0_a_dout``
+     - in
+     - 32
+     - read data, straight from the macro
+   * - ``br_valid``
+     - out
+     - 1
+     - four branch outputs are on ``br_data``
+   * - ``br_first``
+     - out
+     - 1
+     - group 0: the transform of a hop can start
+   * - ``br_pos``
+     - out
+     - 4
+     - FFT input of ``br_data[31:0]``; the other three words go to inputs
+       ``br_pos`` + 4, + 1 and + 5
+   * - ``br_data``
+     - out
+     - 128
+     - four branch outputs, I in the low half of each word
+
+``nwl_fft16``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``scan_en``, ``capture_en``
+     - in
+     - 1 each
+     -
+   * - ``br_valid``, ``br_first``, ``br_pos``, ``br_data``
+     - in
+     - 1, 1, 4, 128
+     - from ``nwl_pfb``
+   * - ``fft_valid``
+     - out
+     - 1
+     - a bin is on ``fft_data``, in 16 consecutive enabled cycles a hop
+   * - ``fft_index``
+     - out
+     - 4
+     - bin number, 0 first
+   * - ``fft_data``
+     - out
+     - 32
+     - bin, I in bits 15 to 0 and Q in bits 31 to 16
+
+``nwl_bin_out``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``scan_en``, ``capture_en``
+     - in
+     - 1 each
+     -
+   * - ``fft_valid``, ``fft_index``, ``fft_data``
+     - in
+     - 1, 4, 32
+     - from ``nwl_fft16``
+   * - ``bin_valid``
+     - out
+     - 1
+     - live flip-flop, high for one cycle per bin
+   * - ``bin_index``
+     - out
+     - 4
+     - bin number
+   * - ``bin_i``, ``bin_q``
+     - out
+     - 16 each
+     - bin value
+
+Verification
+------------
+
+The testbench ``tb/unit/filter_bank_tb.sv`` (file list
+``tb/unit/filter_bank.f``) connects the four modules to two history SRAM
+wrappers with the kit's functional models. It drives the stimulus that
+``tests/cases/filter_bank/generate.py`` writes from the model, checks every
+bin bit for bit, checks that each hop gives exactly 16 valid beats with
+indices 0 to 15 in order, and checks that bin *k* arrives 34 + *k* enabled
+cycles after the hop's end. It prints ``FIGURE bin_latency`` for every hop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Check
+   * - first hops
+     - 20 hops of random samples from the first cycle after reset
+     - zero history before sample 0
+   * - saturation
+     - full-scale DC, alternating, tone and square inputs, and four crafted
+       windows that drive every branch to its limit
+     - branch, pass 1, twiddle and bin saturation are each reached (the
+       generator prints the counts)
+   * - R1
+     - drops of 1, 2, 5 and 40 cycles at every hop offset, falling one cycle
+       before, with and after an ``in_valid``, and drops of 2, 5 and 40 cycles
+       rising one cycle before, with and after one
+     - bins against the model, in which a sample counts only with the enable
+       high in its own cycle
+   * - long drops
+     - drops of 150 to 450 cycles at every hop offset, falling and rising
+       at the three alignments
+     - bins and latency
+   * - R2
+     - drops of 1 and 5 cycles and of several hundred while bins 0, 7 and 15
+       are on the port
+     - one valid beat per bin, unchanged latency; the testbench counts the
+       frozen cycles it saw at bins 0, 7 and 15 and fails if one is missing
+   * - reset
+     - ``rst_n`` while bins stream out, and again inside a drop, with a
+       sample in the first cycle after each
+     - ``bin_valid`` low at once, lost hops are exactly those that the model
+       says, later hops restart from zero history
+
+In the last run 417 hops were checked, of which 415 left the port (two were
+lost to the resets as expected), all with a latency of 49, in both the
+simulator and Verilator (``verilator --binary --timing``).
+
+The testbench starts the wrappers' BIST enable unknown for the first edge.
+The wrappers compare the BIST enable with the value at the previous edge,
+which is unknown at the first edge in a four-state simulator, and would
+report a change of the BIST enable there.
+
+Synthesis
+---------
+
+Each module was synthesized alone at the slow corner (1.08 V, 125 C) against a
+7.142 ns clock with 0.2 ns uncertainty. The history read data were given
+5.4 ns of input delay, the SRAM inputs 1.0 ns of output delay and
+``capture_en`` 3.0 ns of input delay. Slack is synthesis's own estimate of the
+layout, and it trades any spare time for area, so a slack near zero is
+expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Registers
+     - Area (um2)
+     - Worst slack (ns)
+     - Worst path
+   * - ``nwl_input``
+     - 28
+     - 26
+     - 1,290
+     - 3.56
+     - ``in_q`` to its port register
+   * - ``nwl_pfb``
+     - 10,970
+     - 1,302
+     - 156,667
+     - 0.02
+     - pipeline tag through the operand select and a 12 by 16 multiplier
+   * - ``nwl_fft16``
+     - 8,036
+     - 1,344
+     - 130,399
+     - 0.08
+     - pass 2 counter through the store read and the butterfly sum
+   * - ``nwl_bin_out``
+     - 81
+     - 74
+     - 3,730
+     - 2.42
+     - port register to output
+   * - total
+     - 19,115
+     - 2,746
+     - 292,086
+     -
+     -
+
+The same runs with a 5% late derate still met the clock (0.11 ns spare in
+``nwl_pfb``, 0.13 ns in ``nwl_fft16``). The eight MAC multipliers take about
+6,300 cells and the four twiddle multipliers about 3,800.

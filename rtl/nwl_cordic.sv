@@ -12,20 +12,15 @@ module nwl_cordic (
   output logic [31:0] out_data
 );
 
-  localparam int STAGES = 8;
+  localparam int UNITS = 4;
+  localparam int ITERATIONS = 15;
 
-  localparam logic signed [18:0] ATAN [16] = '{
-    19'sd131072, 19'sd77376, 19'sd40884, 19'sd20753,
-    19'sd10417,  19'sd5213,  19'sd2607,  19'sd1304,
-    19'sd652,    19'sd326,   19'sd163,   19'sd81,
-    19'sd41,     19'sd20,    19'sd10,    19'sd5
+  localparam logic [18:0] ATAN [16] = '{
+    19'd131072, 19'd77376, 19'd40884, 19'd20753,
+    19'd10417,  19'd5213,  19'd2607,  19'd1304,
+    19'd652,    19'd326,   19'd163,   19'd81,
+    19'd41,     19'd20,    19'd10,    19'd5
   };
-
-  logic                valid [STAGES + 1];
-  logic [2:0]          tag   [STAGES + 1];
-  logic signed [20:0]  x     [STAGES + 1];
-  logic signed [20:0]  y     [STAGES + 1];
-  logic signed [18:0]  z     [STAGES + 1];
 
   // angle and quadrant
   logic [19:0]        turned;
@@ -59,104 +54,102 @@ module nwl_cordic (
     endcase
   end
 
-  logic first_clk;
+  // iterative units, one micro-rotation a cycle; carrier c goes to unit c mod 4
+  logic               unit_done [UNITS];
+  logic [2:0]         unit_tag  [UNITS];
+  logic signed [20:0] unit_x    [UNITS];
+  logic signed [20:0] unit_y    [UNITS];
 
-  nwl_clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (capture_en & in_valid),
-    .test_enable (scan_en),
-    .gclk        (first_clk)
-  );
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    logic               load;
+    logic               busy;
+    logic               done;
+    logic [3:0]         count;
+    logic [2:0]         tag;
+    logic signed [20:0] x;
+    logic signed [20:0] y;
+    logic signed [18:0] z;
+    logic signed [20:0] x_shift;
+    logic signed [20:0] y_shift;
+    logic               unit_clk;
 
-  logic [2:0]         first_tag;
-  logic signed [20:0] first_x;
-  logic signed [20:0] first_y;
-  logic signed [18:0] first_z;
+    assign load    = in_valid & (in_tag[1:0] == 2'(u));
+    assign x_shift = x >>> count;
+    assign y_shift = y >>> count;
 
-  always_ff @(posedge first_clk) begin
-    first_tag <= in_tag;
-    first_x   <= {start_x[16], start_x, 3'd0};
-    first_y   <= {start_y[16], start_y, 3'd0};
-    first_z   <= {~turned[17], ~turned[17], turned[16:0]};
-  end
-
-  assign tag[0] = first_tag;
-  assign x[0]   = first_x;
-  assign y[0]   = first_y;
-  assign z[0]   = first_z;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid[0] <= 1'b0;
-    else if (capture_en)
-      valid[0] <= in_valid;
-  end
-
-  // two micro-rotations a stage
-  for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    localparam int K0 = 2 * s;
-    localparam int K1 = 2 * s + 1;
-
-    logic signed [20:0] x_mid;
-    logic signed [20:0] y_mid;
-    logic signed [18:0] z_mid;
-    logic signed [20:0] x_end;
-    logic signed [20:0] y_end;
-    logic signed [18:0] z_end;
-    logic               stage_clk;
-    logic [2:0]         tag_q;
-    logic signed [20:0] x_q;
-    logic signed [20:0] y_q;
-    logic signed [18:0] z_q;
-
-    always_comb begin
-      if (!z[s][18]) begin
-        x_mid = x[s] - (y[s] >>> K0);
-        y_mid = y[s] + (x[s] >>> K0);
-        z_mid = z[s] - ATAN[K0];
-      end else begin
-        x_mid = x[s] + (y[s] >>> K0);
-        y_mid = y[s] - (x[s] >>> K0);
-        z_mid = z[s] + ATAN[K0];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        busy  <= 1'b0;
+        done  <= 1'b0;
+        count <= 4'd0;
+      end else if (capture_en) begin
+        done <= busy & (count == 4'(ITERATIONS - 1));
+        if (load) begin
+          busy  <= 1'b1;
+          count <= 4'd0;
+        end else if (busy) begin
+          count <= count + 4'd1;
+          if (count == 4'(ITERATIONS - 1))
+            busy <= 1'b0;
+        end
       end
+    end
 
-      if (!z_mid[18]) begin
-        x_end = x_mid - (y_mid >>> K1);
-        y_end = y_mid + (x_mid >>> K1);
-        z_end = z_mid - ATAN[K1];
-      end else begin
-        x_end = x_mid + (y_mid >>> K1);
-        y_end = y_mid - (x_mid >>> K1);
-        z_end = z_mid + ATAN[K1];
-      end
+    always_ff @(posedge clk) begin
+      if (rst_n & capture_en & load)
+        assert (!busy)
+        else $error("cordic: unit %0d loaded while it rotates", u);
     end
 
     nwl_clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture_en & valid[s]),
+      .enable      (capture_en & (load | busy)),
       .test_enable (scan_en),
-      .gclk        (stage_clk)
+      .gclk        (unit_clk)
     );
 
-    always_ff @(posedge stage_clk) begin
-      tag_q <= tag[s];
-      x_q   <= x_end;
-      y_q   <= y_end;
-      z_q   <= z_end;
+    always_ff @(posedge unit_clk) begin
+      if (load) begin
+        tag <= in_tag;
+        x   <= {start_x[16], start_x, 3'd0};
+        y   <= {start_y[16], start_y, 3'd0};
+        z   <= {~turned[17], ~turned[17], turned[16:0]};
+      end else if (!z[18]) begin
+        x <= x - y_shift;
+        y <= y + x_shift;
+        z <= z - ATAN[count];
+      end else begin
+        x <= x + y_shift;
+        y <= y - x_shift;
+        z <= z + ATAN[count];
+      end
     end
 
-    assign tag[s + 1] = tag_q;
-    assign x[s + 1]   = x_q;
-    assign y[s + 1]   = y_q;
-    assign z[s + 1]   = z_q;
+    assign unit_done[u] = done;
+    assign unit_tag[u]  = tag;
+    assign unit_x[u]    = x;
+    assign unit_y[u]    = y;
+  end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        valid[s + 1] <= 1'b0;
-      else if (capture_en)
-        valid[s + 1] <= valid[s];
+  // at most one unit finishes a cycle, because carriers are issued four cycles apart
+  logic               finish;
+  logic [1:0]         finish_unit;
+  logic signed [20:0] final_x;
+  logic signed [20:0] final_y;
+
+  always_comb begin
+    finish      = 1'b0;
+    finish_unit = 2'd0;
+    for (int u = 0; u < UNITS; u++) begin
+      if (unit_done[u]) begin
+        finish      = 1'b1;
+        finish_unit = 2'(u);
+      end
     end
   end
+
+  assign final_x = unit_x[finish_unit];
+  assign final_y = unit_y[finish_unit];
 
   // gain of the rotation halved, rounded and saturated to 16 bits
   logic signed [17:0] round_x;
@@ -164,8 +157,8 @@ module nwl_cordic (
   logic [15:0]        sat_x;
   logic [15:0]        sat_y;
 
-  assign round_x = 18'((x[STAGES] + 21'sd8) >>> 4);
-  assign round_y = 18'((y[STAGES] + 21'sd8) >>> 4);
+  assign round_x = 18'((final_x + 21'sd8) >>> 4);
+  assign round_y = 18'((final_y + 21'sd8) >>> 4);
 
   always_comb begin
     if (round_x > 18'sd32767)
@@ -187,13 +180,13 @@ module nwl_cordic (
 
   nwl_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (capture_en & valid[STAGES]),
+    .enable      (capture_en & finish),
     .test_enable (scan_en),
     .gclk        (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_tag  <= tag[STAGES];
+    out_tag  <= unit_tag[finish_unit];
     out_data <= {sat_y, sat_x};
   end
 
@@ -201,7 +194,7 @@ module nwl_cordic (
     if (!rst_n)
       out_valid <= 1'b0;
     else if (capture_en)
-      out_valid <= valid[STAGES];
+      out_valid <= finish;
   end
 
 endmodule

@@ -32,12 +32,16 @@ module nwl_mixer #(
   localparam int NUM_CARRIERS = (NUM_LANES == 3) ? 6 : 8;
   localparam int SLOT         = (NUM_LANES == 3) ? 10 : 8;
 
-  // hop schedule in enabled cycles after the cycle that holds bin 0
-  localparam logic [5:0] STEP_FREQ_READ  = 6'd12;
-  localparam logic [5:0] STEP_FREQ_TAKE  = 6'd14;
-  localparam logic [5:0] STEP_PHASE_READ = 6'd14;
-  localparam logic [5:0] STEP_ISSUE      = 6'd16;
-  localparam logic [5:0] STEP_LAST       = 6'd47;
+  // hop schedule in enabled cycles after the cycle that holds bin 0, four cycles a carrier
+  localparam logic [6:0] STEP_FREQ_READ  = 7'd12;
+  localparam logic [6:0] STEP_FREQ_TAKE  = 7'd14;
+  localparam logic [6:0] STEP_PHASE_READ = 7'd14;
+  localparam logic [6:0] STEP_ISSUE      = 7'd16;
+  localparam logic [6:0] STEP_PHASE_WRITE = 7'd17;
+  localparam logic [6:0] STEP_EVEN_READ  = 7'd31;
+  localparam logic [6:0] STEP_EVEN_WRITE = 7'd35;
+  localparam logic [6:0] STEP_LAST       = 7'd64;
+  localparam logic [6:0] STEP_SPAN       = 7'(4 * NUM_CARRIERS);
 
   // bin input register
   logic        bin_valid_q;
@@ -68,7 +72,7 @@ module nwl_mixer #(
   logic       hop_start;
   logic       started;
   logic       hop_odd;
-  logic [5:0] step;
+  logic [6:0] step;
   logic       config_hop;
   logic [2:0] config_carrier;
   logic [5:0] next_low;
@@ -102,11 +106,11 @@ module nwl_mixer #(
       if (hop_start) begin
         started        <= 1'b1;
         hop_odd        <= started & !hop_odd;
-        step           <= 6'd0;
+        step           <= 7'd0;
         config_hop     <= next_config;
         config_carrier <= next_carrier;
       end else if (step != STEP_LAST) begin
-        step <= step + 6'd1;
+        step <= step + 7'd1;
       end
     end
   end
@@ -146,43 +150,52 @@ module nwl_mixer #(
   end
 
   // context port requests
-  logic [2:0] read_carrier;
-  logic [2:0] issue_carrier;
-  logic [2:0] write_carrier;
-  logic       read_phase;
-  logic       read_freq;
-  logic       issue_step;
-  logic       write_phase;
-  logic [7:0] active;
+  logic [2:0]  read_carrier;
+  logic [2:0]  issue_carrier;
+  logic [2:0]  write_carrier;
+  logic [2:0]  even_carrier;
+  logic        read_freq;
+  logic        read_phase;
+  logic        issue_step;
+  logic        write_phase;
+  logic        read_even;
+  logic        write_even;
+  logic [7:0]  active;
   logic [63:0] phase_word;
+  logic [31:0] rot_data;
 
-  assign read_carrier  = 3'((step - STEP_PHASE_READ) >> 1);
-  assign issue_carrier = 3'((step - STEP_ISSUE) >> 1);
-  assign write_carrier = 3'((step - STEP_ISSUE - 6'd1) >> 1);
+  function automatic logic in_window(input logic [6:0] now, input logic [6:0] first,
+                                     input logic [6:0] span);
+    return (now >= first) && (now < first + span) && (now[1:0] == first[1:0]);
+  endfunction
+
+  assign read_carrier  = 3'((step - STEP_PHASE_READ) >> 2);
+  assign issue_carrier = 3'((step - STEP_ISSUE) >> 2);
+  assign write_carrier = 3'((step - STEP_PHASE_WRITE) >> 2);
+  assign even_carrier  = hop_odd ? 3'((step - STEP_EVEN_READ) >> 2) : 3'((step - STEP_EVEN_WRITE) >> 2);
 
   assign read_freq   = config_hop & (step == STEP_FREQ_READ);
-  assign read_phase  = !step[0] & (step >= STEP_PHASE_READ)
-                     & (step < STEP_PHASE_READ + 6'(2 * NUM_CARRIERS))
-                     & active[read_carrier];
-  assign issue_step  = !step[0] & (step >= STEP_ISSUE)
-                     & (step < STEP_ISSUE + 6'(2 * NUM_CARRIERS));
-  assign write_phase = step[0] & (step > STEP_ISSUE)
-                     & (step <= STEP_ISSUE + 6'(2 * NUM_CARRIERS))
-                     & active[write_carrier];
+  assign read_phase  = in_window(step, STEP_PHASE_READ, STEP_SPAN) & active[read_carrier];
+  assign issue_step  = in_window(step, STEP_ISSUE, STEP_SPAN);
+  assign write_phase = in_window(step, STEP_PHASE_WRITE, STEP_SPAN) & active[write_carrier];
+  assign read_even   = hop_odd & in_window(step, STEP_EVEN_READ, STEP_SPAN) & active[even_carrier];
+  assign write_even  = !hop_odd & in_window(step, STEP_EVEN_WRITE, STEP_SPAN) & active[even_carrier];
 
-  assign mix_ctx_men = read_freq | read_phase | write_phase;
-  assign mix_ctx_wen = write_phase;
+  assign mix_ctx_men = read_freq | read_phase | write_phase | read_even | write_even;
+  assign mix_ctx_wen = write_phase | write_even;
 
   always_comb begin
     if (read_freq)
       mix_ctx_addr = {config_carrier, 3'd2};
     else if (read_phase)
       mix_ctx_addr = {read_carrier, 3'd0};
-    else
+    else if (write_phase)
       mix_ctx_addr = {write_carrier, 3'd0};
+    else
+      mix_ctx_addr = {even_carrier, 3'd1};
   end
 
-  assign mix_ctx_din = phase_word;
+  assign mix_ctx_din = write_even ? {32'd0, rot_data} : phase_word;
 
   // frequency for the configuration carrier, with the loop's offset of the current epoch
   logic [23:0] loop_freq;
@@ -298,9 +311,8 @@ module nwl_mixer #(
   end
 
   // rotation
-  logic        rot_valid;
-  logic [2:0]  rot_carrier;
-  logic [31:0] rot_data;
+  logic       rot_valid;
+  logic [2:0] rot_carrier;
 
   nwl_cordic u_cordic (
     .clk        (clk),
@@ -316,33 +328,12 @@ module nwl_mixer #(
     .out_data   (rot_data)
   );
 
-  // decimation by two: the rounded mean of the even and odd hop
-  logic [31:0]        even_value [NUM_CARRIERS];
-  logic [31:0]        even_pick;
+  // decimation by two: the rounded mean of the even hop, read back from the context word, and the odd hop
   logic signed [16:0] sum_i;
   logic signed [16:0] sum_q;
 
-  for (genvar c = 0; c < NUM_CARRIERS; c++) begin : g_even
-    logic        even_clk;
-    logic [31:0] even_q;
-
-    nwl_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (capture_en & rot_valid & !hop_odd & (rot_carrier == 3'(c))),
-      .test_enable (scan_en),
-      .gclk        (even_clk)
-    );
-
-    always_ff @(posedge even_clk) begin
-      even_q <= rot_data;
-    end
-
-    assign even_value[c] = even_q;
-  end
-
-  assign even_pick = even_value[rot_carrier];
-  assign sum_i = 17'(signed'(even_pick[15:0])) + 17'(signed'(rot_data[15:0])) + 17'sd1;
-  assign sum_q = 17'(signed'(even_pick[31:16])) + 17'(signed'(rot_data[31:16])) + 17'sd1;
+  assign sum_i = 17'(signed'(ctx_rdata[15:0])) + 17'(signed'(rot_data[15:0])) + 17'sd1;
+  assign sum_q = 17'(signed'(ctx_rdata[31:16])) + 17'(signed'(rot_data[31:16])) + 17'sd1;
 
   logic out_clk;
 

@@ -8,6 +8,7 @@ DSN_MASK = (1 << 24) - 1
 
 # arctangent of 2^-k in 2^-20 turns, shared by both CORDIC units
 ATAN = [round(math.atan(2.0 ** -k) / (2 * math.pi) * (1 << 20)) for k in range(16)]
+ROTATE_ITERATIONS = 15
 
 
 def carriers_and_slot(num_lanes):
@@ -27,7 +28,7 @@ def rotate(i, q, phase):
     x <<= 3
     y <<= 3
 
-    for k in range(16):
+    for k in range(ROTATE_ITERATIONS):
         if z >= 0:
             x, y, z = x - (y >> k), y + (x >> k), z - ATAN[k]
         else:

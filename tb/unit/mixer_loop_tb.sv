@@ -11,7 +11,7 @@ module mixer_loop_tb;
   localparam int SWAP_VISIT_LIMIT = SWAP_BLOCK_LIMIT / NUM_CARRIERS;
   localparam int MAX_HOPS = 2048;
   localparam int MAX_MIX = 8192;
-  localparam int MAX_WORDS = 16384;
+  localparam int MAX_WORDS = 32768;
   localparam int MAX_REPORTS = 1024;
   localparam int FIRST_HOP = 20;
 
@@ -241,9 +241,9 @@ module mixer_loop_tb;
 
       if (mix_ctx_men && mix_ctx_wen) begin
         if (word_count >= num_words)
-          fail("extra phase word write");
+          fail("extra context write");
         else if ({2'd0, mix_ctx_addr, mix_ctx_din} !== word_mem[word_count])
-          fail($sformatf("phase word %0d: address %0d data %h, model %h",
+          fail($sformatf("context write %0d: address %0d data %h, model %h",
                          word_count, mix_ctx_addr, mix_ctx_din, word_mem[word_count]));
         word_count++;
       end
@@ -391,7 +391,7 @@ module mixer_loop_tb;
     if (mix_count != num_mix)
       fail($sformatf("%0d mixer outputs, model %0d", mix_count, num_mix));
     if (word_count != num_words)
-      fail($sformatf("%0d phase word writes, model %0d", word_count, num_words));
+      fail($sformatf("%0d context writes, model %0d", word_count, num_words));
     if (report_count != num_reports)
       fail($sformatf("%0d loop reports, model %0d", report_count, num_reports));
     if (swap_visit_worst > SWAP_VISIT_LIMIT)
@@ -399,7 +399,7 @@ module mixer_loop_tb;
     if (swap_block_worst > SWAP_BLOCK_LIMIT)
       fail($sformatf("swaps took %0d cycles in one block, limit %0d", swap_block_worst, SWAP_BLOCK_LIMIT));
 
-    $display("case %s: %0d hops, %0d mixer outputs, %0d phase words, %0d reports, %0d status checks",
+    $display("case %s: %0d hops, %0d mixer outputs, %0d context writes, %0d reports, %0d status checks",
              case_dir, num_hops, mix_count, word_count, report_count, status_checks);
     $display("swap cycles: worst visit %0d, worst block %0d", swap_visit_worst, swap_block_worst);
     if (errors == 0)

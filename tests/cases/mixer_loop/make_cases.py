@@ -101,10 +101,16 @@ class Case:
         outputs = self.mixer.hop(bins, regs, self.loop)
         for out in outputs:
             self.mix.append(out)
-        for c in sorted(self.mixer.last_phase):
-            m = self.mixer
+        # the mixer's context writes in the order of its slots
+        m = self.mixer
+        writes = []
+        for c in m.last_phase:
             data = ((m.cfg_freq[c] & 0xFFFF) << 48) | (m.freq[c] << 24) | m.phase[c]
-            self.words.append((c * 8, data))
+            writes.append((17 + 4 * c, c * 8, data))
+            if not m.odd:
+                writes.append((35 + 4 * c, c * 8 + 1, pack_iq(*m.even[c])))
+        for _, addr, data in sorted(writes):
+            self.words.append((addr, data))
 
         if visit is not None:
             self.reports.extend(self.loop.visit(visit, regs))
@@ -363,7 +369,7 @@ def main():
     ]
     for case in cases:
         case.write()
-        print("%-16s hops %5d  outputs %5d  phase words %5d  reports %3d" % (
+        print("%-16s hops %5d  outputs %5d  context writes %5d  reports %3d" % (
             case.name, len(case.hops), len(case.mix), len(case.words), len(case.reports)))
 
 

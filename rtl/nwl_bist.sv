@@ -1,6 +1,7 @@
 module nwl_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_sync,
   input  logic        scan_en,
 
   input  logic        bist_en,
@@ -73,7 +74,9 @@ module nwl_bist (
     half_q  <= bist_half;
   end
 
-  // entry and exit sequence
+  // entry and exit sequence; a reset in BIST mode clears the accesses at
+  // once but the macros' BIST enable only at the synchronous copy, and the
+  // hold one edge after that, so that no access lies next to its change
   typedef enum logic [2:0] {
     IDLE,
     HOLD_IN,
@@ -87,20 +90,20 @@ module nwl_bist (
   logic   wait_count;
   logic   hold_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
       state       <= IDLE;
       wait_count  <= 1'b0;
-      hold_q      <= 1'b0;
+      hold_q      <= mem_bist_en;
       mem_bist_en <= 1'b0;
     end
     else begin
       case (state)
         IDLE: begin
+          hold_q <= en_q;
           if (en_q) begin
             state      <= HOLD_IN;
             wait_count <= 1'b1;
-            hold_q     <= 1'b1;
           end
         end
         HOLD_IN: begin

@@ -345,10 +345,15 @@ Ports
      - Direction
      - Width
      - Description
-   * - ``clk``, ``rst_n``, ``scan_en``
+   * - ``clk``, ``scan_en``
      - in
      - 1 each
-     - core clock, reset from ``rst_n`` alone, clock gate test enable
+     - core clock, clock gate test enable
+   * - ``rst_n``, ``rst_n_sync``
+     - in
+     - 1 each
+     - the two copies of ``rst_n`` alone, asserted at once and asserted on
+       ``clk``, both released on ``clk``
    * - ``bist_en``, ``bist_sel``, ``bist_addr``, ``bist_wdata``,
        ``bist_half``, ``bist_men``, ``bist_wen``, ``bist_ren``
      - in
@@ -507,11 +512,16 @@ from the corner macros to the mux may use up.
 Reset
 ~~~~~
 
-``nwl_bist`` takes its reset from ``rst_n`` alone. Fed from the core reset,
-``bist_active`` would reset the unit that drives it. ``rst_n`` clears the
-sequence, the access registers and ``bist_rdata`` at once, so ``rst_n`` must
-not be asserted while ``bist_en`` is high: the macros' BIST enable would then
-fall with no quiet edges around it.
+``nwl_bist`` takes its reset from ``rst_n`` alone, because ``bist_active``
+would otherwise reset the unit that drives it. The port registers, the access
+registers and ``bist_rdata`` are cleared by ``rst_n`` at once. The sequence
+and the macros' BIST enable are cleared by ``rst_n_sync``, and ``bist_active``
+and ``mem_hold`` fall one edge after the BIST enable. A reset in BIST mode
+therefore stops the accesses at once, takes the macros out of BIST at the
+third edge after ``rst_n`` falls, and keeps them quiet on the edges around it.
+If ``bist_en`` is still high when the reset ends, BIST is entered again. For
+the first three edges after power-up the macros' BIST enable is unknown,
+while every memory enable is already low.
 
 Verification
 ------------
@@ -558,13 +568,15 @@ in Verilator as well.
      - entry while a core reads every memory, writes and reads of every select
        and half, the half mask, write-through, the two-cycle spacing, the read
        latency, selects above 7, exit with a request on the pins as
-       ``bist_en`` falls, entry and exit under a request on every cycle, and
-       contents kept across exit. A monitor checks every memory for accesses
+       ``bist_en`` falls, entry and exit under a request on every cycle,
+       ``rst_n`` in BIST mode under a request on every cycle, and contents
+       kept across exit. A monitor checks every memory for accesses
        on the two edges before, at and after each BIST enable change, beside
        the wrappers' own assertions.
 
 The core in the testbench ignores its reset and is held off by ``mem_hold``
-alone. The wrappers' check registers have no reset and are set to zero at
+alone, except in the ``rst_n`` run, where it is in reset as the real units
+are. The wrappers' check registers have no reset and are set to zero at
 the start, because they would otherwise read as a BIST enable change at the
 first clock edge.
 
@@ -610,9 +622,9 @@ the synthesis timing report, without wires.
      - 0.57
      - write pointer to the write pointer, through the room count
    * - ``nwl_bist``
-     - 692
+     - 696
      - 151
-     - 12,514
+     - 12,532
      - 0.78
      - macro read data through the mux to ``bist_rdata``
 

@@ -216,6 +216,7 @@ module control_tb;
   nwl_bist u_bist (
     .clk             (clk),
     .rst_n           (bist_rst_n),
+    .rst_n_sync      (bist_rst_n_sync),
     .scan_en         (1'b0),
     .bist_en         (bist_en),
     .bist_sel        (bist_sel),
@@ -253,15 +254,18 @@ module control_tb;
   );
 
   // read traffic of a core, forced off by mem_hold as in the top; it ignores
-  // the core reset, so that mem_hold alone must keep the macro rule
-  logic [9:0] core_request = '0;
-  logic [7:0] core_addr    = '0;
+  // the core reset, so that mem_hold alone must keep the macro rule, except
+  // in the run that resets the block in BIST mode
+  logic [9:0] core_request     = '0;
+  logic [7:0] core_addr        = '0;
+  logic       core_obeys_reset = 1'b0;
+  logic       core_started     = 1'b0;
   logic [9:0] core_men;
 
-  assign core_men = core_request & {10{~mem_hold}};
+  assign core_men = core_request & {10{~mem_hold & (core_rst_n | ~core_obeys_reset)}};
 
   always @(posedge clk) begin
-    core_request <= 10'($urandom);
+    core_request <= core_started ? 10'($urandom) : 10'd0;
     core_addr    <= 8'($urandom);
   end
 
@@ -376,8 +380,10 @@ module control_tb;
   assign any_access = (|core_men) | (|hist_bist_a_men) | (|hist_bist_b_men)
                     | (|cbuf_bist_men) | ctx_bist_men | sss_bist_men;
 
+  // the BIST enable is cleared by the synchronous reset copy, so it is
+  // unknown for the first edges after power-up
   always @(posedge clk) begin
-    if (mem_bist_en !== bist_en_seen) begin
+    if (!$isunknown(mem_bist_en) && mem_bist_en !== bist_en_seen) begin
       bist_changes++;
       check(!any_access && !any_access_q, "memory access next to a BIST enable change");
       check(!any_access_qq, "memory access two edges before a BIST enable change");
@@ -385,8 +391,9 @@ module control_tb;
     end
     if (bist_changed)
       check(!any_access, "memory access on the edge after a BIST enable change");
-    bist_changed  <= (mem_bist_en !== bist_en_seen);
-    bist_en_seen  <= mem_bist_en;
+    bist_changed  <= !$isunknown(mem_bist_en) && (mem_bist_en !== bist_en_seen);
+    if (!$isunknown(mem_bist_en))
+      bist_en_seen <= mem_bist_en;
     any_access_q  <= any_access;
     any_access_qq <= any_access_q;
   end
@@ -920,6 +927,45 @@ module control_tb;
     check(!bist_active && !mem_bist_en && core_rst_n, "BIST exit under steady requests");
     check(bist_changes == changes_before + 4, "BIST enable changes under steady requests");
 
+    // rst_n in BIST mode with a read requested on every cycle: the accesses
+    // stop at once, BIST ends, and the still high bist_en enters it again
+    core_obeys_reset = 1'b1;
+    @(negedge clk);
+    bist_sel  <= 4'd4;
+    bist_addr <= 8'd37;
+    bist_men  <= 1'b1;
+    bist_ren  <= 1'b1;
+    bist_en   <= 1'b1;
+    repeat (12)
+      @(negedge clk);
+    check(mem_bist_en, "BIST not entered before the reset");
+    check(bist_rdata == pattern(4, 1, 37, 1), "steady reads before the reset");
+    #1;
+    rst_n_pin = 1'b0;
+    #0.5;
+    check(cbuf_bist_men == 4'd0 && !mem_bist_ren, "BIST access not stopped at once by rst_n");
+    check(bist_rdata == 32'd0, "read data not cleared by rst_n");
+    repeat (2)
+      @(negedge clk);
+    check(mem_bist_en, "macros left BIST before the synchronous reset copy");
+    @(negedge clk);
+    check(!mem_bist_en && bist_active, "macros not out of BIST at the third edge of rst_n");
+    @(negedge clk);
+    check(!bist_active, "BIST hold not ended by rst_n");
+    rst_n_pin = 1'b1;
+    repeat (12)
+      @(negedge clk);
+    check(mem_bist_en && bist_active, "BIST not entered again after rst_n");
+    check(bist_rdata == pattern(4, 1, 37, 1), "steady reads after the reset");
+    bist_en <= 1'b0;
+    repeat (12)
+      @(negedge clk);
+    bist_men <= 1'b0;
+    bist_ren <= 1'b0;
+    check(!mem_bist_en && !bist_active && core_rst_n, "BIST exit after rst_n");
+    check(bist_changes == changes_before + 8, $sformatf("%0d BIST enable changes after rst_n", bist_changes - changes_before));
+    core_obeys_reset = 1'b0;
+
     // contents survive the exit, and the late write was ignored
     bist_en <= 1'b1;
     repeat (12)
@@ -946,6 +992,7 @@ module control_tb;
     rst_n_pin   = 1'b1;
     aresetn_pin = 1'b1;
     @(negedge aclk);
+    core_started = 1'b1;
 
     // no control output unknown after reset
     check(!$isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,

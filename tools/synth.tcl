@@ -1,0 +1,42 @@
+lassign $argv out_dir sdc_file threads
+set sources [lrange $argv 3 end]
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+set_thread_count $threads
+
+# slow corner, macros last
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# wires from the process, not a wire load model
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef -library $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# the clock gates stay as instantiated; no new ones, and no probe or hold cells
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# Registers keep their names, values and polarity, including constant and duplicate ones, because the
+# sign-off RTL check and the equivalence check pair them with the RTL by name.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top jet_nwl $sources
+read_sdc -read_dir /opt/signoff $sdc_file
+
+synthesize -stages $out_dir/stages
+write_netlist $out_dir/jet_nwl.v
+write_register_record $out_dir/registers.tsv
+
+report_cell_usage > $out_dir/cells.rpt
+report_design_area > $out_dir/area.rpt
+report_results > $out_dir/results.rpt
+report_checks -path_count 20 > $out_dir/paths.rpt

@@ -44,7 +44,7 @@ module nwl_sram_1p256x32 (
   end
 
   always_ff @(posedge clk) begin
-    if (bist_en !== bist_en_q)
+    if (bist_en != bist_en_q)
       assert (!(men | bist_men | access_q));
   end
 

@@ -45,7 +45,7 @@ module nwl_sram_1p64x64 (
   end
 
   always_ff @(posedge clk) begin
-    if (bist_en !== bist_en_q)
+    if (bist_en != bist_en_q)
       assert (!(men | bist_men | access_q));
   end
 

@@ -68,7 +68,7 @@ module nwl_sram_2p256x32 (
   end
 
   always_ff @(posedge clk) begin
-    if (bist_en !== bist_en_q)
+    if (bist_en != bist_en_q)
       assert (!(a_men | b_men | bist_a_men | bist_b_men | access_q));
   end
 

@@ -215,47 +215,11 @@ module nwl_fft16 (
     p1a_exponent <= 4'(n2 * k1);
   end
 
-  // scale and fetch the twiddle, exp(+j 2 pi e / 16) in Q2.14
-  logic signed [15:0] twiddle_re;
-  logic signed [15:0] twiddle_im;
+  // scale to 16 bits
   logic signed [15:0] p1b_re;
   logic signed [15:0] p1b_im;
-  logic signed [15:0] p1b_twiddle_re;
-  logic signed [15:0] p1b_twiddle_im;
+  logic [3:0]         p1b_exponent;
   logic               p1b_clk;
-
-  always_comb begin
-    case (p1a_exponent)
-      4'd1: begin
-        twiddle_re = 16'sd15137;
-        twiddle_im = 16'sd6270;
-      end
-      4'd2: begin
-        twiddle_re = 16'sd11585;
-        twiddle_im = 16'sd11585;
-      end
-      4'd3: begin
-        twiddle_re = 16'sd6270;
-        twiddle_im = 16'sd15137;
-      end
-      4'd4: begin
-        twiddle_re = 16'sd0;
-        twiddle_im = 16'sd16384;
-      end
-      4'd6: begin
-        twiddle_re = -16'sd11585;
-        twiddle_im = 16'sd11585;
-      end
-      4'd9: begin
-        twiddle_re = -16'sd15137;
-        twiddle_im = -16'sd6270;
-      end
-      default: begin
-        twiddle_re = 16'sd16384;
-        twiddle_im = 16'sd0;
-      end
-    endcase
-  end
 
   nwl_clock_gate u_p1b_gate (
     .clk         (clk),
@@ -265,18 +229,47 @@ module nwl_fft16 (
   );
 
   always_ff @(posedge p1b_clk) begin
-    p1b_re         <= saturate_quarter(p1a_re);
-    p1b_im         <= saturate_quarter(p1a_im);
-    p1b_twiddle_re <= twiddle_re;
-    p1b_twiddle_im <= twiddle_im;
+    p1b_re       <= saturate_quarter(p1a_re);
+    p1b_im       <= saturate_quarter(p1a_im);
+    p1b_exponent <= p1a_exponent;
   end
 
-  // twiddle products
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
+  // twiddle exp(+j 2 pi e / 16) in Q2.14 by constant multipliers: e = 1 is
+  // 15137 + 6270j, and e = 3 and 9 use it on swapped inputs or with the sign
+  // turned after it; e = 2 and 6 are 11585 (1 + j) times 1 or j; e = 0 and 4
+  // are shifts
+  logic               swap;
+  logic               diagonal;
+  logic signed [15:0] u_re;
+  logic signed [15:0] u_im;
+  logic signed [16:0] u_sum;
+  logic signed [16:0] u_diff;
+  logic signed [31:0] rotated_re;
+  logic signed [31:0] rotated_im;
+  logic signed [31:0] p1c_re;
+  logic signed [31:0] p1c_im;
+  logic [3:0]         p1c_exponent;
   logic               p1c_clk;
+
+  assign swap             = (p1b_exponent == 4'd3);
+  assign diagonal         = (p1b_exponent == 4'd2) | (p1b_exponent == 4'd6);
+  assign u_re             = swap ? p1b_im : p1b_re;
+  assign u_im             = swap ? p1b_re : p1b_im;
+  assign u_sum            = 17'(u_re) + 17'(u_im);
+  assign u_diff           = 17'(u_re) - 17'(u_im);
+
+  always_comb begin
+    if (diagonal) begin
+      rotated_re = 32'sd11585 * 32'(u_diff);
+      rotated_im = 32'sd11585 * 32'(u_sum);
+    end else if ((p1b_exponent == 4'd0) | (p1b_exponent == 4'd4)) begin
+      rotated_re = 32'(u_re) <<< 14;
+      rotated_im = 32'(u_im) <<< 14;
+    end else begin
+      rotated_re = 32'sd15137 * 32'(u_re) - 32'sd6270 * 32'(u_im);
+      rotated_im = 32'sd6270 * 32'(u_re) + 32'sd15137 * 32'(u_im);
+    end
+  end
 
   nwl_clock_gate u_p1c_gate (
     .clk         (clk),
@@ -286,10 +279,9 @@ module nwl_fft16 (
   );
 
   always_ff @(posedge p1c_clk) begin
-    product_rr <= p1b_re * p1b_twiddle_re;
-    product_ii <= p1b_im * p1b_twiddle_im;
-    product_ri <= p1b_re * p1b_twiddle_im;
-    product_ir <= p1b_im * p1b_twiddle_re;
+    p1c_re       <= rotated_re;
+    p1c_im       <= rotated_im;
+    p1c_exponent <= p1b_exponent;
   end
 
   // pass 1 results, indexed {n2, k1}
@@ -297,8 +289,27 @@ module nwl_fft16 (
   logic [15:0] y_re;
   logic [15:0] y_im;
 
-  assign y_re = round_twiddle(product_rr - product_ii);
-  assign y_im = round_twiddle(product_ri + product_ir);
+  always_comb begin
+    case (p1c_exponent)
+      4'd3: begin
+        y_re = round_twiddle(-p1c_re);
+        y_im = round_twiddle(p1c_im);
+      end
+      4'd4,
+      4'd6: begin
+        y_re = round_twiddle(-p1c_im);
+        y_im = round_twiddle(p1c_re);
+      end
+      4'd9: begin
+        y_re = round_twiddle(-p1c_re);
+        y_im = round_twiddle(-p1c_im);
+      end
+      default: begin
+        y_re = round_twiddle(p1c_re);
+        y_im = round_twiddle(p1c_im);
+      end
+    endcase
+  end
 
   for (genvar word = 0; word < 16; word++) begin : g_y
     logic        y_clk;

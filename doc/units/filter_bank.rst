@@ -185,7 +185,11 @@ The FFT input store holds 16 words and is written four at a time from the
 branch registers at *T* + 13 and *T* + 21. Pass 1 issues one output a cycle
 from *T* + 13, *n*\ :sub:`2` major, so the butterflies over branches 0, 1, 4
 and 5 run while group 1 is still accumulating. Each pass 1 output takes four
-stages (sum, scaling and twiddle, products, rounding) into a 16-word store.
+stages (sum, scaling, twiddle, rounding) into a 16-word store. The twiddle
+stage multiplies by constants: 15137 and 6270 for *e* = 1, on swapped inputs
+for *e* = 3 and with the sign turned afterwards for *e* = 9, 11585 on the sum
+and difference of I and Q for *e* = 2 and 6, and shifts for *e* = 0 and 4. The
+products are exact, so the result equals the general complex product.
 Pass 2 starts the cycle after pass 1 issues its last output and reads bin *k*
 in cycle *T* + 29 + *k*. Bin 0 needs *y*\ [3][0], which is written at
 *T* + 29, and each later bin finds its inputs one cycle ahead.
@@ -535,11 +539,11 @@ expected.
      - 0.02
      - pipeline tag through the operand select and a 12 by 16 multiplier
    * - ``nwl_fft16``
-     - 8,036
-     - 1,344
-     - 130,399
-     - 0.08
-     - pass 2 counter through the store read and the butterfly sum
+     - 6,502
+     - 1,269
+     - 113,543
+     - 0.09
+     - pass 1 counter through the store read and the butterfly sum
    * - ``nwl_bin_out``
      - 81
      - 74
@@ -547,12 +551,13 @@ expected.
      - 2.42
      - port register to output
    * - total
-     - 19,115
-     - 2,746
-     - 292,086
+     - 17,581
+     - 2,671
+     - 275,230
      -
      -
 
 The same runs with a 5% late derate still met the clock (0.11 ns spare in
-``nwl_pfb``, 0.13 ns in ``nwl_fft16``). The eight MAC multipliers take about
-6,300 cells and the four twiddle multipliers about 3,800.
+``nwl_pfb``, 0.06 ns in ``nwl_fft16``). The eight MAC multipliers take about
+6,300 cells. General multipliers for the twiddles took 1,534 cells more than
+the constant multipliers.

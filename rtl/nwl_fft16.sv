@@ -79,8 +79,9 @@ module nwl_fft16 (
       round_twiddle = shifted[15:0];
   endfunction
 
-  // input store, written four words at a time; a quad not written since
-  // reset holds the branches of hop 0, which see only zero history
+  // Input store, written four words at a time. A quad not written since
+  // reset reads as zero, because it stands for branches of hop 0 that were
+  // never computed and see only zero history.
   logic [31:0] x_store [16];
   logic [3:0]  quad_written;
 
@@ -234,10 +235,10 @@ module nwl_fft16 (
     p1b_exponent <= p1a_exponent;
   end
 
-  // twiddle exp(+j 2 pi e / 16) in Q2.14 by constant multipliers: e = 1 is
-  // 15137 + 6270j, and e = 3 and 9 use it on swapped inputs or with the sign
-  // turned after it; e = 2 and 6 are 11585 (1 + j) times 1 or j; e = 0 and 4
-  // are shifts
+  // Twiddles exp(+j 2 pi e / 16) in Q2.14 are applied by constant
+  // multipliers. e = 1 is 15137 + 6270j, which e = 3 uses on swapped inputs
+  // and e = 9 with both signs turned. e = 2 and 6 are 11585 (1 + j) turned by
+  // 1 or j, and e = 0 and 4 are shifts.
   logic               swap;
   logic               diagonal;
   logic signed [15:0] u_re;

@@ -357,9 +357,9 @@ module nwl_pfb (
     end
   end
 
-  // branch p of hop m goes to FFT input p, or p + 8 on odd hops; groups 2
-  // and 3 belong to the next hop, so every group of one event shares the
-  // event's parity in bit 3
+  // Branch p of hop m goes to FFT input p, or p + 8 on odd hops. Groups 2
+  // and 3 belong to the next hop and hold branches 8 to 15, so bit 3 is the
+  // event's own parity for every group.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       br_valid <= 1'b0;

@@ -15,8 +15,8 @@ LATENCY = 49
 
 
 def design_prototype():
-    # windowed sinc for 16 channels at 2x oversampling, cut off at half the
-    # channel spacing; pure Python so that every machine rounds the same way
+    # Blackman-windowed sinc cut off at half the channel spacing, in plain
+    # Python so that every machine rounds it alike
     length = BRANCHES * TAPS
     centre = (length - 1) / 2
     taps = []
@@ -70,7 +70,7 @@ def rotate(value, exponent):
 
 
 def fft16(x):
-    # radix-4, two passes; pass 1 is indexed [n2][k1]
+    # radix 4 in two passes, pass 1 indexed [n2][k1]
     y = [[None] * 4 for _ in range(4)]
     for n2 in range(4):
         for k1 in range(4):
@@ -98,7 +98,7 @@ class FilterBank:
         self.count = 0
 
     def branches(self):
-        # history[0] is the hop's last sample; unwritten history is zero
+        # history[0] is the hop's last sample, and unwritten history is zero
         out = []
         for p in range(BRANCHES):
             acc_i = 0

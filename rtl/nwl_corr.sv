@@ -378,7 +378,6 @@ module nwl_corr #(
 
   logic [NUM_LANES-1:0][33:0] window;
   logic [NUM_LANES-1:0][33:0] preload;
-  logic [5:0]                 window_reference;
   logic                       window_gclk;
   logic                       preload_gclk;
 
@@ -390,7 +389,6 @@ module nwl_corr #(
   );
 
   always_ff @(posedge window_gclk) begin
-    window_reference <= reference;
     if (s2_first)
       window <= preload;
     else begin
@@ -415,18 +413,15 @@ module nwl_corr #(
   end
 
   logic s3_compute;
-  logic s3_first;
   logic s3_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_compute <= 1'b0;
-      s3_first <= 1'b0;
       s3_last <= 1'b0;
     end
     else if (capture_en) begin
       s3_compute <= s2_first || s2_shift;
-      s3_first <= s2_first;
       s3_last <= s2_shift && s2_tau == 6'd63;
     end
   end
@@ -437,15 +432,17 @@ module nwl_corr #(
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     nwl_corr_lane u_lane (
-      .clk        (clk),
-      .scan_en    (scan_en),
-      .enable     (capture_en & s3_compute),
-      .first      (s3_first),
-      .sum        (window[lane][33:17]),
-      .difference (window[lane][16:0]),
-      .signs      (window_reference),
-      .acc_re     (acc_re[lane]),
-      .acc_im     (acc_im[lane])
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .capture_en     (capture_en),
+      .load_reference (s2_first | s2_shift),
+      .first_next     (s2_first),
+      .signs_next     (reference),
+      .enable         (capture_en & s3_compute),
+      .sum            (window[lane][33:17]),
+      .difference     (window[lane][16:0]),
+      .acc_re         (acc_re[lane]),
+      .acc_im         (acc_im[lane])
     );
   end
 

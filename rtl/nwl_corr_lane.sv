@@ -1,14 +1,27 @@
 module nwl_corr_lane (
   input  logic               clk,
   input  logic               scan_en,
+  input  logic               capture_en,
+  input  logic               load_reference,
+  input  logic               first_next,
+  input  logic [5:0]         signs_next,
   input  logic               enable,
-  input  logic               first,
   input  logic [16:0]        sum,
   input  logic [16:0]        difference,
-  input  logic [5:0]         signs,
   output logic [2:0][23:0]   acc_re,
   output logic [2:0][23:0]   acc_im
 );
+
+  // own copy of the broadcast reference and round start, to keep their fanout inside the lane
+  logic       first;
+  logic [5:0] signs;
+
+  always_ff @(posedge clk) begin
+    if (capture_en && load_reference) begin
+      first <= first_next;
+      signs <= signs_next;
+    end
+  end
 
   logic gclk;
 

@@ -1,0 +1,697 @@
+module nwl_sss #(
+  parameter int NUM_LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        capture_en,
+
+  input  logic        pk_valid,
+  input  logic [2:0]  pk_carrier,
+  input  logic [3:0]  pk_epoch,
+  input  logic [1:0]  pk_nid2,
+  input  logic [23:0] pk_pos,
+  input  logic [23:0] pk_metric,
+
+  input  logic        mix_valid,
+  input  logic [2:0]  mix_carrier,
+  input  logic [31:0] mix_data,
+  input  logic [23:0] mix_dsn,
+  input  logic        mix_first,
+
+  input  logic [7:0]  carrier_active,
+  input  logic [7:0][3:0]  carrier_epoch,
+  input  logic [2:0]  report_enable,
+
+  output logic        sss_men,
+  output logic        sss_wen,
+  output logic        sss_ren,
+  output logic [5:0]  sss_addr,
+  output logic [63:0] sss_din,
+  input  logic [63:0] sss_dout,
+
+  output logic        sss_rpt_valid,
+  output logic [63:0] sss_rpt_data,
+  output logic [7:0][31:0] carrier_cell,
+  output logic [15:0] peak_drops
+);
+
+  localparam int NUM_CARRIERS = (NUM_LANES == 3) ? 6 : 8;
+  localparam logic [2:0] LAST_CARRIER = 3'(NUM_CARRIERS - 1);
+  localparam logic [12:0] HALF_FRAME = 13'd4800;
+  localparam logic [12:0] LEAD = 13'd70;
+  localparam logic signed [23:0] RELEASE = 24'sd111;
+  localparam logic signed [23:0] SSS_START = -24'sd69;
+
+  typedef enum logic [2:0] {
+    SCAN_IDLE,
+    SCAN_RELEASE,
+    SCAN_AGE,
+    SCAN_INSERT,
+    SCAN_ORDER,
+    SCAN_CHOOSE
+  } scan_t;
+
+  // sample stage and boundary
+  logic        sample_valid;
+  logic        sample_valid_boundary;
+  logic        dsn_seen;
+  logic [2:0]  sample_carrier;
+  logic [23:0] sample_dsn;
+  logic [31:0] sample_data;
+  logic        new_dsn;
+  logic        boundary;
+  logic [7:0]  scan_active;
+  logic [7:0][3:0] scan_epoch;
+
+  assign new_dsn = mix_valid & (~dsn_seen | (mix_dsn != sample_dsn));
+  assign boundary = capture_en & new_dsn;
+
+  logic stage_clk;
+  logic boundary_clk;
+
+  nwl_clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (capture_en & mix_valid),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  nwl_clock_gate u_gate_boundary (
+    .clk         (clk),
+    .enable      (boundary),
+    .test_enable (scan_en),
+    .gclk        (boundary_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    sample_carrier <= mix_carrier;
+    sample_dsn <= mix_dsn;
+    sample_data <= mix_data;
+  end
+
+  always_ff @(posedge boundary_clk) begin
+    scan_active <= carrier_active;
+    scan_epoch <= carrier_epoch;
+  end
+
+  // incoming peak and its copy for the scan
+  logic        incoming_valid;
+  logic [2:0]  incoming_carrier;
+  logic [3:0]  incoming_epoch;
+  logic [1:0]  incoming_nid2;
+  logic [23:0] incoming_target;
+  logic        peak_valid;
+  logic [2:0]  peak_carrier;
+  logic [3:0]  peak_epoch;
+  logic [1:0]  peak_nid2;
+  logic [23:0] peak_target;
+  logic        drop_incoming;
+
+  assign drop_incoming = capture_en & pk_valid & incoming_valid & ~new_dsn;
+
+  logic incoming_clk;
+  logic snapshot_clk;
+
+  nwl_clock_gate u_gate_incoming (
+    .clk         (clk),
+    .enable      (capture_en & pk_valid),
+    .test_enable (scan_en),
+    .gclk        (incoming_clk)
+  );
+
+  nwl_clock_gate u_gate_snapshot (
+    .clk         (clk),
+    .enable      (boundary & incoming_valid),
+    .test_enable (scan_en),
+    .gclk        (snapshot_clk)
+  );
+
+  always_ff @(posedge incoming_clk) begin
+    incoming_carrier <= pk_carrier;
+    incoming_epoch <= pk_epoch;
+    incoming_nid2 <= pk_nid2;
+    incoming_target <= pk_pos + 24'd4800;
+  end
+
+  always_ff @(posedge snapshot_clk) begin
+    peak_carrier <= incoming_carrier;
+    peak_epoch <= incoming_epoch;
+    peak_nid2 <= incoming_nid2;
+    peak_target <= incoming_target;
+  end
+
+  // capture state
+  scan_t       scan_state;
+  logic [3:0]  scan_count;
+  logic [2:0]  scan_carrier;
+  logic [2:0]  last_carrier;
+  logic        busy;
+  logic        discard;
+  logic        complete;
+  logic        armed;
+  logic [2:0]  cap_carrier;
+  logic [1:0]  cap_nid2;
+  logic [3:0]  cap_epoch;
+  logic [23:0] cap_target;
+  logic signed [23:0] cap_offset;
+
+  assign cap_offset = sample_dsn - cap_target;
+
+  // release of the finished capture
+  logic detect_done;
+  logic detect_found;
+  logic [7:0] detect_nid1;
+  logic detect_subframe;
+  logic [8:0] detect_metric;
+  logic cap_live;
+  logic release_now;
+  logic release_ok;
+  logic abort_now;
+  logic abort_idle;
+
+  assign cap_live = scan_active[cap_carrier] & (scan_epoch[cap_carrier] == cap_epoch);
+  assign release_now = (scan_state == SCAN_RELEASE) & busy & (cap_offset >= RELEASE);
+  assign release_ok = release_now & ~discard & complete & detect_done & detect_found & cap_live;
+  assign abort_now = (scan_state == SCAN_RELEASE) & busy & ~release_now & ~cap_live;
+  assign abort_idle = abort_now & (cap_offset <= SSS_START);
+
+  // pending table, two entries and the last served position per carrier
+  logic        slot_valid [8][3];
+  logic [1:0]  slot_nid2 [8][3];
+  logic [12:0] slot_target [8][3];
+  logic [3:0]  slot_epoch [8];
+  logic        work_valid [3];
+  logic [1:0]  work_nid2 [3];
+  logic [12:0] work_target [3];
+  logic [12:0] work_rel [3];
+  logic        served_match [2];
+  logic        later;
+
+  // ageing of the slot under scan
+  logic        age_same;
+  logic        age_valid [3];
+  logic [12:0] age_rel [3];
+  logic        age_move [3];
+
+  assign age_same = scan_active[scan_carrier] & (scan_epoch[scan_carrier] == slot_epoch[scan_carrier]);
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      age_valid[r] = slot_valid[scan_carrier][r] & age_same;
+      age_rel[r] = slot_target[scan_carrier][r] - sample_dsn[12:0];
+      age_move[r] = age_valid[r] & (age_rel[r] < LEAD);
+    end
+  end
+
+  // peak insertion
+  logic [23:0] insert_rel;
+  logic [23:0] insert_cap_diff;
+  logic        insert_ok;
+  logic        insert_cap_match;
+  logic        insert_entry_match [2];
+  logic        insert_fill [2];
+  logic        drop_table;
+
+  function automatic logic near13(input logic [12:0] a, input logic [12:0] b);
+    logic [12:0] diff;
+    diff = a - b + 13'd2;
+    return diff <= 13'd4;
+  endfunction
+
+  assign insert_rel = peak_target - sample_dsn;
+  assign insert_cap_diff = peak_target - cap_target + 24'd2;
+  assign insert_ok = (scan_state == SCAN_INSERT) & peak_valid & (peak_carrier == scan_carrier)
+                   & scan_active[scan_carrier] & (scan_epoch[scan_carrier] == peak_epoch)
+                   & (insert_rel >= 24'd70) & (insert_rel < 24'd4870);
+  assign insert_cap_match = busy & (cap_carrier == scan_carrier) & (cap_nid2 == peak_nid2)
+                          & (insert_cap_diff <= 24'd4);
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      insert_entry_match[r] = work_valid[r] & (work_nid2[r] == peak_nid2) & near13(insert_rel[12:0], work_rel[r]);
+    end
+  end
+
+  logic insert_new;
+  assign insert_new = insert_ok & ~insert_cap_match & ~insert_entry_match[0] & ~insert_entry_match[1];
+  assign insert_fill[0] = insert_new & ~work_valid[0];
+  assign insert_fill[1] = insert_new & work_valid[0] & ~work_valid[1];
+  assign drop_table = insert_new & work_valid[0] & work_valid[1];
+
+  // order of the two entries
+  function automatic logic same_position(input logic [12:0] a, input logic [12:0] b);
+    logic signed [13:0] diff;
+    diff = $signed({1'b0, a}) - $signed({1'b0, b});
+    if (diff < 0)
+      diff = diff + 14'sd4800;
+    return (diff >= 0) && ((diff <= 14'sd2) || ((diff >= 14'sd4798) && (diff <= 14'sd4799)));
+  endfunction
+
+  // choice of the next capture
+  logic choose_any;
+  logic choose_pick;
+  logic arm;
+
+  assign choose_any = work_valid[0] | work_valid[1];
+  always_comb begin
+    if (work_valid[0] != work_valid[1])
+      choose_pick = work_valid[1];
+    else if (served_match[0] != served_match[1])
+      choose_pick = served_match[0];
+    else
+      choose_pick = later;
+  end
+  assign arm = (scan_state == SCAN_CHOOSE) & ~busy & ~armed & choose_any;
+
+  logic [1:0]  pick_nid2;
+  logic [12:0] pick_target;
+  logic [12:0] pick_rel;
+
+  assign pick_nid2 = choose_pick ? work_nid2[1] : work_nid2[0];
+  assign pick_target = choose_pick ? work_target[1] : work_target[0];
+  assign pick_rel = choose_pick ? work_rel[1] : work_rel[0];
+
+  logic [2:0] next_carrier;
+  assign next_carrier = (scan_carrier == LAST_CARRIER) ? 3'd0 : scan_carrier + 3'd1;
+
+  // scan sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_state <= SCAN_IDLE;
+      scan_count <= 4'd0;
+      scan_carrier <= 3'd0;
+      last_carrier <= LAST_CARRIER;
+      busy <= 1'b0;
+      discard <= 1'b0;
+      armed <= 1'b0;
+      served_match[0] <= 1'b0;
+      served_match[1] <= 1'b0;
+      later <= 1'b0;
+    end else if (capture_en) begin
+      if (mix_valid & new_dsn) begin
+        assert (scan_state == SCAN_IDLE)
+          else $error("sss: decimated sample %0d starts before the last scan ended", mix_dsn);
+      end
+      case (scan_state)
+        SCAN_IDLE: begin
+          if (sample_valid_boundary)
+            scan_state <= SCAN_RELEASE;
+        end
+        SCAN_RELEASE: begin
+          if (release_now) begin
+            assert (discard | ~complete | detect_done)
+              else $error("sss: capture released before its detection finished");
+            busy <= 1'b0;
+          end
+          if (abort_idle)
+            busy <= 1'b0;
+          else if (abort_now)
+            discard <= 1'b1;
+          armed <= 1'b0;
+          scan_count <= 4'd1;
+          scan_carrier <= (last_carrier == LAST_CARRIER) ? 3'd0 : last_carrier + 3'd1;
+          scan_state <= SCAN_AGE;
+        end
+        SCAN_AGE: begin
+          scan_state <= SCAN_INSERT;
+        end
+        SCAN_INSERT: begin
+          scan_state <= SCAN_ORDER;
+        end
+        SCAN_ORDER: begin
+          for (int r = 0; r < 2; r++) begin
+            served_match[r] <= work_valid[2] & work_valid[r] & (work_nid2[2] == work_nid2[r])
+                             & same_position(work_rel[r], work_rel[2]);
+          end
+          later <= work_rel[1] < work_rel[0];
+          scan_state <= SCAN_CHOOSE;
+        end
+        SCAN_CHOOSE: begin
+          if (arm) begin
+            busy <= 1'b1;
+            discard <= 1'b0;
+            armed <= 1'b1;
+            last_carrier <= scan_carrier;
+          end
+          if (scan_count == 4'(NUM_CARRIERS)) begin
+            scan_state <= SCAN_IDLE;
+          end else begin
+            scan_count <= scan_count + 4'd1;
+            scan_carrier <= next_carrier;
+            scan_state <= SCAN_AGE;
+          end
+        end
+        default: begin
+          scan_state <= SCAN_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // working copy of the slot under scan
+  logic work_clk;
+
+  nwl_clock_gate u_gate_work (
+    .clk         (clk),
+    .enable      (capture_en & ((scan_state == SCAN_AGE) | (scan_state == SCAN_INSERT))),
+    .test_enable (scan_en),
+    .gclk        (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    if (scan_state == SCAN_AGE) begin
+      for (int r = 0; r < 3; r++) begin
+        work_valid[r] <= age_valid[r];
+        work_nid2[r] <= slot_nid2[scan_carrier][r];
+        work_target[r] <= age_move[r] ? slot_target[scan_carrier][r] + HALF_FRAME : slot_target[scan_carrier][r];
+        work_rel[r] <= age_move[r] ? age_rel[r] + HALF_FRAME : age_rel[r];
+      end
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (insert_fill[r]) begin
+          work_valid[r] <= 1'b1;
+          work_nid2[r] <= peak_nid2;
+          work_target[r] <= peak_target[12:0];
+          work_rel[r] <= insert_rel[12:0];
+        end
+      end
+    end
+  end
+
+  // slots written back at the end of their turn
+  for (genvar c = 0; c < 8; c++) begin : g_slot
+    logic slot_clk;
+
+    nwl_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (capture_en & (scan_state == SCAN_CHOOSE) & (scan_carrier == 3'(c))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    logic        valid_q [3];
+    logic [1:0]  nid2_q [3];
+    logic [12:0] target_q [3];
+    logic [3:0]  epoch_q;
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q[0] <= 1'b0;
+        valid_q[1] <= 1'b0;
+        valid_q[2] <= 1'b0;
+      end else begin
+        valid_q[0] <= work_valid[0] & ~(arm & ~choose_pick);
+        valid_q[1] <= work_valid[1] & ~(arm & choose_pick);
+        valid_q[2] <= arm | work_valid[2];
+      end
+    end
+
+    always_ff @(posedge slot_clk) begin
+      epoch_q <= scan_epoch[c];
+      nid2_q[0] <= work_nid2[0];
+      nid2_q[1] <= work_nid2[1];
+      nid2_q[2] <= arm ? pick_nid2 : work_nid2[2];
+      target_q[0] <= work_target[0];
+      target_q[1] <= work_target[1];
+      target_q[2] <= arm ? pick_target : work_target[2];
+    end
+
+    assign slot_valid[c] = valid_q;
+    assign slot_nid2[c] = nid2_q;
+    assign slot_target[c] = target_q;
+    assign slot_epoch[c] = epoch_q;
+  end
+
+  // armed capture
+  logic capture_clk;
+
+  nwl_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (capture_en & arm),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    cap_carrier <= scan_carrier;
+    cap_nid2 <= pick_nid2;
+    cap_epoch <= scan_epoch[scan_carrier];
+    cap_target <= sample_dsn + {11'd0, pick_rel};
+  end
+
+  // sample stage control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_valid_boundary <= 1'b0;
+      dsn_seen <= 1'b0;
+      incoming_valid <= 1'b0;
+      peak_valid <= 1'b0;
+    end else if (capture_en) begin
+      sample_valid <= mix_valid;
+      sample_valid_boundary <= mix_valid & new_dsn;
+      if (mix_valid)
+        dsn_seen <= 1'b1;
+      if (mix_valid & new_dsn)
+        peak_valid <= incoming_valid;
+      if (pk_valid)
+        incoming_valid <= 1'b1;
+      else if (mix_valid & new_dsn)
+        incoming_valid <= 1'b0;
+    end
+  end
+
+  // capture writes, the PSS half by read-modify-write
+  logic        capture_hit;
+  logic [23:0] sss_index;
+  logic        sss_hit;
+  logic        pss_hit;
+  logic [1:0]  rmw_state;
+  logic [31:0] hold_data;
+  logic [5:0]  hold_index;
+  logic [63:0] read_q;
+  logic        detect_start;
+
+  assign capture_hit = sample_valid & busy & ~complete & (sample_carrier == cap_carrier);
+  assign sss_index = cap_offset + 24'd69;
+  assign sss_hit = capture_hit & (sss_index < 24'd64);
+  assign pss_hit = capture_hit & (cap_offset >= 0) & (cap_offset < 24'sd64);
+  assign detect_start = (rmw_state == 2'd3) & (hold_index == 6'd63);
+
+  logic hold_clk;
+
+  nwl_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (capture_en & pss_hit),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= sample_data;
+    hold_index <= cap_offset[5:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rmw_state <= 2'd0;
+      complete <= 1'b0;
+    end else if (capture_en) begin
+      if (pss_hit)
+        rmw_state <= 2'd1;
+      else if (rmw_state != 2'd0)
+        rmw_state <= rmw_state + 2'd1;
+      if (arm)
+        complete <= 1'b0;
+      else if (detect_start)
+        complete <= 1'b1;
+    end
+  end
+
+  // memory port
+  logic        detect_mem_valid;
+  logic        detect_mem_write;
+  logic [5:0]  detect_mem_addr;
+  logic [63:0] detect_mem_data;
+  logic        cmd_valid;
+  logic        cmd_write;
+  logic [5:0]  cmd_addr;
+  logic [63:0] cmd_data;
+
+  always_comb begin
+    cmd_valid = 1'b1;
+    cmd_write = 1'b1;
+    cmd_addr = detect_mem_addr;
+    cmd_data = detect_mem_data;
+    if (detect_mem_valid) begin
+      cmd_write = detect_mem_write;
+    end else if (sss_hit) begin
+      cmd_addr = sss_index[5:0];
+      cmd_data = {32'd0, sample_data};
+    end else if (pss_hit) begin
+      cmd_write = 1'b0;
+      cmd_addr = cap_offset[5:0];
+    end else if (rmw_state == 2'd3) begin
+      cmd_addr = hold_index;
+      cmd_data = {hold_data, read_q[31:0]};
+    end else begin
+      cmd_valid = 1'b0;
+      cmd_write = 1'b0;
+    end
+  end
+
+  logic mem_men;
+  logic mem_wen;
+  logic mem_ren;
+  logic read_pending;
+  logic command_clk;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_men <= 1'b0;
+      mem_wen <= 1'b0;
+      mem_ren <= 1'b0;
+      sss_addr <= 6'd0;
+      read_pending <= 1'b0;
+    end else if (capture_en) begin
+      mem_men <= cmd_valid;
+      mem_wen <= cmd_valid & cmd_write;
+      mem_ren <= cmd_valid & ~cmd_write;
+      if (cmd_valid)
+        sss_addr <= cmd_addr;
+      read_pending <= mem_men & mem_ren;
+    end
+  end
+
+  nwl_clock_gate u_gate_command (
+    .clk         (clk),
+    .enable      (capture_en & cmd_valid & cmd_write),
+    .test_enable (scan_en),
+    .gclk        (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    sss_din <= cmd_data;
+  end
+
+  // read data registered straight from the macro
+  nwl_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (capture_en & read_pending),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_q <= sss_dout;
+  end
+
+  assign sss_men = mem_men & capture_en;
+  assign sss_wen = mem_wen & capture_en;
+  assign sss_ren = mem_ren & capture_en;
+
+  nwl_sss_detect u_detect (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .capture_en (capture_en),
+    .start      (detect_start),
+    .clear      (release_now | abort_idle),
+    .nid2       (cap_nid2),
+    .read_data  (read_q),
+    .mem_valid  (detect_mem_valid),
+    .mem_write  (detect_mem_write),
+    .mem_addr   (detect_mem_addr),
+    .mem_data   (detect_mem_data),
+    .done       (detect_done),
+    .found      (detect_found),
+    .nid1       (detect_nid1),
+    .subframe   (detect_subframe),
+    .metric     (detect_metric)
+  );
+
+  // report
+  logic       report_pending;
+  logic [8:0] identity;
+
+  assign identity = {detect_nid1, 1'b0} + {1'b0, detect_nid1} + {7'd0, cap_nid2};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      report_pending <= 1'b0;
+    else if (capture_en)
+      report_pending <= release_ok & report_enable[1];
+  end
+
+  assign sss_rpt_valid = report_pending & capture_en;
+  assign sss_rpt_data = {4'd2, cap_carrier, cap_epoch, identity, detect_nid1, cap_nid2, detect_subframe,
+                         cap_target, detect_metric};
+
+  // cells
+  logic       cell_valid [8];
+  logic [8:0] cell_identity [8];
+  logic       cell_subframe [8];
+  logic [3:0] cell_epoch [8];
+
+  for (genvar c = 0; c < 8; c++) begin : g_cell
+    logic cell_clk;
+    logic cell_load;
+    logic cell_live;
+
+    assign cell_load = release_ok & (cap_carrier == 3'(c));
+
+    nwl_clock_gate u_gate_cell (
+      .clk         (clk),
+      .enable      (capture_en & cell_load),
+      .test_enable (scan_en),
+      .gclk        (cell_clk)
+    );
+
+    logic [8:0] identity_q;
+    logic       subframe_q;
+    logic [3:0] epoch_q;
+    logic       valid_q;
+
+    always_ff @(posedge cell_clk) begin
+      identity_q <= identity;
+      subframe_q <= detect_subframe;
+      epoch_q <= cap_epoch;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        valid_q <= 1'b0;
+      else if (capture_en & (scan_state == SCAN_RELEASE)) begin
+        if (cell_load)
+          valid_q <= 1'b1;
+        else if (~scan_active[c] | (scan_epoch[c] != epoch_q))
+          valid_q <= 1'b0;
+      end
+    end
+
+    assign cell_valid[c] = valid_q;
+    assign cell_identity[c] = identity_q;
+    assign cell_subframe[c] = subframe_q;
+    assign cell_epoch[c] = epoch_q;
+
+    // a register read sees a changed carrier at once
+    assign cell_live = cell_valid[c] & carrier_active[c] & (carrier_epoch[c] == cell_epoch[c]);
+    assign carrier_cell[c] = cell_live ? {1'b1, 15'd0, cell_epoch[c], 2'd0, cell_subframe[c], cell_identity[c]}
+                                       : 32'd0;
+  end
+
+  // dropped peaks
+  logic [16:0] drops_next;
+
+  assign drops_next = {1'b0, peak_drops} + {16'd0, drop_incoming} + {16'd0, capture_en & drop_table};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      peak_drops <= 16'd0;
+    else if (capture_en)
+      peak_drops <= drops_next[16] ? 16'hFFFF : drops_next[15:0];
+  end
+
+endmodule

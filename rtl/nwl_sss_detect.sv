@@ -1,0 +1,609 @@
+module nwl_sss_detect (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        capture_en,
+  input  logic        start,
+  input  logic        clear,
+  input  logic [1:0]  nid2,
+  input  logic [63:0] read_data,
+  output logic        mem_valid,
+  output logic        mem_write,
+  output logic [5:0]  mem_addr,
+  output logic [63:0] mem_data,
+  output logic        done,
+  output logic        found,
+  output logic [7:0]  nid1,
+  output logic        subframe,
+  output logic [8:0]  metric
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    TRANSFORM,
+    EQUALIZE,
+    CORRELATE,
+    SEARCH,
+    DIVIDE,
+    FINISHED
+  } phase_t;
+
+  phase_t      phase;
+  logic [2:0]  stage;
+  logic [5:0]  item;
+  logic [3:0]  step;
+  logic        parity;
+  logic        issuing;
+  logic [4:0]  issue_m;
+  logic [4:0]  issue_k;
+  logic [2:0]  pipe_valid;
+  logic [2:0]  pipe_negative;
+  logic [2:0]  pipe_first;
+  logic [2:0]  pipe_last;
+  logic [4:0]  result_m;
+  logic [7:0]  search_index;
+  logic        search_valid;
+
+  logic signed [15:0] twiddle_re;
+  logic signed [15:0] twiddle_im;
+  logic [63:0]        hold;
+  logic signed [16:0] diff_sss_re;
+  logic signed [16:0] diff_sss_im;
+  logic signed [16:0] diff_pss_re;
+  logic signed [16:0] diff_pss_im;
+  logic signed [16:0] op0_x;
+  logic signed [15:0] op0_y;
+  logic signed [16:0] op1_x;
+  logic signed [15:0] op1_y;
+  logic signed [32:0] prod0;
+  logic signed [32:0] prod1;
+  logic signed [33:0] acc;
+  logic signed [15:0] soft_value;
+  logic [15:0]        magnitude;
+  logic [4:0]         shift;
+  logic [20:0]        total;
+  logic signed [20:0] even_value;
+  logic [4:0]         even_m;
+  logic signed [20:0] odd_value;
+  logic [4:0]         odd_m;
+  logic [4:0]         table_m0_q;
+  logic [4:0]         table_m1_q;
+  logic [7:0]         search_index_q;
+  logic [3:0]         divide_step;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [35:0] value);
+    if (value > 36'sd32767)
+      return 16'sh7FFF;
+    if (value < -36'sd32768)
+      return 16'sh8000;
+    return value[15:0];
+  endfunction
+
+  function automatic logic [5:0] bit_reverse(input logic [5:0] value);
+    return {value[0], value[1], value[2], value[3], value[4], value[5]};
+  endfunction
+
+  // frequency index -31..-1, 1..31 to the transform's output address
+  function automatic logic [5:0] subcarrier_address(input logic [5:0] n);
+    logic [5:0] bin;
+    bin = (n <= 6'd30) ? n + 6'd33 : n - 6'd30;
+    return bit_reverse(bin);
+  endfunction
+
+  function automatic logic [4:0] mod31(input logic [5:0] value);
+    return (value >= 6'd31) ? 5'(value - 6'd31) : value[4:0];
+  endfunction
+
+  // the magnitude of -32768 is 32768, which still fits 16 unsigned bits
+  function automatic logic [15:0] magnitude16(input logic signed [15:0] value);
+    return value[15] ? 16'(-value) : 16'(value);
+  endfunction
+
+  logic running;
+  assign running = (phase != IDLE) && (phase != FINISHED);
+  assign done = (phase == FINISHED);
+
+  // butterfly addresses and twiddle
+  logic [4:0] span_mask;
+  logic [4:0] item_high;
+  logic [5:0] addr_a;
+  logic [5:0] addr_b;
+  logic [4:0] twiddle_index;
+
+  assign span_mask = 5'h1F >> stage;
+  assign item_high = item[4:0] >> (3'd5 - stage);
+  assign addr_a = ({1'b0, item_high} << (3'd6 - stage)) | {1'b0, item[4:0] & span_mask};
+  assign addr_b = addr_a | ({1'b0, span_mask} + 6'd1);
+  assign twiddle_index = (item[4:0] & span_mask) << stage;
+
+  logic signed [15:0] rom_twiddle_re;
+  logic signed [15:0] rom_twiddle_im;
+  logic signed [15:0] rom_coeff_re;
+  logic signed [15:0] rom_coeff_im;
+
+  nwl_sss_twiddle u_twiddle (
+    .index      (twiddle_index),
+    .twiddle_re (rom_twiddle_re),
+    .twiddle_im (rom_twiddle_im)
+  );
+
+  nwl_sss_coeff u_coeff (
+    .nid2     (nid2),
+    .index    (item),
+    .coeff_re (rom_coeff_re),
+    .coeff_im (rom_coeff_im)
+  );
+
+  // scrambling sequences
+  logic [4:0] s_index;
+  logic [4:0] c_index;
+  logic [4:0] z_index;
+  logic       s_negative;
+  logic       c_negative;
+  logic       z_negative;
+
+  assign s_index = mod31({1'b0, issue_k} + {1'b0, issue_m});
+  assign c_index = mod31({1'b0, item[5:1]} + {4'd0, nid2} + (item[0] ? 6'd3 : 6'd0));
+  assign z_index = mod31({1'b0, issue_k} + {3'd0, even_m[2:0]});
+
+  nwl_sss_sequence u_sequence (
+    .s_index    (s_index),
+    .c_index    (c_index),
+    .z_index    (z_index),
+    .s_negative (s_negative),
+    .c_negative (c_negative),
+    .z_negative (z_negative)
+  );
+
+  logic [4:0] table_m0;
+  logic [4:0] table_m1;
+
+  nwl_sss_index u_index (
+    .nid1 (search_index),
+    .m0   (table_m0),
+    .m1   (table_m1)
+  );
+
+  // word fields
+  logic signed [15:0] a_field [4];
+  logic signed [15:0] b_field [4];
+  logic signed [15:0] sum_field [4];
+  logic [63:0]        sum_word;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      a_field[i] = hold[16*i +: 16];
+      b_field[i] = read_data[16*i +: 16];
+      sum_field[i] = saturate16((36'(a_field[i]) + 36'(b_field[i]) + 36'sd1) >>> 1);
+    end
+  end
+
+  assign sum_word = {sum_field[3], sum_field[2], sum_field[1], sum_field[0]};
+
+  logic [15:0] sum_magnitude;
+  logic [15:0] hold_magnitude;
+
+  assign sum_magnitude = magnitude16(sum_field[0]) | magnitude16(sum_field[1])
+                       | magnitude16(sum_field[2]) | magnitude16(sum_field[3]);
+  assign hold_magnitude = magnitude16(a_field[0]) | magnitude16(a_field[1])
+                        | magnitude16(a_field[2]) | magnitude16(a_field[3]);
+
+  // rounding of the product sums
+  logic signed [15:0] round15;
+  logic signed [15:0] round14;
+  logic signed [33:0] round_half;
+  logic signed [15:0] shifted;
+  logic signed [15:0] soft_out;
+
+  assign round15 = saturate16((36'(acc) + 36'sd16384) >>> 15);
+  assign round14 = saturate16((36'(acc) + 36'sd8192) >>> 14);
+  assign round_half = (shift == 5'd0) ? 34'sd0 : 34'sd1 <<< (shift - 5'd1);
+  assign shifted = saturate16(36'(acc) >>> shift);
+  assign soft_out = c_negative ? saturate16(-36'(soft_value)) : soft_value;
+
+  // equalizer shift from the transform's output magnitude
+  logic [4:0] magnitude_bits;
+
+  always_comb begin
+    magnitude_bits = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (magnitude[i])
+        magnitude_bits = 5'(i + 1);
+    end
+  end
+
+  logic [5:0] shift_wide;
+  assign shift_wide = {magnitude_bits, 1'b0};
+
+  // correlation term
+  logic signed [20:0] term;
+  logic signed [20:0] corr_sum;
+  logic signed [20:0] corr_best;
+
+  assign term = pipe_negative[2] ? -21'(signed'(read_data[15:0])) : 21'(signed'(read_data[15:0]));
+  assign corr_sum = (pipe_first[2] ? 21'sd0 : acc[20:0]) + term;
+  assign corr_best = parity ? odd_value : even_value;
+
+  // metric division
+  logic [21:0] agree;
+  logic [3:0]  divide_bit;
+  logic signed [33:0] divide_trial;
+
+  assign agree = (even_value[20] ? 22'd0 : 22'(even_value)) + (odd_value[20] ? 22'd0 : 22'(odd_value));
+  assign divide_bit = 4'd9 - divide_step;
+  assign divide_trial = acc - (34'(total) << (divide_bit + 4'd1));
+
+  // memory commands
+  always_comb begin
+    mem_valid = 1'b0;
+    mem_write = 1'b0;
+    mem_addr = 6'd0;
+    mem_data = sum_word;
+    case (phase)
+      TRANSFORM: begin
+        if (step == 4'd0) begin
+          mem_valid = 1'b1;
+          mem_addr = addr_a;
+        end
+        if (step == 4'd1) begin
+          mem_valid = 1'b1;
+          mem_addr = addr_b;
+        end
+        if (step == 4'd4) begin
+          mem_valid = 1'b1;
+          mem_write = 1'b1;
+          mem_addr = addr_a;
+        end
+        if (step == 4'd12) begin
+          mem_valid = 1'b1;
+          mem_write = 1'b1;
+          mem_addr = addr_b;
+          mem_data = hold;
+        end
+      end
+      EQUALIZE: begin
+        if (step == 4'd0) begin
+          mem_valid = 1'b1;
+          mem_addr = subcarrier_address(item);
+        end
+        if (step == 4'd13) begin
+          mem_valid = 1'b1;
+          mem_write = 1'b1;
+          mem_addr = subcarrier_address(item);
+          mem_data = {48'd0, soft_out};
+        end
+      end
+      CORRELATE: begin
+        mem_valid = issuing;
+        mem_addr = subcarrier_address({issue_k, parity});
+      end
+      default: begin
+        mem_valid = 1'b0;
+      end
+    endcase
+  end
+
+  // control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      stage <= 3'd0;
+      item <= 6'd0;
+      step <= 4'd0;
+      parity <= 1'b0;
+      issuing <= 1'b0;
+      issue_m <= 5'd0;
+      issue_k <= 5'd0;
+      pipe_valid <= 3'd0;
+      pipe_negative <= 3'd0;
+      pipe_first <= 3'd0;
+      pipe_last <= 3'd0;
+      result_m <= 5'd0;
+      search_index <= 8'd0;
+      search_valid <= 1'b0;
+      divide_step <= 4'd0;
+    end else if (capture_en) begin
+      pipe_valid <= {pipe_valid[1:0], 1'b0};
+      pipe_negative <= {pipe_negative[1:0], s_negative ^ (parity & z_negative)};
+      pipe_first <= {pipe_first[1:0], issue_k == 5'd0};
+      pipe_last <= {pipe_last[1:0], issue_k == 5'd30};
+      search_valid <= 1'b0;
+
+      if (clear) begin
+        phase <= IDLE;
+      end else if (start) begin
+        phase <= TRANSFORM;
+        stage <= 3'd0;
+        item <= 6'd0;
+        step <= 4'd0;
+      end else begin
+        case (phase)
+          TRANSFORM: begin
+            if (step == 4'd12) begin
+              step <= 4'd0;
+              if (item == 6'd31) begin
+                item <= 6'd0;
+                if (stage == 3'd5)
+                  phase <= EQUALIZE;
+                else
+                  stage <= stage + 3'd1;
+              end else begin
+                item <= item + 6'd1;
+              end
+            end else begin
+              step <= step + 4'd1;
+            end
+          end
+
+          EQUALIZE: begin
+            if (step == 4'd13) begin
+              step <= 4'd0;
+              if (item == 6'd61) begin
+                item <= 6'd0;
+                phase <= CORRELATE;
+                parity <= 1'b0;
+                issuing <= 1'b1;
+                issue_m <= 5'd0;
+                issue_k <= 5'd0;
+                result_m <= 5'd0;
+              end else begin
+                item <= item + 6'd1;
+              end
+            end else begin
+              step <= step + 4'd1;
+            end
+          end
+
+          CORRELATE: begin
+            pipe_valid[0] <= issuing;
+            if (issuing) begin
+              if (issue_k == 5'd30) begin
+                issue_k <= 5'd0;
+                if (issue_m == 5'd30)
+                  issuing <= 1'b0;
+                else
+                  issue_m <= issue_m + 5'd1;
+              end else begin
+                issue_k <= issue_k + 5'd1;
+              end
+            end
+            if (pipe_valid[2] && pipe_last[2]) begin
+              result_m <= result_m + 5'd1;
+              if (result_m == 5'd30) begin
+                result_m <= 5'd0;
+                if (parity) begin
+                  phase <= SEARCH;
+                  search_index <= 8'd0;
+                end else begin
+                  parity <= 1'b1;
+                  issuing <= 1'b1;
+                  issue_m <= 5'd0;
+                  issue_k <= 5'd0;
+                end
+              end
+            end
+          end
+
+          SEARCH: begin
+            search_valid <= 1'b1;
+            if (search_index == 8'd167)
+              phase <= DIVIDE;
+            else
+              search_index <= search_index + 8'd1;
+            divide_step <= 4'd0;
+          end
+
+          DIVIDE: begin
+            if (search_valid) begin
+              divide_step <= 4'd0;
+            end else if (divide_step == 4'd9 || (divide_step == 4'd0 && total == 21'd0)) begin
+              phase <= FINISHED;
+            end else begin
+              divide_step <= divide_step + 4'd1;
+            end
+          end
+
+          default: begin
+            phase <= phase;
+          end
+        endcase
+      end
+    end
+  end
+
+  // datapath
+  logic dp_clk;
+
+  nwl_clock_gate u_gate_datapath (
+    .clk         (clk),
+    .enable      (capture_en & (running | start)),
+    .test_enable (scan_en),
+    .gclk        (dp_clk)
+  );
+
+  always_ff @(posedge dp_clk) begin
+    prod0 <= op0_x * op0_y;
+    prod1 <= op1_x * op1_y;
+
+    if (start) begin
+      magnitude <= 16'd0;
+    end else begin
+      case (phase)
+        TRANSFORM: begin
+          case (step)
+            4'd0: begin
+              twiddle_re <= rom_twiddle_re;
+              twiddle_im <= rom_twiddle_im;
+            end
+            4'd3: begin
+              hold <= read_data;
+            end
+            4'd4: begin
+              diff_sss_re <= 17'(a_field[0]) - 17'(b_field[0]);
+              diff_sss_im <= 17'(a_field[1]) - 17'(b_field[1]);
+              diff_pss_re <= 17'(a_field[2]) - 17'(b_field[2]);
+              diff_pss_im <= 17'(a_field[3]) - 17'(b_field[3]);
+              if (stage == 3'd5)
+                magnitude <= magnitude | sum_magnitude;
+            end
+            4'd5: begin
+              op0_x <= diff_sss_re;
+              op0_y <= twiddle_re;
+              op1_x <= diff_sss_im;
+              op1_y <= twiddle_im;
+            end
+            4'd6: begin
+              op0_x <= diff_sss_re;
+              op0_y <= twiddle_im;
+              op1_x <= diff_sss_im;
+              op1_y <= twiddle_re;
+            end
+            4'd7: begin
+              op0_x <= diff_pss_re;
+              op0_y <= twiddle_re;
+              op1_x <= diff_pss_im;
+              op1_y <= twiddle_im;
+              acc <= 34'(prod0) - 34'(prod1);
+            end
+            4'd8: begin
+              op0_x <= diff_pss_re;
+              op0_y <= twiddle_im;
+              op1_x <= diff_pss_im;
+              op1_y <= twiddle_re;
+              acc <= 34'(prod0) + 34'(prod1);
+              hold[15:0] <= round15;
+            end
+            4'd9: begin
+              acc <= 34'(prod0) - 34'(prod1);
+              hold[31:16] <= round15;
+            end
+            4'd10: begin
+              acc <= 34'(prod0) + 34'(prod1);
+              hold[47:32] <= round15;
+            end
+            4'd11: begin
+              hold[63:48] <= round15;
+            end
+            4'd12: begin
+              if (stage == 3'd5)
+                magnitude <= magnitude | hold_magnitude;
+            end
+            default: begin
+              acc <= acc;
+            end
+          endcase
+        end
+
+        EQUALIZE: begin
+          case (step)
+            4'd0: begin
+              twiddle_re <= rom_coeff_re;
+              twiddle_im <= rom_coeff_im;
+              if (item == 6'd0) begin
+                shift <= (shift_wide > 6'd13) ? 5'(shift_wide - 6'd13) : 5'd0;
+                total <= 21'd0;
+              end
+            end
+            4'd3: begin
+              op0_x <= 17'(b_field[2]);
+              op0_y <= twiddle_re;
+              op1_x <= 17'(b_field[3]);
+              op1_y <= twiddle_im;
+            end
+            4'd4: begin
+              op0_x <= 17'(b_field[2]);
+              op0_y <= twiddle_im;
+              op1_x <= 17'(b_field[3]);
+              op1_y <= twiddle_re;
+            end
+            4'd5: begin
+              acc <= 34'(prod0) - 34'(prod1);
+            end
+            4'd6: begin
+              acc <= 34'(prod0) + 34'(prod1);
+              hold[15:0] <= round14;
+            end
+            4'd7: begin
+              hold[31:16] <= round14;
+            end
+            4'd8: begin
+              op0_x <= 17'(b_field[0]);
+              op0_y <= hold[15:0];
+              op1_x <= 17'(b_field[1]);
+              op1_y <= hold[31:16];
+            end
+            4'd10: begin
+              acc <= 34'(prod0) + 34'(prod1);
+            end
+            4'd11: begin
+              acc <= acc + round_half;
+            end
+            4'd12: begin
+              soft_value <= shifted;
+            end
+            4'd13: begin
+              total <= total + 21'(magnitude16(soft_out));
+            end
+            default: begin
+              acc <= acc;
+            end
+          endcase
+        end
+
+        CORRELATE: begin
+          if (pipe_valid[2]) begin
+            acc <= 34'(corr_sum);
+            if (pipe_last[2] && (result_m == 5'd0 || corr_sum > corr_best)) begin
+              if (parity) begin
+                odd_value <= corr_sum;
+                odd_m <= result_m;
+              end else begin
+                even_value <= corr_sum;
+                even_m <= result_m;
+              end
+            end
+          end
+        end
+
+        SEARCH: begin
+          table_m0_q <= table_m0;
+          table_m1_q <= table_m1;
+          search_index_q <= search_index;
+          if (search_index == 8'd0)
+            found <= 1'b0;
+        end
+
+        DIVIDE: begin
+          if (search_valid) begin
+            acc <= acc;
+          end else if (divide_step == 4'd0) begin
+            acc <= 34'({agree, 9'd0}) + 34'(total);
+            metric <= 9'd0;
+          end else if (!divide_trial[33]) begin
+            acc <= divide_trial;
+            metric[divide_bit] <= 1'b1;
+          end
+        end
+
+        default: begin
+          acc <= acc;
+        end
+      endcase
+    end
+
+    // table matches are taken one cycle behind the table read
+    if (search_valid) begin
+      if (table_m0_q == even_m && table_m1_q == odd_m) begin
+        found <= 1'b1;
+        nid1 <= search_index_q;
+        subframe <= 1'b0;
+      end
+      if (table_m0_q == odd_m && table_m1_q == even_m) begin
+        found <= 1'b1;
+        nid1 <= search_index_q;
+        subframe <= 1'b1;
+      end
+    end
+  end
+
+endmodule

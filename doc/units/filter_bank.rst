@@ -500,7 +500,11 @@ cycles after the hop's end. It prints ``FIGURE bin_latency`` for every hop.
 
 In the last run 417 hops were checked, of which 415 left the port (two were
 lost to the resets as expected), all with a latency of 49, in both the
-simulator and Verilator (``verilator --binary --timing``).
+simulator and Verilator (``verilator --binary --timing``). The run also passed
+with the SRAM models and the registers of ``nwl_pfb``, ``nwl_fft16`` and
+``nwl_bin_out`` started from random two-state values (seeds 5, 11 and 23),
+which shows that no bin depends on an unwritten word or a register that reset
+leaves alone.
 
 The testbench starts the wrappers' BIST enable unknown for the first edge.
 The wrappers compare the BIST enable with the value at the previous edge,
@@ -557,7 +561,13 @@ expected.
      -
      -
 
-The same runs with a 5% late derate still met the clock (0.11 ns spare in
+Synthesized together with the two history SRAMs and their slow-corner
+Liberty models, the four modules came to 17,541 cells, 2,671 of them
+registers, and met the clock with 0.12 ns to spare. The SRAM read path into
+``read_q`` had 1.46 ns of slack on ideal clocks (5.26 ns clock to output), and
+the worst path into an SRAM pin 3.49 ns.
+
+The separate runs with a 5% late derate still met the clock (0.11 ns spare in
 ``nwl_pfb``, 0.06 ns in ``nwl_fft16``). The eight MAC multipliers take about
 6,300 cells. General multipliers for the twiddles took 1,534 cells more than
 the constant multipliers.

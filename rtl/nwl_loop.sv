@@ -232,7 +232,6 @@ module nwl_loop #(
   logic       read1_track;
   logic       read2_valid;
   logic       read2_track;
-  logic       freq_word_ok;
   logic       fetch_done;
 
   assign fetch_done = (state == FETCH) & read2_valid & read2_track;
@@ -262,7 +261,7 @@ module nwl_loop #(
     loop_req  = 1'b0;
     loop_wen  = 1'b0;
     loop_addr = {fetch_carrier, fetch_issued[0] ? WORD_TRACK : WORD_FREQ};
-    loop_din  = {12'd0, pend_epoch, pend_ctx.rate, pend_ctx.freq};
+    loop_din  = {16'd0, pend_ctx.rate, pend_ctx.freq};
     if (state == FETCH) begin
       loop_req = !fetch_issued[1];
     end else if (state == WRITE) begin
@@ -270,7 +269,7 @@ module nwl_loop #(
       loop_wen  = 1'b1;
       loop_addr = {pend_carrier, write_count ? WORD_TRACK : WORD_FREQ};
       if (write_count)
-        loop_din = {pend_epoch, 2'd0, pend_ctx.ref_valid, pend_ctx.locked, pend_ctx.track,
+        loop_din = {6'd0, pend_ctx.ref_valid, pend_ctx.locked, pend_ctx.track,
                     pend_ctx.misses, pend_ctx.hits, pend_ctx.ref_nid2, pend_ctx.ref_angle,
                     pend_ctx.fraction, pend_ctx.position};
     end
@@ -489,7 +488,6 @@ module nwl_loop #(
       fetch_epoch   <= 4'd0;
       fetch_demand  <= 1'b0;
       fetch_issued  <= 2'd0;
-      freq_word_ok  <= 1'b0;
       write_count   <= 1'b0;
     end else if (capture_en) begin
       case (state)
@@ -522,14 +520,11 @@ module nwl_loop #(
         FETCH: begin
           if (grant)
             fetch_issued <= {fetch_issued[0], 1'b1};
-          if (read2_valid & !read2_track)
-            freq_word_ok <= ctx_rdata[51:48] == fetch_epoch;
           if (fetch_done) begin
             work_carrier <= fetch_carrier;
             work_epoch   <= fetch_epoch;
             work_full    <= 1'b1;
-            work_fresh   <= !(ctx_valid[fetch_carrier] & freq_word_ok
-                              & (ctx_rdata[63:60] == fetch_epoch));
+            work_fresh   <= !ctx_valid[fetch_carrier];
             state        <= fetch_demand ? ANGLE_START : IDLE;
           end
         end

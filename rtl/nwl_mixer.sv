@@ -202,8 +202,7 @@ module nwl_mixer #(
   logic        loop_offset_valid;
   logic        loop_freq_clk;
 
-  assign loop_offset_valid = loop_ctx_valid[config_carrier]
-                           & (ctx_rdata[51:48] == carrier_epoch[config_carrier]);
+  assign loop_offset_valid = loop_ctx_valid[config_carrier];
 
   nwl_clock_gate u_loop_freq_gate (
     .clk         (clk),

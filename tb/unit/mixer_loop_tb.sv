@@ -19,6 +19,15 @@ module mixer_loop_tb;
 
   always #3.571 clk = ~clk;
 
+  // the SRAM wrapper compares the BIST enable with its value at the last edge,
+  // which is unknown at the first edge, so the enable starts unknown as well
+  logic bist_en = 1'bx;
+
+  initial begin
+    @(negedge clk);
+    bist_en = 1'b0;
+  end
+
   logic             rst_n;
   logic             rst_n_sync;
   logic             capture_en;
@@ -146,7 +155,7 @@ module mixer_loop_tb;
     .addr     (ctx_addr),
     .din      (ctx_din),
     .dout     (ctx_dout),
-    .bist_en  (1'b0),
+    .bist_en  (bist_en),
     .bist_men (1'b0),
     .bist_wen (1'b0),
     .bist_ren (1'b0),

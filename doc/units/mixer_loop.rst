@@ -1,0 +1,712 @@
+Mixer and loop
+==============
+
+The mixer brings each enabled carrier to zero frequency and decimates it to
+0.96 Msps. It takes the FFT's 16 bins of every hop, rotates the bin that each
+carrier selects by that carrier's NCO in a time-shared CORDIC, averages the
+rotated values of two hops and sends one decimated sample a carrier to the
+correlator and the SSS unit. It also keeps the global decimated sample number
+and each carrier's configuration and epoch. The loop unit tracks each carrier's
+timing and frequency from the correlator's visit results, keeps a lock state,
+and feeds its frequency offset back to the NCO.
+
+Both units share the context SRAM ``u_ctx``. The mixer owns its port in fixed
+slots of every hop and the loop uses the other cycles. Four modules make up
+the two units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``nwl_mixer``
+     - bin selection, NCO, decimation, configuration points, epochs and the
+       decimated sample number
+   * - ``nwl_cordic``
+     - four iterative rotation units, one micro-rotation a cycle
+   * - ``nwl_loop``
+     - tracking rules, two context register sets and the ``u_ctx`` port
+   * - ``nwl_cordic_angle``
+     - angle of a correlation value, one micro-rotation a cycle
+
+The models are ``jet_nwl.mixer`` (class ``Mixer``) and ``jet_nwl.loop``
+(class ``Loop``). Both are bit-exact with the RTL at the unit boundary.
+
+Mixer
+-----
+
+Hops and configuration points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hop starts with the enabled cycle in which ``fft_valid`` is high with
+``fft_index`` 0. The first hop after reset is hop 0, which is even, and hops
+then alternate. Decimated sample *n* is made from hops 2\ *n* and 2\ *n* + 1,
+and the decimated sample number ``dsn`` is *n* throughout both of them. It is
+24 bits wide, counts from 0 after reset and wraps.
+
+Carrier *c* (below ``NUM_CARRIERS``) has its configuration point at every even
+hop 2\ *n* with *n* mod 64 = ``SLOT`` * *c*. The mixer then samples
+``cfg_enable[c]``, ``cfg_bin[c]``, ``cfg_freq[c]`` and ``cfg_toggle[c]`` in the
+cycle that starts the hop, and uses the sampled values for the whole hop. The
+carrier's epoch advances by one (modulo 16) if any of the following holds:
+
+* ``cfg_toggle[c]`` differs from its value at the last point,
+* ``cfg_enable[c]`` differs from the active enable,
+* the carrier is active and ``cfg_bin[c]`` or ``cfg_freq[c]`` differs from the
+  values in force.
+
+The third rule catches two writes to ``CARRIER_CFG``\ *c* between two points,
+whose toggles cancel. Two such writes that leave the values as they were do
+not start an epoch. An ``aresetn`` clears the enable and the toggle, so an
+active carrier, or one whose toggle was 1, starts a new epoch at its next
+point and is then disabled.
+
+The bin and the NCO frequency are taken at every point, with or without a new
+epoch. The carrier is active (``carrier_active[c]``) from the point at which
+it is enabled to the point at which it is disabled. A new epoch that is
+enabled starts the NCO phase at zero, restarts the loop's context, and marks
+the carrier's first decimated sample with ``mix_first``.
+
+NCO
+~~~
+
+The NCO of carrier *c* has a 24-bit phase *P* in 2\ :sup:`-24` turns and a
+24-bit frequency *f* in 2\ :sup:`-24` turns a hop. At each configuration point
+
+.. math::
+
+   f = 256 \cdot \mathrm{cfg\_freq}[c] + F_c \pmod{2^{24}}
+
+where *F*\ :sub:`c` is the loop's frequency offset of the carrier's current
+epoch, or zero if the loop has written none for that epoch or the epoch
+changes at this point. The frequency then holds until the next point. The bin
+of hop *h* is rotated by -*P*\ :sub:`h`, and *P*\ :sub:`h+1` = *P*\ :sub:`h` +
+*f* modulo 2\ :sup:`24`, with *P* = 0 at the first hop of an epoch. One LSB of
+``cfg_freq`` is 1.92 MHz / 2\ :sup:`16` = 29.3 Hz.
+
+Rotation and decimation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage rounds half up (adds half an LSB of the result and shifts right)
+and saturates to its output width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+     - Computed as
+   * - angle *A*
+     - 20 bits, 2\ :sup:`-20` turns
+     - *P* rounded by 4 bits, modulo 2\ :sup:`20`
+   * - quadrant *q*, residual *z*\ :sub:`0`
+     - 2 bits, 18-bit signed
+     - *t* = 2\ :sup:`17` - *A* modulo 2\ :sup:`20`, *q* = *t* / 2\ :sup:`18`,
+       *z*\ :sub:`0` = (*t* mod 2\ :sup:`18`) - 2\ :sup:`17`
+   * - start vector
+     - 21-bit signed I and Q, 3 fraction bits
+     - the bin turned by *q* quarter turns, times 8
+   * - iteration *k* = 0 to 14
+     - 21-bit x and y, 19-bit signed z
+     - if *z* >= 0: x -= y >> *k*, y += x >> *k*, z -= a\ :sub:`k`, else the
+       opposite signs, with arithmetic shifts of the old x and y
+   * - rotated value
+     - 16-bit I and Q
+     - x and y rounded by 4 bits and saturated
+   * - decimated sample
+     - 16-bit I and Q
+     - (even + odd + 1) >> 1 for I and Q, no saturation needed
+
+The arctangent constants are a\ :sub:`k` = round(atan(2\ :sup:`-k`) /
+2π · 2\ :sup:`20`), from 131,072 for *k* = 0 to 10 for *k* = 14. The rotated
+value carries half the CORDIC gain, 0.8234, because the final shift is by 4
+bits against 3 fraction bits. No scaling multiplier is spent on the gain. The
+rotated value saturates when a bin near full scale lies between the axes.
+
+Hop schedule
+~~~~~~~~~~~~
+
+Steps count enabled cycles from the cycle in which the mixer's input register
+holds bin 0 (one cycle after ``fft_index`` 0 at the input). Carrier *c* takes
+four steps, so the schedule is the same for every hop and every sample
+spacing. A hop is at least 72 enabled cycles, and the schedule ends at step 64.
+An assertion reports a hop that starts earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Mixer action
+     - Context port
+   * - 0 to 15
+     - bins into the input register; each carrier keeps its bin
+     -
+   * - 12
+     - (configuration hops)
+     - read frequency word of the point's carrier
+   * - 14 + 4\ *c*
+     -
+     - read phase word of *c*
+   * - 16 + 4\ *c*
+     - decide the point of *c*, start its rotation in unit *c* mod 4
+     -
+   * - 17 + 4\ *c*
+     -
+     - write phase word of *c*
+   * - 31 + 4\ *c*
+     - (odd hops)
+     - read even word of *c*
+   * - 33 + 4\ *c*
+     - rotated value of *c* ready, decimated sample formed (odd hops)
+     -
+   * - 34 + 4\ *c*
+     - ``mix_valid`` for *c* (odd hops)
+     -
+   * - 35 + 4\ *c*
+     - (even hops)
+     - write even word of *c*
+
+Phase-word accesses fall on steps 1 and 2 modulo 4 and even-word accesses on
+step 3, so step 0 modulo 4 is never the mixer's. Accesses are made for active
+carriers only. A rotation takes 15 iterations and a rounding cycle, so each of
+the four units is free again when its next carrier (*c* + 4) starts, 16 steps
+later. A unit that is started while it rotates raises an assertion.
+
+Decimated samples leave in carrier order, one a cycle at most, in every odd
+hop: ``mix_valid``, ``mix_carrier``, ``mix_data`` (I in bits 15 to 0, Q in 31
+to 16), ``mix_dsn`` = *n* and ``mix_first``.
+
+Loop
+----
+
+Tracking rules
+~~~~~~~~~~~~~~
+
+The loop processes each visit result (``vr_valid``) whose carrier is active
+and whose epoch equals the carrier's epoch. Others are discarded. A visit of
+carrier *c* tests the windows that start at *S* to *S* + 63, with
+*S* ≡ ``SLOT`` * *c* + ``SLOT`` + 1 modulo 64, and ``vr_pos`` lies in that
+range, so
+
+.. math::
+
+   S = \mathrm{vr\_pos} - ((\mathrm{vr\_pos} - (\mathrm{SLOT}\cdot c + \mathrm{SLOT} + 1)) \bmod 64)
+
+The context of a carrier holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - *F*
+     - 24-bit signed
+     - frequency offset, 2\ :sup:`-24` turns a hop
+   * - *R*
+     - 24-bit signed
+     - rate, added to *F* at every visit
+   * - *X*
+     - 24 bits
+     - expected window start of the next peak of the tracked cell
+   * - *X*\ :sub:`f`
+     - 8 bits
+     - fraction of *X*, 1/256 sample
+   * - reference angle
+     - 16 bits
+     - angle of the last peak, 2\ :sup:`-16` turns
+   * - reference sequence
+     - 2 bits
+     - ``vr_nid2`` of the tracked cell
+   * - hits, misses
+     - 2, 3 bits
+     - consecutive found and missed expected peaks
+   * - track, locked, reference valid
+     - 1 bit each
+     -
+
+A new epoch's context is zero except *R*, which takes ``cfg_drift[c]``
+sign-extended to 24 bits when the loop processes the epoch's first visit
+result. Each result then applies these rules in order, with *d* = *X* - *S*
+and *e* = ``vr_pos`` - *X*, both modulo 2\ :sup:`24` and taken as signed:
+
+#. The visit is expected if track is set and *d* < 64 (a negative *d*
+   included). It is a hit if it is expected, ``vr_found`` is 1, *e* is -1, 0
+   or 1, and ``vr_nid2`` equals the reference sequence.
+#. Acquire, if track is clear, or if the visit is expected, not a hit, found
+   and not locked: when ``vr_found`` is 1, set track, *X* = ``vr_pos``,
+   *X*\ :sub:`f` = 0, hits = 1, misses = 0, and take the angle and sequence as
+   the reference. Rules 3 and 4 are then skipped, also when ``vr_found`` is
+   0.
+#. Otherwise, on a hit: if the reference is valid, the angle step
+   Δ = angle - reference angle (16 bits, wrapped) gives
+   *F* += round(Δ / 2\ :sup:`fs`) and *R* += round(Δ / 2\ :sup:`rs`), both
+   saturated to 24 bits. The angle becomes the reference. The timing error
+   256\ *e* - *X*\ :sub:`f` (in 1/256 sample) gives
+   (*X*, *X*\ :sub:`f`) += round(error / 2\ :sup:`ts`). Hits count up to 3,
+   misses clear, and the third hit sets locked.
+#. Otherwise, on an expected visit: hits and the reference clear and misses
+   count. The fourth miss clears track, locked and misses.
+#. At every processed visit, *F* = saturate(*F* + *R*). If the visit acquired,
+   hit or missed without losing track, *X* advances by 4,800.
+
+The angle is that of ``vr_corr`` by 16 vectoring iterations with the same
+constants, in 2\ :sup:`-20` turns with two fraction bits on the vector,
+rounded to 16 bits. It is formed only for found results.
+
+Gains
+~~~~~
+
+``loop_gains`` is ``LOOP_GAINS`` bits 19 to 0: frequency shift *fs* in bits 3
+to 0, rate shift *rs* in bits 11 to 8 and timing shift *ts* in bits 19 to 16. A
+shift of 0 applies the whole step. The angle step is in 2\ :sup:`-16` turns
+over a half-frame of 9,600 hops, so the exact frequency correction is
+Δ · 2\ :sup:`8` / 9,600 = Δ / 37.5. The frequency loop is therefore stable for
+*fs* of 5 (gain 1.17) and above, and diverges at 4 (gain 2.3). A frequency
+shift of 6, rate shift of 12 and timing shift of 1 (``LOOP_GAINS`` =
+0x00010C06) are the values the unit test uses most.
+
+Status and reports
+~~~~~~~~~~~~~~~~~~
+
+After each processed visit the loop sets ``carrier_locked[c]``,
+``carrier_freq[c]`` = *F* rounded by 8 bits and saturated to 16 (the unit of
+``cfg_freq``), and ``carrier_timing[c]`` = *X* while track is set, else 0. An
+epoch change clears all three on the next cycle without a report, because the
+host caused it. When a visit changes locked and ``report_enable[2]`` is 1,
+the loop sends one report word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63 to 60
+     - kind, 3
+   * - 59 to 57
+     - carrier
+   * - 56 to 53
+     - epoch
+   * - 52
+     - locked after the visit
+   * - 51 to 50
+     - reference sequence (N_ID2)
+   * - 49 to 26
+     - *X*, the next expected window start
+   * - 25 to 10
+     - frequency offset as in ``carrier_freq``
+   * - 9 to 0
+     - zero
+
+Context sets and swaps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The loop holds two context register sets, each tagged with a carrier and an
+epoch. The work set holds the context that the next visit result will use.
+The pending set holds the last updated context until it is written back, and
+keeps it as a valid copy afterwards. A visit result is processed as follows:
+
+#. Find the context. It is the work set if its tag matches the result, else
+   the pending set if that matches (forwarding), else two words fetched from
+   ``u_ctx``. A fetched context is valid only if the loop has written the
+   carrier's context in its current epoch. A flag per carrier records this.
+   It is set by a write-back of the current epoch and cleared at reset and at
+   every epoch change of the carrier, so it cannot alias as a 4-bit tag would
+   after 16 epoch changes. Without it the epoch's fresh context is used.
+#. Form the angle (18 cycles, found results only) and apply the rules in four
+   cycles.
+#. Commit: if the carrier's epoch is still the result's, the context goes to
+   the pending set and to the status outputs, and the report is sent.
+   Otherwise the result is discarded.
+#. Write the pending set back (two words), unless its epoch has ended, in
+   which case it is discarded.
+#. Prefetch the next active carrier in slot order into the work set, from the
+   pending set if its tag matches the carrier's current epoch, else from
+   ``u_ctx``.
+
+Because the update comes before the write-back, and the write-back before the
+prefetch, a single active carrier always finds its own updated context,
+forwarded from the pending set. A carrier retuned after its visit starts a
+new epoch at its configuration point, at least 45 decimated samples after its
+result was written back, so the old context can only be fetched with a stale
+tag and is replaced by a fresh one.
+
+``swap_busy`` is high in every enabled cycle of a fetch or a write-back,
+including cycles in which the mixer holds the port. A loop access waits for a
+cycle in which the mixer makes none, and step 0 modulo 4 of the schedule is
+always free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (unit test)
+     - Four lanes
+     - Three lanes
+   * - result to idle, worst
+     - 41 cycles
+     - 36 cycles
+   * - ``swap_busy`` cycles after one result, worst
+     - 17
+     - 12
+   * - ``swap_busy`` cycles in a block, worst at one visit a slot
+     - 103
+     - 36
+   * - budget for swaps in a block (9,333 less the visits)
+     - 1,141
+     - 885
+
+The loop's frequency word is written within 41 enabled cycles of the result,
+and the result is published at sample *E* + ``SLOT``, 49 samples (45 at three
+lanes, at least 6,480 cycles) before the carrier's next configuration point.
+The new frequency therefore takes effect exactly at that point.
+
+Context SRAM
+------------
+
+``u_ctx`` holds eight 64-bit words a carrier at address 8\ *c* + *w*. Words 4
+to 7 are not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Writer
+     - Readers
+     - Bits
+   * - 0, phase
+     - mixer, every hop of an active carrier
+     - mixer
+     - 23 to 0 *P* for the next hop, 47 to 24 *f*, 63 to 48 ``cfg_freq`` in
+       force
+   * - 1, even
+     - mixer, even hops
+     - mixer, odd hops
+     - 31 to 0 rotated value of the even hop (I low, Q high)
+   * - 2, frequency
+     - loop, write-back
+     - loop, mixer at configuration points
+     - 23 to 0 *F*, 47 to 24 *R*
+   * - 3, tracking
+     - loop, write-back
+     - loop
+     - 23 to 0 *X*, 31 to 24 *X*\ :sub:`f`, 47 to 32 reference angle, 49 to 48
+       reference sequence, 51 to 50 hits, 54 to 52 misses, 55 track, 56
+       locked, 57 reference valid
+
+No output depends on a word not written since reset. The phase word is not
+read at an epoch's first hop, where *P* is zero, and is written at every hop
+after it. The even word is written in the even hop of every decimated sample
+before the odd hop reads it, and epochs start at even hops. The loop's words
+are used only under the loop's valid flag of the carrier, which is cleared
+at reset and at every epoch change. The mixer takes *F* at a configuration
+point only with that flag set (``loop_ctx_valid``).
+
+The port is driven by ``nwl_loop``: ``ctx_men`` = ``capture_en`` and (mixer
+request or loop request), with the mixer's request taking the cycle.
+``ctx_ren`` is high for reads only. Read data are registered in ``nwl_loop``
+with no logic ahead of the register, the cycle after every read, and both
+units take them from that register (``ctx_rdata``) two enabled cycles after
+their read.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - mixer and loop on the ``u_ctx`` port in one cycle
+     - the mixer's access is made, the loop's waits for the next free cycle
+   * - loop write of a frequency word and the mixer's read of it
+     - never in one cycle; the read returns the last write made before it
+   * - two register writes to ``CARRIER_CFG``\ *c* between two points
+     - taken as one change if the values differ, as none if they do not
+   * - a register write during a configuration hop
+     - the values sampled at the hop's start hold for that hop; the write is
+       seen at the next point
+   * - a visit result of an ended epoch, or of an inactive carrier
+     - discarded, with no status change and no report
+   * - an epoch change while the carrier's context is in a register set
+     - the set's tag no longer matches, so the context is not used, written
+       back or forwarded
+   * - a visit result while the last one is processed
+     - cannot occur (results are a slot apart); an assertion reports it
+   * - a commit and an epoch change of the same carrier
+     - the clear of the status wins
+
+Capture enable and reset
+------------------------
+
+Every register of both units after the bin input loads only in cycles with
+``capture_en`` high, and ``ctx_men`` includes ``capture_en``, so a drop
+freezes the schedule, the rotations and the loop together. The SRAM holds its
+read data while no access is made, so a read just before a drop is taken
+after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reset
+   * - hop state, schedule step, active carriers, toggles, bins in force,
+       first-sample flags, CORDIC and angle control, loop state machine,
+       register set tags, valid flags, read pipeline, ``mix_valid``,
+       ``loop_rpt_valid``
+     - ``rst_n``, asserted at once
+   * - ``dsn``, ``carrier_epoch``, ``carrier_locked``, ``carrier_freq``,
+       ``carrier_timing``
+     - ``rst_n_sync``, synchronous, because the register file reads them
+   * - data registers (bins, rotation vectors, words, results, contexts)
+     - none
+
+In reset every ``u_ctx`` enable is low: the mixer's requests come from a
+schedule step held at its end and from the active flags, and the loop's from
+its idle state. After reset all carriers are inactive with epoch 0, and the
+first hop is hop 0 with ``dsn`` 0.
+
+Ports
+-----
+
+``nwl_mixer`` has the parameter ``NUM_LANES`` (3 to 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``rst_n_sync``, ``scan_en``, ``capture_en``
+     - in
+     - 1 each
+     - clock, resets, clock-gate test enable, capture enable
+   * - ``fft_valid``, ``fft_index``, ``fft_data``
+     - in
+     - 1, 4, 32
+     - bins from the FFT
+   * - ``cfg_enable``, ``cfg_toggle``
+     - in
+     - 8 each
+     - from the register file
+   * - ``cfg_bin``, ``cfg_freq``
+     - in
+     - 8 x 4, 8 x 16
+     - from the register file
+   * - ``mix_ctx_men``, ``mix_ctx_wen``, ``mix_ctx_addr``, ``mix_ctx_din``
+     - out
+     - 1, 1, 6, 64
+     - context request to ``nwl_loop``
+   * - ``ctx_rdata``, ``loop_ctx_valid``
+     - in
+     - 64, 8
+     - registered context read data and valid flags from ``nwl_loop``
+   * - ``mix_valid``, ``mix_carrier``, ``mix_data``, ``mix_dsn``, ``mix_first``
+     - out
+     - 1, 3, 32, 24, 1
+     - decimated samples
+   * - ``carrier_active``, ``carrier_epoch``
+     - out
+     - 8, 8 x 4
+     - configuration in force
+   * - ``dsn``
+     - out
+     - 24
+     - decimated sample number for the register file
+
+``nwl_loop`` has the parameter ``NUM_LANES`` (3 to 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``rst_n_sync``, ``scan_en``, ``capture_en``
+     - in
+     - 1 each
+     - as for the mixer
+   * - ``vr_valid``, ``vr_carrier``, ``vr_epoch``, ``vr_found``, ``vr_nid2``,
+       ``vr_pos``, ``vr_corr``
+     - in
+     - 1, 3, 4, 1, 2, 24, 32
+     - visit result from the correlator (``vr_metric`` is not used)
+   * - ``carrier_active``, ``carrier_epoch``
+     - in
+     - 8, 8 x 4
+     - from the mixer
+   * - ``cfg_drift``, ``loop_gains``, ``report_enable``
+     - in
+     - 8 x 16, 20, 3
+     - from the register file; only ``report_enable[2]`` is used
+   * - ``swap_busy``
+     - out
+     - 1
+     - to the correlator's ``BLOCK_CYCLES`` count
+   * - ``loop_rpt_valid``, ``loop_rpt_data``
+     - out
+     - 1, 64
+     - lock reports
+   * - ``carrier_locked``, ``carrier_freq``, ``carrier_timing``
+     - out
+     - 8, 8 x 16, 8 x 24
+     - status for the register file
+   * - ``mix_ctx_men``, ``mix_ctx_wen``, ``mix_ctx_addr``, ``mix_ctx_din``
+     - in
+     - 1, 1, 6, 64
+     - the mixer's context requests
+   * - ``ctx_rdata``, ``loop_ctx_valid``
+     - out
+     - 64, 8
+     - to the mixer
+   * - ``ctx_men``, ``ctx_wen``, ``ctx_ren``, ``ctx_addr``, ``ctx_din``
+     - out
+     - 1, 1, 1, 6, 64
+     - to ``u_ctx``
+   * - ``ctx_dout``
+     - in
+     - 64
+     - from ``u_ctx``
+
+Models
+------
+
+``Mixer(num_lanes=4)`` has ``reset()`` and ``hop(bins, regs, loop)``. *bins*
+is the list of 16 (i, q) tuples of a hop, *regs* an object with lists
+``cfg_enable``, ``cfg_bin``, ``cfg_freq``, ``cfg_drift`` and ``cfg_toggle`` as
+the register file shows them at the hop's start, and *loop* the ``Loop``. It
+returns the hop's decimated samples as dicts with ``carrier``, ``dsn``, ``i``,
+``q`` and ``first``, in carrier order. Its lists ``active`` and ``epoch`` give
+the configuration in force. At each epoch change it calls
+``loop.configure(carrier, active, epoch)``, and at each point it asks
+``loop.frequency(carrier, epoch)`` for *F*.
+
+``Loop(num_lanes=4)`` has ``reset()`` and ``visit(result, regs)``, which
+returns the list of report words. *result* has ``carrier``, ``epoch``,
+``found``, ``nid2``, ``pos`` and ``corr`` (packed as ``vr_corr``, or
+``corr_i`` and ``corr_q``). *regs* also gives ``loop_gains`` and
+``report_enable``, which default to 0 and 7. Its lists ``locked``, ``freq`` and
+``timing`` are the status outputs. ``visit`` must be called after the
+``hop`` in which the result is published, and before the carrier's next
+configuration point.
+
+Verification
+------------
+
+The testbench ``tb/unit/mixer_loop_tb.sv`` (file list ``tb/unit/mixer_loop.f``)
+connects both units to the ``u_ctx`` wrapper with the kit's functional model,
+whose words start unknown. ``tests/cases/mixer_loop/make_cases.py`` runs the
+models and writes each case into its own folder, chosen with
+``+case=tests/cases/mixer_loop/NAME``. The three-lane case needs the
+testbench parameter ``NUM_LANES`` set to 3. Every case checks, in enabled
+cycles, every decimated sample, every context write of the mixer (phase words
+with *P* and *f*, and even words) and every report word bit for bit, the
+configuration and ``dsn`` at the end of every hop, and the loop's status at
+the end of every hop with no result in it or the hop before. It also checks
+the ``swap_busy`` cycles against the budget of a visit and of a block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Covers
+   * - ``random``
+     - 900 hops of random bins with full-scale hops, up to eight carriers
+       enabled, disabled and retuned, repeated toggles, two writes between
+       points, a cleared register file as after ``aresetn``, gaps of 72 to
+       140 cycles, capture drops of 1 to 200 cycles, and results of random
+       kinds with some of an ended epoch
+     - numerics, configuration points, epochs, discards, the capture enable
+   * - ``single_carrier``
+     - carrier 0 alone, a result at every visit slot for seven blocks, locked
+       with a rate from ``cfg_drift``, and retuned just after its visit in
+       block 4
+     - R14, one carrier: forwarding and the retune
+   * - ``retune``
+     - eight carriers with a result at every visit slot; carrier 0 retuned
+       just after its visit in block 2
+     - R14, eight carriers: the new frequency holds and the old context is
+       not restored
+   * - ``sweep``
+     - eight carriers with nonzero rates, so each carrier's frequency
+       changes at every visit; result offsets step by 37 cycles through all
+       72 cycles of a hop over nine blocks
+     - R6: NCO phase, frequency and output against the model at every
+       offset of the mixer's slots
+   * - ``lanes3``
+     - three lanes, six carriers, hops 72 cycles apart (the closest sample
+       spacing), a result at every visit slot for three blocks
+     - R7: swaps inside the slot and the block budget
+
+All five cases pass in the simulator and in Verilator
+(``verilator --binary --timing``). Altered copies of the RTL were run to see
+that the cases fail. Each of these fails at least one case: a mean rounded
+down, the phase not restarted at an epoch, the mixer or the loop taking a
+stored context without the valid flag, the valid flag not cleared at an epoch
+change, a work-set tag without the epoch, and a work set left stale instead
+of forwarded. Two checks are not reached by any case, and copies without them
+still pass. Under the positional rules a result is processed and written back
+long before its carrier's next configuration point, so neither the
+write-back's epoch check nor the second epoch check at commit ever discards.
+The first epoch check, before the context is sought, discards every result
+of an ended epoch that the cases send.
+
+The testbench starts the wrapper's BIST enable unknown for the first edge,
+because the wrapper compares it with its value at the previous edge.
+
+Synthesis
+---------
+
+Both units were synthesized together at the slow corner (1.08 V, 125 C)
+against a 7.142 ns clock with 0.2 ns uncertainty, 5.4 ns input delay on
+``ctx_dout``, 1.0 ns output delay on the SRAM inputs, 3.0 ns input delay on
+``capture_en`` and 2.0 ns on the other ports. Slack is synthesis's own
+estimate of the layout, and it trades spare time for area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modules
+     - Cells
+     - Registers
+     - Area (um2)
+     - Worst slack (ns)
+     - Worst path
+   * - ``nwl_mixer`` with ``nwl_cordic``
+     - 6,545
+     - 905
+     - 97,329
+     - 0.04
+     - unit iteration count through the shift and the y adder
+   * - ``nwl_cordic`` alone
+     - 3,785
+     - 316
+     - 49,708
+     - 0.01
+     - as above
+   * - ``nwl_loop`` with ``nwl_cordic_angle``
+     - 5,780
+     - 914
+     - 89,358
+     - 0.03
+     - timing shift of ``loop_gains`` through the rounding shift and the
+       position adder
+   * - both, four lanes
+     - 12,297
+     - 1,819
+     - 186,740
+     - 0.005
+     - angle unit iteration count through the shift and the z adder
+   * - both, three lanes
+     - 11,863
+     - 1,729
+     - 179,151
+     - 0.01
+     - as above
+
+The four rotation units take 3,785 cells, most of them in the two 15-way
+shifters of each unit. The first form of the mixer, a pipeline of eight
+stages with two fixed micro-rotations each and a register per carrier for the
+even hop, took 8,230 cells.

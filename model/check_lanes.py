@@ -105,13 +105,13 @@ def best_in_order(result, fill):
 
 
 def overwrite_cycle(sample, end):
-    # closest spacing: sample end+x is written 144x cycles after the trigger
+    # at the closest spacing, sample end + x is written 144x cycles after the trigger
     newer = sample + BUFFER_DEPTH
     return (newer - end) * SAMPLE_CYCLES
 
 
 def queue_peak(num_lanes, offset, visit_cycles):
-    # two writes to the buffer every 144 cycles, offset apart; one free slot a round
+    # two writes to the buffer every 144 cycles, offset apart, and one free slot a round
     free = {64 * r + 63 for r in range(rounds_for(num_lanes))}
     arrivals = []
     for burst in range(visit_cycles // SAMPLE_CYCLES + 2):

@@ -49,7 +49,7 @@ module nwl_corr #(
     slot_end = 6'(SLOT) * {3'd0, carrier} + 6'(SLOT - 1);
   endfunction
 
-  // first slot whose last sample is at or after this position; past the last slot, slot 0 of the next block
+  // first slot ending at or after this position, or slot 0 of the next block past the last slot
   function automatic logic [3:0] slot_of(input logic [5:0] position);
     slot_of = 4'b1000;
     for (int c = NUM_CARRIERS - 1; c >= 0; c--) begin
@@ -147,7 +147,7 @@ module nwl_corr #(
     vis_publish <= mix_dsn + 24'(SLOT);
   end
 
-  // prefetch target: the next slot in position order
+  // next slot in position order
   logic [2:0] next_slot;
   logic       next_parity;
   logic       next_known;
@@ -177,7 +177,7 @@ module nwl_corr #(
     end
   end
 
-  // prefetch of the first round's window, between visits
+  // first round's window, read between visits
   logic       prefetch_active;
   logic [2:0] prefetch_count;
   logic [2:0] prefetch_slot;
@@ -242,7 +242,7 @@ module nwl_corr #(
     end
   end
 
-  // carrier buffer ports: visit read, then queued write, then prefetch read
+  // a visit read goes before a queued write, and a queued write before a prefetch read
   logic [3:0]       vis_rd;
   logic [3:0]       prefetch_rd;
   logic [3:0]       queue_push;
@@ -279,7 +279,7 @@ module nwl_corr #(
     );
   end
 
-  // read data registers, one a buffer with nothing ahead of them
+  // read data, one register a buffer with nothing ahead of it
   logic [3:0]       read_issued;
   logic [3:0][31:0] read_data;
 
@@ -308,7 +308,7 @@ module nwl_corr #(
     assign read_data[b] = data;
   end
 
-  // stage 1: what each read or round boundary does when its data arrives
+  // what each read or round start does when its data arrives
   logic       s1_first;
   logic       s1_shift;
   logic       s1_preload;
@@ -335,7 +335,7 @@ module nwl_corr #(
     end
   end
 
-  // stage 2: window, preload and reference
+  // window, preload and reference
   logic       s2_first;
   logic       s2_shift;
   logic       s2_preload;
@@ -426,7 +426,7 @@ module nwl_corr #(
     end
   end
 
-  // stage 3: lanes
+  // lanes
   logic [NUM_LANES-1:0][2:0][23:0] acc_re;
   logic [NUM_LANES-1:0][2:0][23:0] acc_im;
 
@@ -446,7 +446,7 @@ module nwl_corr #(
     );
   end
 
-  // stage 4: round sums to the metric unit
+  // round sums to the metric unit
   logic       round_done;
   logic [6:0] round_lag_base;
 
@@ -578,7 +578,7 @@ module nwl_corr #(
   assign pk_metric     = vr_metric;
   assign corr_rpt_data = {4'd1, vr_carrier, vr_epoch, vr_nid2, 3'd0, vr_pos, vr_metric};
 
-  // block cycles: a cycle belongs to the block of the last visit started
+  // block cycles, each counted to the block of the last visit started
   logic        block_known;
   logic [17:0] block_current;
   logic [15:0] block_count;
@@ -612,7 +612,7 @@ module nwl_corr #(
     end
   end
 
-  // rate hazards: both need samples closer than the specified spacing
+  // both need samples closer than the specified spacing
   always_ff @(posedge clk) begin
     if (rst_n && capture_en) begin
       assert (!(trigger && vis_active))

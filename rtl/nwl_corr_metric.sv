@@ -24,7 +24,7 @@ module nwl_corr_metric #(
 
   localparam int ENTRIES = 3 * NUM_LANES;
 
-  // round to 16 bits: the sums are at most 2^22 in magnitude, so adding 32 cannot wrap
+  // the sums are at most 2^22 in magnitude, so adding 32 cannot wrap
   function automatic logic [15:0] scale(input logic [23:0] value);
     logic [23:0] rounded;
     logic [17:0] shifted;
@@ -99,7 +99,7 @@ module nwl_corr_metric #(
     end
   end
 
-  // stage 1: scale and mask
+  // scale and mask
   logic [6:0] entry_lag;
   logic [7:0] entry_reach;
   logic       entry_ok;
@@ -145,7 +145,7 @@ module nwl_corr_metric #(
     s1_nid2 <= entry_nid2;
   end
 
-  // stage 2: squares
+  // squares
   logic        s2_valid;
   logic        s2_last;
   logic        s2_ok;
@@ -187,7 +187,7 @@ module nwl_corr_metric #(
     s2_nid2 <= s1_nid2;
   end
 
-  // stage 3: metric and best so far; strictly greater wins, so ties keep the earlier entry
+  // only a strictly greater metric replaces the best, so ties keep the earlier lag
   logic [31:0] power;
   logic [23:0] metric;
   logic        update;

@@ -34,7 +34,7 @@ module nwl_corr_queue (
     end
   end
 
-  // a third write can never arrive at the sample rate; it is dropped
+  // a third write cannot arrive at the specified spacing, and would be dropped
   always_ff @(posedge clk) begin
     if (rst_n && capture_en)
       assert (!(push && !pop && count == 2'd2))

@@ -35,7 +35,7 @@ def slot_end(carrier, num_lanes):
 
 
 def reference_terms():
-    # per sequence: the sign-quantized reference as +1/-1 in i and q
+    # sign-quantized references as +1 and -1 in i and q, per sequence
     terms = []
     for nid2 in range(3):
         negative_i, negative_q = reference_signs(nid2)
@@ -52,7 +52,7 @@ def product_terms(i, q, sign_i, sign_q):
 
 
 def lag_correlations(span_i, span_q):
-    # span holds samples E-126 .. E; lag j uses samples j .. j+63 of it
+    # the span holds samples E-126 to E, and lag j uses samples j to j+63 of it
     span_i = np.asarray(span_i, dtype=np.int64)
     span_q = np.asarray(span_q, dtype=np.int64)
     real = np.zeros((LAGS, 3), dtype=np.int64)
@@ -131,7 +131,7 @@ class Correlator:
         self.report_enable = bits
 
     def block_visit_cycles(self):
-        # visit part of BLOCK_CYCLES per block; preload and swap cycles come on top
+        # visit part of BLOCK_CYCLES per block, without the preload and swap cycles
         return {block: count * self.visit_cycles for block, count in self.visits_by_block.items()}
 
     def push(self, carrier, dsn, i, q, first, active_mask, epochs):

@@ -30,7 +30,7 @@ def time_symbol(nid2):
 
 
 def reference_signs(nid2):
-    # 1 where the component is negative; no component is near zero
+    # 1 where the component is negative, and no component is near zero
     symbol = time_symbol(nid2)
     return (symbol.real < 0).astype(int), (symbol.imag < 0).astype(int)
 

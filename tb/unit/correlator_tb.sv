@@ -162,7 +162,7 @@ module correlator_tb;
       $display("ERROR at %0t: %s", $time, message);
   endfunction
 
-  // monitor: everything is sampled at enabled edges only
+  // monitor, sampling at enabled edges only
   always @(posedge clk) begin
     if (rst_n && capture_en && checking) begin
       logic [127:0] beat;
@@ -207,7 +207,7 @@ module correlator_tb;
       else if (vr_valid !== 1'b0 || pk_valid !== 1'b0 || corr_rpt_valid !== 1'b0)
         fail("peak or report valid without a visit result, or an unknown valid");
 
-      // visit length and its reads: a read in every cycle but the last of each round
+      // visit length, and a read in every cycle but the last of each round
       if (visit_left > 0) begin
         int step;
         step = (VISIT - visit_left) % 64;
@@ -219,11 +219,11 @@ module correlator_tb;
       else if (dut.vis_active !== 1'b0)
         fail("visit longer than its rounds");
 
-      // write queues never fill, and every prefetch ends before its trigger
+      // every prefetch ends before its trigger
       if (trigger && visits_seen > 0 && dut.preload_match !== 1'b1)
         fail($sformatf("beat %0d starts a visit without its prefetched window", current_beat));
 
-      // block cycles: a cycle belongs to the block of the last visit started
+      // block cycles, each counted to the block of the last visit started
       if (block_cycles_last !== 16'(block_last) || block_cycles_max !== 16'(block_max))
         fail($sformatf("block cycles %0d and %0d, expected %0d and %0d",
                        block_cycles_last, block_cycles_max, block_last, block_max));

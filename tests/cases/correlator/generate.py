@@ -26,7 +26,7 @@ class Carrier:
     def __init__(self, rng, noise, pss):
         self.rng = rng
         self.noise = noise
-        # pss: list of (first sample, nid2, amplitude), or (first sample, nid2, i, q) for
+        # each entry is (first sample, nid2, amplitude), or (first sample, nid2, i, q) for
         # the reference signs times i + jq, whose best lag then gives exactly 2i and 2q
         self.pss = {}
         for entry in pss:
@@ -59,7 +59,7 @@ def pss_train(first, spacing, count, nid2, amplitude):
 
 def build(name, num_lanes, blocks, threshold, report_enable, spacing, drop_percent, swap_mode,
           carriers, events, seed):
-    """events: {block: [(carrier, action, value)]} applied at that carrier's configuration point."""
+    # events maps a block to (carrier, action, value) entries, applied at the carrier's configuration point
     rng = np.random.default_rng(seed)
     num_carriers = carriers_for(num_lanes)
     slot = slot_for(num_lanes)
@@ -180,7 +180,7 @@ def build(name, num_lanes, blocks, threshold, report_enable, spacing, drop_perce
 
 
 def main():
-    # four lanes and more: eight carriers at a slot of eight samples
+    # four lanes and more, eight carriers at a slot of eight samples
     build(
         "lanes4_closest", num_lanes=4, blocks=10, threshold=0x1000, report_enable=1,
         spacing="closest", drop_percent=0, swap_mode=1, seed=11,
@@ -211,7 +211,7 @@ def main():
         },
         events={4: [(3, "retune", 0)]},
     )
-    # three lanes: six carriers at a slot of ten samples, closest spacing
+    # three lanes, six carriers at a slot of ten samples at the closest spacing
     build(
         "lanes3_closest", num_lanes=3, blocks=10, threshold=0x1000, report_enable=1,
         spacing="closest", drop_percent=0, swap_mode=1, seed=13,

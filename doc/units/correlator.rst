@@ -508,4 +508,7 @@ Synthesis at the slow corner with the 7.142 ns clock gives:
 
 The worst path is the lane accumulator, from a lane's own reference or round
 start register through the operand select and the 24-bit add. Synthesis
-builds that adder as a ripple chain because it meets the clock.
+builds that adder as a ripple chain because it meets the clock. Synthesized
+for speed instead, the four-lane unit reaches a 3.41 ns period with 14,915
+cells, so the small slack above is a choice of area and not a limit of the
+logic depth. These figures are estimates of synthesis without placement.

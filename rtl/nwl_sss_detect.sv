@@ -28,10 +28,20 @@ module nwl_sss_detect (
     FINISHED
   } phase_t;
 
+  typedef enum logic [1:0] {
+    ACC_HOLD,
+    ACC_LOAD,
+    ACC_ADD,
+    ACC_SUB
+  } acc_mode_t;
+
+  localparam logic [4:0] TRANSFORM_LAST = 5'd17;
+  localparam logic [4:0] EQUALIZE_LAST = 5'd18;
+
   phase_t      phase;
   logic [2:0]  stage;
   logic [5:0]  item;
-  logic [3:0]  step;
+  logic [4:0]  step;
   logic        parity;
   logic        issuing;
   logic [4:0]  issue_m;
@@ -43,6 +53,7 @@ module nwl_sss_detect (
   logic [4:0]  result_m;
   logic [7:0]  search_index;
   logic        search_valid;
+  logic [3:0]  divide_step;
 
   logic signed [15:0] twiddle_re;
   logic signed [15:0] twiddle_im;
@@ -51,15 +62,21 @@ module nwl_sss_detect (
   logic signed [16:0] diff_sss_im;
   logic signed [16:0] diff_pss_re;
   logic signed [16:0] diff_pss_im;
-  logic signed [16:0] op0_x;
-  logic signed [15:0] op0_y;
-  logic signed [16:0] op1_x;
-  logic signed [15:0] op1_y;
-  logic signed [32:0] prod0;
-  logic signed [32:0] prod1;
+  logic signed [16:0] op_x;
+  logic signed [15:0] op_y;
+  acc_mode_t          op_mode;
+  logic signed [16:0] op_x_q;
+  logic signed [15:0] op_y_q;
+  acc_mode_t          op_mode_q;
+  logic signed [25:0] prod_low;
+  logic signed [24:0] prod_high;
+  acc_mode_t          prod_mode;
+  logic signed [32:0] prod;
+  acc_mode_t          acc_mode;
   logic signed [33:0] acc;
   logic signed [15:0] soft_value;
-  logic [15:0]        magnitude;
+  logic signed [15:0] soft_out;
+  logic [14:0]        magnitude;
   logic [4:0]         shift;
   logic [20:0]        total;
   logic signed [20:0] even_value;
@@ -69,7 +86,6 @@ module nwl_sss_detect (
   logic [4:0]         table_m0_q;
   logic [4:0]         table_m1_q;
   logic [7:0]         search_index_q;
-  logic [3:0]         divide_step;
 
   function automatic logic signed [15:0] saturate16(input logic signed [35:0] value);
     if (value > 36'sd32767)
@@ -83,7 +99,7 @@ module nwl_sss_detect (
     return {value[0], value[1], value[2], value[3], value[4], value[5]};
   endfunction
 
-  // frequency index -31..-1, 1..31 to the transform's output address
+  // subcarrier n (frequency -31..-1, 1..31) to the transform's output address
   function automatic logic [5:0] subcarrier_address(input logic [5:0] n);
     logic [5:0] bin;
     bin = (n <= 6'd30) ? n + 6'd33 : n - 6'd30;
@@ -94,9 +110,8 @@ module nwl_sss_detect (
     return (value >= 6'd31) ? 5'(value - 6'd31) : value[4:0];
   endfunction
 
-  // the magnitude of -32768 is 32768, which still fits 16 unsigned bits
-  function automatic logic [15:0] magnitude16(input logic signed [15:0] value);
-    return value[15] ? 16'(-value) : 16'(value);
+  function automatic logic [14:0] ones_magnitude(input logic [15:0] value);
+    return value[15] ? ~value[14:0] : value[14:0];
   endfunction
 
   logic running;
@@ -164,49 +179,50 @@ module nwl_sss_detect (
     .m1   (table_m1)
   );
 
-  // word fields
+  // halved sums; (a + b + 1) / 2 of two 16-bit values always fits 16 bits
   logic signed [15:0] a_field [4];
   logic signed [15:0] b_field [4];
-  logic signed [15:0] sum_field [4];
+  logic signed [16:0] sum_wide [4];
   logic [63:0]        sum_word;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       a_field[i] = hold[16*i +: 16];
       b_field[i] = read_data[16*i +: 16];
-      sum_field[i] = saturate16((36'(a_field[i]) + 36'(b_field[i]) + 36'sd1) >>> 1);
+      sum_wide[i] = 17'(a_field[i]) + 17'(b_field[i]) + 17'sd1;
     end
   end
 
-  assign sum_word = {sum_field[3], sum_field[2], sum_field[1], sum_field[0]};
+  assign sum_word = {sum_wide[3][16:1], sum_wide[2][16:1], sum_wide[1][16:1], sum_wide[0][16:1]};
 
-  logic [15:0] sum_magnitude;
-  logic [15:0] hold_magnitude;
+  logic [14:0] sum_magnitude;
+  logic [14:0] hold_magnitude;
 
-  assign sum_magnitude = magnitude16(sum_field[0]) | magnitude16(sum_field[1])
-                       | magnitude16(sum_field[2]) | magnitude16(sum_field[3]);
-  assign hold_magnitude = magnitude16(a_field[0]) | magnitude16(a_field[1])
-                        | magnitude16(a_field[2]) | magnitude16(a_field[3]);
+  assign sum_magnitude = ones_magnitude(sum_word[15:0]) | ones_magnitude(sum_word[31:16])
+                       | ones_magnitude(sum_word[47:32]) | ones_magnitude(sum_word[63:48]);
+  assign hold_magnitude = ones_magnitude(hold[15:0]) | ones_magnitude(hold[31:16])
+                        | ones_magnitude(hold[47:32]) | ones_magnitude(hold[63:48]);
 
-  // rounding of the product sums
+  // rounding of the accumulated products
   logic signed [15:0] round15;
   logic signed [15:0] round14;
   logic signed [33:0] round_half;
   logic signed [15:0] shifted;
-  logic signed [15:0] soft_out;
 
   assign round15 = saturate16((36'(acc) + 36'sd16384) >>> 15);
   assign round14 = saturate16((36'(acc) + 36'sd8192) >>> 14);
   assign round_half = (shift == 5'd0) ? 34'sd0 : 34'sd1 <<< (shift - 5'd1);
   assign shifted = saturate16(36'(acc) >>> shift);
-  assign soft_out = c_negative ? saturate16(-36'(soft_value)) : soft_value;
+
+  logic [16:0] soft_magnitude;
+  assign soft_magnitude = soft_out[15] ? 17'(-18'(soft_out)) : 17'(soft_out);
 
   // equalizer shift from the transform's output magnitude
   logic [4:0] magnitude_bits;
 
   always_comb begin
     magnitude_bits = 5'd0;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 15; i++) begin
       if (magnitude[i])
         magnitude_bits = 5'(i + 1);
     end
@@ -224,14 +240,12 @@ module nwl_sss_detect (
   assign corr_sum = (pipe_first[2] ? 21'sd0 : acc[20:0]) + term;
   assign corr_best = parity ? odd_value : even_value;
 
-  // metric division
-  logic [21:0] agree;
-  logic [3:0]  divide_bit;
+  // metric division by shift and subtract
+  logic [21:0]        agree;
   logic signed [33:0] divide_trial;
 
   assign agree = (even_value[20] ? 22'd0 : 22'(even_value)) + (odd_value[20] ? 22'd0 : 22'(odd_value));
-  assign divide_bit = 4'd9 - divide_step;
-  assign divide_trial = acc - (34'(total) << (divide_bit + 4'd1));
+  assign divide_trial = acc - signed'({4'd0, total, 9'd0});
 
   // memory commands
   always_comb begin
@@ -241,20 +255,20 @@ module nwl_sss_detect (
     mem_data = sum_word;
     case (phase)
       TRANSFORM: begin
-        if (step == 4'd0) begin
+        if (step == 5'd0) begin
           mem_valid = 1'b1;
           mem_addr = addr_a;
         end
-        if (step == 4'd1) begin
+        if (step == 5'd1) begin
           mem_valid = 1'b1;
           mem_addr = addr_b;
         end
-        if (step == 4'd4) begin
+        if (step == 5'd4) begin
           mem_valid = 1'b1;
           mem_write = 1'b1;
           mem_addr = addr_a;
         end
-        if (step == 4'd12) begin
+        if (step == TRANSFORM_LAST) begin
           mem_valid = 1'b1;
           mem_write = 1'b1;
           mem_addr = addr_b;
@@ -262,11 +276,11 @@ module nwl_sss_detect (
         end
       end
       EQUALIZE: begin
-        if (step == 4'd0) begin
+        if (step == 5'd0) begin
           mem_valid = 1'b1;
           mem_addr = subcarrier_address(item);
         end
-        if (step == 4'd13) begin
+        if (step == EQUALIZE_LAST) begin
           mem_valid = 1'b1;
           mem_write = 1'b1;
           mem_addr = subcarrier_address(item);
@@ -289,7 +303,7 @@ module nwl_sss_detect (
       phase <= IDLE;
       stage <= 3'd0;
       item <= 6'd0;
-      step <= 4'd0;
+      step <= 5'd0;
       parity <= 1'b0;
       issuing <= 1'b0;
       issue_m <= 5'd0;
@@ -315,12 +329,12 @@ module nwl_sss_detect (
         phase <= TRANSFORM;
         stage <= 3'd0;
         item <= 6'd0;
-        step <= 4'd0;
+        step <= 5'd0;
       end else begin
         case (phase)
           TRANSFORM: begin
-            if (step == 4'd12) begin
-              step <= 4'd0;
+            if (step == TRANSFORM_LAST) begin
+              step <= 5'd0;
               if (item == 6'd31) begin
                 item <= 6'd0;
                 if (stage == 3'd5)
@@ -331,13 +345,13 @@ module nwl_sss_detect (
                 item <= item + 6'd1;
               end
             end else begin
-              step <= step + 4'd1;
+              step <= step + 5'd1;
             end
           end
 
           EQUALIZE: begin
-            if (step == 4'd13) begin
-              step <= 4'd0;
+            if (step == EQUALIZE_LAST) begin
+              step <= 5'd0;
               if (item == 6'd61) begin
                 item <= 6'd0;
                 phase <= CORRELATE;
@@ -350,7 +364,7 @@ module nwl_sss_detect (
                 item <= item + 6'd1;
               end
             end else begin
-              step <= step + 4'd1;
+              step <= step + 5'd1;
             end
           end
 
@@ -411,6 +425,97 @@ module nwl_sss_detect (
     end
   end
 
+  // multiplier operands, each with what the accumulator does with its product
+  always_comb begin
+    op_mode = ACC_HOLD;
+    op_x = diff_sss_re;
+    op_y = twiddle_re;
+    if (phase == TRANSFORM) begin
+      case (step)
+        5'd5: begin
+          op_x = diff_sss_re;
+          op_y = twiddle_re;
+          op_mode = ACC_LOAD;
+        end
+        5'd6: begin
+          op_x = diff_sss_im;
+          op_y = twiddle_im;
+          op_mode = ACC_SUB;
+        end
+        5'd7: begin
+          op_x = diff_sss_re;
+          op_y = twiddle_im;
+          op_mode = ACC_LOAD;
+        end
+        5'd8: begin
+          op_x = diff_sss_im;
+          op_y = twiddle_re;
+          op_mode = ACC_ADD;
+        end
+        5'd9: begin
+          op_x = diff_pss_re;
+          op_y = twiddle_re;
+          op_mode = ACC_LOAD;
+        end
+        5'd10: begin
+          op_x = diff_pss_im;
+          op_y = twiddle_im;
+          op_mode = ACC_SUB;
+        end
+        5'd11: begin
+          op_x = diff_pss_re;
+          op_y = twiddle_im;
+          op_mode = ACC_LOAD;
+        end
+        5'd12: begin
+          op_x = diff_pss_im;
+          op_y = twiddle_re;
+          op_mode = ACC_ADD;
+        end
+        default: begin
+          op_mode = ACC_HOLD;
+        end
+      endcase
+    end
+    if (phase == EQUALIZE) begin
+      case (step)
+        5'd3: begin
+          op_x = 17'(b_field[2]);
+          op_y = twiddle_re;
+          op_mode = ACC_LOAD;
+        end
+        5'd4: begin
+          op_x = 17'(b_field[3]);
+          op_y = twiddle_im;
+          op_mode = ACC_SUB;
+        end
+        5'd5: begin
+          op_x = 17'(b_field[2]);
+          op_y = twiddle_im;
+          op_mode = ACC_LOAD;
+        end
+        5'd6: begin
+          op_x = 17'(b_field[3]);
+          op_y = twiddle_re;
+          op_mode = ACC_ADD;
+        end
+        5'd9: begin
+          op_x = 17'(b_field[0]);
+          op_y = hold[15:0];
+          op_mode = ACC_LOAD;
+        end
+        5'd11: begin
+          op_x = 17'(b_field[1]);
+          op_y = hold[31:16];
+          op_mode = ACC_ADD;
+        end
+        default: begin
+          op_mode = ACC_HOLD;
+        end
+      endcase
+    end
+  end
+
   // datapath
   logic dp_clk;
 
@@ -421,24 +526,40 @@ module nwl_sss_detect (
     .gclk        (dp_clk)
   );
 
+  // registered operands, then two 17x8 halves added in the next stage
   always_ff @(posedge dp_clk) begin
-    prod0 <= op0_x * op0_y;
-    prod1 <= op1_x * op1_y;
+    op_x_q <= op_x;
+    op_y_q <= op_y;
+    op_mode_q <= op_mode;
+    prod_low <= op_x_q * signed'({1'b0, op_y_q[7:0]});
+    prod_high <= op_x_q * signed'(op_y_q[15:8]);
+    prod_mode <= op_mode_q;
+    prod <= (33'(prod_high) <<< 8) + 33'(prod_low);
+    acc_mode <= prod_mode;
+  end
+
+  always_ff @(posedge dp_clk) begin
+    case (acc_mode)
+      ACC_LOAD: acc <= 34'(prod);
+      ACC_ADD: acc <= acc + 34'(prod);
+      ACC_SUB: acc <= acc - 34'(prod);
+      default: acc <= acc;
+    endcase
 
     if (start) begin
-      magnitude <= 16'd0;
+      magnitude <= 15'd0;
     end else begin
       case (phase)
         TRANSFORM: begin
           case (step)
-            4'd0: begin
+            5'd0: begin
               twiddle_re <= rom_twiddle_re;
               twiddle_im <= rom_twiddle_im;
             end
-            4'd3: begin
+            5'd3: begin
               hold <= read_data;
             end
-            4'd4: begin
+            5'd4: begin
               diff_sss_re <= 17'(a_field[0]) - 17'(b_field[0]);
               diff_sss_im <= 17'(a_field[1]) - 17'(b_field[1]);
               diff_pss_re <= 17'(a_field[2]) - 17'(b_field[2]);
@@ -446,57 +567,31 @@ module nwl_sss_detect (
               if (stage == 3'd5)
                 magnitude <= magnitude | sum_magnitude;
             end
-            4'd5: begin
-              op0_x <= diff_sss_re;
-              op0_y <= twiddle_re;
-              op1_x <= diff_sss_im;
-              op1_y <= twiddle_im;
-            end
-            4'd6: begin
-              op0_x <= diff_sss_re;
-              op0_y <= twiddle_im;
-              op1_x <= diff_sss_im;
-              op1_y <= twiddle_re;
-            end
-            4'd7: begin
-              op0_x <= diff_pss_re;
-              op0_y <= twiddle_re;
-              op1_x <= diff_pss_im;
-              op1_y <= twiddle_im;
-              acc <= 34'(prod0) - 34'(prod1);
-            end
-            4'd8: begin
-              op0_x <= diff_pss_re;
-              op0_y <= twiddle_im;
-              op1_x <= diff_pss_im;
-              op1_y <= twiddle_re;
-              acc <= 34'(prod0) + 34'(prod1);
+            5'd10: begin
               hold[15:0] <= round15;
             end
-            4'd9: begin
-              acc <= 34'(prod0) - 34'(prod1);
+            5'd12: begin
               hold[31:16] <= round15;
             end
-            4'd10: begin
-              acc <= 34'(prod0) + 34'(prod1);
+            5'd14: begin
               hold[47:32] <= round15;
             end
-            4'd11: begin
+            5'd16: begin
               hold[63:48] <= round15;
             end
-            4'd12: begin
+            TRANSFORM_LAST: begin
               if (stage == 3'd5)
                 magnitude <= magnitude | hold_magnitude;
             end
             default: begin
-              acc <= acc;
+              hold <= hold;
             end
           endcase
         end
 
         EQUALIZE: begin
           case (step)
-            4'd0: begin
+            5'd0: begin
               twiddle_re <= rom_coeff_re;
               twiddle_im <= rom_coeff_im;
               if (item == 6'd0) begin
@@ -504,48 +599,26 @@ module nwl_sss_detect (
                 total <= 21'd0;
               end
             end
-            4'd3: begin
-              op0_x <= 17'(b_field[2]);
-              op0_y <= twiddle_re;
-              op1_x <= 17'(b_field[3]);
-              op1_y <= twiddle_im;
-            end
-            4'd4: begin
-              op0_x <= 17'(b_field[2]);
-              op0_y <= twiddle_im;
-              op1_x <= 17'(b_field[3]);
-              op1_y <= twiddle_re;
-            end
-            4'd5: begin
-              acc <= 34'(prod0) - 34'(prod1);
-            end
-            4'd6: begin
-              acc <= 34'(prod0) + 34'(prod1);
+            5'd8: begin
               hold[15:0] <= round14;
             end
-            4'd7: begin
+            5'd10: begin
               hold[31:16] <= round14;
             end
-            4'd8: begin
-              op0_x <= 17'(b_field[0]);
-              op0_y <= hold[15:0];
-              op1_x <= 17'(b_field[1]);
-              op1_y <= hold[31:16];
-            end
-            4'd10: begin
-              acc <= 34'(prod0) + 34'(prod1);
-            end
-            4'd11: begin
+            5'd15: begin
               acc <= acc + round_half;
             end
-            4'd12: begin
+            5'd16: begin
               soft_value <= shifted;
             end
-            4'd13: begin
-              total <= total + 21'(magnitude16(soft_out));
+            5'd17: begin
+              soft_out <= c_negative ? saturate16(-36'(soft_value)) : soft_value;
+            end
+            EQUALIZE_LAST: begin
+              total <= total + {4'd0, soft_magnitude};
             end
             default: begin
-              acc <= acc;
+              hold <= hold;
             end
           endcase
         end
@@ -575,18 +648,19 @@ module nwl_sss_detect (
 
         DIVIDE: begin
           if (search_valid) begin
-            acc <= acc;
-          end else if (divide_step == 4'd0) begin
-            acc <= 34'({agree, 9'd0}) + 34'(total);
+            acc <= 34'(agree);
             metric <= 9'd0;
-          end else if (!divide_trial[33]) begin
-            acc <= divide_trial;
-            metric[divide_bit] <= 1'b1;
+          end else if (divide_step == 4'd0) begin
+            acc <= (acc <<< 9) + 34'(total);
+            metric <= 9'd0;
+          end else begin
+            acc <= (divide_trial[33] ? acc : divide_trial) <<< 1;
+            metric <= {metric[7:0], ~divide_trial[33]};
           end
         end
 
         default: begin
-          acc <= acc;
+          hold <= hold;
         end
       endcase
     end

@@ -9,7 +9,7 @@ DSN_MASK = (1 << DSN_BITS) - 1
 HALF_FRAME = 4800
 SSS_OFFSET = 69
 LEAD = SSS_OFFSET + 1
-GUARD = 48
+GUARD = 56
 RELEASE = 63 + GUARD
 TARGET_BITS = 13
 TARGET_MASK = (1 << TARGET_BITS) - 1
@@ -88,7 +88,7 @@ def join_word(sss, pss):
 
 
 def transform(memory):
-    # in place, natural order in, bit-reversed order out; returns the OR of output magnitudes
+    # in place, natural order in, bit-reversed order out; returns the OR of the outputs' one's-complement magnitudes
     magnitude = 0
     for stage in range(6):
         span = 32 >> stage
@@ -104,7 +104,7 @@ def transform(memory):
             memory[b] = join_word(sss_b, pss_b)
             if stage == 5:
                 for value in sss_a + pss_a + sss_b + pss_b:
-                    magnitude |= abs(value)
+                    magnitude |= value if value >= 0 else ~value
     return magnitude
 
 

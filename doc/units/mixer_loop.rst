@@ -419,7 +419,7 @@ Requests that meet
    * - mixer and loop on the ``u_ctx`` port in one cycle
      - the mixer's access is made, the loop's waits for the next free cycle
    * - loop write of a frequency word and the mixer's read of it
-     - never in one cycle; the read returns the last write made before it
+     - never in one cycle, so the read returns the last write made before it
    * - two register writes to ``CARRIER_CFG``\ *c* between two points
      - taken as one change if the values differ, as none if they do not
    * - a register write during a configuration hop
@@ -431,7 +431,8 @@ Requests that meet
      - the set's tag no longer matches, so the context is not used, written
        back or forwarded
    * - a visit result while the last one is processed
-     - cannot occur (results are a slot apart); an assertion reports it
+     - cannot occur, because results are a slot apart, and an assertion
+       reports it
    * - a commit and an epoch change of the same carrier
      - the clear of the status wins
 
@@ -616,9 +617,11 @@ the ``swap_busy`` cycles against the budget of a visit and of a block.
      - 900 hops of random bins with full-scale hops, up to eight carriers
        enabled, disabled and retuned, repeated toggles, two writes between
        points, a cleared register file as after ``aresetn``, gaps of 72 to
-       140 cycles, capture drops of 1 to 200 cycles, and results of random
-       kinds with some of an ended epoch
-     - numerics, configuration points, epochs, discards, the capture enable
+       140 cycles, capture drops of 1 to 200 cycles, results of random kinds
+       with some of an ended epoch, and two ``rst_n`` pulses between hops
+       while carriers run, after which the SRAM still holds the old words
+     - numerics, configuration points, epochs, discards, the capture enable,
+       reset
    * - ``single_carrier``
      - carrier 0 alone, a result at every visit slot for seven blocks, locked
        with a rate from ``cfg_drift``, and retuned just after its visit in

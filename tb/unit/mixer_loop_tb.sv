@@ -280,6 +280,8 @@ module mixer_loop_tb;
     int bin_hop;
     int next_check;
     int visit_hop;
+    int reset_left;
+    int reset_hop;
 
     if (!$value$plusargs("case=%s", case_dir))
       case_dir = "tests/cases/mixer_loop/random";
@@ -331,12 +333,35 @@ module mixer_loop_tb;
     bin_hop    = 0;
     next_check = 0;
     visit_hop  = 0;
+    reset_left = 0;
+    reset_hop  = -1;
     while (next_check < num_hops) begin
       @(posedge clk);
       #1;
+      if (reset_left > 0) begin
+        reset_left--;
+        if (reset_left == 0) begin
+          rst_n      = 1'b1;
+          rst_n_sync = 1'b1;
+        end
+        continue;
+      end
       if (drop_left > 0) begin
         capture_en = 1'b0;
         drop_left--;
+        continue;
+      end
+
+      // rst_n alone, between two hops
+      if (bin_hop + 1 < num_hops && hop_mem[bin_hop + 1][98] && ecycle == hop_start[bin_hop + 1] - 20
+          && reset_hop != bin_hop + 1) begin
+        reset_hop  = bin_hop + 1;
+        rst_n      = 1'b0;
+        rst_n_sync = 1'b0;
+        capture_en = 1'b0;
+        fft_valid  = 1'b0;
+        vr_valid   = 1'b0;
+        reset_left = 3;
         continue;
       end
       while (bin_hop + 1 < num_hops && ecycle >= hop_start[bin_hop + 1])

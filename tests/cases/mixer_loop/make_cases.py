@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the mixer and loop unit test cases from the models."""
-
 import copy
 import os
 import random
@@ -94,9 +92,17 @@ class Case:
                 return c
         return None
 
-    def hop(self, gap=HOP_CYCLES, bins=None, visit=None, visit_offset=0, drop=None):
+    def hop(self, gap=HOP_CYCLES, bins=None, visit=None, visit_offset=0, drop=None, reset=False):
         if bins is None:
             bins = self.random_bins()
+        if reset:
+            # rst_n alone, between hops: the register file keeps its contents
+            self.mixer.reset()
+            self.loop.reset()
+            self.recent_visits = []
+            self.states[-1] = {"active": [0] * 8, "epoch": [0] * 8, "dsn": 0,
+                               "locked": [0] * 8, "freq": [0] * 8, "timing": [0] * 8}
+            self.hops[-1]["check_status"] = True
         regs = copy.deepcopy(self.regs)
         outputs = self.mixer.hop(bins, regs, self.loop)
         for out in outputs:
@@ -133,6 +139,7 @@ class Case:
             "visit": visit,
             "visit_offset": visit_offset,
             "drop": drop,
+            "reset": reset,
             "check_status": quiet,
         })
         return outputs
@@ -180,6 +187,8 @@ class Case:
                 data |= (v["corr"] & 0xFFFFFFFF) << 34
                 word |= data << 32
             word |= (1 if h["check_status"] else 0) << 16
+            if h["reset"]:
+                word |= 1 << 98
             if h["drop"] is not None:
                 offset, length = h["drop"]
                 word |= (offset & 0x7F) << 17
@@ -290,7 +299,7 @@ def case_random():
             drop = (rng.randint(0, 71), rng.choice([1, 2, 5, 40, rng.randint(1, 200)]))
         visit = None
         offset = 0
-        if h % 4 == 3 and not 596 <= h <= 606:
+        if h % 4 == 3 and not 596 <= h <= 606 and not 745 <= h <= 752 and not 783 <= h <= 789:
             active = [c for c in range(8) if case.mixer.active[c]]
             choices = [c for c in active if case.visit_allowed(c)]
             if choices:
@@ -318,7 +327,11 @@ def case_random():
             for c in range(8):
                 case.regs.write_carrier(c, 1, rng.randint(0, 15), rng.randint(-32768, 32767))
         extreme = rng.random() < 0.05
-        case.hop(gap=gap, bins=case.random_bins(extreme), visit=visit, visit_offset=offset, drop=drop)
+        reset = h in (750, 751 + 2 * 64 * 0 + 37)
+        if reset:
+            gap, drop = 120, None
+        case.hop(gap=gap, bins=case.random_bins(extreme), visit=visit, visit_offset=offset,
+                 drop=drop, reset=reset)
     return case
 
 

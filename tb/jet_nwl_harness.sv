@@ -64,7 +64,11 @@ module jet_nwl_harness (
   localparam int OP_SEGMENT = 10;
   localparam int OP_BLOCK_CYCLES = 11;
   localparam int OP_DROPS = 12;
+  localparam int OP_CHANGED = 13;
   localparam int OP_END = 15;
+
+  // a ready change that waits for the register access before it
+  localparam int READY_QUEUED = 'h100;
 
   localparam int SAMPLES_OFF = 0;
   localparam int SAMPLES_NOMINAL = 1;
@@ -92,6 +96,7 @@ module jet_nwl_harness (
   longint sample_index = 0;
   bit capture_next = 1'b0;
   bit counting = 1'b0;
+  bit accepted_now = 1'b0;
   bit accepted_last = 1'b0;
   bit enabled_last = 1'b0;
   bit enabled_before = 1'b0;
@@ -99,7 +104,7 @@ module jet_nwl_harness (
   bit done = 1'b0;
 
   int axi_queue [$];
-  bit axi_busy = 1'b0;
+  event axi_kick;
   int latency_figure;
 
   jet_nwl_axi_master axi (.*);
@@ -178,14 +183,15 @@ module jet_nwl_harness (
 
   // clocks from one source, aclk rising with every second clk edge
   initial begin
+    realtime half;
+
     clk = 1'b1;
     aclk = 1'b1;
     load();
+    half = period_ns * 0.5ns;
     forever begin
-      #(period_ns / 2.0);
-      clk = 1'b0;
-      #(period_ns / 2.0);
-      clk = 1'b1;
+      #(half) clk = 1'b0;
+      #(half) clk = 1'b1;
       aclk = !aclk;
     end
   end
@@ -227,7 +233,12 @@ module jet_nwl_harness (
         sample_phase = 0;
       end
       OP_READY:
-        report_check.set_mode(arg, events[4 + 4 * index + 2]);
+        if (arg & READY_QUEUED) begin
+          axi_queue.push_back(index);
+          -> axi_kick;
+        end
+        else
+          report_check.set_mode(arg, events[4 + 4 * index + 2]);
       OP_SEGMENT:
         if (arg[0]) begin
           bin_check.open_segment();
@@ -239,21 +250,23 @@ module jet_nwl_harness (
           report_check.close_segment();
           counting = 1'b0;
         end
-      OP_END:
+      OP_END: begin
         ending = 1'b1;
-      default:
+        -> axi_kick;
+      end
+      default: begin
         axi_queue.push_back(index);
+        -> axi_kick;
+      end
     endcase
   endtask
 
-  // everything on clk changes on the falling edge and is sampled late in the cycle
+  // inputs change on the falling edge, outputs are sampled on the rising one
   always @(negedge clk) begin
     logic [23:0] value;
     bit valid;
-    bit accepted;
 
-    cycle++;
-    while (!ending && next_event < event_count && longint'(events[4 + 4 * next_event]) <= cycle) begin
+    while (!ending && next_event < event_count && longint'(events[4 + 4 * next_event]) <= cycle + 1) begin
       apply(next_event);
       next_event++;
     end
@@ -286,10 +299,12 @@ module jet_nwl_harness (
     in_i = value[11:0];
     in_q = value[23:12];
     in_capture_en = capture_next;
-    accepted = valid && capture_next && counting;
+    accepted_now = valid && capture_next && counting;
     report_check.drive();
+  end
 
-    #(period_ns / 4.0);
+  always @(posedge clk) begin
+    cycle++;
     bin_check.step(cycle, accepted_last, enabled_last, enabled_before);
     report_check.sample(cycle);
     if (!rst_n && (bin_valid || rpt_valid))
@@ -299,8 +314,8 @@ module jet_nwl_harness (
       finish();
     end
     enabled_before = enabled_last;
-    enabled_last = capture_next;
-    accepted_last = accepted;
+    enabled_last = in_capture_en;
+    accepted_last = accepted_now;
   end
 
   // register accesses in file order, each as soon as the last has ended
@@ -314,9 +329,11 @@ module jet_nwl_harness (
     logic [31:0] value;
 
     forever begin
-      while (axi_queue.size() == 0)
-        @(negedge clk);
-      axi_busy = 1'b1;
+      while (axi_queue.size() == 0) begin
+        if (ending && !done)
+          finish();
+        @(axi_kick);
+      end
       index = axi_queue.pop_front();
       op = op_of(index);
       arg = arg_of(index);
@@ -334,6 +351,13 @@ module jet_nwl_harness (
           if ((value & mask) !== (data & mask))
             report_error($sformatf("register 0x%03h at cycle %0d: %08h, expected %08h under mask %08h", arg[11:0], cycle, value, data, mask));
         end
+        OP_CHANGED: begin
+          axi.read(arg[11:0], value);
+          if ((value & mask) === (data & mask))
+            report_error($sformatf("register 0x%03h at cycle %0d: %08h, unchanged under mask %08h", arg[11:0], cycle, value, mask));
+        end
+        OP_READY:
+          report_check.set_mode(arg & 'hFF, data);
         OP_POLL: begin
           limit = int'(data);
           do begin
@@ -357,7 +381,6 @@ module jet_nwl_harness (
         default:
           report_error($sformatf("event %0d has unknown code %0d", index, op));
       endcase
-      axi_busy = 1'b0;
     end
   end
 
@@ -383,10 +406,5 @@ module jet_nwl_harness (
     end
     $finish;
   endtask
-
-  initial begin
-    do @(negedge clk); while (!ending || axi_busy || axi_queue.size() > 0);
-    finish();
-  end
 
 endmodule

@@ -87,7 +87,7 @@ def noise(index, shift):
 
 
 class Cell:
-    def __init__(self, bin, nid1, nid2, offset_hz=0, start=0, amplitude=300.0):
+    def __init__(self, bin, nid1, nid2, offset_hz=0, start=0, amplitude=150.0):
         self.bin = bin
         self.nid1 = nid1
         self.nid2 = nid2

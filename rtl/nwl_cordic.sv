@@ -54,7 +54,7 @@ module nwl_cordic (
     endcase
   end
 
-  // iterative units, one micro-rotation a cycle; carrier c goes to unit c mod 4
+  // iterative units, carrier c in unit c mod 4
   logic               unit_done [UNITS];
   logic [2:0]         unit_tag  [UNITS];
   logic signed [20:0] unit_x    [UNITS];

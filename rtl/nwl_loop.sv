@@ -75,7 +75,7 @@ module nwl_loop #(
 
   state_t state;
 
-  // context port: the mixer's fixed slots first, the loop in the other cycles
+  // context port, the mixer's fixed slots first
   logic        loop_req;
   logic        loop_wen;
   logic [5:0]  loop_addr;
@@ -155,7 +155,7 @@ module nwl_loop #(
       else $error("loop: visit result while the last one is still processed");
   end
 
-  // two context sets: work holds the next carrier's context, pend the last result
+  // context register sets
   context_t    work_ctx;
   logic [2:0]  work_carrier;
   logic [3:0]  work_epoch;
@@ -166,7 +166,7 @@ module nwl_loop #(
   logic [3:0]  pend_epoch;
   logic        pend_full;
 
-  // carrier epochs as last seen, and which stored contexts belong to them
+  // epochs as last seen and stored context flags
   logic [7:0][3:0] epoch_seen;
   logic [7:0]      ctx_valid;
   logic [7:0]      epoch_moved;
@@ -223,7 +223,7 @@ module nwl_loop #(
   assign next_in_pend = pend_full & (pend_carrier == next_carrier)
                       & (pend_epoch == carrier_epoch[next_carrier]);
 
-  // fetch: two reads, data two enabled cycles after each granted read
+  // fetch, data two enabled cycles after each granted read
   logic [2:0] fetch_carrier;
   logic [3:0] fetch_epoch;
   logic       fetch_demand;

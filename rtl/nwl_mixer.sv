@@ -32,7 +32,7 @@ module nwl_mixer #(
   localparam int NUM_CARRIERS = (NUM_LANES == 3) ? 6 : 8;
   localparam int SLOT         = (NUM_LANES == 3) ? 10 : 8;
 
-  // hop schedule in enabled cycles after the cycle that holds bin 0, four cycles a carrier
+  // hop schedule in enabled cycles from the cycle that holds bin 0
   localparam logic [6:0] STEP_FREQ_READ  = 7'd12;
   localparam logic [6:0] STEP_FREQ_TAKE  = 7'd14;
   localparam logic [6:0] STEP_PHASE_READ = 7'd14;
@@ -197,7 +197,7 @@ module nwl_mixer #(
 
   assign mix_ctx_din = write_even ? {32'd0, rot_data} : phase_word;
 
-  // frequency for the configuration carrier, with the loop's offset of the current epoch
+  // frequency of the configuration carrier with the loop's offset
   logic [23:0] loop_freq;
   logic        loop_offset_valid;
   logic        loop_freq_clk;
@@ -327,7 +327,7 @@ module nwl_mixer #(
     .out_data   (rot_data)
   );
 
-  // decimation by two: the rounded mean of the even hop, read back from the context word, and the odd hop
+  // decimation by two
   logic signed [16:0] sum_i;
   logic signed [16:0] sum_q;
 

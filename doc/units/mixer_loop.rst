@@ -139,7 +139,7 @@ An assertion reports a hop that starts earlier.
      - Mixer action
      - Context port
    * - 0 to 15
-     - bins into the input register; each carrier keeps its bin
+     - bins into the input register, each carrier keeping its bin
      -
    * - 12
      - (configuration hops)
@@ -423,8 +423,8 @@ Requests that meet
    * - two register writes to ``CARRIER_CFG``\ *c* between two points
      - taken as one change if the values differ, as none if they do not
    * - a register write during a configuration hop
-     - the values sampled at the hop's start hold for that hop; the write is
-       seen at the next point
+     - the values sampled at the hop's start hold for that hop, and the write
+       is seen at the next point
    * - a visit result of an ended epoch, or of an inactive carrier
      - discarded, with no status change and no report
    * - an epoch change while the carrier's context is in a register set
@@ -540,7 +540,7 @@ Ports
    * - ``cfg_drift``, ``loop_gains``, ``report_enable``
      - in
      - 8 x 16, 20, 3
-     - from the register file; only ``report_enable[2]`` is used
+     - from the register file (only ``report_enable[2]`` is used)
    * - ``swap_busy``
      - out
      - 1
@@ -628,13 +628,13 @@ the ``swap_busy`` cycles against the budget of a visit and of a block.
        block 4
      - R14, one carrier: forwarding and the retune
    * - ``retune``
-     - eight carriers with a result at every visit slot; carrier 0 retuned
+     - eight carriers with a result at every visit slot, and carrier 0 retuned
        just after its visit in block 2
      - R14, eight carriers: the new frequency holds and the old context is
        not restored
    * - ``sweep``
      - eight carriers with nonzero rates, so each carrier's frequency
-       changes at every visit; result offsets step by 37 cycles through all
+       changes at every visit, with result offsets stepping by 37 cycles through all
        72 cycles of a hop over nine blocks
      - R6: NCO phase, frequency and output against the model at every
        offset of the mixer's slots

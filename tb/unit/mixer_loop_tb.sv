@@ -279,7 +279,6 @@ module mixer_loop_tb;
     int drop_left;
     int bin_hop;
     int next_check;
-    int visit_hop;
     int reset_left;
     int reset_hop;
 
@@ -332,7 +331,6 @@ module mixer_loop_tb;
     drop_left  = 0;
     bin_hop    = 0;
     next_check = 0;
-    visit_hop  = 0;
     reset_left = 0;
     reset_hop  = -1;
     while (next_check < num_hops) begin

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import copy
+import math
 import os
 import random
 import sys
@@ -238,7 +239,6 @@ class Cell:
         self.drift = rng.choice([-1, 0, 0, 1])
 
     def corr(self):
-        import math
         amplitude = self.rng.randint(2000, 32000)
         i = int(round(amplitude * math.cos(self.phase)))
         q = int(round(amplitude * math.sin(self.phase)))

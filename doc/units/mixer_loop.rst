@@ -259,12 +259,23 @@ Gains
 
 ``loop_gains`` is ``LOOP_GAINS`` bits 19 to 0: frequency shift *fs* in bits 3
 to 0, rate shift *rs* in bits 11 to 8 and timing shift *ts* in bits 19 to 16. A
-shift of 0 applies the whole step. The angle step is in 2\ :sup:`-16` turns
-over a half-frame of 9,600 hops, so the exact frequency correction is
-Δ · 2\ :sup:`8` / 9,600 = Δ / 37.5. The frequency loop is therefore stable for
-*fs* of 5 (gain 1.17) and above, and diverges at 4 (gain 2.3). A frequency
-shift of 6, rate shift of 12 and timing shift of 1 (``LOOP_GAINS`` =
-0x00010C06) are the values the unit test uses most.
+shift of 0 applies the whole step.
+
+The angle step is in 2\ :sup:`-16` turns over a half-frame of 9,600 hops, so
+a residual error *e* of *F* gives Δ = 37.5\ *e*. Per half-frame the loop adds
+*a* *e* to *F*, with *a* = 37.5 / 2\ :sup:`fs`, and *b* *e* to the rate's sum
+over the half-frame's 75 visits, with *b* = 75 · 37.5 / 2\ :sup:`rs`. The
+loop is stable for
+
+.. math::
+
+   0 < a < 2, \qquad 0 < b < 4 - 2a
+
+so *fs* must be at least 5, and *rs* at least 10 with *fs* = 6. The timing
+loop is stable for any *ts*. ``LOOP_GAINS`` = 0x00010C06 (*fs* 6, *rs* 12,
+*ts* 1, giving *a* = 0.59 and *b* = 0.69) is the setting that the unit test
+uses most. A setting with *fs* of 4 or less, or *rs* of 9 or less, makes the
+frequency loop diverge once peaks are found.
 
 Status and reports
 ~~~~~~~~~~~~~~~~~~
@@ -644,7 +655,9 @@ the ``swap_busy`` cycles against the budget of a visit and of a block.
      - R7: swaps inside the slot and the block budget
 
 All five cases pass in the simulator and in Verilator
-(``verilator --binary --timing``). Altered copies of the RTL were run to see
+(``verilator --binary --timing``). The four four-lane cases also pass on the
+synthesized netlists of ``nwl_mixer`` and ``nwl_loop`` in the simulator, from
+unknown register and SRAM contents. Altered copies of the RTL were run to see
 that the cases fail. Each of these fails at least one case: a mean rounded
 down, the phase not restarted at an epoch, the mixer or the loop taking a
 stored context without the valid flag, the valid flag not cleared at an epoch

@@ -91,6 +91,7 @@ class Case:
         self.changes = []
         self.resets = []
         self.checks = []
+        self.required = {}
         self.report_enable = 0x7
 
     def add_cell(self, cell):
@@ -100,8 +101,10 @@ class Case:
         # action is disable, enable or retune, taken at the carrier's next configuration point
         self.changes.append((dsn, carrier, action))
 
-    def check_cells(self, dsn):
+    def check_cells(self, dsn, required=0):
+        # required: carriers whose cell must be valid here, or the vectors are not written
         self.checks.append(dsn & DSN_MASK)
+        self.required[dsn & DSN_MASK] = required
 
 
 def visit_end(pos, carrier, slot=8):
@@ -192,7 +195,10 @@ def build(case):
 
         if dsn in case.checks:
             for carrier in range(8):
-                stream.append(("cell", carrier, model.cell[carrier]))
+                value = model.cell[carrier]
+                if (case.required[dsn] >> carrier) & 1 and not value >> 31:
+                    raise SystemExit(f"{case.name}: carrier {carrier} has no cell at {dsn}")
+                stream.append(("cell", carrier, value))
             stream.append(("drops", model.peak_drops))
 
         if dsn in resets:
@@ -306,7 +312,7 @@ def cases():
     basic.add_cell(Cell(0, 17, 0, basic.start + 900, subframe=0, phase=phase(), fraction=0.2))
     basic.add_cell(Cell(3, 140, 2, basic.start + 2500, subframe=5, phase=phase(), fraction=-0.3))
     basic.add_cell(Cell(6, 89, 1, basic.start + 5100, subframe=0, phase=phase(), jitter=(1,)))
-    basic.check_cells(basic.start + HALF_FRAME * 3 - 10)
+    basic.check_cells(basic.start + HALF_FRAME * 3 - 10, required=0x49)
     yield basic
 
     # the same cells, samples further apart and the capture enable dropping
@@ -321,7 +327,7 @@ def cases():
     two.add_cell(Cell(2, 33, 0, 1400, subframe=0, phase=phase()))
     two.add_cell(Cell(2, 150, 1, 1600, subframe=5, amplitude=1400.0, phase=phase()))
     two.extra_peaks.append((visit_end(1400 + HALF_FRAME, 2) + 8 + 64, 2, 0, 1401 + HALF_FRAME))
-    two.check_cells(1000 + HALF_FRAME * 2)
+    two.check_cells(1000 + HALF_FRAME * 2, required=0x04)
     yield two
 
     # a third cell finds the carrier's entries full
@@ -335,7 +341,7 @@ def cases():
     sync = Case("sync8", start=0, length=HALF_FRAME * 10, seed=5)
     for c in range(8):
         sync.add_cell(Cell(c, 20 * c + 3, c % 3, 600, subframe=0, phase=phase(), occurrences=11))
-    sync.check_cells(600 + 9 * HALF_FRAME)
+    sync.check_cells(600 + 9 * HALF_FRAME, required=0xFF)
     yield sync
 
     # eight carriers with staggered cells
@@ -343,7 +349,7 @@ def cases():
     for c in range(8):
         stagger.add_cell(Cell(c, 160 - 19 * c, (c + 1) % 3, 300 + 560 * c, subframe=5 if c % 2 else 0,
                               phase=phase()))
-    stagger.check_cells(300 + 3 * HALF_FRAME)
+    stagger.check_cells(300 + 3 * HALF_FRAME, required=0xFF)
     yield stagger
 
     # carrier 5 disabled while armed, retuned during its capture, then both carriers restarted by the host
@@ -353,8 +359,8 @@ def cases():
     epochs.change(2000, 5, "disable")
     epochs.change(3000, 5, "enable")
     epochs.change(10450, 5, "retune")
-    epochs.check_cells(12000)
-    epochs.check_cells(20000)
+    epochs.check_cells(12000, required=0x04)
+    epochs.check_cells(20000, required=0x24)
     for c in (2, 5):
         epochs.change(20100, c, "disable")
         epochs.change(20300, c, "enable")
@@ -377,6 +383,10 @@ def main():
         write_hex(HERE / f"{case.name}_bursts.hex", data, 16)
         write_hex(HERE / f"{case.name}_expect.hex", [len(expected)] + expected, 16)
         names.append(case.name)
+        if case.name == "two_cells":
+            identities = [(w >> 44) & 0x1FF for w in expected]
+            if sorted(set(identities)) != sorted(cell.identity for cell in case.cells) or len(expected) < 6:
+                raise SystemExit("two_cells: both cells must be reported in every half-frame")
         print(f"{case.name}: {len(words)} events, {len(data)} burst samples, {len(expected)} reports, "
               f"{len(model.captures)} captures, drops {model.peak_drops}")
         for w in expected:

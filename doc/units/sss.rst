@@ -1,0 +1,474 @@
+SSS unit
+========
+
+The SSS unit turns PSS peaks into cell identities. It keeps a small table of
+pending peaks per carrier, chooses one at a time, and captures that cell's SSS
+and PSS symbols from the mixer's output one half-frame later, because the SSS
+before a peak's own PSS has left the carrier buffer by the time the peak is
+found. A 64-point transform of both symbols, a channel estimate from the known
+PSS, and the m-sequence tests then give N_ID1, the cell identity
+3 N_ID1 + N_ID2 and the frame timing. The result goes to the report FIFO as a
+kind 2 word and to the ``CARRIER_CELL`` register of its carrier.
+
+The unit is ``nwl_sss`` (table, scan, capture, release and memory port) with
+the detector ``nwl_sss_detect`` (transform, equalizer, m-sequence tests,
+search and metric). The constant tables ``nwl_sss_twiddle``,
+``nwl_sss_coeff``, ``nwl_sss_index`` and ``nwl_sss_sequence`` are written by
+``model/gen_sss_rom.py`` from the model ``model/jet_nwl/sss.py``. The LTE
+sequences are in ``model/jet_nwl/lte_sss.py``.
+
+Ports
+-----
+
+Every port is on ``clk``. The memory port connects to the
+``nwl_sram_1p64x64`` wrapper ``u_sss`` in the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - core clock and reset, asserted asynchronously, released on ``clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the clock gates
+   * - ``capture_en``
+     - in
+     - 1
+     - registered capture enable; no register loads while it is low
+   * - ``pk_valid``, ``pk_carrier``, ``pk_epoch``, ``pk_nid2``, ``pk_pos``,
+       ``pk_metric``
+     - in
+     - 1, 3, 4, 2, 24, 24
+     - a peak from the correlator; ``pk_metric`` is not used
+   * - ``mix_valid``, ``mix_carrier``, ``mix_data``, ``mix_dsn``,
+       ``mix_first``
+     - in
+     - 1, 3, 32, 24, 1
+     - one decimated sample from the mixer; ``mix_first`` is not used
+   * - ``carrier_active``, ``carrier_epoch``
+     - in
+     - 8, 8 x 4
+     - configuration in force, per carrier
+   * - ``report_enable``
+     - in
+     - 3
+     - bit 1 enables the kind 2 report words
+   * - ``sss_men``, ``sss_wen``, ``sss_ren``, ``sss_addr``, ``sss_din``
+     - out
+     - 1, 1, 1, 6, 64
+     - memory command; the three enables are ANDed with ``capture_en`` and
+       are low during reset
+   * - ``sss_dout``
+     - in
+     - 64
+     - memory read data, registered with no logic ahead of the register
+   * - ``sss_rpt_valid``, ``sss_rpt_data``
+     - out
+     - 1, 64
+     - report word; valid for exactly one enabled cycle
+   * - ``carrier_cell``
+     - out
+     - 8 x 32
+     - ``CARRIER_CELL`` values
+   * - ``peak_drops``
+     - out
+     - 16
+     - peaks dropped, saturating at 65,535
+
+Decimated sample boundaries
+---------------------------
+
+Every decision of the unit is taken at a boundary, the first mixer sample
+whose ``mix_dsn`` differs from the one before. At boundary *n* the unit
+latches ``carrier_active`` and ``carrier_epoch`` and runs a scan of
+1 + 4 ``NUM_CARRIERS`` enabled cycles (33 at eight carriers, 25 at six), in
+this order:
+
+#. release or abort of the capture;
+#. ``CARRIER_CELL`` entries of carriers whose epoch changed are cleared;
+#. for each carrier in turn, starting with the carrier after the last one
+   served: its entries are aged, the waiting peak is inserted if it belongs
+   to that carrier, and, if the unit is free and nothing has been chosen yet
+   in this scan, the next capture is chosen from that carrier's entries.
+
+A peak that arrives during decimated sample *n*, or in the same cycle as its
+first sample, is inserted at boundary *n* + 1. Because the scan depends only
+on the order of samples and peaks, its outcome is the same at any sample
+spacing, and the model reproduces it exactly. The next boundary must not come
+before the scan has ended, which the closest spacing of 144 cycles a sample
+leaves far behind. An assertion checks it.
+
+Pending table
+-------------
+
+Each carrier has a slot of two entries and a record of the position served
+last. An entry holds N_ID2 and its target, the position of the PSS window to
+capture. A slot also holds the epoch in which its entries were made. Targets
+are kept as 13-bit values, which is enough because every target lies between
+70 and 4,869 samples ahead of the current boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+   * - Insertion
+     - A peak at position *p* has target *p* + 4,800. It is ignored if the
+       carrier is inactive, its epoch differs from the peak's, or the target
+       is not between 70 and 4,869 samples ahead. It is merged, and the table
+       left as it is, if the capture in progress is of the same carrier and
+       N_ID2 with a target within 2 samples, or if a waiting entry of the
+       carrier has the same N_ID2 and a target within 2 samples. Otherwise it
+       takes the first free entry. With both entries taken it is dropped and
+       counted.
+   * - Ageing
+     - An entry whose target is fewer than 70 samples ahead moves on by 4,800
+       samples, to the same cell's next PSS. A waiting entry is never
+       replaced.
+   * - Epoch change
+     - When the carrier is inactive or its epoch differs from the slot's, the
+       entries and the served record of that carrier are dropped.
+   * - Order in a carrier
+     - With two entries, an entry whose position matches the served record
+       (same N_ID2 and a target within 2 samples modulo 4,800) goes after the
+       other one. Otherwise the nearer target goes first, and entry 0 on a
+       tie.
+   * - Order of carriers
+     - The scan starts with the carrier after the last one served and chooses
+       from the first carrier that has an entry, so every carrier with a
+       waiting entry is served within ``NUM_CARRIERS`` captures.
+
+Choosing an entry arms the capture, frees the entry, and makes its position
+the carrier's served record. The choice is taken at the first boundary at
+which the unit is free, so at a stated decimated sample number: the boundary
+of the release of the previous capture, of an abort before the capture
+started, or of any later sample. Its target is at least 70 samples ahead, so
+the capture's first sample comes after the scan that chose it.
+
+With one cell per carrier, each capture and its processing take one
+half-frame when the cells are frame-synchronized, so eight carriers are all
+identified within eight half-frames of their first peaks. Two cells 200
+samples apart on one carrier are both captured in every half-frame, because
+a capture holds the unit for 189 samples.
+
+Capture
+-------
+
+A capture of target *t* (carrier *c*) takes that carrier's samples
+*t* - 69 to *t* - 6 as the SSS symbol and *t* to *t* + 63 as the PSS symbol.
+At 0.96 Msps an OFDM symbol with its cyclic prefix is 68.5 samples, so the
+SSS window starts half a sample inside the SSS's own cyclic prefix and takes
+no sample of the PSS symbol. The half-sample advance turns subcarrier *f* by
+exp(-j pi f / 64), which the equalizer coefficients take back.
+
+SSS sample *i* is written whole into word *i* with the PSS half zero. PSS
+sample *i* is written into the upper half of word *i* by a read-modify-write
+over four cycles, because the wrapper writes whole words. The last PSS write
+starts the detector. Every capture rewrites all 64 words, so the detector
+never reads a word left from before.
+
+Release and abort
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary *n*, capture of target *t* on carrier *c*
+     - Outcome
+   * - *n* >= *t* + 119 (release)
+     - The unit is free. A report is written and ``CARRIER_CELL``\ *c* set
+       when the capture was not discarded, all its samples arrived, the
+       carrier is still active in the capture's epoch, and the detector found
+       a valid pair of m-sequences.
+   * - carrier inactive or epoch changed, *n* <= *t* - 69
+     - Abort: the unit is free at once and nothing is written.
+   * - carrier inactive or epoch changed, *n* > *t* - 69
+     - The capture is discarded and runs on, unused, until its release.
+
+Between the boundary of the last PSS sample and the release, 56 boundaries
+pass, which is at least 56 x 144 = 8,064 enabled cycles. The last write and
+the detector take 6,746 of them, so the last sample may also arrive up to a
+hop after its own boundary. An assertion checks that the detector has
+finished at the release.
+
+Detector
+--------
+
+Every stage rounds half up and saturates to 16 bits unless the table says
+that the value cannot overflow. Complex values are 16-bit I and Q, I in the
+lower half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Computation
+     - Width and rounding
+   * - Transform
+     - radix-2 decimation in frequency, 6 stages of 32 butterflies on both
+       symbols at once, natural order in, bit-reversed order out
+     - sum (a + b + 1) >> 1, which never overflows; difference 17 bits times
+       twiddle exp(-j 2 pi k / 64) in 2^-14 units, (x + 2^14) >> 15,
+       saturated; the transform is the DFT divided by 64
+   * - Exponent
+     - OR of the one's-complement magnitudes of every output of the last
+       stage; *L* its bit length (0 to 15)
+     - shift = max(0, 2 *L* - 13)
+   * - Channel
+     - H = Y_PSS G, with G = conj(PSS(n)) exp(-j pi f / 64) in 2^-14 units
+     - (x + 2^13) >> 14, saturated
+   * - Soft value
+     - z = Re(Y_SSS conj(H))
+     - round half up by shift, saturated
+   * - Descrambling
+     - e = z or -z by c0 (even subcarriers) or c1 (odd), both from N_ID2
+     - -(-32768) saturates to 32767
+   * - Even test
+     - C(m) = sum over k of e(2k) s((k + m) mod 31), m = 0 to 30
+     - 21 bits, no overflow; the first largest C gives m_even
+   * - Odd test
+     - the same on e(2k + 1) times z1((k + m_even mod 8) mod 31)
+     - gives m_odd
+   * - Identity
+     - (m0, m1) = (m_even, m_odd) gives subframe 0, (m_odd, m_even)
+       subframe 5; no match in the 168 pairs gives no result
+     - the index is N_ID1
+   * - Metric
+     - (512 A + T) div (2 T), with A the sum of the two largest C clamped at
+       zero and T the sum of the 62 values abs(e); 0 when T is 0
+     - 9 bits, 256 when every soft value agrees with the sequences
+
+One multiplier of 17 by 16 bits serves the transform and the equalizer. Its
+operands are registered, the two 17 by 8 halves are registered, and their sum
+is registered before it reaches the accumulator, so a product is added three
+cycles after its operands are chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Enabled cycles
+     - Memory accesses
+   * - Transform
+     - 192 butterflies of 18 cycles: 3,456
+     - per butterfly, read a, read b, write a', write b'
+   * - Equalizer
+     - 62 subcarriers of 19 cycles: 1,178
+     - per subcarrier, one read and one write
+   * - Even and odd tests
+     - 2 x (961 + 3): 1,928
+     - one read a cycle
+   * - Search
+     - 168
+     - none
+   * - Metric
+     - 12
+     - none
+   * - Total from the last capture write
+     - 6,742
+     -
+
+Memory map
+----------
+
+The unit is the only writer of ``u_sss``, and the capture and the detector
+never use it at the same time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Word *w*, bits 31 to 0
+     - Word *w*, bits 63 to 32
+   * - After the capture
+     - SSS sample *w*
+     - PSS sample *w*
+   * - After the transform
+     - SSS bin *b*, *w* = bit-reversed *b*
+     - PSS bin *b*
+   * - After the equalizer
+     - soft value e in bits 15 to 0 for the 62 subcarrier words, the
+       transform's output in words 0 and 1 (bins 0 and 32)
+     - zero in the subcarrier words
+
+Report word and register
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Kind 2 report word
+   * - 63 to 60
+     - kind, 2
+   * - 59 to 57
+     - carrier
+   * - 56 to 53
+     - epoch of the capture
+   * - 52 to 44
+     - cell identity, 3 N_ID1 + N_ID2
+   * - 43 to 36
+     - N_ID1
+   * - 35 to 34
+     - N_ID2
+   * - 33
+     - subframe of the captured symbols: 0 for subframe 0, 1 for subframe 5
+   * - 32 to 9
+     - position *t* of the captured PSS window
+   * - 8 to 0
+     - metric
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - ``CARRIER_CELL``\ *c*
+   * - 31
+     - valid: a cell was found in the carrier's current epoch and the carrier
+       is active
+   * - 15 to 12
+     - epoch of that cell
+   * - 9
+     - subframe, as in the report word
+   * - 8 to 0
+     - cell identity
+
+The register reads zero when it is not valid. Its valid bit follows
+``carrier_active`` and ``carrier_epoch`` at once, and the stored entry is
+cleared at the next boundary.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Two peaks in one decimated sample
+     - the second is dropped and counted
+   * - A peak for a carrier whose two entries wait for other cells
+     - dropped and counted
+   * - A peak and a waiting entry or the armed capture of the same cell
+     - merged, nothing changes
+   * - A peak in the same cycle as the first sample of a decimated sample
+     - inserted at the next boundary
+   * - Both drop counts in one cycle
+     - both counted
+   * - An epoch change at the boundary of a release
+     - no report and no register change
+   * - An epoch change at the boundary of the capture's first sample
+     - abort; the sample written is never read
+   * - Capture writes and detector accesses
+     - cannot meet: the detector starts after the last write and ends before
+       the next capture is chosen
+   * - A report while ``capture_en`` is low
+     - the word waits for the next enabled cycle
+   * - A new boundary during a scan
+     - cannot happen at 144 cycles a sample; an assertion stops the
+       simulation
+
+Reset
+-----
+
+``rst_n`` clears the table, the capture, the detector's control, the
+``CARRIER_CELL`` valid bits, the report valid, the memory enables and
+``peak_drops``. Data registers have no reset. Every output that depends on
+them is masked by a valid bit, and the memory words are all rewritten by a
+capture before the detector reads them. The memory contents survive the
+reset.
+
+Clock gating
+------------
+
+Each register group has its own clock gate, enabled by ``capture_en`` and
+the group's load condition: the sample stage, the boundary copy of the
+configuration, the waiting peak and its copy for the scan, the working copy of
+a slot, each of the eight slots, the armed capture, each of the eight
+``CARRIER_CELL`` entries, the write data, the read data, the held PSS sample,
+and the detector's datapath. Control registers use plain enables.
+
+Verification
+------------
+
+The testbench ``tb/unit/sss_tb.sv`` runs the cases written by
+``tests/cases/sss/generate.py``, which synthesizes cells from
+``model/jet_nwl/lte_sss.py`` and the PSS sequences, adds hashed noise, and
+runs the model on the same stream. The report words are compared in order,
+and ``CARRIER_CELL`` and ``peak_drops`` at stated points. Samples are 144 to
+152 enabled cycles apart wherever the unit captures, processes or decides,
+and 80 cycles apart only where it waits for a capture that starts more than
+four samples later, or is idle with an empty table, and no peak or
+configuration change is near.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+     - Covers
+   * - ``basic``
+     - three carriers, one cell each, across the wrap of the 24-bit count
+     -
+   * - ``slow``
+     - the same stream at 300 to 340 cycles a sample, ``capture_en`` low in
+       10% of cycles
+     - decisions independent of spacing
+   * - ``two_cells``
+     - cells 200 samples apart on one carrier and a repeated peak one sample
+       off; both identified in every half-frame
+     - R8
+   * - ``drops``
+     - three cells on one carrier; the third is counted
+     -
+   * - ``sync8``
+     - eight frame-synchronized carriers; every ``CARRIER_CELL`` valid nine
+       half-frames after the first PSS
+     - R8
+   * - ``stagger8``
+     - eight carriers with staggered cells
+     - R8
+   * - ``epochs``
+     - carrier 5 disabled while armed, re-enabled, retuned during its
+       capture, then carriers 2 and 5 disabled and enabled again by the host;
+       no report for carrier 5 in an old epoch, carrier 2 reported throughout
+     - R5
+   * - ``reset``
+     - ``rst_n`` in the middle of a capture, a sample in the first cycle
+       after it
+     -
+
+All eight cases pass bit-exact in the simulator and in Verilator.
+
+Size
+----
+
+Synthesized alone at the slow corner (1.08 V, 125 C) with a 7.142 ns clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Registers
+     - Worst slack by the layout estimate
+   * - ``nwl_sss`` with ``nwl_sss_detect``
+     - 12,582
+     - 1,582
+     - 0.12 ns
+   * - ``nwl_sss_detect`` alone
+     - 7,955
+     - 541
+     -
+
+The worst paths run through the two 17 by 8 halves of the multiplier. Before
+any repair, with ideal clocks and wires by fan-out, they miss by up to
+0.73 ns, so their timing rests on sizing in the layout. These are estimates
+of synthesis without placement.

@@ -52,7 +52,7 @@ module nwl_axi_regs #(
   localparam logic [31:0] ID_VALUE             = 32'h4E57_4C31;
   localparam logic [2:0]  CONTROL_RESET        = 3'h7;
   localparam logic [23:0] PEAK_THRESHOLD_RESET = 24'h00_1000;
-  localparam logic [11:0] LOOP_GAINS_RESET     = 12'h4_84;
+  localparam logic [11:0] LOOP_GAINS_RESET     = 12'h1_C6;
 
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;

@@ -144,8 +144,8 @@ Reset values
      - the correlator's default, a correlation magnitude of 1,024 on the
        16-bit scale
    * - ``LOOP_GAINS``
-     - 0x00040804
-     - frequency shift 4, rate shift 8, timing shift 4
+     - 0x00010C06
+     - frequency shift 6, rate shift 12, timing shift 1, inside the stability limits derived in the mixer and loop chapter
    * - ``CARRIER_CFG``\ *c*, ``CARRIER_DRIFT``\ *c*
      - 0
      - carrier disabled

@@ -440,12 +440,21 @@ configuration change is near.
        capture, then carriers 2 and 5 disabled and enabled again by the host;
        no report for carrier 5 in an old epoch, carrier 2 reported throughout
      - R5
+   * - ``noise``
+     - a weak cell (metrics 222 and 180) and two peaks on a carrier that
+       carries only noise, which give no report
+     -
    * - ``reset``
      - ``rst_n`` in the middle of a capture, a sample in the first cycle
        after it
      -
+   * - ``lanes3``
+     - ``NUM_LANES`` = 3: six frame-synchronized carriers, every
+       ``CARRIER_CELL`` valid seven half-frames after the first PSS
+     - R8
 
-All eight cases pass bit-exact in the simulator and in Verilator.
+The testbench runs ``lanes3`` when its ``NUM_LANES`` parameter is 3 and the
+other nine cases otherwise.
 
 Size
 ----

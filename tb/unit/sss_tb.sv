@@ -355,7 +355,10 @@ module sss_tb;
     carrier_epoch = '0;
     report_enable = 3'b111;
 
-    case_names = '{"basic", "slow", "two_cells", "drops", "sync8", "stagger8", "epochs", "reset"};
+    if (NUM_LANES == 3)
+      case_names = '{"lanes3"};
+    else
+      case_names = '{"basic", "slow", "two_cells", "drops", "sync8", "stagger8", "epochs", "noise", "reset"};
     if ($value$plusargs("case=%s", only))
       case_names = '{only};
 

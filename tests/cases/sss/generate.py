@@ -88,6 +88,7 @@ class Case:
         self.drop_percent = drop_percent
         self.cells = []
         self.extra_peaks = []
+        self.noise_carriers = []
         self.changes = []
         self.resets = []
         self.checks = []
@@ -132,15 +133,19 @@ def build(case):
             for n, value in samples.items():
                 bursts[(cell.carrier, n)] = bursts.get((cell.carrier, n), 0) + value
             pos = (start + (1 if k in cell.jitter else 0)) & DSN_MASK
-            publish = (visit_end(start, cell.carrier) + 8) & DSN_MASK
-            peaks.setdefault(publish, []).append((cell.carrier, cell.nid2, pos, publish - 8))
+            slot = 10 if case.num_lanes == 3 else 8
+            publish = (visit_end(start, cell.carrier, slot) + slot) & DSN_MASK
+            peaks.setdefault(publish, []).append((cell.carrier, cell.nid2, pos, publish - slot))
     for publish, carrier, nid2, pos in case.extra_peaks:
         peaks.setdefault(publish & DSN_MASK, []).append((carrier, nid2, pos & DSN_MASK, publish - 8))
+    for carrier in case.noise_carriers:
+        active |= 1 << carrier
+        first[carrier] = True
 
     changes = {}
     for dsn, carrier, action in case.changes:
         point = dsn
-        while point % 64 != 8 * carrier:
+        while point % 64 != (10 if case.num_lanes == 3 else 8) * carrier:
             point += 1
         changes.setdefault(point & DSN_MASK, []).append((carrier, action))
     resets = {dsn & DSN_MASK for dsn in case.resets}
@@ -366,6 +371,21 @@ def cases():
         epochs.change(20300, c, "enable")
     epochs.check_cells(20700)
     yield epochs
+
+    # a weak cell, and a peak on a carrier that carries only noise
+    weak = Case("noise", start=0, length=HALF_FRAME * 3, seed=10)
+    weak.add_cell(Cell(3, 57, 1, 1500, amplitude=420.0, phase=phase()))
+    weak.noise_carriers.append(6)
+    weak.extra_peaks.append((visit_end(2200, 6) + 8, 6, 2, 2200))
+    weak.extra_peaks.append((visit_end(2200 + HALF_FRAME, 6) + 8, 6, 2, 2200 + HALF_FRAME))
+    yield weak
+
+    # three lanes: six carriers, slots of ten samples, all six cells within seven half-frames
+    lanes3 = Case("lanes3", start=0, length=HALF_FRAME * 7, num_lanes=3, seed=11)
+    for c in range(6):
+        lanes3.add_cell(Cell(c, 25 * c + 11, (c + 2) % 3, 700, subframe=5, phase=phase(), occurrences=8))
+    lanes3.check_cells(700 + 7 * HALF_FRAME - 10, required=0x3F)
+    yield lanes3
 
     # a core reset in mid-traffic, with a sample in the first cycle after it
     reset = Case("reset", start=0, length=HALF_FRAME * 4, seed=9)

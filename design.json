@@ -15,7 +15,29 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "jet_nwl_tb",
+    "files": [
+      "tb/jet_nwl_axi_master.sv",
+      "tb/jet_nwl_bin_check.sv",
+      "tb/jet_nwl_report_check.sv",
+      "tb/jet_nwl_harness.sv",
+      "tb/jet_nwl_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases/bench"],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=capture_drops",
+      "+test=resets",
+      "+test=report_backpressure",
+      "+test=carrier_changes",
+      "+test=loop_drift",
+      "+test=sss_abort"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/jet_nwl/engine.py",
   "macros": [

@@ -603,12 +603,13 @@ def resets():
     run.check(carrier_cfg(3))
     run.check(CONTROL)
 
-    # the core leaves reset at the second edge after rst_n rises: place a
-    # sample on that edge, with the modem ready, and count it
-    rise = next(t for t in valid if t > run.tick + 40) - 1
+    # the core leaves reset at the second edge after rst_n rises and takes
+    # transfers from the edge after it: place a sample there, with the modem
+    # ready, and count it
+    rise = next(t for t in valid if t > run.tick + 40) - 2
     run.at(rise, RST_N, 1)
-    run.at(rise + 1, SEGMENT, 1)
-    first = valid.index(rise + 1)
+    run.at(rise + 2, SEGMENT, 1)
+    first = valid.index(rise + 2)
     run.check(STATUS, mask=1, value=0, gap=100)
 
     before = [run.check_state(valid, first, c, 3) for c in range(8)]

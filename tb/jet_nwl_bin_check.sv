@@ -28,7 +28,9 @@ module jet_nwl_bin_check (
   int next_index;
   logic [31:0] signature;
 
-  // enabled edges so far, and the count at each pending hop's last sample
+  // enabled edges so far, and the count at each pending hop's last sample;
+  // a hop's latency ends at the edge that loads its bin 15, one before the
+  // edge that samples it
   longint enabled_edges = 0;
   longint hop_edges [HOP_QUEUE];
   int queue_head = 0;
@@ -42,6 +44,8 @@ module jet_nwl_bin_check (
     for (int n = 0; n < WORDS; n++)
       expected[n] = 32'hxxxxxxxx;
     $readmemh(path, expected);
+    if ($isunknown(expected[1]) || expected[1] == 0)
+      report_error($sformatf("no expected bins in %s", path));
     latency_spec = expected[0];
     segments = expected[1];
     segment = -1;
@@ -123,7 +127,7 @@ module jet_nwl_bin_check (
     if (queue_head == queue_tail)
       report_error($sformatf("hop %0d: bin 15 at cycle %0d before its last sample", hop, cycle));
     else begin
-      latency = 1 + int'(edges_before - hop_edges[queue_head % HOP_QUEUE]);
+      latency = int'(edges_before - hop_edges[queue_head % HOP_QUEUE]);
       queue_head++;
       if (latency < latency_min)
         latency_min = latency;

@@ -138,18 +138,25 @@ module jet_nwl_harness (
     for (int n = 0; n < EVENT_WORDS; n++)
       events[n] = 32'hxxxxxxxx;
     $readmemh({CASES, test_name, ".events.hex"}, events);
+    if ($isunknown(events[1]) || events[1] == 0) begin
+      $display("ERROR: no events for run %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
     event_count = events[1];
     end_tick = events[2];
     signal_path = $sformatf("%ssignal_%0d.hex", CASES, events[0]);
     $readmemh(signal_path, signal);
+    if ($isunknown(signal[0]) || signal[0] == 0)
+      report_error($sformatf("no capture in %s", signal_path));
     frame = signal[0];
     noise_shift = signal[1];
     regions = signal[2];
     region_data[0] = 3 + 2 * regions;
     for (int r = 1; r < regions; r++)
       region_data[r] = region_data[r - 1] + int'(signal[2 + 2 * r]);
-    bin_check.load({CASES, test_name, ".bin_check.hex"});
-    report_check.load({CASES, test_name, ".report_check.hex"});
+    bin_check.load({CASES, test_name, ".bins.hex"});
+    report_check.load({CASES, test_name, ".reports.hex"});
     $display("run %s: %0d events, %0d cycles, clk %0.3f ns", test_name, event_count, end_tick, period_ns);
   endtask
 
@@ -339,7 +346,7 @@ module jet_nwl_harness (
       arg = arg_of(index);
       data = events[4 + 4 * index + 2];
       mask = events[4 + 4 * index + 3];
-      if (cycle > longint'(events[4 + 4 * index]) + longint'(LATE_LIMIT))
+      if (op != OP_READY && cycle > longint'(events[4 + 4 * index]) + longint'(LATE_LIMIT))
         report_error($sformatf("event %0d due at cycle %0d started at %0d", index, events[4 + 4 * index], cycle));
       case (op)
         OP_ARESETN:

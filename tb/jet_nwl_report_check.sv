@@ -37,6 +37,8 @@ module jet_nwl_report_check (
     for (int n = 0; n < WORDS; n++)
       expected[n] = 32'hxxxxxxxx;
     $readmemh(path, expected);
+    if ($isunknown(expected[0]) || expected[0] == 0)
+      report_error($sformatf("no expected reports in %s", path));
     segments = expected[0];
     segment = -1;
     segment_base = 1;

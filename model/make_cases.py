@@ -26,6 +26,7 @@ SEGMENT = 10
 BLOCK_CYCLES = 11
 DROPS = 12
 CHANGED = 13
+BIST_ACCESS = 14
 END = 15
 
 AXI_OPS = (ARESETN, WRITE, READ, POLL, BLOCK_CYCLES, DROPS, CHANGED)
@@ -86,6 +87,9 @@ CONFIG_GUARD = 300
 STATUS_GUARD = 1500
 # ticks from a hop's last sample until the mixer has written its output
 MIXER_TICKS = 60
+# worst correlator prefetch cycles and loop swap cycles in a block
+PREFETCH_MAX = 48
+SWAP_MAX = {3: 36, 4: 103}
 
 
 def fold(hash_value, word):
@@ -238,8 +242,12 @@ class Timeline:
                         segment["close"] = cycle
                         segment = None
                         counting = False
-                elif (op == RST_N and not arg) or (op == BIST and arg):
+                elif op == RST_N and not arg:
                     engine.reset_core()
+                elif op == BIST and arg:
+                    # the core is held in reset from the next edge on
+                    engine.reset_core()
+                    counting = False
 
             # register side effects once the access has surely ended
             while pending and pending[0][0] + ACCESS_TICKS <= cycle:
@@ -304,8 +312,6 @@ class Timeline:
         elif op == CHANGED:
             self.changed_values[id(event)] = engine.read(arg)
             self.reads.append((start, arg))
-        elif op == BLOCK_CYCLES and event[4]:
-            event[3] = engine.read(0x01C)
 
     def check_guards(self):
         # the engine applies a write at a sample boundary and the core at its
@@ -490,8 +496,10 @@ def finish(run, figure=False, drops=False, cells=None):
     else:
         run.check(REPORT_DROPS, value=0)
     if figure:
-        # the worst block is printed; the model gives no cycle count to hold it to
-        run.then(ACCESS_GAP, BLOCK_CYCLES)
+        # a block is exactly its visits, plus at most the units' stated worst
+        # prefetch and swap cycles outside them
+        visits = run.carriers * 64 * -(-64 // run.lanes)
+        run.then(ACCESS_GAP, BLOCK_CYCLES, 0, visits, visits + PREFETCH_MAX + SWAP_MAX[run.lanes])
     run.then(100, END)
 
 
@@ -757,13 +765,100 @@ def frame_sync():
     return run
 
 
+# bist_sel, words and halves of each memory
+MEMORIES = [(0, 256, 1), (1, 256, 1), (2, 256, 1), (3, 256, 1), (4, 256, 1), (5, 256, 1),
+            (6, 64, 2), (7, 64, 2)]
+
+
+def bist_request(select, half, write, read, address):
+    return (select << 20) | (half << 19) | (write << 18) | (read << 17) | address
+
+
+def bist_pattern(select, half, address):
+    value = ((select * 0x3A7 + half * 0x111 + address) * 0x9E3779B1) & 0xFFFFFFFF
+    return value ^ (value >> 15)
+
+
+def bist_session(run, tick, words=None):
+    # accesses three edges apart from the first edge that the port allows
+    tick += 4
+    for select, depth, halves in MEMORIES:
+        for address in range(depth if words is None else min(words, depth)):
+            for half in range(halves):
+                run.at(tick, BIST_ACCESS, bist_request(select, half, 1, 0, address),
+                       bist_pattern(select, half, address), 0)
+                tick += 3
+    # read back, through port B as well on the two-port memories
+    for select, depth, halves in MEMORIES:
+        ports = 2 if select < 2 or halves == 2 else 1
+        for address in sorted({0, 1, depth // 2, depth - 1}):
+            if words is not None and address >= words:
+                continue
+            for half in range(ports):
+                written = half if halves == 2 else 0
+                run.at(tick, BIST_ACCESS, bist_request(select, half, 0, 1, address),
+                       bist_pattern(select, written, address), 0xFFFFFFFF)
+                tick += 3
+    return tick
+
+
+def bist():
+    # every word of every memory is overwritten with a pattern in BIST, and
+    # the engine must then match the model restarted from reset
+    run = Run("bist", 0)
+    start = setup(run)
+    valid = run.ticks(start + ticks_for(40 * 1024))
+
+    # in the middle of carrier 3's visit of block 3
+    entry = run.publish_tick(valid, 0, 3, 3) - 600
+    run.at(entry, BIST, 1)
+    run.at(entry + 2, SEGMENT, 0)
+    run.at(entry + 40, READ, STATUS, 3, 3)
+    done = bist_session(run, entry)
+    run.at(done + 40, READ, STATUS, 3, 3)
+
+    # the core leaves reset seven edges after bist_en falls and counts
+    # samples from the edge after: place one there
+    leave = next(t for t in valid if t > done + 100) - 8
+    run.at(leave, BIST, 0)
+    run.at(leave + 8, SEGMENT, 1)
+    run.at(leave + 60, READ, STATUS, 0, 3)
+
+    # again, entered and left during a freeze, with the second run of the
+    # carriers' first blocks
+    first = valid.index(leave + 8)
+    freeze = run.publish_tick(valid, first, 5, 4) - 300
+    run.at(freeze, ENABLE, 0)
+    run.at(freeze + 100, BIST, 1)
+    run.at(freeze + 102, SEGMENT, 0)
+    done = bist_session(run, freeze + 100, words=4)
+    leave = done + 20
+    run.at(leave, BIST, 0)
+    run.at(leave + 8, SEGMENT, 1)
+    run.at(leave + 300, ENABLE, 1)
+    run.tick = leave + ticks_for(4 * 1024)
+    finish(run)
+    return run
+
+
+def lanes3():
+    # six carriers at the closest sample spacing, for the three-lane top
+    run = Run("lanes3", 0, lanes=3)
+    setup(run, mode=SAMPLES_CLOSEST)
+    run.tick += 9 * 10 * 1024
+    finish(run, figure=True)
+    return run
+
+
 RUNS = {"workload": workload, "capture_drops": capture_drops,
         "resets": resets,
         "report_backpressure": report_backpressure,
         "carrier_changes": carrier_changes,
         "loop_drift": loop_drift,
         "sss_abort": sss_abort,
-        "frame_sync": frame_sync}
+        "frame_sync": frame_sync,
+        "bist": bist,
+        "lanes3": lanes3}
 
 
 def main():

@@ -65,7 +65,11 @@ module jet_nwl_harness (
   localparam int OP_BLOCK_CYCLES = 11;
   localparam int OP_DROPS = 12;
   localparam int OP_CHANGED = 13;
+  localparam int OP_BIST_ACCESS = 14;
   localparam int OP_END = 15;
+
+  // bist_rdata shows a read requested at edge P from edge P + 5 on
+  localparam int BIST_READ_EDGES = 5;
 
   // a ready change that waits for the register access before it
   localparam int READY_QUEUED = 'h100;
@@ -102,6 +106,11 @@ module jet_nwl_harness (
   bit enabled_before = 1'b0;
   bit ending = 1'b0;
   bit done = 1'b0;
+
+  bit bist_request = 1'b0;
+  longint bist_check_cycle [$];
+  logic [31:0] bist_expected [$];
+  logic [31:0] bist_mask [$];
 
   int axi_queue [$];
   event axi_kick;
@@ -235,6 +244,21 @@ module jet_nwl_harness (
         rst_n = arg[0];
       OP_BIST:
         bist_en = arg[0];
+      OP_BIST_ACCESS: begin
+        bist_sel = arg[23:20];
+        bist_half = arg[19];
+        bist_wen = arg[18];
+        bist_ren = arg[17];
+        bist_addr = arg[7:0];
+        bist_men = 1'b1;
+        bist_wdata = events[4 + 4 * index + 2];
+        bist_request = 1'b1;
+        if (arg[17] && !arg[18]) begin
+          bist_check_cycle.push_back(cycle + 1 + BIST_READ_EDGES);
+          bist_expected.push_back(events[4 + 4 * index + 2]);
+          bist_mask.push_back(events[4 + 4 * index + 3]);
+        end
+      end
       OP_SAMPLES: begin
         sample_mode = arg;
         sample_phase = 0;
@@ -273,6 +297,13 @@ module jet_nwl_harness (
     logic [23:0] value;
     bit valid;
 
+    // a request lasts one cycle
+    if (bist_request) begin
+      bist_men = 1'b0;
+      bist_wen = 1'b0;
+      bist_ren = 1'b0;
+      bist_request = 1'b0;
+    end
     while (!ending && next_event < event_count && longint'(events[4 + 4 * next_event]) <= cycle + 1) begin
       apply(next_event);
       next_event++;
@@ -314,6 +345,13 @@ module jet_nwl_harness (
     cycle++;
     bin_check.step(cycle, accepted_last, enabled_last, enabled_before);
     report_check.sample(cycle);
+    if (bist_check_cycle.size() > 0 && cycle == bist_check_cycle[0]) begin
+      if ((bist_rdata & bist_mask[0]) !== (bist_expected[0] & bist_mask[0]))
+        report_error($sformatf("bist_rdata at cycle %0d: %08h, expected %08h under mask %08h", cycle, bist_rdata, bist_expected[0], bist_mask[0]));
+      void'(bist_check_cycle.pop_front());
+      void'(bist_expected.pop_front());
+      void'(bist_mask.pop_front());
+    end
     if (!rst_n && (bin_valid || rpt_valid))
       report_error($sformatf("bin_valid %0d rpt_valid %0d in reset at cycle %0d", bin_valid, rpt_valid, cycle));
     if (cycle > longint'(end_tick) + 20000 && !done) begin
@@ -378,8 +416,8 @@ module jet_nwl_harness (
           axi.read(12'h01C, value);
           $display("block cycles: last %0d, worst %0d", value[15:0], value[31:16]);
           $display("FIGURE block_cycles %0d", value[31:16]);
-          if ((value & mask) !== (data & mask))
-            report_error($sformatf("BLOCK_CYCLES %08h, expected %08h under mask %08h", value, data, mask));
+          if (value[15:0] < data || value[15:0] > mask || value[31:16] < data || value[31:16] > mask)
+            report_error($sformatf("BLOCK_CYCLES last %0d, worst %0d, outside %0d to %0d", value[15:0], value[31:16], data, mask));
         end
         OP_DROPS: begin
           axi.read(12'h020, value);

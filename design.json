@@ -35,6 +35,7 @@
       "+test=report_backpressure",
       "+test=carrier_changes",
       "+test=loop_drift",
+      "+test=bist",
       "+test=sss_abort"
     ]
   },

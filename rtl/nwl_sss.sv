@@ -381,46 +381,53 @@ module nwl_sss #(
 
   // slots written back at the end of their turn
   for (genvar c = 0; c < 8; c++) begin : g_slot
-    logic slot_clk;
+    if (c < NUM_CARRIERS) begin : g_used
+      logic slot_clk;
 
-    nwl_clock_gate u_gate_slot (
-      .clk         (clk),
-      .enable      (capture_en & (scan_state == SCAN_CHOOSE) & (scan_carrier == 3'(c))),
-      .test_enable (scan_en),
-      .gclk        (slot_clk)
-    );
+      nwl_clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (capture_en & (scan_state == SCAN_CHOOSE) & (scan_carrier == 3'(c))),
+        .test_enable (scan_en),
+        .gclk        (slot_clk)
+      );
 
-    logic        valid_q [3];
-    logic [1:0]  nid2_q [3];
-    logic [12:0] target_q [3];
-    logic [3:0]  epoch_q;
+      logic        valid_q [3];
+      logic [1:0]  nid2_q [3];
+      logic [12:0] target_q [3];
+      logic [3:0]  epoch_q;
 
-    always_ff @(posedge slot_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        valid_q[0] <= 1'b0;
-        valid_q[1] <= 1'b0;
-        valid_q[2] <= 1'b0;
-      end else begin
-        valid_q[0] <= work_valid[0] & ~(arm & ~choose_pick);
-        valid_q[1] <= work_valid[1] & ~(arm & choose_pick);
-        valid_q[2] <= arm | work_valid[2];
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          valid_q[0] <= 1'b0;
+          valid_q[1] <= 1'b0;
+          valid_q[2] <= 1'b0;
+        end else begin
+          valid_q[0] <= work_valid[0] & ~(arm & ~choose_pick);
+          valid_q[1] <= work_valid[1] & ~(arm & choose_pick);
+          valid_q[2] <= arm | work_valid[2];
+        end
       end
-    end
 
-    always_ff @(posedge slot_clk) begin
-      epoch_q <= scan_epoch[c];
-      nid2_q[0] <= work_nid2[0];
-      nid2_q[1] <= work_nid2[1];
-      nid2_q[2] <= arm ? pick_nid2 : work_nid2[2];
-      target_q[0] <= work_target[0];
-      target_q[1] <= work_target[1];
-      target_q[2] <= arm ? pick_target : work_target[2];
-    end
+      always_ff @(posedge slot_clk) begin
+        epoch_q <= scan_epoch[c];
+        nid2_q[0] <= work_nid2[0];
+        nid2_q[1] <= work_nid2[1];
+        nid2_q[2] <= arm ? pick_nid2 : work_nid2[2];
+        target_q[0] <= work_target[0];
+        target_q[1] <= work_target[1];
+        target_q[2] <= arm ? pick_target : work_target[2];
+      end
 
-    assign slot_valid[c] = valid_q;
-    assign slot_nid2[c] = nid2_q;
-    assign slot_target[c] = target_q;
-    assign slot_epoch[c] = epoch_q;
+      assign slot_valid[c] = valid_q;
+      assign slot_nid2[c] = nid2_q;
+      assign slot_target[c] = target_q;
+      assign slot_epoch[c] = epoch_q;
+    end else begin : g_unused
+      assign slot_valid[c] = '{3{1'b0}};
+      assign slot_nid2[c] = '{3{2'd0}};
+      assign slot_target[c] = '{3{13'd0}};
+      assign slot_epoch[c] = 4'd0;
+    end
   end
 
   // armed capture
@@ -636,50 +643,58 @@ module nwl_sss #(
   logic [3:0] cell_epoch [8];
 
   for (genvar c = 0; c < 8; c++) begin : g_cell
-    logic cell_clk;
-    logic cell_load;
-    logic cell_live;
+    if (c < NUM_CARRIERS) begin : g_used
+      logic cell_clk;
+      logic cell_load;
+      logic cell_live;
 
-    assign cell_load = release_ok & (cap_carrier == 3'(c));
+      assign cell_load = release_ok & (cap_carrier == 3'(c));
 
-    nwl_clock_gate u_gate_cell (
-      .clk         (clk),
-      .enable      (capture_en & cell_load),
-      .test_enable (scan_en),
-      .gclk        (cell_clk)
-    );
+      nwl_clock_gate u_gate_cell (
+        .clk         (clk),
+        .enable      (capture_en & cell_load),
+        .test_enable (scan_en),
+        .gclk        (cell_clk)
+      );
 
-    logic [8:0] identity_q;
-    logic       subframe_q;
-    logic [3:0] epoch_q;
-    logic       valid_q;
+      logic [8:0] identity_q;
+      logic       subframe_q;
+      logic [3:0] epoch_q;
+      logic       valid_q;
 
-    always_ff @(posedge cell_clk) begin
-      identity_q <= identity;
-      subframe_q <= detect_subframe;
-      epoch_q <= cap_epoch;
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        valid_q <= 1'b0;
-      else if (capture_en & (scan_state == SCAN_RELEASE)) begin
-        if (cell_load)
-          valid_q <= 1'b1;
-        else if (~scan_active[c] | (scan_epoch[c] != epoch_q))
-          valid_q <= 1'b0;
+      always_ff @(posedge cell_clk) begin
+        identity_q <= identity;
+        subframe_q <= detect_subframe;
+        epoch_q <= cap_epoch;
       end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          valid_q <= 1'b0;
+        else if (capture_en & (scan_state == SCAN_RELEASE)) begin
+          if (cell_load)
+            valid_q <= 1'b1;
+          else if (~scan_active[c] | (scan_epoch[c] != epoch_q))
+            valid_q <= 1'b0;
+        end
+      end
+
+      assign cell_valid[c] = valid_q;
+      assign cell_identity[c] = identity_q;
+      assign cell_subframe[c] = subframe_q;
+      assign cell_epoch[c] = epoch_q;
+
+      // a register read sees a changed carrier at once
+      assign cell_live = cell_valid[c] & carrier_active[c] & (carrier_epoch[c] == cell_epoch[c]);
+      assign carrier_cell[c] = cell_live ? {1'b1, 15'd0, cell_epoch[c], 2'd0, cell_subframe[c], cell_identity[c]}
+                                         : 32'd0;
+    end else begin : g_unused
+      assign cell_valid[c] = 1'b0;
+      assign cell_identity[c] = 9'd0;
+      assign cell_subframe[c] = 1'b0;
+      assign cell_epoch[c] = 4'd0;
+      assign carrier_cell[c] = 32'd0;
     end
-
-    assign cell_valid[c] = valid_q;
-    assign cell_identity[c] = identity_q;
-    assign cell_subframe[c] = subframe_q;
-    assign cell_epoch[c] = epoch_q;
-
-    // a register read sees a changed carrier at once
-    assign cell_live = cell_valid[c] & carrier_active[c] & (carrier_epoch[c] == cell_epoch[c]);
-    assign carrier_cell[c] = cell_live ? {1'b1, 15'd0, cell_epoch[c], 2'd0, cell_subframe[c], cell_identity[c]}
-                                       : 32'd0;
   end
 
   // dropped peaks

@@ -422,12 +422,13 @@ configuration change is near.
        10% of cycles
      - decisions independent of spacing
    * - ``two_cells``
-     - cells 200 samples apart on one carrier and a repeated peak one sample
-       off; both identified in every half-frame
-     - R8
+     - cells of N_ID2 0 and 1, 200 samples apart on one carrier, and a
+       repeated peak one sample off; both identified in every half-frame
+     - R13
    * - ``drops``
-     - three cells on one carrier; the third is counted
-     -
+     - three cells on one carrier; the table fills and ``peak_drops`` counts
+       the third cell's peaks
+     - R13
    * - ``sync8``
      - eight frame-synchronized carriers; every ``CARRIER_CELL`` valid nine
        half-frames after the first PSS
@@ -468,10 +469,14 @@ Synthesized alone at the slow corner (1.08 V, 125 C) with a 7.142 ns clock:
      - Cells
      - Registers
      - Worst slack by the layout estimate
-   * - ``nwl_sss`` with ``nwl_sss_detect``
+   * - ``nwl_sss`` with ``nwl_sss_detect``, four lanes
      - 12,582
      - 1,582
      - 0.12 ns
+   * - ``nwl_sss`` with ``nwl_sss_detect``, three lanes
+     - 12,366
+     - 1,448
+     - 0.18 ns
    * - ``nwl_sss_detect`` alone
      - 7,955
      - 541

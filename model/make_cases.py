@@ -645,7 +645,8 @@ def report_backpressure():
     # every visit gives a peak, and the pending table overflows too
     run = Run("report_backpressure", 0)
     setup(run, ready=READY_HELD, registers=[(PEAK_THRESHOLD, 0x2)])
-    run.then(ACCESS_GAP, POLL, REPORT_DROPS, 4000, 0xFFFF)
+    # held until eight words have been dropped
+    run.then(ACCESS_GAP, POLL, REPORT_DROPS, 20000, 0xFFF8)
     run.then(1, READY, READY_PULSES | READY_QUEUED, 0x5EED)
     run.tick += ticks_for(10 * 1024)
     finish(run, drops=True)

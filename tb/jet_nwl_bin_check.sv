@@ -107,7 +107,7 @@ module jet_nwl_bin_check (
     end
     enabled_edges += enabled_last;
 
-    if (!bin_valid)
+    if (bin_valid !== 1'b1)
       return;
     if (!enabled_before)
       report_error($sformatf("bin %0d valid at cycle %0d after a frozen cycle", bin_index, cycle));

@@ -352,7 +352,7 @@ module jet_nwl_harness (
       void'(bist_expected.pop_front());
       void'(bist_mask.pop_front());
     end
-    if (!rst_n && (bin_valid || rpt_valid))
+    if (!rst_n && (bin_valid !== 1'b0 || rpt_valid !== 1'b0))
       report_error($sformatf("bin_valid %0d rpt_valid %0d in reset at cycle %0d", bin_valid, rpt_valid, cycle));
     if (cycle > longint'(end_tick) + 20000 && !done) begin
       report_error($sformatf("watchdog at cycle %0d", cycle));

@@ -144,7 +144,7 @@ module jet_nwl_report_check (
     int kind;
     int position;
 
-    if (!(rpt_valid && rpt_ready))
+    if (rpt_valid !== 1'b1 || !rpt_ready)
       return;
     received++;
     kind = int'(rpt_data[63:60]) - 1;

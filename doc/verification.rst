@@ -1,0 +1,303 @@
+Verification
+============
+
+The top-level testbench drives ``jet_nwl`` only through its ports and checks
+everything that leaves them against the whole-engine model. It was written
+from the specification, the interface description and the unit chapters, not
+from the RTL. The model chain in ``model/jet_nwl/engine.py`` feeds every
+counted sample through the unit models in the order of the data path, and
+``model/make_cases.py`` replays each run cycle by cycle, as the testbench will
+drive it, to write the run's stimulus and expected results into
+``tests/cases/bench/``. The testbench reads those files and has no model of
+its own.
+
+Testbench
+---------
+
+``tb/jet_nwl_tb.sv`` holds the design as ``dut`` and the harness beside it.
+``tb/jet_nwl_lanes3_tb.sv`` is the same harness around ``jet_nwl`` with
+``NUM_LANES`` = 3. The harness is split into four modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``jet_nwl_harness``
+     - clocks, resets, sample driver, capture enable, BIST port, event player
+   * - ``jet_nwl_axi_master``
+     - AXI4-Lite master on ``aclk``, with ``aresetn``
+   * - ``jet_nwl_bin_check``
+     - bin order, bin values, freeze rule and latency
+   * - ``jet_nwl_report_check``
+     - modem model for ``rpt_ready`` and the report scoreboard
+
+``clk`` and ``aclk`` come from one process, and ``aclk`` rises with every
+second rising edge of ``clk``. The period is taken from ``+period_ns``. Every
+input on ``clk`` changes on the falling edge and every output is sampled on
+the rising edge, so asynchronous reset assertion is seen as the chip would
+see it. AXI inputs change on the falling edge of ``clk`` in the low half of
+``aclk``.
+
+The sample driver sends 1,024 samples in 9,333 cycles, 9 or 10 cycles apart,
+or one every 9 cycles at the closest spacing. Sample *n* of the front end is
+frame position *n* modulo 153,600 of the run's capture. A sample presented
+while ``in_capture_en`` is low is lost, as it is for the front end, and
+between samples ``in_i`` and ``in_q`` carry a pattern that must be ignored.
+
+Each run is a list of events at stated cycles: enable changes, resets, BIST
+entry and exit and BIST requests, modem modes, register writes and checked
+reads, and the start and end of a checked segment. Register accesses run in
+order, each when the one before has ended, and an access that starts more
+than 300 cycles after its stated cycle fails the run, because the model's
+timing of that access would no longer hold.
+
+Captures
+~~~~~~~~
+
+``model/jet_nwl/scenario.py`` synthesizes the 15.36 Msps input. A cell is the
+SSS and PSS symbols of its N_ID1 and N_ID2, built from the sequences of the LTE
+physical channels specification, in the last two symbols of slots 0 and 10 of
+a 10 ms frame (normal cyclic prefix, 62 subcarriers around an unused DC at
+15 kHz spacing). It is placed at the centre of a bin plus an offset that is a
+multiple of 100 Hz, so the capture repeats exactly every frame. Outside these
+bursts the capture is noise from a hash of the frame position, and the sum is
+rounded and saturated to 12 bits. The case file holds only the bursts, and
+the harness computes the noise with the same hash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - Cells
+   * - 0, staggered
+     - one cell in each odd bin, PSS 1,300 samples apart, and spare cells in
+       bins 2 and 12 for retuning
+   * - 1, synchronized
+     - one cell in each odd bin, all with the same frame timing
+   * - 2, aborts
+     - the cells of the SSS abort run at the positions given there
+
+The eight carriers are configured on bins 1, 3, 5, 7, 9, 11, 13 and 15, with
+NCO frequencies that remove most of each cell's offset and leave the rest to
+the loop.
+
+Checks
+------
+
+Bins
+~~~~
+
+Every hop must give 16 valid beats with indices 0 to 15 in order. Its bins are
+folded into a 32-bit signature (FNV-1a over the words ``{bin_q, bin_i}``),
+which is compared with the model's. The fold is invertible in each word, so a
+hop that differs from the model in a single word always fails. A bin that is
+valid at an edge must follow an enabled cycle, which is the freeze rule of
+``bin_valid`` seen at the port.
+
+The bin latency of a hop counts enabled cycles from the edge that takes its
+last sample into the port register to the edge that loads its bin 15 onto the
+port. An enabled cycle is one after which the registered ``in_capture_en`` is
+high, so the count does not change with capture-enable drops. Every hop must
+have the latency of the model's filter bank (49 cycles), and each run that
+streams bins prints ``FIGURE bin_latency`` once.
+
+Reports
+~~~~~~~
+
+Report words are checked per kind, in the model's order. The order between
+kinds is free. With the modem ready at random, every word must arrive once and
+none may be missing. In the back-pressure run, words may be missing, but those
+that arrive must keep their order and never repeat, and ``REPORT_DROPS`` must
+equal the number missing.
+
+Registers
+~~~~~~~~~
+
+Status registers are read where they cannot change for at least 1,500 cycles,
+between a visit's result and the carrier's next configuration point, and are
+compared with the model. The case generator refuses a run in which a carrier
+write comes within 300 cycles of that carrier's configuration point, or a
+status read comes near a change, because the model applies writes at sample
+boundaries and the core at its configuration points.
+
+Some expected values are taken from the specification rather than from the
+model. The epoch of a carrier must change at its configuration point after a
+write to ``CARRIER_CFG``\ *c* or after ``aresetn``, and ``CARRIER_CELL`` must
+hold the identity of the cell in the capture. The generator prints every place
+where the model disagrees with such a value, and the testbench holds the
+design to the specification there.
+
+Segments and resets
+~~~~~~~~~~~~~~~~~~~
+
+A reset or a BIST entry ends a segment. The hops and words that the model
+produced at least 300 and 2,000 cycles before the end are required, and later
+ones may be cut off by the reset. No bin or report word may appear between
+segments, and ``bin_valid`` and ``rpt_valid`` must be low while ``rst_n`` is.
+The next segment starts with the model restarted from reset and the register
+file as it was, at the edge after the core leaves reset. A run ends with
+the samples stopped and 4,000 cycles to drain, after which every word is
+required.
+
+Runs
+----
+
+The sign-off configuration runs the first eight runs below on the RTL. The
+frame-synchronized run takes about 5.7 million cycles, far more than the
+sign-off bench can spend, and the three-lane run needs its own top, so both
+are run separately.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 50 24
+
+   * - Run
+     - Cycles
+     - Stimulus and checks
+     - Covers
+   * - ``workload``
+     - 91,000
+     - eight carriers for nine blocks; ``BLOCK_CYCLES`` between 8,192 and
+       8,343 (visits plus the stated worst prefetch and swap cycles), printed
+       as ``FIGURE block_cycles``; the power workload
+     - R11, throughput
+   * - ``capture_drops``
+     - 66,000
+     - 74 drops of ``in_capture_en``: falling and rising in the same cycle as
+       ``in_valid``, one before and one after, at every hop offset; 1, 2, 5,
+       40, hundreds and 2,500 cycles; 1 and 5 cycles while bins 0, 7 and 15
+       are on the port
+     - R1, R2
+   * - ``resets``
+     - 136,000
+     - ``rst_n`` alone in mid-visit, with a sample and a report transfer on
+       the first edge after the core leaves reset; ``STATUS`` in reset and
+       the register file kept; ``aresetn`` alone, with a read in the first
+       cycle after it; every carrier's epoch changed after ``aresetn``
+     - R15
+   * - ``report_backpressure``
+     - 99,000
+     - peak threshold 2, so every visit reports; ``rpt_ready`` held low until
+       ``REPORT_DROPS`` shows the FIFO full, then one-cycle pulses and gaps;
+       ``PEAK_DROPS`` with the pending table overflowing
+     - R4, R13
+   * - ``carrier_changes``
+     - 122,000
+     - retunes to other bins, disable and enable, a retune just after a
+       visit, two writes of one value; epochs, states and latency unchanged
+     - R14, R5
+   * - ``loop_drift``
+     - 128,000
+     - carrier 0 alone for four blocks, state read after every visit, then all
+       eight with their own ``CARRIER_DRIFT``; spacing changed every block so
+       the loop's writes sweep the mixer's slots; every visit reports, so the
+       mixer output is checked through the correlation
+     - R6, R14
+   * - ``bist``
+     - 128,000
+     - BIST entered mid-visit, every word of all eight SRAMs written with a
+       pattern and read back through both ports, the sample path restarted
+       from the edge after it leaves reset; entered and left again during a
+       freeze
+     - R3
+   * - ``sss_abort``
+     - 881,000
+     - carrier 7 armed when ``aresetn`` acts, carrier 5 armed and disabled,
+       carrier 6 armed and retuned; both cells of carrier 2 (two PSS
+       sequences) identified afterwards, and no SSS report for 5, 6 or 7
+     - R5, R13
+   * - ``frame_sync``
+     - 5,692,000
+     - eight frame-synchronized cells; every identity within nine half-frames
+       of the first PSS, checked in ``CARRIER_CELL`` against the capture
+     - R8
+   * - ``lanes3``
+     - 98,000
+     - three-lane top, six carriers at the closest spacing; ``BLOCK_CYCLES``
+       between 8,448 and 8,532, every lag and report against the model
+     - R7, R9
+
+``frame_sync`` uses a slower loop (``LOOP_GAINS`` = 0x040F06). At the reset
+gains the loop's frequency runs away within five half-frames on these cells,
+and the peaks fade, which would move the run off its purpose.
+
+Results
+-------
+
+The table gives the runs on the RTL with the unit models as they stand, in
+Verilator on one core of the build machine. Under the sign-off command the
+eight sign-off runs took 22.4 s of simulation together, against a budget of
+40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 10 58
+
+   * - Run
+     - Result
+     - Seconds
+     - Figures and misses
+   * - ``workload``
+     - pass
+     - 1.9
+     - ``block_cycles`` 8,233, ``bin_latency`` 49
+   * - ``capture_drops``
+     - pass
+     - 1.1
+     - ``bin_latency`` 49 through every drop
+   * - ``resets``
+     - fail
+     - 2.6
+     - no carrier changes epoch after ``aresetn`` when its configuration is
+       written back before its configuration point
+   * - ``report_backpressure``
+     - pass
+     - 1.8
+     - 63 words received in order, 8 dropped, ``REPORT_DROPS`` 8
+   * - ``carrier_changes``
+     - fail
+     - 2.7
+     - two writes of one value to ``CARRIER_CFG``\ 4 leave its epoch unchanged
+   * - ``loop_drift``
+     - pass
+     - 3.2
+     -
+   * - ``bist``
+     - pass
+     - 2.0
+     - 72 BIST reads checked
+   * - ``sss_abort``
+     - pass
+     - 19
+     - both cells of carrier 2 identified
+   * - ``frame_sync``
+     - pass
+     - 115
+     - all eight identities, the last 8.0 half-frames after the first PSS
+   * - ``lanes3``
+     - pass
+     - 1.9
+     - ``block_cycles`` 8,474
+
+The two failures are one disagreement between documents. The specification
+(Epochs and configuration) starts a new epoch after every write to
+``CARRIER_CFG``\ *c* and after every ``aresetn``. The mixer and control
+chapters keep the epoch when the configuration in force is written back
+unchanged before the configuration point, and the RTL and the models do so.
+Both runs are listed as open until one rule is chosen.
+
+Not run here: the frame-synchronized case with staggered cells over nine
+half-frames, which would take as long again as ``frame_sync``, and the bench
+on synthesized or routed netlists.
+
+Running
+-------
+
+The cases are written by ``python3 model/make_cases.py`` (all runs, about a
+minute and a half) or with run names as arguments. They must be written again
+whenever a unit model changes. A run is started from the project's root with
+``+test=NAME`` and ``+period_ns=7.142``, and passes when its last line is
+``BENCH PASS``. The sign-off configuration lists the eight sign-off runs.
+``frame_sync`` is built and run as they are, and ``lanes3`` with
+``jet_nwl_lanes3_tb`` as the top.

@@ -167,8 +167,9 @@ class Run:
     def ticks(self, horizon):
         return sample_ticks(self.events, horizon)
 
-    def config_tick(self, valid, first, c, n):
+    def config_tick(self, valid, first, c, block):
         # the mixer takes carrier c's configuration as it starts sample n
+        n = 64 * block + self.slot * c
         return valid[first + 16 * n + 7] + LATENCY + MIXER_TICKS
 
     def publish_tick(self, valid, first, c, block):
@@ -623,7 +624,7 @@ def resets():
     before = [run.check_state(valid, first, c, 3) for c in range(8)]
 
     # aresetn alone, just after carrier 7's configuration point in block 4
-    fall = run.config_tick(valid, first, 7, 64 * 4 + 56) + CONFIG_GUARD + 20
+    fall = run.config_tick(valid, first, 7, 4) + CONFIG_GUARD + 20
     run.at(fall, ARESETN, 0)
     run.at(fall + 8, ARESETN, 1)
     run.at(fall + 9, READ, CONTROL, None, 0xFFFFFFFF)
@@ -659,7 +660,7 @@ def carrier_changes():
     valid = run.ticks(start + ticks_for(40 * 1024))
 
     def change(c, block, word):
-        tick = run.config_tick(valid, 0, c, 64 * block + 8 * c) + 4000
+        tick = run.config_tick(valid, 0, c, block) + 4000
         return run.at(tick, WRITE, carrier_cfg(c), word, 0xF)
 
     before = {c: run.check_state(valid, 0, c, 1) for c in (0, 1, 3, 4, 6)}
@@ -712,7 +713,7 @@ def loop_drift():
 
     # then the others, each with its own drift
     for c in range(1, 8):
-        tick = run.config_tick(valid, 0, c, 64 * 4 + 8 * c) + 3000
+        tick = run.config_tick(valid, 0, c, 4) + 3000
         run.at(tick, WRITE, carrier_drift(c), DRIFTS[c] & 0xFFFF, 0xF)
         run.at(tick + ACCESS_GAP, WRITE, carrier_cfg(c), cfg_word(c), 0xF)
     for block in range(6, 12):
@@ -731,14 +732,14 @@ def sss_abort():
     start = setup(run)
     valid = run.ticks(start + ticks_for(16 * 7000))
 
-    fall = run.config_tick(valid, 0, 7, 5 * 64 + 56) + CONFIG_GUARD + 20
+    fall = run.config_tick(valid, 0, 7, 5) + CONFIG_GUARD + 20
     run.at(fall, ARESETN, 0)
     run.at(fall + 8, ARESETN, 1)
     for c in range(7):
         run.at(fall + 9 + c, WRITE, carrier_cfg(c), cfg_word(c), 0xF)
 
-    run.at(run.config_tick(valid, 0, 5, 10 * 64 + 40) + 4000, WRITE, carrier_cfg(5), cfg_word(5, enable=0), 0xF)
-    run.at(run.config_tick(valid, 0, 6, 13 * 64 + 48) + 4000, WRITE, carrier_cfg(6),
+    run.at(run.config_tick(valid, 0, 5, 10) + 4000, WRITE, carrier_cfg(5), cfg_word(5, enable=0), 0xF)
+    run.at(run.config_tick(valid, 0, 6, 13) + 4000, WRITE, carrier_cfg(6),
            cfg_word(6, bin_index=4, offset_hz=0), 0xF)
 
     run.tick = valid[16 * 6000]

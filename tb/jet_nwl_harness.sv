@@ -114,7 +114,6 @@ module jet_nwl_harness (
 
   int axi_queue [$];
   event axi_kick;
-  int latency_figure;
 
   jet_nwl_axi_master axi (.*);
   jet_nwl_bin_check bin_check (.*);
@@ -134,7 +133,7 @@ module jet_nwl_harness (
     return int'(events[4 + 4 * index + 1][23:0]);
   endfunction
 
-  // capture file
+  // case files
   task automatic load();
     string signal_path;
 
@@ -436,11 +435,10 @@ module jet_nwl_harness (
     bin_check.close_segment();
     report_check.close_segment();
     if (bin_check.hops_checked > 0) begin
-      latency_figure = bin_check.latency_max;
       if (bin_check.latency_min != bin_check.latency_max)
         report_error($sformatf("bin latency from %0d to %0d", bin_check.latency_min, bin_check.latency_max));
       $display("hops checked %0d, reports received %0d", bin_check.hops_checked, report_check.received);
-      $display("FIGURE bin_latency %0d", latency_figure);
+      $display("FIGURE bin_latency %0d", bin_check.latency_max);
     end
     total = errors + axi.errors + bin_check.errors + report_check.errors;
     if (total == 0)

@@ -292,4 +292,11 @@ module nwl_bist (
       assert (hold_q && !any_bist_men && !any_bist_men_q);
   end
 
+  // two-cycle read path: no memory is accessed on the edge between the read
+  // and the capture, so the selected output holds for both cycles
+  always_ff @(posedge clk) begin
+    if (capture_q)
+      assert (mem_hold && !any_bist_men);
+  end
+
 endmodule

@@ -144,9 +144,11 @@ Runs
 ----
 
 The sign-off configuration runs the first eight runs below on the RTL. The
-frame-synchronized run takes about 5.7 million cycles, far more than the
-sign-off bench can spend, and the three-lane run needs its own top, so both
-are run separately.
+two runs over nine half-frames take about 5.8 million cycles each, far more
+than the sign-off bench can spend, and the three-lane run needs its own top,
+so these three are run separately. Every run but ``workload``, ``carrier_changes``
+and the long ones sets the peak threshold to 2, so nearly every visit reports
+and the report path is checked through drops, resets and BIST.
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +210,14 @@ are run separately.
        sequences) identified afterwards, and no SSS report for 5, 6 or 7
      - R5, R13
    * - ``frame_sync``
-     - 5,692,000
+     - 5,779,000
      - eight frame-synchronized cells; every identity within nine half-frames
        of the first PSS, checked in ``CARRIER_CELL`` against the capture
+     - R8
+   * - ``frame_staggered``
+     - 5,775,000
+     - as ``frame_sync``, with the eight cells' PSS 81 decimated samples
+       apart
      - R8
    * - ``lanes3``
      - 98,000
@@ -218,7 +225,8 @@ are run separately.
        between 8,448 and 8,532, every lag and report against the model
      - R7, R9
 
-``frame_sync`` uses a slower loop (``LOOP_GAINS`` = 0x040F06). At the reset
+``frame_sync`` and ``frame_staggered`` use a slower loop (``LOOP_GAINS`` =
+0x040F06). At the reset
 gains the loop's frequency runs away within five half-frames on these cells,
 and the peaks fade, which would move the run off its purpose.
 
@@ -273,23 +281,34 @@ eight sign-off runs took 22.4 s of simulation together, against a budget of
      - both cells of carrier 2 identified
    * - ``frame_sync``
      - pass
-     - 115
+     - 116
      - all eight identities, the last 8.0 half-frames after the first PSS
+   * - ``frame_staggered``
+     - fail
+     - 114
+     - carrier 7 not identified: its turn went to a second peak 38 samples
+       before its PSS, from a visit whose windows cover only part of the
+       symbol, and its next turn is eight half-frames later
    * - ``lanes3``
      - pass
      - 1.9
      - ``block_cycles`` 8,474
 
-The two failures are one disagreement between documents. The specification
+The failures of ``resets`` and ``carrier_changes`` are one disagreement
+between documents. The specification
 (Epochs and configuration) starts a new epoch after every write to
 ``CARRIER_CFG``\ *c* and after every ``aresetn``. The mixer and control
 chapters keep the epoch when the configuration in force is written back
 unchanged before the configuration point, and the RTL and the models do so.
 Both runs are listed as open until one rule is chosen.
 
-Not run here: the frame-synchronized case with staggered cells over nine
-half-frames, which would take as long again as ``frame_sync``, and the bench
-on synthesized or routed netlists.
+``frame_staggered`` matches the model bit for bit, and the model gives the
+same miss. A visit whose 64 windows end inside a PSS reports a peak at its
+edge lag, and with the reset threshold this partial peak passes for some
+visits. The SSS unit keeps it as a second pending position of the carrier
+and, as the earlier target, serves it first.
+
+Not run here: the bench on synthesized or routed netlists.
 
 Running
 -------
@@ -299,5 +318,5 @@ minute and a half) or with run names as arguments. They must be written again
 whenever a unit model changes. A run is started from the project's root with
 ``+test=NAME`` and ``+period_ns=7.142``, and passes when its last line is
 ``BENCH PASS``. The sign-off configuration lists the eight sign-off runs.
-``frame_sync`` is built and run as they are, and ``lanes3`` with
-``jet_nwl_lanes3_tb`` as the top.
+``frame_sync`` and ``frame_staggered`` are built and run as they are, and
+``lanes3`` with ``jet_nwl_lanes3_tb`` as the top.

@@ -87,6 +87,8 @@ CONFIG_GUARD = 300
 STATUS_GUARD = 1500
 # ticks from a hop's last sample until the mixer has written its output
 MIXER_TICKS = 60
+# a peak threshold that nearly every visit reaches, even on noise
+EVERY_VISIT = 0x2
 # worst correlator prefetch cycles and loop swap cycles in a block
 PREFETCH_MAX = 48
 SWAP_MAX = {3: 36, 4: 103}
@@ -319,6 +321,12 @@ class Timeline:
         # configuration point, so the two must never be close
         name = self.run.name
         for start, address in self.writes:
+            if address is None or address in (CONTROL, PEAK_THRESHOLD, LOOP_GAINS):
+                # these act on every visit result
+                for c in range(8):
+                    for point in self.publish_ticks[c]:
+                        if -CONFIG_GUARD < point - start < ACCESS_TICKS + CONFIG_GUARD:
+                            raise ValueError(f"{name}: access at {start} near carrier {c} visit result {point}")
             if address is None:
                 carriers = range(8)
             elif 0x100 <= address < 0x200 and address & 0x1F in (0x00, 0x04):
@@ -560,17 +568,19 @@ class Drops:
         self.drop(sample + delta - length, sample + delta)
 
     def on_bin(self, bin_index, delta, length, gap=180):
-        # freeze while bin_index of the next hop is on the port
+        # with delta 0 the edge after bin_index of the next hop is loaded is
+        # frozen, so the bin stays on the port
         sample = self.next_sample(gap, 7)
-        shown = sample + LATENCY - (15 - bin_index) - 1
+        shown = sample + LATENCY - (15 - bin_index)
         self.advance(shown)
         fall = shown + delta
         self.drop(fall, fall + length)
 
 
 def capture_drops():
+    # every visit reports, so the report path is checked through the drops too
     run = Run("capture_drops", 0)
-    start = setup(run)
+    start = setup(run, registers=[(PEAK_THRESHOLD, EVERY_VISIT)])
     drops = Drops(run, start + ticks_for(256), start + ticks_for(40 * 1024))
 
     # falling with, one before and one after an in_valid, at every hop offset
@@ -600,7 +610,7 @@ def capture_drops():
 
 def resets():
     run = Run("resets", 0)
-    start = setup(run, ready=READY_ALWAYS)
+    start = setup(run, ready=READY_ALWAYS, registers=[(PEAK_THRESHOLD, EVERY_VISIT)])
     valid = run.ticks(start + ticks_for(40 * 1024))
 
     # rst_n alone, in the middle of carrier 2's visit of block 3
@@ -630,6 +640,7 @@ def resets():
     run.at(fall + 9, READ, CONTROL, None, 0xFFFFFFFF)
     run.check(carrier_cfg(0), gap=1)
     run.check(PEAK_THRESHOLD, gap=1)
+    run.write(PEAK_THRESHOLD, EVERY_VISIT, gap=1)
     for c in range(8):
         run.write(carrier_cfg(c), cfg_word(c), gap=1)
     run.check(carrier_cfg(5), gap=1)
@@ -645,7 +656,7 @@ def resets():
 def report_backpressure():
     # every visit gives a peak, and the pending table overflows too
     run = Run("report_backpressure", 0)
-    setup(run, ready=READY_HELD, registers=[(PEAK_THRESHOLD, 0x2)])
+    setup(run, ready=READY_HELD, registers=[(PEAK_THRESHOLD, EVERY_VISIT)])
     # held until eight words have been dropped
     run.then(ACCESS_GAP, POLL, REPORT_DROPS, 20000, 0xFFF8)
     run.then(1, READY, READY_PULSES | READY_QUEUED, 0x5EED)
@@ -694,7 +705,7 @@ def loop_drift():
     # every visit reports a peak, so each block's mixer output is checked
     # through the correlation; the drift moves every NCO at every visit
     run = Run("loop_drift", 0)
-    setup(run, carriers=0, registers=[(PEAK_THRESHOLD, 0x2), (carrier_drift(0), DRIFTS[0]),
+    setup(run, carriers=0, registers=[(PEAK_THRESHOLD, EVERY_VISIT), (carrier_drift(0), DRIFTS[0]),
                                       (carrier_cfg(0), cfg_word(0))])
     start = run.tick
     horizon = start + ticks_for(40 * 1024)
@@ -753,18 +764,25 @@ def sss_abort():
 SLOW_LOOP = 0x040F06
 
 
-def frame_sync():
-    # eight cells with one frame timing; every identity within nine
-    # half-frames of the first pss, checked against the capture itself
-    run = Run("frame_sync", 1)
+def identified(name, signal, first_pss):
+    # every identity within nine half-frames of the first pss, checked
+    # against the capture itself
+    run = Run(name, signal)
     start = setup(run, registers=[(LOOP_GAINS, SLOW_LOOP)])
     valid = run.ticks(start + ticks_for(16 * 45000))
-    first_pss = 3000 // 16
     run.deadline = valid[16 * (first_pss + 9 * 4800)]
-    run.tick = valid[16 * (first_pss + 8 * 4800 + 400)]
+    run.tick = valid[16 * (first_pss + 8 * 4800 + 1000)]
     finish(run, cells={c: 3 * nid1 + nid2 for c, (nid1, nid2) in enumerate(IDENTITIES)})
     run.identities = {c: {3 * nid1 + nid2} for c, (nid1, nid2) in enumerate(IDENTITIES)}
     return run
+
+
+def frame_sync():
+    return identified("frame_sync", 1, 3000 // 16)
+
+
+def frame_staggered():
+    return identified("frame_staggered", 0, 2500 // 16)
 
 
 # bist_sel, words and halves of each memory
@@ -808,7 +826,7 @@ def bist():
     # every word of every memory is overwritten with a pattern in BIST, and
     # the engine must then match the model restarted from reset
     run = Run("bist", 0)
-    start = setup(run)
+    start = setup(run, registers=[(PEAK_THRESHOLD, EVERY_VISIT)])
     valid = run.ticks(start + ticks_for(40 * 1024))
 
     # in the middle of carrier 3's visit of block 3
@@ -859,6 +877,7 @@ RUNS = {"workload": workload, "capture_drops": capture_drops,
         "loop_drift": loop_drift,
         "sss_abort": sss_abort,
         "frame_sync": frame_sync,
+        "frame_staggered": frame_staggered,
         "bist": bist,
         "lanes3": lanes3}
 

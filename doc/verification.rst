@@ -287,8 +287,7 @@ eight sign-off runs took 22.4 s of simulation together, against a budget of
      - fail
      - 114
      - carrier 7 not identified: its turn went to a second peak 38 samples
-       before its PSS, from a visit whose windows cover only part of the
-       symbol, and its next turn is eight half-frames later
+       before its PSS, and its next turn is eight half-frames later
    * - ``lanes3``
      - pass
      - 1.9
@@ -303,10 +302,12 @@ unchanged before the configuration point, and the RTL and the models do so.
 Both runs are listed as open until one rule is chosen.
 
 ``frame_staggered`` matches the model bit for bit, and the model gives the
-same miss. A visit whose 64 windows end inside a PSS reports a peak at its
-edge lag, and with the reset threshold this partial peak passes for some
-visits. The SSS unit keeps it as a second pending position of the carrier
-and, as the earlier target, serves it first.
+same miss. For carrier 7 the visit before the one that finds the PSS ends its
+windows 24 samples short of it. Its best window starts 38 samples before the
+PSS and holds the end of the SSS and the start of the PSS, and in every other
+half-frame its metric (4,937) passes the reset threshold (4,096). The SSS unit
+keeps this peak as a second pending position of the carrier and, as the
+earlier target, serves it first.
 
 Not run here: the bench on synthesized or routed netlists.
 

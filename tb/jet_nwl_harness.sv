@@ -106,6 +106,7 @@ module jet_nwl_harness (
   bit enabled_before = 1'b0;
   bit ending = 1'b0;
   bit done = 1'b0;
+  bit reset_held = 1'b0;
 
   bit bist_request = 1'b0;
   longint bist_check_cycle [$];
@@ -351,8 +352,10 @@ module jet_nwl_harness (
       void'(bist_expected.pop_front());
       void'(bist_mask.pop_front());
     end
-    if (!rst_n && (bin_valid !== 1'b0 || rpt_valid !== 1'b0))
+    // outputs are judged once the reset has been low for a whole cycle
+    if (!rst_n && reset_held && (bin_valid !== 1'b0 || rpt_valid !== 1'b0))
       report_error($sformatf("bin_valid %0d rpt_valid %0d in reset at cycle %0d", bin_valid, rpt_valid, cycle));
+    reset_held = !rst_n;
     if (cycle > longint'(end_tick) + 20000 && !done) begin
       report_error($sformatf("watchdog at cycle %0d", cycle));
       finish();

@@ -455,7 +455,8 @@ configuration change is near.
      - R8
 
 The testbench runs ``lanes3`` when its ``NUM_LANES`` parameter is 3 and the
-other nine cases otherwise.
+other nine cases otherwise. All ten cases pass bit-exact in the simulator
+(17.7 million cycles at four lanes, 2.9 million at three) and in Verilator.
 
 Size
 ----

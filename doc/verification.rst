@@ -185,9 +185,11 @@ and the report path is checked through drops, resets and BIST.
        ``PEAK_DROPS`` with the pending table overflowing
      - R4, R13
    * - ``carrier_changes``
-     - 122,000
-     - retunes to other bins, disable and enable, a retune just after a
-       visit, two writes of one value; epochs, states and latency unchanged
+     - 124,000
+     - every register address after reset, byte strobes, read-only and
+       unused words; retunes to other bins, disable and enable, a retune just
+       after a visit, two writes of one value; epochs, states and latency
+       unchanged
      - R14, R5
    * - ``loop_drift``
      - 128,000

@@ -471,13 +471,44 @@ def cfg_word(c, bin_index=None, offset_hz=None, enable=1):
     return (nco_word(offset_hz) << 16) | (bin_index << 4) | enable
 
 
-def setup(run, carriers=None, ready=READY_RANDOM, seed=1, registers=(), mode=SAMPLES_NOMINAL):
+def register_sweep(run):
+    # every address after reset, strobes, read-only and unused words
+    for address in list(range(0x000, 0x028, 4)) + [a for c in range(8) for a in range(0x100 + 0x20 * c, 0x114 + 0x20 * c, 4)]:
+        run.check(address, gap=ACCESS_GAP // 2)
+    for address in (0x028, 0x0FC, 0x114, 0x11C, 0x200, 0xFFC):
+        run.check(address, value=0, gap=ACCESS_GAP // 2)
+    run.write(ID, 0xFFFFFFFF)
+    run.write(STATUS, 0xFFFFFFFF)
+    run.write(DSN, 0xFFFFFFFF)
+    run.write(0x200, 0xFFFFFFFF)
+    run.write(CONTROL, 0xFFFFFFF8)
+    run.check(CONTROL)
+    run.write(CONTROL, 0x7)
+    run.write(PEAK_THRESHOLD, 0xA5A5A5A5, strobe=0x2)
+    run.check(PEAK_THRESHOLD)
+    run.write(PEAK_THRESHOLD, 0x5A5A5A5A, strobe=0xC)
+    run.check(PEAK_THRESHOLD)
+    run.write(LOOP_GAINS, 0xFFFFFFFF, strobe=0x5)
+    run.check(LOOP_GAINS)
+    for c in (0, 7):
+        run.write(carrier_drift(c), 0x12345678, strobe=0x1)
+        run.check(carrier_drift(c))
+        run.write(carrier_drift(c), 0)
+    for address in (ID, STATUS, DSN, CONTROL, PEAK_THRESHOLD, LOOP_GAINS):
+        run.check(address)
+    run.write(PEAK_THRESHOLD, 0x001000)
+    run.write(LOOP_GAINS, 0x00040804)
+
+
+def setup(run, carriers=None, ready=READY_RANDOM, seed=1, registers=(), mode=SAMPLES_NOMINAL, sweep=False):
     carriers = run.carriers if carriers is None else carriers
     run.at(20, ARESETN, 1)
     run.at(24, RST_N, 1)
     run.at(30, READY, ready, seed)
     run.check(ID, value=0x4E574C31)
     run.check(PARAMS)
+    if sweep:
+        register_sweep(run)
     for address, value in registers:
         run.write(address, value)
     for c in range(carriers):
@@ -667,7 +698,7 @@ def report_backpressure():
 
 def carrier_changes():
     run = Run("carrier_changes", 0)
-    start = setup(run)
+    start = setup(run, sweep=True)
     valid = run.ticks(start + ticks_for(40 * 1024))
 
     def change(c, block, word):

@@ -71,8 +71,9 @@ the harness computes the noise with the same hash.
    * - Capture
      - Cells
    * - 0, staggered
-     - one cell in each odd bin, PSS 1,300 samples apart, and spare cells in
-       bins 2 and 12 for retuning
+     - one cell in each odd bin, PSS 1,300 samples apart; spare cells in bins
+       2 and 12 for retuning; a second cell in bin 13, strong enough to clip
+       the input and saturate its bins
    * - 1, synchronized
      - one cell in each odd bin, all with the same frame timing
    * - 2, aborts
@@ -206,10 +207,10 @@ and the report path is checked through drops, resets and BIST.
        freeze
      - R3
    * - ``sss_abort``
-     - 881,000
+     - 910,000
      - carrier 7 armed when ``aresetn`` acts, carrier 5 armed and disabled,
-       carrier 6 armed and retuned; both cells of carrier 2 (two PSS
-       sequences) identified afterwards, and no SSS report for 5, 6 or 7
+       carrier 6 armed and retuned; the three cells of carrier 2 (one of each
+       PSS sequence) identified afterwards, and no SSS report for 5, 6 or 7
      - R5, R13
    * - ``frame_sync``
      - 5,779,000
@@ -279,8 +280,8 @@ eight sign-off runs took 22.4 s of simulation together, against a budget of
      - 72 BIST reads checked
    * - ``sss_abort``
      - pass
-     - 19
-     - both cells of carrier 2 identified
+     - 18
+     - all three cells of carrier 2 identified
    * - ``frame_sync``
      - pass
      - 116

@@ -443,6 +443,8 @@ def spare_cells(positions):
 def staggered_signal():
     cells = [Cell(BINS[c], *IDENTITIES[c], offset_hz=OFFSETS[c], start=pss_at(2500 + 1300 * c))
              for c in range(8)]
+    # a cell strong enough to clip the input and saturate the bins and mixer
+    cells.append(Cell(BINS[6], 5, 1, offset_hz=OFFSETS[6], start=pss_at(7000), amplitude=1400.0))
     return Signal(cells + spare_cells({2: 5100, 12: 8300}))
 
 
@@ -457,8 +459,8 @@ def abort_signal():
     positions = {7: 150, 5: 400, 6: 450}
     cells = [Cell(BINS[c], *IDENTITIES[c], offset_hz=OFFSETS[c], start=pss_at(16 * p))
              for c, p in positions.items()]
-    cells.append(Cell(BINS[2], 3, 2, offset_hz=OFFSETS[2], start=pss_at(16 * 800)))
-    cells.append(Cell(BINS[2], 77, 0, offset_hz=OFFSETS[2], start=pss_at(16 * 1000)))
+    for position, nid1, nid2 in ((800, 3, 2), (1000, 77, 0), (1200, 130, 1)):
+        cells.append(Cell(BINS[2], nid1, nid2, offset_hz=OFFSETS[2], start=pss_at(16 * position)))
     return Signal(cells + spare_cells({2: 16 * 1200, 12: 16 * 1500}))
 
 
@@ -768,8 +770,8 @@ def loop_drift():
 
 def sss_abort():
     # carrier 7 is armed and aresetn acts, carrier 5 is armed and disabled,
-    # carrier 6 is armed and retuned; carrier 2's two cells, with different
-    # pss sequences, must both be identified after all of it
+    # carrier 6 is armed and retuned; carrier 2's three cells, one of each
+    # pss sequence, must all be identified after all of it
     run = Run("sss_abort", 2)
     start = setup(run)
     valid = run.ticks(start + ticks_for(16 * 7000))
@@ -784,9 +786,9 @@ def sss_abort():
     run.at(run.config_tick(valid, 0, 6, 13) + 4000, WRITE, carrier_cfg(6),
            cfg_word(6, bin_index=4, offset_hz=0), 0xF)
 
-    run.tick = valid[16 * 6000]
+    run.tick = valid[16 * 6200]
     finish(run)
-    run.identities = {2: {3 * 3 + 2, 3 * 77 + 0}, 5: set(), 6: set(), 7: set()}
+    run.identities = {2: {3 * 3 + 2, 3 * 77 + 0, 3 * 130 + 1}, 5: set(), 6: set(), 7: set()}
     return run
 
 

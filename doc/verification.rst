@@ -78,6 +78,8 @@ the harness computes the noise with the same hash.
      - one cell in each odd bin, all with the same frame timing
    * - 2, aborts
      - the cells of the SSS abort run at the positions given there
+   * - 3, staggered alone
+     - the eight cells of capture 0 and no others
 
 The eight carriers are configured on bins 1, 3, 5, 7, 9, 11, 13 and 15, with
 NCO frequencies that remove most of each cell's offset and leave the rest to
@@ -228,17 +230,12 @@ and the report path is checked through drops, resets and BIST.
        between 8,448 and 8,532, every lag and report against the model
      - R7, R9
 
-``frame_sync`` and ``frame_staggered`` use a slower loop (``LOOP_GAINS`` =
-0x040F06). At the reset
-gains the loop's frequency runs away within five half-frames on these cells,
-and the peaks fade, which would move the run off its purpose.
-
 Results
 -------
 
 The table gives the runs on the RTL with the unit models as they stand, in
 Verilator on one core of the build machine. Under the sign-off command the
-eight sign-off runs took 22.4 s of simulation together, against a budget of
+eight sign-off runs took 19.9 s of simulation together, against a budget of
 40 s.
 
 .. list-table::
@@ -251,11 +248,11 @@ eight sign-off runs took 22.4 s of simulation together, against a budget of
      - Figures and misses
    * - ``workload``
      - pass
-     - 1.9
+     - 2.7
      - ``block_cycles`` 8,233, ``bin_latency`` 49
    * - ``capture_drops``
      - pass
-     - 1.1
+     - 1.7
      - ``bin_latency`` 49 through every drop
    * - ``resets``
      - fail
@@ -264,19 +261,19 @@ eight sign-off runs took 22.4 s of simulation together, against a budget of
        written back before its configuration point
    * - ``report_backpressure``
      - pass
-     - 1.8
+     - 2.1
      - 63 words received in order, 8 dropped, ``REPORT_DROPS`` 8
    * - ``carrier_changes``
      - fail
-     - 2.7
+     - 2.6
      - two writes of one value to ``CARRIER_CFG``\ 4 leave its epoch unchanged
    * - ``loop_drift``
      - pass
-     - 3.2
+     - 2.3
      -
    * - ``bist``
      - pass
-     - 2.0
+     - 2.7
      - 72 BIST reads checked
    * - ``sss_abort``
      - pass
@@ -284,16 +281,16 @@ eight sign-off runs took 22.4 s of simulation together, against a budget of
      - all three cells of carrier 2 identified
    * - ``frame_sync``
      - pass
-     - 116
+     - 108
      - all eight identities, the last 8.0 half-frames after the first PSS
    * - ``frame_staggered``
      - fail
-     - 114
+     - 109
      - carrier 7 not identified: its turn went to a second peak 38 samples
        before its PSS, and its next turn is eight half-frames later
    * - ``lanes3``
      - pass
-     - 1.9
+     - 1.6
      - ``block_cycles`` 8,474
 
 The failures of ``resets`` and ``carrier_changes`` are one disagreement

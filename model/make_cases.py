@@ -5,7 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from jet_nwl import scenario  # noqa: E402
+from jet_nwl import control, scenario  # noqa: E402
 from jet_nwl.engine import Engine  # noqa: E402
 from jet_nwl.scenario import Cell, Signal  # noqa: E402
 
@@ -448,6 +448,11 @@ def staggered_signal():
     return Signal(cells + spare_cells({2: 5100, 12: 8300}))
 
 
+def clean_staggered_signal():
+    return Signal(Cell(BINS[c], *IDENTITIES[c], offset_hz=OFFSETS[c], start=pss_at(2500 + 1300 * c))
+                  for c in range(8))
+
+
 def synchronized_signal():
     cells = [Cell(BINS[c], *IDENTITIES[c], offset_hz=OFFSETS[c], start=pss_at(3000))
              for c in range(8)]
@@ -464,7 +469,7 @@ def abort_signal():
     return Signal(cells + spare_cells({2: 16 * 1200, 12: 16 * 1500}))
 
 
-SIGNALS = {0: staggered_signal, 1: synchronized_signal, 2: abort_signal}
+SIGNALS = {0: staggered_signal, 1: synchronized_signal, 2: abort_signal, 3: clean_staggered_signal}
 
 
 def cfg_word(c, bin_index=None, offset_hz=None, enable=1):
@@ -498,8 +503,8 @@ def register_sweep(run):
         run.write(carrier_drift(c), 0)
     for address in (ID, STATUS, DSN, CONTROL, PEAK_THRESHOLD, LOOP_GAINS):
         run.check(address)
-    run.write(PEAK_THRESHOLD, 0x001000)
-    run.write(LOOP_GAINS, 0x00040804)
+    run.write(PEAK_THRESHOLD, control.PEAK_THRESHOLD_RESET)
+    run.write(LOOP_GAINS, control.LOOP_GAINS_RESET)
 
 
 def setup(run, carriers=None, ready=READY_RANDOM, seed=1, registers=(), mode=SAMPLES_NOMINAL, sweep=False):
@@ -792,16 +797,11 @@ def sss_abort():
     return run
 
 
-# a slow loop: at the reset gains the frequency integrator runs away within
-# five half-frames on these cells, which would move this run off its purpose
-SLOW_LOOP = 0x040F06
-
-
 def identified(name, signal, first_pss):
     # every identity within nine half-frames of the first pss, checked
     # against the capture itself
     run = Run(name, signal)
-    start = setup(run, registers=[(LOOP_GAINS, SLOW_LOOP)])
+    start = setup(run)
     valid = run.ticks(start + ticks_for(16 * 45000))
     run.deadline = valid[16 * (first_pss + 9 * 4800)]
     run.tick = valid[16 * (first_pss + 8 * 4800 + 1000)]
@@ -815,7 +815,7 @@ def frame_sync():
 
 
 def frame_staggered():
-    return identified("frame_staggered", 0, 2500 // 16)
+    return identified("frame_staggered", 3, 2500 // 16)
 
 
 # bist_sel, words and halves of each memory

@@ -86,9 +86,10 @@ module jet_nwl_bin_check (
     segment_open = 1'b0;
   endtask
 
-  // one call per clock, before the edge: accepted is the sample taken at the
-  // last edge, enabled_last is the registered enable during the cycle now
-  // ending, enabled_before the one during the cycle before it
+  // one call per rising edge, with the outputs as the edge samples them:
+  // accepted is the sample taken at the edge before, enabled_last the
+  // registered enable in the cycle that this edge ends, enabled_before the
+  // one in the cycle before that
   task automatic step(input longint cycle, input bit accepted, input bit enabled_last, input bit enabled_before);
     longint edges_before;
     int latency;

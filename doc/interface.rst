@@ -4,7 +4,13 @@ Jet-NWL interface
 Jet-NWL is seen by the chip through five interfaces: the sample input on the
 west edge, the bin and report outputs on the east edge, the AXI4-Lite slave on
 the north edge, and the clocks, resets, scan and SRAM test ports on the south
-edge. Every port has a register at the block's edge except ``rpt_ready``.
+edge. Every port has a register at the block's edge except ``rpt_ready``. All
+transfers happen at rising edges of the port's clock, and ``aclk`` rises with
+every second rising edge of ``clk``.
+
+Cycle counts on the sample path are in enabled cycles. An enabled cycle is a
+``clk`` cycle that follows an edge at which the port register took
+``in_capture_en`` high. In the other cycles the sample path is frozen.
 
 Ports
 -----
@@ -98,31 +104,31 @@ Ports
      - the modem takes the word on ``rpt_data`` at this edge
    * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
      - in, out, in
-     -
+     - 1, 1, 12
      - ``aclk``
      - north
      - write address channel
    * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
      - in, out, in, in
-     -
+     - 1, 1, 32, 4
      - ``aclk``
      - north
      - write data channel
    * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
      - out, in, out
-     -
+     - 1, 1, 2
      - ``aclk``
      - north
      - write response channel
    * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
      - in, out, in
-     -
+     - 1, 1, 12
      - ``aclk``
      - north
      - read address channel
    * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
      - out, in, out, out
-     -
+     - 1, 1, 32, 2
      - ``aclk``
      - north
      - read data channel
@@ -181,13 +187,205 @@ Ports
      - south
      - memory enable, write enable, read enable
 
+The slave has no ``AWPROT`` or ``ARPROT`` port, and ``s_axi_bresp`` and
+``s_axi_rresp`` are always OKAY.
+
+Samples
+-------
+
+A sample is taken at the rising edge of ``clk`` at which ``in_valid`` is high,
+and it counts only if ``in_capture_en`` is high at the same edge. A sample
+presented while ``in_capture_en`` is low is lost. ``in_i`` and ``in_q`` are
+ignored when ``in_valid`` is low. Counted samples are numbered from 0 after
+every reset of the sample path, and hop *m* is samples 8\ *m* to 8\ *m* + 7.
+
+Samples must reach the port at least 9 cycles apart (9.11 on average at
+15.36 Msps). The registered ``in_capture_en`` freezes the sample path from the
+next edge. A drop of the enable shortens the enabled spacing of the two
+counted samples around it by up to 8 cycles, because the samples that it hides
+are lost with it. The front end must keep these enabled spacings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Between
+     - Least enabled cycles
+     - Drops allowed at the closest spacing
+   * - the last samples of consecutive hops
+     - 64
+     - one in each hop
+   * - the last samples of hops 16 apart, four lanes or more
+     - 1,043
+     - 13 in 16 hops
+   * - the last samples of hops 20 apart, three lanes
+     - 1,424
+     - 2 in 20 hops
+
+The units' limits behind these figures are in the specification, Hop
+spacing. Closer hops are not supported, and the unit that they overrun
+reports it by an assertion in simulation.
+
+Bins
+----
+
+Bin *k* of a hop is loaded onto the port, with ``bin_valid`` high, at the edge
+34 + *k* enabled cycles after the edge *E*\ :sub:`0` that took the hop's last
+sample, and the receiver takes it at the next edge. The bin latency, to bin 15,
+is therefore 49 enabled cycles for every hop, against the limit of 76. Bins
+0 to 15 of a hop come in consecutive enabled cycles. In a frozen cycle
+``bin_valid`` is low and the bin data hold, so each bin is valid in exactly one
+cycle. The port has no ready, and the receiver must take every bin.
+
+Reports
+-------
+
+A report word is transferred at an edge at which ``rpt_valid`` and
+``rpt_ready`` are both high. ``rpt_ready`` is used in the same cycle, and while
+it is low ``rpt_valid`` and ``rpt_data`` hold. ``rpt_ready`` has no effect
+while ``rpt_valid`` is low. Words wait in a FIFO of 16 words behind the output
+register. A word written into an empty FIFO at edge *E* is on the port from
+edge *E* + 1, and after a transfer the next word is on the port at once. The
+output side keeps delivering while the capture enable is low.
+
+Words of one kind leave in the order of the events that made them. Words of
+different kinds leave in the order in which their sources wrote them, which
+depends on the sample spacing. Only sources that write in the same cycle have
+a fixed order: correlator, SSS unit, loop unit. Each kind is switched on by its
+bit of ``CONTROL``.
+
+Report words
+~~~~~~~~~~~~
+
+Every word carries its kind in bits 63 to 60, its carrier in bits 59 to 57 and
+the carrier's epoch in bits 56 to 53. Positions are global decimated sample
+numbers, modulo 2\ :sup:`24` (specification, Global decimated sample number).
+
+.. list-table:: Kind 1, correlator peak
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63 to 60
+     - 1
+   * - 59 to 57
+     - carrier
+   * - 56 to 53
+     - epoch of the visit
+   * - 52 to 51
+     - N_ID2, the PSS sequence of the best lag
+   * - 50 to 48
+     - zero
+   * - 47 to 24
+     - position of the first sample of the best lag's window
+   * - 23 to 0
+     - metric of the best lag, (I\ :sup:`2` + Q\ :sup:`2` + 128) >> 8 of the
+       scaled correlation
+
+A kind 1 word is sent for each visit whose best metric reaches
+``PEAK_THRESHOLD`` and whose carrier keeps its epoch up to the publish point.
+
+.. list-table:: Kind 2, SSS cell identity
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63 to 60
+     - 2
+   * - 59 to 57
+     - carrier
+   * - 56 to 53
+     - epoch of the capture
+   * - 52 to 44
+     - cell identity, 3 N_ID1 + N_ID2
+   * - 43 to 36
+     - N_ID1
+   * - 35 to 34
+     - N_ID2
+   * - 33
+     - subframe of the captured symbols, 0 for subframe 0 and 1 for subframe 5
+   * - 32 to 9
+     - position of the captured PSS window
+   * - 8 to 0
+     - metric, 256 when every soft value agrees with the sequences
+
+A kind 2 word is sent at the release of a capture whose carrier kept its epoch
+and whose detector found a valid pair of m-sequences.
+
+.. list-table:: Kind 3, loop lock change
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63 to 60
+     - 3
+   * - 59 to 57
+     - carrier
+   * - 56 to 53
+     - epoch
+   * - 52
+     - locked after the visit
+   * - 51 to 50
+     - N_ID2 of the tracked cell
+   * - 49 to 26
+     - expected window start of the tracked cell's next PSS
+   * - 25 to 10
+     - frequency offset, as in ``CARRIER_STATE``\ *c*
+   * - 9 to 0
+     - zero
+
+A kind 3 word is sent for each visit result that changes the carrier's lock
+state.
+
+The numerics behind each field are in the chapter of the unit that writes the
+word: Correlator, SSS unit, and Mixer and loop.
+
+Control port
+------------
+
+The AXI4-Lite slave takes 12-bit byte addresses of 32-bit registers and
+ignores address bits 1 and 0. Every ready and valid output is a register. The
+write address and write data channels are independent, and each holds one
+transfer while its ready is low. With the master ready at once, a write and a
+read run as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``aclk`` edge
+     - Write
+     - Read
+   * - *E*
+     - address and data taken
+     - address taken
+   * - *E* + 1
+     - register written, ``s_axi_bvalid`` high
+     - ``s_axi_rdata`` loaded, ``s_axi_rvalid`` high
+   * - *E* + 2
+     - response taken, next address and data can be taken
+     - data taken, ``s_axi_arready`` high
+   * - *E* + 3
+     -
+     - next address can be taken
+
+A write takes effect at the edge after both its address and its data are held,
+unless a response still waits for ``s_axi_bready``. While a response waits,
+one more address and data are taken and held. ``s_axi_arready`` is low from the
+edge that takes an address until the edge after the read data have been
+taken. Byte strobes select the bytes written, as the register table shows.
+
+The core reads the register file, and the register file reads the core's
+status, as single-cycle paths of ``clk``. A read returns the status of one
+``clk`` edge, the one before the ``aclk`` edge that loads ``s_axi_rdata``, so
+the fields of one register always belong together.
+
 Registers
 ---------
 
-The register file is on ``aclk``. Addresses are byte addresses of 32-bit
-registers. Reads of an unused address return zero, writes to it and to
-read-only bits are ignored, and every response is OKAY. Byte strobes are
-honoured.
+Reads of an unused address return zero. Writes to an unused address or to
+read-only bits are ignored. *c* runs from 0 to ``NUM_CARRIERS`` - 1. The
+addresses of carriers from ``NUM_CARRIERS`` up read as zero and ignore writes.
+The reset value of a read-only register is its value after the reset of the
+domain that drives it.
 
 .. list-table::
    :header-rows: 1
@@ -201,94 +399,336 @@ honoured.
      - ``ID``
      - RO
      - 0x4E574C31
-     - identification
+     - [31:0] identification
    * - 0x004
      - ``PARAMS``
      - RO
-     -
+     - 0x84 at four lanes, 0x63 at three
      - [3:0] ``NUM_LANES``, [7:4] ``NUM_CARRIERS``
    * - 0x008
      - ``CONTROL``
      - RW
      - 0x7
-     - [0] peak reports on, [1] cell reports on, [2] loop reports on
+     - [0] kind 1 reports on, [1] kind 2 reports on, [2] kind 3 reports on
    * - 0x00C
      - ``STATUS``
      - RO
-     -
-     - [0] core in reset, [1] BIST active
+     - 0x0 in operation
+     - [0] core in reset (``rst_n`` or BIST), [1] BIST active
    * - 0x010
      - ``PEAK_THRESHOLD``
      - RW
-     - see the correlator chapter
+     - 0x001000
      - [23:0] least metric of a peak
    * - 0x014
      - ``LOOP_GAINS``
      - RW
-     - see the loop chapter
+     - 0x00010C06
      - [3:0] frequency shift, [11:8] rate shift, [19:16] timing shift
    * - 0x018
      - ``DSN``
      - RO
-     -
+     - 0
      - [23:0] global decimated sample number
    * - 0x01C
      - ``BLOCK_CYCLES``
      - RO
-     -
-     - [15:0] correlator work of the last block, [31:16] worst since reset
+     - 0
+     - [15:0] correlator work of the last block, [31:16] worst since reset,
+       both saturating at 65,535
    * - 0x020
      - ``REPORT_DROPS``
      - RO
-     -
-     - [15:0] report words dropped at a full FIFO, saturating
+     - 0
+     - [15:0] report words dropped at a full FIFO, saturating at 65,535
    * - 0x024
      - ``PEAK_DROPS``
      - RO
-     -
-     - [15:0] peaks dropped at a full pending table, saturating
-   * - 0x100 + 0x20c
+     - 0
+     - [15:0] peaks dropped at a full pending table, saturating at 65,535
+   * - 0x100 + 0x20 × *c*
      - ``CARRIER_CFG``\ *c*
      - RW
      - 0
-     - [0] enable, [7:4] bin, [31:16] NCO frequency, signed, in 2\ :sup:`-16`
-       turns a hop; a write retunes the carrier
-   * - 0x104 + 0x20c
+     - [0] enable, [7:4] bin, [31:16] NCO frequency, signed, in
+       2\ :sup:`-16` turns a hop (29.3 Hz)
+   * - 0x104 + 0x20 × *c*
      - ``CARRIER_DRIFT``\ *c*
      - RW
      - 0
-     - [15:0] signed starting frequency rate of the loop, taken at each epoch
-       start
-   * - 0x108 + 0x20c
+     - [15:0] signed starting rate of the loop, in 2\ :sup:`-24` turns a hop
+       added at each visit
+   * - 0x108 + 0x20 × *c*
      - ``CARRIER_STATE``\ *c*
      - RO
-     -
-     - [0] locked, [7:4] epoch, [31:16] frequency offset of the loop
-   * - 0x10C + 0x20c
+     - 0
+     - [0] locked, [7:4] epoch, [31:16] frequency offset of the loop, in the
+       unit of ``CARRIER_CFG``\ *c* [31:16]
+   * - 0x10C + 0x20 × *c*
      - ``CARRIER_CELL``\ *c*
      - RO
-     -
-     - last cell found, see the SSS chapter
-   * - 0x110 + 0x20c
+     - 0
+     - [31] valid, [15:12] epoch of the cell, [9] subframe as in the kind 2
+       word, [8:0] cell identity; zero while not valid
+   * - 0x110 + 0x20 × *c*
      - ``CARRIER_TIMING``\ *c*
      - RO
+     - 0
+     - [23:0] expected window start of the tracked cell's next PSS, zero while
+       no cell is tracked
+
+Bits not listed read as zero. ``PARAMS`` reads 0x85 at five lanes and 0x86 at
+six.
+
+.. list-table:: Byte strobes
+   :header-rows: 1
+
+   * - Register
+     - Strobe 0
+     - Strobe 1
+     - Strobe 2
+     - Strobe 3
+   * - ``CONTROL``
+     - [2:0]
      -
-     - [23:0] tracked PSS position, see the loop chapter
+     -
+     -
+   * - ``PEAK_THRESHOLD``
+     - [7:0]
+     - [15:8]
+     - [23:16]
+     -
+   * - ``LOOP_GAINS``
+     - [3:0]
+     - [11:8]
+     - [19:16]
+     -
+   * - ``CARRIER_CFG``\ *c*
+     - [0], [7:4]
+     -
+     - [23:16]
+     - [31:24]
+   * - ``CARRIER_DRIFT``\ *c*
+     - [7:0]
+     - [15:8]
+     -
+     -
 
-Report words
-------------
+Every write to ``CARRIER_CFG``\ *c* counts as a configuration write for the
+epoch rule, whatever its strobes. The core takes a carrier's configuration at
+that carrier's configuration points, and ``CARRIER_DRIFT``\ *c* when the loop
+processes the first visit result of a new epoch of the carrier (specification,
+Epochs and configuration). ``CONTROL`` and ``PEAK_THRESHOLD`` are used at each
+visit's publish point (kind 1), each capture's release (kind 2) and each loop
+commit (kind 3), and ``LOOP_GAINS`` at each loop update.
 
-Every report word carries its kind in bits 63 to 60 and its carrier in bits 59
-to 57. The other fields are given in the chapter of the unit that writes it.
+SRAM test port
+--------------
+
+``bist_en`` hands the eight memories to the port and holds the core in reset.
+The port registers sample every ``bist_*`` input at every edge. Edges are
+counted from the edge at which the port register first holds the new
+``bist_en``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Kind
-     - Source
+   * - Edge
+     - Entry (``bist_en`` rises)
+     - Exit (``bist_en`` falls)
+   * - 0
+     - ``bist_en`` registered
+     - ``bist_en`` registered, the request sampled at the edge before is the
+       last one loaded
    * - 1
-     - correlator peak
-   * - 2
-     - SSS cell identity
+     - ``STATUS`` [1] rises, functional memory enables held low, the core
+       enters reset
+     - last BIST access at the macros
    * - 3
-     - loop lock change
+     - macros' BIST enable rises
+     - macros' BIST enable falls
+   * - 5
+     - the first request, sampled at edge 4, is loaded
+     - ``STATUS`` [1] falls, the core leaves reset
+   * - 6
+     - first BIST access at the macros
+     - first functional access, and first counted sample
+
+A ``bist_en`` that falls during entry finishes the entry first, and one that
+rises during exit finishes the exit first.
+
+A request is the cycle in which ``bist_men`` is high with ``bist_wen`` or
+``bist_ren`` high. It is performed only between entry and exit, and only if no
+access was made for the request sampled one edge before, so accesses are at
+least two cycles apart and a request in the cycle right after an accepted one
+is ignored. A read request sampled at edge *P* reaches the macro at *P* + 2,
+and ``bist_rdata`` loads the word at *P* + 4 and holds it until the next read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bist_sel``
+     - Memory
+     - ``bist_half`` 0
+     - ``bist_half`` 1
+   * - 0, 1
+     - ``u_hist0``, ``u_hist1``
+     - port A
+     - port B
+   * - 2 to 5
+     - ``u_cbuf0`` to ``u_cbuf3``
+     - the word
+     - the word
+   * - 6, 7
+     - ``u_ctx``, ``u_sss``
+     - bits 31 to 0
+     - bits 63 to 32
+   * - 8 to 15
+     - none
+     - ignored
+     - ignored
+
+``bist_addr`` bits 5 to 0 address the 64-word memories. A write to a 64-bit
+memory changes only the selected half. A request with both ``bist_wen`` and
+``bist_ren`` writes the word and returns it. A request with a select of 8 or
+more makes no access and leaves ``bist_rdata`` unchanged.
+
+Scan
+----
+
+``test_mode`` and ``scan_en`` high select the ``shift`` mode, in which both
+clock pins run at 20 ns and every flip-flop shifts from ``scan_in`` to
+``scan_out`` in one of eight chains. Chains 0 to 6 hold ``clk`` flip-flops and
+chain 7 the ``aclk`` flip-flops, so no chain changes clock. ``test_mode`` makes
+both reset synchronizers transparent, so ``rst_n`` and ``aresetn`` act directly
+in scan test. ``scan_en`` is also the test enable of every clock gate. In
+functional operation ``test_mode``, ``scan_en`` and ``scan_in`` are held low.
+The chains are stitched after placement, and the RTL drives ``scan_out`` low.
+
+Resets
+------
+
+Each reset is asserted at once and released through a two-stage synchronizer
+on its own clock. Edge 1 below is the first rising edge of the reset's clock
+at which the pin is high. The logic behind the reset leaves it at edge 2. The
+sample and SRAM test ports take their first transfer at edge 3, and the AXI
+slave at edge 4, because its ready outputs are registers. No port accepts a
+transfer while the logic behind it is in reset. Each reset must stay low for at least four rising edges
+of its own clock, with that clock running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - While in reset
+     - First transfer after the reset ends
+   * - samples, ``rst_n``
+     - not counted
+     - a sample taken at edge 3 counts as sample 0
+   * - bins, ``rst_n``
+     - ``bin_valid`` falls at once, hops in flight are lost
+     - bin 0 of hop 0, 34 enabled cycles after its last sample
+   * - reports, ``rst_n``
+     - ``rpt_valid`` falls at once, the word on the port and the words in the
+       FIFO are lost, ``rpt_ready`` is ignored
+     - the first word written after the reset, one edge after it is written
+   * - SRAM test, ``rst_n``
+     - requests ignored; in BIST mode the accesses stop at once and the
+       macros leave BIST at the third edge after ``rst_n`` falls
+     - ``bist_en`` registered at edge 3, which is edge 0 of a new entry if it
+       is high
+   * - AXI, ``aresetn``
+     - ready and valid outputs fall at once, a transfer in progress is lost
+       without a response, the RW registers take their reset values at the
+       third ``aclk`` edge after ``aresetn`` falls
+     - ready outputs high from ``aclk`` edge 3, first transfer taken at edge 4
+   * - samples, bins, reports, ``bist_en``
+     - as for ``rst_n`` from entry edge 1
+     - a sample taken at exit edge 6 counts as sample 0
+
+``rst_n`` alone leaves the register file and the AXI slave running. ``STATUS``
+[0] reads 1 from the second ``clk`` edge after ``rst_n`` falls up to edge 2. After the reset every carrier is inactive with epoch 0, and
+each carrier that the register file still enables starts epoch 1 at its first
+configuration point.
+
+``aresetn`` alone leaves the core running. The core sees the cleared
+registers from the third ``aclk`` edge after ``aresetn`` falls, so the report
+enables and gains return to their reset values there, and each carrier is
+disabled at its next configuration point.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AXI read and write of one register taken at the same edge
+     - the read returns the value before the write
+   * - AXI write address and data at different edges
+     - each is held until the other arrives, in either order
+   * - host write to ``CARRIER_CFG``\ *c* while the carrier is in use
+     - takes effect at the carrier's next configuration point; a write during
+       the configuration hop is seen at the following point
+   * - two writes to ``CARRIER_CFG``\ *c* between two configuration points
+     - one change of epoch if the enable, or the bin or frequency of an active
+       carrier, differs from the values in force, and none if the second write
+       restores them
+   * - host write to ``CARRIER_DRIFT``\ *c* while the carrier is in use
+     - used from the first visit result of the carrier's next epoch
+   * - ``aresetn`` while a carrier runs
+     - the carrier is disabled at its next configuration point, with a new
+       epoch
+   * - ``aresetn``, then one write of the same configuration before the
+       carrier's next configuration point
+     - the carrier runs on in its epoch if its toggle was 1 at the last point,
+       which it is after an odd number of writes since the previous
+       ``aresetn``; otherwise a new epoch starts
+   * - status read while the core updates it
+     - the value of one ``clk`` edge, the one before the ``aclk`` edge that
+       loads ``s_axi_rdata``
+   * - mixer write and correlator visit on one carrier buffer
+     - the visit reads first; the write waits in the buffer's two-entry queue
+       for the free step 63 of the round, and the visit never waits
+   * - queued buffer write and preload read on one buffer
+     - the write goes first
+   * - mixer and loop on ``u_ctx`` in one cycle
+     - the mixer's access is made and the loop's waits for the next free cycle
+   * - report words from several sources in one cycle
+     - written in the order correlator, SSS unit, loop unit
+   * - report FIFO full
+     - the words that find no room, the last in that order, are dropped and
+       added to ``REPORT_DROPS`` in the next enabled cycle; a slot freed by
+       the modem is usable from the next cycle
+   * - report source valid while the capture enable is low
+     - the word is written in the next enabled cycle
+   * - peak of a cell whose capture is armed or waiting, same N_ID2 and a
+       target within 2 samples
+     - merged, nothing changes
+   * - peak of another cell while a capture is armed for the carrier
+     - takes a free entry of the carrier's two, and waits its turn
+   * - peak for a carrier whose two entries wait for other cells
+     - dropped and added to ``PEAK_DROPS``
+   * - two peaks in one decimated sample
+     - the second is dropped and added to ``PEAK_DROPS``
+   * - peak of an old epoch or an inactive carrier
+     - ignored
+   * - epoch change of a carrier with waiting entries or an armed capture
+     - the entries are dropped; the capture is aborted if the change comes at
+       or before the boundary of its first sample, and otherwise runs on to
+       its release without a report
+   * - ``bist_en`` rises mid-visit
+     - the core is reset from entry edge 1: the visit and its result, the
+       pending peaks, the capture, the FIFO and the hops in flight are lost,
+       and the register file keeps its contents
+   * - BIST entry or exit during a freeze
+     - as at any other time; after exit the sample path stays frozen until the
+       port register takes ``in_capture_en`` high
+   * - BIST request one cycle after an accepted one
+     - ignored
+   * - ``rst_n`` in BIST mode
+     - as in the reset table; BIST is entered again if ``bist_en`` is still
+       high when the reset ends
+   * - ``rst_n`` and ``aresetn`` together, or in either order
+     - each acts as when alone

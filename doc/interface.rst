@@ -613,8 +613,8 @@ on its own clock. Edge 1 below is the first rising edge of the reset's clock
 at which the pin is high. The logic behind the reset leaves it at edge 2. The
 sample and SRAM test ports take their first transfer at edge 3, and the AXI
 slave at edge 4, because its ready outputs are registers. No port accepts a
-transfer while the logic behind it is in reset. Each reset must stay low for at least four rising edges
-of its own clock, with that clock running.
+transfer while the logic behind it is in reset. Each reset must stay low for
+at least four rising edges of its own clock, with that clock running.
 
 .. list-table::
    :header-rows: 1
@@ -647,14 +647,15 @@ of its own clock, with that clock running.
      - a sample taken at exit edge 6 counts as sample 0
 
 ``rst_n`` alone leaves the register file and the AXI slave running. ``STATUS``
-[0] reads 1 from the second ``clk`` edge after ``rst_n`` falls up to edge 2. After the reset every carrier is inactive with epoch 0, and
-each carrier that the register file still enables starts epoch 1 at its first
-configuration point.
+[0] reads 1 from the second ``clk`` edge after ``rst_n`` falls up to edge 2.
+After the reset every carrier is inactive with epoch 0, and each carrier that
+the register file still enables starts epoch 1 at its first configuration
+point.
 
 ``aresetn`` alone leaves the core running. The core sees the cleared
-registers from the third ``aclk`` edge after ``aresetn`` falls, so the report
-enables and gains return to their reset values there, and each carrier is
-disabled at its next configuration point.
+registers from the third ``aclk`` edge after ``aresetn`` falls, so
+``CONTROL``, ``PEAK_THRESHOLD`` and ``LOOP_GAINS`` act with their reset values
+from there, and each carrier is disabled at its next configuration point.
 
 Requests that meet
 ------------------

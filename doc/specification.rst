@@ -9,9 +9,9 @@ finds and reports them to the modem. It is one flat hard macro on IHP SG13G2
 with eight SRAM macros, closed at 140 MHz at the slow corner (1.08 V, 125 C)
 and for hold at the fast corner.
 
-The ports and registers are specified in the interface description. The units
-are specified in their own chapters: filter bank and FFT, mixer and loop,
-correlator, SSS, and control, reports and BIST.
+The ports and registers are specified in the interface description. Each unit
+is specified in a chapter of its own, listed under Units. This specification
+gives what passes between the units and the budgets that they share.
 
 Clocks and rates
 ----------------
@@ -29,7 +29,7 @@ Clocks and rates
    * - input sample rate
      - 15.36 Msps, at least 9 cycles between samples (9.11 on average)
    * - hop
-     - 8 input samples, at least 72 cycles
+     - 8 input samples, at least 72 cycles at the port
    * - bin rate
      - 1.92 Msps per bin, 16 bins a hop
    * - decimated sample
@@ -50,10 +50,11 @@ Data path
 
 Samples enter through the input unit, which registers them at the west edge.
 The filter bank writes each counted sample into the history SRAMs and, once a
-hop's eighth sample has arrived, computes 16 branch outputs. The FFT transforms
-them into 16 bins, which stream out at the east edge with a fixed latency and
-also feed the mixer. The mixer rotates each enabled carrier's bin by that
-carrier's NCO, decimates by two and writes the result into the carrier buffer.
+hop's eighth sample has arrived, computes 16 branch outputs, four at a time.
+The FFT transforms them into 16 bins, which stream out at the east edge with a
+fixed latency and also feed the mixer. The mixer rotates each enabled
+carrier's bin by that carrier's NCO, decimates by two and passes the result to
+the correlator, which writes it into the carrier buffer.
 The correlator visits one carrier at a time and tests the three PSS sequences
 at 64 lags a visit. Peaks go to the SSS unit, which captures the next
 half-frame's SSS and PSS symbols and finds the cell identity and frame timing,
@@ -66,7 +67,8 @@ Unit boundaries
 
 Every signal below is on ``clk`` and belongs to the core, except where noted.
 Complex values of 16 bits are packed as one 32-bit word with I in bits 15 to 0
-and Q in bits 31 to 16, in two's complement.
+and Q in bits 31 to 16, in two's complement. Per-carrier signals are packed
+arrays indexed by carrier (``carrier_epoch[7:0][3:0]``).
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +86,13 @@ and Q in bits 31 to 16, in two's complement.
      - ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``
      - a counted sample (``in_valid`` and ``in_capture_en`` high in the same
        cycle at the port)
+   * - filter bank
+     - FFT
+     - ``br_valid``, ``br_first``, ``br_pos[3:0]``, ``br_data[127:0]``
+     - four branch outputs, one 32-bit word each; ``br_data[31:0]`` goes to
+       FFT input ``br_pos`` and the other three words to inputs ``br_pos`` + 4,
+       + 1 and + 5; ``br_first`` marks group 0, after which the transform of
+       the hop can start
    * - FFT
      - bin output, mixer
      - ``fft_valid``, ``fft_index[3:0]``, ``fft_data[31:0]``
@@ -97,8 +106,18 @@ and Q in bits 31 to 16, in two's complement.
        epoch of that carrier
    * - mixer
      - correlator, loop, SSS
-     - ``carrier_active[7:0]``, ``carrier_epoch[8][3:0]``
+     - ``carrier_active[7:0]``, ``carrier_epoch[7:0][3:0]``
      - the configuration in force in the core, per carrier
+   * - mixer
+     - loop
+     - ``mix_ctx_men``, ``mix_ctx_wen``, ``mix_ctx_addr[5:0]``,
+       ``mix_ctx_din[63:0]``
+     - the mixer's request for the ``u_ctx`` port (see Context memory port)
+   * - loop
+     - mixer
+     - ``ctx_rdata[63:0]``, ``loop_ctx_valid[7:0]``
+     - registered ``u_ctx`` read data for both units, and per carrier whether
+       the loop has written the carrier's context in its current epoch
    * - correlator
      - loop
      - ``vr_valid``, ``vr_carrier[2:0]``, ``vr_epoch[3:0]``, ``vr_found``,
@@ -124,20 +143,24 @@ and Q in bits 31 to 16, in two's complement.
      - ``corr_rpt_valid``, ``sss_rpt_valid``, ``loop_rpt_valid``, each with
        its ``*_rpt_data[63:0]``
      - one report word a cycle at most from each source; sources never wait
+   * - SRAM test
+     - top level
+     - ``bist_active``, ``mem_hold``
+     - hold the core in reset and every functional memory enable low
    * - register file (``aclk``)
      - core
-     - ``cfg_enable[7:0]``, ``cfg_bin[8][3:0]``, ``cfg_freq[8][15:0]``,
-       ``cfg_drift[8][15:0]``, ``cfg_toggle[7:0]``, ``peak_threshold[23:0]``,
+     - ``cfg_enable[7:0]``, ``cfg_bin[7:0][3:0]``, ``cfg_freq[7:0][15:0]``,
+       ``cfg_drift[7:0][15:0]``, ``cfg_toggle[7:0]``, ``peak_threshold[23:0]``,
        ``loop_gains[19:0]``, ``report_enable[2:0]``
      - read by the core as single-cycle paths of ``clk``; ``cfg_toggle[c]``
-       changes at every write to ``CARRIER_CFG``\ *c*
+       inverts at every write to ``CARRIER_CFG``\ *c*
    * - core
      - register file (``aclk``)
      - ``dsn[23:0]``, ``block_cycles_last[15:0]``, ``block_cycles_max[15:0]``,
        ``report_drops[15:0]``, ``peak_drops[15:0]``, ``core_in_reset``,
-       ``bist_active``, and per carrier ``carrier_locked``,
-       ``carrier_epoch[3:0]``, ``carrier_freq[15:0]``, ``carrier_cell[31:0]``,
-       ``carrier_timing[23:0]``
+       ``bist_active``, ``carrier_locked[7:0]``, ``carrier_epoch[7:0][3:0]``,
+       ``carrier_freq[7:0][15:0]``, ``carrier_cell[7:0][31:0]``,
+       ``carrier_timing[7:0][23:0]``
      - read by the register file as single-cycle paths of ``clk``
 
 Decisions at stated positions
@@ -158,12 +181,13 @@ the front end spaces its samples or drops the capture enable.
      - when the mixer starts decimated sample ``n`` with
        ``n mod 64 = SLOT*c``
    * - a visit's result and peak (visit ending at ``E``)
-     - when sample ``E + SLOT`` of that carrier is written, which is also when
-       the next slot's visit starts
+     - in the cycle after the mixer presents sample ``E + SLOT`` of that
+       carrier, in the same hop as the next slot's visit trigger
    * - the loop's new frequency for carrier ``c``
      - at that carrier's next configuration point
-   * - the SSS unit's choice of the next peak to capture
-     - stated in the SSS chapter
+   * - the SSS unit's choice of the next capture
+     - at the first decimated-sample boundary at which the unit is free: the
+       boundary of the last capture's release or abort, or a later one
 
 Global decimated sample number
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,13 +209,180 @@ cycles (1,024 cycles at four lanes, 1,408 at three).
 Epochs and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core takes carrier ``c``'s configuration from the register file when the
-mixer starts decimated sample ``n`` with ``n mod 64 = SLOT*c``. If the host has
-written that carrier's configuration register since the last such point, or if
-``aresetn`` has acted since, the carrier's epoch changes there: its buffer fill
-count restarts, its NCO phase restarts at zero, its loop context restarts, its
-pending peaks are dropped and a capture in progress for it is aborted. Results
-of a visit or capture whose epoch has changed meanwhile are discarded.
+The core takes carrier ``c``'s configuration from the register file at the
+carrier's configuration points, when the mixer starts decimated sample ``n``
+with ``n mod 64 = SLOT*c``. Every write to ``CARRIER_CFG``\ *c* inverts
+``cfg_toggle[c]``, and ``aresetn`` clears the carrier's enable and toggle. At a
+configuration point the carrier's epoch advances by one, modulo 16, if any of
+these holds:
+
+* ``cfg_toggle[c]`` differs from its value at the last point,
+* ``cfg_enable[c]`` differs from the carrier's active state,
+* the carrier is active and its bin or frequency differs from the values in
+  force.
+
+One write therefore always starts an epoch, and two writes between points
+start one only if they leave the configuration changed. After ``aresetn`` the
+carrier is disabled with a new epoch at its next point. If the host writes the
+same configuration back before that point, only the toggle can differ, so the
+carrier keeps its epoch when its toggle was 1 at the last point and starts a
+new one when it was 0.
+
+A new epoch restarts the carrier's buffer fill count, starts its NCO phase at
+zero, restarts its loop context, and drops its pending peaks. A capture for the
+carrier is aborted if the change comes no later than the boundary of the
+capture's first sample, and otherwise runs on to its release without a
+report. Results of a visit or capture whose epoch has changed
+meanwhile are discarded. ``CARRIER_DRIFT``\ *c* is not part of the epoch rule.
+The loop takes it when it processes the first visit result of a new epoch.
+
+Pending peaks
+~~~~~~~~~~~~~
+
+The SSS unit serves one capture at a time, and keeps up to two pending
+entries per carrier so that two cells on one carrier are both identified. An
+entry is an N_ID2 and a target, the position of the PSS window to capture,
+4,800 decimated samples after the peak. A peak of a cell that already waits or
+is being captured (same N_ID2, target within 2 samples) is merged, and a peak
+that finds both entries of its carrier taken is dropped and counted in
+``PEAK_DROPS``. An entry whose target comes closer than 70 samples moves on to
+the same cell's next PSS, so a waiting entry is never replaced.
+
+When the unit is free, it chooses from the first carrier with a waiting entry,
+starting with the carrier after the last one served. Within a carrier, an
+entry at the position served last goes after the other, and otherwise the
+nearer target goes first. Every carrier with a waiting entry is therefore
+served within ``NUM_CARRIERS`` captures. The table, scan and capture rules are
+given in full in the SSS unit chapter.
+
+Context memory port
+~~~~~~~~~~~~~~~~~~~
+
+The mixer and the loop share ``u_ctx`` through one port, which ``nwl_loop``
+drives. The mixer requests it with ``mix_ctx_*`` in fixed steps of each hop,
+and its request takes the cycle. The loop uses the cycles that the mixer
+leaves, and step 0 modulo 4 of the hop schedule is always free. Read data are
+registered once in ``nwl_loop`` and reach both units as ``ctx_rdata``, two
+enabled cycles after their read. ``loop_ctx_valid[c]`` is set when the loop
+writes back carrier ``c``'s context in its current epoch, and cleared at reset
+and at every epoch change of the carrier. The mixer adds the loop's frequency
+offset at a configuration point only with it set. The mixer alone writes the
+phase and even words, and the loop alone writes the frequency and tracking
+words.
+
+Cycle budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Used (enabled cycles)
+     - Limit
+     - Spare
+   * - bin latency, hop's last sample to bin 15 on the port
+     - 49
+     - 76
+     - 27
+   * - visit trigger to its result, four lanes
+     - 1,043
+     - 1,152, a slot at the closest spacing
+     - 109
+   * - visit trigger to its result, three lanes
+     - 1,424
+     - 1,440
+     - 16
+   * - loop update and write-back after a result
+     - 41
+     - 6,480, the least time to the carrier's next configuration point
+     - 6,439
+   * - last PSS write and SSS detector, before the release
+     - 6,746
+     - 8,064, 56 samples at the closest spacing
+     - 1,318
+
+The steps of the bin latency are tabled in the filter bank and FFT chapter,
+and those of a visit in the correlator chapter.
+
+Correlator work per block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``BLOCK_CYCLES`` counts the enabled cycles of a block's visits, the prefetch
+reads between them and the loop's context swaps, each cycle once. The prefetch
+range follows from the correlator's schedule, and the swap figure is the worst
+seen in the mixer and loop unit testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_LANES``
+     - Carriers
+     - Visits
+     - Prefetch
+     - Swaps
+     - Worst total
+     - Block
+     - Measured
+   * - 4
+     - 8
+     - 8,192
+     - 32 to 48
+     - up to 103
+     - 8,343
+     - 9,333
+     - 8,233
+   * - 3
+     - 6
+     - 8,448
+     - 18 to 30
+     - up to 36
+     - 8,514
+     - 9,333
+     - 8,474
+
+The measured figures are the bench's ``workload`` and ``lanes3`` runs on the
+RTL (Verification, Results).
+
+Hop spacing
+~~~~~~~~~~~
+
+Each unit needs a least spacing of its events in enabled cycles, and checks it
+by an assertion in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events
+     - Least enabled cycles
+     - Unit
+   * - consecutive hop ends at the filter bank engine
+     - 32
+     - filter bank
+   * - consecutive hop starts at the mixer
+     - 64
+     - mixer
+   * - visit trigger to the next slot's trigger
+     - 1,030 at four lanes, 1,413 at three
+     - correlator
+   * - visit trigger to its publish point
+     - 1,043 at four lanes, 1,424 at three
+     - correlator
+   * - consecutive decimated-sample boundaries
+     - 33 at eight carriers, 25 at six
+     - SSS
+   * - last PSS sample boundary to the release, 56 boundaries
+     - 6,746
+     - SSS
+
+Samples reach the port at least 9 cycles apart, so a hop spans at least 72
+cycles. A drop of the capture enable shortens the enabled spacing of the two
+counted samples around it by up to 8 cycles, because the samples that it
+hides are lost with it. At the closest spacing a hop therefore has 72 enabled
+cycles less 8 for each drop in it. The mixer allows one drop in a hop, and the
+correlator 13 drops in the 16 hops of a slot at four lanes and 2 in the 20
+hops of a slot at three lanes. The other limits follow from these, and the
+filter bank alone would take five drops in a hop. The rule for the front end
+is given in the interface description, Samples.
 
 Memories
 --------
@@ -213,18 +404,25 @@ Memories
      - correlator; the mixer's writes wait for the free cycle of each round
    * - ``u_ctx``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - 8 words per carrier: NCO phase, frequency offset, loop state
-     - mixer (phase word, fixed slots), loop (other words, other cycles)
+     - 8 words per carrier at 8\ *c* + *w*: phase, even hop, frequency and
+       tracking words; words 4 to 7 unused
+     - mixer (phase and even words, fixed steps), loop (frequency and
+       tracking words, other cycles)
    * - ``u_sss``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - SSS and PSS points and the transform in place
      - SSS unit
 
-Each word has one writer. SRAM read data is registered with no logic ahead of
-the register, because the macros' clock-to-output is 5.2 to 5.4 ns at the slow
-corner. ``A_DLY`` and ``B_DLY`` are tied to 1. No output depends on a word that
-has not been written since reset: the history and carrier buffers are masked by
-fill counts, and contexts are tagged with the carrier's epoch.
+Each word has one writer. SRAM read data are registered with no logic ahead
+of the register, because the macros' clock-to-output is 5.2 to 5.4 ns at the
+slow corner. The BIST read mux in front of ``bist_rdata`` is the one exception,
+and it is a two-cycle path (see the Control, reports and SRAM test chapter).
+``A_DLY`` and ``B_DLY`` are tied to 1. No output depends on a word that has not
+been written since reset or BIST. The history is masked by a count of hops
+since reset, the carrier buffers by fill counts per carrier, the loop's words
+by ``loop_ctx_valid``, and the mixer's words are written in each epoch before
+they are read. Every SSS capture rewrites all 64 words of ``u_sss`` before the
+detector reads them.
 
 Clocks, resets and modes
 ------------------------
@@ -246,8 +444,10 @@ the bin data is frozen.
 Resets
 ~~~~~~
 
-Each reset passes through a synchronizer, which asserts at once and releases
-on its own clock, and also gives a copy that asserts and releases on the clock.
+Each reset passes through a synchronizer on its own clock, which gives two
+copies. One asserts at once and releases at the second edge after the pin
+rises, and the other asserts and releases at clock edges. The core's resets
+also hold while the SRAM test unit holds the core (``bist_active``).
 
 .. list-table::
    :header-rows: 1
@@ -255,21 +455,56 @@ on its own clock, and also gives a copy that asserts and releases on the clock.
    * - Event
      - Effect
    * - ``rst_n`` low
-     - the sample path, correlator, SSS, loop and report FIFO are reset; the
-       register file keeps its contents; ``bin_valid`` and ``rpt_valid`` fall at
-       once
+     - the sample path, correlator, SSS, loop, report FIFO and SRAM test unit
+       are reset; the register file keeps its contents; ``bin_valid`` and
+       ``rpt_valid`` fall at once
    * - ``aresetn`` low
      - the AXI slave and register file are reset; the ready outputs fall at
        once; the core sees every carrier disabled from each carrier's next
        configuration point
    * - ``bist_en`` high
-     - the sample path is held in reset as by ``rst_n``; the memories are
-       handed to the BIST port
+     - the core is held in reset as by ``rst_n``, and the memories are handed
+       to the BIST port; the core restarts after BIST as after ``rst_n``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Reset asserted at once
+     - Synchronous copy, for the registers that the other domain reads
+   * - input, filter bank, FFT, bin output
+     - ``core_rst_n``
+     -
+   * - mixer and loop
+     - ``core_rst_n``
+     - ``core_rst_n_sync``: ``dsn``, ``carrier_epoch``, ``carrier_locked``,
+       ``carrier_freq``, ``carrier_timing``
+   * - correlator, SSS
+     - ``core_rst_n``
+     -
+   * - reports
+     - ``core_rst_n``
+     - ``core_rst_n_sync``: ``report_drops``
+   * - SRAM test
+     - ``rst_n`` alone, synchronized
+     - ``rst_n`` alone, synchronous copy: the entry and exit sequence,
+       ``bist_active`` and the macros' BIST enable
+   * - register file
+     - ``axi_rst_n_async``: channel state, ready and valid outputs,
+       ``s_axi_rdata``
+     - ``axi_rst_n_sync``: the RW registers and ``cfg_toggle``
+
+``core_rst_n`` is the synchronized ``rst_n`` held low while ``bist_active`` is
+high, except in ``test_mode``. ``core_rst_n_sync`` is the synchronous copy
+held low likewise, and ``core_in_reset`` (``STATUS`` bit 0) is its inverse.
+The SRAM test unit takes ``rst_n`` alone, because ``bist_active`` would
+otherwise reset the unit that drives it.
 
 Registers that the other domain reads are cleared by the synchronous copy of
 their own domain's reset, so that a reset of one domain changes them only at a
-clock edge and the crossing stays a timed single-cycle path. The copy that
-asserts at once only blocks the port handshakes.
+clock edge and the crossing stays a timed single-cycle path. The correlator's
+``block_cycles_*`` and the SSS unit's ``peak_drops`` and ``carrier_cell`` do not
+yet keep this rule (see Open points).
 
 Modes
 ~~~~~
@@ -291,3 +526,109 @@ Every flip-flop is a scan flip-flop in one of eight chains, stitched by
 placement. The ``aclk`` flip-flops form a chain of their own. Every clock gate
 is the kit's gate with a test enable, driven by ``scan_en``. ``test_mode``
 makes the reset synchronizers transparent.
+
+Units
+-----
+
+Each unit is specified in its own chapter. The sizes are estimates from
+synthesis of each unit alone at the slow corner against the 7.142 ns clock,
+without placement, scan stitching, clock tree or hold repair. The filter bank
+and FFT were synthesized together with the two history SRAMs, the mixer and
+loop together, and the control modules one by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Chapter
+     - Cells, four lanes
+     - Registers, four lanes
+     - Cells, three lanes
+   * - filter bank and FFT
+     - ``nwl_input``, ``nwl_pfb``, ``nwl_pfb_coeffs``, ``nwl_fft16``,
+       ``nwl_bin_out``
+     - Filter bank and FFT
+     - 17,541
+     - 2,671
+     - 17,541
+   * - mixer and loop
+     - ``nwl_mixer``, ``nwl_cordic``, ``nwl_loop``, ``nwl_cordic_angle``
+     - Mixer and loop
+     - 12,297
+     - 1,819
+     - 11,863
+   * - correlator
+     - ``nwl_corr``, ``nwl_corr_lane``, ``nwl_corr_queue``,
+       ``nwl_corr_metric``, ``nwl_pss_ref``
+     - Correlator
+     - 12,410
+     - 2,486
+     - 10,773
+   * - SSS
+     - ``nwl_sss``, ``nwl_sss_detect`` and its four tables
+     - SSS unit
+     - 12,582
+     - 1,582
+     - 12,366
+   * - control, reports, SRAM test
+     - ``nwl_axi_regs``, ``nwl_report``, ``nwl_bist``
+     - Control, reports and SRAM test
+     - 8,409
+     - 1,707
+     - not synthesized
+   * - total
+     -
+     -
+     - 63,239
+     - 10,265
+     - about 61,000, with the control figure of four lanes
+
+The top level ``jet_nwl`` holds the units, the SRAM wrappers
+(``nwl_sram_2p256x32``, ``nwl_sram_1p256x32``, ``nwl_sram_1p64x64``), the
+clock gate wrapper ``nwl_clock_gate`` and the two reset synchronizers
+(``nwl_reset_sync``). The sum is about twice the 31,000 placed cells of the
+requirements, on which the floorplan's outline estimate rests, and above the
+62,000 cells that the limits hold as a ceiling. Three lanes save about 2,300
+cells, so no lane count from 3 to 6 comes near the planned size.
+
+Open points
+-----------
+
+These are known departures of the design from this specification or from
+the requirements, and known limits of its use. Each stays listed until it is
+resolved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - State
+   * - status cleared at once by ``rst_n``
+     - ``block_cycles_last``, ``block_cycles_max``, ``peak_drops`` and the
+       valid bits behind ``carrier_cell`` are cleared by ``core_rst_n``, and
+       ``carrier_cell`` also follows the mixer's ``carrier_active``, which
+       ``core_rst_n`` clears too. The register file can therefore see these
+       change between clock edges when ``rst_n`` falls, against the rule in
+       Resets.
+   * - size
+     - The unit estimates add up to about twice the 31,000 cells of the
+       requirements (see Units).
+   * - epoch after ``aresetn``
+     - A carrier whose configuration is written back unchanged before its
+       next point keeps its epoch when its toggle was 1 at the last point,
+       so ``aresetn`` does not always start an epoch, as the fix of finding R5
+       in the design review has it. The configuration in force never changes
+       in that case.
+   * - drops at three lanes
+     - At the closest spacing a slot leaves 16 enabled cycles over the visit
+       and its result, which allows only two capture-enable drops in 20 hops
+       (see Hop spacing).
+   * - BIST read data
+     - The path from the macros to ``bist_rdata`` is a two-cycle path, but
+       the constraints carry no multicycle exception for it.
+   * - SSS turn taken by a partial-window peak
+     - In the bench's ``frame_staggered`` run a peak whose window holds the end
+       of the SSS and the start of the PSS takes carrier 7's turn, and its
+       cell is not identified within nine half-frames (Verification,
+       Results).

@@ -199,9 +199,11 @@ Requests that meet
        held, and that write takes effect only after the response is taken.
    * - ``s_axi_rready`` low
      - ``s_axi_rdata`` and ``s_axi_rvalid`` are held, and no address is taken
-   * - write to ``CARRIER_CFG``\ *c* or ``CARRIER_DRIFT``\ *c* while the core
-       uses the carrier
+   * - write to ``CARRIER_CFG``\ *c* while the core uses the carrier
      - the new value takes effect at that carrier's next configuration point
+   * - write to ``CARRIER_DRIFT``\ *c* while the core uses the carrier
+     - the loop takes the new value at the first visit result of the
+       carrier's next epoch
    * - two writes to ``CARRIER_CFG``\ *c* between two of its configuration
        points
      - ``cfg_toggle`` returns to its old value, so the core sees only the
@@ -209,8 +211,9 @@ Requests that meet
        old value, the epoch does not change.
    * - ``aresetn`` while a carrier runs
      - the carrier is disabled from its next configuration point. If the host
-       rewrites the same configuration before that point, the carrier runs on
-       without a new epoch.
+       rewrites the same configuration once before that point, ``cfg_toggle``
+       goes from 0 to 1, so the carrier runs on without a new epoch when its
+       toggle was 1 at the last point and starts a new epoch when it was 0.
    * - read of a carrier's status while the core updates it
      - the value of the ``clk`` edge before the ``aclk`` edge that loads
        ``s_axi_rdata``
@@ -467,8 +470,10 @@ register first holds the new ``bist_en``.
      - first functional access can reach the macros
 
 ``mem_hold`` keeps the functional enables low by itself, whatever the units
-do in reset. The core leaves reset two edges after ``bist_active`` falls,
-through its reset synchronizer, and restarts exactly as after ``rst_n``. A
+do in reset. ``bist_active`` is ANDed into the core resets after their
+synchronizer, so the core leaves reset at the edge at which ``bist_active``
+falls and restarts exactly as after ``rst_n``, with a sample at edge 6 as its
+first. A
 ``bist_en`` that falls during entry finishes the entry first, and one that
 rises during exit finishes the exit first.
 

@@ -8,8 +8,8 @@ oversampled polyphase filter bank once per hop of eight samples. ``nwl_fft16``
 turns the branch outputs into 16 bins, and ``nwl_bin_out`` streams them to the
 east edge, bin 0 first. The mixer takes the same bins from the FFT output.
 
-Every bin leaves a fixed 49 enabled cycles after the hop's last sample reaches
-the port register. The Python model ``jet_nwl.filter_bank`` (class
+Bin 15 of every hop leaves a fixed 49 enabled cycles after the hop's last
+sample reaches the port register. The Python model ``jet_nwl.filter_bank`` (class
 ``FilterBank``, constant ``LATENCY``) gives the same bins bit for bit.
 
 Function
@@ -143,8 +143,9 @@ loads the rounded sum at *c* + 5 after tap 7, which is *T* + 12 for group 0 and
 
 Hops must end at least 32 enabled cycles apart. At 9 cycles or more between
 samples a hop takes at least 72 cycles, and each enable drop inside a hop can
-hide at most eight enabled cycles of it, so up to five drops in one hop are
-tolerated. An assertion in ``nwl_pfb`` fires if a hop ends while the engine is
+hide at most eight enabled cycles of it, so the filter bank tolerates up to
+five drops in one hop. The mixer allows only one (specification, Hop
+spacing). An assertion in ``nwl_pfb`` fires if a hop ends while the engine is
 still busy.
 
 SRAM use

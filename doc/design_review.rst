@@ -25,18 +25,17 @@ integration notes, and each row names the test or run that covers it.
      - The port registers and ``capture_en`` run freely, a sample counts only
        when ``in_valid`` and ``in_capture_en`` are high in the same cycle, and
        the freeze starts at the first stage after the port registers.
-     - bench runs with the enable falling and rising in, one cycle before and
-       one cycle after an ``in_valid`` cycle, with drops of 1, 2 and 40
-       cycles, checked against the model with zero latency spread
+     - bench run ``capture_drops``; the filter bank unit testbench
+       (``tb/unit/filter_bank_tb.sv``), its R1 and long-drop segments
    * - R2
      - A drop while bin 4 is on the port holds ``bin_valid`` high, so the
        modem takes bin 4 once for every frozen cycle.
      - high
      - ``bin_valid`` stays live and loads the next valid ANDed with
        ``capture_en``, while the bin data stays frozen.
-     - bench runs with drops of 1 and 5 cycles at bins 0, 7 and 15 and long
-       drops at every hop offset, where the bin checker requires 16 valid
-       beats a hop with indices 0 to 15 once each
+     - bench run ``capture_drops``, whose bin checker requires 16 valid
+       beats a hop with indices 0 to 15 once each; the filter bank unit
+       testbench, its R2 segment
    * - R3
      - ``bist_en`` rises mid-visit, the SRAMs are accessed on the edges around
        their BIST enable change, and after BIST the contents look like valid
@@ -45,10 +44,10 @@ integration notes, and each row names the test or run that covers it.
      - ``bist_en`` holds the sample path in reset, the BIST unit keeps every
        memory enable low on the edges around each change, and the sample
        path restarts as after ``rst_n``.
-     - the assertion in every SRAM wrapper, the control unit testbench's BIST
-       run (entry while the core reads every memory, exit with an access
-       pending), the bench's BIST run entering and leaving BIST mid-visit and
-       during a freeze, and gate-level simulation from random SRAM contents
+     - the assertion in every SRAM wrapper; the BIST runs of the control unit
+       testbench (``tb/unit/control_tb.sv``); bench run ``bist``, entering
+       and leaving BIST mid-visit and during a freeze; sign-off check
+       gatesim, from random starts (not run yet)
    * - R4
      - With the FIFO full and a registered ``rpt_ready`` of 1, 1, 1, 0 at the
        port, the modem takes one word twice and another is lost.
@@ -56,11 +55,9 @@ integration notes, and each row names the test or run that covers it.
      - ``rpt_ready`` drives the output register's load enable and the FIFO
        read pointer in the same cycle, within 3.34 ns and reported as its own
        path group. A word that finds the FIFO full is dropped and counted.
-     - the control unit testbench's report runs (random ready, and every
-       source writing with the modem stalled), bench runs with ``rpt_ready``
-       held low until the FIFO fills and then toggled at random, where the
-       report checker requires every word once and in order and matches the
-       drop count, and sign-off port timing
+     - the report script and drop saturation runs of the control unit
+       testbench; bench run ``report_backpressure``; sign-off check slack,
+       with ``rpt_ready`` in its own path group (no layout run yet)
    * - R5
      - A capture armed for carrier 5 never completes after the carrier is
        disabled or ``aresetn`` acts, and after a retune a cell that was never
@@ -68,9 +65,13 @@ integration notes, and each row names the test or run that covers it.
      - medium
      - Each carrier has an epoch that changes on enable, disable, retune and
        ``aresetn``, and a change drops its pending peaks and aborts its capture.
-     - bench runs that arm carrier 5 and then disable it, retune it or pulse
-       ``aresetn`` during the wait, where carrier 2's cell is still reported
-       and carrier 5 gives no SSS report
+       An ``aresetn`` followed by an unchanged rewrite can keep the epoch
+       (specification, Open points).
+     - bench run ``sss_abort``; SSS unit testbench (``tb/unit/sss_tb.sv``)
+       case ``epochs``; correlator unit testbench
+       (``tb/unit/correlator_tb.sv``), epoch change between trigger and
+       publish point; bench run ``resets``, epochs after ``aresetn`` (fails,
+       see Verification, Results)
    * - R6
      - With NCO phase and frequency in one word, the loop's late write-back
        steps the phase back once a block, or the mixer's write loses a loop
@@ -78,10 +79,8 @@ integration notes, and each row names the test or run that covers it.
      - high
      - Phase and frequency are separate words. The mixer alone writes the
        phase and the loop alone writes the frequency and loop words.
-     - the mixer and loop unit testbench's frequency sweep, in which the loop
-       changes a carrier's frequency at every visit across every offset of
-       the mixer's slots, with NCO phase and mixer output matched to the model
-       bit for bit
+     - mixer and loop unit testbench (``tb/unit/mixer_loop_tb.sv``) case
+       ``sweep``; bench run ``loop_drift``
    * - R7
      - At three lanes a context swap of 16 accesses does not fit the 11 to 29
        cycles left in a slot, so later visits start late and read overwritten
@@ -89,9 +88,8 @@ integration notes, and each row names the test or run that covers it.
      - medium
      - The loop unit has two context register sets. The next context is
        fetched during a visit and the last one written back during the next.
-     - the correlator unit testbench at three lanes and the closest sample
-       spacing, and the sustained bench run at three lanes with six carriers,
-       checking visit start times and every lag against the model
+     - correlator unit testbench case ``lanes3_closest``; mixer and loop unit
+       testbench case ``lanes3``; bench run ``lanes3``
    * - R8
      - Eight carriers with frame-synchronized cells find their peaks in the
        same order every half-frame, and a first-come rule serves the same
@@ -99,8 +97,9 @@ integration notes, and each row names the test or run that covers it.
      - medium
      - Carriers are served in turn from the carrier after the last one
        served, so each is served within eight half-frames (see also R13).
-     - a bench run with eight frame-synchronized carriers of one cell each,
-       all identified within nine half-frames, and one with staggered timing
+     - SSS unit testbench cases ``sync8``, ``stagger8`` and ``lanes3``; bench
+       runs ``frame_sync`` and ``frame_staggered`` (fails, a partial-window
+       peak takes carrier 7's turn, see Verification, Results)
    * - R9
      - At five or six lanes a window of four samples lacks the samples of the
        upper lanes, and ``ceil(64/N)*N`` lags give a second peak near a block
@@ -108,8 +107,8 @@ integration notes, and each row names the test or run that covers it.
      - medium
      - The window holds ``NUM_LANES`` samples and is preloaded whole, and lags
        beyond the 64th are masked in the last round.
-     - the model's lane schedule check at three to six lanes (64 lags a visit,
-       64-cycle rounds), and the bench's three-lane run
+     - ``model/check_lanes.py`` at 3, 4, 5 and 6 lanes; the correlator unit
+       testbench at ``NUM_LANES`` 3 to 6; bench run ``lanes3``
    * - R10
      - With balanced clocks, hold into the SRAM data, mask and address pins
        fails by up to 0.74 ns at the slow corner over some 900 pins, and a
@@ -119,9 +118,9 @@ integration notes, and each row names the test or run that covers it.
        per switching SRAM input is in the area estimate, and hold repair
        loads both corners (floorplan chapter, SRAM clock lead).
      - sign-off items hold/func/slow_1p08V_125C and
-       hold/shift/slow_1p08V_125C, and a minimum-delay report to every SRAM
-       input at the slow corner after each clock tree run, kept in the run
-       records
+       hold/shift/slow_1p08V_125C; a minimum-delay report to every SRAM input
+       at the slow corner after each clock tree run, kept in the run records
+       (no clock tree run yet)
    * - R11
      - With the buffer read every cycle, each mixer write stalls a visit, so a
        visit takes 1,040 cycles at four lanes and the throughput figure is
@@ -130,11 +129,11 @@ integration notes, and each row names the test or run that covers it.
      - Each 64-cycle round reads 63 samples and leaves one free cycle, the
        mixer's writes wait for it in a two-entry register, and
        ``block_cycles`` counts the correlator's visits and swaps.
-     - the correlator unit testbench, which requires a buffer read in every
-       cycle but the last of each round and every prefetch to end before its
-       trigger, and the sustained bench run, which prints
-       ``FIGURE block_cycles`` and requires every visit to take exactly 1,024
-       cycles (1,408 at three lanes)
+     - correlator unit testbench cases ``lanes4_closest``, ``lanes4_drops``
+       and ``lanes3_closest``, which require every round of a visit to take
+       exactly 64 cycles with a read in every step but the last;
+       bench runs ``workload`` and ``lanes3``, which print
+       ``FIGURE block_cycles`` and hold ``BLOCK_CYCLES`` to the budget
    * - R12
      - Read as the planned size, the limit of 62,000 cells lets synthesis grow
        to three times the estimate before the size check fails.
@@ -142,9 +141,11 @@ integration notes, and each row names the test or run that covers it.
      - The limit is a ceiling at twice the estimate, because synthesis
        settings alone move the count by half. The planned size stays about
        31,000 placed cells, with ``NUM_LANES`` set after the first synthesis
-       to come nearest it.
-     - the project's own count of placed cells against 31,000 in every run
-       record
+       to come nearest it. The unit synthesis estimates add up to about
+       63,000 cells at four lanes (specification, Units), so the planned size
+       is not met.
+     - sign-off check size; the project's own count of placed cells against
+       31,000 in the run records (no placement run recorded yet)
    * - R13
      - Two cells on one carrier share one pending peak. If a new peak
        replaces the old, the second cell's peak, some 334 samples later,
@@ -153,13 +154,14 @@ integration notes, and each row names the test or run that covers it.
        identified. If the stronger peak is kept, the weaker cell is never
        served.
      - high
-     - Each carrier holds several pending peaks, told apart by PSS sequence and
+     - Each carrier holds two pending peaks, told apart by PSS sequence and
        by position modulo 4,800. A pending peak is never replaced, and within
-       the carrier's turn the peak served least recently goes first. A peak
-       that finds the table full is dropped and counted in ``PEAK_DROPS``.
-     - a bench run with two cells of different PSS sequences on one carrier,
-       both identified, and a run that fills the pending table and checks
-       ``PEAK_DROPS``
+       the carrier's turn the peak at the position served last goes after the
+       other. A peak that finds both entries taken is dropped and counted in
+       ``PEAK_DROPS``.
+     - SSS unit testbench cases ``two_cells`` and ``drops``; bench runs
+       ``sss_abort`` (three cells on carrier 2) and ``report_backpressure``
+       (``PEAK_DROPS``)
    * - R14
      - The delayed write-back of the loop context loses updates when one
        carrier is enabled, because the fetch of the next context (the same
@@ -171,9 +173,9 @@ integration notes, and each row names the test or run that covers it.
        that is waiting for write-back is forwarded from the register set, a
        write-back whose epoch has changed is discarded, and so are the peaks
        of a visit whose epoch changed.
-     - the mixer and loop unit testbench with one carrier enabled, whose loop
-       state must match the model at every visit, and with a retune just
-       after a visit, whose new frequency must hold
+     - mixer and loop unit testbench cases ``single_carrier`` and ``retune``;
+       bench runs ``loop_drift`` and ``carrier_changes`` (fails on the epoch
+       rule, see Verification, Results)
    * - R15
      - A reset of one domain alone changes registers that the other, running
        domain samples as single-cycle paths. ``aresetn`` clears the register
@@ -181,12 +183,12 @@ integration notes, and each row names the test or run that covers it.
        same to status that the live AXI slave reads.
      - high
      - Registers read by the other domain are cleared by a copy of their own
-       domain's reset that is synchronous to their clock. The copy that
-       asserts at once only blocks port handshakes.
-     - the control unit testbench's reset runs (``rst_n`` alone in
-       mid-traffic, and an access in the first cycle after each reset), bench
-       runs that pulse each reset alone in mid-traffic, and the sign-off check
-       of clock-domain crossings
+       domain's reset that is synchronous to their clock. The correlator's
+       block counters and the SSS unit's drop count and cell registers do not
+       yet keep this rule (specification, Open points).
+     - the ``aresetn`` runs and the ``rst_n`` run of the control unit
+       testbench; bench run ``resets`` (fails on the epoch rule, see
+       Verification, Results); sign-off check crossings
    * - R16
      - Paths between ``clk`` and ``aclk`` were signed off with no allowance for
        skew between the two clock pins. A chip with 3 ns of separate clock
@@ -196,5 +198,6 @@ integration notes, and each row names the test or run that covers it.
      - The pin skew is bounded at 0.15 ns either way, added to the setup and
        hold uncertainty of every path between the two clocks, and the chip
        must check it at every corner (integration notes, Clock pin skew).
-     - sign-off items setup/func and hold/func at every corner with the
-       constraints' crossing uncertainty, and the chip's own timing check
+     - sign-off items setup/func and hold/func at every corner, with the
+       constraints' crossing uncertainty; the chip's own check (integration
+       notes, Chip checks)

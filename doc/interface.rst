@@ -456,8 +456,8 @@ domain that drives it.
      - ``CARRIER_DRIFT``\ *c*
      - RW
      - 0
-     - [15:0] signed starting rate of the loop, in 2\ :sup:`-24` turns a hop
-       added at each visit
+     - [15:0] signed starting rate of the loop, in 2\ :sup:`-24` turns a hop,
+       added to its frequency offset at each visit
    * - 0x108 + 0x20 × *c*
      - ``CARRIER_STATE``\ *c*
      - RO
@@ -518,9 +518,9 @@ Every write to ``CARRIER_CFG``\ *c* counts as a configuration write for the
 epoch rule, whatever its strobes. The core takes a carrier's configuration at
 that carrier's configuration points, and ``CARRIER_DRIFT``\ *c* when the loop
 processes the first visit result of a new epoch of the carrier (specification,
-Epochs and configuration). ``CONTROL`` and ``PEAK_THRESHOLD`` are used at each
-visit's publish point (kind 1), each capture's release (kind 2) and each loop
-commit (kind 3), and ``LOOP_GAINS`` at each loop update.
+Epochs and configuration). ``PEAK_THRESHOLD`` and ``CONTROL`` bit 0 are used
+at each visit's publish point, ``CONTROL`` bit 1 at each capture's release,
+bit 2 at each loop commit, and ``LOOP_GAINS`` at each loop update.
 
 SRAM test port
 --------------
@@ -602,7 +602,7 @@ clock pins run at 20 ns and every flip-flop shifts from ``scan_in`` to
 chain 7 the ``aclk`` flip-flops, so no chain changes clock. ``test_mode`` makes
 both reset synchronizers transparent, so ``rst_n`` and ``aresetn`` act directly
 in scan test. ``scan_en`` is also the test enable of every clock gate. In
-functional operation ``test_mode``, ``scan_en`` and ``scan_in`` are held low.
+functional operation ``test_mode`` and ``scan_en`` are held low.
 The chains are stitched after placement, and the RTL drives ``scan_out`` low.
 
 Resets

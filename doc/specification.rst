@@ -284,14 +284,6 @@ Cycle budgets
      - 49
      - 76
      - 27
-   * - visit trigger to its result, four lanes
-     - 1,043
-     - 1,152, a slot at the closest spacing
-     - 109
-   * - visit trigger to its result, three lanes
-     - 1,424
-     - 1,440
-     - 16
    * - loop update and write-back after a result
      - 41
      - 6,480, the least time to the carrier's next configuration point
@@ -370,19 +362,13 @@ by an assertion in simulation.
    * - consecutive decimated-sample boundaries
      - 33 at eight carriers, 25 at six
      - SSS
-   * - last PSS sample boundary to the release, 56 boundaries
-     - 6,746
-     - SSS
 
-Samples reach the port at least 9 cycles apart, so a hop spans at least 72
-cycles. A drop of the capture enable shortens the enabled spacing of the two
-counted samples around it by up to 8 cycles, because the samples that it
-hides are lost with it. At the closest spacing a hop therefore has 72 enabled
-cycles less 8 for each drop in it. The mixer allows one drop in a hop, and the
-correlator 13 drops in the 16 hops of a slot at four lanes and 2 in the 20
-hops of a slot at three lanes. The other limits follow from these, and the
-filter bank alone would take five drops in a hop. The rule for the front end
-is given in the interface description, Samples.
+At the closest sample spacing a hop has 72 enabled cycles, and a slot 1,152
+at four lanes and 1,440 at three, less up to 8 cycles for each drop of the
+capture enable. The mixer's limit and the correlator's limit to the publish
+point are the ones that bind, and the rule that they give the front end is in
+the interface description, Samples. The other limits follow from these, and
+the filter bank alone would take five drops in a hop.
 
 Memories
 --------

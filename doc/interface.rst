@@ -672,10 +672,10 @@ Requests that meet
    * - host write to ``CARRIER_CFG``\ *c* while the carrier is in use
      - takes effect at the carrier's next configuration point; a write during
        the configuration hop is seen at the following point
-   * - two writes to ``CARRIER_CFG``\ *c* between two configuration points
-     - one change of epoch if the enable, or the bin or frequency of an active
-       carrier, differs from the values in force, and none if the second write
-       restores them
+   * - two or more writes to ``CARRIER_CFG``\ *c* between two configuration
+       points
+     - exactly one new epoch at the next point, with the values of the last
+       write
    * - host write to ``CARRIER_DRIFT``\ *c* while the carrier is in use
      - used from the first visit result of the carrier's next epoch
    * - ``aresetn`` while a carrier runs
@@ -683,9 +683,10 @@ Requests that meet
        epoch
    * - ``aresetn``, then one write of the same configuration before the
        carrier's next configuration point
-     - the carrier runs on in its epoch if its toggle was 1 at the last point,
-       which it is after an odd number of writes since the previous
-       ``aresetn``; otherwise a new epoch starts
+     - a new epoch at that point, with the configuration written
+   * - write to ``CARRIER_CFG``\ *c* in the cycle in which the mixer takes the
+       carrier's configuration
+     - counts for the next point
    * - status read while the core updates it
      - the value of one ``clk`` edge, the one before the ``aclk`` edge that
        loads ``s_axi_rdata``

@@ -211,22 +211,27 @@ Epochs and configuration
 
 The core takes carrier ``c``'s configuration from the register file at the
 carrier's configuration points, when the mixer starts decimated sample ``n``
-with ``n mod 64 = SLOT*c``. Every write to ``CARRIER_CFG``\ *c* inverts
-``cfg_toggle[c]``, and ``aresetn`` clears the carrier's enable and toggle. At a
-configuration point the carrier's epoch advances by one, modulo 16, if any of
-these holds:
+with ``n mod 64 = SLOT*c``. A write to ``CARRIER_CFG``\ *c*, whatever its
+value and strobes, marks the carrier changed, and so does ``aresetn``. The mark
+is held as a toggle pair: the register file inverts ``cfg_toggle[c]`` only when
+it equals ``cfg_toggle_seen[c]``, the value that the mixer took at its last
+point, and ``aresetn`` sets it to the inverse of that value. Further writes
+before the point leave the mark as it is. At a configuration point the
+carrier's epoch advances by one, modulo 16, if any of these holds:
 
-* ``cfg_toggle[c]`` differs from its value at the last point,
+* the carrier is marked changed (``cfg_toggle[c]`` differs from
+  ``cfg_toggle_seen[c]``),
 * ``cfg_enable[c]`` differs from the carrier's active state,
 * the carrier is active and its bin or frequency differs from the values in
   force.
 
-One write therefore always starts an epoch, and two writes between points
-start one only if they leave the configuration changed. After ``aresetn`` the
-carrier is disabled with a new epoch at its next point. If the host writes the
-same configuration back before that point, only the toggle can differ, so the
-carrier keeps its epoch when its toggle was 1 at the last point and starts a
-new one when it was 0.
+Any number of writes between two points therefore starts exactly one epoch,
+and so does an ``aresetn``, whether or not the host writes the same
+configuration back before the point. A write in the cycle in which the mixer
+takes the mark counts for the next point, because the register file compares
+with the value that ``cfg_toggle_seen`` takes at that edge. After power-up
+every carrier is marked, so each starts epoch 1 at its first point, enabled or
+not.
 
 A new epoch restarts the carrier's buffer fill count, starts its NCO phase at
 zero, restarts its loop context, and drops its pending peaks. A capture for the
@@ -600,12 +605,6 @@ resolved.
    * - size
      - The unit estimates add up to about twice the 31,000 cells of the
        requirements (see Units).
-   * - epoch after ``aresetn``
-     - A carrier whose configuration is written back unchanged before its
-       next point keeps its epoch when its toggle was 1 at the last point,
-       so ``aresetn`` does not always start an epoch, as the fix of finding R5
-       in the design review has it. The configuration in force never changes
-       in that case.
    * - drops at three lanes
      - At the closest spacing a slot leaves 16 enabled cycles over the visit
        and its result, which allows only two capture-enable drops in 20 hops

@@ -92,6 +92,7 @@ module jet_nwl #(
   logic [7:0][15:0] cfg_freq;
   logic [7:0][15:0] cfg_drift;
   logic [7:0]       cfg_toggle;
+  logic [7:0]       cfg_toggle_seen;
   logic [23:0]      peak_threshold;
   logic [19:0]      loop_gains;
   logic [2:0]       report_enable;
@@ -314,6 +315,7 @@ module jet_nwl #(
     .cfg_bin        (cfg_bin),
     .cfg_freq       (cfg_freq),
     .cfg_toggle     (cfg_toggle),
+    .cfg_toggle_seen (cfg_toggle_seen),
     .mix_ctx_men    (mix_ctx_men),
     .mix_ctx_wen    (mix_ctx_wen),
     .mix_ctx_addr   (mix_ctx_addr),
@@ -487,6 +489,7 @@ module jet_nwl #(
     .cfg_freq          (cfg_freq),
     .cfg_drift         (cfg_drift),
     .cfg_toggle        (cfg_toggle),
+    .cfg_toggle_seen   (cfg_toggle_seen),
     .peak_threshold    (peak_threshold),
     .loop_gains        (loop_gains),
     .report_enable     (report_enable),

@@ -29,6 +29,7 @@ module nwl_axi_regs #(
   output logic [7:0][15:0] cfg_freq,
   output logic [7:0][15:0] cfg_drift,
   output logic [7:0]       cfg_toggle,
+  input  logic [7:0]       cfg_toggle_seen,
   output logic [23:0]      peak_threshold,
   output logic [19:0]      loop_gains,
   output logic [2:0]       report_enable,
@@ -253,11 +254,13 @@ module nwl_axi_regs #(
         end
       end
 
-      // any write to the address toggles, whatever its strobes
+      // A write to the address, whatever its strobes, marks the carrier changed
+      // until the core has taken it. A reset marks it too, so an aresetn alone
+      // also starts a new epoch at the carrier's next configuration point.
       always_ff @(posedge aclk) begin
         if (!axi_rst_n_sync)
-          toggle_q <= 1'b0;
-        else if (write_cfg)
+          toggle_q <= ~cfg_toggle_seen[c];
+        else if (write_cfg & (toggle_q == cfg_toggle_seen[c]))
           toggle_q <= ~toggle_q;
       end
 

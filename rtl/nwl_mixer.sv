@@ -13,6 +13,7 @@ module nwl_mixer #(
   input  logic [7:0][3:0]  cfg_bin,
   input  logic [7:0][15:0] cfg_freq,
   input  logic [7:0]       cfg_toggle,
+  output logic [7:0]       cfg_toggle_seen,
   output logic             mix_ctx_men,
   output logic             mix_ctx_wen,
   output logic [5:0]       mix_ctx_addr,
@@ -265,15 +266,31 @@ module nwl_mixer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active      <= 8'd0;
-      toggle_seen <= 8'd0;
       active_bin  <= '0;
     end else if (capture_en & issue_config) begin
-      toggle_seen[issue_carrier] <= snap_toggle;
       active_bin[issue_carrier]  <= snap_bin;
       if (change)
         active[issue_carrier] <= snap_enable;
     end
   end
+
+  // the register file reads the toggles taken, so they clear on the clock
+  logic [7:0] toggle_next;
+
+  always_comb begin
+    toggle_next = toggle_seen;
+    if (capture_en & issue_config)
+      toggle_next[issue_carrier] = snap_toggle;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync)
+      toggle_seen <= 8'd0;
+    else
+      toggle_seen <= toggle_next;
+  end
+
+  assign cfg_toggle_seen = toggle_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync)

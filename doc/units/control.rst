@@ -61,7 +61,14 @@ Ports
    * - ``cfg_toggle``
      - out
      - 8
-     - inverts at every write to ``CARRIER_CFG``\ *c*
+     - inverts at a write to ``CARRIER_CFG``\ *c* when it equals
+       ``cfg_toggle_seen[c]``, and is set to the inverse of
+       ``cfg_toggle_seen[c]`` in reset, so it marks the carrier changed until
+       the mixer takes it
+   * - ``cfg_toggle_seen``
+     - in
+     - 8
+     - the toggle values that the mixer takes at the edge, from the core
    * - ``peak_threshold``
      - out
      - 24
@@ -204,16 +211,15 @@ Requests that meet
    * - write to ``CARRIER_DRIFT``\ *c* while the core uses the carrier
      - the loop takes the new value at the first visit result of the
        carrier's next epoch
-   * - two writes to ``CARRIER_CFG``\ *c* between two of its configuration
-       points
-     - ``cfg_toggle`` returns to its old value, so the core sees only the
-       change of enable, bin or frequency. If the second write restores the
-       old value, the epoch does not change.
+   * - two or more writes to ``CARRIER_CFG``\ *c* between two of its
+       configuration points
+     - the first write marks the carrier changed and later ones leave the
+       mark, so exactly one new epoch starts at the next point, with the last
+       values written
    * - ``aresetn`` while a carrier runs
-     - the carrier is disabled from its next configuration point. If the host
-       rewrites the same configuration once before that point, ``cfg_toggle``
-       goes from 0 to 1, so the carrier runs on without a new epoch when its
-       toggle was 1 at the last point and starts a new epoch when it was 0.
+     - the reset marks every carrier changed and clears its enable, so the
+       carrier starts a new epoch at its next configuration point, disabled
+       unless the host has written it again before that point
    * - read of a carrier's status while the core updates it
      - the value of the ``clk`` edge before the ``aclk`` edge that loads
        ``s_axi_rdata``

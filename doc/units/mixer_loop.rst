@@ -50,16 +50,17 @@ hop 2\ *n* with *n* mod 64 = ``SLOT`` * *c*. The mixer then samples
 cycle that starts the hop, and uses the sampled values for the whole hop. The
 carrier's epoch advances by one (modulo 16) if any of the following holds:
 
-* ``cfg_toggle[c]`` differs from its value at the last point,
+* ``cfg_toggle[c]`` differs from ``cfg_toggle_seen[c]``, the value taken at
+  the last point, which the register file sets by any write to
+  ``CARRIER_CFG``\ *c* and by ``aresetn``,
 * ``cfg_enable[c]`` differs from the active enable,
 * the carrier is active and ``cfg_bin[c]`` or ``cfg_freq[c]`` differs from the
   values in force.
 
-The third rule catches two writes to ``CARRIER_CFG``\ *c* between two points,
-whose toggles cancel. Two such writes that leave the values as they were do
-not start an epoch. An ``aresetn`` clears the enable and the toggle, so an
-active carrier, or one whose toggle was 1, starts a new epoch at its next
-point and is then disabled.
+The mixer drives ``cfg_toggle_seen`` with the value that its taken toggles
+will hold after the current edge, so that a write in the cycle of a point
+counts for the next point. The taken toggles are cleared by the synchronous
+copy of the core reset, because the register file reads them.
 
 The bin and the NCO frequency are taken at every point, with or without a new
 epoch. The carrier is active (``carrier_active[c]``) from the point at which

@@ -22,6 +22,7 @@ class RegisterFile:
         self.num_lanes = num_lanes
         self.carriers = num_carriers(num_lanes)
         self.status = {}
+        self.toggle_seen = lambda: [0] * 8
         self.reset()
 
     def reset(self):
@@ -30,7 +31,8 @@ class RegisterFile:
         self.loop_gains = LOOP_GAINS_RESET
         self.carrier_cfg = [0] * 8
         self.carrier_drift = [0] * 8
-        self.cfg_toggle = [0] * 8
+        seen = self.toggle_seen()
+        self.cfg_toggle = [seen[c] ^ 1 if c < self.carriers else 0 for c in range(8)]
 
     def set_status(self, **values):
         self.status.update(values)
@@ -96,7 +98,9 @@ class RegisterFile:
             self._store(address, value)
             if address >= 0x100 and (address & 0x1F) == 0 and writable:
                 carrier = (address - 0x100) >> 5
-                self.cfg_toggle[carrier] ^= 1
+                # a write marks the carrier changed until the core takes it
+                if self.cfg_toggle[carrier] == self.toggle_seen()[carrier]:
+                    self.cfg_toggle[carrier] ^= 1
             return
 
     def _store(self, address, value):

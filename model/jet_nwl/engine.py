@@ -58,6 +58,7 @@ class Engine:
         self.loop = Loop(num_lanes)
         self.correlator = Correlator(num_lanes)
         self.sss = Sss(num_lanes)
+        self.registers.toggle_seen = lambda: list(self.mixer.toggle_seen)
         self.latency = FilterBank.LATENCY
         self.reset_core()
 

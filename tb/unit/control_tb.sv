@@ -90,6 +90,12 @@ module control_tb;
   logic [7:0][15:0] cfg_freq;
   logic [7:0][15:0] cfg_drift;
   logic [7:0]       cfg_toggle;
+  logic [7:0]       cfg_toggle_seen;
+  logic [7:0]       present_carriers;
+
+  // no core takes the configuration here, so every carrier stays marked changed
+  assign cfg_toggle_seen  = 8'd0;
+  assign present_carriers = (NUM_LANES == 3) ? 8'h3F : 8'hFF;
   logic [23:0]      peak_threshold;
   logic [19:0]      loop_gains;
   logic [2:0]       report_enable;
@@ -136,6 +142,7 @@ module control_tb;
     .cfg_freq          (cfg_freq),
     .cfg_drift         (cfg_drift),
     .cfg_toggle        (cfg_toggle),
+    .cfg_toggle_seen   (cfg_toggle_seen),
     .peak_threshold    (peak_threshold),
     .loop_gains        (loop_gains),
     .report_enable     (report_enable),
@@ -574,7 +581,7 @@ module control_tb;
       check(!s_axi_awready && !s_axi_wready && !s_axi_arready, "ready high in reset");
       check(!s_axi_bvalid && !s_axi_rvalid, "response valid in reset");
     end
-    check(cfg_enable == 8'd0 && cfg_toggle == 8'd0 && report_enable == 3'h7,
+    check(cfg_enable == 8'd0 && cfg_toggle == present_carriers && report_enable == 3'h7,
           "configuration not cleared in reset");
     s_axi_wvalid  = 1'b0;
     s_axi_arvalid = 1'b0;

@@ -255,18 +255,18 @@ eight sign-off runs took 19.9 s of simulation together, against a budget of
      - 1.7
      - ``bin_latency`` 49 through every drop
    * - ``resets``
-     - fail
+     - pass
      - 2.6
-     - no carrier changes epoch after ``aresetn`` when its configuration is
-       written back before its configuration point
+     - every carrier starts a new epoch after ``aresetn``, with its
+       configuration written back before its configuration point
    * - ``report_backpressure``
      - pass
      - 2.1
      - 63 words received in order, 8 dropped, ``REPORT_DROPS`` 8
    * - ``carrier_changes``
-     - fail
+     - pass
      - 2.6
-     - two writes of one value to ``CARRIER_CFG``\ 4 leave its epoch unchanged
+     - two writes of one value to ``CARRIER_CFG``\ 4 start exactly one epoch
    * - ``loop_drift``
      - pass
      - 2.3
@@ -293,13 +293,10 @@ eight sign-off runs took 19.9 s of simulation together, against a budget of
      - 1.6
      - ``block_cycles`` 8,474
 
-The failures of ``resets`` and ``carrier_changes`` are one disagreement
-between documents. The specification
-(Epochs and configuration) starts a new epoch after every write to
-``CARRIER_CFG``\ *c* and after every ``aresetn``. The mixer and control
-chapters keep the epoch when the configuration in force is written back
-unchanged before the configuration point, and the RTL and the models do so.
-Both runs are listed as open until one rule is chosen.
+``resets`` and ``carrier_changes`` first failed because the register file
+let two writes to one ``CARRIER_CFG``\ *c* cancel, against the specification
+(Epochs and configuration). The register file now marks a carrier changed
+until the mixer takes the mark, and both runs pass.
 
 ``frame_staggered`` matches the model bit for bit, and the model gives the
 same miss. For carrier 7 the visit before the one that finds the PSS ends its

@@ -77,8 +77,11 @@ set_output_delay {*}$aclk_outside -max 6.4 [get_ports scan_out[7]]
 set_output_delay {*}$aclk_outside -min 0.0 [get_ports scan_out[7]]
 
 # resets, south
-# Both resets assert asynchronously and are released through their own synchronizer, so the ports carry
-# no clock. The bound keeps the wire from the south pins to the synchronizers and to their clear pins short.
+# Both resets assert asynchronously and are released through their own synchronizer. The zero input
+# delay only starts their paths at the pins, and the bound keeps the wire from the south pins to the
+# synchronizers short.
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$aclk_outside 0.0 [get_ports aresetn]
 set_max_delay -ignore_clock_latency 3.0 -from [get_ports {rst_n aresetn}]
 # the synchronizer removes any hold requirement on the raw reset
 set_false_path -hold -from [get_ports {rst_n aresetn}]

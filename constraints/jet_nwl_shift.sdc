@@ -71,6 +71,8 @@ set_output_delay {*}$clk_outside -min 0.0 [get_ports bist_rdata[*]]
 # resets, south
 # test_mode bypasses the synchronizers, so each reset reaches the clear pin of every register of its
 # domain. The tester holds both released through shift, and the bound only keeps the reset tree timed.
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$aclk_outside 0.0 [get_ports aresetn]
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports {rst_n aresetn}]
 # the tester changes the resets only with the clocks stopped
 set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -1,0 +1,62 @@
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
+
+export DESIGN_NAME = jet_nwl
+export PLATFORM = ihp-sg13g2
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/jet_nwl.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/jet_nwl_func.sdc
+
+# kit SRAMs, with views at every corner
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.53
+export FLOORPLAN_ASPECT = 2
+export FLOORPLAN_MARGIN = 10
+export FLOORPLAN_EAST_STRIP = 150
+export FLOORPLAN_BUFFER_GAP = 60
+export FLOORPLAN_OPENING = 200
+export FLOORPLAN_PIN_PITCH = 4
+export MACRO_HALO = 10
+export MACRO_CHANNEL = 226.8
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# power grid
+export PDN_TOP_WIDTH = 8.0
+export PDN_TOP_SPACING = 4.0
+export PDN_TOP_PITCH = 100.8
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# scan
+export SCAN_TWINS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_CHAINS = 8
+export SCAN_ACLK_CHAIN = 7
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+export PLACE_REPORT_DIR = $(FLOW_BUILD)/place

@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    sites = {}
+    for path in paths:
+        text = open(path).read()
+        for kind, name, body in re.findall(r"^\s*(MACRO|SITE)\s+(\S+)\s(.*?)^\s*END\s+\2\s", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                (sizes if kind == "MACRO" else sites)[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes, sites
+
+
+def read_netlist(path):
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    module = re.search(r"\bmodule\s+(\S+)\s*\((.*?)\)\s*;(.*?)\bendmodule", text, re.S)
+    if not module:
+        sys.exit("floorplan: no module in " + path)
+    body = module.group(3)
+
+    ports = {}
+    for direction, width, names in re.findall(r"\b(input|output|inout)\s*(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);", body):
+        bits = [0]
+        if width:
+            high, low = (int(value) for value in re.findall(r"\d+", width))
+            bits = range(min(high, low), max(high, low) + 1)
+        for name in (item.strip() for item in names.split(",")):
+            for bit in bits:
+                ports[f"{name}[{bit}]" if width else name] = direction
+
+    instances = []
+    statement = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+    for master, name in statement.findall(body):
+        if master in ("input", "output", "inout", "wire", "assign", "module", "reg"):
+            continue
+        instances.append((master, name.lstrip("\\")))
+    return module.group(1), ports, instances
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 4)
+
+
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 4)
+
+
+def snap_up(value, grid):
+    return round(math.ceil(value / grid - 1e-9) * grid, 4)
+
+
+def find_macro(instances, sizes, name):
+    pattern = re.compile(rf"(^|\.){re.escape(name)}(\.|$)")
+    found = [(master, inst) for master, inst in instances if pattern.search(inst) and master in sizes and master.startswith("RM_")]
+    if len(found) != 1:
+        sys.exit(f"floorplan: {len(found)} macros match {name}, expected one")
+    return found[0]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    settings = {
+        "utilization": float(os.environ["FLOORPLAN_UTILIZATION"]),
+        "aspect": float(os.environ["FLOORPLAN_ASPECT"]),
+        "margin": float(os.environ["FLOORPLAN_MARGIN"]),
+        "halo": float(os.environ["MACRO_HALO"]),
+        "channel": float(os.environ["MACRO_CHANNEL"]),
+        "east_strip": float(os.environ["FLOORPLAN_EAST_STRIP"]),
+        "opening": float(os.environ["FLOORPLAN_OPENING"]),
+        "buffer_gap": float(os.environ["FLOORPLAN_BUFFER_GAP"]),
+        "pin_pitch": float(os.environ["FLOORPLAN_PIN_PITCH"]),
+        "top_width": float(os.environ["PDN_TOP_WIDTH"]),
+        "top_spacing": float(os.environ["PDN_TOP_SPACING"]),
+        "top_pitch": float(os.environ["PDN_TOP_PITCH"]),
+        "scan_twins": dict(pair.split(":") for pair in os.environ["SCAN_TWINS"].split()),
+        "site": os.environ.get("PLACE_SITE", "CoreSite"),
+    }
+
+    sizes, sites = read_lef_sizes(args.lef)
+    site_width, row_height = sites[settings["site"]]
+    top, ports, instances = read_netlist(args.netlist)
+
+    # cell area after the scan swap
+    macro_area = 0.0
+    cell_area = 0.0
+    scan_growth = 0.0
+    flops = 0
+    missing = set()
+    for master, _ in instances:
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        if master.startswith("RM_"):
+            macro_area += width * height
+            continue
+        cell_area += width * height
+        twin = settings["scan_twins"].get(master)
+        if twin:
+            flops += 1
+            scan_growth += sizes[twin][0] * sizes[twin][1] - width * height
+    if missing:
+        sys.exit("floorplan: no LEF size for " + " ".join(sorted(missing)))
+
+    # macros
+    names = ["u_hist0", "u_hist1", "u_cbuf0", "u_cbuf1", "u_cbuf2", "u_cbuf3", "u_ctx", "u_sss"]
+    macros = {name: find_macro(instances, sizes, name) for name in names}
+    size = {name: sizes[master] for name, (master, _) in macros.items()}
+
+    halo = settings["halo"]
+    channel = settings["channel"]
+    gap = settings["buffer_gap"]
+    hist_width = max(size["u_hist0"][0], size["u_hist1"][0])
+    cbuf_width = size["u_cbuf0"][0] + gap + size["u_cbuf1"][0]
+    least_width = halo + hist_width + settings["opening"] + cbuf_width + settings["east_strip"]
+    least_width = max(least_width, max(size["u_ctx"][0], size["u_sss"][0]) + settings["east_strip"] + settings["opening"])
+    row_macros = max(size[name][1] for name in names[:6])
+    edge_macros = max(size["u_ctx"][1], size["u_sss"][1])
+    least_height = channel + 2 * (row_macros + 2 * halo + edge_macros + halo + settings["opening"])
+
+    # outline at the target utilization, 2:1, with the core on the site grid
+    placed_area = cell_area + scan_growth + macro_area
+    core_area = placed_area / settings["utilization"]
+    core_width = math.sqrt(core_area * settings["aspect"])
+    bound = "utilization"
+    if core_width < least_width or core_width / settings["aspect"] < least_height:
+        core_width = max(least_width, least_height * settings["aspect"])
+        bound = "macros"
+    margin_x = snap_up(settings["margin"], site_width)
+    margin_y = snap_up(settings["margin"], row_height)
+    die_step = 2 * site_width
+    die_width = snap_up(core_width + 2 * margin_x, die_step)
+    while True:
+        die_height = round(die_width / settings["aspect"], 4)
+        core_width = round(die_width - 2 * margin_x, 4)
+        core_height = snap_down(die_height - margin_y - settings["margin"], row_height)
+        if bound == "macros" or core_width * core_height >= core_area:
+            break
+        die_width = round(die_width + die_step, 4)
+    core = (margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4))
+    die = (0.0, 0.0, die_width, die_height)
+    utilization = placed_area / (core_width * core_height)
+
+    # Macro places in core coordinates. Each edge that faces the channel or a unit lies on a row boundary
+    # and each x on the site grid.
+    lower = snap_down((core_height - channel) / 2, row_height)
+    upper = round(lower + channel, 4)
+    west = snap_up(halo, site_width)
+    east = core_width - settings["east_strip"]
+
+    place = {}
+    place["u_hist0"] = (west, upper, "R0")
+    place["u_hist1"] = (west, round(lower - size["u_hist1"][1], 4), "MX")
+    cbuf1_x = snap_down(east - size["u_cbuf1"][0], site_width)
+    cbuf0_x = snap_down(cbuf1_x - gap - size["u_cbuf0"][0], site_width)
+    place["u_cbuf0"] = (cbuf0_x, upper, "R0")
+    place["u_cbuf1"] = (cbuf1_x, upper, "R0")
+    place["u_cbuf2"] = (cbuf0_x, round(lower - size["u_cbuf2"][1], 4), "MX")
+    place["u_cbuf3"] = (cbuf1_x, round(lower - size["u_cbuf3"][1], 4), "MX")
+    edge_east = cbuf1_x + size["u_cbuf1"][0]
+    place["u_ctx"] = (snap_down(edge_east - size["u_ctx"][0], site_width), snap_down(core_height - size["u_ctx"][1], row_height), "R0")
+    place["u_sss"] = (snap_down(edge_east - size["u_sss"][0], site_width), round(snap_up(size["u_sss"][1], row_height) - size["u_sss"][1], 4), "MX")
+
+    plan_macros = {}
+    for name in names:
+        x, y, orientation = place[name]
+        width, height = size[name]
+        master, instance = macros[name]
+        box = [round(core[0] + x, 4), round(core[1] + y, 4), round(core[0] + x + width, 4), round(core[1] + y + height, 4)]
+        plan_macros[name] = {"instance": instance, "master": master, "orientation": orientation, "box": box}
+
+    # pins in bus order at a fixed pitch, each group centred on its units
+    pitch = settings["pin_pitch"]
+    channel_middle = core[1] + lower + channel / 2
+    upper_edge = core[1] + upper
+    sss_west = plan_macros["u_sss"]["box"][0] - halo
+    clock_centre = min(die[2] / 2, sss_west - 40)
+    groups = [
+        ("west", "Metal3", channel_middle, ["in_q", "in_i", "in_valid", "in_capture_en"], "centre"),
+        ("east", "Metal3", channel_middle, ["bin_q", "bin_i", "bin_index", "bin_valid"], "centre"),
+        ("east", "Metal3", upper_edge, ["rpt_data", "rpt_valid", "rpt_ready"], "start"),
+        ("north", "Metal4", 200.0, ["s_axi_awvalid", "s_axi_awready", "s_axi_awaddr", "s_axi_wvalid", "s_axi_wready",
+                                   "s_axi_wdata", "s_axi_wstrb", "s_axi_bvalid", "s_axi_bready", "s_axi_bresp",
+                                   "s_axi_arvalid", "s_axi_arready", "s_axi_araddr", "s_axi_rvalid", "s_axi_rready",
+                                   "s_axi_rdata", "s_axi_rresp"], "start"),
+        ("south", "Metal4", 100.0, ["scan_in[7]", "scan_out[7]"] + [f"scan_{kind}[{chain}]" for chain in range(7) for kind in ("in", "out")]
+         + ["test_mode", "scan_en", "bist_en", "bist_sel", "bist_addr", "bist_wdata", "bist_half", "bist_men", "bist_wen",
+            "bist_ren", "bist_rdata"], "start"),
+    ]
+    pins = {}
+    for edge, layer, anchor, order, align in groups:
+        members = []
+        for name in order:
+            bits = sorted((port for port in ports if port == name or port.split("[")[0] == name),
+                          key=lambda port: int(re.search(r"\[(\d+)\]", port).group(1)) if "[" in port else 0)
+            if not bits:
+                sys.exit(f"floorplan: no port {name}")
+            members += bits
+        start = anchor - (len(members) - 1) * pitch / 2 if align == "centre" else anchor
+        for index, port in enumerate(members):
+            pins[port] = (edge, layer, round(start + index * pitch, 2))
+    for offset, port in zip((-20.0, 0.0, 10.0, 30.0), ("rst_n", "clk", "aclk", "aresetn")):
+        pins[port] = ("south", "Metal4", round(clock_centre + offset, 2))
+    unplaced = sorted(set(ports) - set(pins))
+    if unplaced:
+        sys.exit("floorplan: ports without a place: " + " ".join(unplaced))
+    for port, (edge, layer, along) in pins.items():
+        limit = die[3] if edge in ("west", "east") else die[2]
+        if not 10 <= along <= limit - 10:
+            sys.exit(f"floorplan: {port} at {along} lies beyond its {edge} edge")
+    if plan_macros["u_ctx"]["box"][0] - halo < pins["s_axi_rresp[1]"][2]:
+        sys.exit("floorplan: the AXI pins reach over u_ctx")
+
+    # a TopMetal1 pair in the middle of the buffer gap; the offset places the first VDD strap's centre
+    pair_centre = core[0] + cbuf0_x + size["u_cbuf0"][0] + gap / 2
+    strap_pitch = settings["top_pitch"]
+    top_offset = round((pair_centre - core[0] - (settings["top_width"] + settings["top_spacing"]) / 2) % strap_pitch, 4)
+
+    os.makedirs(args.out, exist_ok=True)
+    die_text = " ".join(f"{value:g}" for value in die)
+    core_text = " ".join(f"{value:g}" for value in core)
+    with open(os.path.join(args.out, "floorplan.mk"), "w") as out:
+        out.write("# generated by flow/floorplan.py\n")
+        out.write(f"export DIE_AREA = {' '.join(f'{value:g}' for value in die)}\n")
+        out.write(f"export CORE_AREA = {' '.join(f'{value:g}' for value in core)}\n")
+        out.write(f"export PDN_TOP_OFFSET = {top_offset:g}\n")
+
+    with open(os.path.join(args.out, "macros.tcl"), "w") as out:
+        out.write("# generated by flow/floorplan.py\n")
+        for name in names:
+            macro = plan_macros[name]
+            x, y = macro["box"][:2]
+            out.write(f"place_macro -macro_name {{{macro['instance']}}} -location {{{x:g} {y:g}}} -orientation {macro['orientation']} -exact\n")
+        out.write(f"\ncut_rows -halo_width_x {halo:g} -halo_width_y {halo:g}\n")
+
+    with open(os.path.join(args.out, "pins.tcl"), "w") as out:
+        out.write("# generated by flow/floorplan.py\n")
+        for port, (edge, layer, along) in pins.items():
+            x, y = {"west": (0, along), "east": (die[2], along), "south": (along, 0), "north": (along, die[3])}[edge]
+            out.write(f"place_pin -pin_name {{{port}}} -layer {layer} -location {{{x:g} {y:g}}} -force_to_die_boundary\n")
+
+    plan = {
+        "top": top,
+        "die": die,
+        "core": core,
+        "bound": bound,
+        "cell_area": round(cell_area, 1),
+        "scan_growth": round(scan_growth, 1),
+        "macro_area": round(macro_area, 1),
+        "utilization": round(utilization, 4),
+        "flops": flops,
+        "settings": {key: value for key, value in settings.items() if key != "scan_twins"},
+        "macros": plan_macros,
+        "pins": {port: {"edge": edge, "layer": layer, "at": along} for port, (edge, layer, along) in pins.items()},
+    }
+    with open(os.path.join(args.out, "floorplan.json"), "w") as out:
+        json.dump(plan, out, indent=1)
+
+    print(f"floorplan: core {core_width:g} x {core_height:g} um set by {bound}, utilization {utilization:.3f} "
+          f"(cells {cell_area:.0f}, scan {scan_growth:.0f}, macros {macro_area:.0f} um2, {flops} flip-flops)")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,110 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+DESIGN_CONFIG = $(CURDIR)/flow/config.mk
+include flow/config.mk
+
+SYNTH_DIR = $(FLOW_BUILD)/synth
+RTL_COPY = $(SYNTH_DIR)/sources
+PLACE_DIR = $(FLOW_BUILD)/place
+EQUIV_DIR = $(abspath $(shell realpath -m build))/flow/equiv
+ORFS_HOME = $(FLOW_BUILD)/orfs
+ORFS_RESULTS = $(ORFS_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+SIGNOFF_DIR = build/signoff
+
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC = constraints/jet_nwl_func.sdc
+SHIFT_SDC = constraints/jet_nwl_shift.sdc
+FLOW_SCRIPTS = $(wildcard flow/*.tcl flow/*.mk flow/*.py)
+CELL_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+UNIT_LISTS = $(wildcard tb/unit/*.f)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --netlist $(SYNTH_DIR)/jet_nwl.v $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+include tools/tools.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+  WORK_HOME=$(ORFS_HOME) FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+.PHONY: FORCE all synth floorplan place equiv early check-floorplan check-floorplan-cases ci ci-targets lock bench unit clean
+
+all: place equiv early check-floorplan
+
+# synthesis, from a copy of the sources that the equivalence check reads too
+synth: $(SYNTH_DIR)/jet_nwl.v
+
+$(FLOW_BUILD)/rtl_files.txt: FORCE
+	mkdir -p $(@D)
+	echo "$(RTL_FILES)" | cmp -s - $@ || echo "$(RTL_FILES)" > $@
+
+$(SYNTH_DIR)/jet_nwl.v: $(RTL_FILES) $(FLOW_BUILD)/rtl_files.txt $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(RTL_COPY)
+	cp --parents $(RTL_FILES) $(RTL_COPY)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(addprefix $(RTL_COPY)/,$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	head -4 $(SYNTH_DIR)/cells.rpt | tail -1
+
+# floorplan, scan swap and power grid
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+$(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_DIR)/jet_nwl.v flow/floorplan.py flow/config.mk
+	mkdir -p $(FLOORPLAN_DIR)
+	python3 flow/floorplan.py --netlist $< --out $(FLOORPLAN_DIR) $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(FLOW_SCRIPTS) $(FUNC_SDC)
+	rm -rf $(ORFS_HOME)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/jet_nwl.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+
+# placement, scan stitching and the placed reports
+place: $(PLACE_DIR)/jet_nwl.def
+
+$(PLACE_DIR)/jet_nwl.def: $(ORFS_RESULTS)/2_floorplan.odb
+	rm -rf $(PLACE_DIR)
+	$(ORFS) place
+	cat $(PLACE_DIR)/wns.rpt $(PLACE_DIR)/tns.rpt $(PLACE_DIR)/area.rpt
+
+# checks of the placed design
+early: $(PLACE_DIR)/jet_nwl.def
+	signoff run signoff/jet_nwl.toml -j $(THREADS) --early $< --out $(SIGNOFF_DIR)/early
+
+check-floorplan: $(PLACE_DIR)/jet_nwl.def
+	$(CHECK_FLOORPLAN) --def $< --config flow/config.mk
+
+# Each case spoils the placed design or the settings, and the check must find it.
+
+check-floorplan-cases: $(PLACE_DIR)/jet_nwl.def
+	mkdir -p $(FLOW_BUILD)/cases
+	sed -f tests/cases/flow/flipped_macro.sed $< > $(FLOW_BUILD)/cases/flipped_macro.def
+	if $(CHECK_FLOORPLAN) --def $(FLOW_BUILD)/cases/flipped_macro.def --config flow/config.mk > $(FLOW_BUILD)/cases/flipped_macro.log; then \
+	  echo "floorplan check passed a flipped macro"; exit 1; fi
+	grep "^FAIL macros: u_hist1 orientation N," $(FLOW_BUILD)/cases/flipped_macro.log
+	if $(CHECK_FLOORPLAN) --def $< --config tests/cases/flow/top_layer.mk > $(FLOW_BUILD)/cases/top_layer.log; then \
+	  echo "floorplan check passed signals on TopMetal2"; exit 1; fi
+	grep "^FAIL settings: signal routing Metal2 to TopMetal2," $(FLOW_BUILD)/cases/top_layer.log
+
+# sign-off checks of the sources
+lock:
+	signoff run signoff/jet_nwl.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/sources
+
+bench:
+	signoff run signoff/jet_nwl.toml -j $(THREADS) --only bench --out $(SIGNOFF_DIR)/bench
+
+# unit testbenches, one run each
+unit:
+	for list in $(UNIT_LISTS); do \
+	  echo "unit: $$list"; \
+	  $(SIMULATE) -f $$list --top $$(basename $$list .f)_tb --seed 1 || exit 1; \
+	done
+
+CI_TARGETS = lock place equiv early check-floorplan check-floorplan-cases
+
+ci: $(CI_TARGETS)
+
+ci-targets:
+	@echo $(CI_TARGETS)
+
+clean:
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_DIR)

@@ -335,6 +335,7 @@ module jet_nwl #(
   nwl_corr #(.NUM_LANES(NUM_LANES)) u_corr (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .rst_n_sync        (core_rst_n_sync),
     .scan_en           (scan_en),
     .capture_en        (capture_en),
     .mix_valid         (mix_valid),

@@ -3,6 +3,7 @@ module nwl_corr #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_n_sync,
   input  logic              scan_en,
   input  logic              capture_en,
   input  logic              mix_valid,
@@ -593,22 +594,28 @@ module nwl_corr #(
       block_known <= 1'b0;
       block_current <= 18'd0;
       block_count <= 16'd0;
-      block_cycles_last <= 16'd0;
-      block_cycles_max <= 16'd0;
     end
     else if (capture_en) begin
       if (block_new) begin
         block_known <= 1'b1;
         block_current <= mix_dsn[23:6];
         block_count <= {15'd0, block_busy};
-        if (block_known) begin
-          block_cycles_last <= block_count;
-          if (block_count > block_cycles_max)
-            block_cycles_max <= block_count;
-        end
       end
       else if (block_busy && block_count != 16'hFFFF)
         block_count <= block_count + 16'd1;
+    end
+  end
+
+  // the register file reads these, so a reset changes them only at a clock edge
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      block_cycles_last <= 16'd0;
+      block_cycles_max <= 16'd0;
+    end
+    else if (capture_en & block_new & block_known) begin
+      block_cycles_last <= block_count;
+      if (block_count > block_cycles_max)
+        block_cycles_max <= block_count;
     end
   end
 

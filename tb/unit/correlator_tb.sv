@@ -17,6 +17,7 @@ module correlator_tb;
 
   // design under test
   logic              rst_n;
+  logic              rst_n_sync;
   logic              scan_en;
   logic              capture_en;
   logic              mix_valid;
@@ -54,11 +55,20 @@ module correlator_tb;
   logic [15:0]       block_cycles_last;
   logic [15:0]       block_cycles_max;
 
+  // synchronous copy of the reset, two edges later, as the reset synchronizer gives it
+  logic [1:0] reset_stage;
+
+  always @(posedge clk)
+    reset_stage <= {reset_stage[0], rst_n};
+
+  assign rst_n_sync = reset_stage[1];
+
   nwl_corr #(
     .NUM_LANES (NUM_LANES)
   ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .rst_n_sync        (rst_n_sync),
     .scan_en           (scan_en),
     .capture_en        (capture_en),
     .mix_valid         (mix_valid),
@@ -336,6 +346,7 @@ module correlator_tb;
   endtask
 
   task automatic run_scenario(string name);
+    logic [31:0] block_fields;
     $readmemh({cases, "/", name, "_config.hex"}, config_words);
     $readmemh({cases, "/", name, "_stimulus.hex"}, stimulus);
     $readmemh({cases, "/", name, "_expect.hex"}, expected);
@@ -392,12 +403,18 @@ module correlator_tb;
              name, beat_count, events_seen, visits_seen, VISIT, figure_max, prefetch_min, prefetch_max);
     $display("FIGURE block_cycles %0d", figure_max);
 
-    // reset in mid-visit: the last slot's visit is still running
+    // reset in mid-visit: the last slot's visit is still running; the block fields change only at clock edges
     @(negedge clk);
     checking = 1'b0;
+    block_fields = {block_cycles_last, block_cycles_max};
     rst_n = 1'b0;
+    #1;
+    if ({block_cycles_last, block_cycles_max} !== block_fields)
+      fail($sformatf("%s: block cycle fields changed as the reset fell, between clock edges", name));
     repeat (5)
       @(posedge clk);
+    if ({block_cycles_last, block_cycles_max} !== 32'd0)
+      fail($sformatf("%s: block cycle fields not cleared by the reset", name));
   endtask
 
   initial begin

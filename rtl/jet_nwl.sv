@@ -415,6 +415,7 @@ module jet_nwl #(
   nwl_sss #(.NUM_LANES(NUM_LANES)) u_sss_unit (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_n_sync     (core_rst_n_sync),
     .scan_en        (scan_en),
     .capture_en     (capture_en),
     .pk_valid       (pk_valid),

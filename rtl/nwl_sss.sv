@@ -3,6 +3,7 @@ module nwl_sss #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_sync,
   input  logic        scan_en,
   input  logic        capture_en,
 
@@ -40,7 +41,7 @@ module nwl_sss #(
   localparam logic [2:0] LAST_CARRIER = 3'(NUM_CARRIERS - 1);
   localparam logic [12:0] HALF_FRAME = 13'd4800;
   localparam logic [12:0] LEAD = 13'd70;
-  localparam logic signed [23:0] RELEASE = 24'sd111;
+  localparam logic signed [23:0] RELEASE = 24'sd119;
   localparam logic signed [23:0] SSS_START = -24'sd69;
 
   typedef enum logic [2:0] {
@@ -101,11 +102,13 @@ module nwl_sss #(
   logic [3:0]  incoming_epoch;
   logic [1:0]  incoming_nid2;
   logic [23:0] incoming_target;
+  logic [23:0] incoming_metric;
   logic        peak_valid;
   logic [2:0]  peak_carrier;
   logic [3:0]  peak_epoch;
   logic [1:0]  peak_nid2;
   logic [23:0] peak_target;
+  logic [23:0] peak_metric;
   logic        drop_incoming;
 
   assign drop_incoming = capture_en & pk_valid & incoming_valid & ~new_dsn;
@@ -132,6 +135,7 @@ module nwl_sss #(
     incoming_epoch <= pk_epoch;
     incoming_nid2 <= pk_nid2;
     incoming_target <= pk_pos + 24'd4800;
+    incoming_metric <= pk_metric;
   end
 
   always_ff @(posedge snapshot_clk) begin
@@ -139,6 +143,7 @@ module nwl_sss #(
     peak_epoch <= incoming_epoch;
     peak_nid2 <= incoming_nid2;
     peak_target <= incoming_target;
+    peak_metric <= incoming_metric;
   end
 
   // capture state
@@ -154,6 +159,7 @@ module nwl_sss #(
   logic [1:0]  cap_nid2;
   logic [3:0]  cap_epoch;
   logic [23:0] cap_target;
+  logic [23:0] cap_metric;
   logic signed [23:0] cap_offset;
 
   assign cap_offset = sample_dsn - cap_target;
@@ -180,11 +186,13 @@ module nwl_sss #(
   logic        slot_valid [8][3];
   logic [1:0]  slot_nid2 [8][3];
   logic [12:0] slot_target [8][3];
+  logic [23:0] slot_metric [8][2];
   logic [3:0]  slot_epoch [8];
   logic        work_valid [3];
   logic [1:0]  work_nid2 [3];
   logic [12:0] work_target [3];
   logic [12:0] work_rel [3];
+  logic [23:0] work_metric [2];
   logic        served_match [2];
   logic        later;
 
@@ -204,49 +212,50 @@ module nwl_sss #(
     end
   end
 
+  // a peak of the same N_ID2 within one symbol, modulo a half-frame, is the same cell
+  function automatic logic same_position(input logic [12:0] a, input logic [12:0] b);
+    logic signed [13:0] diff;
+    diff = $signed({1'b0, a}) - $signed({1'b0, b});
+    if (diff < 0)
+      diff = diff + 14'sd4800;
+    return (diff >= 0) && ((diff <= 14'sd64) || ((diff >= 14'sd4736) && (diff <= 14'sd4799)));
+  endfunction
+
   // peak insertion
   logic [23:0] insert_rel;
   logic [23:0] insert_cap_diff;
   logic        insert_ok;
   logic        insert_cap_match;
   logic        insert_entry_match [2];
+  logic        insert_stronger [2];
   logic        insert_fill [2];
+  logic        insert_new;
+  logic        retarget;
   logic        drop_table;
 
-  function automatic logic near13(input logic [12:0] a, input logic [12:0] b);
-    logic [12:0] diff;
-    diff = a - b + 13'd2;
-    return diff <= 13'd4;
-  endfunction
-
   assign insert_rel = peak_target - sample_dsn;
-  assign insert_cap_diff = peak_target - cap_target + 24'd2;
+  assign insert_cap_diff = peak_target - cap_target + 24'd64;
   assign insert_ok = (scan_state == SCAN_INSERT) & peak_valid & (peak_carrier == scan_carrier)
                    & scan_active[scan_carrier] & (scan_epoch[scan_carrier] == peak_epoch)
                    & (insert_rel >= 24'd70) & (insert_rel < 24'd4870);
   assign insert_cap_match = busy & (cap_carrier == scan_carrier) & (cap_nid2 == peak_nid2)
-                          & (insert_cap_diff <= 24'd4);
+                          & (insert_cap_diff <= 24'd128);
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      insert_entry_match[r] = work_valid[r] & (work_nid2[r] == peak_nid2) & near13(insert_rel[12:0], work_rel[r]);
+      insert_entry_match[r] = work_valid[r] & (work_nid2[r] == peak_nid2) & same_position(insert_rel[12:0], work_rel[r]);
     end
   end
 
-  logic insert_new;
+  // the stronger of two peaks of one cell is kept, so a window that holds only part of the PSS cannot take its turn
+  assign retarget = insert_ok & insert_cap_match & ~discard & (peak_metric > cap_metric);
+  assign insert_stronger[0] = insert_ok & ~insert_cap_match & insert_entry_match[0] & (peak_metric > work_metric[0]);
+  assign insert_stronger[1] = insert_ok & ~insert_cap_match & ~insert_entry_match[0] & insert_entry_match[1]
+                            & (peak_metric > work_metric[1]);
   assign insert_new = insert_ok & ~insert_cap_match & ~insert_entry_match[0] & ~insert_entry_match[1];
   assign insert_fill[0] = insert_new & ~work_valid[0];
   assign insert_fill[1] = insert_new & work_valid[0] & ~work_valid[1];
   assign drop_table = insert_new & work_valid[0] & work_valid[1];
-
-  // order of the two entries
-  function automatic logic same_position(input logic [12:0] a, input logic [12:0] b);
-    logic signed [13:0] diff;
-    diff = $signed({1'b0, a}) - $signed({1'b0, b});
-    if (diff < 0)
-      diff = diff + 14'sd4800;
-    return (diff >= 0) && ((diff <= 14'sd2) || ((diff >= 14'sd4798) && (diff <= 14'sd4799)));
-  endfunction
 
   // choice of the next capture
   logic choose_any;
@@ -267,10 +276,12 @@ module nwl_sss #(
   logic [1:0]  pick_nid2;
   logic [12:0] pick_target;
   logic [12:0] pick_rel;
+  logic [23:0] pick_metric;
 
   assign pick_nid2 = choose_pick ? work_nid2[1] : work_nid2[0];
   assign pick_target = choose_pick ? work_target[1] : work_target[0];
   assign pick_rel = choose_pick ? work_rel[1] : work_rel[0];
+  assign pick_metric = choose_pick ? work_metric[1] : work_metric[0];
 
   logic [2:0] next_carrier;
   assign next_carrier = (scan_carrier == LAST_CARRIER) ? 3'd0 : scan_carrier + 3'd1;
@@ -367,14 +378,22 @@ module nwl_sss #(
         work_target[r] <= age_move[r] ? slot_target[scan_carrier][r] + HALF_FRAME : slot_target[scan_carrier][r];
         work_rel[r] <= age_move[r] ? age_rel[r] + HALF_FRAME : age_rel[r];
       end
+      for (int r = 0; r < 2; r++) begin
+        work_metric[r] <= slot_metric[scan_carrier][r];
+      end
     end else begin
       for (int r = 0; r < 2; r++) begin
-        if (insert_fill[r]) begin
+        if (insert_fill[r] | insert_stronger[r]) begin
           work_valid[r] <= 1'b1;
           work_nid2[r] <= peak_nid2;
           work_target[r] <= peak_target[12:0];
           work_rel[r] <= insert_rel[12:0];
+          work_metric[r] <= peak_metric;
         end
+      end
+      if (retarget) begin
+        work_target[2] <= peak_target[12:0];
+        work_rel[2] <= insert_rel[12:0];
       end
     end
   end
@@ -394,6 +413,7 @@ module nwl_sss #(
       logic        valid_q [3];
       logic [1:0]  nid2_q [3];
       logic [12:0] target_q [3];
+      logic [23:0] metric_q [2];
       logic [3:0]  epoch_q;
 
       always_ff @(posedge slot_clk or negedge rst_n) begin
@@ -416,16 +436,20 @@ module nwl_sss #(
         target_q[0] <= work_target[0];
         target_q[1] <= work_target[1];
         target_q[2] <= arm ? pick_target : work_target[2];
+        metric_q[0] <= work_metric[0];
+        metric_q[1] <= work_metric[1];
       end
 
       assign slot_valid[c] = valid_q;
       assign slot_nid2[c] = nid2_q;
       assign slot_target[c] = target_q;
+      assign slot_metric[c] = metric_q;
       assign slot_epoch[c] = epoch_q;
     end else begin : g_unused
       assign slot_valid[c] = '{3{1'b0}};
       assign slot_nid2[c] = '{3{2'd0}};
       assign slot_target[c] = '{3{13'd0}};
+      assign slot_metric[c] = '{2{24'd0}};
       assign slot_epoch[c] = 4'd0;
     end
   end
@@ -435,16 +459,18 @@ module nwl_sss #(
 
   nwl_clock_gate u_gate_capture (
     .clk         (clk),
-    .enable      (capture_en & arm),
+    .enable      (capture_en & (arm | retarget)),
     .test_enable (scan_en),
     .gclk        (capture_clk)
   );
 
+  // a retarget keeps the carrier, N_ID2 and epoch, which the match has already compared
   always_ff @(posedge capture_clk) begin
     cap_carrier <= scan_carrier;
-    cap_nid2 <= pick_nid2;
+    cap_nid2 <= arm ? pick_nid2 : peak_nid2;
     cap_epoch <= scan_epoch[scan_carrier];
-    cap_target <= sample_dsn + {11'd0, pick_rel};
+    cap_target <= arm ? sample_dsn + {11'd0, pick_rel} : peak_target;
+    cap_metric <= arm ? pick_metric : peak_metric;
   end
 
   // sample stage control
@@ -668,8 +694,8 @@ module nwl_sss #(
         epoch_q <= cap_epoch;
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+      always_ff @(posedge clk) begin
+        if (!rst_n_sync)
           valid_q <= 1'b0;
         else if (capture_en & (scan_state == SCAN_RELEASE)) begin
           if (cell_load)
@@ -684,8 +710,8 @@ module nwl_sss #(
       assign cell_subframe[c] = subframe_q;
       assign cell_epoch[c] = epoch_q;
 
-      // a register read sees a changed carrier at once
-      assign cell_live = cell_valid[c] & carrier_active[c] & (carrier_epoch[c] == cell_epoch[c]);
+      // every enable or disable starts a new epoch, so the epoch alone tells a changed carrier at once
+      assign cell_live = cell_valid[c] & (carrier_epoch[c] == cell_epoch[c]);
       assign carrier_cell[c] = cell_live ? {1'b1, 15'd0, cell_epoch[c], 2'd0, cell_subframe[c], cell_identity[c]}
                                          : 32'd0;
     end else begin : g_unused
@@ -702,8 +728,8 @@ module nwl_sss #(
 
   assign drops_next = {1'b0, peak_drops} + {16'd0, drop_incoming} + {16'd0, capture_en & drop_table};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync)
       peak_drops <= 16'd0;
     else if (capture_en)
       peak_drops <= drops_next[16] ? 16'hFFFF : drops_next[15:0];

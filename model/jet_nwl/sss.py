@@ -13,7 +13,7 @@ GUARD = 56
 RELEASE = 63 + GUARD
 TARGET_BITS = 13
 TARGET_MASK = (1 << TARGET_BITS) - 1
-TOLERANCE = 2
+SAME_CELL = 64
 ENTRIES = 2
 REPORT_KIND = 2
 DROP_MAX = 0xFFFF
@@ -183,10 +183,11 @@ class Record:
         self.valid = False
         self.nid2 = 0
         self.target = 0
+        self.metric = 0
 
     def copy(self):
         other = Record()
-        other.valid, other.nid2, other.target = self.valid, self.nid2, self.target
+        other.valid, other.nid2, other.target, other.metric = self.valid, self.nid2, self.target, self.metric
         return other
 
 
@@ -202,10 +203,11 @@ def ahead(target, dsn):
 
 
 def same_position(rel_a, rel_b):
+    # one symbol apart at most, modulo a half-frame
     d = rel_a - rel_b
     if d < 0:
         d += HALF_FRAME
-    return 0 <= d <= TOLERANCE or HALF_FRAME - TOLERANCE <= d <= HALF_FRAME - 1
+    return 0 <= d <= SAME_CELL or HALF_FRAME - SAME_CELL <= d <= HALF_FRAME - 1
 
 
 def report_word(carrier, epoch, nid2, nid1, subframe, position, metric):
@@ -240,7 +242,6 @@ class Sss:
     def reset(self):
         # the scratch memory keeps its contents
         self.dsn = None
-        self.active = 0
         self.epochs = [0] * 8
         self.incoming = None
         self.slots = [Slot() for _ in range(8)]
@@ -259,7 +260,8 @@ class Sss:
         values = []
         for c in range(8):
             valid, identity, subframe, epoch = self.cells[c]
-            live = valid and (self.active >> c) & 1 and self.epochs[c] == epoch
+            # every enable or disable starts a new epoch, so the epoch alone tells a changed carrier
+            live = valid and self.epochs[c] == epoch
             values.append(cell_value(live, identity, subframe, epoch))
         return values
 
@@ -276,6 +278,7 @@ class Sss:
             "epoch": event["epoch"] & 0xF,
             "nid2": event["nid2"] & 0x3,
             "target": (event["pos"] + HALF_FRAME) & DSN_MASK,
+            "metric": event["metric"] & DSN_MASK,
         }
         return []
 
@@ -284,7 +287,6 @@ class Sss:
         dsn &= DSN_MASK
         if self.dsn is None or dsn != self.dsn:
             words = self._boundary(dsn, active, [e & 0xF for e in epochs])
-        self.active = active
         self.epochs = [e & 0xF for e in epochs]
         self._capture(carrier, dsn, pack_iq(i, q))
         return words
@@ -357,18 +359,29 @@ class Sss:
                 rel_new = (peak["target"] - n) & DSN_MASK
                 if live(h, peak["epoch"]) and LEAD <= rel_new < LEAD + HALF_FRAME:
                     cap = self.capture
+                    same = [e for e in slot.entries if e.valid and e.nid2 == peak["nid2"]
+                            and same_position(rel_new, ahead(e.target, n))]
                     if (self.busy and cap["carrier"] == h and cap["nid2"] == peak["nid2"]
-                            and abs(sdiff(peak["target"], cap["target"])) <= TOLERANCE):
-                        pass
-                    elif any(e.valid and e.nid2 == peak["nid2"]
-                             and abs(rel_new - ahead(e.target, n)) <= TOLERANCE for e in slot.entries):
-                        pass
+                            and abs(sdiff(peak["target"], cap["target"])) <= SAME_CELL):
+                        # a stronger peak of the armed cell moves the capture; its window lies beyond this
+                        # boundary, so every word is written again
+                        if not cap["discard"] and peak["metric"] > cap["metric"]:
+                            cap["target"] = peak["target"]
+                            cap["metric"] = peak["metric"]
+                            slot.served.target = peak["target"] & TARGET_MASK
+                            self.captures[-1] = (h, cap["nid2"], cap["target"])
+                    elif same:
+                        # the same cell as a waiting entry: the stronger peak stays
+                        if peak["metric"] > same[0].metric:
+                            same[0].target = peak["target"] & TARGET_MASK
+                            same[0].metric = peak["metric"]
                     else:
                         free = [e for e in slot.entries if not e.valid]
                         if free:
                             free[0].valid = True
                             free[0].nid2 = peak["nid2"]
                             free[0].target = peak["target"] & TARGET_MASK
+                            free[0].metric = peak["metric"]
                         else:
                             self._drop()
 
@@ -383,6 +396,7 @@ class Sss:
                         "nid2": entry.nid2,
                         "epoch": epochs[h],
                         "target": target,
+                        "metric": entry.metric,
                         "discard": False,
                         "complete": False,
                         "result": None,

@@ -23,6 +23,7 @@ module sss_tb;
 
   // design under test
   logic              rst_n;
+  logic              rst_n_sync;
   logic              scan_en;
   logic              capture_en;
   logic              pk_valid;
@@ -50,11 +51,20 @@ module sss_tb;
   logic [7:0][31:0]  carrier_cell;
   logic [15:0]       peak_drops;
 
+  // synchronous copy of the reset, two edges later, as the reset synchronizer gives it
+  logic [1:0] reset_stage;
+
+  always @(posedge clk)
+    reset_stage <= {reset_stage[0], rst_n};
+
+  assign rst_n_sync = reset_stage[1];
+
   nwl_sss #(
     .NUM_LANES (NUM_LANES)
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .rst_n_sync     (rst_n_sync),
     .scan_en        (scan_en),
     .capture_en     (capture_en),
     .pk_valid       (pk_valid),
@@ -230,6 +240,7 @@ module sss_tb;
 
   task automatic run_case(string name);
     string path;
+    logic [271:0] status_before;
     int index;
     bit after_reset;
     bit done;
@@ -257,12 +268,22 @@ module sss_tb;
       return;
     end
 
-    // reset, then the stream
+    // reset, then the stream; the status that the register file reads changes only at clock edges
     @(negedge clk);
+    status_before = {carrier_cell, peak_drops};
     rst_n = 1'b0;
+    #1;
+    if ({carrier_cell, peak_drops} !== status_before) begin
+      $display("ERROR: %s: status changed as the reset fell, between clock edges", name);
+      errors++;
+    end
     drop_percent = 0;
     capture_en = 1'b1;
     repeat (4) @(negedge clk);
+    if ({carrier_cell, peak_drops} !== '0) begin
+      $display("ERROR: %s: status not cleared by the reset", name);
+      errors++;
+    end
     rst_n = 1'b1;
     reports = 0;
     report_errors = 0;
@@ -358,7 +379,7 @@ module sss_tb;
     if (NUM_LANES == 3)
       case_names = '{"lanes3"};
     else
-      case_names = '{"basic", "slow", "two_cells", "drops", "sync8", "stagger8", "epochs", "noise", "reset"};
+      case_names = '{"basic", "slow", "two_cells", "drops", "sync8", "stagger8", "epochs", "noise", "reset", "partial"};
     if ($value$plusargs("case=%s", only))
       case_names = '{only};
 

@@ -36,7 +36,7 @@ def noise(carrier, dsn):
 
 class Cell:
     def __init__(self, carrier, nid1, nid2, first, subframe=0, amplitude=2000.0, phase=0.0, fraction=0.0,
-                 occurrences=12, jitter=()):
+                 occurrences=12, jitter=(), metric=0x2000):
         self.carrier = carrier
         self.nid1 = nid1
         self.nid2 = nid2
@@ -48,6 +48,7 @@ class Cell:
         self.occurrences = occurrences
         # occurrences whose peak is reported one sample late
         self.jitter = set(jitter)
+        self.metric = metric
 
     @property
     def identity(self):
@@ -108,6 +109,12 @@ class Case:
         self.required[dsn & DSN_MASK] = required
 
 
+# true PSS positions of the partial case, each 39 samples before the end of a visit of its carrier, and the
+# lead of the partial window
+PARTIAL_PSS = {1: 64 * 23 + 15 - 39, 4: 64 * 30 + 39 - 39, 6: 64 * 38 + 55 - 39}
+PARTIAL_LEAD = 38
+
+
 def visit_end(pos, carrier, slot=8):
     end = pos + 63
     while end % 64 != slot * carrier + slot - 1:
@@ -135,9 +142,10 @@ def build(case):
             pos = (start + (1 if k in cell.jitter else 0)) & DSN_MASK
             slot = 10 if case.num_lanes == 3 else 8
             publish = (visit_end(start, cell.carrier, slot) + slot) & DSN_MASK
-            peaks.setdefault(publish, []).append((cell.carrier, cell.nid2, pos, publish - slot))
-    for publish, carrier, nid2, pos in case.extra_peaks:
-        peaks.setdefault(publish & DSN_MASK, []).append((carrier, nid2, pos & DSN_MASK, publish - 8))
+            peaks.setdefault(publish, []).append((cell.carrier, cell.nid2, pos, publish - slot, cell.metric))
+    for publish, carrier, nid2, pos, *metric in case.extra_peaks:
+        peaks.setdefault(publish & DSN_MASK, []).append((carrier, nid2, pos & DSN_MASK, publish - 8,
+                                                         metric[0] if metric else 0x2000))
     for carrier in case.noise_carriers:
         active |= 1 << carrier
         first[carrier] = True
@@ -189,14 +197,14 @@ def build(case):
         stream.append(("samples", dsn, active, first_mask, state))
 
         # peaks published after this sample, dropped if the epoch moved since the visit
-        for carrier, nid2, pos, visit in peaks.get(dsn, []):
+        for carrier, nid2, pos, visit, metric in peaks.get(dsn, []):
             epoch_at_visit = epoch_log.get((carrier, visit & DSN_MASK))
             epoch_now = epoch_log.get((carrier, dsn))
             if epoch_now is None or epoch_at_visit != epoch_now:
                 continue
-            event = {"carrier": carrier, "epoch": epoch_now, "nid2": nid2, "pos": pos, "metric": 0x2000}
+            event = {"carrier": carrier, "epoch": epoch_now, "nid2": nid2, "pos": pos, "metric": metric}
             model.peak(event)
-            stream.append(("peak", carrier, epoch_now, nid2, pos, 0x2000))
+            stream.append(("peak", carrier, epoch_now, nid2, pos, metric))
 
         if dsn in case.checks:
             for carrier in range(8):
@@ -393,6 +401,21 @@ def cases():
     reset.resets.append(800 + HALF_FRAME - 30)
     yield reset
 
+    # partial-window peaks 38 samples before the PSS, published one visit ahead of the true peak: on carrier 1
+    # it arms the idle unit and the stronger true peak moves the capture, on carrier 4 it waits and the true
+    # peak replaces it, and on carrier 6 it is the stronger, then as strong, and stays
+    partial = Case("partial", start=0, length=HALF_FRAME * 4, seed=12)
+    partial.add_cell(Cell(1, 12, 0, PARTIAL_PSS[1], phase=phase(), metric=0x3000))
+    partial.add_cell(Cell(4, 93, 2, PARTIAL_PSS[4], subframe=5, phase=phase(), metric=0x3000))
+    partial.add_cell(Cell(6, 131, 1, PARTIAL_PSS[6], phase=phase(), metric=0x3000))
+    for k in range(4):
+        for c, metric in ((1, 0x1800), (4, 0x1800), (6, 0x4000 if k == 0 else 0x3000)):
+            pos = PARTIAL_PSS[c] - PARTIAL_LEAD + k * HALF_FRAME
+            nid2 = next(cell.nid2 for cell in partial.cells if cell.carrier == c)
+            partial.extra_peaks.append((visit_end(pos, c) + 8, c, nid2, pos, metric))
+    partial.check_cells(PARTIAL_PSS[4] + 3 * HALF_FRAME - 100, required=0x12)
+    yield partial
+
 
 def main():
     names = []
@@ -403,6 +426,12 @@ def main():
         write_hex(HERE / f"{case.name}_bursts.hex", data, 16)
         write_hex(HERE / f"{case.name}_expect.hex", [len(expected)] + expected, 16)
         names.append(case.name)
+        if case.name == "partial":
+            for carrier, nid2, target in model.captures:
+                wanted = PARTIAL_PSS[carrier] - (PARTIAL_LEAD if carrier == 6 else 0)
+                if (target - wanted) % HALF_FRAME:
+                    raise SystemExit(f"partial: carrier {carrier} captured at {target}, expected {wanted} "
+                                     f"modulo a half-frame")
         if case.name == "two_cells":
             identities = [(w >> 44) & 0x1FF for w in expected]
             if sorted(set(identities)) != sorted(cell.identity for cell in case.cells) or len(expected) < 6:

@@ -14,3 +14,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $unconnected]} {
   error "supply pins without a net: [lrange $unconnected 0 9]"
 }
+
+# floorplan as DEF, for the open tools
+write_def $::env(FLOORPLAN_DIR)/jet_nwl.def

@@ -1,7 +1,7 @@
 FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
+export FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
 
 export DESIGN_NAME = jet_nwl
 export PLATFORM = ihp-sg13g2

@@ -21,8 +21,8 @@ Targets
    * - ``make synth``
      - the netlist ``build/flow/synth/jet_nwl.v`` and its cell report
    * - ``make floorplan``
-     - the floorplan plan, the floorplan with scan flip-flops, and the power
-       grid
+     - the floorplan plan, the floorplan with scan flip-flops and the power
+       grid, saved as ``build/flow/floorplan/jet_nwl.def``
    * - ``make place``
      - scan stitching, placement, the placed DEF ``build/flow/place/jet_nwl.def``
        and the placed timing reports

@@ -4,7 +4,7 @@ import math
 import re
 import sys
 
-UNITS_GRID = 5
+MANUFACTURING_GRID = 0.005
 
 MACROS = {
     "u_hist0": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "N"),
@@ -194,7 +194,8 @@ def check_macros(report, design, sizes, settings, core):
         report.check("macros", component["orient"] == orientation,
                      f"{name} orientation {component['orient']}, allowed {orientation}")
         report.check("macros", component["status"] == "FIXED", f"{name} status {component['status']}")
-        on_grid = component["x"] % UNITS_GRID == 0 and component["y"] % UNITS_GRID == 0
+        grid = round(MANUFACTURING_GRID * units)
+        on_grid = component["x"] % grid == 0 and component["y"] % grid == 0
         report.check("macros", on_grid, f"{name} at ({component['x'] / units:g}, {component['y'] / units:g}) on the manufacturing grid")
         inside = boxes[name][0] >= core[0] and boxes[name][1] >= core[1] and boxes[name][2] <= core[2] and boxes[name][3] <= core[3]
         report.check("macros", inside, f"{name} inside the core")

@@ -63,6 +63,13 @@ set_input_delay {*}$clk_outside -min 0.0 $bist_inputs
 set_output_delay {*}$clk_outside -max 3.6 [get_ports bist_rdata[*]]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports bist_rdata[*]]
 
+# A BIST read is captured two edges after the memory's read edge, and the RTL asserts that
+# no memory is accessed on the edge between, so the macro outputs and the read mux hold
+# for two cycles on their way across the die.
+set bist_capture [get_pins {u_bist.bist_rdata*/D}]
+set_multicycle_path -setup 2 -to $bist_capture
+set_multicycle_path -hold 1 -to $bist_capture
+
 # scan, south
 # chain 7 holds the aclk flip-flops, the others the clk flip-flops
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

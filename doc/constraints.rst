@@ -123,8 +123,12 @@ within the kit's drive limit of 8. Every output carries 12 fF, which is one
 Exceptions
 ----------
 
-Each exception is commented where it is written. There is no multicycle path
-and no false path between registers.
+Each exception is commented where it is written. The only exception between
+registers is the two-cycle BIST read path below. Its proof is an assertion in
+``nwl_bist``, run by the control unit test and the bench's ``bist`` run: in the
+cycle between a BIST read and its capture no memory is accessed, so the macro
+outputs and the read mux hold for both cycles. A copy of ``nwl_bist`` without
+the access spacing fails that assertion.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +136,10 @@ and no false path between registers.
    * - Exception
      - Mode
      - Reason
+   * - ``set_multicycle_path`` 2 (setup) and 1 (hold) to ``bist_rdata``
+     - ``func``
+     - a BIST read is captured two edges after the memory's read edge, and no
+       memory is accessed on the edge between
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - both
      - defines the mode

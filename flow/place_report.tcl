@@ -45,6 +45,10 @@ report_checks -corner slow -path_delay max -path_group capture_en -group_path_co
   -endpoint_path_count 1 -format end -digits 3 >> $out/capture_en.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > $out/hold_fast.rpt
 
+# every failing endpoint, for triage by unit
+report_checks -corner slow -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 \
+  -format end -digits 3 > $out/setup_endpoints.rpt
+
 report_wns -digits 3 > $out/wns.rpt
 report_tns -digits 3 > $out/tns.rpt
 report_design_area > $out/area.rpt

@@ -49,3 +49,7 @@ if {[llength $left]} {
   error "flip-flops without a scan twin: [lrange $left 0 9]"
 }
 puts "scan: $swapped flip-flops swapped to scan flip-flops"
+
+# The exceptions named pins of the flip-flops that were just replaced, so the
+# constraints are read again onto the scan flip-flops.
+read_sdc $::env(FUNC_SDC_FILE)

@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
   WORK_HOME=$(ORFS_HOME) FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all synth floorplan place equiv early check-floorplan check-floorplan-cases ci ci-targets lock bench unit clean
+.PHONY: FORCE all synth floorplan place image equiv early check-floorplan check-floorplan-cases ci ci-targets lock bench unit clean
 
 all: place equiv early check-floorplan
 
@@ -84,6 +84,16 @@ check-floorplan-cases: $(PLACE_DIR)/jet_nwl.def
 	if $(CHECK_FLOORPLAN) --def $< --config tests/cases/flow/top_layer.mk > $(FLOW_BUILD)/cases/top_layer.log; then \
 	  echo "floorplan check passed signals on TopMetal2"; exit 1; fi
 	grep "^FAIL settings: signal routing Metal2 to TopMetal2," $(FLOW_BUILD)/cases/top_layer.log
+
+# picture of the placed layout, 2 um a pixel
+IMAGE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)
+
+image: $(PLACE_DIR)/jet_nwl.png
+
+$(PLACE_DIR)/jet_nwl.png: $(PLACE_DIR)/jet_nwl.def flow/layout_image.tcl
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(PLACE_DIR)/image.log 2>&1 || (tail -5 $(PLACE_DIR)/image.log; exit 1)
+	test -s $@
 
 # sign-off checks of the sources
 lock:

@@ -30,6 +30,11 @@ index *i* to buffer *i*.
      - in
      - 1 each
      - core clock and reset, asserted asynchronously, released on ``clk``
+   * - ``rst_n_sync``
+     - in
+     - 1
+     - synchronous copy of the core reset, for ``block_cycles_last`` and
+       ``block_cycles_max``
    * - ``scan_en``
      - in
      - 1
@@ -426,13 +431,16 @@ Collisions
 Reset
 -----
 
-``rst_n`` clears the sequencer, the prefetch state, the fill counts, the
-queue counts, the pipeline flags, the metric unit's flags, the pending result
-and the valid outputs, and the block counters. Every buffer enable is low while
-it is asserted. Data registers (window, preload, accumulators, read data,
-held sums and result fields) are not reset, and the fill counts and flags
-keep them from reaching an output. A reset during a visit abandons it and its
-result.
+``rst_n`` clears the sequencer, the prefetch state, the fill counts, the queue
+counts, the pipeline flags, the metric unit's flags, the pending result, the
+valid outputs and the count of the block in progress. Every buffer enable is
+low while it is asserted. ``block_cycles_last`` and ``block_cycles_max`` are
+read by the register file on ``aclk``, so they are cleared by ``rst_n_sync``
+instead and change only at a clock edge. They load only at a visit trigger,
+which cannot come while ``rst_n`` holds the sequencer. Data registers (window,
+preload, accumulators, read data, held sums and result fields) are not reset,
+and the fill counts and flags keep them from reaching an output. A reset
+during a visit abandons it and its result.
 
 Verification
 ------------
@@ -459,7 +467,10 @@ length of each prefetch, the block cycle fields against its own count, and
 that no buffer is enabled in reset. The scenario ``lanes4_drops`` adds random
 sample spacing, capture enable drops of 12% and random ``swap_busy``, and
 each run ends with a reset during a visit, followed by a beat in the first
-cycle after reset.
+cycle after reset. The block cycle fields must keep their values as ``rst_n``
+falls and read zero by the end of the reset. ``rst_n_sync`` follows ``rst_n``
+two edges later, as the reset synchronizer gives it. The testbench passes at
+3, 4, 5 and 6 lanes in the simulator and in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -490,25 +501,27 @@ Synthesis at the slow corner with the 7.142 ns clock gives:
      - Registers
      - Worst slack
    * - 3
-     - 10,773
+     - 10,817
      - 2,157
-     - 0.09 ns
+     - 0.07 ns
    * - 4
-     - 12,410
+     - 12,329
      - 2,486
-     - 0.10 ns
-   * - 5
-     - 14,110
-     - 2,823
      - 0.06 ns
+   * - 5
+     - 14,192
+     - 2,823
+     - 0.03 ns
    * - 6
-     - 15,914
+     - 15,965
      - 3,153
-     - 0.05 ns
+     - 0.06 ns
 
 The worst path is the lane accumulator, from a lane's own reference or round
-start register through the operand select and the 24-bit add. Synthesis
-builds that adder as a ripple chain because it meets the clock. Synthesized
-for speed instead, the four-lane unit reaches a 3.41 ns period with 14,915
-cells, so the small slack above is a choice of area and not a limit of the
-logic depth. These figures are estimates of synthesis without placement.
+start register through the operand select and the 24-bit add. Synthesis builds
+that adder as a ripple chain because it meets the clock. Synthesized for speed
+instead, the four-lane unit reaches a 3.41 ns period with 14,915 cells, so the
+small slack above is a choice of area and not a limit of the logic depth. At
+four lanes the latest path of this synthesis is the enable of the metric
+unit's best-lag clock gate instead, from the squared value. These figures are
+estimates of synthesis without placement.

@@ -34,6 +34,11 @@ Every port is on ``clk``. The memory port connects to the
      - in
      - 1 each
      - core clock and reset, asserted asynchronously, released on ``clk``
+   * - ``rst_n_sync``
+     - in
+     - 1
+     - synchronous copy of the core reset, for ``carrier_cell`` and
+       ``peak_drops``
    * - ``scan_en``
      - in
      - 1
@@ -46,7 +51,7 @@ Every port is on ``clk``. The memory port connects to the
        ``pk_metric``
      - in
      - 1, 3, 4, 2, 24, 24
-     - a peak from the correlator; ``pk_metric`` is not used
+     - a peak from the correlator
    * - ``mix_valid``, ``mix_carrier``, ``mix_data``, ``mix_dsn``,
        ``mix_first``
      - in
@@ -109,10 +114,19 @@ Pending table
 -------------
 
 Each carrier has a slot of two entries and a record of the position served
-last. An entry holds N_ID2 and its target, the position of the PSS window to
-capture. A slot also holds the epoch in which its entries were made. Targets
-are kept as 13-bit values, which is enough because every target lies between
-70 and 4,869 samples ahead of the current boundary.
+last. An entry holds N_ID2, its target, the position of the PSS window to
+capture, and the 24-bit metric of its peak. A slot also holds the epoch in
+which its entries were made. Targets are kept as 13-bit values, which is
+enough because every target lies between 70 and 4,869 samples ahead of the
+current boundary.
+
+Two peaks are taken to be of the same cell when they have the same N_ID2 and
+their targets are at most 64 samples (one symbol) apart, modulo 4,800 when a
+waiting entry or the served record is compared. A window that holds only part
+of a PSS can give a weaker peak up to 63 samples before the true one, in the
+visit before the one that finds the PSS. The rules below keep the stronger of
+the two, so that such a peak cannot take the cell's turn. Two cells of one
+N_ID2 at most a symbol apart on one carrier are therefore treated as one.
 
 .. list-table::
    :header-rows: 1
@@ -122,24 +136,32 @@ are kept as 13-bit values, which is enough because every target lies between
    * - Insertion
      - A peak at position *p* has target *p* + 4,800. It is ignored if the
        carrier is inactive, its epoch differs from the peak's, or the target
-       is not between 70 and 4,869 samples ahead. It is merged, and the table
-       left as it is, if the capture in progress is of the same carrier and
-       N_ID2 with a target within 2 samples, or if a waiting entry of the
-       carrier has the same N_ID2 and a target within 2 samples. Otherwise it
-       takes the first free entry. With both entries taken it is dropped and
-       counted.
+       is not between 70 and 4,869 samples ahead. Otherwise it is compared in
+       this order, and the first rule that applies is taken.
+   * - Same cell as the capture
+     - The capture in progress is of the same carrier and N_ID2, and its
+       target differs from the peak's by at most 64 samples, without the
+       modulo. If the capture has not been discarded and the peak's metric is
+       strictly larger, the capture and the served record move to the peak's
+       target and the capture takes its metric. Otherwise nothing changes.
+   * - Same cell as an entry
+     - A waiting entry of the carrier (entry 0 first) has the same cell. If
+       the peak's metric is strictly larger, the entry takes the peak's target
+       and metric. Otherwise nothing changes.
+   * - New cell
+     - The peak takes the first free entry. With both entries taken it is
+       dropped and counted.
    * - Ageing
      - An entry whose target is fewer than 70 samples ahead moves on by 4,800
        samples, to the same cell's next PSS. A waiting entry is never
-       replaced.
+       replaced by another cell.
    * - Epoch change
      - When the carrier is inactive or its epoch differs from the slot's, the
        entries and the served record of that carrier are dropped.
    * - Order in a carrier
-     - With two entries, an entry whose position matches the served record
-       (same N_ID2 and a target within 2 samples modulo 4,800) goes after the
-       other one. Otherwise the nearer target goes first, and entry 0 on a
-       tie.
+     - With two entries, an entry of the same cell as the served record goes
+       after the other one. Otherwise the nearer target goes first, and entry
+       0 on a tie.
    * - Order of carriers
      - The scan starts with the carrier after the last one served and chooses
        from the first carrier that has an entry, so every carrier with a
@@ -151,6 +173,12 @@ which the unit is free, so at a stated decimated sample number: the boundary
 of the release of the previous capture, of an abort before the capture
 started, or of any later sample. Its target is at least 70 samples ahead, so
 the capture's first sample comes after the scan that chose it.
+
+A capture can move only to a target at least 70 samples ahead, so its new
+SSS window starts after the boundary that moves it and every word is written
+again. Samples already written for the old target are never read. A capture
+whose PSS window has started is never moved, because a new target must lie
+at least 70 samples ahead and within 64 samples of the old one.
 
 With one cell per carrier, each capture and its processing take one
 half-frame when the cells are frame-synchronized, so eight carriers are all
@@ -341,8 +369,10 @@ Report word and register
      - cell identity
 
 The register reads zero when it is not valid. Its valid bit follows
-``carrier_active`` and ``carrier_epoch`` at once, and the stored entry is
-cleared at the next boundary.
+``carrier_epoch`` at once, and the stored entry is cleared at the next
+boundary. Every enable or disable of a carrier starts a new epoch, so the
+bit is clear while the carrier is inactive without a path from
+``carrier_active``.
 
 Collisions
 ----------
@@ -357,7 +387,8 @@ Collisions
    * - A peak for a carrier whose two entries wait for other cells
      - dropped and counted
    * - A peak and a waiting entry or the armed capture of the same cell
-     - merged, nothing changes
+     - the larger metric gives the target, unless the capture has been
+       discarded; a tie keeps the waiting entry or the capture
    * - A peak in the same cycle as the first sample of a decimated sample
      - inserted at the next boundary
    * - Both drop counts in one cycle
@@ -378,12 +409,16 @@ Collisions
 Reset
 -----
 
-``rst_n`` clears the table, the capture, the detector's control, the
-``CARRIER_CELL`` valid bits, the report valid, the memory enables and
-``peak_drops``. Data registers have no reset. Every output that depends on
-them is masked by a valid bit, and the memory words are all rewritten by a
-capture before the detector reads them. The memory contents survive the
-reset.
+``rst_n`` clears the table, the capture, the detector's control, the report
+valid and the memory enables. The ``CARRIER_CELL`` valid bits and
+``peak_drops`` are read by the register file on ``aclk``, so they are cleared
+by ``rst_n_sync`` instead and change only at a clock edge. No capture can be
+released and no peak dropped while ``rst_n`` holds the scan idle, so nothing
+loads them in the cycles before ``rst_n_sync`` acts.
+
+Data registers have no reset. Every output that depends on them is masked by
+a valid bit, and the memory words are all rewritten by a capture before the
+detector reads them. The memory contents survive the reset.
 
 Clock gating
 ------------
@@ -391,7 +426,8 @@ Clock gating
 Each register group has its own clock gate, enabled by ``capture_en`` and
 the group's load condition: the sample stage, the boundary copy of the
 configuration, the waiting peak and its copy for the scan, the working copy of
-a slot, each of the eight slots, the armed capture, each of the eight
+a slot, each of the eight slots, the armed capture (loaded when it is armed or
+moved), each of the eight
 ``CARRIER_CELL`` entries, the write data, the read data, the held PSS sample,
 and the detector's datapath. Control registers use plain enables.
 
@@ -402,7 +438,10 @@ The testbench ``tb/unit/sss_tb.sv`` runs the cases written by
 ``tests/cases/sss/generate.py``, which synthesizes cells from
 ``model/jet_nwl/lte_sss.py`` and the PSS sequences, adds hashed noise, and
 runs the model on the same stream. The report words are compared in order,
-and ``CARRIER_CELL`` and ``peak_drops`` at stated points. Samples are 144 to
+and ``CARRIER_CELL`` and ``peak_drops`` at stated points. Each case starts
+with a reset, and ``CARRIER_CELL`` and ``peak_drops`` must keep their values
+as ``rst_n`` falls and read zero by its end. ``rst_n_sync`` follows ``rst_n``
+two edges later, as the reset synchronizer gives it. Samples are 144 to
 152 enabled cycles apart wherever the unit captures, processes or decides,
 and 80 cycles apart only where it waits for a capture that starts more than
 four samples later, or is idle with an empty table, and no peak or
@@ -453,10 +492,17 @@ configuration change is near.
      - ``NUM_LANES`` = 3: six frame-synchronized carriers, every
        ``CARRIER_CELL`` valid seven half-frames after the first PSS
      - R8
+   * - ``partial``
+     - a peak 38 samples before each PSS, published one visit ahead of the
+       true peak, on three carriers: on carrier 1 it arms the idle unit and
+       the stronger true peak moves the capture, on carrier 4 it waits and the
+       true peak replaces it, on carrier 6 it is stronger and then as strong,
+       and stays; the generator requires every capture at those positions
+     - R8
 
 The testbench runs ``lanes3`` when its ``NUM_LANES`` parameter is 3 and the
-other nine cases otherwise. All ten cases pass bit-exact in the simulator
-(17.7 million cycles at four lanes, 2.9 million at three) and in Verilator.
+other ten cases otherwise. All eleven cases pass bit-exact in the simulator
+(19.4 million cycles at four lanes, 2.9 million at three) and in Verilator.
 
 Size
 ----
@@ -471,13 +517,13 @@ Synthesized alone at the slow corner (1.08 V, 125 C) with a 7.142 ns clock:
      - Registers
      - Worst slack by the layout estimate
    * - ``nwl_sss`` with ``nwl_sss_detect``, four lanes
-     - 12,582
-     - 1,582
-     - 0.12 ns
+     - 14,006
+     - 2,086
+     - 0.16 ns
    * - ``nwl_sss`` with ``nwl_sss_detect``, three lanes
-     - 12,366
-     - 1,448
-     - 0.18 ns
+     - 13,577
+     - 1,856
+     - 0.16 ns
    * - ``nwl_sss_detect`` alone
      - 7,955
      - 541
@@ -485,5 +531,8 @@ Synthesized alone at the slow corner (1.08 V, 125 C) with a 7.142 ns clock:
 
 The worst paths run through the two 17 by 8 halves of the multiplier. Before
 any repair, with ideal clocks and wires by fan-out, they miss by up to
-0.73 ns, so their timing rests on sizing in the layout. These are estimates
-of synthesis without placement.
+0.61 ns, so their timing rests on sizing in the layout. The metrics held for
+the same-cell rule cost 504 registers at four lanes: two of 24 bits in each
+carrier's slot and in the working copy, and one each in the waiting peak, its
+copy for the scan and the capture. These are estimates of synthesis without
+placement.

@@ -706,8 +706,9 @@ Requests that meet
    * - report source valid while the capture enable is low
      - the word is written in the next enabled cycle
    * - peak of a cell whose capture is armed or waiting, same N_ID2 and a
-       target within 2 samples
-     - merged, nothing changes
+       target within 64 samples
+     - merged; a larger metric moves the entry, or the capture unless it is
+       discarded, to the peak's target
    * - peak of another cell while a capture is armed for the carrier
      - takes a free entry of the carrier's two, and waits its turn
    * - peak for a carrier whose two entries wait for other cells

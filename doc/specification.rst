@@ -246,12 +246,15 @@ Pending peaks
 
 The SSS unit serves one capture at a time, and keeps up to two pending
 entries per carrier so that two cells on one carrier are both identified. An
-entry is an N_ID2 and a target, the position of the PSS window to capture,
-4,800 decimated samples after the peak. A peak of a cell that already waits or
-is being captured (same N_ID2, target within 2 samples) is merged, and a peak
-that finds both entries of its carrier taken is dropped and counted in
+entry is an N_ID2, a target, the position of the PSS window to capture,
+4,800 decimated samples after the peak, and the peak's metric. A peak of a
+cell that already waits or is being captured (same N_ID2, target within 64
+samples) is merged with it, and the larger metric gives the target, so a
+window that holds only part of a PSS cannot take the cell's turn. A peak that
+finds both entries of its carrier taken is dropped and counted in
 ``PEAK_DROPS``. An entry whose target comes closer than 70 samples moves on to
-the same cell's next PSS, so a waiting entry is never replaced.
+the same cell's next PSS, so a waiting entry is never replaced by another
+cell.
 
 When the unit is free, it chooses from the first carrier with a waiting entry,
 starting with the carrier after the last one served. Within a carrier, an
@@ -472,7 +475,8 @@ also hold while the SRAM test unit holds the core (``bist_active``).
        ``carrier_freq``, ``carrier_timing``
    * - correlator, SSS
      - ``core_rst_n``
-     -
+     - ``core_rst_n_sync``: ``block_cycles_last``, ``block_cycles_max``,
+       ``peak_drops`` and the valid bits behind ``carrier_cell``
    * - reports
      - ``core_rst_n``
      - ``core_rst_n_sync``: ``report_drops``
@@ -493,9 +497,7 @@ otherwise reset the unit that drives it.
 
 Registers that the other domain reads are cleared by the synchronous copy of
 their own domain's reset, so that a reset of one domain changes them only at a
-clock edge and the crossing stays a timed single-cycle path. The correlator's
-``block_cycles_*`` and the SSS unit's ``peak_drops`` and ``carrier_cell`` do not
-yet keep this rule (see Open points).
+clock edge and the crossing stays a timed single-cycle path.
 
 Modes
 ~~~~~
@@ -553,15 +555,15 @@ loop together, and the control modules one by one.
      - ``nwl_corr``, ``nwl_corr_lane``, ``nwl_corr_queue``,
        ``nwl_corr_metric``, ``nwl_pss_ref``
      - Correlator
-     - 12,410
+     - 12,329
      - 2,486
-     - 10,773
+     - 10,817
    * - SSS
      - ``nwl_sss``, ``nwl_sss_detect`` and its four tables
      - SSS unit
-     - 12,582
-     - 1,582
-     - 12,366
+     - 14,006
+     - 2,086
+     - 13,577
    * - control, reports, SRAM test
      - ``nwl_axi_regs``, ``nwl_report``, ``nwl_bist``
      - Control, reports and SRAM test
@@ -571,16 +573,16 @@ loop together, and the control modules one by one.
    * - total
      -
      -
-     - 63,239
-     - 10,265
-     - about 61,000, with the control figure of four lanes
+     - 64,582
+     - 10,769
+     - about 62,200, with the control figure of four lanes
 
 The top level ``jet_nwl`` holds the units, the SRAM wrappers
 (``nwl_sram_2p256x32``, ``nwl_sram_1p256x32``, ``nwl_sram_1p64x64``), the
 clock gate wrapper ``nwl_clock_gate`` and the two reset synchronizers
 (``nwl_reset_sync``). The sum is about twice the 31,000 placed cells of the
 requirements, on which the floorplan's outline estimate rests, and above the
-62,000 cells that the limits hold as a ceiling. Three lanes save about 2,300
+62,000 cells that the limits hold as a ceiling. Three lanes save about 2,400
 cells, so no lane count from 3 to 6 comes near the planned size.
 
 Open points
@@ -595,13 +597,6 @@ resolved.
 
    * - Point
      - State
-   * - status cleared at once by ``rst_n``
-     - ``block_cycles_last``, ``block_cycles_max``, ``peak_drops`` and the
-       valid bits behind ``carrier_cell`` are cleared by ``core_rst_n``, and
-       ``carrier_cell`` also follows the mixer's ``carrier_active``, which
-       ``core_rst_n`` clears too. The register file can therefore see these
-       change between clock edges when ``rst_n`` falls, against the rule in
-       Resets.
    * - size
      - The unit estimates add up to about twice the 31,000 cells of the
        requirements (see Units).
@@ -612,8 +607,3 @@ resolved.
    * - BIST read data
      - The path from the macros to ``bist_rdata`` is a two-cycle path, but
        the constraints carry no multicycle exception for it.
-   * - SSS turn taken by a partial-window peak
-     - In the bench's ``frame_staggered`` run a peak whose window holds the end
-       of the SSS and the start of the PSS takes carrier 7's turn, and its
-       cell is not identified within nine half-frames (Verification,
-       Results).

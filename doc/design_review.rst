@@ -96,10 +96,12 @@ integration notes, and each row names the test or run that covers it.
        carrier every time.
      - medium
      - Carriers are served in turn from the carrier after the last one
-       served, so each is served within eight half-frames (see also R13).
-     - SSS unit testbench cases ``sync8``, ``stagger8`` and ``lanes3``; bench
-       runs ``frame_sync`` and ``frame_staggered`` (fails, a partial-window
-       peak takes carrier 7's turn, see Verification, Results)
+       served, so each is served within eight half-frames (see also R13). A
+       peak of a window that holds only part of the PSS is taken as the same
+       cell as the true peak one visit later, and the stronger of the two is
+       kept, so it cannot take the carrier's turn.
+     - SSS unit testbench cases ``sync8``, ``stagger8``, ``lanes3`` and
+       ``partial``; bench runs ``frame_sync`` and ``frame_staggered``
    * - R9
      - At five or six lanes a window of four samples lacks the samples of the
        upper lanes, and ``ceil(64/N)*N`` lags give a second peak near a block
@@ -155,10 +157,10 @@ integration notes, and each row names the test or run that covers it.
        served.
      - high
      - Each carrier holds two pending peaks, told apart by PSS sequence and
-       by position modulo 4,800. A pending peak is never replaced, and within
-       the carrier's turn the peak at the position served last goes after the
-       other. A peak that finds both entries taken is dropped and counted in
-       ``PEAK_DROPS``.
+       by position modulo 4,800, more than one symbol apart. A pending peak is
+       never replaced by another cell's peak, and within the carrier's turn
+       the peak at the position served last goes after the other. A peak that
+       finds both entries taken is dropped and counted in ``PEAK_DROPS``.
      - SSS unit testbench cases ``two_cells`` and ``drops``; bench runs
        ``sss_abort`` (three cells on carrier 2) and ``report_backpressure``
        (``PEAK_DROPS``)
@@ -183,12 +185,11 @@ integration notes, and each row names the test or run that covers it.
        same to status that the live AXI slave reads.
      - high
      - Registers read by the other domain are cleared by a copy of their own
-       domain's reset that is synchronous to their clock. The correlator's
-       block counters and the SSS unit's drop count and cell registers do not
-       yet keep this rule (specification, Open points).
+       domain's reset that is synchronous to their clock.
      - the ``aresetn`` runs and the ``rst_n`` run of the control unit
-       testbench; bench run ``resets`` (fails on the epoch rule, see
-       Verification, Results); sign-off check crossings
+       testbench; the correlator and SSS unit testbenches, which require the
+       block cycle fields, ``CARRIER_CELL`` and ``peak_drops`` to hold as
+       ``rst_n`` falls; bench run ``resets``; sign-off check crossings
    * - R16
      - Paths between ``clk`` and ``aclk`` were signed off with no allowance for
        skew between the two clock pins. A chip with 3 ns of separate clock

@@ -235,7 +235,7 @@ Results
 
 The table gives the runs on the RTL with the unit models as they stand, in
 Verilator on one core of the build machine. Under the sign-off command the
-eight sign-off runs took 19.9 s of simulation together, against a budget of
+eight sign-off runs took 22.4 s of simulation together, against a budget of
 40 s.
 
 .. list-table::
@@ -248,28 +248,28 @@ eight sign-off runs took 19.9 s of simulation together, against a budget of
      - Figures and misses
    * - ``workload``
      - pass
-     - 2.7
+     - 1.3
      - ``block_cycles`` 8,233, ``bin_latency`` 49
    * - ``capture_drops``
      - pass
-     - 1.7
+     - 1.0
      - ``bin_latency`` 49 through every drop
    * - ``resets``
      - pass
-     - 2.6
+     - 2.4
      - every carrier starts a new epoch after ``aresetn``, with its
        configuration written back before its configuration point
    * - ``report_backpressure``
      - pass
-     - 2.1
+     - 1.5
      - 63 words received in order, 8 dropped, ``REPORT_DROPS`` 8
    * - ``carrier_changes``
      - pass
-     - 2.6
+     - 2.5
      - two writes of one value to ``CARRIER_CFG``\ 4 start exactly one epoch
    * - ``loop_drift``
      - pass
-     - 2.3
+     - 2.9
      -
    * - ``bist``
      - pass
@@ -277,20 +277,19 @@ eight sign-off runs took 19.9 s of simulation together, against a budget of
      - 72 BIST reads checked
    * - ``sss_abort``
      - pass
-     - 18
+     - 17
      - all three cells of carrier 2 identified
    * - ``frame_sync``
      - pass
-     - 108
+     - 104
      - all eight identities, the last 8.0 half-frames after the first PSS
    * - ``frame_staggered``
-     - fail
-     - 109
-     - carrier 7 not identified: its turn went to a second peak 38 samples
-       before its PSS, and its next turn is eight half-frames later
+     - pass
+     - 108
+     - all eight identities, the last 8.1 half-frames after the first PSS
    * - ``lanes3``
      - pass
-     - 1.6
+     - 1.5
      - ``block_cycles`` 8,474
 
 ``resets`` and ``carrier_changes`` first failed because the register file
@@ -298,13 +297,33 @@ let two writes to one ``CARRIER_CFG``\ *c* cancel, against the specification
 (Epochs and configuration). The register file now marks a carrier changed
 until the mixer takes the mark, and both runs pass.
 
-``frame_staggered`` matches the model bit for bit, and the model gives the
-same miss. For carrier 7 the visit before the one that finds the PSS ends its
-windows 24 samples short of it. Its best window starts 38 samples before the
-PSS and holds the end of the SSS and the start of the PSS, and in every other
-half-frame its metric (4,937) passes the reset threshold (4,096). The SSS unit
-keeps this peak as a second pending position of the carrier and, as the
-earlier target, serves it first.
+``frame_staggered`` first failed, in the RTL and the model alike, because
+carrier 7 was not identified within nine half-frames. The visit before the one
+that finds its PSS ends its windows 24 samples short of it. Its best window
+starts 38 samples before the PSS and holds the end of the SSS and the start of
+the PSS, and in every other half-frame its metric (4,937) passes the reset
+threshold (4,096). The SSS unit kept this peak as a second pending position of
+the carrier and, as the earlier target, served it first. The unit now takes
+peaks of one N_ID2 within 64 samples as one cell and keeps the stronger (SSS
+unit chapter, Pending table), so the true peak (metric 11,842) replaces it,
+and carrier 7 is identified at its first turn. With the same rule the
+``workload`` run drops no peak, where it dropped two before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``frame_staggered``, carrier 7
+     - Before
+     - After
+   * - target of its turn
+     - 39,090, the partial window
+     - 39,128, the PSS
+   * - identified
+     - no, next turn eight half-frames later
+     - at decimated sample 39,247
+   * - kind 2 words in the run
+     - 7
+     - 8
 
 Not run here: the bench on synthesized or routed netlists.
 

@@ -328,6 +328,10 @@ module nwl_sss #(
           scan_state <= SCAN_INSERT;
         end
         SCAN_INSERT: begin
+          if (retarget) begin
+            assert (~complete & (cap_offset < 0))
+              else $error("sss: capture moved after its PSS window started");
+          end
           scan_state <= SCAN_ORDER;
         end
         SCAN_ORDER: begin

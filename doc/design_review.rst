@@ -65,13 +65,12 @@ integration notes, and each row names the test or run that covers it.
      - medium
      - Each carrier has an epoch that changes on enable, disable, retune and
        ``aresetn``, and a change drops its pending peaks and aborts its capture.
-       An ``aresetn`` followed by an unchanged rewrite can keep the epoch
-       (specification, Open points).
+       Any write to the carrier's configuration and any ``aresetn`` mark the
+       carrier changed until its next configuration point.
      - bench run ``sss_abort``; SSS unit testbench (``tb/unit/sss_tb.sv``)
        case ``epochs``; correlator unit testbench
        (``tb/unit/correlator_tb.sv``), epoch change between trigger and
-       publish point; bench run ``resets``, epochs after ``aresetn`` (fails,
-       see Verification, Results)
+       publish point; bench run ``resets``, epochs after ``aresetn``
    * - R6
      - With NCO phase and frequency in one word, the loop's late write-back
        steps the phase back once a block, or the mixer's write loses a loop
@@ -176,8 +175,7 @@ integration notes, and each row names the test or run that covers it.
        write-back whose epoch has changed is discarded, and so are the peaks
        of a visit whose epoch changed.
      - mixer and loop unit testbench cases ``single_carrier`` and ``retune``;
-       bench runs ``loop_drift`` and ``carrier_changes`` (fails on the epoch
-       rule, see Verification, Results)
+       bench runs ``loop_drift`` and ``carrier_changes``
    * - R15
      - A reset of one domain alone changes registers that the other, running
        domain samples as single-cycle paths. ``aresetn`` clears the register

@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
   WORK_HOME=$(ORFS_HOME) FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all synth floorplan place image equiv early check-floorplan check-floorplan-cases ci ci-targets lock bench unit clean
+.PHONY: FORCE all synth floorplan place image equiv early check-floorplan check-floorplan-cases ci ci-targets lock bench mutants unit clean
 
 all: place equiv early check-floorplan
 
@@ -102,6 +102,12 @@ lock:
 bench:
 	signoff run signoff/jet_nwl.toml -j $(THREADS) --only bench --out $(SIGNOFF_DIR)/bench
 
+# mutants run alone, on eight cores, in about eight minutes
+MUTANT_THREADS ?= 8
+
+mutants:
+	signoff run signoff/jet_nwl.toml -j $(MUTANT_THREADS) --only mutants --out $(SIGNOFF_DIR)/mutants
+
 # unit testbenches, one run each
 unit:
 	for list in $(UNIT_LISTS); do \
@@ -109,7 +115,7 @@ unit:
 	  $(SIMULATE) -f $$list --top $$(basename $$list .f)_tb --seed 1 || exit 1; \
 	done
 
-CI_TARGETS = lock place equiv early check-floorplan check-floorplan-cases
+CI_TARGETS = lock mutants place equiv early check-floorplan check-floorplan-cases
 
 ci: $(CI_TARGETS)
 

@@ -35,12 +35,16 @@ Targets
        targets
    * - ``make check-floorplan-cases``
      - the same check on two spoiled inputs, which it must fail
+   * - ``make image``
+     - a picture of the placed layout, ``build/flow/place/jet_nwl.png``
    * - ``make lock``
      - sign-off's lock, design and testbench checks
+   * - ``make mutants``
+     - sign-off's mutation check of the testbench, on eight cores
    * - ``make unit``
      - every unit testbench listed in ``tb/unit/*.f``
    * - ``make ci``
-     - what CI runs: ``lock``, ``place``, ``equiv``, ``early``,
+     - what CI runs: ``lock``, ``mutants``, ``place``, ``equiv``, ``early``,
        ``check-floorplan`` and ``check-floorplan-cases``
    * - ``make``
      - ``place``, ``equiv``, ``early`` and ``check-floorplan``

@@ -1,0 +1,99 @@
+Jet-NWL runs
+============
+
+Each layout row is one run of the flow from a clean checkout. Setup timing is
+at the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, and
+hold at the fast corner, both with ideal clocks and wires estimated by the
+placer. Overflow and the DRC count belong to global and detailed routing,
+which no run has reached yet. Areas are from the placed database.
+
+Layout runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - P1
+     - 1d40c5a
+     - placement
+     - -1.20
+     - -7.78
+     - not kept
+     - not run
+     - not run
+     - 63,461 cells, 55% of the core
+     - `P1, BIST read path <p1_bist_read_path.rst>`_
+   * - P2
+     - d553b48
+     - placement
+     - -0.759
+     - -64.93
+     - not kept
+     - not run
+     - not run
+     - 55% of the core
+     - `P2, exceptions lost at the scan swap <p2_scan_swap_exceptions.rst>`_
+   * - P3
+     - flow of 6726b64, RTL of d553b48
+     - placement
+     - -0.314
+     - -1.582
+     - not kept
+     - not run
+     - not run
+     - 55% of the core
+     - `P3 and P4, placement within budget <p4_placement.rst>`_
+   * - P4
+     - 883f4ca
+     - placement (CI, clean clone)
+     - -0.314
+     - -1.582
+     - +0.361
+     - not run
+     - not run
+     - 64,862 cells, 54.8% of 3.197 mm2
+     - `P3 and P4, placement within budget <p4_placement.rst>`_
+
+Synthesis and sign-off runs
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+     - Result
+     - Record
+   * - S1
+     - 883f4ca
+     - synthesis at 3, 4, 5 and 6 lanes
+     - 61,681, 64,862, 66,846 and 68,392 cells; four lanes chosen
+     - `S1, lane count <s1_lane_count.rst>`_
+   * - B1
+     - 883f4ca
+     - sign-off lock, design and bench (CI)
+     - design 14 of 14, bench 12 of 12, 30 s; ``block_cycles`` 8,233,
+       ``bin_latency`` 49
+     - `P3 and P4, placement within budget <p4_placement.rst>`_
+   * - E1
+     - 883f4ca
+     - sign-off early run on the placed DEF of P4 (CI)
+     - sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3
+     - `P3 and P4, placement within budget <p4_placement.rst>`_
+   * - M1
+     - 883f4ca
+     - sign-off mutation check, eight cores, 8.3 minutes
+     - fail: 20 of 30 caught over all modules (bar 26), 17 of 20 in control
+       logic (bar 14)
+     - `M1, mutants <m1_mutants.rst>`_

@@ -28,6 +28,7 @@ DROPS = 12
 CHANGED = 13
 BIST_ACCESS = 14
 END = 15
+TEST_MODE = 16
 
 AXI_OPS = (ARESETN, WRITE, READ, POLL, BLOCK_CYCLES, DROPS, CHANGED)
 
@@ -461,11 +462,17 @@ def synchronized_signal():
 
 def abort_signal():
     # pss positions in decimated samples, see the sss_abort run
-    positions = {7: 150, 5: 400, 6: 450}
+    positions = {7: 150, 5: 600, 6: 450, 0: 2000}
     cells = [Cell(BINS[c], *IDENTITIES[c], offset_hz=OFFSETS[c], start=pss_at(16 * p))
              for c, p in positions.items()]
-    for position, nid1, nid2 in ((800, 3, 2), (1000, 77, 0), (1200, 130, 1)):
-        cells.append(Cell(BINS[2], nid1, nid2, offset_hz=OFFSETS[2], start=pss_at(16 * position)))
+
+    # every bit of m0 and m1 is set in one of carrier 2's cells and clear in
+    # another; the third cell sits 3 kHz off the carrier's NCO, which turns its
+    # SSS against its PSS by about 77 degrees, so its SSS metric falls below 256
+    for position, nid1, nid2, offset, amplitude in ((800, 3, 2, 0, 150.0), (1000, 101, 0, 0, 150.0),
+                                                    (1200, 161, 1, 3000, 120.0)):
+        cells.append(Cell(BINS[2], nid1, nid2, offset_hz=OFFSETS[2] + offset,
+                          start=pss_at(16 * position), amplitude=amplitude))
     return Signal(cells + spare_cells({2: 16 * 1200, 12: 16 * 1500}))
 
 
@@ -686,6 +693,21 @@ def resets():
     # every carrier's epoch changes at its next configuration point
     for c in range(8):
         run.check_state(valid, first, c, 6, changed=before[c], mask=0xF0)
+
+    # aresetn again with test_mode high and scan_en low, where the
+    # synchronizers are transparent: the register file resets and then takes
+    # writes as in operation
+    fall = run.config_tick(valid, first, 7, 7) + CONFIG_GUARD + 20
+    run.at(fall - 4, TEST_MODE, 1)
+    run.at(fall, ARESETN, 0)
+    run.at(fall + 8, ARESETN, 1)
+    run.at(fall + 9, READ, PEAK_THRESHOLD, None, 0xFFFFFFFF)
+    run.write(PEAK_THRESHOLD, EVERY_VISIT, gap=1)
+    for c in range(8):
+        run.write(carrier_cfg(c), cfg_word(c), gap=1)
+    run.check(PEAK_THRESHOLD, gap=1)
+    run.check(carrier_cfg(7), gap=1)
+    run.then(400, TEST_MODE, 0)
     run.tick += ticks_for(3 * 1024)
     finish(run)
     return run
@@ -774,9 +796,9 @@ def loop_drift():
 
 
 def sss_abort():
-    # carrier 7 is armed and aresetn acts, carrier 5 is armed and disabled,
-    # carrier 6 is armed and retuned; carrier 2's three cells, one of each
-    # pss sequence, must all be identified after all of it
+    # carrier 7 is armed when aresetn acts, carrier 5 is disabled with a peak
+    # waiting, carrier 6 is armed and retuned; carrier 2's three cells, one of
+    # each pss sequence, must all be identified after all of it
     run = Run("sss_abort", 2)
     start = setup(run)
     valid = run.ticks(start + ticks_for(16 * 7000))
@@ -787,13 +809,29 @@ def sss_abort():
     for c in range(7):
         run.at(fall + 9 + c, WRITE, carrier_cfg(c), cfg_word(c), 0xF)
 
+    # loop shifts of zero, so the angle of carrier 2's tracked peak moves its
+    # NCO by a visible amount
+    run.at(fall + 16, WRITE, LOOP_GAINS, 0, 0xF)
+
     run.at(run.config_tick(valid, 0, 5, 10) + 4000, WRITE, carrier_cfg(5), cfg_word(5, enable=0), 0xF)
     run.at(run.config_tick(valid, 0, 6, 13) + 4000, WRITE, carrier_cfg(6),
            cfg_word(6, bin_index=4, offset_hz=0), 0xF)
 
+    # carrier 2 alone from block 85, so the mixer presents its samples back
+    # to back through its first capture; this also drops carrier 0's waiting
+    # peak, whose word puts carrier 2's third identity in entry 13 of the
+    # report FIFO
+    for c in (0, 1, 3, 4, 6):
+        run.at(run.config_tick(valid, 0, c, 84) + 4000, WRITE, carrier_cfg(c), cfg_word(c, enable=0), 0xF)
+
+    # carriers 3 and 4 again from block 89, so the second and third captures
+    # see other carriers' samples between carrier 2's
+    for c in (3, 4):
+        run.at(run.config_tick(valid, 0, c, 88) + 4000, WRITE, carrier_cfg(c), cfg_word(c), 0xF)
+
     run.tick = valid[16 * 6200]
     finish(run)
-    run.identities = {2: {3 * 3 + 2, 3 * 77 + 0, 3 * 130 + 1}, 5: set(), 6: set(), 7: set()}
+    run.identities = {2: {3 * 3 + 2, 3 * 101 + 0, 3 * 161 + 1}, 5: set(), 6: set(), 7: set()}
     return run
 
 

@@ -67,6 +67,7 @@ module jet_nwl_harness (
   localparam int OP_CHANGED = 13;
   localparam int OP_BIST_ACCESS = 14;
   localparam int OP_END = 15;
+  localparam int OP_TEST_MODE = 16;
 
   // bist_rdata shows a read requested at edge P from edge P + 5 on
   localparam int BIST_READ_EDGES = 5;
@@ -244,6 +245,8 @@ module jet_nwl_harness (
         rst_n = arg[0];
       OP_BIST:
         bist_en = arg[0];
+      OP_TEST_MODE:
+        test_mode = arg[0];
       OP_BIST_ACCESS: begin
         bist_sel = arg[23:20];
         bist_half = arg[19];

@@ -1,0 +1,31 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("spoiled")
+group = parser.add_mutually_exclusive_group(required=True)
+group.add_argument("--cut", type=int, metavar="N", help="tie the scan input of the Nth scan flip-flop low")
+group.add_argument("--swap", type=int, nargs=2, metavar=("N", "M"), help="exchange the scan inputs of two scan flip-flops")
+args = parser.parse_args()
+
+text = open(args.netlist).read()
+pins = list(re.finditer(r"\.SCD\(([^()]*)\)", text))
+picked = args.swap or [args.cut]
+if max(picked) >= len(pins):
+    sys.exit(f"the netlist has {len(pins)} scan inputs")
+
+nets = {index: pins[index].group(1) for index in picked}
+if args.cut is not None:
+    nets[args.cut] = "1'b0"
+else:
+    first, second = args.swap
+    nets[first], nets[second] = nets[second], nets[first]
+
+for index in sorted(picked, reverse=True):
+    match = pins[index]
+    print(f"SCD({match.group(1).strip()}) becomes SCD({nets[index].strip()})")
+    text = text[:match.start(1)] + nets[index] + text[match.end(1):]
+open(args.spoiled, "w").write(text)

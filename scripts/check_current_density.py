@@ -335,6 +335,10 @@ def main():
 
     worst = defaultdict(lambda: (0.0, 0.0, 0.0, ""))
     failures = 0
+    missing = [path for path in [args.def_file, args.tech_lef, *args.lef] if not Path(path).is_file()]
+    if missing:
+        print(f"FAIL current: missing input {missing[0]}")
+        return 1
     try:
         limits, cuts, vias = read_tech(args.tech_lef)
         macros = read_macro_pins(args.lef)

@@ -52,6 +52,7 @@ def main():
 
     for line in re.findall(r"^XCHECK (?:UNKNOWN|STALL) .*$", log, re.M):
         print(line)
+    stalls = len(re.findall(r"^XCHECK STALL ", log, re.M))
     done = re.search(r"^XCHECK DONE cycles (\d+) checked (\d+) unknown (\d+) bins (\d+) reports (\d+) writes (\d+) reads (\d+)$",
                      log, re.M)
     if not done:
@@ -63,7 +64,7 @@ def main():
         (unknown == 0, f"{unknown} unknown of {checked} output samples over {cycles} cycles"),
         (bins > 0, f"{bins} bins seen with their data"),
         (writes >= WRITES and reads >= READS, f"{writes} AXI writes and {reads} reads answered, {WRITES} and {READS} sent"),
-        ("XCHECK STALL" not in log, "no AXI transfer stalled"),
+        (stalls == 0, f"{stalls} AXI transfers stalled"),
     ]
     for passed, text in results:
         print(f"{'PASS' if passed else 'FAIL'} reset: {text}")

@@ -1,0 +1,116 @@
+CHECKS_DIR = build/checks
+CHECK_THREADS ?= 2
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SLOW_CELLS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+include tools/checks.mk
+
+# design under check, the placed netlist until the flow writes its final views
+SCAN_NETLIST ?= $(FLOW_BUILD)/place/jet_nwl.v
+CLOCK_DEF ?= $(FLOW_BUILD)/final/jet_nwl.def
+CLOCK_SPEF ?=
+CURRENT_DEF ?= $(FLOW_BUILD)/final/jet_nwl.def
+CURRENT_DIR ?= $(SIGNOFF_DIR)/full/ir
+UTILIZATION_DEF ?= $(FLOW_BUILD)/place/jet_nwl.def
+
+.PHONY: signoff signoff-own signoff-own-cases scan-shift scan-shift-cases reset-x reset-x-cases \
+  clock-skew clock-skew-cases current-density current-density-cases utilization
+
+# The sign-off command and the project's own scripts both run, and either one failing fails the target.
+signoff: $(FLOW_BUILD)/final/jet_nwl.gds
+	status=0; \
+	signoff run signoff/jet_nwl.toml -j 8 --out $(SIGNOFF_DIR)/full || status=1; \
+	$(MAKE) --no-print-directory signoff-own SCAN_NETLIST=$(FLOW_BUILD)/final/jet_nwl.v || status=1; \
+	exit $$status
+
+signoff-own:
+	status=0; \
+	for check in scan-shift reset-x clock-skew current-density utilization; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff-own: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-own-cases: scan-shift-cases reset-x-cases clock-skew-cases current-density-cases
+
+# scan shift through every chain of the netlist
+SCAN_SHIFT = python3 scripts/scan_shift.py --liberty $(SLOW_CELLS) \
+  $(foreach lib,$(ADDITIONAL_SLOW_LIBS),--macro-liberty $(lib)) --simulator "$(SIMULATE_CHECK)"
+
+scan-shift:
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan
+
+scan-shift-cases:
+	mkdir -p $(CHECKS_DIR)/cases
+	python3 tests/cases/checks/spoil_scan.py $(SCAN_NETLIST) $(CHECKS_DIR)/cases/scan_cut.v --cut 5000
+	if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/cases/scan_cut.v --out $(CHECKS_DIR)/cases/scan_cut > $(CHECKS_DIR)/cases/scan_cut.log; then \
+	  echo "scan shift passed a cut chain"; exit 1; fi
+	grep "^FAIL scan: chain" $(CHECKS_DIR)/cases/scan_cut.log
+	grep "^FAIL scan: .* flip-flops on the chains" $(CHECKS_DIR)/cases/scan_cut.log
+	python3 tests/cases/checks/spoil_scan.py $(SCAN_NETLIST) $(CHECKS_DIR)/cases/scan_swap.v --swap 2000 9000
+	if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/cases/scan_swap.v --out $(CHECKS_DIR)/cases/scan_swap > $(CHECKS_DIR)/cases/scan_swap.log; then \
+	  echo "scan shift passed two swapped scan inputs"; exit 1; fi
+	grep "^FAIL scan: chain" $(CHECKS_DIR)/cases/scan_swap.log
+
+# four-state reset of the RTL
+RESET_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v)
+RESET_X = python3 scripts/reset_x.py --define FUNCTIONAL $(foreach model,$(RESET_MODELS),--model $(model)) \
+  --simulator "$(SIMULATE_CHECK)"
+
+reset-x:
+	$(RESET_X) --rtl $(RTL_FILES) --out $(CHECKS_DIR)/reset
+
+reset-x-cases:
+	rm -rf $(CHECKS_DIR)/cases/rtl
+	mkdir -p $(CHECKS_DIR)/cases/rtl
+	cp $(RTL_FILES) $(CHECKS_DIR)/cases/rtl/
+	sed -f tests/cases/checks/axi_no_reset.sed rtl/nwl_axi_regs.sv > $(CHECKS_DIR)/cases/rtl/nwl_axi_regs.sv
+	! cmp -s rtl/nwl_axi_regs.sv $(CHECKS_DIR)/cases/rtl/nwl_axi_regs.sv
+	if $(RESET_X) --rtl $(addprefix $(CHECKS_DIR)/cases/rtl/,$(notdir $(RTL_FILES))) --out $(CHECKS_DIR)/cases/reset \
+	  > $(CHECKS_DIR)/cases/reset.log; then echo "reset check passed a register without reset"; exit 1; fi
+	grep "^XCHECK UNKNOWN .* s_axi_awready" $(CHECKS_DIR)/cases/reset.log
+	grep "^FAIL reset: [1-9][0-9]* unknown" $(CHECKS_DIR)/cases/reset.log
+
+# clock skew and insertion delay at the port registers, slow corner
+CLOCK_SKEW = CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS)" CHECK_LIBS="$(SLOW_CELLS) $(ADDITIONAL_SLOW_LIBS)" CHECK_SDC=$(FUNC_SDC) \
+  CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_SPEF=$(CLOCK_SPEF) CHECK_SKEW_LIMIT=0.6 CHECK_INSERTION_LIMIT=2.7 CHECK_MAX_FANOUT=8 \
+  openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit scripts/port_clock_skew.tcl
+
+clock-skew:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DEF=$(CLOCK_DEF) $(CLOCK_SKEW) > $(CHECKS_DIR)/clock.log 2>&1 || { grep -v "^\[" $(CHECKS_DIR)/clock.log; exit 1; }
+	grep "^PASS\|^clock:" $(CHECKS_DIR)/clock.log
+
+# The placed design has no clock tree yet, so the check must refuse to measure it.
+clock-skew-cases:
+	mkdir -p $(CHECKS_DIR)/cases
+	if CHECK_DEF=$(FLOW_BUILD)/place/jet_nwl.def $(CLOCK_SKEW) > $(CHECKS_DIR)/cases/clock_no_tree.log 2>&1; then \
+	  echo "clock check passed a design without a clock tree"; exit 1; fi
+	grep "^FAIL clock: clk: port drives [0-9]* pins" $(CHECKS_DIR)/cases/clock_no_tree.log
+	grep "^clock: clk has no clock tree" $(CHECKS_DIR)/cases/clock_no_tree.log
+
+# DC current density of the supply grid, from the sign-off run's currents
+CURRENT_DENSITY = python3 scripts/check_current_density.py --tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+current-density:
+	$(CURRENT_DENSITY) --def $(CURRENT_DEF) --currents $(CURRENT_DIR) --net VDD --net VSS
+
+current-density-cases:
+	$(CURRENT_DENSITY) --def tests/cases/checks/grid.def --currents tests/cases/checks/current_good --net VDD
+	mkdir -p $(CHECKS_DIR)/cases
+	for case in over garbled missing; do \
+	  if $(CURRENT_DENSITY) --def tests/cases/checks/grid.def --currents tests/cases/checks/current_$$case --net VDD \
+	    > $(CHECKS_DIR)/cases/current_$$case.log; then echo "current check passed the $$case case"; exit 1; fi; \
+	done
+	grep "^FAIL current: Metal1 worst 113.6%" $(CHECKS_DIR)/cases/current_over.log
+	grep "^FAIL current: Via2 worst 112.5%" $(CHECKS_DIR)/cases/current_over.log
+	grep "^FAIL current: .*:15: .* is not read" $(CHECKS_DIR)/cases/current_garbled.log
+	grep "^FAIL current: missing .*current_missing/VDD.current.csv" $(CHECKS_DIR)/cases/current_missing.log
+
+# utilization at the floorplan, with the rest of the floorplan check
+utilization:
+	$(CHECK_FLOORPLAN) --def $(UTILIZATION_DEF) --config flow/config.mk

@@ -124,3 +124,5 @@ ci-targets:
 
 clean:
 	rm -rf $(FLOW_BUILD) $(SIGNOFF_DIR)
+
+include scripts/checks.mk

@@ -150,15 +150,16 @@ wires from placement with the platform's layer values.
 The port registers are the flip-flops that an input reaches at a data pin, or
 whose output reaches an output, through combinational arcs of the Liberty
 alone. The clocks, the resets and the mode pins (``test_mode``, ``scan_en``)
-are left out, since no port budget applies to them. Each port register's
-clock pin is traced back to its clock port, and the arrival of the rising
-edge there is read without the 5% derates of the constraints, so that the
-figures belong to the tree. The insertion delay is the latest arrival, timed
-from the clock source, so it includes the driving cell that the constraints
-put ahead of the clock pin (0.15 to 0.17 ns on the trees measured). For each clock the script reports the
-latest and earliest arrival and fails on a skew over 0.6 ns or an insertion
-delay over 2.7 ns (the requirements, Targets). The sign-off command's ``clocks`` check
-holds the same registers to their mean arrival, which is a different limit.
+are left out, since no port budget applies to them. Each port register's clock
+pin is traced back to its clock port, and the arrival of the rising edge there
+is read without the 5% derates of the constraints, so that the figures belong
+to the tree. The insertion delay is the latest arrival, timed from the clock
+source, so it includes the driving cell that the constraints put ahead of the
+clock pin (0.15 to 0.17 ns on the trees measured). For each clock the script
+reports the latest and earliest arrival and fails on a skew over 0.6 ns or an
+insertion delay over 2.7 ns (the requirements, Targets). The sign-off command's
+``clocks`` check holds the same registers to their mean arrival, which is a
+different limit.
 
 A layout without a tree would give small, meaningless arrivals, so the check
 first requires that each clock port drive at most eight pins and that every

@@ -14,6 +14,7 @@ CLOCK_SPEF ?=
 CURRENT_DEF ?= $(FLOW_BUILD)/final/jet_nwl.def
 CURRENT_DIR ?= $(SIGNOFF_DIR)/full/ir
 UTILIZATION_DEF ?= $(FLOW_BUILD)/place/jet_nwl.def
+NO_TREE_DEF ?= $(FLOW_BUILD)/place/jet_nwl.def
 
 .PHONY: signoff signoff-own signoff-own-cases scan-shift scan-shift-cases reset-x reset-x-cases \
   clock-skew clock-skew-cases current-density current-density-cases utilization
@@ -88,7 +89,7 @@ clock-skew:
 # The placed design has no clock tree yet, so the check must refuse to measure it.
 clock-skew-cases:
 	mkdir -p $(CHECKS_DIR)/cases
-	if CHECK_DEF=$(FLOW_BUILD)/place/jet_nwl.def $(CLOCK_SKEW) > $(CHECKS_DIR)/cases/clock_no_tree.log 2>&1; then \
+	if CHECK_DEF=$(NO_TREE_DEF) $(CLOCK_SKEW) > $(CHECKS_DIR)/cases/clock_no_tree.log 2>&1; then \
 	  echo "clock check passed a design without a clock tree"; exit 1; fi
 	grep "^FAIL clock: clk: port drives [0-9]* pins" $(CHECKS_DIR)/cases/clock_no_tree.log
 	grep "^clock: clk has no clock tree" $(CHECKS_DIR)/cases/clock_no_tree.log

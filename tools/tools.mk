@@ -6,6 +6,7 @@ SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 
 # layout
 PNR_EXE = $(shell command -v laypnr)
+include tools/layout.mk
 
 # simulation
 SIMULATE = poppy sim

@@ -45,12 +45,12 @@ frame position *n* modulo 153,600 of the run's capture. A sample presented
 while ``in_capture_en`` is low is lost, as it is for the front end, and
 between samples ``in_i`` and ``in_q`` carry a pattern that must be ignored.
 
-Each run is a list of events at stated cycles: enable changes, resets, BIST
-entry and exit and BIST requests, modem modes, register writes and checked
-reads, and the start and end of a checked segment. Register accesses run in
-order, each when the one before has ended, and an access that starts more
-than 300 cycles after its stated cycle fails the run, because the model's
-timing of that access would no longer hold.
+Each run is a list of events at stated cycles: enable changes, resets,
+``test_mode`` changes, BIST entry and exit and BIST requests, modem modes,
+register writes and checked reads, and the start and end of a checked
+segment. Register accesses run in order, each when the one before has ended,
+and an access that starts more than 300 cycles after its stated cycle fails
+the run, because the model's timing of that access would no longer hold.
 
 Captures
 ~~~~~~~~
@@ -77,7 +77,8 @@ the harness computes the noise with the same hash.
    * - 1, synchronized
      - one cell in each odd bin, all with the same frame timing
    * - 2, aborts
-     - the cells of the SSS abort run at the positions given there
+     - the cells of the SSS abort run at the positions given there, the third
+       of carrier 2 placed 3 kHz off its carrier's NCO
    * - 3, staggered alone
      - the eight cells of capture 0 and no others
 
@@ -175,11 +176,13 @@ and the report path is checked through drops, resets and BIST.
        are on the port
      - R1, R2
    * - ``resets``
-     - 136,000
+     - 141,000
      - ``rst_n`` alone in mid-visit, with a sample and a report transfer on
        the first edge after the core leaves reset; ``STATUS`` in reset and
        the register file kept; ``aresetn`` alone, with a read in the first
-       cycle after it; every carrier's epoch changed after ``aresetn``
+       cycle after it; every carrier's epoch changed after ``aresetn``;
+       ``aresetn`` again with ``test_mode`` high and ``scan_en`` low, where
+       the synchronizers are transparent
      - R15
    * - ``report_backpressure``
      - 99,000
@@ -210,9 +213,11 @@ and the report path is checked through drops, resets and BIST.
      - R3
    * - ``sss_abort``
      - 910,000
-     - carrier 7 armed when ``aresetn`` acts, carrier 5 armed and disabled,
-       carrier 6 armed and retuned; the three cells of carrier 2 (one of each
-       PSS sequence) identified afterwards, and no SSS report for 5, 6 or 7
+     - carrier 7 armed when ``aresetn`` acts, carrier 5 disabled with a peak
+       waiting, carrier 6 armed and retuned; the three cells of carrier 2 (one
+       of each PSS sequence) identified afterwards, and no SSS report for 5, 6
+       or 7; loop shifts of zero, and carrier 2 alone from block 85 to block
+       89 (see Mutants)
      - R5, R13
    * - ``frame_sync``
      - 5,779,000
@@ -233,10 +238,10 @@ and the report path is checked through drops, resets and BIST.
 Results
 -------
 
-The table gives the runs on the RTL with the unit models as they stand, in
-Verilator on one core of the build machine. Under the sign-off command the
-eight sign-off runs took 22.4 s of simulation together, against a budget of
-40 s.
+The table gives the runs on the RTL with the unit models as they stand. The
+seconds of the eight sign-off runs are those of the sign-off command, 25.3 s
+together against a budget of 40 s. The other three were run alone in
+Verilator on one core of the build machine.
 
 .. list-table::
    :header-rows: 1
@@ -248,48 +253,50 @@ eight sign-off runs took 22.4 s of simulation together, against a budget of
      - Figures and misses
    * - ``workload``
      - pass
-     - 1.3
+     - 1.6
      - ``block_cycles`` 8,233, ``bin_latency`` 49
    * - ``capture_drops``
      - pass
-     - 1.0
+     - 1.1
      - ``bin_latency`` 49 through every drop
    * - ``resets``
      - pass
-     - 2.4
+     - 2.0
      - every carrier starts a new epoch after ``aresetn``, with its
-       configuration written back before its configuration point
+       configuration written back before its configuration point, and the
+       register file resets and takes writes with ``test_mode`` high
    * - ``report_backpressure``
      - pass
-     - 1.5
+     - 1.3
      - 63 words received in order, 8 dropped, ``REPORT_DROPS`` 8
    * - ``carrier_changes``
      - pass
-     - 2.5
+     - 2.1
      - two writes of one value to ``CARRIER_CFG``\ 4 start exactly one epoch
    * - ``loop_drift``
      - pass
-     - 2.9
+     - 1.9
      -
    * - ``bist``
      - pass
-     - 2.7
+     - 2.6
      - 72 BIST reads checked
    * - ``sss_abort``
      - pass
-     - 17
-     - all three cells of carrier 2 identified
+     - 12.8
+     - all three cells of carrier 2 identified, the third with SSS metric
+       199; ``PEAK_DROPS`` 1
    * - ``frame_sync``
      - pass
-     - 104
+     - 86
      - all eight identities, the last 8.0 half-frames after the first PSS
    * - ``frame_staggered``
      - pass
-     - 108
+     - 85
      - all eight identities, the last 8.1 half-frames after the first PSS
    * - ``lanes3``
      - pass
-     - 1.5
+     - 1.1
      - ``block_cycles`` 8,474
 
 ``resets`` and ``carrier_changes`` first failed because the register file
@@ -325,7 +332,125 @@ and carrier 7 is identified at its first turn. With the same rule the
      - 7
      - 8
 
-Not run here: the bench on synthesized or routed netlists.
+Not run here: the bench on synthesized or routed netlists. No sign-off run
+reaches a change of lock, which takes three hits of one cell over two
+half-frames, so kind 3 words are checked only in ``frame_sync`` and
+``frame_staggered``, and neither has a drop of the capture enable.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and a run that fails or hangs catches a mutant. The first check
+on this bench caught 20 and 17, and the stimulus below was added for the
+survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Needed
+     - First check
+     - Now
+   * - all modules
+     - 26 of 30
+     - 20 of 30
+     - 27 of 30
+   * - control logic
+     - 14 of 20
+     - 17 of 20
+     - 17 of 20
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Mutant
+     - Stimulus
+     - Seen at the ports
+   * - ``nwl_reset_sync.sv`` line 28, the AXI register reset held in test
+       mode
+     - ``resets``: ``aresetn`` pulsed with ``test_mode`` high and ``scan_en``
+       low, then the configuration written back and read
+     - ``PEAK_THRESHOLD`` keeps its reset value
+   * - ``nwl_sss_index.sv`` line 10, bit 2 of m0 stuck at 0
+     - ``sss_abort``: carrier 2's cells have N_ID1 3, 101 and 161, whose m0
+       (3, 14, 21) and m1 (4, 18, 27) set and clear every bit
+     - kind 2 words, ``CARRIER_CELL``\ 2
+   * - ``nwl_sss_coeff.sv`` line 11, bit 12 of the imaginary part stuck at 0;
+       ``nwl_sss_twiddle.sv`` line 10, bit 5 of the imaginary part stuck at 1
+     - ``sss_abort``: carrier 2's third cell is 3 kHz off the NCO, which turns
+       its SSS against its PSS by about 77 degrees, so its SSS metric is 199
+       and moves with any error of the tables
+     - metric of the third kind 2 word
+   * - ``nwl_cordic_angle.sv`` line 77, bit 11 of ``y - x_shift`` stuck at 1
+     - ``sss_abort``: ``LOOP_GAINS`` 0 from the first ``aresetn``, so the
+       change of angle of carrier 2's tracked PSS over a half-frame moves its
+       NCO unscaled
+     - later kind 1 and kind 2 words of carrier 2
+   * - ``nwl_sss.sv`` line 513, capture writes without their sample, busy and
+       complete terms
+     - ``sss_abort``: carrier 2 alone from block 85 to block 89, so the mixer
+       presents its samples back to back through its first capture
+     - the first kind 2 word
+   * - ``nwl_report.sv`` line 75, an SSS word not written to FIFO entry 13
+     - ``sss_abort``: a cell on carrier 0 adds one kind 1 word, so carrier 2's
+       third identity is the fourteenth word since reset
+     - the third kind 2 word
+
+Carrier 2 alone through all three captures hid a mutant of the same capture
+writes (``nwl_sss.sv`` line 515) that the first check had caught, so carriers
+3 and 4 are enabled again before the second capture.
+
+Six mutants survive. Four change no output, and two need runs that the bench
+cannot spend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Mutant
+     - Draw
+     - Reason
+   * - ``nwl_fft16.sv`` line 74, bit 0 of the operand of
+       ``shifted > 18'sd32767`` inverted
+     - all
+     - No effect. The compare holds exactly when ``shifted`` is at least
+       32,768, an even number, and inverting bit 0 never moves a value across
+       it.
+   * - ``nwl_corr_metric.sv`` line 181, ``s2_square_i[31]`` stuck at 0
+     - all
+     - No effect. The square of a 16-bit two's complement value is at most
+       2\ :sup:`30`, so bit 31 is never set.
+   * - ``nwl_sss.sv`` line 340, bit 11 of ``work_rel[1]`` stuck at 1 in
+       ``served_match``
+     - all
+     - It can change which of a carrier's two waiting peaks is served next
+       only where the unit compares them with the position that it served
+       last. That comparison first counts at the release of the carrier's
+       first capture, 4,800 decimated samples after its first peak, and the
+       other choice shows at the release of the capture chosen, at least
+       7,600 decimated samples after the first peak and only for a particular
+       layout of cells on two carriers. ``sss_abort`` ends at decimated sample
+       6,200.
+   * - ``nwl_fft16.sv`` line 92, ``quad_written`` set in every cycle
+     - control
+     - No effect from reset. ``br_pos`` is reset to zero and otherwise holds
+       the quad of the last branch group, which that group's valid has
+       already marked. The early mark of quad 0 is overtaken by group 0 of
+       hop 0, which writes the quad at the edge that starts the transform.
+   * - ``nwl_sss_detect.sv`` line 371, ``issuing`` kept high in ``CORRELATE``
+     - control
+     - No effect at the ports. Up to three more terms of m = 30 are issued
+       after the last term of each parity. They reach the accumulator after
+       that parity's result is taken and are cleared by the next first term,
+       and their reads of ``u_sss`` reach no output. No capture write waits
+       behind them, because a capture is complete while its detector runs.
+   * - ``nwl_loop.sv`` line 681, ``loop_rpt_valid`` loaded in frozen cycles
+     - control
+     - It repeats or loses a kind 3 word only when the capture enable falls
+       in the cycle of the loop's commit or in the cycle after it. No
+       sign-off run has a kind 3 word (see Results).
 
 Running
 -------

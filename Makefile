@@ -7,6 +7,10 @@ include flow/config.mk
 SYNTH_DIR = $(FLOW_BUILD)/synth
 RTL_COPY = $(SYNTH_DIR)/sources
 PLACE_DIR = $(FLOW_BUILD)/place
+CTS_DIR = $(FLOW_BUILD)/cts
+GRT_DIR = $(FLOW_BUILD)/grt
+ROUTE_DIR = $(FLOW_BUILD)/route
+FINAL_DIR = $(FLOW_BUILD)/final
 EQUIV_DIR = $(abspath $(shell realpath -m build))/flow/equiv
 ORFS_HOME = $(FLOW_BUILD)/orfs
 ORFS_RESULTS = $(ORFS_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
@@ -15,7 +19,16 @@ SIGNOFF_DIR = build/signoff
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC = constraints/jet_nwl_func.sdc
 SHIFT_SDC = constraints/jet_nwl_shift.sdc
-FLOW_SCRIPTS = $(wildcard flow/*.tcl flow/*.mk flow/*.py)
+FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.py flow/tracks.tcl flow/grt_layers.tcl flow/scan_swap.tcl flow/pdn.tcl \
+  flow/check_grid.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_report.tcl flow/timing_report.tcl
+CTS_SCRIPTS = flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/netlist_walk.tcl flow/clock_report.tcl \
+  flow/timing_report.tcl flow/sram_hold_report.tcl tools/layout.mk
+GRT_SCRIPTS = flow/route.mk flow/grt_layers.tcl flow/grt_report.tcl flow/netlist_walk.tcl flow/clock_report.tcl \
+  flow/timing_report.tcl flow/sram_hold_report.tcl
+ROUTE_SCRIPTS = flow/route.mk flow/fill.tcl flow/route_report.tcl
+FINAL_SCRIPTS = flow/final_report.tcl flow/netlist_walk.tcl flow/clock_report.tcl flow/timing_report.tcl \
+  flow/sram_hold_report.tcl
 CELL_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 UNIT_LISTS = $(wildcard tb/unit/*.f)
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --netlist $(SYNTH_DIR)/jet_nwl.v $(foreach lef,$(CELL_LEFS),--lef $(lef))
@@ -26,7 +39,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
   WORK_HOME=$(ORFS_HOME) FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all synth floorplan place image equiv early check-floorplan check-floorplan-cases ci ci-targets lock bench mutants unit clean
+.PHONY: FORCE all synth floorplan place cts grt route final image final-image equiv early check-floorplan \
+  check-floorplan-cases ci ci-targets lock bench mutants unit clean
 
 all: place equiv early check-floorplan
 
@@ -51,7 +65,7 @@ $(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_DIR)/jet_nwl.v flow/floorplan.py flow/c
 	mkdir -p $(FLOORPLAN_DIR)
 	python3 flow/floorplan.py --netlist $< --out $(FLOORPLAN_DIR) $(foreach lef,$(CELL_LEFS),--lef $(lef))
 
-$(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(FLOW_SCRIPTS) $(FUNC_SDC)
+$(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(FLOORPLAN_SCRIPTS) $(FUNC_SDC)
 	rm -rf $(ORFS_HOME)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_DIR)/jet_nwl.v $(ORFS_RESULTS)/1_2_yosys.v
@@ -61,10 +75,49 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(FLOW_SCRIPTS)
 # placement, scan stitching and the placed reports
 place: $(PLACE_DIR)/jet_nwl.def
 
-$(PLACE_DIR)/jet_nwl.def: $(ORFS_RESULTS)/2_floorplan.odb
+$(PLACE_DIR)/jet_nwl.def: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	rm -rf $(PLACE_DIR)
-	$(ORFS) place
+	$(ORFS) do-place
 	cat $(PLACE_DIR)/wns.rpt $(PLACE_DIR)/tns.rpt $(PLACE_DIR)/area.rpt
+
+# Each later stage starts from the database of the one before and writes its own database, its DEF and
+# its reports, so a changed stage is run again from there.
+
+# clock tree, SRAM clock lead, timing repair on the built tree
+cts: $(CTS_DIR)/jet_nwl.def
+
+$(CTS_DIR)/jet_nwl.def: $(PLACE_DIR)/jet_nwl.def $(CTS_SCRIPTS)
+	rm -rf $(CTS_DIR)
+	$(ORFS) do-cts
+	cat $(CTS_DIR)/sram_clock.rpt $(CTS_DIR)/wns.rpt $(CTS_DIR)/tns.rpt $(CTS_DIR)/hold.rpt
+	cat $(CTS_DIR)/sram_clock.rpt $(CTS_DIR)/sram_hold_summary.rpt > runs/sram_hold_cts.rpt
+
+# global route, repair on its wires, antennas
+grt: $(GRT_DIR)/jet_nwl.def
+
+$(GRT_DIR)/jet_nwl.def: $(CTS_DIR)/jet_nwl.def $(GRT_SCRIPTS)
+	rm -rf $(GRT_DIR)
+	$(ORFS) do-5_1_grt
+	cat $(GRT_DIR)/wns.rpt $(GRT_DIR)/tns.rpt $(GRT_DIR)/hold.rpt $(GRT_DIR)/area.rpt
+
+# fill and detailed route
+route: $(ROUTE_DIR)/jet_nwl.def
+
+$(ROUTE_DIR)/jet_nwl.def: $(GRT_DIR)/jet_nwl.def $(ROUTE_SCRIPTS)
+	rm -rf $(ROUTE_DIR)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and GDS, with timing on extracted wires
+final: $(FINAL_DIR)/jet_nwl.gds
+
+$(FINAL_DIR)/jet_nwl.gds: $(ROUTE_DIR)/jet_nwl.def $(FINAL_SCRIPTS)
+	rm -rf $(FINAL_DIR)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/jet_nwl.def
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/jet_nwl.v
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/jet_nwl.gds
+	cat $(FINAL_DIR)/wns.rpt $(FINAL_DIR)/tns.rpt $(FINAL_DIR)/hold.rpt $(FINAL_DIR)/area.rpt
 
 # checks of the placed design
 early: $(PLACE_DIR)/jet_nwl.def
@@ -90,9 +143,11 @@ IMAGE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)
 
 image: $(PLACE_DIR)/jet_nwl.png
 
-$(PLACE_DIR)/jet_nwl.png: $(PLACE_DIR)/jet_nwl.def flow/layout_image.tcl
+final-image: $(FINAL_DIR)/jet_nwl.png
+
+%/jet_nwl.png: %/jet_nwl.def flow/layout_image.tcl
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/layout_image.tcl > $(PLACE_DIR)/image.log 2>&1 || (tail -5 $(PLACE_DIR)/image.log; exit 1)
+	  openroad -no_splash -exit flow/layout_image.tcl > $(@D)/image.log 2>&1 || (tail -5 $(@D)/image.log; exit 1)
 	test -s $@
 
 # sign-off checks of the sources

@@ -1,4 +1,4 @@
-FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+export FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 export FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
@@ -27,6 +27,7 @@ export FLOORPLAN_ASPECT = 2
 export FLOORPLAN_MARGIN = 10
 export FLOORPLAN_EAST_STRIP = 150
 export FLOORPLAN_BUFFER_GAP = 60
+export FLOORPLAN_GAP_DENSITY = 30
 export FLOORPLAN_OPENING = 200
 export FLOORPLAN_PIN_PITCH = 4
 export MACRO_HALO = 10
@@ -36,6 +37,11 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
+export GRT_ADJUST_METAL2 = 0.65
+export GRT_ADJUST_METAL3 = 0.5
+export GRT_ADJUST_UPPER = 0.15
 
 # power grid
 export PDN_TOP_WIDTH = 8.0
@@ -58,6 +64,10 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.70
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export PLACE_REPORT_DIR = $(FLOW_BUILD)/place
+
+# clock tree, routing and the final views
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

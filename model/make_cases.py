@@ -466,9 +466,9 @@ def abort_signal():
     cells = [Cell(BINS[c], *IDENTITIES[c], offset_hz=OFFSETS[c], start=pss_at(16 * p))
              for c, p in positions.items()]
 
-    # every bit of m0 and m1 is set in one of carrier 2's cells and clear in
-    # another; the third cell sits 3 kHz off the carrier's NCO, which turns its
-    # SSS against its PSS by about 77 degrees, so its SSS metric falls below 256
+    # between them carrier 2's cells set and clear every bit of m0 and m1,
+    # and the third sits 3 kHz off the carrier's nco, which turns its sss
+    # against its pss by about 77 degrees and keeps its sss metric below 256
     for position, nid1, nid2, offset, amplitude in ((800, 3, 2, 0, 150.0), (1000, 101, 0, 0, 150.0),
                                                     (1200, 161, 1, 3000, 120.0)):
         cells.append(Cell(BINS[2], nid1, nid2, offset_hz=OFFSETS[2] + offset,
@@ -695,8 +695,8 @@ def resets():
         run.check_state(valid, first, c, 6, changed=before[c], mask=0xF0)
 
     # aresetn again with test_mode high and scan_en low, where the
-    # synchronizers are transparent: the register file resets and then takes
-    # writes as in operation
+    # synchronizers are transparent, and the register file must reset and
+    # then take writes as in operation
     fall = run.config_tick(valid, first, 7, 7) + CONFIG_GUARD + 20
     run.at(fall - 4, TEST_MODE, 1)
     run.at(fall, ARESETN, 0)
@@ -810,7 +810,7 @@ def sss_abort():
         run.at(fall + 9 + c, WRITE, carrier_cfg(c), cfg_word(c), 0xF)
 
     # loop shifts of zero, so the angle of carrier 2's tracked peak moves its
-    # NCO by a visible amount
+    # nco by a visible amount
     run.at(fall + 16, WRITE, LOOP_GAINS, 0, 0xF)
 
     run.at(run.config_tick(valid, 0, 5, 10) + 4000, WRITE, carrier_cfg(5), cfg_word(5, enable=0), 0xF)
@@ -818,9 +818,8 @@ def sss_abort():
            cfg_word(6, bin_index=4, offset_hz=0), 0xF)
 
     # carrier 2 alone from block 85, so the mixer presents its samples back
-    # to back through its first capture; this also drops carrier 0's waiting
-    # peak, whose word puts carrier 2's third identity in entry 13 of the
-    # report FIFO
+    # to back through its first capture, and carrier 0's waiting peak is
+    # dropped (its word puts carrier 2's third identity in report fifo entry 13)
     for c in (0, 1, 3, 4, 6):
         run.at(run.config_tick(valid, 0, c, 84) + 4000, WRITE, carrier_cfg(c), cfg_word(c, enable=0), 0xF)
 

@@ -60,7 +60,7 @@ def bits_literal(bits):
     value = 0
     for i, bit in enumerate(bits):
         value |= int(bit) << i
-    return f"32'h{value:08X}"
+    return f"31'h{value:08X}"
 
 
 def sequence_module():
@@ -72,10 +72,9 @@ def sequence_module():
              "  output logic       c_negative,",
              "  output logic       z_negative",
              ");", "",
-             "  // index 31 is never used; its zero keeps the tables free of unknowns",
-             f"  localparam logic [31:0] S_BITS = {bits_literal(S_BITS)};",
-             f"  localparam logic [31:0] C_BITS = {bits_literal(C_BITS)};",
-             f"  localparam logic [31:0] Z_BITS = {bits_literal(Z_BITS)};", "",
+             f"  localparam logic [30:0] S_BITS = {bits_literal(S_BITS)};",
+             f"  localparam logic [30:0] C_BITS = {bits_literal(C_BITS)};",
+             f"  localparam logic [30:0] Z_BITS = {bits_literal(Z_BITS)};", "",
              "  assign s_negative = S_BITS[s_index];",
              "  assign c_negative = C_BITS[c_index];",
              "  assign z_negative = Z_BITS[z_index];", "", "endmodule"]

@@ -9,10 +9,9 @@ module nwl_sss_sequence (
   output logic       z_negative
 );
 
-  // index 31 is never used; its zero keeps the tables free of unknowns
-  localparam logic [31:0] S_BITS = 32'h5763E690;
-  localparam logic [31:0] C_BITS = 32'h4B3E3750;
-  localparam logic [31:0] Z_BITS = 32'h6A45F670;
+  localparam logic [30:0] S_BITS = 31'h5763E690;
+  localparam logic [30:0] C_BITS = 31'h4B3E3750;
+  localparam logic [30:0] Z_BITS = 31'h6A45F670;
 
   assign s_negative = S_BITS[s_index];
   assign c_negative = C_BITS[c_index];

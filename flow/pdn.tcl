@@ -18,11 +18,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TOP_WIDTH) -spacing
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_rows 1 -max_columns 2
 
 # The Metal5 straps run the same way as the rails, so they form a grid of their own and only tie the
-# TopMetal1 straps together. Each is centred on a rail of its own net (VDD on odd rows), so that no
-# stack of the other net meets it. Offsets here place a strap's centre.
+# TopMetal1 straps together. Each lies midway between two rails, 0.67 um clear of the stacks of both
+# nets. A strap centred on a rail put its TopVia1 array over that rail's stack, and the overlapping
+# cuts broke TV1.a. Offsets here place a strap's centre.
 define_pdn_grid -name straps -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid straps -layer Metal5 -nets VDD -width 2.0 -pitch 45.36 -offset 3.78
-add_pdn_stripe -grid straps -layer Metal5 -nets VSS -width 2.0 -pitch 45.36 -offset 30.24
+add_pdn_stripe -grid straps -layer Metal5 -nets VDD -width 2.0 -pitch 45.36 -offset 5.67
+add_pdn_stripe -grid straps -layer Metal5 -nets VSS -width 2.0 -pitch 45.36 -offset 32.13
 add_pdn_stripe -grid straps -layer TopMetal1 -width $::env(PDN_TOP_WIDTH) -spacing $::env(PDN_TOP_SPACING) \
   -pitch $::env(PDN_TOP_PITCH) -offset $::env(PDN_TOP_OFFSET)
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}

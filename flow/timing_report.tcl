@@ -38,5 +38,6 @@ report_checks -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_pa
 
 report_wns -digits 3 > $out/wns.rpt
 report_tns -digits 3 > $out/tns.rpt
+report_worst_slack -max -digits 3 > $out/setup.rpt
 report_worst_slack -min -digits 3 > $out/hold.rpt
 report_design_area > $out/area.rpt

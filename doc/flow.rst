@@ -5,8 +5,8 @@ The block is built by ``make`` from the committed sources, the kit under
 ``$PDK_ROOT/ihp-sg13g2`` and the installed tools. Synthesis writes a netlist
 at the slow corner, a floorplan generator derives the outline, macro places
 and pins from that netlist, and OpenROAD-flow-scripts then builds the
-floorplan, scan, power grid and placement, with the project's own scripts as
-hooks. Every stage writes its results under ``build/flow/``, which is never
+floorplan, scan, power grid, placement, clock tree, routing and the final
+views, with the project's own scripts as hooks. Every stage writes its results under ``build/flow/``, which is never
 committed. The tool that runs each step, and its version, is listed in the
 tool notes (Jet-NWL tools, Steps).
 
@@ -26,6 +26,18 @@ Targets
    * - ``make place``
      - scan stitching, placement, the placed DEF ``build/flow/place/jet_nwl.def``
        and the placed timing reports
+   * - ``make cts``
+     - the clock tree with the SRAM clock lead, timing repair on the built
+       tree, ``build/flow/cts/jet_nwl.def`` and the clock and hold reports;
+       the SRAM hold summary is copied to ``runs/sram_hold_cts.rpt``
+   * - ``make grt``
+     - global routing, repair on its wires and antenna diodes,
+       ``build/flow/grt/jet_nwl.def``
+   * - ``make route``
+     - fill and detailed routing, ``build/flow/route/jet_nwl.def``
+   * - ``make final``
+     - the final database, ``build/flow/final/jet_nwl.def``, ``jet_nwl.v``
+       and ``jet_nwl.gds``, with timing on extracted wires
    * - ``make equiv``
      - equivalence of the placed netlist with the RTL
    * - ``make early``
@@ -35,8 +47,9 @@ Targets
        targets
    * - ``make check-floorplan-cases``
      - the same check on two spoiled inputs, which it must fail
-   * - ``make image``
-     - a picture of the placed layout, ``build/flow/place/jet_nwl.png``
+   * - ``make image``, ``make final-image``
+     - a picture of the placed or the routed layout, ``jet_nwl.png`` beside
+       the stage's DEF
    * - ``make lock``
      - sign-off's lock, design and testbench checks
    * - ``make mutants``
@@ -52,7 +65,12 @@ Targets
 ``RTL_FILES`` defaults to the file list of the design description, and
 ``THREADS`` (4) sets the threads of every step. Runs of the flow must not
 overlap in one checkout, because each rebuilds ``build/flow/`` from the
-synthesis that it finds.
+synthesis that it finds. Every stage from placement on starts from the
+database of the stage before it and writes its own database and DEF, so a
+change to a stage's scripts or settings reruns that stage and the ones after
+it. The settings of the clock tree are in ``flow/cts.mk`` and those of
+routing and the final views in ``flow/route.mk``. A change to
+``flow/config.mk`` rebuilds from the floorplan.
 
 Synthesis
 ---------
@@ -89,6 +107,9 @@ derived in the floorplan chapter (Jet-NWL floorplan and clocking).
   Every macro edge that faces the channel or a unit lies on a row boundary.
 - Every macro has a 10 um halo. The rows are cut around macro and halo, so no
   cell is placed there.
+- A placement blockage holds the buffer gap to 30% cell density
+  (``FLOORPLAN_GAP_DENSITY``), so that it keeps room for the wires between the
+  channel and the loop and SSS regions.
 - Pins are placed one by one at a 4 um pitch, in bus order, on Metal3 at the
   west and east edges and Metal4 at the north and south edges: ``in_*`` centred
   on the channel, ``bin_*`` centred on the channel, ``rpt_*`` above it,
@@ -120,7 +141,7 @@ Power grid
    * - Metal5 straps over the cells
      - 2.0
      - 45.36
-     - VDD centred on a VDD rail, VSS 26.46 um above on a VSS rail
+     - midway between two rows' rails, VSS 26.46 um above VDD
    * - Metal5 straps over each SRAM
      - 2.0
      - 15.12
@@ -131,7 +152,10 @@ Power grid
      - one pair centred in the gap between the carrier buffer columns
 
 The rails join TopMetal1 through via stacks of two cuts a level, and the
-Metal5 straps join TopMetal1 with their own vias. Over the SRAMs the Metal5
+Metal5 straps join TopMetal1 with their own vias. A strap lies 0.67 um clear
+of the rail stacks on either side. Straps centred on rails put their TopVia1
+arrays over the rail stacks of the same net, whose cuts then overlapped
+(1,130 markers of TV1.a in the first full sign-off run). Over the SRAMs the Metal5
 straps also join the Metal4 supply pins. Nothing is drawn on TopMetal2. The
 post-grid hook ``flow/check_grid.tcl`` fails if a shape of either supply is
 cut off or a supply pin of any instance has no net.
@@ -145,7 +169,7 @@ Placement
    * - Stage
      - Work
    * - first global placement
-     - without pins, at a density of 0.55
+     - without pins, at a density of 0.70
    * - scan stitching
      - ``flow/scan_stitch.tcl`` shares the ``clk`` flip-flops out over chains
        0 to 6 in stripes of equal length from west to east, and puts the
@@ -158,8 +182,8 @@ Placement
      - the generated pin script, before the stock pin placer, which then has
        nothing left to move
    * - global placement
-     - timing and routability driven, at a density of 0.55, after buffering
-       of the ports
+     - timing and routability driven, at a density of 0.70, after buffering
+       of the ports, with the routing capacities of global routing
    * - repair
      - electrical repair, which also builds the ``scan_en`` tree
    * - detailed placement
@@ -172,8 +196,93 @@ reports setup at the slow corner and hold at the fast corner with the
 constraints' derates and uncertainty, ideal clocks, the ``rpt_ready`` group
 and the capture enable group. The capture enable group runs from the input
 unit's ``capture_en`` register to the enable of every clock gate and every
-SRAM, and lists the slack of each endpoint. Signals are routed on Metal2 to
-Metal5.
+SRAM, and lists the slack of each endpoint. The same timing reports are
+written at every later stage by ``flow/timing_report.tcl``.
+
+The target density is set above the 53% utilization on purpose. At 0.55 the
+placer spread the filter bank evenly over the west half of the core, put
+about a thousand of its cells north and south of the history SRAMs, and some
+300 of its nets then ran past the SRAMs' west ends, where global routing
+overflowed by 974 tracks. At 0.70 the filter bank stays in the channel.
+
+Clock tree
+----------
+
+``flow/cts_prepare.tcl`` takes the 20 SRAM clock pins off ``clk`` before the
+tree is built, so that the tree builder balances the registers alone. Both
+trees are built with at most eight sinks on a driver and a skew bound of
+0.3 ns (``CTS_MAX_SKEW``). ``flow/cts.tcl`` then works in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Work
+   * - ``aclk`` padding
+     - buffers go in at the root of ``aclk`` until the mean arrival of the
+       ``aclk`` registers that exchange data with ``clk`` registers is within
+       0.05 ns of the mean arrival of those ``clk`` registers
+   * - SRAM branches
+     - each SRAM gets one buffer beside its clock pins, fed from the ``clk``
+       tree net whose arrival puts the pins ``SRAM_CLOCK_LEAD`` (0.4 ns) ahead
+       of the mean arrival of the registers that drive and read that SRAM, at
+       the slow corner. A tap must carry the clock uninverted, have fewer than
+       eight loads and lie within 600 um. Taps are chosen twice, the second
+       time with every branch loading the tree.
+   * - constraints again
+     - the functional constraints are read again with ``::clock_tree_built``
+       set, so that the port budgets count from the mean arrival at the
+       registers
+   * - repair
+     - setup and hold repair with the slow and fast corners loaded and a hold
+       margin of 0.1 ns, then legal placement
+   * - reports
+     - the lead of each SRAM (``sram_clock.rpt``), the clock arrivals
+       (``clock.rpt``), the timing reports and the SRAM hold report
+
+The branch buffers and the ``aclk`` pads are marked don't-touch, so that later
+repairs keep them. ``clock.rpt`` gives, for each clock, the late arrival at
+the slow corner of the registers at the sample, bin, report, control and SRAM
+test ports, of the registers that cross between the clocks and of all
+registers. The skew and insertion limits of the requirements are read from
+its port register lines. ``sram_hold_summary.rpt`` gives, for each SRAM and
+each kind of input (data, mask, address, enable and BIST), the worst hold
+slack at the slow corner. The functional masks are tied high in the wrappers
+and have no path. The same clock and hold reports are written after global
+routing and on the final database.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. TopMetal1 holds only the grid and
+TopMetal2 is left to the chip. The tracks follow the cells' grid, 0.48 um
+across the sites and 0.42 um along the rows (``flow/tracks.tcl``), where the
+platform's script had the two pitches swapped.
+
+Global routing keeps 65% of the Metal2 capacity, 50% of Metal3 and 15% of
+Metal4 and Metal5 free for pin access, and placement plans with the same
+figures (``flow/grt_layers.tcl``). It then repairs slew, capacitance and
+timing on its own wires, with the same hold margin, and puts diodes on
+antenna violations. Detailed routing should start only once global routing
+is free of overflow and timing is met. The make targets do not enforce this,
+so it is judged from the global routing log before ``make route``.
+
+Plain fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) go in before
+detailed routing, since the kit's decap cells break rule M1.b. Detailed
+routing cures the antenna violations that remain with metal bridges and
+diodes.
+
+Final views
+-----------
+
+The final stage writes the database, the DEF
+``build/flow/final/jet_nwl.def``, the netlist without fill cells and the GDS,
+which KLayout streams with the kit's layer map and the SRAM layouts merged.
+Pin shapes keep the kit's pin datatype. It then extracts the wires and writes
+the timing, clock and SRAM hold reports into ``build/flow/final/``. Its own
+drop analysis is left out, since sign-off computes the drop from the block's
+supply pins. The sign-off configuration reads this DEF and GDS and the
+synthesized netlist.
 
 Checks
 ------
@@ -220,51 +329,61 @@ modes to the limits on the placed DEF.
 Results
 -------
 
-First runs on the full RTL at four lanes, on 4 threads. The figures are from
-placement with ideal clocks and estimated wires, so they are not sign-off
-figures.
+The figures are those of run L2 (``runs/l1_first_route.rst``), on four
+threads. Setup is at the slow corner, hold the worst of both corners, and
+clock arrivals the late ones at the slow corner. Wires are estimated up to
+global routing and extracted by the flow at the final stage, so the figures
+are not sign-off figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - Quantity
-     - Value
-   * - cells after synthesis
-     - 63,461, of them 10,309 registers
-   * - cell area after synthesis, with scan twins
-     - 1,013,244 and 1,162,882 um2
-   * - die
-     - 2,530.56 by 1,265.28 um
-   * - utilization, planned and placed
-     - 53.0% and 55%
-   * - setup WNS and TNS, slow corner
-     - -1.20 ns and -7.78 ns
-   * - capture enable group, worst slack
-     - +1.81 ns
-   * - ``rpt_ready`` group, worst slack
-     - +1.43 ns
-   * - synthesis, floorplan and placement
-     - about 3 minutes
-   * - equivalence check
-     - 31 s, equivalent
-   * - early sign-off
-     - 2 minutes
+   * - Stage
+     - Setup WNS (ns)
+     - Hold (ns)
+     - Other
+     - Time
+   * - placement, ideal clocks
+     - +0.405
+     - -0.645
+     - 55% of the core
+     - 1 minute with the floorplan
+   * - clock tree and repair
+     - +0.390
+     - +0.100
+     - SRAM leads 0.38 to 0.44 ns, 491 hold buffers
+     - 45 s
+   * - global routing and repair
+     - +0.472
+     - +0.001
+     - overflow 714 tracks, 755 hold buffers
+     - 42 s
+   * - detailed routing
+     -
+     -
+     - 0 violations, 0 antenna violations
+     - 28 s with fill
+   * - final, extracted
+     - +0.362
+     - +0.081
+     - 1,807,221 um2 of cells, 57% of the core
+     - 36 s with the GDS
 
-The negative slack is on the SRAM test read path, where the read data of all
-eight SRAMs pass through the read multiplexer into the BIST output register
-in the cycle after the SRAM clock. The SRAMs' 5.4 ns from clock to output
-leaves the wire across the die no time. The design rule that SRAM read data
-are registered with no logic ahead of the register is broken there, and the
-fix belongs in the RTL.
+At the final stage the port registers of ``clk`` see the clock 1.722 to
+1.911 ns after the pin and those of ``aclk`` 1.743 to 1.755 ns, so the skew
+at the ports is 0.189 ns and the insertion delay at most 1.911 ns, against
+limits of 0.6 and 2.7 ns. No SRAM input misses hold at the slow corner.
 
 Open items
 ----------
 
+- Global routing still ends over its reduced capacities, by 51 to 714 tracks
+  from run to run, west of ``u_hist1`` and in the buffer gap. The placer puts
+  the input registers and the filter bank's sample bank south of ``u_hist1``,
+  and their nets pass the SRAM's west end. Every such edge has free tracks
+  and detailed routing ends clean, but the flow's own rule asks for no
+  overflow before detailed routing.
+- The layout with the moved Metal5 straps has not been through sign-off.
 - The cell count is twice the planned 31,000 and just above the 62,000 of the
-  locked limits, so the outline is 2,531 um wide against the first estimate
-  of 2,100 um.
-- The clock tree, the SRAM clock lead, hold repair and routing are not part of
-  this flow yet, so nothing here measures skew, insertion delay or hold.
-- The early sign-off run needs port entries in the project's sign-off
-  configuration for the SRAM test, scan and reset ports, for the ``shift``
-  budgets and for drivers and loads. Without them it fails on ``sdc``.
+  locked limits, so the outline is about 2,565 um wide against the first
+  estimate of 2,100 um.

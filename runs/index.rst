@@ -1,11 +1,13 @@
 Jet-NWL runs
 ============
 
-Each layout row is one run of the flow from a clean checkout. Setup timing is
+Each layout row is one run of the flow, P1 to P4 from a clean checkout. Setup timing is
 at the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, and
-hold at the fast corner, both with ideal clocks and wires estimated by the
-placer. Overflow and the DRC count belong to global and detailed routing,
-which no run has reached yet. Areas are from the placed database.
+hold at the fast corner. Up to P4 both are at placement, with ideal clocks and
+wires estimated by the placer. From L1 on they are at the final stage, with
+the built clock tree, the flow's own extraction and hold over both corners.
+Overflow is that of global routing against its reduced capacities, and the
+DRC count that of the router's checker at the end of detailed routing.
 
 Layout runs
 -----------
@@ -63,6 +65,26 @@ Layout runs
      - not run
      - 64,862 cells, 54.8% of 3.197 mm2
      - `P3 and P4, placement within budget <p4_placement.rst>`_
+   * - L1
+     - a81d315
+     - GDS (eight threads)
+     - +0.551
+     - 0
+     - +0.077
+     - 51 tracks
+     - 4,520 (supply cuts on TopVia1)
+     - 1,805,062 um2, 56%
+     - `L1 and L2, clock tree to GDS <l1_first_route.rst>`_
+   * - L2
+     - 049d6ed
+     - GDS (four threads)
+     - +0.362
+     - 0
+     - +0.081
+     - 714 tracks
+     - 0
+     - 1,807,221 um2, 57%
+     - `L1 and L2, clock tree to GDS <l1_first_route.rst>`_
 
 Synthesis and sign-off runs
 ---------------------------
@@ -97,3 +119,10 @@ Synthesis and sign-off runs
      - fail: 20 of 30 caught over all modules (bar 26), 17 of 20 in control
        logic (bar 14)
      - `M1, mutants <m1_mutants.rst>`_
+   * - F1
+     - a81d315
+     - full sign-off of L1, both modes and every group, eight threads
+     - fail: structure, crossings, gatesim (final netlist, random start),
+       rtl (SSS register names) and drc (1,130 TV1.a); timing, clocks,
+       routing, LVS, drop and the other groups pass
+     - `L1 and L2, clock tree to GDS <l1_first_route.rst>`_

@@ -152,7 +152,7 @@ final-image: $(FINAL_DIR)/jet_nwl.png
 
 # sign-off checks of the sources
 lock:
-	signoff run signoff/jet_nwl.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/sources
+	signoff run signoff/jet_nwl.toml -j $(THREADS) --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/sources
 
 bench:
 	signoff run signoff/jet_nwl.toml -j $(THREADS) --only bench --out $(SIGNOFF_DIR)/bench

@@ -378,9 +378,11 @@ Open items
 ----------
 
 - Global routing still ends over its reduced capacities, by 51 to 714 tracks
-  from run to run, west of ``u_hist1`` and in the buffer gap. The placer puts
-  the input registers and the filter bank's sample bank south of ``u_hist1``,
-  and their nets pass the SRAM's west end. Every such edge has free tracks
+  from run to run, west of ``u_hist1`` and in the buffer gap. The filter
+  bank's sample bank (453 registers) and the input registers do not fit the
+  channel and are placed south of ``u_hist1``, so their nets pass the SRAM's
+  west end. A taller channel or a routing passage west of the history SRAMs
+  in the floorplan would give them room. Every such edge has free tracks
   and detailed routing ends clean, but the flow's own rule asks for no
   overflow before detailed routing.
 - The layout with the moved Metal5 straps has not been through sign-off.

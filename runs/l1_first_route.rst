@@ -31,9 +31,12 @@ capacities of global routing, kept the products and read registers in the
 channel and cut the routing demand by 11%. A placement blockage holds
 the buffer gap to 30% cells. The corridor was then dropped again.
 
-The remaining overflow still depends on where the placer puts the input
-registers and the filter bank's sample bank, which end up south of ``u_hist1``
-in every run: 51 tracks in L1 and 714 in L2, again in the west strip and in
+The remaining overflow comes from the filter bank's sample bank
+(``u_pfb.g_bank``, 453 registers written from the input registers and read
+through a mux tree into the channel). It does not fit the channel beside the
+MAC units, and in L2 400 of its registers and 24 of the 26 input registers
+lie south of ``u_hist1``, so its write and read nets pass the SRAM's west
+end. The overflow was 51 tracks in L1 and 714 in L2, in the west strip and in
 the northern half of the buffer gap. Every gcell edge over its adjusted
 capacity still had free tracks, and detailed routing finished both runs with
 no violation on signal nets in 12 to 16 s. The requirement of no overflow

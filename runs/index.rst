@@ -65,6 +65,16 @@ Layout runs
      - not run
      - 64,862 cells, 54.8% of 3.197 mm2
      - `P3 and P4, placement within budget <p4_placement.rst>`_
+   * - P5
+     - 9072288
+     - placement (CI, clean clone, density 0.70)
+     - +0.405
+     - 0
+     - +0.346
+     - not run
+     - not run
+     - 54.7% of 3.197 mm2
+     - `P5, CI placement <p5_ci_placement.rst>`_
    * - L1
      - a81d315
      - GDS (eight threads)
@@ -126,3 +136,13 @@ Synthesis and sign-off runs
        rtl (SSS register names) and drc (1,130 TV1.a); timing, clocks,
        routing, LVS, drop and the other groups pass
      - `L1 and L2, clock tree to GDS <l1_first_route.rst>`_
+   * - M2
+     - 9072288
+     - sign-off mutation check in CI, eight cores, 412 s
+     - pass: 27 of 30 over all modules, 17 of 20 in control logic
+     - `P5, CI placement <p5_ci_placement.rst>`_
+   * - C1
+     - 9072288
+     - sign-off lock, design, bench and coverage in CI
+     - pass: design 14 of 14, bench 12 of 12; lines 97.5%, branches 97.0%
+     - `P5, CI placement <p5_ci_placement.rst>`_

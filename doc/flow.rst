@@ -51,7 +51,7 @@ Targets
      - a picture of the placed or the routed layout, ``jet_nwl.png`` beside
        the stage's DEF
    * - ``make lock``
-     - sign-off's lock, design and testbench checks
+     - sign-off's lock, design, testbench and coverage checks
    * - ``make mutants``
      - sign-off's mutation check of the testbench, on eight cores
    * - ``make unit``

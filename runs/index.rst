@@ -146,3 +146,10 @@ Synthesis and sign-off runs
      - sign-off lock, design, bench and coverage in CI
      - pass: design 14 of 14, bench 12 of 12; lines 97.5%, branches 97.0%
      - `P5, CI placement <p5_ci_placement.rst>`_
+   * - X1
+     - this commit's configuration, on L2's final layout (049d6ed)
+     - sign-off structure and crossings, after declaring the related
+       clocks, the reset scheme and the two allowed port cases
+     - pass apart from the removed pending rows: structure 7 of 7, crossings
+       4 of 4 (``clk`` and ``aclk`` left to timing as related clocks)
+     - this table

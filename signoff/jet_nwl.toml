@@ -2,6 +2,9 @@ include = "signoff/jet_nwl.limits.toml"
 design = "design.json"
 patience = 4
 
+# aclk is clk divided by two outside the block, with rising edges aligned at the pins
+related_clocks = [["clk", "aclk"]]
+
 [files]
 synth = "build/flow/synth/jet_nwl.v"
 def = "build/flow/final/jet_nwl.def"
@@ -104,3 +107,26 @@ input_ns = [0.0, 0.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 12
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the AXI slave answers every access OKAY, as the interface description states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a whole 32-bit word, so the byte address bits are not decoded"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in scan shift test_mode makes the synchronizers transparent and the tester holds both resets"
+

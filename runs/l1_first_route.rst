@@ -126,8 +126,10 @@ final stage. Clock arrivals are the late ones at the slow corner.
 Sign-off F1
 -----------
 
-F1 ran on eight threads in about 100 minutes, most of it in the DRC's extra
-rules. Timing, clocks, electrical, routing, antenna, grid, power, drop,
+F1 ran on eight threads. Every group but the DRC's extra rules had reported
+after about 50 minutes; two of the extra rule decks were still running after
+more than two hours, when this record was written, so F1 has no final verdict
+line. Timing, clocks, electrical, routing, antenna, grid, power, drop,
 placement, macros, LVS, equivalence and the bench passed:
 
 ::

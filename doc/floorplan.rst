@@ -1,7 +1,9 @@
 Jet-NWL floorplan and clocking
 ==============================
 
-Jet-NWL is laid out as one flat block of 2,180.00 by 1,089.74 um. The sample
+Jet-NWL was planned as one flat block of 2,180.00 by 1,089.74 um, from the
+estimated cell count. The layout as built differs where the synthesized size
+and the first routed runs called for it (see As built, at the end). The sample
 path runs west to east along a central channel. The two history SRAMs face each
 other across the channel at the west end, with the filter bank's MAC units
 between them, and the four carrier buffers face each other across it at the
@@ -670,3 +672,38 @@ north and south in the opening (FFT, mixer) and in the buffer gap (loop unit,
 report writer and ``bin_valid``. The history and carrier buffer enables are
 reached from the trunk, since their pins face the channel. The net's worst path
 is reported on every run as its own group.
+
+As built
+--------
+
+The flow keeps the rules of this chapter but not every figure, because the
+synthesized design is about twice the estimated size and the first routed runs
+(Jet-NWL runs, L1 and L2) changed three settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned here
+     - As built
+   * - die
+     - 2,180.00 x 1,089.74 um
+     - 2,560.32 x 1,280.16 um, sized by the floorplan generator from the
+       synthesized cells with scan flip-flops at 53%
+   * - Metal5 straps over the cells
+     - each centred on a rail of its own net
+     - midway between two rails, because a strap's TopVia1 array on a rail
+       overlapped the rail's via stack (4,520 cut shorts in L1)
+   * - placement density
+     - the utilization, 0.55
+     - 0.70, which keeps the filter bank in the channel and cut global-route
+       overflow from 974 to 51 tracks in L1
+   * - buffer gap
+     - no limit
+     - a placement blockage holds it to 30% cells
+
+Global routing still overflows west of ``u_hist1`` and in the buffer gap (51
+tracks in L1, 714 in L2), because the filter bank's sample bank and the input
+registers are placed south of ``u_hist1``. A taller channel or a passage west
+of the history SRAMs is the open floorplan question.
+

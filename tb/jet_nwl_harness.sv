@@ -108,6 +108,7 @@ module jet_nwl_harness (
   bit ending = 1'b0;
   bit done = 1'b0;
   bit reset_held = 1'b0;
+  bit reset_acted = 1'b0;
 
   bit bist_request = 1'b0;
   longint bist_check_cycle [$];
@@ -346,8 +347,12 @@ module jet_nwl_harness (
 
   always @(posedge clk) begin
     cycle++;
-    bin_check.step(cycle, accepted_last, enabled_last, enabled_before);
-    report_check.sample(cycle);
+    // a register that the reset clears may keep its power-up value until
+    // the first edge of the reset, so the streams are judged from the next
+    if (reset_acted) begin
+      bin_check.step(cycle, accepted_last, enabled_last, enabled_before);
+      report_check.sample(cycle);
+    end
     if (bist_check_cycle.size() > 0 && cycle == bist_check_cycle[0]) begin
       if ((bist_rdata & bist_mask[0]) !== (bist_expected[0] & bist_mask[0]))
         report_error($sformatf("bist_rdata at cycle %0d: %08h, expected %08h under mask %08h", cycle, bist_rdata, bist_expected[0], bist_mask[0]));
@@ -358,6 +363,8 @@ module jet_nwl_harness (
     // outputs are judged once the reset has been low for a whole cycle
     if (!rst_n && reset_held && (bin_valid !== 1'b0 || rpt_valid !== 1'b0))
       report_error($sformatf("bin_valid %0d rpt_valid %0d in reset at cycle %0d", bin_valid, rpt_valid, cycle));
+    if (!rst_n && reset_held)
+      reset_acted = 1'b1;
     reset_held = !rst_n;
     if (cycle > longint'(end_tick) + 20000 && !done) begin
       report_error($sformatf("watchdog at cycle %0d", cycle));

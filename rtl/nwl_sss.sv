@@ -183,18 +183,18 @@ module nwl_sss #(
   assign abort_idle = abort_now & (cap_offset <= SSS_START);
 
   // pending table, two entries and the last served position per carrier
-  logic        slot_valid [8][3];
-  logic [1:0]  slot_nid2 [8][3];
-  logic [12:0] slot_target [8][3];
-  logic [23:0] slot_metric [8][2];
-  logic [3:0]  slot_epoch [8];
-  logic        work_valid [3];
-  logic [1:0]  work_nid2 [3];
-  logic [12:0] work_target [3];
-  logic [12:0] work_rel [3];
-  logic [23:0] work_metric [2];
-  logic        served_match [2];
-  logic        later;
+  logic [2:0]       slot_valid [8];
+  logic [2:0][1:0]  slot_nid2 [8];
+  logic [2:0][12:0] slot_target [8];
+  logic [1:0][23:0] slot_metric [8];
+  logic [3:0]       slot_epoch [8];
+  logic [2:0]       work_valid;
+  logic [2:0][1:0]  work_nid2;
+  logic [2:0][12:0] work_target;
+  logic [2:0][12:0] work_rel;
+  logic [1:0][23:0] work_metric;
+  logic [1:0]       served_match;
+  logic             later;
 
   // ageing of the slot under scan
   logic        age_same;
@@ -414,11 +414,11 @@ module nwl_sss #(
         .gclk        (slot_clk)
       );
 
-      logic        valid_q [3];
-      logic [1:0]  nid2_q [3];
-      logic [12:0] target_q [3];
-      logic [23:0] metric_q [2];
-      logic [3:0]  epoch_q;
+      logic [2:0]       valid_q;
+      logic [2:0][1:0]  nid2_q;
+      logic [2:0][12:0] target_q;
+      logic [1:0][23:0] metric_q;
+      logic [3:0]       epoch_q;
 
       always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -450,10 +450,10 @@ module nwl_sss #(
       assign slot_metric[c] = metric_q;
       assign slot_epoch[c] = epoch_q;
     end else begin : g_unused
-      assign slot_valid[c] = '{3{1'b0}};
-      assign slot_nid2[c] = '{3{2'd0}};
-      assign slot_target[c] = '{3{13'd0}};
-      assign slot_metric[c] = '{2{24'd0}};
+      assign slot_valid[c] = '0;
+      assign slot_nid2[c] = '0;
+      assign slot_target[c] = '0;
+      assign slot_metric[c] = '0;
       assign slot_epoch[c] = 4'd0;
     end
   end

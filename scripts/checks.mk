@@ -53,6 +53,10 @@ scan-shift-cases:
 	if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/cases/scan_swap.v --out $(CHECKS_DIR)/cases/scan_swap > $(CHECKS_DIR)/cases/scan_swap.log; then \
 	  echo "scan shift passed two swapped scan inputs"; exit 1; fi
 	grep "^FAIL scan: chain" $(CHECKS_DIR)/cases/scan_swap.log
+	python3 tests/cases/checks/spoil_scan.py $(SCAN_NETLIST) $(CHECKS_DIR)/cases/scan_enable.v --tie-enable 7000
+	if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/cases/scan_enable.v --out $(CHECKS_DIR)/cases/scan_enable > $(CHECKS_DIR)/cases/scan_enable.log; then \
+	  echo "scan shift passed a flip-flop outside the enable tree"; exit 1; fi
+	grep "^FAIL scan: enable tree: 1 of [0-9]* test enables are not on the tree" $(CHECKS_DIR)/cases/scan_enable.log
 
 # four-state reset of the RTL
 RESET_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \

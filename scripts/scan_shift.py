@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 CHAINS = 8
+ENABLE_FANOUT = 8
 SCRIPTS = Path(__file__).resolve().parent
 
 
@@ -27,6 +28,60 @@ def run(command, log, timeout):
     if result.returncode != 0:
         return f"{shlex.join(command[:2])} exited with {result.returncode}, see {log}"
     return None
+
+
+def enable_tree(netlist, port, limit):
+    """Trace the scan enable through buffers and inverters; return the figures and a list of faults."""
+    drivers = {}
+    loads = {}
+    for master, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", netlist, re.M | re.S):
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+            net = net.strip()
+            if pin in ("X", "Y"):
+                drivers[name] = net
+            else:
+                loads.setdefault(net, []).append((master, name, pin))
+
+    faults = []
+    buffers = 0
+    levels = 0
+    widest = 0
+    reached = set()
+    frontier = [(port, False)]
+    seen = {port}
+    while frontier:
+        levels += 1
+        following = []
+        for net, inverted in frontier:
+            sinks = loads.get(net, [])
+            widest = max(widest, len(sinks))
+            if len(sinks) > limit:
+                faults.append(f"{net} drives {len(sinks)} pins, limit {limit}")
+            for master, name, pin in sinks:
+                if re.match(r"sg13g2_(buf|inv|dlygate)", master):
+                    buffers += 1
+                    out = drivers.get(name)
+                    if out is None or out in seen:
+                        faults.append(f"{name} has no output or closes a loop")
+                        continue
+                    seen.add(out)
+                    following.append((out, inverted ^ master.startswith("sg13g2_inv")))
+                elif pin == "SCE":
+                    if inverted:
+                        faults.append(f"{name}/SCE receives the inverted enable")
+                    reached.add(name)
+                else:
+                    faults.append(f"{name}/{pin} ({master}) hangs on the enable tree")
+        frontier = following
+
+    # every scan flip-flop and clock gate takes its test enable from the tree
+    enables = set(re.findall(r"^\s*sg13g2_(?:sdf\w+|slgcp\w*)\s+(\S+)\s*\(", netlist, re.M))
+    missing = enables - reached
+    if missing:
+        faults.append(f"{len(missing)} of {len(enables)} test enables are not on the tree, such as {sorted(missing)[0]}")
+    gates = len(re.findall(r"^\s*sg13g2_slgcp\w*\s", netlist, re.M))
+    figures = f"{len(reached) - gates} flip-flops and {gates} clock gates behind {buffers} buffers in {levels - 1} levels, fanout at most {widest}"
+    return figures, faults
 
 
 def main():
@@ -88,6 +143,13 @@ def main():
     covered = total == flops and flops > 0
     print(f"{'PASS' if covered else 'FAIL'} scan: {total} flip-flops on the chains, {flops} scan flip-flops in the netlist")
     verdicts.append(covered)
+
+    # scan_en reaches every test enable through a buffer tree
+    figures, faults = enable_tree(netlist, "scan_en", ENABLE_FANOUT)
+    for fault in faults[:10]:
+        print(f"FAIL scan: enable tree: {fault}")
+    print(f"{'FAIL' if faults else 'PASS'} scan: enable tree, {figures}")
+    verdicts.append(not faults)
 
     print(f"scan: {sum(verdicts)} of {len(verdicts)} passed in {done.group(1)} shift cycles")
     return 0 if all(verdicts) else 1

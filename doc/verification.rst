@@ -139,6 +139,10 @@ A reset or a BIST entry ends a segment. The hops and words that the model
 produced at least 300 and 2,000 cycles before the end are required, and later
 ones may be cut off by the reset. No bin or report word may appear between
 segments, and ``bin_valid`` and ``rpt_valid`` must be low while ``rst_n`` is.
+Both streams are judged from the second rising edge at which ``rst_n`` is low.
+Every run holds ``rst_n`` low from time zero, so a netlist that starts in a
+random state clears its registers only at the first edge, and its outputs at
+that edge still show the start state.
 The next segment starts with the model restarted from reset and the register
 file as it was, at the edge after the core leaves reset. A run ends with
 the samples stopped and 4,000 cycles to drain, after which every word is

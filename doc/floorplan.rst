@@ -677,8 +677,8 @@ As built
 --------
 
 The flow keeps the rules of this chapter but not every figure, because the
-synthesized design is about twice the estimated size and the first routed runs
-(Jet-NWL runs, L1 and L2) changed three settings.
+synthesized design is about twice the estimated size and the routed runs
+(Jet-NWL runs, L1 to L3 and G1 to G13) changed these settings.
 
 .. list-table::
    :header-rows: 1
@@ -690,20 +690,33 @@ synthesized design is about twice the estimated size and the first routed runs
      - 2,180.00 x 1,089.74 um
      - 2,560.32 x 1,280.16 um, sized by the floorplan generator from the
        synthesized cells with scan flip-flops at 53%
+   * - history SRAMs
+     - 226.8 um apart, against the west halo
+     - 302.4 um apart (80 rows), so that the filter bank's 453-register
+       sample bank fits between them with the MAC units, and 40 um further
+       east, at x = 60.48
+   * - passage west of the history SRAMs
+     - none
+     - 40 um between the core edge and each SRAM's halo, kept free of cells,
+       for the wires that pass the SRAMs' west ends
+   * - area north of ``u_hist0`` and south of ``u_hist1``, west of the
+       opening
+     - no limit
+     - held to 20% cells, since a cell there reaches the channel only round
+       an SRAM's end
+   * - buffer gap
+     - 60 um, no limit
+     - 80 um, held to 30% cells
    * - Metal5 straps over the cells
      - each centred on a rail of its own net
      - midway between two rails, because a strap's TopVia1 array on a rail
        overlapped the rail's via stack (4,520 cut shorts in L1)
    * - placement density
      - the utilization, 0.55
-     - 0.70, which keeps the filter bank in the channel and cut global-route
-       overflow from 974 to 51 tracks in L1
-   * - buffer gap
-     - no limit
-     - a placement blockage holds it to 30% cells
+     - 0.70, which keeps the filter bank's products in the channel
 
-Global routing still overflows west of ``u_hist1`` and in the buffer gap (51
-tracks in L1, 714 in L2), because the filter bank's sample bank and the input
-registers are placed south of ``u_hist1``. A taller channel or a passage west
-of the history SRAMs is the open floorplan question.
-
+With the sample bank between the history SRAMs, global routing of L3 ends with
+9 tracks over the adjusted capacity, against 714 in L2. They are single
+tracks at the west end of ``u_cbuf0``, at the north-east corner of
+``u_hist1`` and on Metal3 in the east channel, and each such edge still has
+free tracks.

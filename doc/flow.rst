@@ -99,10 +99,11 @@ derived in the floorplan chapter (Jet-NWL floorplan and clocking).
   core with a 10 um margin, and both are on the site grid. If the macro
   arrangement needs more room than that, the outline grows and the floorplan
   check fails on utilization.
-- The history SRAMs face each other across a central channel of 226.80 um at
-  the west end (``u_hist0`` R0, ``u_hist1`` MX), and the carrier buffers face
-  each other across it at the east end, 150 um from the east edge, with a
-  60 um gap between the two columns. ``u_ctx`` (R0) and ``u_sss`` (MX) stand
+- The history SRAMs face each other across the channel at the west end,
+  302.40 um apart (``u_hist0`` R0, ``u_hist1`` MX), and the carrier buffers
+  face each other across it at the east end, 226.80 um apart and 150 um from
+  the east edge, with an 80 um gap between the two columns. Both pairs are
+  centred on the same row. ``u_ctx`` (R0) and ``u_sss`` (MX) stand
   on the north and south edges, aligned with the carrier buffers' east edge.
   Every macro edge that faces the channel or a unit lies on a row boundary.
 - Every macro has a 10 um halo. The rows are cut around macro and halo, so no
@@ -110,6 +111,12 @@ derived in the floorplan chapter (Jet-NWL floorplan and clocking).
 - A placement blockage holds the buffer gap to 30% cell density
   (``FLOORPLAN_GAP_DENSITY``), so that it keeps room for the wires between the
   channel and the loop and SSS regions.
+- The history SRAMs stand 40 um east of their halo's place at the core edge
+  (``FLOORPLAN_WEST_PASSAGE``), and the passage between is kept free of cells
+  for the wires that pass their west ends. The areas north of ``u_hist0``
+  and south of ``u_hist1``, out to the opening, are held to 20% cell density
+  (``FLOORPLAN_BEHIND_HISTORY_DENSITY``), since a cell there reaches the
+  channel only round an SRAM's end.
 - Pins are placed one by one at a 4 um pitch, in bus order, on Metal3 at the
   west and east edges and Metal4 at the north and south edges: ``in_*`` centred
   on the channel, ``bin_*`` centred on the channel, ``rpt_*`` above it,
@@ -203,7 +210,9 @@ The target density is set above the 53% utilization on purpose. At 0.55 the
 placer spread the filter bank evenly over the west half of the core, put
 about a thousand of its cells north and south of the history SRAMs, and some
 300 of its nets then ran past the SRAMs' west ends, where global routing
-overflowed by 974 tracks. At 0.70 the filter bank stays in the channel.
+overflowed by 974 tracks. At 0.70 the products stay in the channel, and the
+wider channel, the west passage and the sparse areas behind the history SRAMs
+keep the sample bank there too (runs G1 to G13).
 
 Clock tree
 ----------
@@ -259,9 +268,10 @@ TopMetal2 is left to the chip. The tracks follow the cells' grid, 0.48 um
 across the sites and 0.42 um along the rows (``flow/tracks.tcl``), where the
 platform's script had the two pitches swapped.
 
-Global routing keeps 65% of the Metal2 capacity, 50% of Metal3 and 15% of
+Global routing keeps 50% of the Metal2 and Metal3 capacity and 15% of
 Metal4 and Metal5 free for pin access, and placement plans with the same
-figures (``flow/grt_layers.tcl``). It then repairs slew, capacitance and
+figures (``flow/grt_layers.tcl``). Detailed routing takes under 20 s here, so
+Metal2 needs no more reserve than that to keep it short. It then repairs slew, capacitance and
 timing on its own wires, with the same hold margin, and puts diodes on
 antenna violations. Detailed routing should start only once global routing
 is free of overflow and timing is met. The make targets do not enforce this,
@@ -329,7 +339,7 @@ modes to the limits on the placed DEF.
 Results
 -------
 
-The figures are those of run L2 (``runs/l1_first_route.rst``), on four
+The figures are those of run L3 (``runs/g1_global_route.rst``), on four
 threads. Setup is at the slow corner, hold the worst of both corners, and
 clock arrivals the late ones at the slow corner. Wires are estimated up to
 global routing and extracted by the flow at the final stage, so the figures
@@ -344,35 +354,38 @@ are not sign-off figures.
      - Other
      - Time
    * - placement, ideal clocks
-     - +0.405
-     - -0.645
+     - -0.564
+     - -0.687
      - 55% of the core
-     - 1 minute with the floorplan
+     - 37 s with the floorplan
    * - clock tree and repair
-     - +0.390
+     - +0.465
      - +0.100
-     - SRAM leads 0.38 to 0.44 ns, 491 hold buffers
-     - 45 s
+     - SRAM leads 0.37 to 0.48 ns, 559 hold buffers
+     - 33 s
    * - global routing and repair
-     - +0.472
-     - +0.001
-     - overflow 714 tracks, 755 hold buffers
-     - 42 s
+     - +0.378
+     - +0.100
+     - overflow 9 tracks, 454 hold buffers
+     - 15 s
    * - detailed routing
      -
      -
      - 0 violations, 0 antenna violations
-     - 28 s with fill
+     - 20 s with fill
    * - final, extracted
-     - +0.362
-     - +0.081
-     - 1,807,221 um2 of cells, 57% of the core
-     - 36 s with the GDS
+     - +0.290
+     - +0.049
+     - 1,802,497 um2 of cells, 56% of the core
+     - 8 s, and 20 s for the GDS
 
-At the final stage the port registers of ``clk`` see the clock 1.722 to
-1.911 ns after the pin and those of ``aclk`` 1.743 to 1.755 ns, so the skew
-at the ports is 0.189 ns and the insertion delay at most 1.911 ns, against
-limits of 0.6 and 2.7 ns. No SRAM input misses hold at the slow corner.
+The placed setup miss is one multiplier gate of the filter bank placed far
+from its driver, which the repair after the clock tree mends (see the run
+record). At the final stage the port registers of ``clk`` see the clock 1.494
+to 1.769 ns after the pin and those of ``aclk`` 1.541 to 1.566 ns, so the
+skew at the ports is 0.275 ns and the insertion delay at most 1.769 ns,
+against limits of 0.6 and 2.7 ns. No SRAM input misses hold at the slow
+corner.
 
 Open items
 ----------

@@ -1,7 +1,8 @@
 Jet-NWL runs
 ============
 
-Each layout row is one run of the flow, P1 to P4 from a clean checkout. Setup timing is
+Each layout row is one run of the flow, P1 to P4 from a clean checkout. G1 to
+G13 stop at global routing, with the figures of that stage. Setup timing is
 at the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, and
 hold at the fast corner. Up to P4 both are at placement, with ideal clocks and
 wires estimated by the placer. From L1 on they are at the final stage, with
@@ -95,6 +96,146 @@ Layout runs
      - 0
      - 1,807,221 um2, 57%
      - `L1 and L2, clock tree to GDS <l1_first_route.rst>`_
+   * - G1
+     - 6064fa7, history SRAMs 302.4 um apart
+     - global route
+     - +0.347
+     - 0
+     - +0.094
+     - 276 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G2
+     - 6064fa7, 340.2 um apart
+     - global route
+     - not kept
+     - 0
+     - +0.084
+     - 198 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G3
+     - 6064fa7, G1 with Metal2 region adjustments
+     - global route
+     - not kept
+     - 0
+     - +0.100
+     - 684 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G4
+     - 6064fa7, G1 with a 40 um west passage
+     - global route
+     - +0.405
+     - 0
+     - +0.099
+     - 12 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G5
+     - 6064fa7, G1 with a 60 um west passage
+     - global route
+     - +0.550
+     - 0
+     - +0.100
+     - 17 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G6
+     - 6064fa7, G4 with 10 um end strips
+     - global route
+     - +0.340
+     - 0
+     - +0.100
+     - 80 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G7
+     - 6064fa7, G4 with 20 um end strips
+     - global route
+     - +0.364
+     - 0
+     - +0.100
+     - 90 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G8
+     - 6064fa7, G4 with 20% cells behind the history SRAMs
+     - global route
+     - +0.448
+     - 0
+     - +0.100
+     - 29 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G9
+     - 6064fa7, G4 with no cells behind the history SRAMs
+     - global route
+     - +0.282
+     - 0
+     - +0.070
+     - 22 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G10
+     - 6064fa7, G8 with Metal2 adjustment 0.5
+     - global route
+     - +0.378
+     - 0
+     - +0.100
+     - 9 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G11
+     - 6064fa7, G8 with 10 um end strips
+     - global route
+     - +0.557
+     - 0
+     - +0.100
+     - 17 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G12
+     - 6064fa7, G10 with Metal3 adjustment 0.4
+     - global route
+     - +0.248
+     - 0
+     - +0.073
+     - 4 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G13
+     - 6064fa7, G10 with 100 repair rounds
+     - global route
+     - +0.378
+     - 0
+     - +0.100
+     - 9 tracks
+     - not run
+     - not kept
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+   * - L3
+     - 6285ad6
+     - GDS (four threads)
+     - +0.290
+     - 0
+     - +0.049
+     - 9 tracks
+     - 0
+     - 1,802,497 um2, 56%
+     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
 
 Synthesis and sign-off runs
 ---------------------------

@@ -1,4 +1,4 @@
-G1 to G13 and L3, global-route overflow
+G1 to G14 and L3, global-route overflow
 =======================================
 
 L2 ended global routing with 714 tracks over the adjusted capacity, 793 of
@@ -7,7 +7,7 @@ the history SRAMs. The filter bank's sample bank (``u_pfb.g_bank``, 453
 registers) and the input registers did not fit the 226.8 um channel beside the
 MAC units, so the placer put them south of ``u_hist1``, and their write and
 read nets ran north past the SRAM's west end. The FFT took the area north of
-``u_hist0`` in the same way. Runs G1 to G13 change the floorplan from the RTL
+``u_hist0`` in the same way. Runs G1 to G14 change the floorplan from the RTL
 of commit 6064fa7 and stop at global routing, on four threads. L3 is the flow
 of commit 6285ad6, which keeps the settings of G10, run to the final GDS.
 
@@ -114,6 +114,14 @@ Runs
      - +0.378
      - +0.100
      - the router stops at round 26 with 9 tracks either way
+   * - G14
+     - G10 and 10 um cell-free strips along the channel side of both history
+       SRAMs' halos
+     - 20
+     - +0.393
+     - +0.100
+     - the corner of ``u_hist1`` clears, but the channel, 20 um lower, has
+       single Metal3 tracks over from x = 400 to 800 and in the east channel
 
 The Metal2 adjustment of 0.65 had been chosen to shorten detailed routing, but
 detailed routing takes under 20 s on this design. At 0.5 global routing still

@@ -2,7 +2,7 @@ Jet-NWL runs
 ============
 
 Each layout row is one run of the flow, P1 to P4 from a clean checkout. G1 to
-G13 stop at global routing, with the figures of that stage. Setup timing is
+G14 stop at global routing, with the figures of that stage. Setup timing is
 at the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, and
 hold at the fast corner. Up to P4 both are at placement, with ideal clocks and
 wires estimated by the placer. From L1 on they are at the final stage, with
@@ -105,7 +105,7 @@ Layout runs
      - 276 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G2
      - 6064fa7, 340.2 um apart
      - global route
@@ -115,7 +115,7 @@ Layout runs
      - 198 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G3
      - 6064fa7, G1 with Metal2 region adjustments
      - global route
@@ -125,7 +125,7 @@ Layout runs
      - 684 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G4
      - 6064fa7, G1 with a 40 um west passage
      - global route
@@ -135,7 +135,7 @@ Layout runs
      - 12 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G5
      - 6064fa7, G1 with a 60 um west passage
      - global route
@@ -145,7 +145,7 @@ Layout runs
      - 17 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G6
      - 6064fa7, G4 with 10 um end strips
      - global route
@@ -155,7 +155,7 @@ Layout runs
      - 80 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G7
      - 6064fa7, G4 with 20 um end strips
      - global route
@@ -165,7 +165,7 @@ Layout runs
      - 90 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G8
      - 6064fa7, G4 with 20% cells behind the history SRAMs
      - global route
@@ -175,7 +175,7 @@ Layout runs
      - 29 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G9
      - 6064fa7, G4 with no cells behind the history SRAMs
      - global route
@@ -185,7 +185,7 @@ Layout runs
      - 22 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G10
      - 6064fa7, G8 with Metal2 adjustment 0.5
      - global route
@@ -195,7 +195,7 @@ Layout runs
      - 9 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G11
      - 6064fa7, G8 with 10 um end strips
      - global route
@@ -205,7 +205,7 @@ Layout runs
      - 17 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G12
      - 6064fa7, G10 with Metal3 adjustment 0.4
      - global route
@@ -215,7 +215,7 @@ Layout runs
      - 4 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - G13
      - 6064fa7, G10 with 100 repair rounds
      - global route
@@ -225,7 +225,17 @@ Layout runs
      - 9 tracks
      - not run
      - not kept
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
+   * - G14
+     - 6064fa7, G10 with strips along the history channel
+     - global route
+     - +0.393
+     - 0
+     - +0.100
+     - 20 tracks
+     - not run
+     - not kept
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
    * - L3
      - 6285ad6
      - GDS (four threads)
@@ -235,7 +245,7 @@ Layout runs
      - 9 tracks
      - 0
      - 1,802,497 um2, 56%
-     - `G1 to G13 and L3, global-route overflow <g1_global_route.rst>`_
+     - `G1 to G14 and L3, global-route overflow <g1_global_route.rst>`_
 
 Synthesis and sign-off runs
 ---------------------------
@@ -288,9 +298,16 @@ Synthesis and sign-off runs
      - pass: design 14 of 14, bench 12 of 12; lines 97.5%, branches 97.0%
      - `P5, CI placement <p5_ci_placement.rst>`_
    * - X1
-     - this commit's configuration, on L2's final layout (049d6ed)
+     - configuration of b0bdf0e, on L2's final layout (049d6ed)
      - sign-off structure and crossings, after declaring the related
        clocks, the reset scheme and the two allowed port cases
      - pass apart from the removed pending rows: structure 7 of 7, crossings
        4 of 4 (``clk`` and ``aclk`` left to timing as related clocks)
      - this table
+   * - F2
+     - layout of 6285ad6 (L3), configuration of 745fd7b
+     - full sign-off of L3, both modes and every group, eight threads, with
+       ``--record``, then the project's own checks
+     - SIGNOFF PASS, 29 checks; setup +0.162 ns, hold +0.037 ns, drop
+       0.153%, 0 DRC markers (main rules); own checks pass
+     - `F2, full sign-off of L3 <f2_signoff.rst>`_

@@ -47,7 +47,7 @@ integration notes, and each row names the test or run that covers it.
      - the assertion in every SRAM wrapper; the BIST runs of the control unit
        testbench (``tb/unit/control_tb.sv``); bench run ``bist``, entering
        and leaving BIST mid-visit and during a freeze; sign-off check
-       gatesim, from random starts (not run yet)
+       gatesim, from random starts (passes in run F2)
    * - R4
      - With the FIFO full and a registered ``rpt_ready`` of 1, 1, 1, 0 at the
        port, the modem takes one word twice and another is lost.
@@ -57,7 +57,7 @@ integration notes, and each row names the test or run that covers it.
        path group. A word that finds the FIFO full is dropped and counted.
      - the report script and drop saturation runs of the control unit
        testbench; bench run ``report_backpressure``; sign-off check slack,
-       with ``rpt_ready`` in its own path group (no layout run yet)
+       with ``rpt_ready`` in its own path group (passes in run F2)
    * - R5
      - A capture armed for carrier 5 never completes after the carrier is
        disabled or ``aresetn`` acts, and after a retune a cell that was never
@@ -121,7 +121,7 @@ integration notes, and each row names the test or run that covers it.
      - sign-off items hold/func/slow_1p08V_125C and
        hold/shift/slow_1p08V_125C; a minimum-delay report to every SRAM input
        at the slow corner after each clock tree run, kept in the run records
-       (no clock tree run yet)
+       (``runs/sram_hold_cts.rpt``, run L3)
    * - R11
      - With the buffer read every cycle, each mixer write stalls a visit, so a
        visit takes 1,040 cycles at four lanes and the throughput figure is
@@ -146,7 +146,7 @@ integration notes, and each row names the test or run that covers it.
        63,000 cells at four lanes (specification, Units), so the planned size
        is not met.
      - sign-off check size; the project's own count of placed cells against
-       31,000 in the run records (no placement run recorded yet)
+       31,000 in the run records (76,257 placed cells in run F2)
    * - R13
      - Two cells on one carrier share one pending peak. If a new peak
        replaces the old, the second cell's peak, some 334 samples later,

@@ -678,7 +678,7 @@ As built
 
 The flow keeps the rules of this chapter but not every figure, because the
 synthesized design is about twice the estimated size and the routed runs
-(Jet-NWL runs, L1 to L3 and G1 to G13) changed these settings.
+(Jet-NWL runs, L1 to L3 and G1 to G14) changed these settings.
 
 .. list-table::
    :header-rows: 1

@@ -212,7 +212,7 @@ about a thousand of its cells north and south of the history SRAMs, and some
 300 of its nets then ran past the SRAMs' west ends, where global routing
 overflowed by 974 tracks. At 0.70 the products stay in the channel, and the
 wider channel, the west passage and the sparse areas behind the history SRAMs
-keep the sample bank there too (runs G1 to G13).
+keep the sample bank there too (runs G1 to G14).
 
 Clock tree
 ----------
@@ -390,15 +390,12 @@ corner.
 Open items
 ----------
 
-- Global routing still ends over its reduced capacities, by 51 to 714 tracks
-  from run to run, west of ``u_hist1`` and in the buffer gap. The filter
-  bank's sample bank (453 registers) and the input registers do not fit the
-  channel and are placed south of ``u_hist1``, so their nets pass the SRAM's
-  west end. A taller channel or a routing passage west of the history SRAMs
-  in the floorplan would give them room. Every such edge has free tracks
-  and detailed routing ends clean, but the flow's own rule asks for no
-  overflow before detailed routing.
-- The layout with the moved Metal5 straps has not been through sign-off.
+- Global routing of L3 ends with 9 tracks over its reduced capacities, single
+  tracks at the west end of ``u_cbuf0``, at the north-east corner of
+  ``u_hist1`` and on Metal3 in the east channel. Every such edge has free
+  tracks and detailed routing ends clean, but the flow's own rule asks for no
+  overflow before detailed routing. The floorplan runs G1 to G14 brought it
+  down from 714 tracks, and none of them reached zero.
 - The cell count is twice the planned 31,000 and just above the 62,000 of the
-  locked limits, so the outline is about 2,565 um wide against the first
+  locked limits, so the die is 2,560.32 um wide against the first
   estimate of 2,100 um.

@@ -80,7 +80,14 @@ the same chain at that delay. The script also counts the scan flip-flops of the
 netlist, and the lengths of the eight chains must add up to that count, so a
 flip-flop that a broken chain skips is found.
 
-Results on the placed netlist of commit 883f4ca, in about 5 seconds:
+The script then traces ``scan_en`` through the netlist's buffers, inverters
+and delay cells. Every scan flip-flop's ``SCE`` and every clock gate's test
+enable must be reached with the enable's own polarity, no net of the tree may
+drive more than eight pins, and nothing but buffers and test enables may hang
+on it. A third spoiled case ties one flip-flop's ``SCE`` low, and the check
+must name one test enable that is not on the tree.
+
+Results on the final netlist of run L3 (commit 6285ad6), in about 30 seconds:
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +112,9 @@ Results on the placed netlist of commit 883f4ca, in about 5 seconds:
      - 443
 
 All eight chains shift their pattern, and together they hold all 10,813 scan
-flip-flops, in 1,609 shift cycles.
+flip-flops, in 1,609 shift cycles. ``scan_en`` reaches the 10,813 flip-flops
+and 169 clock gates through 2,074 buffers and inverters in 24 levels, with no
+driver above eight loads.
 
 The simulation has no delays, so it shows connection and order, not shift
 timing, which sign-off times in the ``shift`` mode. Both clocks are driven in
@@ -166,10 +175,8 @@ first requires that each clock port drive at most eight pins and that every
 port register have at least one cell ahead of it. It fails otherwise and
 measures nothing.
 
-The flow has no clock tree yet. The figures below are from a trial tree built
-on the placed DEF by a plain ``clock_tree_synthesis`` (clusters of eight, no
-skew target), with wires estimated from placement. They are estimates and not
-the flow's tree.
+Under ``make signoff`` the check reads the slow-corner SPEF that the sign-off
+run extracted. On run L3 with the parasitics of run F2:
 
 .. list-table::
    :header-rows: 1
@@ -181,22 +188,20 @@ the flow's tree.
      - Skew (ns)
      - Insertion delay (ns)
    * - ``clk``
-     - 223
-     - 2.204 (``u_input.smp_q[7]``)
-     - 1.786 (``u_report.rpt_data[42]``)
-     - 0.419
-     - 2.204
+     - 225
+     - 1.840 (``u_report.rpt_data[15]``)
+     - 1.580 (``u_bist.addr_q[1]``)
+     - 0.260
+     - 1.840
    * - ``aclk``
-     - 98
-     - 1.558 (``u_regs.s_axi_rdata[28]``)
-     - 1.309 (``u_regs.read_word[2]``)
-     - 0.249
-     - 1.558
+     - 97
+     - 1.608 (``u_regs.read_word[9]``)
+     - 1.580 (``u_regs.g_carrier[3].g_present.toggle_q``)
+     - 0.028
+     - 1.608
 
-On the trial tree the latest ``aclk`` port register is clocked 0.65 ns before
-the latest ``clk`` one, where the floorplan chapter plans the two trees
-balanced. The script judges each clock alone and does not measure that
-balance.
+With wires estimated from placement instead, the same layout gives 0.273 and
+2.093 ns for ``clk`` and 0.036 and 1.797 ns for ``aclk``.
 
 Current density
 ---------------
@@ -223,11 +228,8 @@ via limits. The script reports the worst use of each layer and cut layer, with
 its place, and fails above 100%, on a row or a file that it cannot read, and on
 any resistor that no shape or via of the layout holds.
 
-No sign-off run of a routed layout exists yet. As an estimate, OpenROAD's grid
-analysis was run on the placed DEF at the typical corner, with its default
-activity (0.2 at the inputs) and both nets fed over all of their TopMetal1
-pins. That gives 136 mW, against the 60 mW that the grid is sized for, and
-concentrates it in the filter bank channel:
+On run L3, with the currents of sign-off run F2 at 37.7 mW (typical corner,
+the workload's activity, both nets fed over their TopMetal1 pins):
 
 .. list-table::
    :header-rows: 1
@@ -237,46 +239,49 @@ concentrates it in the filter bank channel:
      - Current / limit (mA)
      - Place (um)
    * - Metal1 rail, 0.44 um
-     - 104.7%
-     - 0.461 / 0.44
-     - ``VSS`` at (245.7, 699.3), beside a via stack
+     - 15.8%
+     - 0.0697 / 0.44
+     - ``VDD`` at (1,327.9, 279.7)
    * - Via1 to Via4, two cuts
-     - 88.6%
-     - 0.709 / 0.8
-     - ``VDD`` stack at (233.8, 695.5)
+     - 5.3%
+     - 0.0423 / 0.8
+     - ``VSS`` stack at (1,243.6, 275.9)
    * - Metal4, SRAM supply pins
      - 0.3%
-     - 0.019 / 5.62
-     - ``VSS``, ``u_hist0``
+     - 0.0171 / 5.62
+     - ``VSS`` at (440.2, 414.9)
    * - Metal5 strap, 2 um
-     - 3.1%
-     - 0.122 / 4.0
-     - ``VDD`` at (230.4, 695.5)
+     - 0.5%
+     - 0.022 / 4.0
+     - ``VDD`` at (2,039.7, 1,258.7)
    * - TopVia1, two cuts
-     - 21.7%
-     - 0.608 / 2.8
-     - ``VSS`` at (245.8, 699.3)
+     - 1.5%
+     - 0.0423 / 2.8
+     - ``VSS`` at (1,243.6, 275.9)
    * - TopMetal1 strap, 8 um
      - 0.0%
      -
      - fed along its whole length as a pin
 
-The estimate is not a sign-off figure, since its power and its feed points are
-not those of the sign-off run. It does show that the two-cut stacks from the
-rails to TopMetal1, and the rail beside them, carry the grid's highest use.
+The 415,313 resistors of ``VDD`` and 400,354 of ``VSS`` are all matched to a
+wire or one of the 21,215 and 20,429 vias of the layout. An earlier estimate on
+the placed design, with OpenROAD's default activity at 136 mW, had put the
+Metal1 rail beside a via stack at 104.7%. The sign-off power is 3.6 times
+lower, so the grid has that margin against a busier workload.
 
 Utilization
 -----------
 
 ``make utilization`` runs ``scripts/check_floorplan.py`` on the placed DEF.
 Its outline group holds the synthesized cells, with every flip-flop counted as
-its scan twin, and the macros to 53% of the core within 0.5%.
+its scan twin, and the macros to 53% of the core within 0.5%. On run L3 they
+fill 52.9% of the core, and 54.7% after placement.
 
 Seen to fail
 ------------
 
 ``make signoff-own-cases`` makes each bad input and expects the failure. The
-figures are from the placed netlist of commit 883f4ca.
+figures are from the placed netlist of run L3 (commit 6285ad6), in 49 s.
 
 .. list-table::
    :header-rows: 1
@@ -287,22 +292,22 @@ figures are from the placed netlist of commit 883f4ca.
    * - scan shift
      - the 5,000th scan input of the netlist tied low
        (``tests/cases/checks/spoil_scan.py --cut``)
-     - chain 2 passes its first known bit after 854 cycles and then a wrong
-       bit; 10,185 flip-flops on the chains against 10,813
+     - chain 2 passes its first known bit after 475 cycles and then a wrong
+       bit; 9,806 flip-flops on the chains against 10,813
    * - scan shift
      - the 2,000th and 9,000th scan inputs exchanged (``--swap``)
-     - chains 2 and 3 each carry the other's pattern
+     - chains 2 and 6 each carry the other's pattern
+   * - scan shift
+     - the 7,000th scan enable tied low (``--tie-enable``)
+     - one of 10,982 test enables is not on the ``scan_en`` tree
    * - reset
      - ``nwl_axi_regs`` without the reset of ``aw_held``
        (``tests/cases/checks/axi_no_reset.sed``)
-     - ``s_axi_awready`` unknown from cycle 21, 2,364 unknown samples, no
-       write answered
+     - ``s_axi_awready`` unknown, 2,364 unknown samples of 12,639, no write
+       answered
    * - clock skew
      - the placed DEF, which has no clock tree
-     - ``clk`` port drives 966 pins, ``aclk`` 63; nothing is measured
-   * - clock skew
-     - the trial tree against limits of 0.3 ns and 2.0 ns (run by hand)
-     - ``clk`` skew 0.419 ns and insertion delay 2.204 ns fail
+     - ``clk`` port drives 966 pins; nothing is measured
    * - current density
      - ``tests/cases/checks/current_over`` on ``tests/cases/checks/grid.def``
      - Metal1 113.6%, Via2 112.5%
@@ -316,6 +321,6 @@ figures are from the placed netlist of commit 883f4ca.
      - a missing input file
      - the missing file is named
 
-The good inputs pass: the netlist, the RTL and the trial tree as above, and
+The good inputs pass: the netlist, the RTL and the routed layout as above, and
 ``tests/cases/checks/current_good`` at 45.5% on Metal1 and 50% on each via
 stack.

@@ -32,7 +32,10 @@ Running the checks
    * - ``make signoff``
      - the sign-off command in full (``signoff run signoff/jet_nwl.toml -j 8
        --out build/signoff/full``), then ``signoff-own`` on the final
-       netlist, after the flow has built the final GDS
+       netlist with the sign-off run's slow-corner SPEF, after the flow has
+       built the final GDS; ``SIGNOFF_ARGS=--record`` renews
+       ``runs/signoff.csv``, which the sign-off command's ``record`` check
+       compares later runs with
 
 The inputs are make variables, so that the checks follow the flow's stages.
 
@@ -47,7 +50,8 @@ The inputs are make variables, so that the checks follow the flow's stages.
        signoff``
      - ``scan-shift``
    * - ``CLOCK_DEF``, ``CLOCK_SPEF``
-     - ``build/flow/final/jet_nwl.def``, no SPEF
+     - ``build/flow/final/jet_nwl.def``, no SPEF, and under ``make signoff``
+       ``build/signoff/full/parasitics/slow_1p08V_125C.spef``
      - ``clock-skew``
    * - ``CURRENT_DEF``, ``CURRENT_DIR``
      - ``build/flow/final/jet_nwl.def``, ``build/signoff/full/ir``

@@ -3,7 +3,7 @@ Jet-NWL floorplan and clocking
 
 Jet-NWL was planned as one flat block of 2,180.00 by 1,089.74 um, from the
 estimated cell count. The layout as built differs where the synthesized size
-and the first routed runs called for it (see As built, at the end). The sample
+and the routed runs called for it (see As built, at the end). The sample
 path runs west to east along a central channel. The two history SRAMs face each
 other across the channel at the west end, with the filter bank's MAC units
 between them, and the four carrier buffers face each other across it at the
@@ -16,9 +16,9 @@ its pins facing its unit.
 Figures marked (estimate) rest on the cell count of the requirements and on
 the kit's typical data, not on a synthesis or a layout of this design. The
 floorplan generator recomputes the outline from the synthesized netlist by the
-rule below, and the power and clock figures are replaced by the sign-off
-reports once a routed database exists. No layout has been run against these
-numbers yet.
+rule below. The power and clock figures of the signed-off layout are in the
+run records (Jet-NWL runs, F2), and the As built section lists where the
+layout departs from this plan.
 
 Outline
 -------

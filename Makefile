@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
   WORK_HOME=$(ORFS_HOME) FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all synth floorplan place cts grt route final image final-image equiv early check-floorplan \
+.PHONY: FORCE all synth floorplan place cts grt route final views image final-image equiv early check-floorplan \
   check-floorplan-cases ci ci-targets lock bench mutants unit clean
 
 all: place equiv early check-floorplan
@@ -137,6 +137,28 @@ check-floorplan-cases: $(PLACE_DIR)/jet_nwl.def
 	if $(CHECK_FLOORPLAN) --def $< --config tests/cases/flow/top_layer.mk > $(FLOW_BUILD)/cases/top_layer.log; then \
 	  echo "floorplan check passed signals on TopMetal2"; exit 1; fi
 	grep "^FAIL settings: signal routing Metal2 to TopMetal2," $(FLOW_BUILD)/cases/top_layer.log
+
+# hand-off views: GDS, DEF and netlist of the final stage, LEF, Liberty and SPEF at both corners, SDC
+VIEWS_DIR = build/views
+VIEWS_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)
+VIEWS_CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$(FINAL_DIR)/jet_nwl.def \
+  VIEWS_SDC=$(VIEWS_DIR)/jet_nwl_views.sdc VIEWS_RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/IHP_rcx_patterns.rules \
+  $(PNR_EXE) -threads $(THREADS) -exit flow/views.tcl
+
+views: $(VIEWS_DIR)/jet_nwl_fast.lib
+
+$(VIEWS_DIR)/jet_nwl_fast.lib: $(FINAL_DIR)/jet_nwl.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/jet_nwl.gds $(FINAL_DIR)/jet_nwl.def $(FINAL_DIR)/jet_nwl.v $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/jet_nwl_views.sdc
+	VIEWS_CORNER=slow VIEWS_LIBS="$(VIEWS_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" VIEWS_LEF=$(VIEWS_DIR)/jet_nwl.lef $(VIEWS_RUN) > $(VIEWS_DIR)/slow.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/slow.log; exit 1)
+	VIEWS_CORNER=fast VIEWS_LIBS="$(VIEWS_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)" VIEWS_LEF= $(VIEWS_RUN) > $(VIEWS_DIR)/fast.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/fast.log; exit 1)
+	rm $(VIEWS_DIR)/jet_nwl_views.sdc
+	ls $(VIEWS_DIR)
 
 # picture of the placed layout, 2 um a pixel
 IMAGE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)

@@ -38,6 +38,11 @@ Targets
    * - ``make final``
      - the final database, ``build/flow/final/jet_nwl.def``, ``jet_nwl.v``
        and ``jet_nwl.gds``, with timing on extracted wires
+   * - ``make views``
+     - the hand-off views in ``build/views/``: the final GDS, DEF and
+       netlist, the LEF abstract, Liberty models at the slow and fast
+       corners, each written in a session of its own (``flow/views.tcl``),
+       the SPEF and the two SDC files
    * - ``make equiv``
      - equivalence of the placed netlist with the RTL
    * - ``make early``

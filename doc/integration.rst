@@ -1,7 +1,7 @@
 Jet-NWL integration notes
 =========================
 
-Jet-NWL is delivered as one flat hard macro of 2,180.00 by 1,089.74 um on IHP
+Jet-NWL is delivered as one flat hard macro of 2,560.32 by 1,280.16 um on IHP
 SG13G2. Samples enter on the west edge, bins and reports leave on the east
 edge, the AXI4-Lite slave is on the north edge, and clocks, resets, scan and the
 SRAM test port are on the south edge. The block's supplies are vertical
@@ -13,30 +13,40 @@ description.
 Views
 -----
 
-The block is handed to the chip as the views below.
+``make views`` writes the views below into ``build/views/`` from the final
+layout. The timing models are written in one session for each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-   * - GDS
+   * - GDS (``jet_nwl.gds``)
      - the routed block with the kit's SRAM and cell layouts merged
-   * - LEF
-     - the abstract: outline, pins on Metal3, Metal4 and TopMetal1, and
-       obstructions on Metal1 to Metal5
-   * - Liberty
+   * - LEF (``jet_nwl.lef``)
+     - the abstract: outline, pins on Metal3, Metal4 and TopMetal1, and every
+       layer that the block uses blocked over the die
+   * - Liberty (``jet_nwl_slow.lib``, ``jet_nwl_fast.lib``)
      - timing models at ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, with the
-       block's clock insertion delay in the clock-to-pin arcs
-   * - netlist
+       block's clock insertion delay in the clock-to-pin arcs, written from
+       the functional constraints without their driving cells
+   * - netlist (``jet_nwl.v``)
      - the routed Verilog netlist, with the kit's SRAMs as instances
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
+   * - DEF (``jet_nwl.def``)
+     - the routed block
+   * - SPEF (``jet_nwl.spef``)
+     - parasitics extracted with the kit's nominal rules
+   * - SDC (``jet_nwl_func.sdc``, ``jet_nwl_shift.sdc``)
      - the block's constraints for the ``func`` and ``shift`` modes
 
 The kit characterizes its SRAMs at -55 C for the fast corner and its standard
-cells at -40 C. The fast view uses both as the kit gives them.
+cells at -40 C. The fast view uses both as the kit gives them. The kit's
+extraction rules are nominal, and the block's sign-off takes 1.12 and 0.88
+times their capacitance at the slow and fast corners, so the SPEF is the
+nominal one. The timing models leave out path exceptions with ``-to``. The
+only one is the two-cycle BIST read, which ends at the block's own
+``bist_rdata`` registers, inside the model. The views have not been checked
+against a chip-level run.
 
 Clocks
 ------

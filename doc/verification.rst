@@ -406,8 +406,11 @@ Carrier 2 alone through all three captures hid a mutant of the same capture
 writes (``nwl_sss.sv`` line 515) that the first check had caught, so carriers
 3 and 4 are enabled again before the second capture.
 
-Six mutants survive. Four change no output, and two need runs that the bench
-cannot spend.
+Six mutants survive in run F2. Four change no output, one changes only the
+time of an internal fetch, and one needs runs that the bench cannot spend.
+Since the SSS pending table became packed arrays (commit 6064fa7) the draw no
+longer holds the SSS mutant of ``served_match`` that survived run M2, and holds
+the loop mutant below in its place.
 
 .. list-table::
    :header-rows: 1
@@ -426,17 +429,15 @@ cannot spend.
      - all
      - No effect. The square of a 16-bit two's complement value is at most
        2\ :sup:`30`, so bit 31 is never set.
-   * - ``nwl_sss.sv`` line 340, bit 11 of ``work_rel[1]`` stuck at 1 in
-       ``served_match``
+   * - ``nwl_loop.sv`` line 223, ``next_in_pend`` stuck at 1
      - all
-     - It can change which of a carrier's two waiting peaks is served next
-       only where the unit compares them with the position that it served
-       last. That comparison first counts at the release of the carrier's
-       first capture, 4,800 decimated samples after its first peak, and the
-       other choice shows at the release of the capture chosen, at least
-       7,600 decimated samples after the first peak and only for a particular
-       layout of cells on two carriers. ``sss_abort`` ends at decimated sample
-       6,200.
+     - Only the time of a fetch changes. After each commit the loop copies
+       its pending set, tagged with the carrier just served, into the work
+       set instead of fetching the next carrier's context. The tags belong
+       to another carrier or to an epoch that has ended, so they do not match
+       the next result, and the loop fetches that context when the
+       result arrives, a few cycles later than the prefetch would have, and
+       well inside the 1,024-cycle visit. No port shows the delay.
    * - ``nwl_fft16.sv`` line 92, ``quad_written`` set in every cycle
      - control
      - No effect from reset. ``br_pos`` is reset to zero and otherwise holds

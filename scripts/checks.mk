@@ -17,7 +17,7 @@ UTILIZATION_DEF ?= $(FLOW_BUILD)/place/jet_nwl.def
 NO_TREE_DEF ?= $(FLOW_BUILD)/place/jet_nwl.def
 
 .PHONY: signoff signoff-own signoff-own-cases scan-shift scan-shift-cases reset-x reset-x-cases \
-  clock-skew clock-skew-cases current-density current-density-cases utilization
+  clock-skew clock-skew-cases current-density current-density-cases utilization top-layers top-layers-cases
 
 # The sign-off command, the project's own scripts and the unit testbenches all run, and any one failing
 # fails the target.
@@ -34,12 +34,12 @@ signoff: $(FLOW_BUILD)/eco/jet_nwl.gds $(VIEWS_DIR)/jet_nwl_fast.lib
 
 signoff-own:
 	status=0; \
-	for check in scan-shift reset-x clock-skew current-density utilization; do \
+	for check in scan-shift reset-x clock-skew current-density utilization top-layers; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff-own: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-signoff-own-cases: scan-shift-cases reset-x-cases clock-skew-cases current-density-cases
+signoff-own-cases: scan-shift-cases reset-x-cases clock-skew-cases current-density-cases top-layers-cases
 
 # scan shift through every chain of the netlist
 SCAN_SHIFT = python3 scripts/scan_shift.py --liberty $(SLOW_CELLS) \
@@ -121,6 +121,27 @@ current-density-cases:
 	grep "^FAIL current: Via2 worst 112.5%" $(CHECKS_DIR)/cases/current_over.log
 	grep "^FAIL current: .*:15: .* is not read" $(CHECKS_DIR)/cases/current_garbled.log
 	grep "^FAIL current: missing .*current_missing/VDD.current.csv" $(CHECKS_DIR)/cases/current_missing.log
+
+# TopVia2 and TopMetal2 are left to the chip, which fills TopMetal2 over the block to the kit's global
+# minimum (rule TM2.c), so the block must draw none and its abstract must leave both free.
+TOP_LAYERS = python3 scripts/check_top_layers.py --top $(DESIGN_NAME)
+TOP_LAYERS_GDS ?= $(FLOW_BUILD)/eco/jet_nwl.gds
+TOP_LAYERS_LEF ?= views/jet_nwl.lef
+
+top-layers:
+	$(TOP_LAYERS) --gds $(TOP_LAYERS_GDS) --lef $(TOP_LAYERS_LEF)
+
+top-layers-cases:
+	mkdir -p $(CHECKS_DIR)/cases
+	python3 tests/cases/checks/topmetal2_gds.py $(CHECKS_DIR)/cases/topmetal2.gds $(DESIGN_NAME)
+	sed -f tests/cases/checks/lef_topmetal2.sed $(TOP_LAYERS_LEF) > $(CHECKS_DIR)/cases/topmetal2.lef
+	if $(TOP_LAYERS) --gds $(CHECKS_DIR)/cases/topmetal2.gds --lef $(CHECKS_DIR)/cases/topmetal2.lef \
+	  > $(CHECKS_DIR)/cases/top_layers.log; then echo "layer check passed TopMetal2 in the block"; exit 1; fi
+	grep "^FAIL layers: 1 shapes on TopMetal2" $(CHECKS_DIR)/cases/top_layers.log
+	grep "^FAIL layers: the LEF abstract uses TopMetal2 in obstruction" $(CHECKS_DIR)/cases/top_layers.log
+	if $(TOP_LAYERS) --gds $(CHECKS_DIR)/cases/missing.gds --lef $(TOP_LAYERS_LEF) > $(CHECKS_DIR)/cases/top_layers_missing.log; then \
+	  echo "layer check passed a missing GDS"; exit 1; fi
+	grep "^FAIL layers: cannot read .*missing.gds" $(CHECKS_DIR)/cases/top_layers_missing.log
 
 # utilization at the floorplan, with the rest of the floorplan check
 utilization:

@@ -2,6 +2,7 @@
 import argparse
 import collections
 import hashlib
+import math
 import os
 import re
 import sys
@@ -178,8 +179,10 @@ def read_pins(lines):
         if len(numbers) != 4 or orientation not in ORIENTATIONS:
             raise TableError(f"pin {name}: shape or orientation not read")
         offset_x, offset_y = ORIENTATIONS[orientation]((numbers[0] + numbers[2]) / 2, (numbers[1] + numbers[3]) / 2)
+        size_x, size_y = ORIENTATIONS[orientation](numbers[2] - numbers[0], numbers[3] - numbers[1])
         pins.append({"name": name, "direction": direction, "layer": layer,
-                     "x": origin_x + offset_x, "y": origin_y + offset_y})
+                     "x": origin_x + offset_x, "y": origin_y + offset_y,
+                     "width": abs(size_x), "height": abs(size_y)})
     if not pins:
         raise TableError("PINS section has no signal pin")
     return pins
@@ -250,6 +253,39 @@ def pin_table(layout, pins):
                   f"     - {axis} {um(group['positions'][0], units)}",
                   f"     - {axis} {um(group['positions'][-1], units)}" if len(group["bits"]) > 1 else "     -",
                   f"     - {pitch_text(group['positions'], units)}" if len(group["bits"]) > 1 else "     -"]
+    return lines
+
+
+def edge_table(layout, pins):
+    units = layout["units"]
+    lines = [".. list-table::", "   :header-rows: 1", "",
+             "   * - Edge", "     - Layer", "     - Pins", "     - Inputs", "     - Outputs",
+             "     - Shape, along by into the edge (um)", "     - First (um)", "     - Last (um)",
+             "     - Common grid (um)"]
+    by_side = collections.defaultdict(list)
+    for pin in pins:
+        edge, position = pin_edge(pin, layout["die"])
+        along, into = (pin["height"], pin["width"]) if edge in ("west", "east") else (pin["width"], pin["height"])
+        by_side[(edge, pin["layer"])].append((position, pin, along, into))
+    for edge in EDGES:
+        for layer in sorted(layer for side, layer in by_side if side == edge):
+            members = sorted(by_side[(edge, layer)], key=lambda item: item[0])
+            positions = [round(position) for position, _, _, _ in members]
+            shapes = sorted({(along, into) for _, _, along, into in members})
+            axis = "y" if edge in ("west", "east") else "x"
+            grid = 0
+            for position in positions:
+                grid = math.gcd(grid, position)
+            lines += [f"   * - {edge}",
+                      f"     - {layer}",
+                      f"     - {len(members)}",
+                      f"     - {sum(pin['direction'] == 'input' for _, pin, _, _ in members)}",
+                      f"     - {sum(pin['direction'] == 'output' for _, pin, _, _ in members)}",
+                      "     - " + ", ".join(f"{um(along, units)} by {um(into, units)}" for along, into in shapes),
+                      f"     - {axis} {um(positions[0], units)}",
+                      f"     - {axis} {um(positions[-1], units)}",
+                      f"     - {um(grid, units)}" if len(members) > 1 else "     -"]
+    lines += ["", f"The block has {len(pins)} signal pins."]
     return lines
 
 
@@ -537,9 +573,11 @@ def main():
 
     try:
         layout = read_def(arguments.def_path)
+        pins = read_pins(layout["pins"])
         tables = {
             "outline.rst": outline_table(layout),
-            "pins.rst": pin_table(layout, read_pins(layout["pins"])),
+            "pins.rst": pin_table(layout, pins),
+            "edges.rst": edge_table(layout, pins),
             "straps.rst": strap_table(layout, read_straps(layout["specialnets"], layers), layers),
         }
         sources = {name: arguments.def_path for name in tables}

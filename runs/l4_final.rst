@@ -13,6 +13,9 @@ history SRAMs at the west end with the filter bank in the channel between
 them, the empty areas behind them, the opening, and the carrier buffers with
 the correlator lanes between them.
 
+The picture of the units (``l4_units.png``) is made by ``make unit-image``, which
+gives each unnamed logic cell of synthesis the unit of the cells it connects to.
+
 Stages
 ------
 

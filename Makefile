@@ -219,3 +219,4 @@ include scripts/checks.mk
 include scripts/doc.mk
 include scripts/views_check.mk
 include flow/eco.mk
+include scripts/image.mk

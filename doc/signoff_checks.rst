@@ -338,40 +338,47 @@ in OpenROAD, once with ``jet_nwl_slow.lib`` and the kit's slow cells and once
 with ``jet_nwl_fast.lib`` and the fast cells. It first requires that every
 signal pin of the LEF has a pin of the same direction in the model and the
 reverse. It then writes a wrapper netlist into ``build/viewcheck/`` that holds
-the block and one ``sg13g2_dfrbpq_1`` on each port with a budget: a register
-driving each input and one capturing each output, on ``clk`` or ``aclk`` as
-the port's budget says. ``rst_n`` and ``aresetn`` are left untimed, since they
-need no timing relation to a clock, and ``test_mode`` and ``scan_en`` are held
-at 0.
+the block alone, with a top port for each of its pins, and times it with the
+chip around it as the functional constraints describe it.
 
-The wrapper's clock nets have no cells. The clocks are propagated, because
-OpenSTA takes the model's own clock tree out of its arcs when the clock at the
-block is ideal. The chip registers are clocked at sign-off's mean arrival at
-the port registers, with the 5% early and late derates that sign-off puts on
-the register it times them by. Their clock-to-output and setup arcs are
-annotated from an SDF file with the chip's share of the period (Jet-NWL
-integration notes, Port budgets), so the block has exactly the share left to
-it. Each output carries 12 fF. The model's own arcs are not derated again.
+The wrapper's clocks are propagated, because OpenSTA takes the model's own
+clock tree out of its arcs when the clock at the block is ideal. The clock
+pins are driven by ``sg13g2_buf_8``, the other inputs by ``sg13g2_buf_4``, and
+each output carries 12 fF. ``test_mode`` and ``scan_en`` are held at 0, and
+``rst_n`` and ``aresetn`` are left untimed. Each port with a budget (Jet-NWL
+integration notes, Port budgets) gets an input or output delay of its budget
+plus sign-off's mean clock arrival at the port registers. An input counts from
+that arrival raised by 5% for setup and lowered by 5% for hold. An output
+counts from the arrival on the side of its own data, raised for setup and
+lowered for hold, because sign-off times an output's reference pin that way.
+
+Cell delays are derated by 5% early and late, and checks are not. The model
+writer derates the data and clock shares of the models' setup and hold arcs,
+but writes their clock-to-output arcs at nominal, so this counts every derate
+once.
 
 For each port the script reads sign-off's slack from the ``sta.tsv`` of the
 sign-off run (``VIEWS_CHECK_SIGNOFF``), where an output is an endpoint of its
 own and an input is the start of the worst path to its register. The model's
 figure is the setup or hold constraint at an input and the clock-to-output
-delay at an output. Sign-off's figure is the model figure that would give
-sign-off's slack against the same budget, so the difference of the figures is
-the difference of the slacks. The script fails on a negative wrapper slack, on
-a pin of one view that the other lacks, on a port that one side times and the
-other does not, on an input that it cannot read, and on a difference above
-0.05 ns at any port.
+delay at an output, counted from the clock source behind the driving cell.
+Sign-off's figure is the model figure that would give sign-off's slack against
+the same budget, so the difference of the figures is the difference of the
+slacks. The script fails on a negative wrapper slack, on a pin of one view
+that the other lacks, on a port that one side times and the other does not,
+on an input that it cannot read, and on a difference above 0.05 ns at any
+port.
 
 The tolerance is the hold uncertainty of the constraints. A model whose hold
 figure is off by more than that can let the chip close hold at a port on the
 model and miss it in the block's sign-off, and a setup error of that size is
 1.5% of the 3.34 ns left to the block at the east edge.
 
-Results on the views of L4 against sign-off run F3, in 5 s for both corners.
-The slacks are the worst of the group, the figures are the group's worst, and
-the difference is the largest at any one port of the group.
+Results on the views of L4 against sign-off run F3 (run V3), in 5 s for both
+corners. The slacks are the worst of the group, the figures are the group's
+worst, and the difference is the largest at any one port of the group. A
+positive difference means that the model is the more pessimistic, except at an
+output in hold, where the sign is turned.
 
 .. list-table::
    :header-rows: 1
@@ -387,171 +394,202 @@ the difference is the largest at any one port of the group.
    * - ``in_*``
      - slow
      - setup
-     - 2.019
+     - 2.121
      - 2.114
-     - 0.046
-     - -0.049
-     - 0.172
+     - -0.020
+     - -0.013
+     - 0.033
    * - ``in_*``
      - slow
      - hold
-     - 0.384
+     - 0.333
      - 0.337
-     - 1.083
-     - 1.130
-     - -0.126
-   * - ``bin_*``
-     - slow
-     - setup
-     - 2.131
-     - 2.042
-     - 2.728
-     - 2.817
-     - -0.093
-   * - ``bin_*``
-     - slow
-     - hold
-     - 0.631
-     - 0.776
-     - 2.358
-     - 2.503
-     - -0.180
-   * - ``rpt_*``
-     - slow
-     - setup
-     - 1.072
+     - 1.218
      - 1.215
-     - 2.529
-     - 2.587
-     - 0.143
-   * - ``rpt_*``
-     - slow
-     - hold
-     - 0.229
-     - 0.401
-     - 0.835
-     - 0.926
-     - -0.182
-   * - ``s_axi_*``
-     - slow
-     - setup
-     - 5.688
-     - 5.760
-     - 2.455
-     - 2.427
-     - 0.092
-   * - ``s_axi_*``
-     - slow
-     - hold
-     - 0.252
-     - 0.268
-     - 1.137
-     - 1.121
-     - 0.102
-   * - ``bist_*``
-     - slow
-     - setup
-     - 1.909
-     - 1.813
-     - 2.950
-     - 3.046
-     - -0.103
-   * - ``bist_*``
-     - slow
-     - hold
-     - 0.442
-     - 0.388
-     - 1.025
-     - 1.079
-     - -0.168
-   * - ``in_*``
-     - fast
-     - setup
-     - 3.100
-     - 3.148
-     - -0.077
-     - -0.125
-     - 0.047
-   * - ``in_*``
-     - fast
-     - hold
      - 0.035
+   * - ``bin_*``
+     - slow
+     - setup
+     - 1.999
+     - 2.042
+     - 3.020
+     - 2.977
+     - 0.046
+   * - ``bin_*``
+     - slow
+     - hold
+     - 0.780
+     - 0.776
+     - 2.347
+     - 2.343
+     - 0.004
+   * - ``rpt_*``
+     - slow
+     - setup
+     - 1.159
+     - 1.215
+     - 2.789
+     - 2.747
+     - 0.056
+   * - ``rpt_*``
+     - slow
+     - hold
+     - 0.401
+     - 0.401
+     - 0.950
+     - 0.911
+     - 0.039
+   * - ``s_axi_*``
+     - slow
+     - setup
+     - 5.682
+     - 5.760
+     - 2.598
+     - 2.579
+     - 0.093
+   * - ``s_axi_*``
+     - slow
+     - hold
+     - 0.251
+     - 0.268
+     - 1.190
+     - 1.173
+     - 0.094
+   * - ``bist_*``
+     - slow
+     - setup
+     - 1.768
+     - 1.813
+     - 3.251
+     - 3.206
+     - 0.045
+   * - ``bist_*``
+     - slow
+     - hold
+     - 0.349
+     - 0.388
+     - 1.144
+     - 1.129
+     - 0.039
+   * - ``scan_*``
+     - slow
+     - setup
+     - 1.464
+     - 1.510
+     - 3.695
+     - 3.664
+     - 0.051
+   * - ``scan_*``
+     - slow
+     - hold
+     - 0.351
+     - 0.390
+     - 1.066
+     - 1.087
+     - 0.042
+   * - ``in_*``
+     - fast
+     - setup
+     - 3.148
+     - 3.148
+     - -0.113
+     - -0.112
+     - 0.026
+   * - ``in_*``
+     - fast
+     - hold
+     - 0.087
      - 0.091
-     - 0.566
-     - 0.509
-     - 0.063
+     - 0.541
+     - 0.537
+     - 0.022
    * - ``bin_*``
      - fast
      - setup
-     - 2.761
+     - 2.843
      - 2.869
-     - 1.232
-     - 1.123
-     - 0.121
+     - 1.218
+     - 1.192
+     - 0.028
    * - ``bin_*``
      - fast
      - hold
-     - 0.284
      - 0.248
-     - 1.053
-     - 1.017
-     - 0.055
+     - 0.248
+     - 0.948
+     - 0.949
+     - -0.002
    * - ``rpt_*``
      - fast
      - setup
-     - 2.489
+     - 2.510
      - 2.543
-     - 1.170
-     - 1.074
-     - 0.099
+     - 1.167
+     - 1.142
+     - 0.033
    * - ``rpt_*``
      - fast
      - hold
-     - 0.125
+     - 0.140
      - 0.163
-     - 0.476
-     - 0.438
-     - 0.038
+     - 0.455
+     - 0.432
+     - 0.023
    * - ``s_axi_*``
      - fast
      - setup
-     - 6.887
+     - 6.883
      - 6.930
-     - 1.071
-     - 0.976
-     - 0.101
+     - 1.053
+     - 1.041
+     - 0.055
    * - ``s_axi_*``
      - fast
      - hold
-     - 0.020
+     - 0.053
      - 0.064
-     - 0.542
-     - 0.498
-     - 0.068
+     - 0.526
+     - 0.515
+     - 0.036
    * - ``bist_*``
      - fast
      - setup
-     - 2.682
+     - 2.776
      - 2.802
-     - 1.311
-     - 1.191
-     - 0.132
+     - 1.285
+     - 1.259
+     - 0.026
    * - ``bist_*``
      - fast
      - hold
-     - 0.072
+     - 0.103
      - 0.123
-     - 0.528
-     - 0.478
-     - 0.069
+     - 0.509
+     - 0.500
+     - 0.025
+   * - ``scan_*``
+     - fast
+     - setup
+     - 2.638
+     - 2.666
+     - 1.435
+     - 1.417
+     - 0.030
+   * - ``scan_*``
+     - fast
+     - hold
+     - 0.104
+     - 0.128
+     - 0.492
+     - 0.484
+     - 0.027
 
-The wrapper meets every budget at both corners, but the check fails: the
-models differ from F3 by up to 0.182 ns at the slow corner and 0.172 ns at the
-fast one (``scan_*``, which the script reports too). At the slow corner the
-models' clock-to-output delays are shorter than F3's, and at the fast corner
-longer. That pattern fits the views' nominal parasitics against sign-off's
-1.12 and 0.88 times the capacitance (Views, in the integration notes), but it
-has not been confirmed by a model written from sign-off's own parasitics.
+The wrapper meets every budget at both corners, but the check fails on five
+group checks: ``rpt_*``, ``s_axi_*`` in setup and hold, and ``scan_*`` in
+setup at the slow corner, and ``s_axi_*`` in setup at the fast one. The
+largest differences are at inputs that fan out through logic to many
+registers, such as ``s_axi_awvalid``, whose setup arc is 0.09 ns above F3's
+worst path with or without derates. Their cause is not known.
 
 Twenty address inputs (``s_axi_araddr[11:2]`` and ``s_axi_awaddr[11:2]``) in
 setup and ``s_axi_awvalid`` in hold are not compared, because F3 names another
@@ -563,5 +601,5 @@ models are not compared with a chip-level run.
 ``make check-views-cases`` makes the check fail three ways: a slow model
 without ``rpt_valid`` (``tests/cases/views/drop_rpt_valid.sed``) is named as
 ``LEF pin rpt_valid has no pin in the Liberty model``, the fast model timed
-against the slow corner's sign-off differs by 1.586 ns at ``bin_i[1]``, and a
+against the slow corner's sign-off differs by 1.709 ns at ``bin_i[1]``, and a
 missing model file is named.

@@ -272,8 +272,10 @@ its derates. Pairing the longest data path with the earliest capture among
 those registers accounts for 0.015 ns of it only. The cause was not found.
 The driving cell's delay at ``clk`` is 0.065 ns late in the wrapper, with the
 pin's load lumped, against 0.085 ns in sign-off, and that part of the input
-figures is left in.
+figures is left in. Reading the SPEF before the constraints, as sign-off
+does, left both models unchanged. A model written by OpenROAD itself was
+optimistic by up to 0.136 ns at the inputs at the slow corner in the same
+check and was not taken further.
 
-Not checked: the ``shift`` mode, the typical corner, a model written by
-another timer, the 20 AXI address inputs in setup and ``s_axi_awvalid`` in
+Not checked: the ``shift`` mode, the typical corner, the 20 AXI address inputs in setup and ``s_axi_awvalid`` in
 hold that F3 does not time from their own port, and a chip-level run.

@@ -262,8 +262,8 @@ What remains
 After the fix the models are pessimistic against sign-off at nearly every
 port. Of 627 comparisons at each corner, 29 at the slow corner and one at the
 fast one are optimistic by more than 5 ps, and none by more than 0.021 ns
-(``scan_in[7]`` in hold). The largest differences are at inputs
-that fan out through logic to many registers. ``s_axi_awvalid`` reaches 12
+(``scan_in[7]`` in hold). The largest differences are at inputs that fan
+out through logic to many registers. ``s_axi_awvalid`` reaches 12
 registers, and F3's worst path to them needs a setup arc of 0.301 ns at the
 slow corner, where the model gives 0.394 ns. The model written without
 derates gives 0.247 ns, against about 0.16 ns for F3's path with its derates
@@ -277,5 +277,6 @@ does, left both models unchanged. A model written by OpenROAD itself was
 optimistic by up to 0.136 ns at the inputs at the slow corner in the same
 check and was not taken further.
 
-Not checked: the ``shift`` mode, the typical corner, the 20 AXI address inputs in setup and ``s_axi_awvalid`` in
-hold that F3 does not time from their own port, and a chip-level run.
+Not checked: the ``shift`` mode, the typical corner, the 20 AXI address
+inputs in setup and ``s_axi_awvalid`` in hold that F3 does not time from their
+own port, and a chip-level run.

@@ -11,7 +11,7 @@ foreach lib $::env(VIEWS_LIBS) {
 }
 read_def $::env(VIEWS_DEF)
 
-# The constraints without their driving cells, which the timing model would count into every arc.
+# The constraints without their driving cells, since the chip's own drivers take their place at the pins.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]

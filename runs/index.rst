@@ -398,3 +398,12 @@ Synthesis and sign-off runs
        and 0.071 ns fast (V2, each corner's parasitics), over the 0.05 ns
        tolerance
      - `V1 and V2, hand-off views against sign-off <v1_views.rst>`_
+   * - V3
+     - views of L4 as committed (flow of 4e6e585), check of 442f5cc
+     - the port paths of F3 taken apart, then the view check with the
+       wrapper driven, loaded and referenced as sign-off does
+     - fail: 5 of 24 group checks over the 0.05 ns tolerance, largest
+       difference 0.094 ns slow (``s_axi_arvalid``) and 0.055 ns fast; no
+       clock reconvergence credit and no extraction difference; the
+       clock-to-output arcs are written without the derates
+     - `V3, causes of the difference between the timing models and sign-off <v3_views.rst>`_

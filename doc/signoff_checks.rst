@@ -5,8 +5,8 @@ Jet-NWL is signed off by the installed ``signoff`` command, configured in
 ``signoff/``. A few targets of the requirements are outside what that command
 measures, and the project checks them with scripts of its own in ``scripts/``:
 a scan shift through every chain of the netlist, a four-state simulation of the
-reset, the clock skew and insertion delay at the port registers, and the DC
-current density of the supply grid. The utilization of the floorplan is held
+reset, the clock skew and insertion delay at the port registers, the DC
+current density of the supply grid, and the layers left to the chip. The utilization of the floorplan is held
 by the floorplan check (Jet-NWL flow, Checks), which these targets call as it
 is.
 
@@ -24,8 +24,9 @@ Running the checks
    * - Target
      - Runs
    * - ``make signoff-own``
-     - ``scan-shift``, ``reset-x``, ``clock-skew``, ``current-density`` and
-       ``utilization``, each to its end, and fails if any of them failed
+     - ``scan-shift``, ``reset-x``, ``clock-skew``, ``current-density``,
+       ``utilization`` and ``top-layers``, each to its end, and fails if any
+       of them failed
    * - ``make signoff-own-cases``
      - each script on its spoiled inputs, and passes only if every one of
        them fails with the expected line
@@ -59,6 +60,9 @@ The inputs are make variables, so that the checks follow the flow's stages.
    * - ``UTILIZATION_DEF``
      - ``build/flow/place/jet_nwl.def``
      - ``utilization``
+   * - ``TOP_LAYERS_GDS``, ``TOP_LAYERS_LEF``
+     - ``build/flow/eco/jet_nwl.gds``, ``views/jet_nwl.lef``
+     - ``top-layers``
 
 Outputs go to ``build/checks/``. The simulator and OpenROAD run on two
 threads (``CHECK_THREADS``).
@@ -281,6 +285,21 @@ Its outline group holds the synthesized cells, with every flip-flop counted as
 its scan twin, and the macros to 53% of the core within 0.5%. On run L3 they
 fill 52.9% of the core, and 54.7% after placement.
 
+Layers left to the chip
+-----------------------
+
+TopVia2 and TopMetal2 belong to the chip (the requirements, Layers), and the
+chip fills TopMetal2 over the block to the kit's global density rules TM2.c and
+TM2.d. The sign-off command's density deck judges the block's GDS alone against
+the chip-wide minimum of 25% TopMetal2, which an empty layer cannot meet, so the
+rule stands in ``signoff/pending`` as a fault of the command. ``make
+top-layers`` (``scripts/check_top_layers.py``) stands in for it at the block.
+It fails if the GDS has any shape on TopVia2 or TopMetal2, in the top cell or
+below it, or if the LEF abstract puts either layer in a pin or the
+obstruction, so that the chip can draw and fill both over the block. On the
+layout of run L4 after its ECO stage it finds no shape on either layer and an
+abstract on Metal1 to TopMetal1 only, in 7 s.
+
 Seen to fail
 ------------
 
@@ -321,7 +340,12 @@ figures are from the placed netlist of run L3 (commit 6285ad6), in 49 s.
    * - current density
      - a folder without ``VDD.current.csv``
      - the missing file is named
-   * - all four
+   * - layers
+     - a small GDS with one TopMetal2 square
+       (``tests/cases/checks/topmetal2_gds.py``) and the LEF abstract with a
+       TopMetal2 obstruction (``tests/cases/checks/lef_topmetal2.sed``)
+     - one TopMetal2 shape in the GDS, and TopMetal2 in the obstruction
+   * - all five
      - a missing input file
      - the missing file is named
 

@@ -730,7 +730,10 @@ layout and the margin that fill takes are in the run records (Jet-NWL runs,
 D1), and those of the final layout in F3. TopMetal2 holds no shape, so the
 kit's rule TM2.c (at least 25% TopMetal2 over the die) fails on the block
 alone. It can be met only at chip level, where the chip's own TopMetal2
-straps and fill cover the block.
+straps and fill cover the block. The sign-off command still judges it on the
+block, so the rule stands in the pending list as a fault of the command, and a
+check of the project's own shows that the block leaves TopVia2 and TopMetal2
+free (Jet-NWL own sign-off checks, Layers left to the chip).
 
 Spare cells
 -----------

@@ -269,7 +269,8 @@ slow corner, where the model gives 0.394 ns. The model written without
 derates gives 0.247 ns, against about 0.16 ns for F3's path with its derates
 taken out, so the excess lies in how the model writer builds the arc and not in
 its derates. Pairing the longest data path with the earliest capture among
-those registers accounts for 0.015 ns of it only. The cause was not found.
+those registers accounts for 0.015 ns of it only. The cause was not found
+in V3 (see V4 below).
 The driving cell's delay at ``clk`` is 0.065 ns late in the wrapper, with the
 pin's load lumped, against 0.085 ns in sign-off, and that part of the input
 figures is left in. Reading the SPEF before the constraints, as sign-off
@@ -280,3 +281,174 @@ check and was not taken further.
 Not checked: the ``shift`` mode, the typical corner, the 20 AXI address
 inputs in setup and ``s_axi_awvalid`` in hold that F3 does not time from their
 own port, and a chip-level run.
+
+V4, the models' cell library
+----------------------------
+
+The excess at the AXI inputs lies in the models' tables and not in the
+wrapper. The wrapper drives ``s_axi_awvalid`` with a slew of 0.045 ns and
+``aclk`` with 0.024 ns, against 0.044 ns and 0.024 ns at the same pins in F3,
+and the model's pin capacitance (0.0114 pF) is the load that F3 sees at that
+pin (0.0113 pF). Every lookup falls in the first interval of the tables'
+indices, inside their range, where the setup arc changes by 0.56 ns per ns of
+either slew. The slews therefore account for 0.002 ns at most. Read at F3's
+own slews, the slow model still gives 0.394 ns against F3's 0.300 ns.
+
+The models are written from the kit's standard-cell Liberty
+(``libs.ref/sg13g2_stdcell``, revision 0.1.4), but the flow, its ECO stage
+and sign-off time the block with the copy in the flow's platform (revision
+0.1.3). The two files differ in about 1,800 rows of their tables and in 24
+pin capacitances. F3's worst setup path from ``s_axi_awvalid`` was timed with each
+library in the model writer's own session, which has ideal edges at the
+pins:
+
+.. list-table:: ``s_axi_awvalid`` to ``u_regs.write_word[8]``, slow corner (ns)
+   :header-rows: 1
+
+   * - Part of the setup figure
+     - Kit library
+     - Platform library
+     - F3
+   * - data, pin to ``D``
+     - 1.459
+     - 1.386
+     - 1.409
+   * - clock, pin to ``CLK``
+     - 1.434
+     - 1.451
+     - 1.464
+   * - library setup time
+     - 0.355
+     - 0.355
+     - 0.355
+   * - setup figure
+     - 0.380
+     - 0.289
+     - 0.300
+   * - model table at zero slews
+     - 0.382
+     - 0.292
+     -
+   * - model table at F3's slews
+     - 0.394
+     - 0.303
+     -
+
+F3's data path is 0.023 ns longer than the platform column because of the
+0.044 ns edge at its pin, which the tables add back. The kit's library makes
+the data 0.073 ns slower and the clock 0.016 ns faster, which is the 0.09 ns
+that V3 could not place.
+
+Models were written by hand from L4 with the views commands of the Makefile at
+1ff03d9, into a scratch folder, once with ``VIEWS_CELL_LIBS`` as it stands and
+once set to ``$(FLOW_HOME)/platforms/$(PLATFORM)/lib``. The first pair is
+identical to the committed models. The SRAM models were left as they are,
+since the platform's copy of the 64x64 model differs in the format of one
+limit and gave the same timing models. Both pairs were then checked::
+
+   make -f Makefile -f scripts/views_check.mk check-views VIEWS_CHECK_DIR=DIR \
+     VIEWS_CHECK_SLOW_LIB=DIR/jet_nwl_slow.lib VIEWS_CHECK_FAST_LIB=DIR/jet_nwl_fast.lib
+
+.. list-table:: Largest difference of each group check that failed (ns)
+   :header-rows: 1
+
+   * - Corner and group check
+     - Kit library (committed)
+     - Platform library
+   * - slow ``rpt_*`` setup
+     - 0.056 (``rpt_ready``)
+     - 0.024 (``rpt_data[28]``)
+   * - slow ``s_axi_*`` setup
+     - 0.093 (``s_axi_awvalid``)
+     - 0.030 (``s_axi_rready``)
+   * - slow ``s_axi_*`` hold
+     - 0.094 (``s_axi_arvalid``)
+     - 0.061 (``s_axi_arvalid``)
+   * - slow ``scan_*`` setup
+     - 0.051 (``scan_out[0]``)
+     - -0.025 (``scan_in[1]``)
+   * - fast ``s_axi_*`` setup
+     - 0.055 (``s_axi_awvalid``)
+     - 0.008 (``s_axi_rready``)
+   * - failed group checks
+     - 5 of 24
+     - 1 of 24
+
+.. list-table:: Ports of the analysis, slow corner (ns)
+   :header-rows: 1
+
+   * - Port and check
+     - Kit library
+     - Platform library
+     - F3
+   * - ``s_axi_awvalid`` setup
+     - 0.394
+     - 0.304
+     - 0.301
+   * - ``s_axi_awvalid`` hold
+     - 0.980
+     - 0.942
+     - 0.904 (not in F3's table)
+   * - ``s_axi_arvalid`` hold
+     - 0.865
+     - 0.833
+     - 0.772 (0.804 on its worst path)
+   * - ``rpt_ready`` setup
+     - 0.517
+     - 0.440
+     - 0.463
+   * - ``scan_out[0]`` setup (clock to output)
+     - 2.981
+     - 2.954
+     - 2.930
+
+With the platform's library only the slow ``s_axi_*`` hold check fails::
+
+   FAIL views: slow_1p08V_125C s_axi_* hold: model and sign-off differ by at most 0.061 ns at s_axi_arvalid (tolerance 0.05)
+   views: fast_1p32V_m40C: all checks passed
+
+Of the 0.061 ns, 0.032 ns is in the reference. F3's ``sta.tsv`` holds the
+worst path of each register only. The register that ``s_axi_arvalid`` reaches
+worst in hold (``u_regs.read_word[3]``, 0.587 ns in a repeat of F3's timing)
+has a worse hold path from inside the block, so the only row that names the
+port is ``u_regs.ar_held`` at 0.620 ns. The other 0.029 ns lies in the
+router's timer, which writes the models. On an early path through an
+AND-OR-invert cell it takes the faster time of the cell's conditional arc,
+where the sign-off timer takes the unconditional one. ``sg13g2_a22oi_1`` gives
+0.157 ns from ``A1`` in the router's timer and 0.186 ns in sign-off's, at the
+same slew and load. The same cell on the hold path of ``s_axi_awvalid`` (from
+``B2``, 0.094 against 0.128 ns) makes that model 0.039 ns pessimistic.
+
+With the library's excess gone, two effects of the model's lumped pin
+capacitance remain, and both are below the tolerance:
+
+* The clock pin. F3's ``sg13g2_buf_8`` drives the routed ``clk`` net in
+  0.085 ns (late), with 0.103 ns at the pin and 0.120 ns at the root buffer.
+  The wrapper's drives the model's lumped 0.109 pF in 0.066 ns, and the model
+  holds the net's own wire delay, taken from an ideal edge (0.025 ns). The
+  ``clk`` ports come out about 0.02 ns late in the wrapper, so outputs differ
+  by 0.022 to 0.025 ns at the slow corner (0.013 ns fast) and inputs by
+  -0.018 ns on average in setup. ``aclk`` has a short net, and its outputs
+  agree within 0.001 ns.
+* Long input nets. At ``scan_in[7]`` (0.161 pF) F3's ``sg13g2_buf_4`` takes
+  0.181 ns and the wrapper's 0.168 ns, so the model is 0.038 ns optimistic in
+  hold. ``in_capture_en`` (0.212 pF) is 0.034 ns optimistic.
+
+The platform-library models are therefore closer to sign-off at every group,
+but no longer pessimistic throughout. Of 627 comparisons, 241 at the slow
+corner and 210 at the fast one are optimistic by more than 5 ps, most of them
+``clk`` outputs in hold, against 33 and 1 with the committed models. None is
+optimistic by more than 0.038 ns slow and 0.021 ns fast.
+
+The fix belongs to the Makefile's views rule, where ``VIEWS_CELL_LIBS`` should
+name ``$(FLOW_HOME)/platforms/$(PLATFORM)/lib``, the library that the flow
+and sign-off use. The Makefile, ``flow/views.tcl`` and the committed views were
+not changed, so the check of the committed views still fails the five group
+checks of V3. The check's wrapper was not changed either, because the
+wrapper was not the cause: kit and platform driving cells gave the same
+figures, and the lumped pin capacitance is all that a LEF and Liberty view can
+offer a chip. The three cases of ``check-views-cases`` fail as they must with
+both pairs.
+
+Not checked: the conditional arcs beyond ``sg13g2_a22oi_1``, the typical
+corner, the ``shift`` mode and a chip-level run.

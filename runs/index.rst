@@ -407,3 +407,13 @@ Synthesis and sign-off runs
        clock reconvergence credit and no extraction difference; the
        clock-to-output arcs are written without the derates
      - `V3, causes of the difference between the timing models and sign-off <v3_views.rst>`_
+   * - V4
+     - views of L4 written by hand with the views commands of 1ff03d9, check
+       of 442f5cc
+     - the models' tables read at the wrapper's and F3's slews, then models
+       written from the platform's cell library in place of the kit's
+     - fail: 1 of 24 group checks over the 0.05 ns tolerance (``s_axi_arvalid``
+       hold, 0.061 ns slow), against 5 of 24 with the committed models; the
+       kit's library (0.1.4), where the flow and sign-off use the platform's
+       (0.1.3), made the 0.09 ns at the AXI inputs; committed views unchanged
+     - `V3, causes of the difference between the timing models and sign-off <v3_views.rst>`_

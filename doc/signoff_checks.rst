@@ -383,9 +383,13 @@ once.
 
 For each port the script reads sign-off's slack from the ``sta.tsv`` of the
 sign-off run (``VIEWS_CHECK_SIGNOFF``), where an output is an endpoint of its
-own and an input is the start of the worst path to its register. The model's
-figure is the setup or hold constraint at an input and the clock-to-output
-delay at an output, counted from the clock source behind the driving cell.
+own and an input is the start of the worst path to its register. Because
+that file keeps one path for each register, an input's figure comes only from
+the registers whose worst path starts at the port. It can be less pessimistic
+than the port's own worst path (``s_axi_arvalid`` in hold, 0.620 ns recorded
+against 0.587 ns to ``u_regs.read_word[3]``). The model's figure is the
+setup or hold constraint at an input and the clock-to-output delay at an
+output, counted from the clock source behind the driving cell.
 Sign-off's figure is the model figure that would give sign-off's slack against
 the same budget, so the difference of the figures is the difference of the
 slacks. The script fails on a negative wrapper slack, on a pin of one view
@@ -613,7 +617,10 @@ group checks: ``rpt_*``, ``s_axi_*`` in setup and hold, and ``scan_*`` in
 setup at the slow corner, and ``s_axi_*`` in setup at the fast one. The
 largest differences are at inputs that fan out through logic to many
 registers, such as ``s_axi_awvalid``, whose setup arc is 0.09 ns above F3's
-worst path with or without derates. Their cause is not known.
+worst path with or without derates. The models are written from the kit's
+standard-cell Liberty (revision 0.1.4), while F3 times the block with the copy
+in the flow's platform (revision 0.1.3). Models written from the platform's
+copy fail only ``s_axi_*`` in hold at the slow corner, by 0.061 ns (run V4).
 
 Twenty address inputs (``s_axi_araddr[11:2]`` and ``s_axi_awaddr[11:2]``) in
 setup and ``s_axi_awvalid`` in hold are not compared, because F3 names another

@@ -289,17 +289,18 @@ The excess at the AXI inputs lies in the models' tables and not in the
 wrapper. The wrapper drives ``s_axi_awvalid`` with a slew of 0.045 ns and
 ``aclk`` with 0.024 ns, against 0.044 ns and 0.024 ns at the same pins in F3,
 and the model's pin capacitance (0.0114 pF) is the load that F3 sees at that
-pin (0.0113 pF). Every lookup falls in the first interval of the tables'
-indices, inside their range, where the setup arc changes by 0.56 ns per ns of
-either slew. The slews therefore account for 0.002 ns at most. Read at F3's
-own slews, the slow model still gives 0.394 ns against F3's 0.300 ns.
+pin (0.0113 pF). Every lookup falls inside the range of the tables' indices,
+so nothing is extrapolated. At the AXI pins it falls in the first interval,
+where the setup arc changes by 0.56 ns per ns of either slew, so the slews
+account for 0.002 ns at most. Read at F3's own slews, the slow model still
+gives 0.394 ns against F3's 0.300 ns.
 
 The models are written from the kit's standard-cell Liberty
 (``libs.ref/sg13g2_stdcell``, revision 0.1.4), but the flow, its ECO stage
 and sign-off time the block with the copy in the flow's platform (revision
 0.1.3). The two files differ in about 1,800 rows of their tables and in 24
-pin capacitances. F3's worst setup path from ``s_axi_awvalid`` was timed with each
-library in the model writer's own session, which has ideal edges at the
+pin capacitances. F3's worst setup path from ``s_axi_awvalid`` was timed with
+each library in the model writer's own session, which has ideal edges at the
 pins:
 
 .. list-table:: ``s_axi_awvalid`` to ``u_regs.write_word[8]``, slow corner (ns)
@@ -431,8 +432,10 @@ capacitance remain, and both are below the tolerance:
   -0.018 ns on average in setup. ``aclk`` has a short net, and its outputs
   agree within 0.001 ns.
 * Long input nets. At ``scan_in[7]`` (0.161 pF) F3's ``sg13g2_buf_4`` takes
-  0.181 ns and the wrapper's 0.168 ns, so the model is 0.038 ns optimistic in
-  hold. ``in_capture_en`` (0.212 pF) is 0.034 ns optimistic.
+  0.181 ns and the wrapper's 0.168 ns, and F3's edge reaches the first cell
+  with 0.245 ns against the 0.219 ns that the wrapper puts on the model's pin.
+  The model is 0.038 ns optimistic in hold there, and at ``in_capture_en``
+  (0.212 pF) 0.034 ns.
 
 The platform-library models are therefore closer to sign-off at every group,
 but no longer pessimistic throughout. Of 627 comparisons, 241 at the slow

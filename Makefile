@@ -142,7 +142,8 @@ check-floorplan-cases: $(PLACE_DIR)/jet_nwl.def
 # hand-off views: GDS, DEF and netlist after the ECO stage, LEF, Liberty and SPEF at both corners, SDC
 VIEWS_DIR = build/views
 VIEWS_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)
-VIEWS_CELL_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# the cell library that the flow and sign-off time with, which differs from the kit's own copy in its tables
+VIEWS_CELL_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib
 VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$(ECO_DIR)/jet_nwl.def \
   VIEWS_SDC=$(VIEWS_DIR)/jet_nwl_views.sdc $(PNR_EXE) -threads $(THREADS) -exit flow/views.tcl
 

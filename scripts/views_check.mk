@@ -4,7 +4,7 @@ VIEWS_CHECK_SLOW_LIB ?= build/views/jet_nwl_slow.lib
 VIEWS_CHECK_FAST_LIB ?= build/views/jet_nwl_fast.lib
 VIEWS_CHECK_SIGNOFF ?= build/signoff/full/timing/func
 VIEWS_CHECK_TOLERANCE ?= 0.05
-VIEWS_CHECK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+VIEWS_CHECK_CELLS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib
 VIEWS_CHECK_THREADS ?= 2
 
 .PHONY: check-views check-views-cases

@@ -417,3 +417,11 @@ Synthesis and sign-off runs
        kit's library (0.1.4), where the flow and sign-off use the platform's
        (0.1.3), made the 0.09 ns at the AXI inputs; committed views unchanged
      - `V3, causes of the difference between the timing models and sign-off <v3_views.rst>`_
+   * - V5
+     - views of L4 from the flow of e648bbf, as committed
+     - ``make update-views`` with the platform's cell library, then ``make
+       check-views`` and ``make check-views-cases``
+     - fail: 1 of 24 group checks (``s_axi_arvalid`` hold, 0.061 ns slow);
+       the fast corner passes, largest difference 0.021 ns; the spoiled
+       cases fail as they must
+     - `V3, causes of the difference between the timing models and sign-off <v3_views.rst>`_

@@ -443,11 +443,10 @@ corner and 210 at the fast one are optimistic by more than 5 ps, most of them
 ``clk`` outputs in hold, against 33 and 1 with the committed models. None is
 optimistic by more than 0.038 ns slow and 0.021 ns fast.
 
-The fix belongs to the Makefile's views rule, where ``VIEWS_CELL_LIBS`` should
-name ``$(FLOW_HOME)/platforms/$(PLATFORM)/lib``, the library that the flow
-and sign-off use. The Makefile, ``flow/views.tcl`` and the committed views were
-not changed, so the check of the committed views still fails the five group
-checks of V3. The check's wrapper was not changed either, because the
+The fix belongs to the Makefile's views rule, where ``VIEWS_CELL_LIBS`` now
+names ``$(FLOW_HOME)/platforms/$(PLATFORM)/lib``, the library that the flow
+and sign-off use (commit e648bbf, which also commits the models it writes).
+V4 itself wrote its models by hand. The check's wrapper was not changed, because the
 wrapper was not the cause: kit and platform driving cells gave the same
 figures, and the lumped pin capacitance is all that a LEF and Liberty view can
 offer a chip. The three cases of ``check-views-cases`` fail as they must with
@@ -455,3 +454,36 @@ both pairs.
 
 Not checked: the conditional arcs beyond ``sg13g2_a22oi_1``, the typical
 corner, the ``shift`` mode and a chip-level run.
+
+V5, the committed models from the platform's library
+-----------------------------------------------------
+
+``make update-views`` on L4 after the change of commit e648bbf wrote models
+equal to those of V4, and ``make check-views`` on them fails one group check
+of 24, in 5 s a corner::
+
+   FAIL views: slow_1p08V_125C s_axi_* hold: model and sign-off differ by at most 0.061 ns at s_axi_arvalid (tolerance 0.05)
+   views: fast_1p32V_m40C: all checks passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference, V3 models (ns)
+     - Largest difference, V5 models (ns)
+     - Group checks failed, V3 / V5
+   * - slow
+     - 0.094 (``s_axi_arvalid`` hold)
+     - 0.061 (``s_axi_arvalid`` hold)
+     - 4 / 1
+   * - fast
+     - 0.055 (``s_axi_awvalid`` setup)
+     - 0.021 (``scan_in[7]`` hold)
+     - 1 / 0
+
+About half of the remaining 0.061 ns is the check's reference, since F3 names
+``u_regs.ar_held`` for that port and not its worst hold path, and the rest is
+the router's timer on ``sg13g2_a22oi_1`` and the lumped pin load. The check
+stays failed as a listed miss. The LEF abstract did not change. The three
+spoiled cases fail as they must.
+

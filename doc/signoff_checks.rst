@@ -358,7 +358,7 @@ Hand-off views
 
 ``make check-views`` times the block as chip integration sees it, through the
 LEF abstract and one Liberty model at a time. ``scripts/check_views.tcl`` runs
-in OpenROAD, once with ``jet_nwl_slow.lib`` and the kit's slow cells and once
+in OpenROAD, once with ``jet_nwl_slow.lib`` and the platform's slow cells and once
 with ``jet_nwl_fast.lib`` and the fast cells. It first requires that every
 signal pin of the LEF has a pin of the same direction in the model and the
 reverse. It then writes a wrapper netlist into ``build/viewcheck/`` that holds
@@ -402,8 +402,8 @@ figure is off by more than that can let the chip close hold at a port on the
 model and miss it in the block's sign-off, and a setup error of that size is
 1.5% of the 3.34 ns left to the block at the east edge.
 
-Results on the views of L4 against sign-off run F3 (run V3), in 5 s for both
-corners. The slacks are the worst of the group, the figures are the group's
+Results on the committed views of L4 against sign-off run F3 (run V5), in
+5 s for both corners. The slacks are the worst of the group, the figures are the group's
 worst, and the difference is the largest at any one port of the group. A
 positive difference means that the model is the more pessimistic, except at an
 output in hold, where the sign is turned.
@@ -422,205 +422,204 @@ output in hold, where the sign is turned.
    * - ``in_*``
      - slow
      - setup
-     - 2.121
+     - 2.139
      - 2.114
-     - -0.020
-     - -0.013
-     - 0.033
+     - -0.037
+     - -0.012
+     - -0.025
    * - ``in_*``
-     - slow
-     - hold
-     - 0.333
-     - 0.337
-     - 1.218
-     - 1.215
-     - 0.035
-   * - ``bin_*``
-     - slow
-     - setup
-     - 1.999
-     - 2.042
-     - 3.020
-     - 2.977
-     - 0.046
-   * - ``bin_*``
-     - slow
-     - hold
-     - 0.780
-     - 0.776
-     - 2.347
-     - 2.343
-     - 0.004
-   * - ``rpt_*``
-     - slow
-     - setup
-     - 1.159
-     - 1.215
-     - 2.789
-     - 2.747
-     - 0.056
-   * - ``rpt_*``
-     - slow
-     - hold
-     - 0.401
-     - 0.401
-     - 0.950
-     - 0.911
-     - 0.039
-   * - ``s_axi_*``
-     - slow
-     - setup
-     - 5.682
-     - 5.760
-     - 2.598
-     - 2.579
-     - 0.093
-   * - ``s_axi_*``
-     - slow
-     - hold
-     - 0.251
-     - 0.268
-     - 1.190
-     - 1.173
-     - 0.094
-   * - ``bist_*``
-     - slow
-     - setup
-     - 1.768
-     - 1.813
-     - 3.251
-     - 3.206
-     - 0.045
-   * - ``bist_*``
-     - slow
-     - hold
-     - 0.349
-     - 0.388
-     - 1.144
-     - 1.129
-     - 0.039
-   * - ``scan_*``
-     - slow
-     - setup
-     - 1.464
-     - 1.510
-     - 3.695
-     - 3.664
-     - 0.051
-   * - ``scan_*``
      - slow
      - hold
      - 0.351
-     - 0.390
-     - 1.066
-     - 1.087
-     - 0.042
-   * - ``in_*``
-     - fast
-     - setup
-     - 3.148
-     - 3.148
-     - -0.113
-     - -0.112
-     - 0.026
-   * - ``in_*``
-     - fast
-     - hold
-     - 0.087
-     - 0.091
-     - 0.541
-     - 0.537
-     - 0.022
+     - 0.337
+     - 1.202
+     - 1.216
+     - -0.034
    * - ``bin_*``
-     - fast
+     - slow
      - setup
-     - 2.843
-     - 2.869
-     - 1.218
-     - 1.192
-     - 0.028
+     - 2.020
+     - 2.042
+     - 2.999
+     - 2.977
+     - 0.024
    * - ``bin_*``
-     - fast
+     - slow
      - hold
-     - 0.248
-     - 0.248
-     - 0.948
-     - 0.949
-     - -0.002
+     - 0.800
+     - 0.776
+     - 2.368
+     - 2.343
+     - 0.025
    * - ``rpt_*``
-     - fast
+     - slow
      - setup
-     - 2.510
-     - 2.543
-     - 1.167
-     - 1.142
-     - 0.033
+     - 1.238
+     - 1.215
+     - 2.770
+     - 2.747
+     - 0.024
    * - ``rpt_*``
-     - fast
+     - slow
      - hold
-     - 0.140
-     - 0.163
-     - 0.455
-     - 0.432
-     - 0.023
+     - 0.425
+     - 0.401
+     - 0.926
+     - 0.913
+     - 0.025
    * - ``s_axi_*``
-     - fast
+     - slow
      - setup
-     - 6.883
-     - 6.930
-     - 1.053
-     - 1.041
-     - 0.055
+     - 5.760
+     - 5.760
+     - 2.579
+     - 2.579
+     - 0.030
    * - ``s_axi_*``
-     - fast
+     - slow
      - hold
-     - 0.053
-     - 0.064
-     - 0.526
-     - 0.515
-     - 0.036
+     - 0.276
+     - 0.268
+     - 1.166
+     - 1.174
+     - 0.061
    * - ``bist_*``
-     - fast
+     - slow
      - setup
-     - 2.776
-     - 2.802
-     - 1.285
-     - 1.259
-     - 0.026
+     - 1.789
+     - 1.813
+     - 3.230
+     - 3.206
+     - -0.025
    * - ``bist_*``
-     - fast
+     - slow
      - hold
-     - 0.103
-     - 0.123
-     - 0.509
-     - 0.500
+     - 0.368
+     - 0.388
+     - 1.128
+     - 1.130
      - 0.025
    * - ``scan_*``
+     - slow
+     - setup
+     - 1.488
+     - 1.510
+     - 3.664
+     - 3.664
+     - -0.025
+   * - ``scan_*``
+     - slow
+     - hold
+     - 0.370
+     - 0.390
+     - 1.050
+     - 1.088
+     - -0.038
+   * - ``in_*``
      - fast
      - setup
-     - 2.638
+     - 3.161
+     - 3.148
+     - -0.125
+     - -0.112
+     - -0.013
+   * - ``in_*``
+     - fast
+     - hold
+     - 0.098
+     - 0.091
+     - 0.530
+     - 0.538
+     - -0.015
+   * - ``bin_*``
+     - fast
+     - setup
+     - 2.857
+     - 2.869
+     - 1.204
+     - 1.192
+     - 0.014
+   * - ``bin_*``
+     - fast
+     - hold
+     - 0.262
+     - 0.248
+     - 0.962
+     - 0.949
+     - 0.014
+   * - ``rpt_*``
+     - fast
+     - setup
+     - 2.554
+     - 2.543
+     - 1.155
+     - 1.142
+     - 0.013
+   * - ``rpt_*``
+     - fast
+     - hold
+     - 0.154
+     - 0.163
+     - 0.442
+     - 0.432
+     - 0.013
+   * - ``s_axi_*``
+     - fast
+     - setup
+     - 6.930
+     - 6.930
+     - 1.041
+     - 1.041
+     - 0.008
+   * - ``s_axi_*``
+     - fast
+     - hold
+     - 0.068
+     - 0.064
+     - 0.512
+     - 0.515
+     - 0.019
+   * - ``bist_*``
+     - fast
+     - setup
+     - 2.789
+     - 2.802
+     - 1.272
+     - 1.259
+     - -0.013
+   * - ``bist_*``
+     - fast
+     - hold
+     - 0.116
+     - 0.123
+     - 0.498
+     - 0.501
+     - 0.013
+   * - ``scan_*``
+     - fast
+     - setup
+     - 2.654
      - 2.666
-     - 1.435
      - 1.417
-     - 0.030
+     - 1.417
+     - 0.018
    * - ``scan_*``
      - fast
      - hold
-     - 0.104
+     - 0.116
      - 0.128
-     - 0.492
+     - 0.480
      - 0.484
-     - 0.027
+     - -0.021
 
-The wrapper meets every budget at both corners, but the check fails on five
-group checks: ``rpt_*``, ``s_axi_*`` in setup and hold, and ``scan_*`` in
-setup at the slow corner, and ``s_axi_*`` in setup at the fast one. The
-largest differences are at inputs that fan out through logic to many
-registers, such as ``s_axi_awvalid``, whose setup arc is 0.09 ns above F3's
-worst path with or without derates. The models are written from the kit's
-standard-cell Liberty (revision 0.1.4), while F3 times the block with the copy
-in the flow's platform (revision 0.1.3). Models written from the platform's
-copy fail only ``s_axi_*`` in hold at the slow corner, by 0.061 ns (run V4).
+The wrapper meets every budget at both corners, and the check fails on one
+group check, ``s_axi_*`` in hold at the slow corner, by 0.061 ns at
+``s_axi_arvalid``. About half of that is the reference, since F3 names another
+register for that port than its worst hold path, and the rest comes from the
+router's timer on ``sg13g2_a22oi_1`` and the model's lumped pin load. The
+models are written from the cell library that the flow and sign-off use, the
+platform's copy (revision 0.1.3). Models from the kit's newer copy (revision
+0.1.4), as in runs V1 to V3, failed five group checks, by up to 0.094 ns.
 
 Twenty address inputs (``s_axi_araddr[11:2]`` and ``s_axi_awaddr[11:2]``) in
 setup and ``s_axi_awvalid`` in hold are not compared, because F3 names another
@@ -632,5 +631,5 @@ models are not compared with a chip-level run.
 ``make check-views-cases`` makes the check fail three ways: a slow model
 without ``rpt_valid`` (``tests/cases/views/drop_rpt_valid.sed``) is named as
 ``LEF pin rpt_valid has no pin in the Liberty model``, the fast model timed
-against the slow corner's sign-off differs by 1.709 ns at ``bin_i[1]``, and a
+against the slow corner's sign-off differs by 1.723 ns at ``bin_i[1]``, and a
 missing model file is named.

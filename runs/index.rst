@@ -425,3 +425,24 @@ Synthesis and sign-off runs
        the fast corner passes, largest difference 0.021 ns; the spoiled
        cases fail as they must
      - `V3, causes of the difference between the timing models and sign-off <v3_views.rst>`_
+   * - F4
+     - release 1.0, commit e648bbf, from a clean checkout
+     - ``make signoff SIGNOFF_ARGS=--record``: flow through the ECO stage,
+       views, full sign-off on eight threads, own checks and unit
+       testbenches, 69 minutes
+     - SIGNOFF OPEN, 29 checks pass and drc is open on TM2.c alone (a
+       fault of the command); layout equal to L4 and every figure equal to
+       F3's; own checks and unit testbenches pass
+     - `F4 and R2, release 1.0 <f4_release.rst>`_
+   * - R2
+     - release 1.0, the build of F4
+     - ``signoff run --release``, eight threads, 45 minutes
+     - SIGNOFF FAIL: 30 checks pass, record 19 of 19; drc fails on TM2.c,
+       which a release cannot hold open
+     - `F4 and R2, release 1.0 <f4_release.rst>`_
+   * - V6
+     - views of release 1.0 against F4
+     - ``make check-views`` and ``make check-views-cases``
+     - fail as V5: 1 of 24 group checks (``s_axi_arvalid`` hold, 0.061 ns
+       slow); the fast corner passes; the spoiled cases fail as they must
+     - `F4 and R2, release 1.0 <f4_release.rst>`_

@@ -727,13 +727,14 @@ about half of it.
 
 The density figures before and after fill, sign-off's checks of the filled
 layout and the margin that fill takes are in the run records (Jet-NWL runs,
-D1), and those of the final layout in F3. TopMetal2 holds no shape, so the
-kit's rule TM2.c (at least 25% TopMetal2 over the die) fails on the block
-alone. It can be met only at chip level, where the chip's own TopMetal2
-straps and fill cover the block. The sign-off command still judges it on the
-block, so the rule stands in the pending list as a fault of the command, and a
-check of the project's own shows that the block leaves TopVia2 and TopMetal2
-free (Jet-NWL own sign-off checks, Layers left to the chip).
+D1), and those of the final layout in F3 and F4. TopMetal2 holds no shape, so
+the kit's rule TM2.c (at least 25% TopMetal2 over the die) fails on the block
+alone. The kit's density rules are global minima and maxima over a die, so
+they are met at chip level, where the chip's own TopMetal2 straps and fill
+cover the block, and the block's sign-off leaves them out. A check of the
+project's own shows that the block leaves TopVia2 and TopMetal2 free (Jet-NWL
+own sign-off checks, Layers left to the chip). Metal2, at 36.3% against a
+minimum of 35%, has the least margin of the block's layers.
 
 Spare cells
 -----------

@@ -290,13 +290,12 @@ Layers left to the chip
 
 TopVia2 and TopMetal2 belong to the chip (the requirements, Layers), and the
 chip fills TopMetal2 over the block to the kit's global density rules TM2.c and
-TM2.d. The sign-off command's density deck judges the block's GDS alone against
-the chip-wide minimum of 25% TopMetal2, which an empty layer cannot meet, so the
-rule stands in ``signoff/pending`` as a fault of the command. ``make
-top-layers`` (``scripts/check_top_layers.py``) stands in for it at the block.
-It fails if the GDS has any shape on TopVia2 or TopMetal2, in the top cell or
-below it, or if the LEF abstract puts either layer in a pin or the
-obstruction, so that the chip can draw and fill both over the block. On the
+TM2.d. Those rules are judged on the chip's whole die, so the block's sign-off
+runs no density deck. ``make top-layers`` (``scripts/check_top_layers.py``)
+checks the block's side of the requirement. It fails if the GDS has any shape
+on TopVia2 or TopMetal2, in the top cell or below it, or if the LEF abstract
+puts either layer in a pin or the obstruction, so that the chip can draw and
+fill both over the block. On the
 layout of run L4 after its ECO stage it finds no shape on either layer and an
 abstract on Metal1 to TopMetal1 only, in 7 s.
 

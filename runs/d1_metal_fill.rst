@@ -111,7 +111,7 @@ slow-corner wire capacitance as the unfilled layout in run F2, so the margin
 that fill takes is seen only in the final stage's reports above.
 
 TopMetal2 stays empty, so rule TM2.c (at least 25% TopMetal2 over the die)
-fails on the block alone, and is listed in the pending list. Not run on D1:
+fails on the block alone. The rule is the chip's, over its whole die. Not run on D1:
 the kit's extra rules, which also judge filler width and spacing (the tile
 sizes were chosen to meet them), and sign-off's checks other than drc,
 routing, lvs and slack.

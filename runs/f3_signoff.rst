@@ -134,9 +134,9 @@ the record of commit 3235509::
 
 A release allows no open item, so the pending row of TM2.c counts as a
 failure there. Every other check passed, and the record check found the main
-figures within 2% of F3's. The block cannot be released while the kit's
-TopMetal2 density rule is judged on the block alone and the requirements
-leave TopMetal2 to the chip.
+figures within 2% of F3's. The block cannot be released while its
+configuration runs the kit's density deck, whose TopMetal2 rule belongs to the
+chip's whole die, since the requirements leave TopMetal2 to the chip.
 
 Not checked
 -----------

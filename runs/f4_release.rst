@@ -39,10 +39,11 @@ F4, sign-off with the record
   SIGNOFF OPEN jet_nwl (not signed off): 29 passed; open: drc; not applicable: lock, levels, faults, record
 
 Every check passed but drc, which is open on TM2.c alone, the kit's global
-minimum of 25% TopMetal2. The pending list of the release gives that rule as
-a fault of the sign-off command, since the block leaves TopMetal2 to the chip
-and the limits make TopMetal1 its top supply layer. The project's layer check
-passed in its place. ``rebuilt`` passed, so the committed views equal those
+minimum of 25% TopMetal2, which the block leaves to the chip. The rule is
+judged on the chip's whole die, and the configuration of release 1.0 still ran
+the kit's density deck on the block, so the rule stood in its pending list.
+Release 1.0.1 leaves the density deck out of the block's sign-off (F5). The
+project's layer check passed. ``rebuilt`` passed, so the committed views equal those
 that the release built. The lock was not compared, because the checkout had
 no locked limits beside it. ``signoff run --only lock`` in the project's own
 checkout, with the same limits file, passed 2 of 2. The record was written to
@@ -111,10 +112,9 @@ R2, the release run
 
 R2 passed 30 checks, the record among them, whose 19 figures agree with
 those that F4 wrote. It fails on drc alone, at the same TM2.c marker, because
-a release holds no item open, a fault of the sign-off command included. The
-verdict is therefore the same as that of R1 on L4 before the release. No
-figure differs from F3 or F4, so the release run brings no finding beyond
-TM2.c. Release 1.0 is not signed off while that rule stands.
+a release holds no item open. The verdict is therefore the same as that of R1
+on L4 before the release. No figure differs from F3 or F4, so the release run
+brings no finding beyond TM2.c. Release 1.0 is not signed off.
 
 Views
 -----

@@ -430,9 +430,9 @@ Synthesis and sign-off runs
      - ``make signoff SIGNOFF_ARGS=--record``: flow through the ECO stage,
        views, full sign-off on eight threads, own checks and unit
        testbenches, 69 minutes
-     - SIGNOFF OPEN, 29 checks pass and drc is open on TM2.c alone (a
-       fault of the command); layout equal to L4 and every figure equal to
-       F3's; own checks and unit testbenches pass
+     - SIGNOFF OPEN, 29 checks pass and drc is open on TM2.c alone (the
+       chip's TopMetal2 density); layout equal to L4 and every figure equal
+       to F3's; own checks and unit testbenches pass
      - `F4 and R2, release 1.0 <f4_release.rst>`_
    * - R2
      - release 1.0, the build of F4

@@ -19,7 +19,9 @@ reason = "the timing ECO on the routed layout only sizes cells and adds hold buf
 # are left out as at a release of this size.
 [decks]
 extra_rules = false
-density = true
+
+# The kit's density rules are judged on the chip's die, where TopMetal2 is the chip's. The block is filled
+# from Activ to TopMetal1 for that run.
 
 # hand-off views, committed and held to the ones that make views just built
 [[rebuilt]]

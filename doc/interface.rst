@@ -403,8 +403,8 @@ domain that drives it.
    * - 0x004
      - ``PARAMS``
      - RO
-     - 0x84 at four lanes, 0x63 at three
-     - [3:0] ``NUM_LANES``, [7:4] ``NUM_CARRIERS``
+     - 0x184 at four lanes, 0x163 at three (revision 1)
+     - [3:0] ``NUM_LANES``, [7:4] ``NUM_CARRIERS``, [11:8] revision
    * - 0x008
      - ``CONTROL``
      - RW
@@ -414,7 +414,8 @@ domain that drives it.
      - ``STATUS``
      - RO
      - 0x0 in operation
-     - [0] core in reset (``rst_n`` or BIST), [1] BIST active
+     - [0] core in reset (``rst_n`` or BIST), [1] BIST active, [2] report
+       word waiting (revision 1)
    * - 0x010
      - ``PEAK_THRESHOLD``
      - RW
@@ -477,8 +478,45 @@ domain that drives it.
      - [23:0] expected window start of the tracked cell's next PSS, zero while
        no cell is tracked
 
-Bits not listed read as zero. ``PARAMS`` reads 0x85 at five lanes and 0x86 at
-six.
+Bits not listed read as zero. ``PARAMS`` reads 0x185 at five lanes and 0x186
+at six.
+
+``STATUS`` [2] reads 1 while a report word waits at the report port. It is
+``rpt_valid`` as it stands after the ``clk`` edge before the ``aclk`` edge that
+loads ``s_axi_rdata``, like the other status fields. A word that leaves the
+port at that ``aclk`` edge, which is also a ``clk`` edge, is still read as
+waiting. The bit reads 0 from the first such edge after ``rst_n`` falls,
+because ``rpt_valid`` falls at once, and ``aresetn`` alone leaves it to follow
+the port. While ``rpt_ready`` is held low the bit stays 1, and it keeps
+following the port while the capture enable is low, since the output side
+keeps delivering.
+
+Revisions
+~~~~~~~~~
+
+``PARAMS`` [11:8] gives the revision of the block. Revision 0 is release 1.0
+and 1.0.1. Revision 1 is release 1.1, a change in the metal layers alone that
+adds ``PARAMS`` [11:8] and ``STATUS`` [2]. Ports, timing and every other
+register are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Revision 0
+     - Revision 1
+   * - ``PARAMS`` at four lanes
+     - 0x84
+     - 0x184
+   * - ``PARAMS`` at three lanes
+     - 0x63
+     - 0x163
+   * - ``PARAMS`` [11:8]
+     - 0
+     - 1
+   * - ``STATUS`` [2]
+     - 0
+     - report word waiting (``rpt_valid``)
 
 .. list-table:: Byte strobes
    :header-rows: 1

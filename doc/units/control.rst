@@ -88,10 +88,18 @@ Ports
      - in
      - as in the specification
      - status from the core, on ``clk``
+   * - ``report_waiting``
+     - in
+     - 1
+     - ``rpt_valid`` from the report FIFO, on ``clk``, read as ``STATUS`` [2]
+       (revision 1)
 
 The per-carrier ports are packed arrays indexed by carrier
 (``logic [7:0][15:0] cfg_freq``). The parameter ``NUM_LANES`` sets
-``PARAMS``. Carriers from ``NUM_CARRIERS`` up have no registers. They read as
+``PARAMS`` [7:0], and the local parameter ``REVISION`` sets ``PARAMS`` [11:8].
+Revision 1 is a change in the metal layers alone on the layout of revision 0,
+whose RTL has neither ``report_waiting`` nor ``REVISION`` (interface
+description, Revisions). Carriers from ``NUM_CARRIERS`` up have no registers. They read as
 zero, ignore writes and drive zero on every ``cfg_*`` output.
 
 Transfers

@@ -68,7 +68,7 @@ $(REV1_VIEWS)/jet_nwl_fast.lib: $(REV1_DIR)/jet_nwl.gds flow/views.tcl $(FUNC_SD
 
 rev1-update-views: $(REV1_VIEWS)/jet_nwl_fast.lib
 	mkdir -p views/rev1
-	cp $(addprefix $(REV1_VIEWS)/,$(COMMITTED_VIEWS)) views/rev1/
+	cp $(REV1_VIEWS)/jet_nwl_slow.lib $(REV1_VIEWS)/jet_nwl_fast.lib views/rev1/
 
 # unit testbenches of the patched copy
 rev1-unit: $(REV1_DIR)/design.json

@@ -14,8 +14,9 @@ keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"
 layers = ["TopVia1", "TopMetal1"]
 reason = "a metal-only change: spare gates wired on Metal1 to Metal5, every cell and the supply straps in place"
 
+# The ports and pins are those of revision 0, so the abstract is held to its committed one.
 [[rebuilt]]
-committed = "views/rev1/jet_nwl.lef"
+committed = "views/jet_nwl.lef"
 built = "build/eco_rev1/views/jet_nwl.lef"
 
 [[rebuilt]]

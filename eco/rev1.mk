@@ -11,7 +11,7 @@ REV1_SCRIPTS = eco/rev1.mk eco/rev1_plan.py flow/eco_metal.tcl flow/eco_metal_re
   flow/eco_extract.tcl flow/metal_fill.py
 REV1_LIBERTY = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: rev1-sources rev1-synth rev1 rev1-views rev1-update-views rev1-unit
+.PHONY: rev1-sources rev1-synth rev1 rev1-views rev1-update-views rev1-unit rev1-bench
 
 # patched copy of the sources, and its design description for sign-off
 rev1-sources: $(REV1_DIR)/design.json
@@ -22,6 +22,10 @@ $(REV1_DIR)/design.json: eco/rev1.patch $(shell git ls-files $(REV1_COPIED))
 	cp -r --parents $(REV1_COPIED) $(REV1_SRC)/
 	patch -d $(REV1_SRC) -p1 --no-backup-if-mismatch < eco/rev1.patch
 	python3 eco/rev1_design.py --design $(REV1_SRC)/design.json --prefix $(REV1_SRC) --out $@
+
+# testbench of the patched copy, in CI too
+rev1-bench: $(REV1_DIR)/design.json
+	signoff run signoff/jet_nwl_rev1.toml -j $(THREADS) --only design,bench --out $(SIGNOFF_DIR)/rev1_bench
 
 # reference netlist of the changed RTL, from the same synthesis script and constraints
 rev1-synth: $(REV1_DIR)/synth/jet_nwl.v

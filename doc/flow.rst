@@ -446,69 +446,118 @@ Metal-only ECO with the spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A logic change after the base layers are made is built from the spare
-gates alone (Spare cells). No cell is added, moved, resized or removed, and
-the fill stays as it is, so the transistors, Metal1 inside the cells and
-every placed instance are those of the signed-off layout. Only the signal
-wiring from Via1 to Metal5 changes, since signals are routed on Metal2 to
-Metal5. The patch is a script on the final database, in the same session
-setup as the repair step above, and it runs these commands in order:
+gates alone (Spare cells). No cell is added, moved, resized or removed, so
+the transistors, Metal1 inside the cells and every placed instance are
+those of the signed-off layout. The signal wiring on Metal1 to Metal5 and
+its vias change, and the metal fill around the new wires. The frozen
+design's RTL and scripts stay as they are, so that ``make`` still rebuilds
+its database. The change is a patch in ``eco/`` that make applies to a copy
+of the sources, and a script that wires the spares into the database after
+the ECO stage. Revision 1 (``eco/rev1.mk``) is the one change made so far.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Target
+     - Result
+   * - copy of ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and
+       ``design.json``, patched with ``eco/rev1.patch``
+     - ``rev1-sources``
+     - ``build/eco_rev1/src`` and a design description with paths from the
+       project's root
+   * - synthesis of the patched RTL with the flow's script and constraints
+     - ``rev1-synth``
+     - the reference netlist of the equivalence check
+   * - plan, wiring, routing, fill, GDS and timing
+     - ``rev1``
+     - ``build/eco_rev1/jet_nwl.def``, ``.gds``, ``.v`` and the reports in
+       ``layout/``
+   * - views of the changed layout
+     - ``rev1-views``
+     - ``build/eco_rev1/views``
+
+``eco/rev1_plan.py`` plans the gates from the netlist and DEF after the ECO
+stage. It finds the nets that it needs by their function, not by name. The
+address decodes, for example, are found by evaluating the cone of every
+net driven from the read address register over all 1,024 addresses with
+the cells' Liberty functions, and taking the pair of nets whose AND is the
+wanted address, with their drivers nearest the load. Each gate takes the
+nearest free spare of its function. A signal that crosses the die is
+repeated by spare inverters, the first one next to its driver and the rest
+at even steps of at most 350 um along the line to its load, in an even
+number. The plan is a Tcl list of spares, their input nets, their new
+output nets and the pins that those nets take over.
+
+``flow/eco_metal.tcl`` applies the plan on the ECO stage's final database,
+in a session of its own with no timing loaded, and runs these commands in
+order:
+
+#. ``odb::dbFill_destroy`` on the metal fill, which would stand in the way
+   of the new wires.
 #. ``global_route -start_incremental``.
-#. For each gate of the patch, the nearest spare of the needed function
-   is chosen by its location (``spare_<column>_<row>_<index>``).
-   ``unset_dont_touch`` frees the spare and its tie net
-   (``spare_<column>_<row>_low<index>``).
-#. Each input of the spare is taken off the tie net and connected to
-   its patch net (``$iterm disconnect``, ``$iterm connect $net``). The
-   output gets a new net (``odb::dbNet_create``), and the loads that the
-   patch moves are taken off their old net and connected to it.
-#. ``odb::dbWire_destroy`` removes the wires of every net whose pins
-   changed: the patch nets, the loads' old nets and the tie nets.
-#. ``global_route -end_incremental``, then ``detailed_route``.
+#. For each spare, ``setDoNotTouch 0``. Each input leaves its tie net
+   (``spare_<column>_<row>_low<index>``) and is connected to its patch net
+   (``$iterm disconnect``, ``$iterm connect $net``). The output drives a
+   new net (``odb::dbNet_create``), and the pins that the patch moves are
+   taken off their old net and connected to it.
+#. ``odb::dbWire_destroy`` on every net whose pins changed: the new nets,
+   the nets that gain or lose a pin and the tie nets.
+#. ``global_route -end_incremental``, then ``detailed_route -no_timing``.
 
 The repair, ``detailed_placement``, ``filler_placement`` and
 ``global_connect`` are not run, because any of them could add or move a
-cell. The final views are then written as in the stage. Synthesis of the
-changed RTL gives the netlist that the equivalence check compares with, and
-the patch is timed on sign-off's parasitics as above. A patch wire should
-stay within the spares' reach of 200 um (Spare cells, Reach of a patch).
+cell. The routed database then goes through the final stage's fill, report
+and GDS steps as a flow variant of its own (``eco_rev1``), so that the fill
+is drawn again by the same step and rules. It comes back the same except in
+the tiles that the new wires cross. The patch is timed on its own extraction
+as in the ECO stage, and ``patch.rpt`` gives each new net's wire length and
+its worst setup and hold slack at both corners.
+
+The script compares every net's wiring with the start, and the router
+moved no wire of a net outside the patch in revision 1, so the patch
+stays within its nets. A spare gate drives a short wire best (Spare cells,
+Reach of a patch). Where a path has slack to spare, as the read data path
+on ``aclk`` has, a longer wire from a spare is acceptable. In revision 1 an
+``sg13g2_inv_2`` drives 495 um to the ``STATUS`` gate with over 8 ns of
+setup slack, and the report flag crosses 1,500 um of the die through four
+repeaters, with 3.9 ns of setup slack at the slow corner (Jet-NWL runs, E2).
 
 Sign-off of an ECO
 ~~~~~~~~~~~~~~~~~~
 
-An ECO is signed off with a copy of the block's configuration whose
-``[files]`` name the ECO's DEF, GDS and, after a logic change, the new
-synthesized netlist. Its ``[frozen]`` table holds what the ECO must keep,
-against the signed-off DEF as ``start``.
+Each layout has its own sign-off configuration. Both include the locked
+limits and ``signoff/jet_nwl_common.toml``, which holds the settings that
+they share. ``[files]`` names the layout's DEF and GDS and the synthesized
+netlist of its RTL, which for revision 1 comes from the patched copy.
+``[frozen]`` holds what the ECO must keep, against the DEF that it started
+from.
 
 .. list-table::
    :header-rows: 1
 
    * - ECO
+     - ``start``
      - ``keep``
    * - timing (this stage)
+     - the final stage's DEF
      - ``logic``, ``placement``, ``clock_tree``, ``pins``, ``pin_order``,
        ``outline``
    * - metal-only, with the spares
+     - the ECO stage's DEF
      - ``base_layers``, ``placement``, ``clock_tree``, ``pins``,
-       ``pin_order``, ``outline``
+       ``pin_order``, ``outline``, and ``layers`` TopVia1 and TopMetal1
 
 ``logic`` allows only sizes, buffers, inverter pairs, cloned gates and swaps
 of like pins, which is all that the stage's repair makes. ``placement`` does
 not count the filler cells that gave way to new cells, so they need no
 ``except``. A metal-only patch changes the logic, so ``logic`` is left out,
 and ``base_layers`` holds every cell and filler cell in its place.
-``layers`` can also hold wiring that the patch must not touch, such as the
-supply straps on TopMetal1.
-
-The sign-off configuration of the block holds the timing table, with the
-final stage's DEF as ``start``.
-
-Not checked
-~~~~~~~~~~~
-
-No metal-only ECO has been run on this design, so its commands and its
-``[frozen]`` table are untried here.
+``layers`` holds the supply straps. The configuration of revision 1 sets
+goals on the frozen figures: no cell added, removed, resized or moved, and at
+most 23 nets rerouted. These are the 22 nets whose pins the patch changes
+and the metal fill, which sign-off counts as one more when it differs from
+the start.
 
 Checks
 ------

@@ -457,6 +457,85 @@ the loop mutant below in its place.
        in the cycle of the loop's commit or in the cycle after it. No
        sign-off run has a kind 3 word (see Results).
 
+Revision 1
+----------
+
+Revision 1 adds ``PARAMS`` [11:8] and ``STATUS`` [2] (interface description,
+Revisions). Its testbench changes are part of the patch in ``eco/`` and run
+only on the patched copy. The cases are those of revision 0, so the
+testbench puts the revision into the ``PARAMS`` value that a case expects,
+and checks ``STATUS`` [2] against a monitor of its own rather than the
+model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Compares
+   * - ``PARAMS``
+     - every read with the case's [7:0] and revision 1 in [11:8], 0x184 at
+       four lanes and 0x163 at three
+   * - ``STATUS`` [2]
+     - every read with ``rpt_valid`` as the monitor saw it after the ``clk``
+       edge before the ``aclk`` edge that loaded ``s_axi_rdata``, and bits
+       31 to 3 of the testbench's own reads with zero
+   * - unit testbench
+     - ``PARAMS`` at four and three lanes, and ``STATUS`` [2] read four times
+       with ``report_waiting`` held at 1, held at 0, and changing 0 to 1 to 0
+       and 1 to 0 to 1 around the loading edge
+
+The testbench reads ``STATUS`` in planned episodes. Before each event it
+lowers the peak threshold so that every visit reports, and holds
+``rpt_ready`` low from 1,900 cycles before the event so that a word waits.
+Each read must give the value that the episode was set up for, and an
+episode that does not finish fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Episode
+     - ``STATUS`` [2]
+   * - ``resets``, ``bist``
+     - before ``rst_n`` falls and before each BIST entry; after it; after
+       the reset ends and before the first new word; with the first new word
+       waiting, then drained
+     - 1; 0; 0; 1, then 0
+   * - ``resets``
+     - before and after each of two ``aresetn`` pulses
+     - 1 both times, 0 once released and drained
+   * - ``capture_drops``
+     - during the 2,500-cycle drop of the capture enable with a word
+       waiting; after release, drained
+     - 1; 0
+   * - ``bist``
+     - second BIST entry, during its freeze
+     - 1
+   * - ``report_backpressure``
+     - every 16th read while the modem holds ``rpt_ready`` low, then after
+       release once the port drains
+     - the monitor's value, at least one 1; 0
+
+Against the RTL of revision 0, every run fails on ``PARAMS`` (0x84 where
+0x184 is expected), ``resets`` fails six ``STATUS`` reads, ``bist`` four,
+``capture_drops`` one and ``report_backpressure`` 206, and the unit testbench
+fails six ``PARAMS`` reads and both reads that expect 1 once the port is
+added. The reads that expect 0 cannot fail on revision 0, whose bit is always
+0. A variant with the bit tied to 1 fails them in all four runs, and one that
+samples ``report_waiting`` a ``clk`` edge late fails the two edge reads of the
+unit testbench.
+
+Not covered: the capture enable is dropped with a word waiting only once,
+because words start late in ``capture_drops``. ``sss_abort`` runs at the
+default threshold, where words are too rare for a check around its
+``aresetn``. The top-level monitor rarely meets a change of ``rpt_valid`` at
+the loading edge, which the unit testbench covers. The model of revision 1
+keeps a queue of words not yet taken, with no depth or drops, and no case
+relies on it. The unit testbench of revision 1 also aligns ``aclk`` with
+every second rising edge of ``clk``. In revision 0's unit testbench
+``aclk`` rises on the falling edge of ``clk``, so its status reads are not
+sampled as at the block's pins.
+
 Running
 -------
 

@@ -446,3 +446,27 @@ Synthesis and sign-off runs
      - fail as V5: 1 of 24 group checks (``s_axi_arvalid`` hold, 0.061 ns
        slow); the fast corner passes; the spoiled cases fail as they must
      - `F4 and R2, release 1.0 <f4_release.rst>`_
+   * - F5
+     - release 1.0.1, commit 1604924, from a clean checkout beside the
+       project
+     - ``make signoff SIGNOFF_ARGS=--record``: flow through the ECO stage,
+       views, full sign-off on eight threads, own checks and unit
+       testbenches, 108 minutes
+     - SIGNOFF PASS, 31 checks pass, lock 2 of 2; DEF byte for byte that
+       of L4 and every figure equal to F3's; own checks and unit
+       testbenches pass
+     - `F5 and R3, release 1.0.1 <f5_release.rst>`_
+   * - R3
+     - release 1.0.1, the build of F5
+     - ``signoff run --release``, eight threads, 51 minutes
+     - SIGNOFF PASS: 32 checks pass, lock 2 of 2, record 19 of 19
+     - `F5 and R3, release 1.0.1 <f5_release.rst>`_
+   * - E2
+     - revision 1 on the layout of F5 after its ECO stage (L4)
+     - ``make rev1``: plan, spare wiring and routing, fill, GDS and timing,
+       four threads, 3 minutes 21 s
+     - 8 spares, 22 nets rerouted and none beside them, no cell changed, 0
+       router and antenna violations; new path +3.858 ns setup and
+       +2.062 ns hold at the slow corner, +0.605 ns hold at the fast one;
+       sign-off frozen 8 of 8 with 23 nets rerouted
+     - `E2, the metal-only ECO of revision 1 <e2_metal_eco.rst>`_

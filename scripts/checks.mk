@@ -39,7 +39,7 @@ signoff: $(FLOW_BUILD)/eco/jet_nwl.gds $(VIEWS_DIR)/jet_nwl_fast.lib $(REV1_DIR)
 	$(MAKE) --no-print-directory signoff-own CHECKS_DIR=$(CHECKS_DIR)/rev1 SCAN_NETLIST=$(REV1_DIR)/jet_nwl.v \
 	  RTL_FILES="$(REV1_RTL)" CLOCK_DEF=$(REV1_DIR)/jet_nwl.def CURRENT_DEF=$(REV1_DIR)/jet_nwl.def \
 	  CLOCK_SPEF=$(SIGNOFF_DIR)/rev1/parasitics/slow_1p08V_125C.spef CURRENT_DIR=$(SIGNOFF_DIR)/rev1/ir \
-	  TOP_LAYERS_GDS=$(REV1_DIR)/jet_nwl.gds TOP_LAYERS_LEF=views/rev1/jet_nwl.lef || status=1; \
+	  TOP_LAYERS_GDS=$(REV1_DIR)/jet_nwl.gds TOP_LAYERS_LEF=$(REV1_VIEWS)/jet_nwl.lef || status=1; \
 	wait $$unit || { echo "signoff: unit testbenches failed"; status=1; }; \
 	grep "^unit:\|BENCH" $(SIGNOFF_DIR)/unit.log; \
 	wait $$rev1_unit || { echo "signoff: unit testbenches of revision 1 failed"; status=1; }; \

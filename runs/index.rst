@@ -470,3 +470,23 @@ Synthesis and sign-off runs
        +2.062 ns hold at the slow corner, +0.605 ns hold at the fast one;
        sign-off frozen 8 of 8 with 23 nets rerouted
      - `E2, the metal-only ECO of revision 1 <e2_metal_eco.rst>`_
+   * - F6
+     - revision 1 from E2, in the working build
+     - ``signoff run signoff/jet_nwl_rev1.toml --record``, eight threads,
+       48 minutes, then the project's own checks on revision 1
+     - SIGNOFF PASS, 31 checks pass, frozen 8 of 8, goals 9 of 9 (0 cells
+       changed, 23 nets rerouted); setup +0.433 ns, hold +0.064 ns; own
+       checks pass
+     - `F6, V7 and D2, revision 1 in the working build <f6_rev1.rst>`_
+   * - V7
+     - views of revision 1 against F6
+     - ``make rev1-views``, then ``make check-views`` on them
+     - fail as V6: 1 of 24 group checks (``s_axi_arvalid`` hold, 0.061 ns
+       slow); LEF equal to release 1.0.1's; ``rpt_valid`` clock-to-output
+       up to 0.054 ns later
+     - `F6, V7 and D2, revision 1 in the working build <f6_rev1.rst>`_
+   * - D2
+     - revision 1's GDS from E2
+     - the kit's density deck, one thread, 25 minutes
+     - TM2.c only, as on L4; Metal4 and Metal5 0.01 points lower
+     - `F6, V7 and D2, revision 1 in the working build <f6_rev1.rst>`_

@@ -34,7 +34,11 @@ Running the checks
      - the sign-off command in full (``signoff run signoff/jet_nwl.toml -j 8
        --out build/signoff/full``), then ``signoff-own`` on the final
        netlist with the sign-off run's slow-corner SPEF, after the flow has
-       built the final GDS; ``SIGNOFF_ARGS=--record`` renews
+       built the final GDS; then the same for revision 1
+       (``signoff/jet_nwl_rev1.toml``, ``build/signoff/rev1``), with
+       ``signoff-own`` reading revision 1's netlist, DEF, GDS, LEF abstract,
+       sign-off currents and patched RTL into ``build/checks/rev1``; the unit
+       testbenches of both run beside; ``SIGNOFF_ARGS=--record`` renews
        ``runs/signoff.csv``, which the sign-off command's ``record`` check
        compares later runs with
 

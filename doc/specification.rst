@@ -162,6 +162,11 @@ arrays indexed by carrier (``carrier_epoch[7:0][3:0]``).
        ``carrier_freq[7:0][15:0]``, ``carrier_cell[7:0][31:0]``,
        ``carrier_timing[7:0][23:0]``
      - read by the register file as single-cycle paths of ``clk``
+   * - report FIFO
+     - register file (``aclk``), revision 1
+     - ``rpt_valid`` as ``report_waiting``
+     - read as ``STATUS`` [2], a single-cycle path of ``clk``; revision 0
+       has no such path
 
 Decisions at stated positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

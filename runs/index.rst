@@ -490,3 +490,20 @@ Synthesis and sign-off runs
      - the kit's density deck, one thread, 25 minutes
      - TM2.c only, as on L4; Metal4 and Metal5 0.01 points lower
      - `F6, V7 and D2, revision 1 in the working build <f6_rev1.rst>`_
+   * - F7
+     - release 1.1, commit 5bea48d, from a clean checkout beside the
+       project
+     - ``make signoff SIGNOFF_ARGS=--record``: flow through the ECO stage,
+       revision 1's metal-only ECO, views of both, full sign-off of each on
+       eight threads, own checks and unit testbenches of each, 87 minutes
+     - SIGNOFF PASS on revision 0 and on revision 1, 31 checks each, lock
+       compared; DEFs byte for byte those of L4 and E2; own checks and unit
+       testbenches pass on both
+     - `F7 and R4, release 1.1 <f7_release.rst>`_
+   * - R4
+     - release 1.1, revision 1 in the build of F7
+     - ``signoff run signoff/jet_nwl_rev1.toml --release``, seven threads,
+       beside F7, 42 minutes
+     - SIGNOFF PASS: 32 checks pass, frozen 8 of 8, goals 9 of 9, record
+       19 of 19
+     - `F7 and R4, release 1.1 <f7_release.rst>`_

@@ -502,6 +502,7 @@ module jet_nwl #(
     .peak_drops        (peak_drops),
     .core_in_reset     (~core_rst_n_sync),
     .bist_active       (bist_active),
+    .report_waiting    (rpt_valid),
     .carrier_locked    (carrier_locked),
     .carrier_epoch     (carrier_epoch),
     .carrier_freq      (carrier_freq),

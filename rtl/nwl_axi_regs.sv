@@ -41,6 +41,7 @@ module nwl_axi_regs #(
   input  logic [15:0]      peak_drops,
   input  logic             core_in_reset,
   input  logic             bist_active,
+  input  logic             report_waiting,
   input  logic [7:0]       carrier_locked,
   input  logic [7:0][3:0]  carrier_epoch,
   input  logic [7:0][15:0] carrier_freq,
@@ -51,6 +52,7 @@ module nwl_axi_regs #(
   localparam int NUM_CARRIERS = (NUM_LANES == 3) ? 6 : 8;
 
   localparam logic [31:0] ID_VALUE             = 32'h4E57_4C31;
+  localparam logic [3:0]  REVISION             = 4'd1;
   localparam logic [2:0]  CONTROL_RESET        = 3'h7;
   localparam logic [23:0] PEAK_THRESHOLD_RESET = 24'h00_1000;
   localparam logic [11:0] LOOP_GAINS_RESET     = 12'h1_C6;
@@ -319,9 +321,9 @@ module nwl_axi_regs #(
     if (read_word[9:6] == 4'h0) begin
       case (read_word[5:0])
         6'h00: read_value = ID_VALUE;
-        6'h01: read_value = {24'd0, 4'(NUM_CARRIERS), 4'(NUM_LANES)};
+        6'h01: read_value = {20'd0, REVISION, 4'(NUM_CARRIERS), 4'(NUM_LANES)};
         6'h02: read_value = {29'd0, control};
-        6'h03: read_value = {30'd0, bist_active, core_in_reset};
+        6'h03: read_value = {29'd0, report_waiting, bist_active, core_in_reset};
         6'h04: read_value = {8'd0, peak_threshold};
         6'h05: read_value = {12'd0, loop_gains};
         6'h06: read_value = {8'd0, dsn};

@@ -79,6 +79,43 @@ module jet_nwl_harness (
   localparam int SAMPLES_NOMINAL = 1;
   localparam int SAMPLES_CLOSEST = 2;
 
+  localparam int READY_HELD = 2;
+
+  localparam logic [11:0] PARAMS = 12'h004;
+  localparam logic [11:0] STATUS = 12'h00C;
+  localparam logic [11:0] PEAK_THRESHOLD = 12'h010;
+  localparam logic [11:0] REPORT_DROPS = 12'h020;
+  localparam logic [23:0] PEAK_THRESHOLD_RESET = 24'h001000;
+
+  // the bench checks revision 1, whichever revision of the model wrote the case
+  localparam logic [3:0] REVISION = 4'd1;
+
+  // STATUS [2] episodes: the modem is held off before a reset, an aresetn or
+  // a long capture-enable drop so that a word waits, and STATUS is read while
+  // it waits and again once the port has drained
+  localparam int STEP_HOLD = 0;
+  localparam int STEP_RELEASE = 1;
+  localparam int STEP_READ = 2;
+  localparam int STEP_WATCH_WORD = 3;
+
+  // status reads share the register queue with the case's accesses
+  localparam int READ_WAITING = -1;
+  localparam int READ_WAITING_RELEASE = -2;
+  localparam int READ_EMPTY = -3;
+  localparam int READ_DRAINED = -4;
+
+  // with a threshold this low every visit reports, so a word comes within a
+  // slot; the hold starts late enough that the words it keeps from the modem
+  // are never ones required before a reset (2,000 cycles)
+  localparam logic [23:0] LOW_THRESHOLD = 24'h000010;
+  localparam int HOLD_AHEAD = 1900;
+  localparam int HOLD_LEAST = 1200;
+  localparam int LONG_DROP = 2000;
+  localparam int WORD_LIMIT = 20000;
+  localparam int DRAIN_LIMIT = 5000;
+  localparam int DRAIN_TRIES = 8;
+  localparam int POLL_STATUS_EVERY = 16;
+
   string test_name;
   real period_ns = 7.142;
   int errors = 0;
@@ -118,6 +155,28 @@ module jet_nwl_harness (
   int axi_queue [$];
   event axi_kick;
 
+  longint plan_tick [$];
+  int plan_step [$];
+  int plan_arg [$];
+  longint plan_limit [$];
+  int next_step = 0;
+  int episodes_planned = 0;
+  int episodes_done = 0;
+  bit episode_open = 1'b0;
+  bit watch_word = 1'b0;
+  bit watch_drain = 1'b0;
+  longint word_limit;
+  longint drain_limit;
+  longint release_limit;
+  int drain_tries;
+  bit poll_held = 1'b0;
+  int status_reads = 0;
+  int status_waiting = 0;
+
+  // rpt_valid at the clk edge before the aclk edge that loads s_axi_rdata
+  bit read_address_taken = 1'b0;
+  logic waiting_at_load = 1'bx;
+
   jet_nwl_axi_master axi (.*);
   jet_nwl_bin_check bin_check (.*);
   jet_nwl_report_check report_check (.*);
@@ -135,6 +194,146 @@ module jet_nwl_harness (
   function automatic int arg_of(input int index);
     return int'(events[4 + 4 * index + 1][23:0]);
   endfunction
+
+  function automatic longint tick_of(input int index);
+    return longint'(events[4 + 4 * index]);
+  endfunction
+
+  function automatic void plan(input longint tick, input int step, input int arg = 0, input longint limit = 0);
+    plan_tick.push_back(tick);
+    plan_step.push_back(step);
+    plan_arg.push_back(arg);
+    plan_limit.push_back(limit);
+  endfunction
+
+  // first event from start with this code and argument bit 0, or -1
+  function automatic int find_event(input int start, input int op, input bit value);
+    int arg;
+
+    for (int n = start; n < event_count; n++) begin
+      arg = arg_of(n);
+      if (op_of(n) == op && arg[0] == value)
+        return n;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit resets_between(input int first, input int last);
+    int arg;
+
+    for (int n = first + 1; n < last; n++) begin
+      arg = arg_of(n);
+      if ((op_of(n) == OP_RST_N && !arg[0]) || (op_of(n) == OP_BIST && arg[0]))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // status episodes from the case's events, one at a time
+  function automatic void plan_status();
+    logic [23:0] threshold;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    longint free_from;
+    longint tick;
+    longint start;
+    longint last_tick;
+    int op;
+    int arg;
+    int last;
+
+    threshold = PEAK_THRESHOLD_RESET;
+    free_from = 0;
+    for (int n = 0; n < event_count; n++) begin
+      op = op_of(n);
+      arg = arg_of(n);
+      tick = tick_of(n);
+
+      if (op == OP_WRITE && arg[11:2] == PEAK_THRESHOLD[11:2]) begin
+        data = events[4 + 4 * n + 2];
+        strobe = events[4 + 4 * n + 3][3:0];
+        for (int b = 0; b < 3; b++)
+          if (strobe[b])
+            threshold[8 * b +: 8] = data[8 * b +: 8];
+      end
+      if (op == OP_POLL && arg[11:0] == REPORT_DROPS)
+        episodes_planned++;
+
+      start = tick - HOLD_AHEAD;
+      if (start < free_from)
+        start = free_from;
+      if (threshold <= LOW_THRESHOLD && tick - start >= HOLD_LEAST) begin
+        case (op)
+          OP_RST_N, OP_BIST:
+            if (arg[0] == (op == OP_BIST)) begin
+              last = find_event(n + 1, op, op == OP_RST_N);
+              if (last >= 0) begin
+                last_tick = tick_of(last);
+                plan(start, STEP_HOLD, 1);
+                plan(tick - 60, STEP_READ, READ_WAITING);
+                plan(tick + 2, STEP_RELEASE);
+                plan(tick + 50, STEP_READ, READ_EMPTY);
+                plan(last_tick + 20, STEP_HOLD);
+                plan(last_tick + 150, STEP_READ, READ_EMPTY);
+                plan(last_tick + 160, STEP_WATCH_WORD, 0, last_tick + WORD_LIMIT);
+                free_from = last_tick + WORD_LIMIT;
+                episodes_planned++;
+              end
+            end
+          OP_ARESETN:
+            if (!arg[0]) begin
+              plan(start, STEP_HOLD, 1);
+              plan(tick - 60, STEP_READ, READ_WAITING);
+              plan(tick + 200, STEP_READ, READ_WAITING_RELEASE, tick + 200 + DRAIN_LIMIT);
+              free_from = tick + 200 + DRAIN_LIMIT;
+              episodes_planned++;
+            end
+          OP_ENABLE:
+            if (!arg[0]) begin
+              last = find_event(n + 1, OP_ENABLE, 1'b1);
+              if (last >= 0 && tick_of(last) - tick >= LONG_DROP && !resets_between(n, last)) begin
+                // a drop longer than a slot; drained before the enable
+                // returns, so the output side is seen delivering while frozen
+                plan(start, STEP_HOLD, 1);
+                plan(tick + 40, STEP_READ, READ_WAITING_RELEASE, tick_of(last) - 20);
+                free_from = tick_of(last);
+                episodes_planned++;
+              end
+            end
+          default: ;
+        endcase
+      end
+
+      if (op == OP_ARESETN && !arg[0])
+        threshold = PEAK_THRESHOLD_RESET;
+    end
+  endfunction
+
+  task automatic apply_step(input int index);
+    case (plan_step[index])
+      STEP_HOLD: begin
+        if (plan_arg[index] != 0) begin
+          if (episode_open)
+            report_error($sformatf("status episode at cycle %0d starts before the last one ended", cycle));
+          episode_open = 1'b1;
+        end
+        report_check.hold(1'b1);
+      end
+      STEP_RELEASE:
+        report_check.hold(1'b0);
+      STEP_READ: begin
+        if (plan_arg[index] == READ_WAITING_RELEASE)
+          release_limit = plan_limit[index];
+        axi_queue.push_back(plan_arg[index]);
+        -> axi_kick;
+      end
+      STEP_WATCH_WORD: begin
+        watch_word = 1'b1;
+        word_limit = plan_limit[index];
+      end
+      default: ;
+    endcase
+  endtask
 
   // case files
   task automatic load();
@@ -168,6 +367,7 @@ module jet_nwl_harness (
       region_data[r] = region_data[r - 1] + int'(signal[2 + 2 * r]);
     bin_check.load({CASES, test_name, ".bins.hex"});
     report_check.load({CASES, test_name, ".reports.hex"});
+    plan_status();
     $display("run %s: %0d events, %0d cycles, clk %0.3f ns", test_name, event_count, end_tick, period_ns);
   endtask
 
@@ -312,6 +512,10 @@ module jet_nwl_harness (
       apply(next_event);
       next_event++;
     end
+    while (!ending && next_step < plan_tick.size() && plan_tick[next_step] <= cycle + 1) begin
+      apply_step(next_step);
+      next_step++;
+    end
 
     valid = 1'b0;
     case (sample_mode)
@@ -373,7 +577,95 @@ module jet_nwl_harness (
     enabled_before = enabled_last;
     enabled_last = in_capture_en;
     accepted_last = accepted_now;
+
+    // status reads timed by the port
+    if (watch_word && rpt_valid === 1'b1) begin
+      watch_word = 1'b0;
+      release_limit = cycle + DRAIN_LIMIT;
+      axi_queue.push_back(READ_WAITING_RELEASE);
+      -> axi_kick;
+    end
+    if (watch_word && cycle > word_limit) begin
+      watch_word = 1'b0;
+      report_error($sformatf("no report word waited by cycle %0d after the reset", cycle));
+    end
+    if (watch_drain && rpt_valid === 1'b0) begin
+      watch_drain = 1'b0;
+      axi_queue.push_back(READ_DRAINED);
+      -> axi_kick;
+    end
+    if (watch_drain && cycle > drain_limit) begin
+      watch_drain = 1'b0;
+      report_error($sformatf("report port not drained by cycle %0d", cycle));
+    end
   end
+
+  always @(posedge aclk) begin
+    if (read_address_taken)
+      waiting_at_load = rpt_valid;
+    read_address_taken = s_axi_arvalid && s_axi_arready;
+  end
+
+  // STATUS [2] against the monitor, whatever the case expects of it, and
+  // PARAMS [11:8] against the revision
+  task automatic check_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] data, input logic [31:0] mask);
+    logic [31:0] expected;
+    logic [31:0] compared;
+
+    expected = data;
+    compared = mask;
+    if (address[11:2] == STATUS[11:2]) begin
+      expected[2] = waiting_at_load;
+      compared[2] = 1'b1;
+      status_reads++;
+      if (waiting_at_load === 1'b1)
+        status_waiting++;
+    end
+    if (address[11:2] == PARAMS[11:2]) begin
+      expected[11:8] = REVISION;
+      compared[11:8] = 4'hF;
+    end
+    if ((value & compared) !== (expected & compared))
+      report_error($sformatf("register 0x%03h at cycle %0d: %08h, expected %08h under mask %08h", address, cycle, value, expected, compared));
+  endtask
+
+  task automatic status_read(input int kind);
+    logic [31:0] value;
+
+    axi.read(STATUS, value);
+    check_read(STATUS, value, 32'h0, 32'hFFFF_FFF8);
+    case (kind)
+      READ_WAITING, READ_WAITING_RELEASE:
+        if (waiting_at_load !== 1'b1)
+          report_error($sformatf("STATUS read at cycle %0d found no report word waiting", cycle));
+      READ_EMPTY:
+        if (waiting_at_load !== 1'b0)
+          report_error($sformatf("STATUS read at cycle %0d found a report word waiting", cycle));
+      default: ;
+    endcase
+
+    if (kind == READ_WAITING_RELEASE) begin
+      report_check.hold(1'b0);
+      watch_drain = 1'b1;
+      drain_limit = release_limit;
+      drain_tries = 0;
+    end
+    if (kind == READ_DRAINED) begin
+      if (waiting_at_load === 1'b0) begin
+        if (cycle > drain_limit)
+          report_error($sformatf("report port drained at cycle %0d, after %0d", cycle, drain_limit));
+        episodes_done++;
+        episode_open = 1'b0;
+      end
+      else begin
+        drain_tries++;
+        if (drain_tries < DRAIN_TRIES)
+          watch_drain = 1'b1;
+        else
+          report_error($sformatf("STATUS read at cycle %0d: a new word waited at every try after the drain", cycle));
+      end
+    end
+  endtask
 
   // register accesses in file order, each as soon as the last has ended
   initial begin
@@ -384,6 +676,9 @@ module jet_nwl_harness (
     logic [31:0] data;
     logic [31:0] mask;
     logic [31:0] value;
+    logic [31:0] status;
+    int polls;
+    int waiting_polls;
 
     forever begin
       while (axi_queue.size() == 0) begin
@@ -392,6 +687,10 @@ module jet_nwl_harness (
         @(axi_kick);
       end
       index = axi_queue.pop_front();
+      if (index < 0) begin
+        status_read(index);
+        continue;
+      end
       op = op_of(index);
       arg = arg_of(index);
       data = events[4 + 4 * index + 2];
@@ -405,24 +704,49 @@ module jet_nwl_harness (
           axi.write(arg[11:0], data, mask[3:0]);
         OP_READ: begin
           axi.read(arg[11:0], value);
-          if ((value & mask) !== (data & mask))
-            report_error($sformatf("register 0x%03h at cycle %0d: %08h, expected %08h under mask %08h", arg[11:0], cycle, value, data, mask));
+          check_read(arg[11:0], value, data, mask);
         end
         OP_CHANGED: begin
           axi.read(arg[11:0], value);
           if ((value & mask) === (data & mask))
             report_error($sformatf("register 0x%03h at cycle %0d: %08h, unchanged under mask %08h", arg[11:0], cycle, value, mask));
         end
-        OP_READY:
+        OP_READY: begin
           report_check.set_mode(arg & 'hFF, data);
+          // a modem released after the poll must let the port drain
+          if (poll_held && (arg & 'hFF) != READY_HELD) begin
+            poll_held = 1'b0;
+            watch_drain = 1'b1;
+            drain_limit = cycle + DRAIN_LIMIT;
+            drain_tries = 0;
+          end
+        end
         OP_POLL: begin
           limit = int'(data);
+          polls = 0;
+          waiting_polls = 0;
           do begin
             axi.read(arg[11:0], value);
             limit--;
+            polls++;
+            // the modem is held off while drops are awaited, so STATUS is read now and then
+            if (arg[11:0] == REPORT_DROPS && polls % POLL_STATUS_EVERY == 0) begin
+              axi.read(STATUS, status);
+              check_read(STATUS, status, 32'h0, 32'hFFFF_FFF8);
+              if (waiting_at_load === 1'b1)
+                waiting_polls++;
+            end
           end while ((value & mask) == 0 && limit > 0);
           if ((value & mask) == 0)
             report_error($sformatf("register 0x%03h never showed %08h", arg[11:0], mask));
+          if (arg[11:0] == REPORT_DROPS) begin
+            if (episode_open)
+              report_error($sformatf("status episode at cycle %0d starts before the last one ended", cycle));
+            if (waiting_polls == 0)
+              report_error("no STATUS read showed a report word waiting while the drops were awaited");
+            episode_open = 1'b1;
+            poll_held = 1'b1;
+          end
         end
         OP_BLOCK_CYCLES: begin
           axi.read(12'h01C, value);
@@ -447,6 +771,9 @@ module jet_nwl_harness (
     done = 1'b1;
     bin_check.close_segment();
     report_check.close_segment();
+    $display("STATUS read %0d times, %0d with a report word waiting; status episodes %0d of %0d", status_reads, status_waiting, episodes_done, episodes_planned);
+    if (episodes_done != episodes_planned || watch_word || watch_drain)
+      report_error($sformatf("%0d of %0d status episodes finished", episodes_done, episodes_planned));
     if (bin_check.hops_checked > 0) begin
       if (bin_check.latency_min != bin_check.latency_max)
         report_error($sformatf("bin latency from %0d to %0d", bin_check.latency_min, bin_check.latency_max));

@@ -29,6 +29,7 @@ module jet_nwl_report_check (
   ready_mode_t mode = READY_ALWAYS;
   logic [31:0] random_state = 32'h1234_5678;
   int run_left = 0;
+  bit held = 1'b0;
 
   initial
     rpt_ready = 1'b0;
@@ -118,10 +119,19 @@ module jet_nwl_report_check (
     return random_state;
   endfunction
 
+  // the harness may hold the modem off for a while without changing its mode
+  task automatic hold(input bit value);
+    held = value;
+  endtask
+
   // ready for the coming edge; the modem never looks at rpt_valid first
   task automatic drive();
     logic [31:0] draw;
 
+    if (held) begin
+      rpt_ready = 1'b0;
+      return;
+    end
     case (mode)
       READY_ALWAYS:
         rpt_ready = 1'b1;

@@ -4,6 +4,7 @@ from jet_nwl.fixedpoint import saturate_unsigned
 
 
 ID_VALUE = 0x4E574C31
+REVISION = 1
 CONTROL_RESET = 0x7
 PEAK_THRESHOLD_RESET = 0x001000
 LOOP_GAINS_RESET = 0x00010C06
@@ -47,9 +48,10 @@ class RegisterFile:
         """Address, writable mask and a reader for every register."""
         regs = [
             (0x000, 0, lambda: ID_VALUE),
-            (0x004, 0, lambda: (self.carriers << 4) | self.num_lanes),
+            (0x004, 0, lambda: (REVISION << 8) | (self.carriers << 4) | self.num_lanes),
             (0x008, 0x7, lambda: self.control),
-            (0x00C, 0, lambda: (self._status("bist_active") << 1)
+            (0x00C, 0, lambda: (self._status("report_waiting") << 2)
+             | (self._status("bist_active") << 1)
              | self._status("core_in_reset")),
             (0x010, 0xFFFFFF, lambda: self.peak_threshold),
             (0x014, 0x000F0F0F, lambda: self.loop_gains),

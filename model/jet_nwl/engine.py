@@ -1,3 +1,5 @@
+from collections import deque
+
 from .control import RegisterFile
 from .correlator import Correlator
 from .filter_bank import FilterBank
@@ -70,6 +72,8 @@ class Engine:
         self.sss.reset()
         self.hops = 0
         self.visits = []
+        # report words written and not yet taken; a modem model pops them
+        self.waiting = deque()
 
     def reset_registers(self):
         self.registers.reset()
@@ -86,6 +90,7 @@ class Engine:
         words = []
         for out in self.mixer.hop(bins, self.view, self.loop):
             words += self.mixed(out)
+        self.waiting.extend(words)
         return bins, words
 
     def mixed(self, out):
@@ -118,6 +123,7 @@ class Engine:
             "carrier_cell": list(self.sss.cell),
             "carrier_timing": list(self.loop.timing),
             "peak_drops": self.sss.peak_drops,
+            "report_waiting": int(bool(self.waiting)),
         }
 
     def read(self, address):

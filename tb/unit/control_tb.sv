@@ -15,6 +15,12 @@ module control_tb;
   localparam int ORDER_AW_FIRST = 1;
   localparam int ORDER_W_FIRST  = 2;
 
+  localparam logic [11:0] PARAMS = 12'h004;
+  localparam logic [11:0] STATUS = 12'h00C;
+
+  // the bench checks revision 1, whichever revision of the model wrote the vectors
+  localparam logic [3:0] REVISION = 4'd1;
+
   int errors = 0;
 
   task automatic check(input bit condition, input string message);
@@ -24,12 +30,17 @@ module control_tb;
     end
   endtask
 
-  // clocks with aligned rising edges
+  // clocks with aligned rising edges, aclk rising with every second clk edge
   logic clk  = 1'b0;
   logic aclk = 1'b0;
 
-  always #3.571 clk = ~clk;
-  always #7.142 aclk = ~aclk;
+  always begin
+    #3.571;
+    clk  = 1'b1;
+    aclk = ~aclk;
+    #3.571;
+    clk  = 1'b0;
+  end
 
   // resets as the top makes them
   logic rst_n_pin   = 1'b1;
@@ -101,6 +112,7 @@ module control_tb;
   logic [2:0]       report_enable;
 
   logic [31:0]      status_words [0:39];
+  logic             report_waiting = 1'b0;
   logic [7:0][3:0]  carrier_epoch;
   logic [7:0][15:0] carrier_freq;
   logic [7:0][31:0] carrier_cell;
@@ -153,6 +165,7 @@ module control_tb;
     .peak_drops        (status_words[4][15:0]),
     .core_in_reset     (status_words[5][0]),
     .bist_active       (status_words[6][0]),
+    .report_waiting    (report_waiting),
     .carrier_locked    (status_words[7][7:0]),
     .carrier_epoch     (carrier_epoch),
     .carrier_freq      (carrier_freq),
@@ -414,6 +427,12 @@ module control_tb;
     return int'(op[87:84]);
   endfunction
 
+  function automatic logic [31:0] revised(input logic [11:0] address, input logic [31:0] value);
+    if (address[11:2] == PARAMS[11:2])
+      value[11:8] = REVISION;
+    return value;
+  endfunction
+
   // channel tasks start and end at a falling edge of aclk, where the values
   // seen are those that the slave samples at the next rising edge
   task automatic aw_send(input logic [11:0] address);
@@ -477,8 +496,8 @@ module control_tb;
     while (!s_axi_rvalid)
       @(negedge aclk);
     check(s_axi_rresp == 2'b00, "read response not OKAY");
-    check(s_axi_rdata == expect_value,
-          $sformatf("read 0x%03x gave 0x%08x, expected 0x%08x", address, s_axi_rdata, expect_value));
+    check(s_axi_rdata === revised(address, expect_value),
+          $sformatf("read 0x%03x gave 0x%08x, expected 0x%08x", address, s_axi_rdata, revised(address, expect_value)));
     @(negedge aclk);
   endtask
 
@@ -627,6 +646,47 @@ module control_tb;
     endcase
     check(actual == op[31:0],
           $sformatf("output %02x is 0x%08x, expected 0x%08x", selector, actual, op[31:0]));
+  endtask
+
+  // report_waiting moves just after clk edges, as the report register does,
+  // and must be read as it stood after the clk edge before the aclk edge that
+  // loads s_axi_rdata
+  task automatic status_read(input logic earlier, input logic at_load, input logic later);
+    logic [31:0] expect_value;
+
+    expect_value = {29'd0, at_load, status_words[6][0], status_words[5][0]};
+    wait_slave_idle();
+    fork
+      ar_send(STATUS);
+      r_take(1'b0, STATUS, expect_value);
+      begin
+        @(posedge aclk iff (s_axi_arvalid && s_axi_arready));
+        #1 report_waiting = earlier;
+        @(posedge clk);
+        #1 report_waiting = at_load;
+        @(posedge clk);
+        #1 report_waiting = later;
+      end
+    join
+  endtask
+
+  task automatic run_revision();
+    logic [31:0] params;
+
+    params = {20'd0, REVISION, 4'((NUM_LANES == 3) ? 6 : 8), 4'(NUM_LANES)};
+    wait_slave_idle();
+    fork
+      ar_send(PARAMS);
+      r_take(1'b0, PARAMS, params);
+    join
+
+    // held, then changing on the clk edges around the load
+    status_read(1'b1, 1'b1, 1'b1);
+    status_read(1'b0, 1'b0, 1'b0);
+    status_read(1'b0, 1'b1, 1'b0);
+    status_read(1'b1, 1'b0, 1'b1);
+    report_waiting = 1'b0;
+    $display("revision %0d: PARAMS 0x%03x, STATUS [2] at the load edge", REVISION, params);
   endtask
 
   task automatic run_axi_script();
@@ -1012,6 +1072,7 @@ module control_tb;
                        sss_bist_men, bist_rdata}), "BIST control output unknown");
 
     run_axi_script();
+    run_revision();
     run_report_case();
     run_report_saturation();
     run_core_reset();

@@ -212,7 +212,7 @@ unit:
 	  $(SIMULATE) -f $$list --top $$(basename $$list .f)_tb --seed 1 || exit 1; \
 	done
 
-CI_TARGETS = lock rev1-bench mutants place equiv early check-floorplan check-floorplan-cases
+CI_TARGETS = lock mutants place equiv early check-floorplan check-floorplan-cases
 
 ci: $(CI_TARGETS)
 
@@ -222,7 +222,6 @@ ci-targets:
 clean:
 	rm -rf $(FLOW_BUILD) $(SIGNOFF_DIR)
 
-include eco/rev1.mk
 include scripts/checks.mk
 include scripts/doc.mk
 include scripts/views_check.mk

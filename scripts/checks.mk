@@ -24,26 +24,16 @@ NO_TREE_DEF ?= $(FLOW_BUILD)/place/jet_nwl.def
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-# Revision 1 is signed off after the base layout, with its own configuration, and the project's scripts
-# run again on its netlist, layout, sign-off currents and patched sources. The unit testbenches of both
-# take about a quarter of an hour each on one thread, so they run beside the sign-off runs.
-signoff: $(FLOW_BUILD)/eco/jet_nwl.gds $(VIEWS_DIR)/jet_nwl_fast.lib $(REV1_DIR)/jet_nwl.gds $(REV1_VIEWS)/jet_nwl_fast.lib
+# The unit testbenches take about a quarter of an hour on one thread, so they run beside the sign-off run.
+signoff: $(FLOW_BUILD)/eco/jet_nwl.gds $(VIEWS_DIR)/jet_nwl_fast.lib
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	$(MAKE) --no-print-directory unit > $(SIGNOFF_DIR)/unit.log 2>&1 & unit=$$!; \
-	$(MAKE) --no-print-directory rev1-unit > $(SIGNOFF_DIR)/rev1_unit.log 2>&1 & rev1_unit=$$!; \
 	signoff run signoff/jet_nwl.toml -j 8 --out $(SIGNOFF_DIR)/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own SCAN_NETLIST=$(FLOW_BUILD)/eco/jet_nwl.v \
 	  CLOCK_SPEF=$(SIGNOFF_DIR)/full/parasitics/slow_1p08V_125C.spef || status=1; \
-	signoff run signoff/jet_nwl_rev1.toml -j 8 --out $(SIGNOFF_DIR)/rev1 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-own CHECKS_DIR=$(CHECKS_DIR)/rev1 SCAN_NETLIST=$(REV1_DIR)/jet_nwl.v \
-	  RTL_FILES="$(REV1_RTL)" CLOCK_DEF=$(REV1_DIR)/jet_nwl.def CURRENT_DEF=$(REV1_DIR)/jet_nwl.def \
-	  CLOCK_SPEF=$(SIGNOFF_DIR)/rev1/parasitics/slow_1p08V_125C.spef CURRENT_DIR=$(SIGNOFF_DIR)/rev1/ir \
-	  TOP_LAYERS_GDS=$(REV1_DIR)/jet_nwl.gds TOP_LAYERS_LEF=$(REV1_VIEWS)/jet_nwl.lef || status=1; \
 	wait $$unit || { echo "signoff: unit testbenches failed"; status=1; }; \
 	grep "^unit:\|BENCH" $(SIGNOFF_DIR)/unit.log; \
-	wait $$rev1_unit || { echo "signoff: unit testbenches of revision 1 failed"; status=1; }; \
-	grep "^unit:\|BENCH" $(SIGNOFF_DIR)/rev1_unit.log; \
 	exit $$status
 
 signoff-own:

@@ -795,9 +795,10 @@ At 400 um it would add 0.73 ns, which few paths of this design have to spare.
 A patch on a path with less slack than the table gives needs a spare nearer
 than the reach, or an inverter pair as a buffer on the long wire.
 
-Revision 1 used eight spares (Jet-NWL runs, E2). Its report flag crosses
-1,500 um of the die through four ``sg13g2_inv_2`` at steps of 340 to 352 um,
-which leaves +3.9 ns of setup slack on its path from ``clk`` to ``aclk``.
+Release 1.1 made revision 1 from eight spares (Jet-NWL runs, E2). Its report
+flag crosses 1,500 um of the die through four ``sg13g2_inv_2`` at steps of
+340 to 352 um, which leaves +3.9 ns of setup slack on its path from ``clk``
+to ``aclk``.
 One ``sg13g2_inv_2`` drives 495 um on the register read path, whose 14.284 ns
 period leaves over 8 ns, so the reach above binds only where slack is short.
 

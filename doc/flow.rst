@@ -451,43 +451,67 @@ the transistors, Metal1 inside the cells and every placed instance are
 those of the signed-off layout. The signal wiring on Metal1 to Metal5 and
 its vias change, and the metal fill around the new wires. The frozen
 design's RTL and scripts stay as they are, so that ``make`` still rebuilds
-its database. The change is a patch in ``eco/`` that make applies to a copy
-of the sources, and a script that wires the spares into the database after
-the ECO stage. Revision 1 (``eco/rev1.mk``) is the one change made so far.
+its database. The change to the RTL, the model and the testbenches is a
+patch in ``eco/`` that make applies to a copy of the sources, and a plan
+names the spares and the nets that they join. ``flow/eco_metal.tcl`` wires
+the plan into the database after the ECO stage, and
+``flow/eco_metal_report.tcl`` times the result.
+
+Release 1.1 made revision 1 this way (Jet-NWL runs, E2). Its make rules
+(``eco/rev1.mk``, with the targets ``rev1-sources``, ``rev1-synth``,
+``rev1`` and ``rev1-views``), patch, plan script and sign-off configuration
+stay at the tag ``release-1.1``. Revision 1 is now in the sources, so main
+has no metal-only change and no target for one. The next change adds its
+own make rules in ``eco/`` for these steps.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Target
+     - Script
      - Result
    * - copy of ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and
-       ``design.json``, patched with ``eco/rev1.patch``
-     - ``rev1-sources``
-     - ``build/eco_rev1/src`` and a design description with paths from the
+       ``design.json``, with the patch applied
+     - the change's make rules
+     - the patched sources and a design description with paths from the
        project's root
    * - synthesis of the patched RTL with the flow's script and constraints
-     - ``rev1-synth``
+     - the flow's synthesis
      - the reference netlist of the equivalence check
-   * - plan, wiring, routing, fill, GDS and timing
-     - ``rev1``
-     - ``build/eco_rev1/jet_nwl.def``, ``.gds``, ``.v`` and the reports in
-       ``layout/``
+   * - plan of the gates from the netlist and DEF after the ECO stage
+     - the change's plan script
+     - a Tcl list (``eco_gates``) of spares, their input nets, their new
+       output nets and the pins that those nets take over
+   * - wiring and routing on the ECO stage's final database
+     - ``flow/eco_metal.tcl``
+     - the routed database, ``changes.rpt`` and ``nets.rpt``
+   * - fill, reports and GDS
+     - the final stage's steps, in a flow variant of the change, and
+       ``flow/metal_fill.py`` for the front-end fill
+     - the DEF, netlist and GDS of the changed layout
+   * - timing of the patch
+     - ``flow/eco_extract.tcl``, ``flow/eco_metal_report.tcl``
+     - ``patch.rpt`` and ``slack_after.rpt``
    * - views of the changed layout
-     - ``rev1-views``
-     - ``build/eco_rev1/views``
+     - ``flow/views.tcl``
+     - the LEF abstract and the timing models
 
-``eco/rev1_plan.py`` plans the gates from the netlist and DEF after the ECO
-stage. It finds the nets that it needs by their function, not by name. The
-address decodes, for example, are found by evaluating the cone of every
-net driven from the read address register over all 1,024 addresses with
-the cells' Liberty functions, and taking the pair of nets whose AND is the
-wanted address, with their drivers nearest the load. Each gate takes the
-nearest free spare of its function. A signal that crosses the die is
-repeated by spare inverters, the first one next to its driver and the rest
-at even steps of at most 350 um along the line to its load, in an even
-number. The plan is a Tcl list of spares, their input nets, their new
-output nets and the pins that those nets take over.
+``flow/eco_metal.tcl`` takes the folder for its reports
+(``ECO_METAL_DIR``), the database that it starts from
+(``ECO_METAL_START``), the plan (``ECO_METAL_PLAN``) and the results folder
+of the flow variant (``ECO_METAL_RESULTS``). ``flow/eco_metal_report.tcl``
+takes the plan too, and times the changed layout's database on its own
+extraction with the ECO stage's timing settings.
+
+The plan should find the nets that it needs by their function, not by
+name. Revision 1's plan script found the address decodes by evaluating the
+cone of every net driven from the read address register over all 1,024
+addresses with the cells' Liberty functions, and took the pair of nets whose
+AND is the wanted address, with their drivers nearest the load. Each gate
+took the nearest free spare of its function. A signal that crosses the die
+was repeated by spare inverters, the first one next to its driver and the
+rest at even steps of at most 350 um along the line to its load, in an even
+number.
 
 ``flow/eco_metal.tcl`` applies the plan on the ECO stage's final database,
 in a session of its own with no timing loaded, and runs these commands in
@@ -508,15 +532,15 @@ order:
 The repair, ``detailed_placement``, ``filler_placement`` and
 ``global_connect`` are not run, because any of them could add or move a
 cell. The routed database then goes through the final stage's fill, report
-and GDS steps as a flow variant of its own (``eco_rev1``), so that the fill
-is drawn again by the same step and rules. It comes back the same except in
-the tiles that the new wires cross. The patch is timed on its own extraction
-as in the ECO stage, and ``patch.rpt`` gives each new net's wire length and
-its worst setup and hold slack at both corners.
+and GDS steps as a flow variant of its own (``eco_rev1`` in release 1.1),
+so that the fill is drawn again by the same step and rules. It comes back
+the same except in the tiles that the new wires cross. The patch is timed
+on its own extraction as in the ECO stage, and ``patch.rpt`` gives each new
+net's wire length and its worst setup and hold slack at both corners.
 
 The script compares every net's wiring with the start, and the router
 moved no wire of a net outside the patch in revision 1, so the patch
-stays within its nets. A spare gate drives a short wire best (Spare cells,
+stayed within its nets. A spare gate drives a short wire best (Spare cells,
 Reach of a patch). Where a path has slack to spare, as the read data path
 on ``aclk`` has, a longer wire from a spare is acceptable. In revision 1 an
 ``sg13g2_inv_2`` drives 495 um to the ``STATUS`` gate with over 8 ns of
@@ -526,12 +550,14 @@ repeaters, with 3.9 ns of setup slack at the slow corner (Jet-NWL runs, E2).
 Sign-off of an ECO
 ~~~~~~~~~~~~~~~~~~
 
-Each layout has its own sign-off configuration. Both include the locked
-limits and ``signoff/jet_nwl_common.toml``, which holds the settings that
-they share. ``[files]`` names the layout's DEF and GDS and the synthesized
-netlist of its RTL, which for revision 1 comes from the patched copy.
-``[frozen]`` holds what the ECO must keep, against the DEF that it started
-from.
+A metal-only ECO is signed off with a configuration of its own beside
+``signoff/jet_nwl.toml``, and ``make signoff`` must then sign off both
+layouts, as it did at release 1.1 (Jet-NWL runs, F7). Both configurations
+include the locked limits and ``signoff/jet_nwl_common.toml``, which holds
+the settings that they share. ``[files]`` names the layout's DEF and GDS and the
+synthesized netlist of its RTL, which for a metal-only ECO comes from the
+patched copy. ``[frozen]`` holds what the ECO must keep, against the DEF that
+it started from.
 
 .. list-table::
    :header-rows: 1
@@ -553,11 +579,11 @@ of like pins, which is all that the stage's repair makes. ``placement`` does
 not count the filler cells that gave way to new cells, so they need no
 ``except``. A metal-only patch changes the logic, so ``logic`` is left out,
 and ``base_layers`` holds every cell and filler cell in its place.
-``layers`` holds the supply straps. The configuration of revision 1 sets
-goals on the frozen figures: no cell added, removed, resized or moved, and at
-most 23 nets rerouted. These are the 22 nets whose pins the patch changes
-and the metal fill, which sign-off counts as one more when it differs from
-the start.
+``layers`` holds the supply straps. The configuration also sets goals on the
+frozen figures. That of revision 1 allowed no cell added, removed, resized
+or moved, and at most 23 nets rerouted. These were the 22 nets whose pins
+the patch changed and the metal fill, which sign-off counts as one more when
+it differs from the start.
 
 Checks
 ------

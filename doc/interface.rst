@@ -403,7 +403,7 @@ domain that drives it.
    * - 0x004
      - ``PARAMS``
      - RO
-     - 0x184 at four lanes, 0x163 at three (revision 1)
+     - 0x184 at four lanes, 0x163 at three
      - [3:0] ``NUM_LANES``, [7:4] ``NUM_CARRIERS``, [11:8] revision
    * - 0x008
      - ``CONTROL``
@@ -415,7 +415,7 @@ domain that drives it.
      - RO
      - 0x0 in operation
      - [0] core in reset (``rst_n`` or BIST), [1] BIST active, [2] report
-       word waiting (revision 1)
+       word waiting
    * - 0x010
      - ``PEAK_THRESHOLD``
      - RW
@@ -479,7 +479,8 @@ domain that drives it.
        no cell is tracked
 
 Bits not listed read as zero. ``PARAMS`` reads 0x185 at five lanes and 0x186
-at six.
+at six. The table gives the values of revision 1. Revision 0 reads zero in
+``PARAMS`` [11:8] and ``STATUS`` [2] (Revisions).
 
 ``STATUS`` [2] reads 1 while a report word waits at the report port. It is
 ``rpt_valid`` as it stands after the ``clk`` edge before the ``aclk`` edge that
@@ -494,15 +495,14 @@ keeps delivering.
 Revisions
 ~~~~~~~~~
 
-``PARAMS`` [11:8] gives the revision of the block. Revision 0 is release 1.0
-and 1.0.1. Revision 1 is release 1.1, a change in the metal layers alone that
-adds ``PARAMS`` [11:8] and ``STATUS`` [2]. Ports, timing and every other
-register are the same in both.
+``PARAMS`` [11:8] gives the revision of the block's function. Revision 1
+adds ``PARAMS`` [11:8] and ``STATUS`` [2] to revision 0. The ports and every
+other register are the same in both.
 
 .. list-table::
    :header-rows: 1
 
-   * - Field
+   * - Item
      - Revision 0
      - Revision 1
    * - ``PARAMS`` at four lanes
@@ -517,6 +517,16 @@ register are the same in both.
    * - ``STATUS`` [2]
      - 0
      - report word waiting (``rpt_valid``)
+   * - releases
+     - 1.0 and 1.0.1
+     - 1.1, made as a metal-only ECO on the layout of 1.0.1, and 1.2
+       (planned), a new layout in all layers
+   * - RTL
+     - ``rtl/`` up to release 1.1
+     - the patch of release 1.1, and ``rtl/`` on main
+
+Release 1.2 is to have the ports, outline, pins and LEF abstract of 1.1 and
+will differ from it only in its layout and power.
 
 .. list-table:: Byte strobes
    :header-rows: 1

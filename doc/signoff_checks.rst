@@ -33,14 +33,18 @@ Running the checks
    * - ``make signoff``
      - the sign-off command in full (``signoff run signoff/jet_nwl.toml -j 8
        --out build/signoff/full``), then ``signoff-own`` on the final
-       netlist with the sign-off run's slow-corner SPEF, after the flow has
-       built the final GDS; then the same for revision 1
-       (``signoff/jet_nwl_rev1.toml``, ``build/signoff/rev1``), with
-       ``signoff-own`` reading revision 1's netlist, DEF, GDS, LEF abstract,
-       sign-off currents and patched RTL into ``build/checks/rev1``; the unit
-       testbenches of both run beside; ``SIGNOFF_ARGS=--record`` renews
+       netlist with the sign-off run's slow-corner SPEF, once the flow has
+       built the GDS of the ECO stage and the views, with the unit
+       testbenches running beside; ``SIGNOFF_ARGS=--record`` renews
        ``runs/signoff.csv``, which the sign-off command's ``record`` check
        compares later runs with
+
+On main, ``make signoff`` signs off one layout, with
+``signoff/jet_nwl.toml``. At the tag ``release-1.1`` it also signs off
+revision 1's metal-only layout with its own configuration
+(``signoff/jet_nwl_rev1.toml``), and runs ``signoff-own`` and the unit
+testbenches on that layout and its patched sources as well (Jet-NWL runs,
+F7).
 
 The inputs are make variables, so that the checks follow the flow's stages.
 

@@ -163,10 +163,10 @@ arrays indexed by carrier (``carrier_epoch[7:0][3:0]``).
        ``carrier_timing[7:0][23:0]``
      - read by the register file as single-cycle paths of ``clk``
    * - report FIFO
-     - register file (``aclk``), revision 1
+     - register file (``aclk``)
      - ``rpt_valid`` as ``report_waiting``
-     - read as ``STATUS`` [2], a single-cycle path of ``clk``; revision 0
-       has no such path
+     - read as ``STATUS`` [2], a single-cycle path of ``clk`` (not in
+       revision 0)
 
 Decisions at stated positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

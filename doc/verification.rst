@@ -242,10 +242,13 @@ and the report path is checked through drops, resets and BIST.
 Results
 -------
 
-The table gives the runs on the RTL with the unit models as they stand. The
-seconds of the eight sign-off runs are those of the sign-off command, 25.3 s
-together against a budget of 40 s. The other three were run alone in
-Verilator on one core of the build machine.
+The table gives the runs on the RTL of revision 0 with the unit models as
+they stand. The seconds of the eight sign-off runs are those of the sign-off
+command, 25.3 s together against a budget of 40 s. The other three were run
+alone in Verilator on one core of the build machine. The eight sign-off runs
+passed on revision 1 in runs F6 and F7, with ``block_cycles`` 8,233 and
+``bin_latency`` 49 (Jet-NWL runs, F6). The table's other figures were not
+recorded for revision 1.
 
 .. list-table::
    :header-rows: 1
@@ -461,11 +464,10 @@ Revision 1
 ----------
 
 Revision 1 adds ``PARAMS`` [11:8] and ``STATUS`` [2] (interface description,
-Revisions). Its testbench changes are part of the patch in ``eco/`` and run
-only on the patched copy. The cases are those of revision 0, so the
-testbench puts the revision into the ``PARAMS`` value that a case expects,
-and checks ``STATUS`` [2] against a monitor of its own rather than the
-model.
+Revisions), and the testbench checks both. The cases were written by the
+model of revision 0, so the testbench puts the revision into the ``PARAMS``
+value that a case expects, and checks ``STATUS`` [2] against a monitor of its
+own rather than the model.
 
 .. list-table::
    :header-rows: 1
@@ -516,25 +518,21 @@ episode that does not finish fails the run.
        release once the port drains
      - the monitor's value, at least one 1; 0
 
-Against the RTL of revision 0, every run fails on ``PARAMS`` (0x84 where
-0x184 is expected), ``resets`` fails six ``STATUS`` reads, ``bist`` four,
-``capture_drops`` one and ``report_backpressure`` 206, and the unit testbench
-fails six ``PARAMS`` reads and both reads that expect 1 once the port is
-added. The reads that expect 0 cannot fail on revision 0, whose bit is always
-0. A variant with the bit tied to 1 fails them in all four runs, and one that
-samples ``report_waiting`` a ``clk`` edge late fails the two edge reads of the
-unit testbench.
+Against the RTL of revision 0 (release 1.0.1), every run fails on ``PARAMS``
+(0x84 where 0x184 is expected), ``resets`` fails six ``STATUS`` reads,
+``bist`` four, ``capture_drops`` one and ``report_backpressure`` 206, and the
+unit testbench fails six ``PARAMS`` reads and both reads that expect 1 once
+the port is added. The reads that expect 0 cannot fail on revision 0, whose
+bit is always 0. A variant with the bit tied to 1 fails them in all four runs,
+and one that samples ``report_waiting`` a ``clk`` edge late fails the two edge
+reads of the unit testbench.
 
 Not covered: the capture enable is dropped with a word waiting only once,
 because words start late in ``capture_drops``. ``sss_abort`` runs at the
 default threshold, where words are too rare for a check around its
 ``aresetn``. The top-level monitor rarely meets a change of ``rpt_valid`` at
-the loading edge, which the unit testbench covers. The model of revision 1
-keeps a queue of words not yet taken, with no depth or drops, and no case
-relies on it. The unit testbench of revision 1 also aligns ``aclk`` with
-every second rising edge of ``clk``. In revision 0's unit testbench
-``aclk`` rises on the falling edge of ``clk``, so its status reads are not
-sampled as at the block's pins.
+the loading edge, which the unit testbench covers. The model keeps a queue
+of words not yet taken, with no depth or drops, and no case relies on it.
 
 Running
 -------

@@ -92,15 +92,14 @@ Ports
      - in
      - 1
      - ``rpt_valid`` from the report FIFO, on ``clk``, read as ``STATUS`` [2]
-       (revision 1)
 
 The per-carrier ports are packed arrays indexed by carrier
 (``logic [7:0][15:0] cfg_freq``). The parameter ``NUM_LANES`` sets
-``PARAMS`` [7:0], and the local parameter ``REVISION`` sets ``PARAMS`` [11:8].
-Revision 1 is a change in the metal layers alone on the layout of revision 0,
-whose RTL has neither ``report_waiting`` nor ``REVISION`` (interface
-description, Revisions). Carriers from ``NUM_CARRIERS`` up have no registers. They read as
-zero, ignore writes and drive zero on every ``cfg_*`` output.
+``PARAMS`` [7:0], and the local parameter ``REVISION`` (1) sets ``PARAMS``
+[11:8]. The RTL of revision 0 has neither ``report_waiting`` nor ``REVISION``,
+so both fields read zero there (interface description, Revisions). Carriers
+from ``NUM_CARRIERS`` up have no registers. They read as zero, ignore writes
+and drive zero on every ``cfg_*`` output.
 
 Transfers
 ~~~~~~~~~
@@ -550,7 +549,8 @@ clock gate models and the project's reset synchronizers. It reads the vectors
 that ``tests/cases/control/generate.py`` writes from the model
 ``model/jet_nwl/control.py`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 It is run at ``NUM_LANES`` 4 and 3 with the simulator, and builds and passes
-in Verilator as well.
+in Verilator as well. ``aclk`` rises with every second rising edge of ``clk``,
+as at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -565,6 +565,11 @@ in Verilator as well.
        before address, back-to-back writes and reads with and without
        back-pressure, same-edge read and write, and every output against the
        model after each group
+   * - revision run
+     - ``PARAMS`` with revision 1 in [11:8], and ``STATUS`` [2] read four
+       times with ``report_waiting`` held at 1, held at 0, and changing 0 to
+       1 to 0 and 1 to 0 to 1 around the ``aclk`` edge that loads
+       ``s_axi_rdata``
    * - ``aresetn`` runs
      - a write whose address is taken when ``aresetn`` falls, ready outputs low
        at once and at every edge in reset, no configuration change between

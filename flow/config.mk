@@ -24,6 +24,8 @@ export CORNERS = slow fast
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.53
 export FLOORPLAN_ASPECT = 2
+# the outline of releases 1.0 to 1.1, which the chip's floorplan holds
+export FLOORPLAN_DIE_WIDTH = 2560.32
 export FLOORPLAN_MARGIN = 10
 export FLOORPLAN_EAST_STRIP = 150
 export FLOORPLAN_BUFFER_GAP = 80

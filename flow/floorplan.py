@@ -139,6 +139,7 @@ def main():
     core_area = placed_area / settings["utilization"]
     core_width = math.sqrt(core_area * settings["aspect"])
     bound = "utilization"
+    outline_width = os.environ.get("FLOORPLAN_DIE_WIDTH")
     if core_width < least_width or core_width / settings["aspect"] < least_height:
         core_width = max(least_width, least_height * settings["aspect"])
         bound = "macros"
@@ -146,11 +147,16 @@ def main():
     margin_y = snap_up(settings["margin"], row_height)
     die_step = 2 * site_width
     die_width = snap_up(core_width + 2 * margin_x, die_step)
+
+    # A released outline is kept, so that the chip takes a new layout with the same abstract.
+    if outline_width:
+        die_width = float(outline_width)
+        bound = "outline"
     while True:
         die_height = round(die_width / settings["aspect"], 4)
         core_width = round(die_width - 2 * margin_x, 4)
         core_height = snap_down(die_height - margin_y - settings["margin"], row_height)
-        if bound == "macros" or core_width * core_height >= core_area:
+        if bound != "utilization" or core_width * core_height >= core_area:
             break
         die_width = round(die_width + die_step, 4)
     core = (margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4))

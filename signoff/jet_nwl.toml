@@ -1,13 +1,17 @@
 include = ["signoff/jet_nwl.limits.toml", "signoff/jet_nwl_common.toml"]
 design = "design.json"
 
+# the flow's build folder, which a trial layout gives with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/jet_nwl.v"
-def = "build/flow/eco/jet_nwl.def"
-gds = "build/flow/eco/jet_nwl.gds"
+synth = "$layout/synth/jet_nwl.v"
+def = "$layout/eco/jet_nwl.def"
+gds = "$layout/eco/jet_nwl.gds"
 
 [frozen]
-start = "build/flow/final/jet_nwl.def"
+start = "$layout/final/jet_nwl.def"
 keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the timing ECO on the routed layout only sizes cells and adds hold buffers"
 

@@ -11,6 +11,9 @@ include tools/layout.mk
 # simulation
 SIMULATE = poppy sim
 
+# power of a saved stage on the workload's port activity, from the layout tool's own run of the netlist
+POWER_PROFILE = $(PNR_EXE) -threads $(THREADS) -exit tools/power_profile.tcl
+
 # equivalence of the placed netlist with the RTL, macros compared at their pins
 # An x of the RTL (a read past the end of a table) may take any value, as synthesis is free to choose one.
 EQUIV_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -120,6 +120,68 @@ $(FINAL_DIR)/jet_nwl.gds: $(ROUTE_DIR)/jet_nwl.def $(FINAL_SCRIPTS)
 	python3 flow/metal_fill.py gds --top $(DESIGN_NAME) --gds $(ORFS_RESULTS)/6_final.gds --out $(FINAL_DIR)/jet_nwl.gds
 	cat $(FINAL_DIR)/wns.rpt $(FINAL_DIR)/tns.rpt $(FINAL_DIR)/hold.rpt $(FINAL_DIR)/area.rpt
 
+# workload activity at the block's ports, and the power of each stage on it at the typical corner
+POWER_DIR = $(FLOW_BUILD)/power
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+WORKLOAD_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v)
+# The placer prices power on a window of at most 2,048 cycles, so its file starts once the carriers are tracked.
+WORKLOAD_WINDOW_NS = 285680
+WORKLOAD_RUN = $(SIMULATE) --timescale 1ns/1ps -D FUNCTIONAL $(WORKLOAD_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+  scripts/workload_vcd.sv --top workload_vcd +test=workload +period_ns=7.142
+
+.PHONY: workload-vcd power-place power-cts power-grt
+
+workload-vcd: $(POWER_DIR)/workload.vcd
+
+$(POWER_DIR)/workload.vcd: $(RTL_FILES) $(BENCH_FILES) scripts/workload_vcd.sv
+	mkdir -p $(@D)
+	$(WORKLOAD_RUN) +vcd=$@ > $(POWER_DIR)/workload.log 2>&1
+	$(WORKLOAD_RUN) +vcd=$(POWER_DIR)/window.vcd +vcd_from_ns=$(WORKLOAD_WINDOW_NS) > $(POWER_DIR)/window.log 2>&1
+	tail -1 $(POWER_DIR)/workload.log | grep "^BENCH PASS"
+	tail -1 $(POWER_DIR)/window.log | grep "^BENCH PASS"
+
+PROFILE = PROFILE_VCD=$(POWER_DIR)/workload.vcd $(POWER_PROFILE)
+PROFILE_LINES = "^Toggle coverage\|^Played\|^report_power\|^Energy\|^Sequential\|^Combinational\|^Clock\|^Macro\|^Total"
+
+power-place: $(POWER_DIR)/place.rpt
+
+power-cts: $(POWER_DIR)/cts.rpt
+
+power-grt: $(POWER_DIR)/grt.rpt
+
+$(POWER_DIR)/place.rpt: $(PLACE_DIR)/jet_nwl.def $(POWER_DIR)/workload.vcd tools/power_profile.tcl
+	PROFILE_ODB=$(ORFS_RESULTS)/3_place.odb PROFILE_PROPAGATED=0 PROFILE_ROUTED=0 $(PROFILE) > $(@:.rpt=.log) 2>&1
+	grep $(PROFILE_LINES) $(@:.rpt=.log) > $@
+	cat $@
+
+$(POWER_DIR)/cts.rpt: $(CTS_DIR)/jet_nwl.def $(POWER_DIR)/workload.vcd tools/power_profile.tcl
+	PROFILE_ODB=$(ORFS_RESULTS)/4_cts.odb PROFILE_PROPAGATED=1 PROFILE_ROUTED=0 $(PROFILE) > $(@:.rpt=.log) 2>&1
+	grep $(PROFILE_LINES) $(@:.rpt=.log) > $@
+	cat $@
+
+$(POWER_DIR)/grt.rpt: $(GRT_DIR)/jet_nwl.def $(POWER_DIR)/workload.vcd tools/power_profile.tcl
+	PROFILE_ODB=$(ORFS_RESULTS)/5_1_grt.odb PROFILE_PROPAGATED=1 PROFILE_ROUTED=1 $(PROFILE) > $(@:.rpt=.log) 2>&1
+	grep $(PROFILE_LINES) $(@:.rpt=.log) > $@
+	cat $@
+
+# sign-off power summed by unit and group, with the clock gates' and SRAMs' duties, from a sign-off run
+POWER_RUN ?= $(SIGNOFF_DIR)/full
+POWER_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(wildcard $(POWER_RUN)/power/macro*.lib)
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_RUN)/power/clock_pins.tsv POWER_LIBS="$(POWER_LIBS)" \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/power_clock_pins.tcl > $(POWER_RUN)/power/clock_pins.log 2>&1 \
+	  || (tail -5 $(POWER_RUN)/power/clock_pins.log; exit 1)
+	python3 scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv \
+	  --clock-pins $(POWER_RUN)/power/clock_pins.tsv --netlist $(POWER_RUN)/layout/final.v \
+	  --activity $(POWER_RUN)/activity/activity.tcl --clock clk --clock aclk > $(POWER_RUN)/power/breakdown.txt
+	head -14 $(POWER_RUN)/power/breakdown.txt
+
 # checks of the placed design
 early: $(PLACE_DIR)/jet_nwl.def
 	signoff run signoff/jet_nwl.toml -j $(THREADS) --early $< --out $(SIGNOFF_DIR)/early

@@ -12,6 +12,7 @@ GRT_DIR = $(FLOW_BUILD)/grt
 ROUTE_DIR = $(FLOW_BUILD)/route
 FINAL_DIR = $(FLOW_BUILD)/final
 ECO_DIR = $(FLOW_BUILD)/eco
+POWER_DIR = $(FLOW_BUILD)/power
 EQUIV_DIR = $(abspath $(shell realpath -m build))/flow/equiv
 ORFS_HOME = $(FLOW_BUILD)/orfs
 ORFS_RESULTS = $(ORFS_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
@@ -76,7 +77,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(FLOORPLAN_SCR
 # placement, scan stitching and the placed reports
 place: $(PLACE_DIR)/jet_nwl.def
 
-$(PLACE_DIR)/jet_nwl.def: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(PLACE_DIR)/jet_nwl.def: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(POWER_DIR)/workload.vcd tools/power_test.tcl
 	rm -rf $(PLACE_DIR)
 	$(ORFS) do-place
 	cat $(PLACE_DIR)/wns.rpt $(PLACE_DIR)/tns.rpt $(PLACE_DIR)/area.rpt
@@ -121,7 +122,6 @@ $(FINAL_DIR)/jet_nwl.gds: $(ROUTE_DIR)/jet_nwl.def $(FINAL_SCRIPTS)
 	cat $(FINAL_DIR)/wns.rpt $(FINAL_DIR)/tns.rpt $(FINAL_DIR)/hold.rpt $(FINAL_DIR)/area.rpt
 
 # workload activity at the block's ports, and the power of each stage on it at the typical corner
-POWER_DIR = $(FLOW_BUILD)/power
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 WORKLOAD_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

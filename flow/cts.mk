@@ -2,6 +2,9 @@
 # Sign-off holds every net of this kit to eight loads, clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.3
+# Leaves aim at 120 ps at the registers. The libraries' own pace gave 84 ps, with more and larger buffers,
+# and sign-off allows 150 ps at the typical corner.
+export CTS_MAX_SLEW = 0.12
 export MAX_FANOUT = 8
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl

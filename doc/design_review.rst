@@ -4,7 +4,14 @@ Jet-NWL design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. R1 to R12 are
 the findings of that review, as recorded in the Jet-NWL plan review. R13 to
-R16 are further faults of the plan, found by the same method afterwards. Every
+R16 are further faults of the plan, found by the same method afterwards. R17
+is the finding of the review of the clock gates that release 1.2 adds to
+registers that hold their value, which worked every new gate's enable against
+the old load condition, the capture enable, both resets, BIST and scan through
+the changed RTL and found no functional fault. That review did not work
+through timing after routing, the scan shift run or the top-level and
+three-lane testbenches, which the sign-off run and the project's own checks
+cover. Every
 fix below is part of the specification, the floorplan chapter or the
 integration notes, and each row names the test or run that covers it.
 
@@ -200,3 +207,13 @@ integration notes, and each row names the test or run that covers it.
      - sign-off items setup/func and hold/func at every corner, with the
        constraints' crossing uncertainty; the chip's own check (integration
        notes, Chip checks)
+   * - R17
+     - The metric unit's ``hold`` was one variable written by one
+       ``always_ff`` block for each lane's gate. The language allows no
+       other process to write a variable that an ``always_ff`` writes, and
+       Verilator reports it as driven by several blocks.
+     - low
+     - Each lane's three entries are a register of their own
+       (``g_hold[l].entries``), and ``hold`` is their concatenation.
+     - Verilator's lint of ``rtl/nwl_corr_metric.sv`` (no MULTIDRIVEN);
+       the correlator unit testbench and the bench runs on the changed RTL

@@ -525,6 +525,14 @@ placement. The ``aclk`` flip-flops form a chain of their own. Every clock gate
 is the kit's gate with a test enable, driven by ``scan_en``. ``test_mode``
 makes the reset synchronizers transparent.
 
+A register group is placed behind a clock gate wherever it holds in most
+cycles, one gate a group. The enable covers every cycle in which the group can
+change, so a shut gate never drops a load, and it includes ``capture_en``
+wherever the group's load does. A group cleared by ``rst_n_sync`` has that
+reset in its enable. The port registers, the pipeline tags that shift in
+every enabled cycle and the small control groups keep plain enables on the
+free-running clock. The unit chapters list the gates.
+
 Units
 -----
 

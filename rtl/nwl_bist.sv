@@ -225,11 +225,21 @@ module nwl_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue)
-      source_q <= {sel_q[2:0], half_q};
-    if (read_q)
-      capture_source <= source_q;
+  logic source_clk;
+
+  always_ff @(posedge access_clk) begin
+    source_q <= {sel_q[2:0], half_q};
+  end
+
+  nwl_clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
+    capture_source <= source_q;
   end
 
   logic [31:0] read_data;

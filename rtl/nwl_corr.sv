@@ -70,13 +70,21 @@ module nwl_corr #(
   // fill counts
   logic [7:0][6:0] fill;
   logic [6:0]      fill_next;
+  logic            sample_gclk;
 
   assign fill_next = mix_first ? 7'd1 : (fill[mix_carrier] == 7'd127 ? 7'd127 : fill[mix_carrier] + 7'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  nwl_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (capture_en & mix_valid),
+    .test_enable (scan_en),
+    .gclk        (sample_gclk)
+  );
+
+  always_ff @(posedge sample_gclk or negedge rst_n) begin
     if (!rst_n)
       fill <= '0;
-    else if (capture_en && mix_valid)
+    else
       fill[mix_carrier] <= fill_next;
   end
 
@@ -157,14 +165,14 @@ module nwl_corr #(
 
   assign position_slot = slot_of(mix_dsn[5:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_gclk or negedge rst_n) begin
     if (!rst_n) begin
       next_slot <= 3'd0;
       next_parity <= 1'b0;
       next_known <= 1'b0;
       last_position <= 6'd0;
     end
-    else if (capture_en && mix_valid) begin
+    else begin
       if (trigger) begin
         next_slot <= 32'(mix_carrier) == NUM_CARRIERS - 1 ? 3'd0 : mix_carrier + 3'd1;
         next_parity <= mix_dsn[6] ^ (32'(mix_carrier) == NUM_CARRIERS - 1);
@@ -450,19 +458,29 @@ module nwl_corr #(
   // round sums to the metric unit
   logic       round_done;
   logic [6:0] round_lag_base;
+  logic       lag_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       round_done <= 1'b0;
-      round_lag_base <= 7'd0;
-    end
-    else if (capture_en) begin
+    else if (capture_en)
       round_done <= s3_compute && s3_last;
-      if (trigger)
-        round_lag_base <= 7'd0;
-      else if (round_done)
-        round_lag_base <= round_lag_base + 7'(NUM_LANES);
-    end
+  end
+
+  nwl_clock_gate u_lag_gate (
+    .clk         (clk),
+    .enable      (capture_en & (trigger | round_done)),
+    .test_enable (scan_en),
+    .gclk        (lag_gclk)
+  );
+
+  always_ff @(posedge lag_gclk or negedge rst_n) begin
+    if (!rst_n)
+      round_lag_base <= 7'd0;
+    else if (trigger)
+      round_lag_base <= 7'd0;
+    else
+      round_lag_base <= round_lag_base + 7'(NUM_LANES);
   end
 
   logic        metric_done;
@@ -590,29 +608,51 @@ module nwl_corr #(
   assign block_new  = trigger && (!block_known || mix_dsn[23:6] != block_current);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      block_known <= 1'b0;
-      block_current <= 18'd0;
+    if (!rst_n)
       block_count <= 16'd0;
-    end
     else if (capture_en) begin
-      if (block_new) begin
-        block_known <= 1'b1;
-        block_current <= mix_dsn[23:6];
+      if (block_new)
         block_count <= {15'd0, block_busy};
-      end
       else if (block_busy && block_count != 16'hFFFF)
         block_count <= block_count + 16'd1;
     end
   end
 
-  // the register file reads these, so a reset changes them only at a clock edge
-  always_ff @(posedge clk) begin
+  logic block_gclk;
+  logic cycles_gclk;
+
+  nwl_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (capture_en & block_new),
+    .test_enable (scan_en),
+    .gclk        (block_gclk)
+  );
+
+  always_ff @(posedge block_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_known <= 1'b0;
+      block_current <= 18'd0;
+    end
+    else begin
+      block_known <= 1'b1;
+      block_current <= mix_dsn[23:6];
+    end
+  end
+
+  // the register file reads these, so a reset changes them only at a clock edge, and the gate opens for it
+  nwl_clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (!rst_n_sync | (capture_en & block_new & block_known)),
+    .test_enable (scan_en),
+    .gclk        (cycles_gclk)
+  );
+
+  always_ff @(posedge cycles_gclk) begin
     if (!rst_n_sync) begin
       block_cycles_last <= 16'd0;
       block_cycles_max <= 16'd0;
     end
-    else if (capture_en & block_new & block_known) begin
+    else begin
       block_cycles_last <= block_count;
       if (block_count > block_cycles_max)
         block_cycles_max <= block_count;

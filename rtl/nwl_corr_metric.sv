@@ -79,24 +79,39 @@ module nwl_corr_metric #(
 
   // round sums, shifted out one a cycle
   logic [ENTRIES-1:0][47:0] hold;
-  logic hold_gclk;
+  logic [ENTRIES-1:0][47:0] hold_next;
 
-  nwl_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (capture_en & (load | busy)),
-    .test_enable (scan_en),
-    .gclk        (hold_gclk)
-  );
-
-  always_ff @(posedge hold_gclk) begin
+  always_comb begin
+    hold_next = hold;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       for (int s = 0; s < 3; s++) begin
         if (load)
-          hold[3 * lane + s] <= {acc_im[lane][s], acc_re[lane][s]};
+          hold_next[3 * lane + s] = {acc_im[lane][s], acc_re[lane][s]};
         else if (3 * lane + s < ENTRIES - 1)
-          hold[3 * lane + s] <= hold[3 * lane + s + 1];
+          hold_next[3 * lane + s] = hold[3 * lane + s + 1];
       end
     end
+  end
+
+  // Each lane's three entries stop on their own gate once the last entry has
+  // shifted down past them. A later shift would only copy that entry onto itself.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_hold
+    logic hold_gclk;
+
+    nwl_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_en & (load | (busy & (entry_lane <= 3'(NUM_LANES - 1 - lane))))),
+      .test_enable (scan_en),
+      .gclk        (hold_gclk)
+    );
+
+    logic [2:0][47:0] entries;
+
+    always_ff @(posedge hold_gclk) begin
+      entries <= hold_next[3 * lane +: 3];
+    end
+
+    assign hold[3 * lane +: 3] = entries;
   end
 
   // scale and mask

@@ -176,11 +176,21 @@ module nwl_loop #(
     assign epoch_moved[c] = epoch_seen[c] != carrier_epoch[c];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gate stays shut while no epoch has moved, since epoch_seen then equals carrier_epoch
+  logic seen_clk;
+
+  nwl_clock_gate u_seen_gate (
+    .clk         (clk),
+    .enable      (capture_en & ((|epoch_moved) | set_valid)),
+    .test_enable (scan_en),
+    .gclk        (seen_clk)
+  );
+
+  always_ff @(posedge seen_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_seen <= '0;
       ctx_valid  <= 8'd0;
-    end else if (capture_en) begin
+    end else begin
       epoch_seen <= carrier_epoch;
       for (int c = 0; c < 8; c++) begin
         if (epoch_moved[c])

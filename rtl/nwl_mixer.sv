@@ -116,10 +116,19 @@ module nwl_mixer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic dsn_clk;
+
+  nwl_clock_gate u_dsn_gate (
+    .clk         (clk),
+    .enable      (!rst_n_sync | (capture_en & hop_start & started & hop_odd)),
+    .test_enable (scan_en),
+    .gclk        (dsn_clk)
+  );
+
+  always_ff @(posedge dsn_clk) begin
     if (!rst_n_sync)
       dsn <= 24'd0;
-    else if (capture_en & hop_start & started & hop_odd)
+    else
       dsn <= dsn + 24'd1;
   end
 
@@ -263,11 +272,20 @@ module nwl_mixer #(
     phase_word <= {cfg_freq_now, freq_now, phase_used + freq_now};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic carrier_clk;
+
+  nwl_clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (capture_en & issue_config),
+    .test_enable (scan_en),
+    .gclk        (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk or negedge rst_n) begin
     if (!rst_n) begin
       active      <= 8'd0;
       active_bin  <= '0;
-    end else if (capture_en & issue_config) begin
+    end else begin
       active_bin[issue_carrier]  <= snap_bin;
       if (change)
         active[issue_carrier] <= snap_enable;
@@ -276,6 +294,7 @@ module nwl_mixer #(
 
   // the register file reads the toggles taken, so they clear on the clock
   logic [7:0] toggle_next;
+  logic       toggle_clk;
 
   always_comb begin
     toggle_next = toggle_seen;
@@ -283,7 +302,14 @@ module nwl_mixer #(
       toggle_next[issue_carrier] = snap_toggle;
   end
 
-  always_ff @(posedge clk) begin
+  nwl_clock_gate u_toggle_gate (
+    .clk         (clk),
+    .enable      (!rst_n_sync | (capture_en & issue_config)),
+    .test_enable (scan_en),
+    .gclk        (toggle_clk)
+  );
+
+  always_ff @(posedge toggle_clk) begin
     if (!rst_n_sync)
       toggle_seen <= 8'd0;
     else
@@ -292,10 +318,19 @@ module nwl_mixer #(
 
   assign cfg_toggle_seen = toggle_next;
 
-  always_ff @(posedge clk) begin
+  logic epoch_clk;
+
+  nwl_clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (!rst_n_sync | (capture_en & issue_config & change)),
+    .test_enable (scan_en),
+    .gclk        (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
     if (!rst_n_sync)
       epoch <= '0;
-    else if (capture_en & issue_config & change)
+    else
       epoch[issue_carrier] <= epoch[issue_carrier] + 4'd1;
   end
 
@@ -375,10 +410,19 @@ module nwl_mixer #(
   end
 
   // first sample of an epoch
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic first_clk;
+
+  nwl_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (capture_en & ((rot_valid & hop_odd) | (issue_config & change))),
+    .test_enable (scan_en),
+    .gclk        (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pending <= 8'd0;
-    end else if (capture_en) begin
+    end else begin
       if (rot_valid & hop_odd)
         first_pending[rot_carrier] <= 1'b0;
       if (issue_config & change)

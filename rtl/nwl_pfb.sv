@@ -282,14 +282,29 @@ module nwl_pfb (
     read_q[1]  <= {hist1_b_dout[27:16], hist1_b_dout[11:0]};
     read_q[2]  <= {hist0_a_dout[27:16], hist0_a_dout[11:0]};
     read_q[3]  <= {hist0_b_dout[27:16], hist0_b_dout[11:0]};
-    bank_q[0]  <= bank[{s1_odd, 1'b1, ~s1_group[0], 1'b1}];
-    bank_q[1]  <= bank[{s1_odd, 1'b0, ~s1_group[0], 1'b1}];
-    bank_q[2]  <= bank[{s1_odd, 1'b1, ~s1_group[0], 1'b0}];
-    bank_q[3]  <= bank[{s1_odd, 1'b0, ~s1_group[0], 1'b0}];
     coeff_q[0] <= coeff[0];
     coeff_q[1] <= coeff[1];
     coeff_q[2] <= coeff[2];
     coeff_q[3] <= coeff[3];
+  end
+
+  // The hop-bank samples load on each group's tap 0 alone. The other taps of a
+  // group select the same entries, which the next hop never writes while the
+  // engine runs, so these registers would only reload the values they hold.
+  logic bank_read_clk;
+
+  nwl_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (capture_en & s1_valid & s1_zero),
+    .test_enable (scan_en),
+    .gclk        (bank_read_clk)
+  );
+
+  always_ff @(posedge bank_read_clk) begin
+    bank_q[0] <= bank[{s1_odd, 1'b1, ~s1_group[0], 1'b1}];
+    bank_q[1] <= bank[{s1_odd, 1'b0, ~s1_group[0], 1'b1}];
+    bank_q[2] <= bank[{s1_odd, 1'b1, ~s1_group[0], 1'b0}];
+    bank_q[3] <= bank[{s1_odd, 1'b0, ~s1_group[0], 1'b0}];
   end
 
   // multipliers, complex sample by real coefficient

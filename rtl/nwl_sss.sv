@@ -585,21 +585,34 @@ module nwl_sss #(
   logic command_clk;
   logic read_clk;
 
+  logic address_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_men <= 1'b0;
       mem_wen <= 1'b0;
       mem_ren <= 1'b0;
-      sss_addr <= 6'd0;
       read_pending <= 1'b0;
     end else if (capture_en) begin
       mem_men <= cmd_valid;
       mem_wen <= cmd_valid & cmd_write;
       mem_ren <= cmd_valid & ~cmd_write;
-      if (cmd_valid)
-        sss_addr <= cmd_addr;
       read_pending <= mem_men & mem_ren;
     end
+  end
+
+  nwl_clock_gate u_gate_address (
+    .clk         (clk),
+    .enable      (capture_en & cmd_valid),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n)
+      sss_addr <= 6'd0;
+    else
+      sss_addr <= cmd_addr;
   end
 
   nwl_clock_gate u_gate_command (
@@ -671,6 +684,15 @@ module nwl_sss #(
   logic [8:0] cell_identity [8];
   logic       cell_subframe [8];
   logic [3:0] cell_epoch [8];
+  logic       valid_clk;
+
+  // the valid bits are cleared by rst_n_sync, so the gate opens for the reset too
+  nwl_clock_gate u_gate_valid (
+    .clk         (clk),
+    .enable      (!rst_n_sync | (capture_en & (scan_state == SCAN_RELEASE))),
+    .test_enable (scan_en),
+    .gclk        (valid_clk)
+  );
 
   for (genvar c = 0; c < 8; c++) begin : g_cell
     if (c < NUM_CARRIERS) begin : g_used
@@ -698,15 +720,13 @@ module nwl_sss #(
         epoch_q <= cap_epoch;
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge valid_clk) begin
         if (!rst_n_sync)
           valid_q <= 1'b0;
-        else if (capture_en & (scan_state == SCAN_RELEASE)) begin
-          if (cell_load)
-            valid_q <= 1'b1;
-          else if (~scan_active[c] | (scan_epoch[c] != epoch_q))
-            valid_q <= 1'b0;
-        end
+        else if (cell_load)
+          valid_q <= 1'b1;
+        else if (~scan_active[c] | (scan_epoch[c] != epoch_q))
+          valid_q <= 1'b0;
       end
 
       assign cell_valid[c] = valid_q;
@@ -732,10 +752,19 @@ module nwl_sss #(
 
   assign drops_next = {1'b0, peak_drops} + {16'd0, drop_incoming} + {16'd0, capture_en & drop_table};
 
-  always_ff @(posedge clk) begin
+  logic drops_clk;
+
+  nwl_clock_gate u_gate_drops (
+    .clk         (clk),
+    .enable      (!rst_n_sync | (capture_en & (drop_incoming | drop_table))),
+    .test_enable (scan_en),
+    .gclk        (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk) begin
     if (!rst_n_sync)
       peak_drops <= 16'd0;
-    else if (capture_en)
+    else
       peak_drops <= drops_next[16] ? 16'hFFFF : drops_next[15:0];
   end
 

@@ -297,25 +297,25 @@ module nwl_sss_detect (
     endcase
   end
 
-  // control
+  // the counters and the datapath load only while the detector starts or runs
+  logic dp_clk;
+
+  nwl_clock_gate u_gate_datapath (
+    .clk         (clk),
+    .enable      (capture_en & (running | start)),
+    .test_enable (scan_en),
+    .gclk        (dp_clk)
+  );
+
+  // phase and pipeline tags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
-      stage <= 3'd0;
-      item <= 6'd0;
-      step <= 5'd0;
-      parity <= 1'b0;
-      issuing <= 1'b0;
-      issue_m <= 5'd0;
-      issue_k <= 5'd0;
       pipe_valid <= 3'd0;
       pipe_negative <= 3'd0;
       pipe_first <= 3'd0;
       pipe_last <= 3'd0;
-      result_m <= 5'd0;
-      search_index <= 8'd0;
       search_valid <= 1'b0;
-      divide_step <= 4'd0;
     end else if (capture_en) begin
       pipe_valid <= {pipe_valid[1:0], 1'b0};
       pipe_negative <= {pipe_negative[1:0], s_negative ^ (parity & z_negative)};
@@ -327,6 +327,58 @@ module nwl_sss_detect (
         phase <= IDLE;
       end else if (start) begin
         phase <= TRANSFORM;
+      end else begin
+        case (phase)
+          TRANSFORM: begin
+            if (step == TRANSFORM_LAST && item == 6'd31 && stage == 3'd5)
+              phase <= EQUALIZE;
+          end
+
+          EQUALIZE: begin
+            if (step == EQUALIZE_LAST && item == 6'd61)
+              phase <= CORRELATE;
+          end
+
+          CORRELATE: begin
+            pipe_valid[0] <= issuing;
+            if (pipe_valid[2] && pipe_last[2] && result_m == 5'd30 && parity)
+              phase <= SEARCH;
+          end
+
+          SEARCH: begin
+            search_valid <= 1'b1;
+            if (search_index == 8'd167)
+              phase <= DIVIDE;
+          end
+
+          DIVIDE: begin
+            if (!search_valid && (divide_step == 4'd9 || (divide_step == 4'd0 && total == 21'd0)))
+              phase <= FINISHED;
+          end
+
+          default: begin
+            phase <= phase;
+          end
+        endcase
+      end
+    end
+  end
+
+  // counters
+  always_ff @(posedge dp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= 3'd0;
+      item <= 6'd0;
+      step <= 5'd0;
+      parity <= 1'b0;
+      issuing <= 1'b0;
+      issue_m <= 5'd0;
+      issue_k <= 5'd0;
+      result_m <= 5'd0;
+      search_index <= 8'd0;
+      divide_step <= 4'd0;
+    end else if (!clear) begin
+      if (start) begin
         stage <= 3'd0;
         item <= 6'd0;
         step <= 5'd0;
@@ -337,9 +389,7 @@ module nwl_sss_detect (
               step <= 5'd0;
               if (item == 6'd31) begin
                 item <= 6'd0;
-                if (stage == 3'd5)
-                  phase <= EQUALIZE;
-                else
+                if (stage != 3'd5)
                   stage <= stage + 3'd1;
               end else begin
                 item <= item + 6'd1;
@@ -354,7 +404,6 @@ module nwl_sss_detect (
               step <= 5'd0;
               if (item == 6'd61) begin
                 item <= 6'd0;
-                phase <= CORRELATE;
                 parity <= 1'b0;
                 issuing <= 1'b1;
                 issue_m <= 5'd0;
@@ -369,7 +418,6 @@ module nwl_sss_detect (
           end
 
           CORRELATE: begin
-            pipe_valid[0] <= issuing;
             if (issuing) begin
               if (issue_k == 5'd30) begin
                 issue_k <= 5'd0;
@@ -386,7 +434,6 @@ module nwl_sss_detect (
               if (result_m == 5'd30) begin
                 result_m <= 5'd0;
                 if (parity) begin
-                  phase <= SEARCH;
                   search_index <= 8'd0;
                 end else begin
                   parity <= 1'b1;
@@ -399,26 +446,16 @@ module nwl_sss_detect (
           end
 
           SEARCH: begin
-            search_valid <= 1'b1;
-            if (search_index == 8'd167)
-              phase <= DIVIDE;
-            else
+            if (search_index != 8'd167)
               search_index <= search_index + 8'd1;
             divide_step <= 4'd0;
           end
 
           DIVIDE: begin
-            if (search_valid) begin
+            if (search_valid)
               divide_step <= 4'd0;
-            end else if (divide_step == 4'd9 || (divide_step == 4'd0 && total == 21'd0)) begin
-              phase <= FINISHED;
-            end else begin
+            else if (divide_step != 4'd9 && (divide_step != 4'd0 || total != 21'd0))
               divide_step <= divide_step + 4'd1;
-            end
-          end
-
-          default: begin
-            phase <= phase;
           end
         endcase
       end
@@ -517,15 +554,6 @@ module nwl_sss_detect (
   end
 
   // datapath
-  logic dp_clk;
-
-  nwl_clock_gate u_gate_datapath (
-    .clk         (clk),
-    .enable      (capture_en & (running | start)),
-    .test_enable (scan_en),
-    .gclk        (dp_clk)
-  );
-
   // registered operands, then two 17x8 halves added in the next stage
   always_ff @(posedge dp_clk) begin
     op_x_q <= op_x;

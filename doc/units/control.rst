@@ -516,6 +516,12 @@ an access is ignored.
 ``bist_rdata`` holds the last word read until the next read. A read with a
 select of 8 or more leaves it unchanged.
 
+The access registers and the source of the access (``source_q``) load on one
+clock gate, enabled by the issue. The source of a read moves to
+``capture_source`` on a gate of its own, enabled by ``read_q`` one cycle
+later, and ``bist_rdata`` loads on a third gate. The port registers sample the
+pins in every cycle and are not gated.
+
 The read data crosses the die from every macro to the mux in front of
 ``bist_rdata``, which is the one place where logic stands between a macro
 output and its register. Because accesses are two cycles apart, a macro's

@@ -442,6 +442,69 @@ preload, accumulators, read data, held sums and result fields) are not reset,
 and the fill counts and flags keep them from reaching an output. A reset
 during a visit abandons it and its result.
 
+Clock gating
+------------
+
+Every register group that loads in few cycles sits behind its own
+``nwl_clock_gate``, with ``scan_en`` as the test enable. The enable covers
+every cycle in which the group can change and includes ``capture_en``, so a
+shut gate never drops a load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_sample_gate``
+     - ``fill``, ``next_slot``, ``next_parity``, ``next_known``,
+       ``last_position``
+     - ``capture_en & mix_valid``
+   * - ``u_tag_gate``
+     - visit tags (``vis_carrier`` to ``vis_publish``)
+     - ``capture_en & trigger``
+   * - ``g_read[b].u_read_gate``
+     - read data of buffer *b*
+     - ``capture_en & read_issued[b]``
+   * - ``u_window_gate``
+     - ``window``
+     - ``capture_en & (s2_first | s2_shift)``
+   * - ``u_preload_gate``
+     - ``preload``
+     - ``capture_en & s2_preload``
+   * - ``u_lag_gate``
+     - ``round_lag_base``
+     - ``capture_en & (trigger | round_done)``
+   * - ``u_metric.g_hold[l].u_gate``
+     - ``g_hold[l].entries``, entries 3\ *l* to 3\ *l* + 2 of ``hold``
+     - ``capture_en & (load | (busy & entry_lane <= NUM_LANES - 1 - l))``
+   * - ``u_metric.u_s1_gate``, ``u_s2_gate``, ``u_best_gate``
+     - metric pipeline data and the best entry
+     - ``capture_en`` with ``busy``, ``s1_valid`` and ``update``
+   * - ``u_result_gate``
+     - result fields
+     - ``capture_en & metric_done``
+   * - ``u_publish_gate``
+     - ``vr_*`` fields
+     - ``capture_en & publish``
+   * - ``u_block_gate``
+     - ``block_known``, ``block_current``
+     - ``capture_en & block_new``
+   * - ``u_cycles_gate``
+     - ``block_cycles_last``, ``block_cycles_max``
+     - ``!rst_n_sync | (capture_en & block_new & block_known)``
+
+The held sums shift toward entry 0 for the twelve cycles after a load (at four
+lanes), and after *t* shifts every entry at or above 11 - *t* holds a copy of
+the last one. The entries of lane *l* are therefore gated off once
+``entry_lane`` passes ``NUM_LANES - 1 - l``, since a shift would only move
+the same value onto them. The three entries of a lane are one register of
+their own, so that every register is written by one process. Each lane's
+accumulators and each write queue have gates of their own, enabled by
+``s3_compute`` and by a push or pop.
+``u_cycles_gate`` opens while ``rst_n_sync`` is low, so that the synchronous
+clear takes effect.
+
 Verification
 ------------
 

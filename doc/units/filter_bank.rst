@@ -247,7 +247,12 @@ cycle at the port.
 
 Every other register loads only when ``capture_en`` is 1. Register groups sit
 behind ``nwl_clock_gate`` instances whose enable includes ``capture_en``, and
-small control groups use plain enables. The SRAM enables are ANDed with
+small control groups use plain enables. The hop-bank registers of the read
+stage (``bank_q``) have a gate of their own, opened at tap 0 of each group
+(``capture_en & s1_valid & s1_zero``), because only tap 0 uses them. The other
+taps of a group select the same bank entries, which the next hop does not
+write while the engine runs, so in the shut cycles the registers would only
+reload the values they hold. The SRAM enables are ANDed with
 ``capture_en``, so a frozen cycle makes no access and the SRAM output keeps the
 word that the next read register will take.
 

@@ -478,6 +478,49 @@ schedule step held at its end and from the active flags, and the loop's from
 its idle state. After reset all carriers are inactive with epoch 0, and the
 first hop is hop 0 with ``dsn`` 0.
 
+Clock gating
+------------
+
+The data registers of both units sit behind ``nwl_clock_gate`` instances
+enabled by their loads: the bin input, the configuration snapshot, the held
+bins, the loop frequency, the phase word, the rotation units and the mixer
+output in the mixer, and the context read data, the visit result, the working
+and pending contexts, the status fields and the report word in the loop. The
+carrier state changes only at a configuration point, an output sample or an
+epoch change, and has gates of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_mixer.u_carrier_gate``
+     - ``active``, ``active_bin``
+     - ``capture_en & issue_config``
+   * - ``u_mixer.u_toggle_gate``
+     - ``toggle_seen``
+     - ``!rst_n_sync | (capture_en & issue_config)``
+   * - ``u_mixer.u_epoch_gate``
+     - ``epoch`` (``carrier_epoch``)
+     - ``!rst_n_sync | (capture_en & issue_config & change)``
+   * - ``u_mixer.u_dsn_gate``
+     - ``dsn``
+     - ``!rst_n_sync | (capture_en & hop_start & started & hop_odd)``
+   * - ``u_mixer.u_first_gate``
+     - ``first_pending``
+     - ``capture_en & ((rot_valid & hop_odd) | (issue_config & change))``
+   * - ``u_loop.u_seen_gate``
+     - ``epoch_seen``, ``ctx_valid``
+     - ``capture_en & (epoch_moved != 0 | set_valid)``
+
+The groups cleared by ``rst_n_sync`` have the reset in the enable, so the
+clear takes effect at the clock edge. ``epoch_seen`` takes ``carrier_epoch``
+in every enabled cycle, and the two differ only after an epoch has moved, so
+its gate is shut only in cycles in which it would reload the value it holds.
+``ctx_valid`` changes only with an epoch move or a stored context, and shares
+the gate.
+
 Ports
 -----
 

@@ -429,7 +429,33 @@ configuration, the waiting peak and its copy for the scan, the working copy of
 a slot, each of the eight slots, the armed capture (loaded when it is armed or
 moved), each of the eight
 ``CARRIER_CELL`` entries, the write data, the read data, the held PSS sample,
-and the detector's datapath. Control registers use plain enables.
+and the detector's datapath. The control groups below that hold for long
+stretches are gated too, and the other control registers use plain enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_gate_address``
+     - ``sss_addr``
+     - ``capture_en & cmd_valid``
+   * - ``u_gate_valid``
+     - the eight ``CARRIER_CELL`` valid bits (``g_cell[c].g_used.valid_q``)
+     - ``!rst_n_sync | (capture_en & scan_state == SCAN_RELEASE)``
+   * - ``u_gate_drops``
+     - ``peak_drops``
+     - ``!rst_n_sync | (capture_en & (drop_incoming | drop_table))``
+   * - ``u_detect.u_gate_datapath``
+     - the detector's counters (``stage``, ``item``, ``step``, ``parity``,
+       ``issuing``, ``issue_m``, ``issue_k``, ``result_m``, ``search_index``,
+       ``divide_step``) and its datapath
+     - ``capture_en & (running | start)``
+
+The valid bits and ``peak_drops`` are cleared by ``rst_n_sync``, so their
+gates open while it is low. The detector's phase and pipeline tags stay on the
+free-running clock, because the tags shift in every enabled cycle.
 
 Verification
 ------------

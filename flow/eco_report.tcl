@@ -39,8 +39,21 @@ puts $report [format "%-34s %8d" "metal fill shapes removed" [lindex [dict get $
 if {[lindex [dict get $changes cells_added] 0] + [lindex [dict get $changes cells_resized] 0] \
     + [lindex [dict get $changes cells_removed] 0] == 0} {
   lassign [dict get $changes margins] setup_margin hold_margin
-  puts $report "\nThe repair changed no cell: every endpoint met the setup margin of $setup_margin ns and the\
-    hold margin of $hold_margin ns before the ECO."
+  set short 0
+  foreach old $before {
+    lassign $old corner check worst
+    set margin [expr {$check eq "setup" ? $setup_margin : $hold_margin}]
+    if {$worst < $margin} {
+      incr short
+    }
+  }
+  if {$short == 0} {
+    puts $report "\nThe repair changed no cell: every endpoint met the setup margin of $setup_margin ns and the\
+      hold margin of $hold_margin ns before the ECO."
+  } else {
+    puts $report "\nThe repair changed no cell, although $short of the checks below were short of their margins\
+      (setup $setup_margin ns, hold $hold_margin ns) before the ECO."
+  }
 }
 
 puts $report "\n[format "%-6s %-6s %12s %12s %12s %12s %10s %10s" corner check "worst before" "worst after" \

@@ -58,7 +58,7 @@ $(SYNTH_DIR)/jet_nwl.v: $(RTL_FILES) $(FLOW_BUILD)/rtl_files.txt $(FUNC_SDC) too
 	mkdir -p $(RTL_COPY)
 	cp --parents $(RTL_FILES) $(RTL_COPY)
 	$(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(addprefix $(RTL_COPY)/,$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	head -4 $(SYNTH_DIR)/cells.rpt | tail -1
+	grep ' cells$$' $(SYNTH_DIR)/cells.rpt
 
 # floorplan, scan swap and power grid
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb

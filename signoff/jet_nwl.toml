@@ -23,3 +23,8 @@ built = "build/views/jet_nwl.lef"
 [[rebuilt]]
 committed = "views/jet_nwl_*.lib"
 built = "build/views/jet_nwl_*.lib"
+
+# release 1.2: 10% below release 1.1's 37.04 mW, measured as it was
+[[goal]]
+figure = "power_mw"
+max = 33.3

@@ -171,7 +171,12 @@ $(POWER_DIR)/grt.rpt: $(GRT_DIR)/jet_nwl.def $(POWER_DIR)/workload.vcd tools/pow
 POWER_RUN ?= $(SIGNOFF_DIR)/full
 POWER_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(wildcard $(POWER_RUN)/power/macro*.lib)
 
-.PHONY: power-breakdown
+.PHONY: power-breakdown layout-figures
+
+# cells, buffers and clock tree levels of the layout after the ECO stage
+layout-figures:
+	python3 scripts/layout_figures.py --def $(ECO_DIR)/jet_nwl.def --netlist $(ECO_DIR)/jet_nwl.v \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --clock clk --clock aclk
 
 power-breakdown:
 	POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_RUN)/power/clock_pins.tsv POWER_LIBS="$(POWER_LIBS)" \

@@ -56,6 +56,16 @@ Targets
      - the block's LEF and Liberty models timed in a wrapper of registers
        against the port budgets and compared with sign-off's port timing
        (``doc/signoff_checks.rst``, Hand-off views)
+   * - ``make workload-vcd``
+     - the workload's port activity, ``build/flow/power/workload.vcd`` and
+       ``window.vcd`` (Power)
+   * - ``make power-place``, ``power-cts``, ``power-grt``
+     - the power of the saved stage on the workload at the typical corner
+   * - ``make power-breakdown``
+     - a sign-off power report summed by unit and group, with the duties of
+       the clock gates and SRAMs
+   * - ``make layout-figures``
+     - cells, buffers and clock tree levels after the ECO stage
    * - ``make equiv``
      - equivalence of the placed netlist with the RTL
    * - ``make early``
@@ -208,7 +218,8 @@ Placement
        nothing left to move
    * - global placement
      - timing and routability driven, at a density of 0.70, after buffering
-       of the ports, with the routing capacities of global routing
+       of the ports, with the routing capacities of global routing, and
+       priced on the power of the workload's port activity (Power)
    * - spare cells
      - ``flow/spare_cells.tcl`` adds the spare gates and their tie cells
        (floorplan chapter, Spare cells)
@@ -243,13 +254,40 @@ across the SRAMs, which left the placed layout at -0.564 ns. The gap between
 the carrier buffers keeps its cap for global placement, and the cap is lifted
 before legalization, so that the cells placed there stay (runs G15 to G18).
 
+Power
+-----
+
+``make workload-vcd`` runs the testbench's workload on the RTL with
+``scripts/workload_vcd.sv`` around it, and writes the block's ports and
+top-level nets as ``build/flow/power/workload.vcd``, and from 285,680 ns on,
+once the carriers are tracked, as ``window.vcd``. Global placement and the
+repair after it price the power of ``window.vcd`` (2,048 cycles at most), with
+1% of power worth 1% of area, which also lines the registers up by their
+clocks. They give slack beyond their target to area and power, so the
+repairs after the clock tree and on the global routes keep 0.1 ns of setup in
+hand (``SETUP_SLACK_MARGIN``) for the routed wires.
+
+``make power-place``, ``power-cts`` and ``power-grt`` report the power of the
+saved stage on ``workload.vcd`` at the typical corner, with the layout tool's
+own run of the netlist and the stage's wire estimates. They judge a change
+before routing. The clock tree at placement is ideal, and the estimates read
+11 to 12% under sign-off after the clock tree (runs P6 and P9). ``make
+power-breakdown POWER_RUN=FOLDER`` sums a sign-off run's power report by unit
+and group, and gives each clock gate's enable duty and each SRAM port's
+duties. ``make layout-figures`` counts the cells, buffers and clock tree
+levels of the layout after the ECO stage.
+
 Clock tree
 ----------
 
 ``flow/cts_prepare.tcl`` takes the 20 SRAM clock pins off ``clk`` before the
 tree is built, so that the tree builder balances the registers alone. Both
 trees are built with at most eight sinks on a driver and a skew bound of
-0.3 ns (``CTS_MAX_SKEW``). ``flow/cts.tcl`` then works in this order.
+0.3 ns (``CTS_MAX_SKEW``). The leaves aim at a slew of 180 ps at the
+registers at the slow corner (``CTS_MAX_SLEW``), which gives about 116 ps at
+the typical corner against sign-off's 150 ps. The libraries' own pace of
+84 ps built the ``clk`` tree with more and larger buffers, at 1.9 mW more
+(runs P7 to P10). ``flow/cts.tcl`` then works in this order.
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +310,8 @@ trees are built with at most eight sinks on a driver and a skew bound of
        set, so that the port budgets count from the mean arrival at the
        registers
    * - repair
-     - setup and hold repair with the slow and fast corners loaded and a hold
-       margin of 0.1 ns, then legal placement
+     - setup and hold repair with the slow and fast corners loaded, a setup
+       margin of 0.1 ns and a hold margin of 0.1 ns, then legal placement
    * - reports
      - the lead of each SRAM (``sram_clock.rpt``), the clock arrivals
        (``clock.rpt``), the timing reports and the SRAM hold report

@@ -507,3 +507,28 @@ Synthesis and sign-off runs
      - SIGNOFF PASS: 32 checks pass, frozen 8 of 8, goals 9 of 9, record
        19 of 19
      - `F7 and R4, release 1.1 <f7_release.rst>`_
+   * - P6
+     - revision 1 (d2f7ad5) on release 1.1's flow with the outline held,
+       commit 6faf48b, working build
+     - flow to the ECO stage, four threads; ``signoff run --only power``;
+       ``make power-breakdown``
+     - power 38.013 mW (release 1.1: 37.04); setup +0.037 ns, hold
+       +0.058 ns; clock tree 8.56 mW, clock pins 11.02 mW, SRAMs 3.69 mW
+     - `P6, where the power goes <p6_power.rst>`_
+   * - P7 to P10
+     - flow trials on P6's netlist: power pricing in placement, then leaf
+       slew aims of 150, 120 and 180 ps
+     - placement, clock tree and global routing, ``make power-cts`` and
+       ``power-grt``; P9 to the ECO stage and ``signoff run --only
+       power,clocks,slack,electrical``
+     - after the tree 32.5, 31.4, 31.6 and 31.0 mW against P6's 33.7; P9
+       signed off at 35.920 mW, setup +0.163 ns, hold +0.057 ns, checks
+       pass
+     - `P7 to P12, power fixes <p7_power_fixes.rst>`_
+   * - P11, P12
+     - the clock gates of R17 (30aee33) on P9's and P10's flow
+     - flow from synthesis to the ECO stage; ``signoff run --only power``,
+       P12 with ``slack`` and ``clocks``
+     - 64,395 cells; 32.983 and 32.404 mW; setup -0.053 and -0.025 ns at
+       the slow corner, which the repairs' setup margin answers
+     - `P7 to P12, power fixes <p7_power_fixes.rst>`_

@@ -58,6 +58,15 @@ At 53% the core needs 2,313,671 um2, which at 2:1 is 2,151 by 1,076 um. It is
 rounded to whole sites and rows, and a 10 um margin for the pins is added on
 every side.
 
+Once a layout is released, its die width is held (``FLOORPLAN_DIE_WIDTH``,
+2,560.32 um since release 1.0), so that a new layout keeps the chip's
+floorplan and the abstract's outline and pins. The generator then keeps that
+outline and reports the utilization that the netlist gives in it. The
+floorplan check still requires 53% within 0.5 points. Revision 1's synthesis
+(65,146 cells) would have widened the die by 6.72 um, and in the held outline
+it fills 53.1%. With the clock gates of release 1.2 (64,395 cells) it fills
+52.9%.
+
 .. list-table::
    :header-rows: 1
 

@@ -519,14 +519,16 @@ other register are the same in both.
      - report word waiting (``rpt_valid``)
    * - releases
      - 1.0 and 1.0.1
-     - 1.1, made as a metal-only ECO on the layout of 1.0.1, and 1.2
-       (planned), a new layout in all layers
+     - 1.1, made as a metal-only ECO on the layout of 1.0.1, and 1.2, a
+       new layout in all layers
    * - RTL
      - ``rtl/`` up to release 1.1
      - the patch of release 1.1, and ``rtl/`` on main
 
-Release 1.2 is to have the ports, outline, pins and LEF abstract of 1.1 and
-will differ from it only in its layout and power.
+Release 1.2 has the ports, outline and pins of 1.1 and differs from it only
+in its layout and power. Its clock gates hold registers still in cycles in
+which they would keep their value, so nothing seen at the ports or in the
+registers changes.
 
 .. list-table:: Byte strobes
    :header-rows: 1

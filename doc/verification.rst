@@ -409,8 +409,10 @@ Carrier 2 alone through all three captures hid a mutant of the same capture
 writes (``nwl_sss.sv`` line 515) that the first check had caught, so carriers
 3 and 4 are enabled again before the second capture.
 
-Six mutants survive in run F2. Four change no output, one changes only the
-time of an internal fetch, and one needs runs that the bench cannot spend.
+Six mutants survive in run F2, and the same six in the CI run of release
+1.2's sources, whose line numbers the table gives. Four change no output, one
+changes only the time of an internal fetch, and one needs runs that the bench
+cannot spend.
 Since the SSS pending table became packed arrays (commit 6064fa7) the draw no
 longer holds the SSS mutant of ``served_match`` that survived run M2, and holds
 the loop mutant below in its place.
@@ -428,11 +430,11 @@ the loop mutant below in its place.
      - No effect. The compare holds exactly when ``shifted`` is at least
        32,768, an even number, and inverting bit 0 never moves a value across
        it.
-   * - ``nwl_corr_metric.sv`` line 181, ``s2_square_i[31]`` stuck at 0
+   * - ``nwl_corr_metric.sv`` line 196, ``s2_square_i[31]`` stuck at 0
      - all
      - No effect. The square of a 16-bit two's complement value is at most
        2\ :sup:`30`, so bit 31 is never set.
-   * - ``nwl_loop.sv`` line 223, ``next_in_pend`` stuck at 1
+   * - ``nwl_loop.sv`` line 233, ``next_in_pend`` stuck at 1
      - all
      - Only the time of a fetch changes. After each commit the loop copies
        its pending set, tagged with the carrier just served, into the work
@@ -447,14 +449,14 @@ the loop mutant below in its place.
        the quad of the last branch group, which that group's valid has
        already marked. The early mark of quad 0 is overtaken by group 0 of
        hop 0, which writes the quad at the edge that starts the transform.
-   * - ``nwl_sss_detect.sv`` line 371, ``issuing`` kept high in ``CORRELATE``
+   * - ``nwl_sss_detect.sv`` line 420, ``issuing`` kept high in ``CORRELATE``
      - control
      - No effect at the ports. Up to three more terms of m = 30 are issued
        after the last term of each parity. They reach the accumulator after
        that parity's result is taken and are cleared by the next first term,
        and their reads of ``u_sss`` reach no output. No capture write waits
        behind them, because a capture is complete while its detector runs.
-   * - ``nwl_loop.sv`` line 681, ``loop_rpt_valid`` loaded in frozen cycles
+   * - ``nwl_loop.sv`` line 691, ``loop_rpt_valid`` loaded in frozen cycles
      - control
      - It repeats or loses a kind 3 word only when the capture enable falls
        in the cycle of the loop's commit or in the cycle after it. No

@@ -532,3 +532,41 @@ Synthesis and sign-off runs
      - 64,395 cells; 32.983 and 32.404 mW; setup -0.053 and -0.025 ns at
        the slow corner, which the repairs' setup margin answers
      - `P7 to P12, power fixes <p7_power_fixes.rst>`_
+   * - F8
+     - release 1.2, commit 078957c, working build
+     - flow from synthesis to the ECO stage and views, four threads;
+       ``signoff run --only power,slack,clocks,goals``
+     - power 32.482 mW, setup +0.209 ns, hold +0.054 ns, clocks 16 of 16;
+       goals not judged under ``--only``
+     - `F9 and R5, release 1.2 <f9_release.rst>`_
+   * - F9
+     - release 1.2, commit 078957c, from a clean checkout beside the project
+     - ``make signoff SIGNOFF_ARGS=--record``: flow, views, full sign-off on
+       eight threads, own checks and unit testbenches, 58 minutes
+     - SIGNOFF PASS, 31 checks pass, lock 3 of 3, goals 5 of 5; DEF,
+       netlist and models byte for byte F8's; own checks and unit
+       testbenches pass
+     - `F9 and R5, release 1.2 <f9_release.rst>`_
+   * - R5
+     - release 1.2, the build of F9
+     - ``signoff run --release``, eight threads, 43 minutes
+     - SIGNOFF PASS: 32 checks pass, lock 3 of 3, goals 5 of 5, record 19
+       of 19
+     - `F9 and R5, release 1.2 <f9_release.rst>`_
+   * - V8
+     - views of release 1.2 against F9
+     - ``make check-views``
+     - fail: 1 of 24 group checks at each corner (``s_axi_arvalid`` hold,
+       0.431 ns slow, 0.165 ns fast); LEF outline, pins and obstructions
+       equal to release 1.1's
+     - `F9 and R5, release 1.2 <f9_release.rst>`_
+   * - D3
+     - release 1.2's GDS from F8
+     - the kit's density deck, two threads, 21 minutes
+     - TM2.c only; Metal2 36.56%
+     - `F9 and R5, release 1.2 <f9_release.rst>`_
+   * - C2
+     - commit 078957c, clean clone
+     - ``.ci/run``
+     - 7 of 7 targets pass in 980 s
+     - `F9 and R5, release 1.2 <f9_release.rst>`_

@@ -30,7 +30,7 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top jet_nwl $sources
-read_sdc -read_dir /opt/signoff $sdc_file
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
 
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/jet_nwl.v

@@ -53,7 +53,7 @@ $(FLOW_BUILD)/rtl_files.txt: FORCE
 	mkdir -p $(@D)
 	echo "$(RTL_FILES)" | cmp -s - $@ || echo "$(RTL_FILES)" > $@
 
-$(SYNTH_DIR)/jet_nwl.v: $(RTL_FILES) $(FLOW_BUILD)/rtl_files.txt $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/jet_nwl.v: $(RTL_FILES) $(FLOW_BUILD)/rtl_files.txt $(FUNC_SDC) design.json tools/synth.tcl tools/tools.mk
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(RTL_COPY)
 	cp --parents $(RTL_FILES) $(RTL_COPY)
@@ -67,7 +67,7 @@ $(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_DIR)/jet_nwl.v flow/floorplan.py flow/c
 	mkdir -p $(FLOORPLAN_DIR)
 	python3 flow/floorplan.py --netlist $< --out $(FLOORPLAN_DIR) $(foreach lef,$(CELL_LEFS),--lef $(lef))
 
-$(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(FLOORPLAN_SCRIPTS) $(FUNC_SDC)
+$(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(FLOORPLAN_SCRIPTS) $(FUNC_SDC) design.json
 	rm -rf $(ORFS_HOME)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_DIR)/jet_nwl.v $(ORFS_RESULTS)/1_2_yosys.v
@@ -127,16 +127,17 @@ WORKLOAD_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v)
+CLK_PERIOD_NS := $(shell python3 -c "import json; print([c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk'][0])")
 # The placer prices power on a window of at most 2,048 cycles, so its file starts once the carriers are tracked.
-WORKLOAD_WINDOW_NS = 285680
+WORKLOAD_WINDOW_NS := $(shell python3 -c "print(round(40000 * $(CLK_PERIOD_NS), 3))")
 WORKLOAD_RUN = $(SIMULATE) --timescale 1ns/1ps -D FUNCTIONAL $(WORKLOAD_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-  scripts/workload_vcd.sv --top workload_vcd +test=workload +period_ns=7.142
+  scripts/workload_vcd.sv --top workload_vcd +test=workload +period_ns=$(CLK_PERIOD_NS)
 
 .PHONY: workload-vcd power-place power-cts power-grt
 
 workload-vcd: $(POWER_DIR)/workload.vcd
 
-$(POWER_DIR)/workload.vcd: $(RTL_FILES) $(BENCH_FILES) scripts/workload_vcd.sv
+$(POWER_DIR)/workload.vcd: $(RTL_FILES) $(BENCH_FILES) scripts/workload_vcd.sv design.json
 	mkdir -p $(@D)
 	$(WORKLOAD_RUN) +vcd=$@ > $(POWER_DIR)/workload.log 2>&1
 	$(WORKLOAD_RUN) +vcd=$(POWER_DIR)/window.vcd +vcd_from_ns=$(WORKLOAD_WINDOW_NS) > $(POWER_DIR)/window.log 2>&1

@@ -1,6 +1,20 @@
 # clocks
-create_clock -name clk -period 7.142 [get_ports clk]
-create_clock -name aclk -period 14.284 -waveform {0 7.142} [get_ports aclk]
+# The periods are read from design.json, which sets them for synthesis, layout and sign-off alike. Runs
+# from outside the project's root name the file in JET_NWL_DESIGN.
+proc clock_period {design port} {
+  set stream [open $design]
+  set text [read $stream]
+  close $stream
+  if {![regexp "\"port\": \"$port\",\\s*\"period_ns\": (\[0-9.\]+)" $text -> period]} {
+    error "$design gives no period for $port"
+  }
+  return $period
+}
+set design [expr {[info exists ::env(JET_NWL_DESIGN)] ? $::env(JET_NWL_DESIGN) : "design.json"}]
+set clk_period [clock_period $design clk]
+set aclk_period [clock_period $design aclk]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name aclk -period $aclk_period -waveform [list 0 [expr {$aclk_period / 2.0}]] [get_ports aclk]
 
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -9,6 +9,7 @@ export PLATFORM = ihp-sg13g2
 # synthesis
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/jet_nwl.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/jet_nwl_func.sdc
+export JET_NWL_DESIGN = $(PROJECT_DIR)/design.json
 export FUNC_SDC_FILE = $(SDC_FILE)
 
 # kit SRAMs, with views at every corner

@@ -39,6 +39,33 @@ set tolerance [setting VIEWS_TOLERANCE]
 set out [setting VIEWS_OUT]
 file mkdir $out
 
+# clock periods
+package require json
+set design [expr {[info exists ::env(JET_NWL_DESIGN)] && $::env(JET_NWL_DESIGN) ne "" ? $::env(JET_NWL_DESIGN) : "design.json"}]
+if {![file readable $design]} {
+  stop "missing input $design"
+}
+if {[catch {
+  set handle [open $design]
+  set text [read $handle]
+  close $handle
+  set clocks [dict get [::json::json2dict $text] clocks]
+} message]} {
+  stop "cannot read the clocks of $design: $message"
+}
+set periods {}
+foreach clock $clocks {
+  if {[dict exists $clock port] && [dict exists $clock period_ns]} {
+    dict set periods [dict get $clock port] [dict get $clock period_ns]
+  }
+}
+foreach clock {clk aclk} {
+  if {![dict exists $periods $clock] || ![string is double -strict [dict get $periods $clock]]
+      || [dict get $periods $clock] <= 0} {
+    stop "$design gives no period for $clock"
+  }
+}
+
 # views
 foreach name {VIEWS_TECH_LEF VIEWS_CELL_LEF VIEWS_BLOCK_LEF} {
   if {[catch {read_lef [input $name]} message]} {
@@ -149,6 +176,7 @@ if {![file readable $facts]} {
 }
 set signoff {}
 set mean_arrival {}
+set signoff_periods {}
 set rows 0
 set file [open $facts]
 while {[gets $file line] >= 0} {
@@ -175,6 +203,13 @@ while {[gets $file line] >= 0} {
     reference {
       dict set mean_arrival [lindex $fields 1] [lindex $fields 3]
     }
+    sdc {
+      if {[lindex $fields 1] eq "create_clock"} {
+        set name [lindex $fields [expr {[lsearch -exact $fields -name] + 1}]]
+        set period [lindex $fields [expr {[lsearch -exact $fields -period] + 1}]]
+        dict set signoff_periods $name $period
+      }
+    }
   }
 }
 close $file
@@ -182,7 +217,13 @@ foreach clock {clk aclk} {
   if {![dict exists $mean_arrival $clock]} {
     stop "$facts gives no mean arrival of $clock"
   }
+  # Budgets and mean arrivals only compare at the periods that sign-off timed.
+  if {[dict exists $signoff_periods $clock]
+      && abs([dict get $signoff_periods $clock] - [dict get $periods $clock]) > 0.0005} {
+    stop "$design sets $clock to [dict get $periods $clock] ns, and sign-off timed it at [ns [dict get $signoff_periods $clock]] ns"
+  }
 }
+puts "views: periods from $design, clk [dict get $periods clk] ns, aclk [dict get $periods aclk] ns"
 puts "views: sign-off $facts, $rows port slacks, mean arrival clk [ns [dict get $mean_arrival clk]] ns, aclk [ns [dict get $mean_arrival aclk]] ns"
 
 # wrapper: the block alone, with a top port for each of its pins
@@ -229,8 +270,9 @@ if {[catch {read_verilog $wrapper; link_design jet_nwl_wrapper} message]} {
 }
 
 # clocks at the wrapper, with the block's uncertainty
-create_clock -name clk -period 7.142 [get_ports clk]
-create_clock -name aclk -period 14.284 -waveform {0 7.142} [get_ports aclk]
+set aclk_period [dict get $periods aclk]
+create_clock -name clk -period [dict get $periods clk] [get_ports clk]
+create_clock -name aclk -period $aclk_period -waveform [list 0 [expr {$aclk_period / 2.0}]] [get_ports aclk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 foreach {launch capture} {clk aclk aclk clk} {

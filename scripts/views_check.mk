@@ -28,7 +28,8 @@ check-views:
 	grep -h "^FAIL\|^views: .*:" $(VIEWS_CHECK_DIR)/slow.log $(VIEWS_CHECK_DIR)/fast.log; \
 	exit $$status
 
-# A model without an output pin, and the fast model timed against the slow corner's sign-off, must fail.
+# A model without an output pin, the fast model timed against the slow corner's sign-off, and a design
+# file without clock periods must fail.
 VIEWS_CASES = $(VIEWS_CHECK_DIR)/cases
 
 check-views-cases:
@@ -44,3 +45,7 @@ check-views-cases:
 	if $(VIEWS_CHECK_SLOW) VIEWS_BLOCK_LIB=$(VIEWS_CASES)/missing.lib VIEWS_OUT=$(VIEWS_CASES) $(VIEWS_CHECK) \
 	  > $(VIEWS_CASES)/missing.log 2>&1; then echo "view check passed a missing model"; exit 1; fi
 	grep "^FAIL views: missing input .*missing.lib" $(VIEWS_CASES)/missing.log
+	sed 's/"period_ns"/"period"/' design.json > $(VIEWS_CASES)/no_period.json
+	if JET_NWL_DESIGN=$(VIEWS_CASES)/no_period.json $(VIEWS_CHECK_SLOW) VIEWS_BLOCK_LIB=$(VIEWS_CHECK_SLOW_LIB) VIEWS_OUT=$(VIEWS_CASES) \
+	  $(VIEWS_CHECK) > $(VIEWS_CASES)/no_period.log 2>&1; then echo "view check passed a design file without periods"; exit 1; fi
+	grep "^FAIL views: .*no_period.json gives no period for clk" $(VIEWS_CASES)/no_period.log

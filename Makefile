@@ -295,3 +295,4 @@ include scripts/doc.mk
 include scripts/views_check.mk
 include flow/eco.mk
 include scripts/image.mk
+include scripts/slack_profile.mk

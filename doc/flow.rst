@@ -498,7 +498,7 @@ the plan into the database after the ECO stage, and
 Release 1.1 made revision 1 this way (Jet-NWL runs, E2). Its make rules
 (``eco/rev1.mk``, with the targets ``rev1-sources``, ``rev1-synth``,
 ``rev1`` and ``rev1-views``), patch, plan script and sign-off configuration
-stay at the tag ``release-1.1``. Revision 1 is now in the sources, so main
+stay at commit 5bea48d (release 1.1). Revision 1 is now in the sources, so main
 has no metal-only change and no target for one. The next change adds its
 own make rules in ``eco/`` for these steps.
 

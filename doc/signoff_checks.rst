@@ -40,7 +40,7 @@ Running the checks
        compares later runs with
 
 On main, ``make signoff`` signs off one layout, with
-``signoff/jet_nwl.toml``. At the tag ``release-1.1`` it also signs off
+``signoff/jet_nwl.toml``. At commit 5bea48d (release 1.1) it also signs off
 revision 1's metal-only layout with its own configuration
 (``signoff/jet_nwl_rev1.toml``), and runs ``signoff-own`` and the unit
 testbenches on that layout and its patched sources as well (Jet-NWL runs,

@@ -23,7 +23,7 @@ FUNC_SDC = constraints/jet_nwl_func.sdc
 SHIFT_SDC = constraints/jet_nwl_shift.sdc
 FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.py flow/tracks.tcl flow/grt_layers.tcl flow/scan_swap.tcl flow/pdn.tcl \
   flow/check_grid.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/spare_cells.tcl flow/dpl_blockages.tcl flow/place_report.tcl flow/timing_report.tcl
+PLACE_SCRIPTS = flow/pin_places.tcl flow/port_regions.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/dpl_blockages.tcl flow/place_report.tcl flow/timing_report.tcl
 CTS_SCRIPTS = flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/netlist_walk.tcl flow/clock_report.tcl \
   flow/timing_report.tcl flow/sram_hold_report.tcl tools/layout.mk
 GRT_SCRIPTS = flow/route.mk flow/grt_layers.tcl flow/grt_report.tcl flow/netlist_walk.tcl flow/clock_report.tcl \

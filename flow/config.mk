@@ -63,6 +63,12 @@ export SCAN_ACLK_CHAIN = 7
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# port register stages at their edges
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/port_regions.tcl
+export PORT_REGION_DENSITY = 0.4
+export PORT_REGION_MARGIN = 20
+export PORT_REGION_DEPTH = 20
+
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/pins.tcl
 export IO_PLACER_H = Metal3

@@ -48,6 +48,39 @@ if {$clk_count + $aclk_count != $total} {
   error "scan: $total scan flip-flops, but $clk_count on clk and $aclk_count on aclk"
 }
 
+# Each chain starts and ends at the flip-flops nearest its pins, so that its port paths stay short. The
+# reset synchronizers are left out, since no chain may start or end on one.
+source $::env(FLOW_DIR)/pin_places.tcl
+set pin_places [floorplan_pin_places]
+set chain_ends [dict create]
+proc nearest {flops place} {
+  lassign $place pin_x pin_y
+  set best ""
+  foreach inst $flops {
+    if {[string match u_*_reset.* [$inst getName]]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set clock [expr {$chain == $::env(SCAN_ACLK_CHAIN) ? "aclk" : "clk"}]
+  set ends {}
+  foreach pin [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set end [nearest [dict get $domains $clock] [dict get $pin_places $pin]]
+    dict set domains $clock [lsearch -all -inline -not -exact [dict get $domains $clock] $end]
+    lappend ends $end
+  }
+  dict set chain_ends $chain $ends
+}
+set clk_count [llength [dict get $domains clk]]
+
 # A flip-flop whose output feeds only the data pin of another (a synchronizer's first stage, a shift
 # register) is followed by that one in the chain, so that the scan path adds no load to it.
 proc segments {flops} {
@@ -137,7 +170,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   if {![dict exists $chains $chain] || [llength [dict get $chains $chain]] == 0} {
     error "scan: chain $chain has no flip-flops"
   }
-  set flops [dict get $chains $chain]
+  lassign [dict get $chain_ends $chain] first last
+  set flops [concat [list $first] [dict get $chains $chain] [list $last]]
   set source [port_net $block "scan_in\[$chain\]"]
   foreach inst $flops {
     [$inst findITerm SCD] connect $source

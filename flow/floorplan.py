@@ -86,6 +86,10 @@ def main():
         "top_width": float(os.environ["PDN_TOP_WIDTH"]),
         "top_spacing": float(os.environ["PDN_TOP_SPACING"]),
         "top_pitch": float(os.environ["PDN_TOP_PITCH"]),
+        "strap_density": float(os.environ["FLOORPLAN_STRAP_DENSITY"]),
+        "strap_clearance": float(os.environ["FLOORPLAN_STRAP_CLEARANCE"]),
+        "strap_mouth": float(os.environ["FLOORPLAN_STRAP_MOUTH"]),
+        "channel_density": float(os.environ["FLOORPLAN_CHANNEL_DENSITY"]),
         "scan_twins": dict(pair.split(":") for pair in os.environ["SCAN_TWINS"].split()),
         "site": os.environ.get("PLACE_SITE", "CoreSite"),
     }
@@ -264,6 +268,29 @@ def main():
         gap_box = [plan_macros["u_cbuf0"]["box"][2] + halo, plan_macros["u_cbuf2"]["box"][1] - halo,
                    plan_macros["u_cbuf1"]["box"][0] - halo, plan_macros["u_cbuf0"]["box"][3] + halo]
         out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in gap_box)}}} -max_density {settings['gap_density']:g}\n")
+        # The rail stacks under each TopMetal1 pair take horizontal tracks, and where a pair crosses a
+        # channel between SRAM rows its gcells overflowed by a track or two. Cells under those pairs are
+        # kept sparse, so that the tracks left serve the nets that pass.
+        boxes = {name: plan_macros[name]["box"] for name in plan_macros}
+        mouth = settings["strap_mouth"]
+        channels = [
+            [boxes["u_hist1"][0], boxes["u_hist1"][3] + halo, boxes["u_hist0"][2] + mouth, boxes["u_hist0"][1] - halo],
+            [boxes["u_cbuf0"][0] - mouth, boxes["u_cbuf2"][3] + halo, boxes["u_cbuf1"][2] + mouth, boxes["u_cbuf0"][1] - halo],
+            [boxes["u_cbuf0"][0] - mouth, boxes["u_cbuf0"][3] + halo, boxes["u_cbuf1"][2] + mouth, boxes["u_ctx"][1] - halo],
+            [boxes["u_cbuf2"][0] - mouth, boxes["u_sss"][3] + halo, boxes["u_cbuf3"][2] + mouth, boxes["u_cbuf2"][1] - halo],
+        ]
+        pair_width = 2 * settings["top_width"] + settings["top_spacing"] + 2 * settings["strap_clearance"]
+        first_pair = pair_centre - math.floor((pair_centre - core[0]) / settings["top_pitch"]) * settings["top_pitch"]
+        centres = [first_pair + index * settings["top_pitch"] for index in range(int((core[2] - first_pair) / settings["top_pitch"]) + 1)]
+        # The channel between the carrier buffers carries the nets from the correlator's lanes and the bins
+        # to the east, so its own cells are kept below the rest.
+        box = [boxes["u_cbuf0"][0] - halo, boxes["u_cbuf2"][3] + halo, boxes["u_cbuf1"][2] + halo, boxes["u_cbuf0"][1] - halo]
+        out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in box)}}} -max_density {settings['channel_density']:g}\n")
+        for x0, y0, x1, y1 in channels:
+            for centre in centres:
+                if x0 <= centre <= x1 and not gap_box[0] <= centre <= gap_box[2]:
+                    box = [round(max(centre - pair_width / 2, core[0]), 2), round(y0, 2), round(min(centre + pair_width / 2, core[2]), 2), round(y1, 2)]
+                    out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in box)}}} -max_density {settings['strap_density']:g}\n")
         # The passage west of each history SRAM is kept free of cells for the wires that pass its west end.
         for name in ("u_hist0", "u_hist1"):
             x0, y0, x1, y1 = plan_macros[name]["box"]

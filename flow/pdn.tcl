@@ -22,8 +22,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_rows 1 -max_columns 2
 # nets. A strap centred on a rail put its TopVia1 array over that rail's stack, and the overlapping
 # cuts broke TV1.a. Offsets here place a strap's centre.
 define_pdn_grid -name straps -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid straps -layer Metal5 -nets VDD -width 2.0 -pitch 45.36 -offset 5.67
-add_pdn_stripe -grid straps -layer Metal5 -nets VSS -width 2.0 -pitch 45.36 -offset 32.13
+add_pdn_stripe -grid straps -layer Metal5 -nets VDD -width 2.0 -pitch $::env(PDN_STRAP_PITCH) -offset 5.67
+add_pdn_stripe -grid straps -layer Metal5 -nets VSS -width 2.0 -pitch $::env(PDN_STRAP_PITCH) -offset 32.13
 add_pdn_stripe -grid straps -layer TopMetal1 -width $::env(PDN_TOP_WIDTH) -spacing $::env(PDN_TOP_SPACING) \
   -pitch $::env(PDN_TOP_PITCH) -offset $::env(PDN_TOP_OFFSET)
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}

@@ -188,6 +188,25 @@ power-breakdown:
 	  --activity $(POWER_RUN)/activity/activity.tcl --clock clk --clock aclk > $(POWER_RUN)/power/breakdown.txt
 	head -14 $(POWER_RUN)/power/breakdown.txt
 
+# The layout's power at the 140 MHz grade: sign-off's power check with both periods of that grade, from a
+# copy of design.json that the constraints read too.
+GRADE140_DIR = build/grade140
+GRADE140_POWER = $(SIGNOFF_DIR)/power140
+
+.PHONY: power-140
+
+$(GRADE140_DIR)/design.json: design.json
+	mkdir -p $(@D)
+	python3 -c "import json, sys; design = json.load(open('design.json')); \
+	  periods = {'clk': 7.142, 'aclk': 14.284}; \
+	  [clock.update(period_ns=periods[clock['port']], target_ns=periods[clock['port']]) for clock in design['clocks']]; \
+	  json.dump(design, open('$@', 'w'), indent=2)"
+	grep -c '"period_ns": 7.142' $@
+
+power-140: $(GRADE140_DIR)/design.json
+	JET_NWL_DESIGN=$(GRADE140_DIR)/design.json signoff run signoff/jet_nwl.toml -j $(THREADS) --only power \
+	  -D design=$(GRADE140_DIR)/design.json --out $(GRADE140_POWER)
+
 # checks of the placed design
 early: $(PLACE_DIR)/jet_nwl.def
 	signoff run signoff/jet_nwl.toml -j $(THREADS) --early $< --out $(SIGNOFF_DIR)/early

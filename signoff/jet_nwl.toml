@@ -1,9 +1,12 @@
 include = ["signoff/jet_nwl.limits.toml", "signoff/jet_nwl_common.toml"]
-design = "design.json"
+design = "$design"
 
-# the flow's build folder, which a trial layout gives with -D layout=FOLDER
+# The flow's build folder, which a trial layout gives with -D layout=FOLDER. Another speed grade's
+# clocks come from a copy of design.json given with -D design=FILE, and to the constraints in the
+# environment's JET_NWL_DESIGN.
 [vars]
 layout = "build/flow"
+design = "design.json"
 
 [files]
 synth = "$layout/synth/jet_nwl.v"
@@ -24,7 +27,16 @@ built = "build/views/jet_nwl.lef"
 committed = "views/jet_nwl_*.lib"
 built = "build/views/jet_nwl_*.lib"
 
-# release 1.2: 10% below release 1.1's 37.04 mW, measured as it was
+# the 160 MHz grade of release 1.3
+[[goal]]
+figure = "period_ns"
+max = 6.25
+
+[[goal]]
+figure = "period_aclk_ns"
+max = 12.5
+
+# release 1.2's goal of 33.3 mW at 140 MHz, scaled to 160 MHz
 [[goal]]
 figure = "power_mw"
-max = 33.3
+max = 38.0

@@ -57,7 +57,7 @@ set_input_delay {*}$clk_outside -max 3.6 [get_ports rpt_ready]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports rpt_ready]
 
 # rpt_ready loads the report output register and the FIFO read pointer in the same cycle, so it is
-# reported as a group of its own against its 3.34 ns budget
+# reported as a group of its own
 group_path -name rpt_ready -from [get_ports rpt_ready]
 
 # control, north

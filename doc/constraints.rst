@@ -19,8 +19,8 @@ Clocks
      - ``aclk``
      - Held by case analysis
    * - ``func``
-     - 7.142 ns
-     - 14.284 ns, rising edges aligned with ``clk``
+     - 6.25 ns (160 MHz)
+     - 12.5 ns (80 MHz), rising edges aligned with ``clk``
      - ``test_mode`` 0, ``scan_en`` 0
    * - ``shift``
      - 20 ns
@@ -28,8 +28,18 @@ Clocks
      - ``test_mode`` 1, ``scan_en`` 1
 
 Both clocks are defined on their ports and are timed together, so a path
-between them is an ordinary single-cycle path of ``clk`` (7.142 ns in
+between them is an ordinary single-cycle path of ``clk`` (6.25 ns in
 ``func``). There is no generated clock inside the block.
+
+The functional periods are set once, in ``design.json`` (``clocks``,
+``period_ns``). The ``func`` file reads them from the file that the
+environment variable ``JET_NWL_DESIGN`` names, or else from ``design.json``
+in the project's root. Synthesis, the layout, the workload run for power and
+the view check therefore all time the same periods. The periods above are
+those of the 160 MHz speed grade of release 1.3. Release 1.2 (commit 078957c)
+is the 140 MHz grade, with ``clk`` at 7.142 ns and ``aclk`` at 14.284 ns, and
+is still built from its commit. A layout that signs off at 160 MHz also
+serves the 140 MHz parts. The ``shift`` file sets its 20 ns periods itself.
 
 Every clock has a setup uncertainty of 0.2 ns and a hold uncertainty of
 0.05 ns. The chip makes ``aclk`` by dividing ``clk`` outside the block and
@@ -50,7 +60,11 @@ Input and output delays count from the mean clock arrival at the port
 registers. Each file sources the sign-off helper and takes the clock
 reference from ``at_mean_arrival``, so the same delays hold before the clock
 tree (ideal clocks) and after it (a reference pin at the mean arrival). Every
-minimum delay is 0 ns.
+minimum delay is 0 ns. The delays are given in ns and are not scaled with
+the period, so at 160 MHz every share left inside the block is smaller
+than at 140 MHz by what the period lost (0.892 ns on ``clk``, 1.784 ns on
+``aclk``). A west input keeps 6.25 - 0.2 - 3.2 = 2.85 ns and an AXI4-Lite
+path 12.5 - 0.2 - 6.4 = 5.9 ns.
 
 .. list-table::
    :header-rows: 1
@@ -103,13 +117,13 @@ minimum delay is 0 ns.
      - 0 and a 10.0 ns bound
 
 The SRAM test and scan ports are registered at the south edge. They take the
-same share as the east outputs, so that 7.142 - 0.2 - 3.6 = 3.34 ns is left
-inside the block for each. ``scan_in[7]`` and ``scan_out[7]`` belong to the
-``aclk`` chain and take the AXI share of ``aclk``. In ``shift`` the scan ports
-give 8 ns of the 20 ns period to the chip's path from the tester, which
-leaves 11.8 ns for the wire from the south pins to the first and last
-flip-flop of each chain. The other ports keep their functional delays in
-``shift``, so that every endpoint stays constrained.
+same share as the east outputs, so that 6.25 - 0.2 - 3.6 = 2.45 ns is left
+inside the block for each (3.34 ns at 140 MHz). ``scan_in[7]`` and
+``scan_out[7]`` belong to the ``aclk`` chain and take the AXI share of
+``aclk``. In ``shift`` the scan ports give 8 ns of the 20 ns period to the
+chip's path from the tester, which leaves 11.8 ns for the wire from the south
+pins to the first and last flip-flop of each chain. The other ports keep their
+functional delays in ``shift``, so that every endpoint stays constrained.
 
 Drivers and loads
 -----------------
@@ -147,7 +161,7 @@ the access spacing fails that assertion.
      - ``func``
      - ``rpt_ready`` drives the report output register's load enable and the
        FIFO read pointer in the same cycle, and is reported against its
-       3.34 ns on its own
+       2.45 ns on its own
    * - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` and ``aresetn``
      - both
      - Both resets assert asynchronously and are released by a synchronizer,

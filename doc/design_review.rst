@@ -60,8 +60,11 @@ integration notes, and each row names the test or run that covers it.
        port, the modem takes one word twice and another is lost.
      - high
      - ``rpt_ready`` drives the output register's load enable and the FIFO
-       read pointer in the same cycle, within 3.34 ns and reported as its own
-       path group. A word that finds the FIFO full is dropped and counted.
+       read pointer in the same cycle, within 3.34 ns at 140 MHz and reported
+       as its own path group. At 160 MHz the path has 2.45 ns, and the report
+       FIFO's read side is placed at the east edge beside the report pins
+       (floorplan chapter, Port strips). A word that finds the FIFO full is
+       dropped and counted.
      - the report script and drop saturation runs of the control unit
        testbench; bench run ``report_backpressure``; sign-off check slack,
        with ``rpt_ready`` in its own path group (passes in run F2)

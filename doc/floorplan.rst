@@ -266,6 +266,55 @@ The opening gives 1,556 vertical tracks on Metal2 and Metal4 together, the
 buffer gap 250 and the east strip 626. The channel gives about 490 horizontal
 tracks on Metal3 and 430 on Metal5, whose straps take the rest.
 
+Density caps
+~~~~~~~~~~~~
+
+Partial blockages cap the cell density of the areas that carry the most
+through wires, so that global placement leaves their tracks to the nets
+that pass. The buffer gap is held to 30% (see As built). The channel between
+the carrier buffers, which carries the nets from the correlator lanes and the
+bins to the east, is held to 50% (``FLOORPLAN_CHANNEL_DENSITY``).
+
+Each TopMetal1 pair takes a Metal3 and a Metal5 track every 7.56 um for the
+rail stacks under its straps. Where a channel full of horizontal nets crosses
+a pair, the global router's edges there overflowed by a track or two (run
+H4). Cells under each pair are therefore held to 40% over the pair's 20 um and 2 um on
+each side (``FLOORPLAN_STRAP_DENSITY``, ``FLOORPLAN_STRAP_CLEARANCE``),
+wherever the pair crosses one of these channels:
+
+- the history channel between ``u_hist0`` and ``u_hist1`` and its east mouth
+- the channel between the carrier buffers
+- the channels north and south of the carrier buffers, below ``u_ctx`` and
+  above ``u_sss``
+
+Each channel is taken 100 um beyond its SRAMs at both ends
+(``FLOORPLAN_STRAP_MOUTH``), except the history channel, which is extended at
+its east end only. The pair in the buffer gap is left to the gap's own cap.
+Like the buffer gap's, these caps steer global placement only and are lifted
+before legalization (``flow/dpl_blockages.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, 160 MHz
+     - Layout
+     - Overflow (tracks)
+   * - H1
+     - release 1.2's flow
+     - 9
+   * - H4
+     - H1 with the port strips and the scan chain ends beside their pins
+     - 25
+   * - H9
+     - H4 with the channel and strap caps and the Metal5 straps over the
+       cells 90.72 um apart
+     - 2
+
+The overflow is the global router's final count over the adjusted capacities
+(Jet-NWL runs, H1 to H10), against 4 tracks for release 1.2's layout at
+140 MHz. H9's two tracks lie on edges that still have free tracks, and its
+detailed routing ended with no violation.
+
 Pins
 ----
 
@@ -318,6 +367,70 @@ edges on Metal4, at a 4 um pitch. Buses keep their bit order along the edge.
 The two clock pins are 10 um apart so that the chip's two clock branches end
 together. The resets stand off 20 um on either side.
 
+Port strips
+~~~~~~~~~~~
+
+Each port's register stage is placed in a strip at its own edge, beside its
+pins, so that a port path spends its budget on the pin and not on a wire
+across the die. At 160 MHz an east output keeps 2.45 ns inside the block and
+a west input 2.85 ns (Jet-NWL constraints, Port budgets). Release 1.2's
+flow at 160 MHz placed the bin registers 1,882 um from their pins (Jet-NWL
+runs, H1). ``flow/port_regions.tcl`` finds each stage by walking the netlist from
+the ports through logic to the first registers, and holds it in an inclusive
+region, in which other cells may be placed as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Edge
+     - Cells held
+     - Stage
+   * - west inputs
+     - west
+     - 26 registers
+     - the port registers of ``u_input``
+   * - bins
+     - east
+     - 37 registers
+     - the output registers of ``u_bin_out``
+   * - reports
+     - east
+     - 70 registers
+     - the report FIFO's read side: the ``rpt_valid`` and ``rpt_data``
+       output registers and the read pointer, which ``rpt_ready`` advances
+   * - AXI
+     - north
+     - 96 registers
+     - the port registers of ``u_regs``
+   * - BIST
+     - south
+     - 81 registers
+     - the port registers of ``u_bist``
+   * - resets
+     - south
+     - both synchronizers
+     - ``u_core_reset`` and ``u_axi_reset``, beside ``rst_n`` and
+       ``aresetn``
+
+A strip spans its pins and 20 um beyond them at each end, within the core,
+and is deep enough for its cells to fill 40% of it, but never less than
+20 um (``PORT_REGION_MARGIN``, ``PORT_REGION_DENSITY``,
+``PORT_REGION_DEPTH``). The script fails if a strip meets a macro or its
+halo, or if the pins of one strip lie on more than one edge.
+
+A reset reaches its registers through its synchronizer, so the synchronizer
+alone is the reset's stage. Held beside the pins, it keeps the 3.0 ns bound
+from ``rst_n`` and ``aresetn`` (Jet-NWL constraints, Exceptions), which the
+``aclk`` synchronizer missed by 0.251 ns when it stood 1,333 um from
+``aresetn`` (Jet-NWL runs, H3).
+
+Each scan chain starts and ends at the flip-flops of its own clock nearest
+its ``scan_in`` and ``scan_out`` pins, so that the scan port paths stay short
+(``flow/scan_stitch.tcl``). The reset synchronizers are left out of the
+search, since no chain may start or end on one. The flip-flops between the
+two ends are stitched by location (Jet-NWL flow, Placement).
+
 Power grid
 ----------
 
@@ -345,8 +458,8 @@ the same TopMetal1 straps.
      - horizontal
      - straps over the standard cells
      - 2.0
-     - 45.36
-     - each centred on a rail of its own net, VSS 26.46 above VDD
+     - 90.72
+     - midway between two rails, VSS 26.46 above VDD
    * - Metal5
      - horizontal
      - straps over each SRAM and its halo
@@ -374,9 +487,14 @@ Metal1 and Metal5 are both horizontal, so the rails reach TopMetal1 only through
 via stacks where a strap crosses them. Each stack has two cuts on each of Via1
 to Via4 and TopVia1, because the current is small and a stack the full width of
 the strap would take some 17 Metal2 and Metal4 tracks from every row under it.
-Two cuts take about three. The Metal5 straps over the standard cells sit on
-rails of their own net, so the stacks of the other net, which pass through
-Metal5, never meet them. Those straps only tie the TopMetal1 straps together.
+Two cuts take about three. The Metal5 straps over the standard cells lie
+midway between two rails, 0.67 um clear of the stacks of both nets, because a
+strap centred on a rail put its TopVia1 array over that rail's stack (see As
+built). Those straps only tie the TopMetal1 straps together, so they stand
+90.72 um apart per net, twice the pitch of release 1.2. Each strap takes about
+six horizontal tracks from its row of gcells, and at 160 MHz those rows were
+where the channels between the SRAM rows overflowed in global routing
+(Jet-NWL runs, H9). The straps over the SRAMs keep their 15.12 um pitch.
 
 Over each SRAM, the Metal5 straps cross every Metal4 supply pin (``VDD``,
 ``VDDARRAY`` and ``VSS``) and join them with Via4 at each crossing, and
@@ -436,6 +554,12 @@ values per access.
    * - total
      -
      - 50.5
+
+The estimate is for 140 MHz. At 160 MHz the terms that follow the clock (the
+flip-flops, the clock tree and the logic, 38.3 mW) grow by 160/140, while the
+SRAM terms follow the sample rate. The total becomes about 56 mW (estimate),
+still within the 60 mW that the grid is sized for. H9's clock tree stage
+draws 33.7 mW on the workload at the typical corner (Jet-NWL runs, H9).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -614,9 +738,10 @@ loaded.
 
 The lead is bounded at 0.5 ns because it comes off the setup budget of the SRAM
 inputs. The enables need 0.46 ns of setup at the slow corner, which leaves
-7.142 - 0.2 - 0.5 - 0.46 = 5.98 ns for the path into them. On the read side
-the lead is a gain. The data out arrives 5.32 ns after the SRAM clock, and the
-read register then has 1.82 ns of slack at the slow corner.
+6.25 - 0.2 - 0.5 - 0.46 = 5.09 ns for the path into them at 160 MHz (5.98 ns
+at 140 MHz). On the read side the lead is a gain. The data out arrives 5.32 ns
+after the SRAM clock, and the read register then has 0.93 ns of slack at the
+slow corner at 160 MHz (1.82 ns at 140 MHz).
 
 ``aclk``
 ~~~~~~~~
@@ -651,27 +776,36 @@ register skew limit as well.
    :header-rows: 1
 
    * - Budget, slow corner
-     - ns
+     - 160 MHz (ns)
+     - 140 MHz (ns)
    * - period
+     - 6.25
      - 7.142
    * - setup uncertainty
      - -0.20
+     - -0.20
    * - clock gate's clock lead over the enable register's clock, 0.65 + 0.6
+     - -1.25
      - -1.25
    * - clock gate setup (GATE with a 0.5 ns slew)
      - -0.30
+     - -0.30
    * - left for the enable register and the net
+     - 4.50
      - 5.39
    * - enable register clock to output (estimate)
      - 0.50
+     - 0.50
    * - net, 2.4 mm to the farthest gate (estimate)
      - 2.05
+     - 2.05
    * - margin (estimate)
+     - 1.95
      - 2.84
 
 The SRAM enables are the other end point. Their clock leads by 0.45 ns plus the
 0.6 ns skew limit and they need 0.46 ns of setup, so with an AND gate in the
-path the margin is 2.68 ns (estimate).
+path the margin is 1.79 ns at 160 MHz and 2.68 ns at 140 MHz (estimate).
 
 The net is buffered as a tree from the enable register, with at most eight
 loads on each driver. Its trunk runs east
@@ -799,17 +933,18 @@ at its end, against the same gate with no wire.
      - 0.27
 
 A patch wire may run 200 um. The weakest spare, the NOR2, then adds 0.39 ns,
-about 5% of the ``clk`` period, and its slew stays far below the kit's limit.
-At 400 um it would add 0.73 ns, which few paths of this design have to spare.
-A patch on a path with less slack than the table gives needs a spare nearer
-than the reach, or an inverter pair as a buffer on the long wire.
+about 6% of the ``clk`` period at 160 MHz (5% at 140 MHz), and its slew stays
+far below the kit's limit. At 400 um it would add 0.73 ns, which few paths of
+this design have to spare. A patch on a path with less slack than the table
+gives needs a spare nearer than the reach, or an inverter pair as a buffer on
+the long wire.
 
-Release 1.1 made revision 1 from eight spares (Jet-NWL runs, E2). Its report
-flag crosses 1,500 um of the die through four ``sg13g2_inv_2`` at steps of
-340 to 352 um, which leaves +3.9 ns of setup slack on its path from ``clk``
-to ``aclk``.
-One ``sg13g2_inv_2`` drives 495 um on the register read path, whose 14.284 ns
-period leaves over 8 ns, so the reach above binds only where slack is short.
+Release 1.1 made revision 1 from eight spares at 140 MHz (Jet-NWL runs, E2).
+Its report flag crosses 1,500 um of the die through four ``sg13g2_inv_2`` at
+steps of 340 to 352 um, which left +3.9 ns of setup slack on its path from
+``clk`` to ``aclk``. One ``sg13g2_inv_2`` drives 495 um on the register read
+path, whose 14.284 ns period left over 8 ns, so the reach above binds only
+where slack is short.
 
 Pitch and count
 ~~~~~~~~~~~~~~~
@@ -944,7 +1079,7 @@ As built
 
 The flow keeps the rules of this chapter but not every figure, because the
 synthesized design is about twice the estimated size and the routed runs
-(Jet-NWL runs, L1 to L3 and G1 to G14) changed these settings.
+(Jet-NWL runs, L1 to L3, G1 to G14 and H1 to H10) changed these settings.
 
 .. list-table::
    :header-rows: 1
@@ -994,9 +1129,22 @@ synthesized design is about twice the estimated size and the routed runs
      - none
      - Activ to TopMetal1 filled, TopMetal2 left empty (Metal fill)
    * - Metal5 straps over the cells
-     - each centred on a rail of its own net
+     - each centred on a rail of its own net, 45.36 um apart per net (the
+       first plan)
      - midway between two rails, because a strap's TopVia1 array on a rail
-       overlapped the rail's via stack (4,520 cut shorts in L1)
+       overlapped the rail's via stack (4,520 cut shorts in L1), and 90.72 um
+       apart per net, which gives their horizontal tracks back to the nets
+       (run H9, Power grid)
+   * - port register stages
+     - in the regions of their units
+     - in strips at their own edges beside their pins, the reset
+       synchronizers too, and each scan chain ends at the flip-flops nearest
+       its pins (runs H2 to H4, Port strips)
+   * - channels between the SRAM rows
+     - no limit
+     - the channel between the carrier buffers held to 50% cells and the
+       cells under the TopMetal1 pairs to 40% in global placement (runs H5
+       to H9, Density caps)
    * - placement density
      - the utilization, 0.55
      - 0.70, which keeps the filter bank's products in the channel

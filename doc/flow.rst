@@ -175,7 +175,7 @@ Power grid
      - every row boundary
    * - Metal5 straps over the cells
      - 2.0
-     - 45.36
+     - 90.72
      - midway between two rows' rails, VSS 26.46 um above VDD
    * - Metal5 straps over each SRAM
      - 2.0
@@ -203,14 +203,20 @@ Placement
 
    * - Stage
      - Work
+   * - port strips
+     - ``flow/port_regions.tcl`` holds each port's register stage and the
+       reset synchronizers in a strip at their own edge (floorplan chapter,
+       Port strips)
    * - first global placement
      - without pins, at a density of 0.70
    * - scan stitching
-     - ``flow/scan_stitch.tcl`` shares the ``clk`` flip-flops out over chains
-       0 to 6 in stripes of equal length from west to east, and puts the
-       ``aclk`` flip-flops in chain 7. Each chain runs up the west half of its
-       stripe and down the east half. A flip-flop whose output feeds only the
-       data pin of another is followed by that one, so a synchronizer's first
+     - ``flow/scan_stitch.tcl`` starts and ends each chain at the flip-flops
+       of its clock nearest its own pins, the reset synchronizers aside. It
+       shares the other ``clk`` flip-flops out over chains 0 to 6 in stripes
+       of equal length from west to east, and puts the other ``aclk``
+       flip-flops in chain 7. Each chain runs up the west half of its stripe
+       and down the east half. A flip-flop whose output feeds only the data
+       pin of another is followed by that one, so a synchronizer's first
        stage is never the end of a chain and feeds nothing else. The tie cells
        on ``scan_out`` are removed.
    * - pins
@@ -226,8 +232,8 @@ Placement
    * - repair
      - electrical repair, which also builds the ``scan_en`` tree
    * - detailed placement
-     - ``flow/dpl_blockages.tcl`` lifts the buffer gap's density cap, then
-       legal placement, then ``flow/place_report.tcl``
+     - ``flow/dpl_blockages.tcl`` lifts every density cap, then legal
+       placement, then ``flow/place_report.tcl``
 
 The placement hook writes ``jet_nwl.def`` and ``jet_nwl.v`` into
 ``build/flow/place/``, checks both supplies again with every cell placed,
@@ -253,6 +259,8 @@ placement blockage with a density cap as a full one, and in L3 it moved the
 across the SRAMs, which left the placed layout at -0.564 ns. The gap between
 the carrier buffers keeps its cap for global placement, and the cap is lifted
 before legalization, so that the cells placed there stay (runs G15 to G18).
+The channel and strap caps of the floorplan chapter (Density caps) are
+lifted in the same way.
 
 Power
 -----
@@ -340,9 +348,12 @@ Metal4 and Metal5 free for pin access, and placement plans with the same
 figures (``flow/grt_layers.tcl``). Detailed routing takes under 20 s here, so
 Metal2 needs no more reserve than that to keep it short. It then repairs slew, capacitance and
 timing on its own wires, with the same hold margin, and puts diodes on
-antenna violations. Detailed routing should start only once global routing
-is free of overflow and timing is met. The make targets do not enforce this,
-so it is judged from the global routing log before ``make route``.
+antenna violations. Detailed routing is started only when global routing
+meets setup with the flow's 0.1 ns repair margin and its overflow is no
+worse than release 1.2's 4 tracks, all on edges that still have free tracks.
+Whether the layout is kept is then decided by the detailed router's
+violation count. The make targets do not enforce the start condition, so it
+is judged from the global routing log before ``make route``.
 
 Plain fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) go in before
 detailed routing, since the kit's decap cells break rule M1.b. Detailed

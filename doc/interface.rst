@@ -29,7 +29,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 140 MHz
+     - core clock, 140 MHz, or 160 MHz from release 1.3
    * - ``aclk``
      - in
      - 1

@@ -143,12 +143,14 @@ Reset
 ``scripts/reset_x.py`` runs the RTL in the four-state simulator with the kit's
 Verilog models of the clock gate and the SRAMs. Registers and memories start
 unknown. The testbench, ``scripts/reset_x_tb.sv``, runs ``clk`` at 7.142 ns
-and ``aclk`` at 14.284 ns with rising edges aligned, asserts ``rst_n`` and
-``aresetn`` together at time zero, holds them for 16 ``clk`` cycles and
-releases them. It then sends a sample every nine cycles with the capture
-enable dropped for ten cycles, toggles ``rpt_ready`` at random, and makes
-three AXI writes (``CONTROL``, ``PEAK_THRESHOLD``, ``CARRIER_CFG0``) and six
-reads, one of them to an unused address, for 800 cycles in all.
+and ``aclk`` at 14.284 ns with rising edges aligned, the periods of the
+140 MHz grade. The run has no delays, so the period does not change its
+outcome at 160 MHz. The testbench asserts ``rst_n`` and ``aresetn`` together
+at time zero, holds them for 16 ``clk`` cycles and releases them. It then
+sends a sample every nine cycles with the capture enable dropped for ten
+cycles, toggles ``rpt_ready`` at random, and makes three AXI writes
+(``CONTROL``, ``PEAK_THRESHOLD``, ``CARRIER_CFG0``) and six reads, one of
+them to an unused address, for 800 cycles in all.
 
 From the fourth ``aclk`` edge of the reset on, every falling edge of ``clk``
 checks that each one-bit output is 0 or 1: ``bin_valid``, ``rpt_valid``,
@@ -407,7 +409,7 @@ port.
 The tolerance is the hold uncertainty of the constraints. A model whose hold
 figure is off by more than that can let the chip close hold at a port on the
 model and miss it in the block's sign-off, and a setup error of that size is
-1.5% of the 3.34 ns left to the block at the east edge.
+2% of the 2.45 ns left to the block at the east edge at 160 MHz.
 
 Results on the committed views of L4 against sign-off run F3 (run V5), in
 5 s for both corners. The slacks are the worst of the group, the figures are the group's

@@ -6,8 +6,9 @@ the digital front end's 15.36 Msps complex capture, splits it into 16 bins,
 brings up to eight carriers to baseband, searches each carrier for the primary
 and secondary synchronization signals (PSS and SSS), tracks the cells that it
 finds and reports them to the modem. It is one flat hard macro on IHP SG13G2
-with eight SRAM macros, closed at 140 MHz at the slow corner (1.08 V, 125 C)
-and for hold at the fast corner.
+with eight SRAM macros, closed at the slow corner (1.08 V, 125 C) and for
+hold at the fast corner. Releases 1.0.1 to 1.3 close at the requirements'
+140 MHz, and release 1.3 also closes at 160 MHz.
 
 The ports and registers are specified in the interface description. Each unit
 is specified in a chapter of its own, listed under Units. This specification
@@ -22,10 +23,11 @@ Clocks and rates
    * - Quantity
      - Value
    * - ``clk``
-     - 140 MHz, 7.142 ns
+     - 140 MHz, 7.142 ns (releases 1.0.1 to 1.3), or 160 MHz, 6.25 ns (from
+       release 1.3)
    * - ``aclk``
-     - 70 MHz, 14.284 ns, ``clk`` divided by two outside the block, rising
-       edges aligned at the pins
+     - 70 MHz, 14.284 ns, or 80 MHz, 12.5 ns, ``clk`` divided by two outside
+       the block, rising edges aligned at the pins
    * - input sample rate
      - 15.36 Msps, at least 9 cycles between samples (9.11 on average)
    * - hop
@@ -40,10 +42,15 @@ Clocks and rates
      - 4,800 decimated samples (5 ms)
 
 All cycle counts in this specification are enabled cycles of ``clk`` (see
-`Capture enable`_). ``NUM_LANES`` sets the correlator width, from 3 to 6. The
-number of carriers ``NUM_CARRIERS`` is 8 for four lanes or more, and 6 for
-three lanes. The slot spacing ``SLOT`` is 8 decimated samples for four lanes or
-more, and 10 for three lanes.
+`Capture enable`_). The table gives them at 140 MHz, the clock at which the
+samples come closest in cycles. At 160 MHz the same rates leave more cycles
+between samples (10.42 on average) and give a block 10,666.7 cycles, so the
+least spacings and the block budgets below are met with more room.
+
+``NUM_LANES`` sets the correlator width, from 3 to 6. The number of carriers
+``NUM_CARRIERS`` is 8 for four lanes or more, and 6 for three lanes. The slot
+spacing ``SLOT`` is 8 decimated samples for four lanes or more, and 10 for
+three lanes.
 
 Data path
 ---------
@@ -514,7 +521,8 @@ Modes
      - Clocks
      - Held by case analysis
    * - ``func``
-     - ``clk`` 7.142 ns, ``aclk`` 14.284 ns
+     - ``clk`` 6.25 ns and ``aclk`` 12.5 ns at 160 MHz, ``clk`` 7.142 ns
+       and ``aclk`` 14.284 ns at 140 MHz
      - ``test_mode`` 0, ``scan_en`` 0
    * - ``shift``
      - both at 20 ns (50 MHz)

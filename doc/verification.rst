@@ -542,7 +542,9 @@ Running
 The cases are written by ``python3 model/make_cases.py`` (all runs, about a
 minute and a half) or with run names as arguments. They must be written again
 whenever a unit model changes. A run is started from the project's root with
-``+test=NAME`` and ``+period_ns=7.142``, and passes when its last line is
-``BENCH PASS``. The sign-off configuration lists the eight sign-off runs.
-``frame_sync`` and ``frame_staggered`` are built and run as they are, and
+``+test=NAME`` and passes when its last line is ``BENCH PASS``. The harness
+runs ``clk`` at 7.142 ns unless ``+period_ns`` gives another period. The
+workload run for power takes ``+period_ns`` from the ``clk`` period in
+``design.json`` (6.25 ns). The sign-off configuration lists the eight sign-off
+runs. ``frame_sync`` and ``frame_staggered`` are built and run as they are, and
 ``lanes3`` with ``jet_nwl_lanes3_tb`` as the top.

@@ -303,8 +303,9 @@ and apply ``report_enable`` themselves.
 The output register loads in every cycle in which it is empty or
 ``rpt_ready`` is high. It then takes the oldest word, or becomes empty if the
 FIFO is. ``rpt_ready`` reaches the output register's clock gate and the read
-pointer through one gate each, within the 3.34 ns that the port leaves. A word
-written at edge E into an empty FIFO is on the port from edge E + 1.
+pointer through one gate each, within the 2.45 ns that the port leaves at
+160 MHz (3.34 ns at 140 MHz). A word written at edge E into an empty FIFO is
+on the port from edge E + 1.
 
 Reports are rare. Each source gives at most one word a visit (1,024 cycles at
 four lanes), so three words a visit is the most that arrives. Sixteen words

@@ -239,7 +239,8 @@ VIEWS_RUN = VIEWS_DIR=$(2) VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$(1)/jet_nwl.def
 define write_views
 	rm -rf $(2)
 	mkdir -p $(2)
-	cp $(1)/jet_nwl.gds $(1)/jet_nwl.def $(1)/jet_nwl.v $(FUNC_SDC) $(SHIFT_SDC) $(2)/
+	cp $(1)/jet_nwl.gds $(1)/jet_nwl.def $(1)/jet_nwl.v $(SHIFT_SDC) $(2)/
+	python3 scripts/handoff_sdc.py --sdc $(FUNC_SDC) --design design.json --out $(2)/jet_nwl_func.sdc
 	cp $(1)/after/slow.spef $(2)/jet_nwl_slow.spef
 	cp $(1)/after/fast.spef $(2)/jet_nwl_fast.spef
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(2)/jet_nwl_views.sdc
@@ -256,7 +257,7 @@ endef
 
 views: $(VIEWS_DIR)/jet_nwl_fast.lib
 
-$(VIEWS_DIR)/jet_nwl_fast.lib: $(ECO_DIR)/jet_nwl.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS_DIR)/jet_nwl_fast.lib: $(ECO_DIR)/jet_nwl.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) design.json scripts/handoff_sdc.py
 	$(call write_views,$(ECO_DIR),$(VIEWS_DIR),the layout after the ECO stage)
 
 # The LEF abstract and the timing models are committed in views/, and sign-off holds them equal to the

@@ -11,7 +11,9 @@ the old load condition, the capture enable, both resets, BIST and scan through
 the changed RTL and found no functional fault. That review did not work
 through timing after routing, the scan shift run or the top-level and
 three-lane testbenches, which the sign-off run and the project's own checks
-cover. Every
+cover. SG1 to SG5 are the findings of the review of the plan for the 160 MHz
+speed grade of release 1.3, each folded into that plan before work began.
+Every
 fix below is part of the specification, the floorplan chapter or the
 integration notes, and each row names the test or run that covers it.
 
@@ -220,3 +222,57 @@ integration notes, and each row names the test or run that covers it.
        (``g_hold[l].entries``), and ``hold`` is their concatenation.
      - Verilator's lint of ``rtl/nwl_corr_metric.sv`` (no MULTIDRIVEN);
        the correlator unit testbench and the bench runs on the changed RTL
+   * - SG1
+     - Detailed routing was to start only with no global-route overflow, which
+       the held outline and straps never gave: none of the floorplan runs G1
+       to G18 reached zero, and release 1.2 routes with 4 tracks over and no
+       violation.
+     - medium
+     - Detailed routing starts when setup is met at global routing and the
+       overflow is no worse than release 1.2's 4 tracks, all on edges with
+       free tracks. The detailed router's violation count then decides
+       (Jet-NWL flow, Routing).
+     - run H9: 2 tracks at global routing, detailed routing with no
+       violation; sign-off item routing in F10
+   * - SG2
+     - Setup was left to the ECO stage, which keeps the placement and the
+       clock tree and repairs setup by sizing alone. In run P12 it could not
+       mend -0.025 ns on three endpoints.
+     - high
+     - Setup is met at global routing with the flow's 0.1 ns repair margin
+       before detailed routing. The ECO stage fixes hold and small sizing
+       misses only, and a larger miss goes back to the flow stage that
+       caused it.
+     - run H9: +0.160 ns at global routing; its ECO stage added 16 hold
+       buffers and resized nothing; sign-off setup in F10
+   * - SG3
+     - ``rpt_ready`` has no register to move (R4). It loads the report output
+       register and the FIFO read pointer in the same cycle, with 2.45 ns at
+       160 MHz against 3.34 ns at 140 MHz, while the report unit stood in the
+       die centre.
+     - high
+     - The report FIFO's read side, the output registers and the read
+       pointer, is placed in a strip at the east edge beside the report pins
+       (Jet-NWL floorplan, Port strips), and ``rpt_ready`` is a row of its own
+       in the port slack report of every stage.
+     - ``ports.rpt`` of every stage (H1 +0.420 ns after the clock tree, H9
+       +0.544 ns after routing); the views check's port groups in V9
+   * - SG4
+     - Synthesis reads the constraints, so synthesis at 6.25 ns could grow
+       the cells past the floorplan check's band around 53% of the held core
+       (release 1.2 at 52.9%), and the outline cannot grow.
+     - medium
+     - The band is a budget measured at the first synthesis at 6.25 ns. Any
+       extra drive comes from the layout's repair, not from synthesis.
+     - run H1: 66,011 cells and 0.533 of the core, within the band; the
+       project's utilization check in F10
+   * - SG5
+     - The power goal of 38.0 mW is release 1.2's 33.3 mW scaled to 160 MHz,
+       and release 1.2's own 32.48 mW scales to 37.12 mW, so the fixes for
+       speed have about 0.9 mW between them. A faster leaf slew aim alone
+       cost about 0.6 mW at 140 MHz (P11 against P12).
+     - medium
+     - Each fix is judged with its power at the clock tree stage on the
+       workload, and the leaf slew aim stays at 180 ps.
+     - runs H1 to H9 (33.6 to 34.1 mW at the clock tree stage); sign-off
+       power in F10

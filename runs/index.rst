@@ -570,3 +570,66 @@ Synthesis and sign-off runs
      - ``.ci/run``
      - 7 of 7 targets pass in 980 s
      - `F9 and R5, release 1.2 <f9_release.rst>`_
+   * - H1
+     - release 1.2's flow with the periods of the 160 MHz grade, commit
+       98e9050, working build
+     - flow to global routing, four threads; ``make slack-profile`` at
+       placement, after the tree and at global routing; ``make power-cts``
+     - 66,011 cells, 0.533 of the core at synthesis; placed -0.522 ns (73
+       endpoints, all in the SSS unit or SRAM reads), +0.177 ns after the
+       tree and at global routing; 33.6 mW after the tree; overflow 9 tracks
+     - `H1 to H10, the 160 MHz speed grade <h1_speed_grade.rst>`_
+   * - H2 to H8, H10
+     - H1 with the port strips, the scan chain ends and the reset strip
+       (H2 to H4), then the strap and channel caps, a placement aim of 90%
+       of capacity, a lower density and the Metal5 strap pitch (H5 to H8,
+       H10)
+     - flow to global routing from the stage that changed, four threads
+     - overflow 43, 28, 25, 21, 26, 15, 25 and 14 tracks; setup at global
+       routing -0.061 to +0.250 ns; 33.7 to 34.1 mW after the tree
+     - `H1 to H10, the 160 MHz speed grade <h1_speed_grade.rst>`_
+   * - H9
+     - the kept fixes, commit 1b82ed9, working build
+     - flow from synthesis to the ECO stage and views, four threads;
+       ``signoff run --only power,slack,clocks,electrical``; the same with
+       the 140 MHz periods and ``--only power``
+     - overflow 2 tracks, detailed routing with no violation; setup
+       +0.057 ns, hold +0.050 ns, 37.481 mW; 32.802 mW at 140 MHz
+     - `H1 to H10, the 160 MHz speed grade <h1_speed_grade.rst>`_
+   * - P13
+     - the layout of H9 with the periods of the 140 MHz grade
+     - ``signoff run --only power`` with a copy of ``design.json`` at
+       7.142 and 14.284 ns (``make power-140``), four threads
+     - 32.802 mW, 21,300.0 nJ; release 1.2 32.482 mW, 21,092.6 nJ
+     - `F10 and R6, release 1.3 <f10_release.rst>`_
+   * - F10
+     - release 1.3, commit 5a99f7f, from a clean checkout beside the project
+     - ``make signoff SIGNOFF_ARGS=--record``: flow, views, full sign-off on
+       eight threads, own checks and unit testbenches, 55 minutes
+     - SIGNOFF PASS, 31 checks pass, lock 3 of 3, goals 7 of 7 (6.25 ns,
+       12.5 ns, 37.481 mW); DEF, netlist and models byte for byte H9's; own
+       checks and unit testbenches pass
+     - `F10 and R6, release 1.3 <f10_release.rst>`_
+   * - R6
+     - release 1.3, the build of F10
+     - ``signoff run --release``, eight threads, 45 minutes
+     - SIGNOFF PASS: 32 checks pass, lock 3 of 3, goals 7 of 7, record 19
+       of 19
+     - `F10 and R6, release 1.3 <f10_release.rst>`_
+   * - V9
+     - views of release 1.3 against F10
+     - ``make check-views``
+     - fail: 1 of 24 group checks at each corner (``s_axi_rready`` setup,
+       0.140 ns slow, 0.053 ns fast); LEF outline, pins and obstructions
+       equal to release 1.2's
+     - `F10 and R6, release 1.3 <f10_release.rst>`_
+   * - B2
+     - the three-lane testbench on the RTL of 5a99f7f at 6.25 ns
+     - ``+test=lanes3 +period_ns=6.25``
+     - BENCH PASS, bin latency 49
+     - `F10 and R6, release 1.3 <f10_release.rst>`_
+   * - D4
+     - release 1.3's GDS from H9
+     - the kit's density deck, two threads, 17 minutes
+     - TM2.c only; Metal2 35.56%, Metal3 35.48%
+     - `F10 and R6, release 1.3 <f10_release.rst>`_

@@ -730,12 +730,11 @@ corner.
 Open items
 ----------
 
-- Global routing of L3 ends with 9 tracks over its reduced capacities, single
-  tracks at the west end of ``u_cbuf0``, at the north-east corner of
-  ``u_hist1`` and on Metal3 in the east channel. Every such edge has free
-  tracks and detailed routing ends clean, but the flow's own rule asks for no
-  overflow before detailed routing. The floorplan runs G1 to G14 brought it
-  down from 714 tracks, and none of them reached zero.
+- Global routing of release 1.3's layout ends with 2 tracks over its reduced
+  capacities, one at the east end of ``u_cbuf2`` and one at the mouth of the
+  history channel (run H9). Both edges have free tracks and detailed routing
+  ends clean, within the rule of Routing above. L3 had 9 tracks and release
+  1.2 had 4. None of the floorplan runs G1 to G18 and H1 to H10 reached zero.
 - The cell count is twice the planned 31,000 and just above the 62,000 of the
   locked limits, so the die is 2,560.32 um wide against the first
   estimate of 2,100 um.

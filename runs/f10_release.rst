@@ -46,6 +46,12 @@ byte, and its GDS differs only in the dates that each structure carries.
        0.053 ns (fast), where the model's arc and sign-off's row end at
        different registers; LEF outline, pins and obstructions equal to
        release 1.2's
+   * - C3
+     - ``.ci/run`` on clean clones of 5a99f7f and of def0ca7, the records'
+       commit, side by side
+     - 7 of 7 targets on each, in 1,592 and 1,602 s of targets; the
+       equivalence proof of the placed netlist took 864 and 880 s of its
+       1,200 s budget, which is now 2,400 s
    * - B2
      - ``tb/jet_nwl_lanes3_tb.sv`` with ``+test=lanes3`` and
        ``+period_ns=6.25`` on the RTL of commit 5a99f7f, with the kit's

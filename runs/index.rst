@@ -633,3 +633,8 @@ Synthesis and sign-off runs
      - the kit's density deck, two threads, 17 minutes
      - TM2.c only; Metal2 35.56%, Metal3 35.48%
      - `F10 and R6, release 1.3 <f10_release.rst>`_
+   * - C3
+     - commits 5a99f7f and def0ca7, clean clones
+     - ``.ci/run``
+     - 7 of 7 targets pass on each, in 1,592 and 1,602 s
+     - `F10 and R6, release 1.3 <f10_release.rst>`_

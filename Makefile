@@ -63,9 +63,11 @@ $(SYNTH_DIR)/jet_nwl.v: $(RTL_FILES) $(FLOW_BUILD)/rtl_files.txt $(FUNC_SDC) des
 # floorplan, scan swap and power grid
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
-$(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_DIR)/jet_nwl.v flow/floorplan.py flow/config.mk
+FLOORPLAN_GENERATOR = python3 flow/floorplan.py $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+$(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_DIR)/jet_nwl.v flow/floorplan.py flow/config.mk signoff/jet_nwl.limits.toml
 	mkdir -p $(FLOORPLAN_DIR)
-	python3 flow/floorplan.py --netlist $< --out $(FLOORPLAN_DIR) $(foreach lef,$(CELL_LEFS),--lef $(lef))
+	$(FLOORPLAN_GENERATOR) --netlist $< --limits signoff/jet_nwl.limits.toml --out $(FLOORPLAN_DIR)
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(FLOORPLAN_SCRIPTS) $(FUNC_SDC) design.json
 	rm -rf $(ORFS_HOME)
@@ -225,6 +227,10 @@ check-floorplan-cases: $(PLACE_DIR)/jet_nwl.def
 	if $(CHECK_FLOORPLAN) --def $< --config tests/cases/flow/top_layer.mk > $(FLOW_BUILD)/cases/top_layer.log; then \
 	  echo "floorplan check passed signals on TopMetal2"; exit 1; fi
 	grep "^FAIL settings: signal routing Metal2 to TopMetal2," $(FLOW_BUILD)/cases/top_layer.log
+	if $(FLOORPLAN_GENERATOR) --netlist $(SYNTH_DIR)/jet_nwl.v --limits tests/cases/flow/small_die.toml \
+	  --out $(FLOW_BUILD)/cases/small_die > $(FLOW_BUILD)/cases/small_die.log 2>&1; then \
+	  echo "floorplan generator made an outline above the die limit"; exit 1; fi
+	grep "^floorplan: die .* exceeds the limit of 1000000 um2" $(FLOW_BUILD)/cases/small_die.log
 
 # hand-off views: GDS, DEF and netlist after the ECO stage, LEF, Liberty and SPEF at both corners, SDC
 VIEWS_DIR = build/views

@@ -5,6 +5,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 
 def read_lef_sizes(paths):
@@ -63,12 +64,23 @@ def find_macro(instances, sizes, name):
     return found[0]
 
 
+def read_die_limit(path):
+    with open(path, "rb") as stream:
+        limits = tomllib.load(stream)
+    bounds = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if len(bounds) != 1:
+        sys.exit(f"floorplan: {path} gives no single die_area_um2 limit")
+    return float(bounds[0])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--limits", required=True, help="limits file whose die_area_um2 goal bounds the outline")
     args = parser.parse_args()
+    die_limit = read_die_limit(args.limits)
 
     settings = {
         "utilization": float(os.environ["FLOORPLAN_UTILIZATION"]),
@@ -165,6 +177,9 @@ def main():
         die_width = round(die_width + die_step, 4)
     core = (margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4))
     die = (0.0, 0.0, die_width, die_height)
+    if die_width * die_height > die_limit:
+        sys.exit(f"floorplan: die {die_width:g} x {die_height:g} um ({die_width * die_height:.0f} um2) exceeds the "
+                 f"limit of {die_limit:.0f} um2")
     utilization = placed_area / (core_width * core_height)
 
     # Macro places in core coordinates. Each edge that faces the channel or a unit lies on a row boundary

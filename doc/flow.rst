@@ -53,9 +53,10 @@ Targets
      - copies the LEF abstract and both Liberty models into ``views/``, where
        they are committed and sign-off holds them to the views just built
    * - ``make check-views``
-     - the block's LEF and Liberty models timed in a wrapper of registers
-       against the port budgets and compared with sign-off's port timing
-       (``doc/signoff_checks.rst``, Hand-off views)
+     - the block's LEF and Liberty models timed in a wrapper against the
+       port budgets, with each port arc compared with the same path timed
+       flat in the netlist on sign-off's parasitics (Jet-NWL own sign-off
+       checks, Hand-off views)
    * - ``make workload-vcd``
      - the workload's port activity, ``build/flow/power/workload.vcd`` and
        ``window.vcd`` (Power)

@@ -366,13 +366,29 @@ Hand-off views
 --------------
 
 ``make check-views`` times the block as chip integration sees it, through the
-LEF abstract and one Liberty model at a time. ``scripts/check_views.tcl`` runs
-in OpenROAD, once with ``jet_nwl_slow.lib`` and the platform's slow cells and once
-with ``jet_nwl_fast.lib`` and the fast cells. It first requires that every
-signal pin of the LEF has a pin of the same direction in the model and the
-reverse. It then writes a wrapper netlist into ``build/viewcheck/`` that holds
-the block alone, with a top port for each of its pins, and times it with the
-chip around it as the functional constraints describe it.
+LEF abstract and one Liberty model at a time, and compares every port arc of
+the model with the same path timed flat in the block's own netlist.
+``scripts/check_views.tcl`` runs in OpenROAD in two sessions at each corner,
+first on the netlist and then on the model, because one session holds one
+design. The slow corner uses ``jet_nwl_slow.lib`` and the platform's slow
+cells, and the fast corner ``jet_nwl_fast.lib`` and the fast cells.
+
+The flat session reads the netlist after the ECO stage
+(``VIEWS_CHECK_NETLIST``), the kit's SRAM views of the corner and sign-off's
+parasitics of the same corner (``VIEWS_CHECK_PARASITICS``, by default the
+``parasitics`` folder of the sign-off run that ``VIEWS_CHECK_SIGNOFF`` names).
+It reads the functional constraints as sign-off does, with propagated clocks
+and on-chip variation, and every port net that it times must have
+parasitics. For each input it takes the worst setup path and the worst hold
+path from the port, and for each output the worst late and early paths to
+the port. Each path's figure, slack, start and end are written to
+``flat_CORNER.tsv`` in the output folder (``VIEWS_CHECK_DIR``).
+
+The model session first requires that every signal pin of the LEF has a pin
+of the same direction in the model and the reverse. It then writes a wrapper
+netlist that holds the block alone, with a top port for each of its pins,
+and times it with the chip around it as the functional constraints describe
+it.
 
 The wrapper's clocks are propagated, because OpenSTA takes the model's own
 clock tree out of its arcs when the clock at the block is ideal. The clock
@@ -390,32 +406,39 @@ writer derates the data and clock shares of the models' setup and hold arcs,
 but writes their clock-to-output arcs at nominal, so this counts every derate
 once.
 
-For each port the script reads sign-off's slack from the ``sta.tsv`` of the
-sign-off run (``VIEWS_CHECK_SIGNOFF``), where an output is an endpoint of its
-own and an input is the start of the worst path to its register. Because
-that file keeps one path for each register, an input's figure comes only from
-the registers whose worst path starts at the port. It can be less pessimistic
-than the port's own worst path (``s_axi_arvalid`` in hold, 0.620 ns recorded
-against 0.587 ns to ``u_regs.read_word[3]``). The model's figure is the
-setup or hold constraint at an input and the clock-to-output delay at an
-output, counted from the clock source behind the driving cell.
-Sign-off's figure is the model figure that would give sign-off's slack against
-the same budget, so the difference of the figures is the difference of the
-slacks. The script fails on a negative wrapper slack, on a pin of one view
-that the other lacks, on a port that one side times and the other does not,
-on an input that it cannot read, and on a difference above 0.05 ns at any
-port.
+Both sessions take a port's figure from its worst path in the same way. An
+input's figure is its setup or hold time at the pin, counted from the clock
+edge and the data arrival ahead of the driving cells, so that the flat figure
+holds the clock tree and the data path inside the block as the model's arc
+does. An output's figure is its arrival at the pin, which is its
+clock-to-output time from the clock edge. The difference is the model's
+figure less the flat one, with the sign turned at an output in hold, so a
+positive difference means that the model is the more pessimistic. Every row
+of the comparison names the register at the other end of the path, which is
+the endpoint for an input and the start for an output, so that both figures
+come from one path.
+
+The model session fails on a negative wrapper slack, on a pin of one view
+that the other lacks, on a port that the model times and the netlist does
+not or the reverse, and on a difference above 0.05 ns at any port. It also
+fails on an input that is missing or cannot be read, on a flat table of
+another corner or of other clock periods, and when no port is compared.
+Sign-off's ``sta.tsv`` (``VIEWS_CHECK_SIGNOFF``) gives the mean clock
+arrivals and serves as a cross-check. Where it holds a path with the same
+start and end, its slack is listed beside the flat slack, and a difference
+above the tolerance is printed. Sign-off keeps one path for each endpoint,
+so it names a port's register only where that register's worst path starts
+at the port. The result rests on the flat timing alone.
 
 The tolerance is the hold uncertainty of the constraints. A model whose hold
 figure is off by more than that can let the chip close hold at a port on the
 model and miss it in the block's sign-off, and a setup error of that size is
 2% of the 2.45 ns left to the block at the east edge at 160 MHz.
 
-Results on the committed views of L4 against sign-off run F3 (run V5), in
-5 s for both corners. The slacks are the worst of the group, the figures are the group's
-worst, and the difference is the largest at any one port of the group. A
-positive difference means that the model is the more pessimistic, except at an
-output in hold, where the sign is turned.
+The table gives the results on release 1.3's models, with the netlist after
+the ECO stage of that layout and the parasitics and ``sta.tsv`` of sign-off
+run ``h9_quick`` on it, in 3 minutes for both corners. Each group shows the
+port of its largest difference.
 
 .. list-table::
    :header-rows: 1
@@ -423,222 +446,249 @@ output in hold, where the sign is turned.
    * - Ports
      - Corner
      - Check
-     - Wrapper slack (ns)
-     - F3 slack (ns)
      - Model figure (ns)
-     - F3 figure (ns)
+     - Flat figure (ns)
      - Difference (ns)
+     - Port
+     - Register
    * - ``in_*``
      - slow
      - setup
-     - 2.139
-     - 2.114
-     - -0.037
-     - -0.012
-     - -0.025
+     - -0.881
+     - -0.864
+     - -0.017
+     - ``in_i[0]``
+     - ``u_input.smp_i[0]$_DFF_P_/D``
    * - ``in_*``
      - slow
      - hold
-     - 0.351
-     - 0.337
-     - 1.202
-     - 1.216
-     - -0.034
+     - 1.182
+     - 1.170
+     - 0.012
+     - ``in_capture_en``
+     - ``u_input.capture_q$_DFF_PN0_/D``
    * - ``bin_*``
      - slow
      - setup
-     - 2.020
-     - 2.042
-     - 2.999
-     - 2.977
-     - 0.024
+     - 2.519
+     - 2.503
+     - 0.016
+     - ``bin_i[1]``
+     - ``u_bin_out.bin_i[1]$_DFF_P_/Q``
    * - ``bin_*``
      - slow
      - hold
-     - 0.800
-     - 0.776
-     - 2.368
-     - 2.343
-     - 0.025
+     - 2.282
+     - 2.264
+     - -0.018
+     - ``bin_q[15]``
+     - ``u_bin_out.bin_q[15]$_DFF_P_/Q``
    * - ``rpt_*``
      - slow
      - setup
-     - 1.238
-     - 1.215
-     - 2.770
-     - 2.747
-     - 0.024
+     - 0.172
+     - 0.189
+     - -0.017
+     - ``rpt_ready``
+     - ``u_report.read_pointer[4]$_DFFE_PN0P_/D``
    * - ``rpt_*``
      - slow
      - hold
-     - 0.425
-     - 0.401
-     - 0.926
-     - 0.913
-     - 0.025
+     - 2.244
+     - 2.226
+     - -0.018
+     - ``rpt_data[5]``
+     - ``u_report.rpt_data[5]$_DFF_P_/Q``
    * - ``s_axi_*``
      - slow
      - setup
-     - 5.760
-     - 5.760
-     - 2.579
-     - 2.579
-     - 0.030
+     - -0.662
+     - -0.663
+     - 0.002
+     - ``s_axi_wdata[3]``
+     - ``u_regs.write_data[3]$_DFF_P_/D``
    * - ``s_axi_*``
      - slow
      - hold
-     - 0.276
-     - 0.268
-     - 1.166
-     - 1.174
-     - 0.061
+     - 0.880
+     - 0.842
+     - 0.037
+     - ``s_axi_awvalid``
+     - ``u_regs.write_word[2]$_DFFE_PP_/D``
    * - ``bist_*``
      - slow
      - setup
-     - 1.789
-     - 1.813
-     - 3.230
-     - 3.206
-     - -0.025
-   * - ``bist_*``
-     - slow
-     - hold
-     - 0.368
-     - 0.388
-     - 1.128
-     - 1.130
-     - 0.025
-   * - ``scan_*``
-     - slow
-     - setup
-     - 1.488
-     - 1.510
-     - 3.664
-     - 3.664
-     - -0.025
-   * - ``scan_*``
-     - slow
-     - hold
-     - 0.370
-     - 0.390
-     - 1.050
-     - 1.088
-     - -0.038
-   * - ``in_*``
-     - fast
-     - setup
-     - 3.161
-     - 3.148
-     - -0.125
-     - -0.112
-     - -0.013
-   * - ``in_*``
-     - fast
-     - hold
-     - 0.098
-     - 0.091
-     - 0.530
-     - 0.538
-     - -0.015
-   * - ``bin_*``
-     - fast
-     - setup
-     - 2.857
-     - 2.869
-     - 1.204
-     - 1.192
-     - 0.014
-   * - ``bin_*``
-     - fast
-     - hold
-     - 0.262
-     - 0.248
-     - 0.962
-     - 0.949
-     - 0.014
-   * - ``rpt_*``
-     - fast
-     - setup
-     - 2.554
-     - 2.543
-     - 1.155
-     - 1.142
-     - 0.013
-   * - ``rpt_*``
-     - fast
-     - hold
-     - 0.154
-     - 0.163
-     - 0.442
-     - 0.432
-     - 0.013
-   * - ``s_axi_*``
-     - fast
-     - setup
-     - 6.930
-     - 6.930
-     - 1.041
-     - 1.041
-     - 0.008
-   * - ``s_axi_*``
-     - fast
-     - hold
-     - 0.068
-     - 0.064
-     - 0.512
-     - 0.515
+     - 3.061
+     - 3.042
      - 0.019
+     - ``bist_rdata[7]``
+     - ``u_bist.bist_rdata[7]$_DFF_PP0_/Q``
+   * - ``bist_*``
+     - slow
+     - hold
+     - 2.717
+     - 2.699
+     - -0.018
+     - ``bist_rdata[3]``
+     - ``u_bist.bist_rdata[3]$_DFF_PP0_/Q``
+   * - ``scan_*``
+     - slow
+     - setup
+     - -0.441
+     - -0.468
+     - 0.027
+     - ``scan_in[7]``
+     - ``u_regs.peak_threshold[12]$_DFFE_PP_/SCD``
+   * - ``scan_*``
+     - slow
+     - hold
+     - 0.784
+     - 0.827
+     - -0.043
+     - ``scan_in[7]``
+     - ``u_regs.peak_threshold[12]$_DFFE_PP_/SCD``
+   * - ``in_*``
+     - fast
+     - setup
+     - -0.419
+     - -0.408
+     - -0.011
+     - ``in_i[0]``
+     - ``u_input.smp_i[0]$_DFF_P_/D``
+   * - ``in_*``
+     - fast
+     - hold
+     - 0.540
+     - 0.531
+     - 0.010
+     - ``in_capture_en``
+     - ``u_input.capture_q$_DFF_PN0_/D``
+   * - ``bin_*``
+     - fast
+     - setup
+     - 1.166
+     - 1.156
+     - 0.010
+     - ``bin_i[14]``
+     - ``u_bin_out.bin_i[14]$_DFF_P_/Q``
+   * - ``bin_*``
+     - fast
+     - hold
+     - 0.943
+     - 0.932
+     - -0.011
+     - ``bin_valid``
+     - ``u_bin_out.bin_valid$_DFF_PN0_/Q``
+   * - ``rpt_*``
+     - fast
+     - setup
+     - -0.043
+     - -0.032
+     - -0.011
+     - ``rpt_ready``
+     - ``u_report.read_pointer[4]$_DFFE_PN0P_/D``
+   * - ``rpt_*``
+     - fast
+     - hold
+     - 0.950
+     - 0.940
+     - -0.011
+     - ``rpt_data[29]``
+     - ``u_report.rpt_data[29]$_DFF_P_/Q``
+   * - ``s_axi_*``
+     - fast
+     - setup
+     - 0.882
+     - 0.881
+     - 0.001
+     - ``s_axi_rdata[8]``
+     - ``u_regs.s_axi_rdata[8]$_DFF_PP0_/Q``
+   * - ``s_axi_*``
+     - fast
+     - hold
+     - 0.347
+     - 0.331
+     - 0.016
+     - ``s_axi_awvalid``
+     - ``u_regs.write_word[2]$_DFFE_PP_/D``
    * - ``bist_*``
      - fast
      - setup
-     - 2.789
-     - 2.802
-     - 1.272
-     - 1.259
-     - -0.013
+     - 1.257
+     - 1.246
+     - 0.011
+     - ``bist_rdata[15]``
+     - ``u_bist.bist_rdata[15]$_DFF_PP0_/Q``
    * - ``bist_*``
      - fast
      - hold
-     - 0.116
-     - 0.123
-     - 0.498
-     - 0.501
-     - 0.013
+     - 1.182
+     - 1.171
+     - -0.011
+     - ``bist_rdata[24]``
+     - ``u_bist.bist_rdata[24]$_DFF_PP0_/Q``
    * - ``scan_*``
      - fast
      - setup
-     - 2.654
-     - 2.666
-     - 1.417
-     - 1.417
-     - 0.018
+     - -0.182
+     - -0.202
+     - 0.020
+     - ``scan_in[7]``
+     - ``u_regs.peak_threshold[12]$_DFFE_PP_/SCD``
    * - ``scan_*``
      - fast
      - hold
-     - 0.116
-     - 0.128
-     - 0.480
-     - 0.484
-     - -0.021
+     - 0.313
+     - 0.334
+     - -0.022
+     - ``scan_in[7]``
+     - ``u_regs.peak_threshold[12]$_DFFE_PP_/SCD``
 
-The wrapper meets every budget at both corners, and the check fails on one
-group check, ``s_axi_*`` in hold at the slow corner, by 0.061 ns at
-``s_axi_arvalid``. About half of that is the reference, since F3 names another
-register for that port than its worst hold path, and the rest comes from the
-router's timer on ``sg13g2_a22oi_1`` and the model's lumped pin load. The
-models are written from the cell library that the flow and sign-off use, the
-platform's copy (revision 0.1.3). Models from the kit's newer copy (revision
-0.1.4), as in runs V1 to V3, failed five group checks, by up to 0.094 ns.
+The wrapper meets every budget at both corners (worst slack 0.093 ns, in
+hold at ``s_axi_awvalid`` and ``scan_in[7]`` at the fast corner), and all
+648 port checks of each corner are within the tolerance. The largest
+difference is -0.043 ns at ``scan_in[7]`` in hold at the slow corner. At
+``s_axi_rready`` both views time the setup path to ``u_regs.s_axi_arready``,
+and they differ by 0.001 ns at either corner, where the comparison with
+sign-off's rows alone had paired that arc with the path to
+``u_regs.s_axi_rvalid`` and failed by 0.140 ns (run V9). Sign-off holds the
+same path for 626 of the 648 checks at each corner, and its slack is within
+0.002 ns of the flat slack at every one of them. The netlist leaves out the
+antenna diode ``ANTENNA_1`` at ``scan_in[7]``, which the parasitics name, so
+the timer warns and leaves out its pin load. The port's flat slack is still
+within 0.002 ns of sign-off's.
 
-Twenty address inputs (``s_axi_araddr[11:2]`` and ``s_axi_awaddr[11:2]``) in
-setup and ``s_axi_awvalid`` in hold are not compared, because F3 names another
-start at their registers. Their wrapper slacks are checked. The two low
-address bits of each AXI address and ``s_axi_bresp`` and ``s_axi_rresp`` are
-untimed in the models and in F3. Only the ``func`` mode is checked, and the
-models are not compared with a chip-level run.
+The models are written from the cell library that the flow and sign-off use,
+the platform's copy (revision 0.1.3). Models from the kit's newer copy
+(revision 0.1.4), as in runs V1 to V3, failed five group checks against
+sign-off, by up to 0.094 ns. The two low address bits of each AXI address and
+``s_axi_bresp`` and ``s_axi_rresp`` are untimed in the models and in the
+netlist. Only the ``func`` mode is checked, and the models are not compared
+with a chip-level run.
 
-``make check-views-cases`` makes the check fail three ways: a slow model
-without ``rpt_valid`` (``tests/cases/views/drop_rpt_valid.sed``) is named as
-``LEF pin rpt_valid has no pin in the Liberty model``, the fast model timed
-against the slow corner's sign-off differs by 1.723 ns at ``bin_i[1]``, and a
-missing model file is named.
+``make check-views-cases`` times the slow corner's netlist once and gives the
+check these bad inputs, each of which must fail with the message shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Failure
+   * - slow model without ``rpt_valid``
+       (``tests/cases/views/drop_rpt_valid.sed``)
+     - ``LEF pin rpt_valid has no pin in the Liberty model``
+   * - slow model whose setup arc at ``in_capture_en`` is 0.1 ns later
+       (``tests/cases/views/late_capture_en.sed``)
+     - ``in_*`` setup differs by 0.084 ns at ``in_capture_en``
+   * - fast model against the slow corner's netlist
+     - ``bin_*`` setup differs by 1.660 ns at ``bin_i[9]``
+   * - missing model file
+     - the missing file is named
+   * - missing parasitics
+     - the missing file is named
+   * - design file without clock periods
+     - ``gives no period for clk``
+   * - flat table labelled with the fast corner
+     - ``is timed at 'fast_1p32V_m40C', not at slow_1p08V_125C``
+   * - flat table without paths
+     - ``holds no path``

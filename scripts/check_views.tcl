@@ -66,6 +66,130 @@ foreach clock {clk aclk} {
   }
 }
 
+# worst path over every path group
+proc worst_path {args} {
+  set worst ""
+  foreach end [sta::find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [$end slack] < [$worst slack]} {
+      set worst $end
+    }
+  }
+  return $worst
+}
+
+# Both sessions take a port's figure from its worst path in the same way. An input's is its setup or hold
+# time at the pin, counted from the clock edge and the data arrival ahead of the driving cells, so that the
+# flat figure holds the clock tree and the data path inside the block as the model's arc does. An output's
+# is its arrival at the pin.
+proc figure {end side} {
+  if {[$end is_output_delay]} {
+    return [sta::time_sta_ui [$end data_arrival_time]]
+  }
+  set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+  set clock [$end target_clk_delay]
+  if {$side eq "max"} {
+    return [sta::time_sta_ui [expr {[$end margin] + $data - $clock}]]
+  }
+  sta::time_sta_ui [expr {[$end margin] - $data + $clock}]
+}
+
+# One session holds one design, so the netlist is timed flat in a session of its own, and the model's
+# session reads the table that this one writes.
+if {[setting VIEWS_STEP] eq "flat"} {
+  set sdc [input VIEWS_SDC]
+  set netlist [input VIEWS_NETLIST]
+  set spef [input VIEWS_SPEF]
+  foreach name {VIEWS_MACRO_LEFS VIEWS_MACRO_LIBS} {
+    foreach path [setting $name] {
+      if {![file readable $path]} {
+        stop "missing input $path"
+      }
+    }
+  }
+
+  foreach lef [concat [input VIEWS_TECH_LEF] [input VIEWS_CELL_LEF] [setting VIEWS_MACRO_LEFS]] {
+    if {[catch {read_lef $lef} message]} {
+      stop "cannot read $lef: $message"
+    }
+  }
+  foreach lib [concat [input VIEWS_CELL_LIB] [setting VIEWS_MACRO_LIBS]] {
+    if {[catch {read_liberty $lib} message]} {
+      stop "cannot read $lib: $message"
+    }
+  }
+  if {[catch {read_verilog $netlist; link_design jet_nwl} message]} {
+    stop "cannot link $netlist: $message"
+  }
+  if {[catch {read_spef $spef} message]} {
+    stop "cannot read $spef: $message"
+  }
+
+  # Spare cells and the unused address bits have no parasitics, and a timed port must have them.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+    stop "cannot read the parasitic annotation of $spef"
+  }
+  set bare {}
+  foreach line [split $report \n] {
+    dict set bare [string trim $line] 1
+  }
+
+  # constraints as sign-off reads them
+  set ::clock_tree_built 1
+  if {[catch {source $sdc} message]} {
+    stop "cannot read $sdc: $message"
+  }
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  foreach clock {clk aclk} {
+    set timed [sta::time_sta_ui [[lindex [get_clocks $clock] 0] period]]
+    if {abs($timed - [dict get $periods $clock]) > 0.0005} {
+      stop "$sdc sets $clock to [ns $timed] ns, and $design to [dict get $periods $clock] ns"
+    }
+  }
+  puts "views: flat $netlist, $spef, $unannotated drivers without parasitics"
+
+  set rows {}
+  foreach {way ports} [list -from [all_inputs -no_clocks] -to [all_outputs]] {
+    foreach port $ports {
+      set name [get_full_name $port]
+      foreach {check side} {setup max hold min} {
+        set end [worst_path $way $port -path_delay $side]
+        if {$end eq ""} continue
+        if {[dict exists $bare $name]} {
+          stop "$spef has no parasitics at $name, which is timed"
+        }
+        lappend rows [list path $name $check [format %.4f [figure $end $side]] [format %.4f [sta::time_sta_ui [$end slack]]] \
+          [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]] [get_name [$end target_clk]]]
+      }
+    }
+  }
+  if {![llength $rows]} {
+    stop "$netlist times no path at a port"
+  }
+
+  set table [file join $out flat_$corner.tsv]
+  set handle [open $table.part w]
+  puts $handle [join [list corner $corner] \t]
+  foreach clock {clk aclk} {
+    puts $handle [join [list period $clock [dict get $periods $clock]] \t]
+  }
+  puts $handle [join {path port check figure slack start end clock} \t]
+  foreach row $rows {
+    puts $handle [join $row \t]
+  }
+  close $handle
+  file rename -force $table.part $table
+  puts "views: $corner: [llength $rows] port paths timed flat, in $table"
+  exit 0
+}
+
 # views
 foreach name {VIEWS_TECH_LEF VIEWS_CELL_LEF VIEWS_BLOCK_LEF} {
   if {[catch {read_lef [input $name]} message]} {
@@ -169,7 +293,7 @@ proc group_of {pin} {
   return ""
 }
 
-# sign-off's slack at each port, and its mean clock arrival at the port registers
+# sign-off's slack of each path, its mean clock arrival at the port registers and its periods
 set facts [file join [setting VIEWS_SIGNOFF] $corner sta.tsv]
 if {![file readable $facts]} {
   stop "missing input $facts"
@@ -177,28 +301,16 @@ if {![file readable $facts]} {
 set signoff {}
 set mean_arrival {}
 set signoff_periods {}
-set rows 0
 set file [open $facts]
 while {[gets $file line] >= 0} {
   set fields [split $line \t]
   switch -- [lindex $fields 0] {
     slack {
-      lassign $fields - side role is_port value end start
+      lassign $fields - side - - value end start
       if {![string is double -strict $value]} {
         stop "$facts: unreadable slack in '$line'"
       }
-      set check [expr {$side eq "max" ? "setup" : "hold"}]
-      if {$is_port} {
-        set pin $end
-      } elseif {[dict exists $lib_pins $start] && $role in {setup hold}} {
-        set pin $start
-      } else {
-        continue
-      }
-      if {![dict exists $signoff $pin $check] || $value < [dict get $signoff $pin $check]} {
-        dict set signoff $pin $check $value
-      }
-      incr rows
+      dict set signoff [list $side $start $end] $value
     }
     reference {
       dict set mean_arrival [lindex $fields 1] [lindex $fields 3]
@@ -224,7 +336,46 @@ foreach clock {clk aclk} {
   }
 }
 puts "views: periods from $design, clk [dict get $periods clk] ns, aclk [dict get $periods aclk] ns"
-puts "views: sign-off $facts, $rows port slacks, mean arrival clk [ns [dict get $mean_arrival clk]] ns, aclk [ns [dict get $mean_arrival aclk]] ns"
+puts "views: sign-off $facts, [dict size $signoff] path slacks, mean arrival clk [ns [dict get $mean_arrival clk]] ns, aclk [ns [dict get $mean_arrival aclk]] ns"
+
+# the worst path of each port in the flat netlist
+set flat_table [input VIEWS_FLAT_TABLE]
+set flat {}
+set flat_corner ""
+set flat_periods {}
+set file [open $flat_table]
+while {[gets $file line] >= 0} {
+  set fields [split $line \t]
+  switch -- [lindex $fields 0] {
+    corner {
+      set flat_corner [lindex $fields 1]
+    }
+    period {
+      dict set flat_periods [lindex $fields 1] [lindex $fields 2]
+    }
+    path {
+      lassign $fields - pin check figure slack start end clock
+      if {$pin eq "port"} continue
+      if {![string is double -strict $figure] || ![string is double -strict $slack] || $check ni {setup hold}} {
+        stop "$flat_table: unreadable path in '$line'"
+      }
+      dict set flat $pin $check [list $figure $slack $start $end $clock]
+    }
+  }
+}
+close $file
+if {$flat_corner ne $corner} {
+  stop "$flat_table is timed at '$flat_corner', not at $corner"
+}
+foreach clock {clk aclk} {
+  if {![dict exists $flat_periods $clock] || abs([dict get $flat_periods $clock] - [dict get $periods $clock]) > 0.0005} {
+    stop "$flat_table is not timed at the periods of $design"
+  }
+}
+if {![dict size $flat]} {
+  stop "$flat_table holds no path"
+}
+puts "views: flat timing $flat_table, [dict size $flat] ports"
 
 # wrapper: the block alone, with a top port for each of its pins
 set wrapper [file join $out jet_nwl_wrapper_$corner.v]
@@ -311,65 +462,69 @@ foreach pin $captured {
   set_output_delay -clock $clock -min [expr {-0.95 * $mean}] [get_ports $pin]
 }
 
-proc worst {end_object side} {
-  set end [lindex [sta::find_timing_paths -to $end_object -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint] 0]
-  if {$end eq ""} {
-    return {}
-  }
-  list [sta::time_sta_ui [$end slack]] [sta::time_sta_ui [$end margin]] [sta::time_sta_ui [$end data_arrival_time]]
-}
-
 set table [open [file join $out $corner.tsv] w]
-puts $table "port\tgroup\tcheck\tmodel_figure\twrapper_slack\tsignoff_slack\tsignoff_figure\tdifference"
+puts $table [join {port group check model_figure flat_figure difference register wrapper_slack flat_slack signoff_slack} \t]
 set summary {}
 set untimed {}
-set uncompared {}
+set compared 0
+set crosschecked 0
 foreach pin [concat $launched $captured] {
   lassign [budget $pin] clock input output
   set group [group_of $pin]
   foreach {check side} {setup max hold min} {
     if {$input ne ""} {
-      set found [worst [get_pins u_block/$pin] $side]
+      set end [worst_path -to [get_pins u_block/$pin] -path_delay $side]
     } else {
-      set found [worst [get_ports $pin] $side]
+      set end [worst_path -to [get_ports $pin] -path_delay $side]
     }
-    set in_signoff [dict exists $signoff $pin $check]
-    if {![llength $found]} {
-      if {$in_signoff} {
-        result 0 "$pin: sign-off times $check at [ns [dict get $signoff $pin $check]] ns and the model has no arc"
+    set in_flat [dict exists $flat $pin $check]
+    if {$end eq ""} {
+      if {$in_flat} {
+        result 0 "$pin: the netlist times $check to [lindex [dict get $flat $pin $check] 3] and the model has no arc"
       } else {
         dict set untimed $pin 1
       }
       continue
     }
-    lassign $found slack margin data
-    # model figure: setup or hold constraint at an input, clock-to-output at an output
-    set figure [expr {$input ne "" ? $margin : $data}]
-    # Sign-off keeps the worst path of each register, so a port whose register has a worse start
-    # inside the block has no figure of its own there.
-    if {!$in_signoff} {
-      puts "views: $pin: $check slack [ns $slack] ns, not compared, since sign-off names another start at its register"
-      dict lappend uncompared $check $pin
-      result [expr {$slack >= 0}] "$corner $pin $check: wrapper slack [ns $slack] ns"
+    set slack [sta::time_sta_ui [$end slack]]
+    set model [figure $end $side]
+    if {!$in_flat} {
+      result 0 "$pin: the model has a $check arc and the netlist times no path there"
       continue
     }
-    set reference [dict get $signoff $pin $check]
-    # the model figure that would give sign-off's slack against the same budget
-    set sign [expr {$input eq "" && $check eq "hold" ? -1 : 1}]
-    set matched [expr {$figure + $sign * ($slack - $reference)}]
-    set difference [expr {$figure - $matched}]
-    puts $table [join [list $pin $group $check [ns $figure] [ns $slack] [ns $reference] [ns $matched] [ns $difference]] \t]
+    lassign [dict get $flat $pin $check] flat_figure flat_slack start end_pin
+    # the register at the other end of the port's path
+    set register [expr {$input ne "" ? $end_pin : $start}]
+    set difference [expr {$model - $flat_figure}]
+    # An output's hold figure is an early arrival, so a pessimistic model is the smaller one there.
+    if {$input eq "" && $check eq "hold"} {
+      set difference [expr {-$difference}]
+    }
+    incr compared
+
+    # Sign-off keeps one path for each endpoint, which names the port's register only where that path
+    # starts at the port.
+    set key [list $side $start $end_pin]
+    set reference ""
+    if {[dict exists $signoff $key]} {
+      set reference [dict get $signoff $key]
+      incr crosschecked
+      if {abs($reference - $flat_slack) > $tolerance} {
+        puts "views: $pin $check: flat slack [ns $flat_slack] ns and sign-off's [ns $reference] ns at $register"
+      }
+    }
+    puts $table [join [list $pin $group $check [ns $model] [ns $flat_figure] [ns $difference] $register [ns $slack] \
+      [ns $flat_slack] [expr {$reference eq "" ? "-" : [ns $reference]}]] \t]
+
     set key [list $group $check]
     if {![dict exists $summary $key]} {
-      dict set summary $key [list $slack $reference $figure $matched $difference $pin]
+      dict set summary $key [list $slack $model $flat_figure $difference $pin $register]
     } else {
-      lassign [dict get $summary $key] worst_slack worst_reference worst_figure worst_matched worst_difference worst_pin
-      set worse [expr {$check eq "setup" || $input ne "" ? "max" : "min"}]
-      dict set summary $key [list [expr {min($worst_slack, $slack)}] [expr {min($worst_reference, $reference)}] \
-        [expr "$worse\($worst_figure, $figure\)"] [expr "$worse\($worst_matched, $matched\)"] \
-        [expr {abs($difference) > abs($worst_difference) ? $difference : $worst_difference}] \
-        [expr {abs($difference) > abs($worst_difference) ? $pin : $worst_pin}]]
+      set worst [dict get $summary $key]
+      if {abs($difference) > abs([lindex $worst 3])} {
+        set worst [list [lindex $worst 0] $model $flat_figure $difference $pin $register]
+      }
+      dict set summary $key [lreplace $worst 0 0 [expr {min([lindex $worst 0], $slack)}]]
     }
     if {$slack < 0} {
       result 0 "$pin: wrapper misses $check by [ns [expr {-$slack}]] ns"
@@ -378,27 +533,26 @@ foreach pin [concat $launched $captured] {
 }
 close $table
 
-# per group
-puts [format "%-8s %-5s %11s %12s %12s %14s %14s %10s  %s" group check "slack (ns)" "sign-off" "model fig." "sign-off fig." "largest diff." "" "port"]
+# per group, at the port of the largest difference
+puts [format "%-8s %-5s %13s %12s %12s %12s  %-16s %s" group check "wrapper slack" "model (ns)" "flat (ns)" \
+  "difference" port register]
 foreach group $groups {
   foreach check {setup hold} {
     if {![dict exists $summary [list $group $check]]} continue
-    lassign [dict get $summary [list $group $check]] slack reference figure matched difference pin
-    puts [format "%-8s %-5s %11s %12s %12s %14s %14s %10s  %s" $group $check [ns $slack] [ns $reference] [ns $figure] \
-      [ns $matched] [ns $difference] "" $pin]
-    puts "VIEWS $corner $group $check slack [ns $slack] signoff_slack [ns $reference] model [ns $figure] signoff [ns $matched] difference [ns $difference] at $pin"
+    lassign [dict get $summary [list $group $check]] slack model flat_figure difference pin register
+    puts [format "%-8s %-5s %13s %12s %12s %12s  %-16s %s" $group $check [ns $slack] [ns $model] [ns $flat_figure] \
+      [ns $difference] $pin $register]
+    puts "VIEWS $corner $group $check slack [ns $slack] model [ns $model] flat [ns $flat_figure] difference [ns $difference] at $pin register $register"
     result [expr {$slack >= 0}] "$corner $group $check: worst wrapper slack [ns $slack] ns"
     result [expr {abs($difference) <= $tolerance}] \
-      "$corner $group $check: model and sign-off differ by at most [ns [expr {abs($difference)}]] ns at $pin (tolerance $tolerance)"
+      "$corner $group $check: model and flat timing differ by [ns [expr {abs($difference)}]] ns at $pin, register $register (tolerance $tolerance)"
   }
 }
 if {[dict size $untimed]} {
-  puts "views: untimed in the model and in sign-off: [lsort -dictionary [dict keys $untimed]]"
+  puts "views: untimed in the model and in the netlist: [lsort -dictionary [dict keys $untimed]]"
 }
-
-dict for {check pins} $uncompared {
-  puts "views: $check not compared with sign-off at [llength $pins] ports"
-}
+puts "views: $compared port checks compared with flat timing, $crosschecked of them also in sign-off's rows"
+result [expr {$compared > 0}] "$corner: $compared port checks compared with flat timing"
 
 if {$failures} {
   puts "views: $corner: $failures failures"

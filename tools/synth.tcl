@@ -23,16 +23,20 @@ foreach macro $macros {
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
-# Registers keep their names, values and polarity, including constant and duplicate ones, because the
-# sign-off RTL check and the equivalence check pair them with the RTL by name.
+# Registers keep their polarity. Constant, unread and duplicate registers go, and the register record
+# names each one that went and the register that took its place.
 set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
+set_register_policy free
 
 read_rtl -top jet_nwl $sources
 read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
 
-synthesize -stages $out_dir/stages
+# copies kept on purpose: the correlator lanes' own reference and round start, which hold the broadcast
+# fanout inside each lane, and the bin output stage in the east port strip
+set_dont_touch [get_cells {u_corr.g_lane*.u_lane.first* u_corr.g_lane*.u_lane.signs* u_bin_out.xfer_*}]
+
+# area-oriented mapping at the clock of the constraints
+synthesize -goal area -effort high -stages $out_dir/stages
 write_netlist $out_dir/jet_nwl.v
 write_register_record $out_dir/registers.tsv
 

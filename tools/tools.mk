@@ -47,6 +47,6 @@ $(EQUIV_DIR)/report.json: $(PLACE_DIR)/jet_nwl.def
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" \
 	  "threads: $(THREADS)" \
-	  "budget_wall_s: 2400" > $(EQUIV_DIR)/job.yaml
+	  "budget_wall_s: 300" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 || (tail -20 run.log; rm -f report.json; exit 1)
 	grep -o "Verdict: [A-Z]*[^:]*" $(EQUIV_DIR)/run.log

@@ -35,13 +35,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.25,
-      "target_ns": 6.25
+      "period_ns": 7.142,
+      "target_ns": 7.142
     },
     {
       "port": "aclk",
-      "period_ns": 12.5,
-      "target_ns": 12.5
+      "period_ns": 14.284,
+      "target_ns": 14.284
     }
   ],
   "reset": {

@@ -27,16 +27,21 @@ built = "build/views/jet_nwl.lef"
 committed = "views/jet_nwl_*.lib"
 built = "build/views/jet_nwl_*.lib"
 
-# the 160 MHz grade of release 1.3
+# release 2.0, the 140 MHz grade on a die at least 10% below release 1.3's 3,277,619 um2; the locked
+# die limit stays as it is, and this goal has a name of its own so that its pending row covers only it
+[[goal]]
+figure = "die_area_target_um2"
+value = "die_area_um2"
+max = 2950000
+
 [[goal]]
 figure = "period_ns"
-max = 6.25
+max = 7.142
 
 [[goal]]
 figure = "period_aclk_ns"
-max = 12.5
+max = 14.284
 
-# release 1.2's goal of 33.3 mW at 140 MHz, scaled to 160 MHz
 [[goal]]
 figure = "power_mw"
-max = 38.0
+max = 33.3

@@ -17,7 +17,8 @@ UTILIZATION_DEF ?= $(FLOW_BUILD)/place/jet_nwl.def
 NO_TREE_DEF ?= $(FLOW_BUILD)/place/jet_nwl.def
 
 .PHONY: signoff signoff-own signoff-own-cases scan-shift scan-shift-cases reset-x reset-x-cases \
-  clock-skew clock-skew-cases current-density current-density-cases utilization top-layers top-layers-cases
+  clock-skew clock-skew-cases current-density current-density-cases ir-share ir-share-cases utilization top-layers \
+  top-layers-cases
 
 # The sign-off command, the project's own scripts and the unit testbenches all run, and any one failing
 # fails the target.
@@ -38,12 +39,12 @@ signoff: $(FLOW_BUILD)/eco/jet_nwl.gds $(VIEWS_DIR)/jet_nwl_fast.lib
 
 signoff-own:
 	status=0; \
-	for check in scan-shift reset-x clock-skew current-density utilization top-layers; do \
+	for check in scan-shift reset-x clock-skew current-density ir-share utilization top-layers; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff-own: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-signoff-own-cases: scan-shift-cases reset-x-cases clock-skew-cases current-density-cases top-layers-cases
+signoff-own-cases: scan-shift-cases reset-x-cases clock-skew-cases current-density-cases ir-share-cases top-layers-cases
 
 # scan shift through every chain of the netlist
 SCAN_SHIFT = python3 scripts/scan_shift.py --liberty $(SLOW_CELLS) \
@@ -150,3 +151,44 @@ top-layers-cases:
 # utilization at the floorplan, with the rest of the floorplan check
 utilization:
 	$(CHECK_FLOORPLAN) --def $(UTILIZATION_DEF) --config flow/config.mk
+
+# The block's share of the static drop, 1% of the supply from its TopMetal1 pins, fed only where the chip's
+# TopMetal2 straps may cross at their widest spacing (Integration notes, TopVia2 connection). Sign-off's own
+# power and drop analysis runs at each corner with those feed points.
+IR_SHARE_DIR = build/irshare
+IR_SHARE_DEF ?= $(FLOW_BUILD)/eco/jet_nwl.def
+IR_SHARE_PITCH = 200
+IR_SHARE_PCT = 1.0
+IR_SHARE_CORNERS = slow_1p08V_125C typ_1p20V_25C
+IR_SHARE = python3 scripts/ir_share.py
+
+ir-share:
+	mkdir -p $(IR_SHARE_DIR)
+	status=0; \
+	for corner in $(IR_SHARE_CORNERS); do \
+	  $(IR_SHARE) config --def $(IR_SHARE_DEF) --include signoff/jet_nwl.toml --corner $$corner --net VDD --net VSS \
+	    --pitch $(IR_SHARE_PITCH) --out $(IR_SHARE_DIR)/$$corner.toml || exit 1; \
+	  signoff run $(IR_SHARE_DIR)/$$corner.toml -j 4 --only power,ir --out $(SIGNOFF_DIR)/ir_$$corner \
+	    > $(IR_SHARE_DIR)/$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in $(IR_SHARE_CORNERS); do \
+	  $(IR_SHARE) check --report $(SIGNOFF_DIR)/ir_$$corner/report.json --limit-pct $(IR_SHARE_PCT) --label $$corner \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# a report without the drop figures, and a share below the drop of a run, must fail
+ir-share-cases:
+	mkdir -p $(IR_SHARE_DIR)/cases
+	if $(IR_SHARE) check --report tests/cases/checks/ir_no_figures.json --limit-pct $(IR_SHARE_PCT) --label case \
+	  > $(IR_SHARE_DIR)/cases/no_figures.log; then echo "drop check passed a report without figures"; exit 1; fi
+	grep "^FAIL ir: .*no drop figures in the ir check" $(IR_SHARE_DIR)/cases/no_figures.log
+	if $(IR_SHARE) check --report tests/cases/checks/ir_report.json --limit-pct 0.1 --label case \
+	  > $(IR_SHARE_DIR)/cases/over.log; then echo "drop check passed a drop above its share"; exit 1; fi
+	grep "^FAIL ir: case VDD worst drop 0.245% (2.94 mV at .*) against 0.1%" $(IR_SHARE_DIR)/cases/over.log
+	$(IR_SHARE) check --report tests/cases/checks/ir_report.json --limit-pct $(IR_SHARE_PCT) --label case
+	if $(IR_SHARE) config --def tests/cases/checks/grid.def --include signoff/jet_nwl.toml --corner typ_1p20V_25C \
+	  --net VDD --net VSS --pitch $(IR_SHARE_PITCH) --out $(IR_SHARE_DIR)/cases/grid.toml > $(IR_SHARE_DIR)/cases/no_vss.log; then \
+	  echo "feed points made for a grid without VSS straps"; exit 1; fi
+	grep "^FAIL ir: .*no TopMetal1 straps of VSS" $(IR_SHARE_DIR)/cases/no_vss.log

@@ -25,12 +25,14 @@ export CORNERS = slow fast
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.53
 export FLOORPLAN_ASPECT = 2
-# the outline of releases 1.0 to 1.1, which the chip's floorplan holds
-export FLOORPLAN_DIE_WIDTH = 2560.32
+# Releases 1.0 to 1.3 held a die width of 2,560.32 um. Release 2.0 takes the outline that its netlist
+# gives, and that width is then held for its later layouts.
 export FLOORPLAN_MARGIN = 10
 export FLOORPLAN_EAST_STRIP = 150
 export FLOORPLAN_BUFFER_GAP = 80
 export FLOORPLAN_WEST_PASSAGE = 40
+export FLOORPLAN_EAST_PASSAGE = 30
+export FLOORPLAN_EAST_PASSAGE_DENSITY = 50
 export FLOORPLAN_GAP_DENSITY = 30
 export FLOORPLAN_OPENING = 200
 export FLOORPLAN_CHANNEL_DENSITY = 50
@@ -42,6 +44,10 @@ export MACRO_HALO = 10
 export MACRO_CHANNEL = 226.8
 export MACRO_HISTORY_CHANNEL = 302.4
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+# The floorplan's timing repair runs on wire load estimates that placement redoes. Its pin swaps gain
+# nothing there and leave logic that the equivalence proof can no longer follow through the synthesis
+# stages, so it keeps the pins as synthesized. Later repairs are not affected.
+floorplan do-floorplan: export SKIP_PIN_SWAP = 1
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -94,6 +94,8 @@ def main():
         "buffer_gap": float(os.environ["FLOORPLAN_BUFFER_GAP"]),
         "gap_density": float(os.environ["FLOORPLAN_GAP_DENSITY"]),
         "passage": float(os.environ["FLOORPLAN_WEST_PASSAGE"]),
+        "east_passage": float(os.environ["FLOORPLAN_EAST_PASSAGE"]),
+        "east_passage_density": float(os.environ["FLOORPLAN_EAST_PASSAGE_DENSITY"]),
         "pin_pitch": float(os.environ["FLOORPLAN_PIN_PITCH"]),
         "top_width": float(os.environ["PDN_TOP_WIDTH"]),
         "top_spacing": float(os.environ["PDN_TOP_SPACING"]),
@@ -306,6 +308,17 @@ def main():
                 if x0 <= centre <= x1 and not gap_box[0] <= centre <= gap_box[2]:
                     box = [round(max(centre - pair_width / 2, core[0]), 2), round(y0, 2), round(min(centre + pair_width / 2, core[2]), 2), round(y1, 2)]
                     out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in box)}}} -max_density {settings['strap_density']:g}\n")
+        # North-south wires from the channel pass the carrier buffers' east ends beside the loop and SSS
+        # regions, and the gcells at those SRAM corners overflowed by a track or two (run N1), so the cells
+        # in a column east of the SRAMs are kept sparse.
+        east_column = [boxes["u_cbuf1"][2] + halo, boxes["u_sss"][3] + halo,
+                       boxes["u_cbuf1"][2] + halo + settings["east_passage"], boxes["u_ctx"][1] - halo]
+        out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in east_column)}}} -max_density {settings['east_passage_density']:g}\n")
+        # Wires from the filter bank leave the history channel round the SRAMs' east ends, where gcells
+        # overflowed in every run from G1 on, so the channel's mouth is kept sparse as well.
+        history_mouth = [boxes["u_hist0"][2] + halo, boxes["u_hist1"][3] - halo,
+                         boxes["u_hist0"][2] + halo + settings["east_passage"], boxes["u_hist0"][1] + halo]
+        out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in history_mouth)}}} -max_density {settings['east_passage_density']:g}\n")
         # The passage west of each history SRAM is kept free of cells for the wires that pass its west end.
         for name in ("u_hist0", "u_hist1"):
             x0, y0, x1, y1 = plan_macros[name]["box"]

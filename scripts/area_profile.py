@@ -202,7 +202,7 @@ def added_report(stages, final_netlist, lefs, scan_port, clock_ports):
             if label.startswith(("input", "output")):
                 return "port buffers"
             return "placement and timing repair"
-        if label.startswith(("rebuffer", "split", "fanout", "load_slew", "clone", "gate")):
+        if label.startswith(("rebuffer", "split", "fanout", "load_slew", "clone", "gate", "remap")):
             return "placement and timing repair"
         return "other"
 

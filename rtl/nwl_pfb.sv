@@ -253,21 +253,9 @@ module nwl_pfb (
     end
   end
 
-  // read stage: history data, hop-bank samples and coefficients
-  logic [15:0] coeff [4];
+  // read stage: history data
   logic [23:0] read_q [4];
-  logic [23:0] bank_q [4];
-  logic [15:0] coeff_q [4];
   logic        read_clk;
-
-  nwl_pfb_coeffs u_coeffs (
-    .group  (s1_group),
-    .tap    (s1_tap),
-    .coeff0 (coeff[0]),
-    .coeff1 (coeff[1]),
-    .coeff2 (coeff[2]),
-    .coeff3 (coeff[3])
-  );
 
   nwl_clock_gate u_read_gate (
     .clk         (clk),
@@ -278,34 +266,31 @@ module nwl_pfb (
 
   // SRAM data goes straight into its register
   always_ff @(posedge read_clk) begin
-    read_q[0]  <= {hist1_a_dout[27:16], hist1_a_dout[11:0]};
-    read_q[1]  <= {hist1_b_dout[27:16], hist1_b_dout[11:0]};
-    read_q[2]  <= {hist0_a_dout[27:16], hist0_a_dout[11:0]};
-    read_q[3]  <= {hist0_b_dout[27:16], hist0_b_dout[11:0]};
-    coeff_q[0] <= coeff[0];
-    coeff_q[1] <= coeff[1];
-    coeff_q[2] <= coeff[2];
-    coeff_q[3] <= coeff[3];
+    read_q[0] <= {hist1_a_dout[27:16], hist1_a_dout[11:0]};
+    read_q[1] <= {hist1_b_dout[27:16], hist1_b_dout[11:0]};
+    read_q[2] <= {hist0_a_dout[27:16], hist0_a_dout[11:0]};
+    read_q[3] <= {hist0_b_dout[27:16], hist0_b_dout[11:0]};
   end
 
-  // The hop-bank samples load on each group's tap 0 alone. The other taps of a
-  // group select the same entries, which the next hop never writes while the
-  // engine runs, so these registers would only reload the values they hold.
-  logic bank_read_clk;
+  // coefficients and hop-bank samples of the multiplier stage's tap
+  logic [15:0] coeff [4];
+  logic [23:0] bank_sample [4];
 
-  nwl_clock_gate u_bank_gate (
-    .clk         (clk),
-    .enable      (capture_en & s1_valid & s1_zero),
-    .test_enable (scan_en),
-    .gclk        (bank_read_clk)
+  nwl_pfb_coeffs u_coeffs (
+    .group  (s2_group),
+    .tap    (s2_tap),
+    .coeff0 (coeff[0]),
+    .coeff1 (coeff[1]),
+    .coeff2 (coeff[2]),
+    .coeff3 (coeff[3])
   );
 
-  always_ff @(posedge bank_read_clk) begin
-    bank_q[0] <= bank[{s1_odd, 1'b1, ~s1_group[0], 1'b1}];
-    bank_q[1] <= bank[{s1_odd, 1'b0, ~s1_group[0], 1'b1}];
-    bank_q[2] <= bank[{s1_odd, 1'b1, ~s1_group[0], 1'b0}];
-    bank_q[3] <= bank[{s1_odd, 1'b0, ~s1_group[0], 1'b0}];
-  end
+  // Tap 0 is read from the hop bank without a register. The next hop writes
+  // the other half of the bank, so these entries hold until the engine is done.
+  assign bank_sample[0] = bank[{s2_odd, 1'b1, ~s2_group[0], 1'b1}];
+  assign bank_sample[1] = bank[{s2_odd, 1'b0, ~s2_group[0], 1'b1}];
+  assign bank_sample[2] = bank[{s2_odd, 1'b1, ~s2_group[0], 1'b0}];
+  assign bank_sample[3] = bank[{s2_odd, 1'b0, ~s2_group[0], 1'b0}];
 
   // multipliers, complex sample by real coefficient
   logic signed [27:0] product_i [4];
@@ -323,11 +308,11 @@ module nwl_pfb (
     logic [23:0] operand;
 
     // history not written since reset reads as zero
-    assign operand = s2_zero ? bank_q[unit] : (s2_ready ? read_q[unit] : 24'd0);
+    assign operand = s2_zero ? bank_sample[unit] : (s2_ready ? read_q[unit] : 24'd0);
 
     always_ff @(posedge product_clk) begin
-      product_i[unit] <= $signed(operand[11:0]) * $signed(coeff_q[unit]);
-      product_q[unit] <= $signed(operand[23:12]) * $signed(coeff_q[unit]);
+      product_i[unit] <= $signed(operand[11:0]) * $signed(coeff[unit]);
+      product_q[unit] <= $signed(operand[23:12]) * $signed(coeff[unit]);
     end
   end
 

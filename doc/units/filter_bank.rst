@@ -136,8 +136,10 @@ the tap-0 cycles. They write the ended hop into the history there, one even
 and one odd sample per group.
 
 A tap issued in cycle *c* is read from the SRAM at edge *c* + 1, its data are
-registered at *c* + 2 together with the hop-bank sample and the coefficient,
-the products at *c* + 3 and the accumulator at *c* + 4. The branch register
+registered at *c* + 2, the products at *c* + 3 and the accumulator at *c* + 4.
+The coefficient and the hop-bank sample have no register of their own. Both
+are selected in the multiplier stage from the tap's group and index, which the
+stage tags already hold. The branch register
 loads the rounded sum at *c* + 5 after tap 7, which is *T* + 12 for group 0 and
 *T* + 20 for group 1.
 
@@ -247,12 +249,10 @@ cycle at the port.
 
 Every other register loads only when ``capture_en`` is 1. Register groups sit
 behind ``nwl_clock_gate`` instances whose enable includes ``capture_en``, and
-small control groups use plain enables. The hop-bank registers of the read
-stage (``bank_q``) have a gate of their own, opened at tap 0 of each group
-(``capture_en & s1_valid & s1_zero``), because only tap 0 uses them. The other
-taps of a group select the same bank entries, which the next hop does not
-write while the engine runs, so in the shut cycles the registers would only
-reload the values they hold. The SRAM enables are ANDed with
+small control groups use plain enables. The multiplier stage reads tap 0
+straight from the hop bank. The entries that it selects belong to the hop that
+has just ended, and the next hop writes the other half of the bank, so they
+hold until the engine has used them. The SRAM enables are ANDed with
 ``capture_en``, so a frozen cycle makes no access and the SRAM output keeps the
 word that the next read register will take.
 
@@ -278,7 +278,7 @@ Requests that meet
      - it goes to the other hop bank, which the engine does not read
    * - hop *m* + 2 overwrites the hop bank of hop *m*
      - after the next hop ends, 32 or more enabled cycles after *T*, while
-       the last use of the bank is at *T* + 25
+       the last use of the bank is at *T* + 26
    * - next hop's branches 8 to 15 and the FFT's reads of the same store
        words
      - the writes come after the last reads (see FFT schedule)

@@ -98,11 +98,6 @@ module nwl_sss #(
 
   // incoming peak and its copy for the scan
   logic        incoming_valid;
-  logic [2:0]  incoming_carrier;
-  logic [3:0]  incoming_epoch;
-  logic [1:0]  incoming_nid2;
-  logic [23:0] incoming_target;
-  logic [23:0] incoming_metric;
   logic        peak_valid;
   logic [2:0]  peak_carrier;
   logic [3:0]  peak_epoch;
@@ -113,15 +108,7 @@ module nwl_sss #(
 
   assign drop_incoming = capture_en & pk_valid & incoming_valid & ~new_dsn;
 
-  logic incoming_clk;
   logic snapshot_clk;
-
-  nwl_clock_gate u_gate_incoming (
-    .clk         (clk),
-    .enable      (capture_en & pk_valid),
-    .test_enable (scan_en),
-    .gclk        (incoming_clk)
-  );
 
   nwl_clock_gate u_gate_snapshot (
     .clk         (clk),
@@ -130,20 +117,15 @@ module nwl_sss #(
     .gclk        (snapshot_clk)
   );
 
-  always_ff @(posedge incoming_clk) begin
-    incoming_carrier <= pk_carrier;
-    incoming_epoch <= pk_epoch;
-    incoming_nid2 <= pk_nid2;
-    incoming_target <= pk_pos + 24'd4800;
-    incoming_metric <= pk_metric;
-  end
-
+  // The snapshot loads the peak from the correlator's result registers, which
+  // hold it until the next publish. Publishes are a visit slot apart, so the
+  // sample boundary that takes the peak always comes first.
   always_ff @(posedge snapshot_clk) begin
-    peak_carrier <= incoming_carrier;
-    peak_epoch <= incoming_epoch;
-    peak_nid2 <= incoming_nid2;
-    peak_target <= incoming_target;
-    peak_metric <= incoming_metric;
+    peak_carrier <= pk_carrier;
+    peak_epoch <= pk_epoch;
+    peak_nid2 <= pk_nid2;
+    peak_target <= pk_pos + 24'd4800;
+    peak_metric <= pk_metric;
   end
 
   // capture state

@@ -51,7 +51,7 @@ Every port is on ``clk``. The memory port connects to the
        ``pk_metric``
      - in
      - 1, 3, 4, 2, 24, 24
-     - a peak from the correlator
+     - a peak from the correlator; the fields hold until its next publish
    * - ``mix_valid``, ``mix_carrier``, ``mix_data``, ``mix_dsn``,
        ``mix_first``
      - in
@@ -104,7 +104,10 @@ this order:
    in this scan, the next capture is chosen from that carrier's entries.
 
 A peak that arrives during decimated sample *n*, or in the same cycle as its
-first sample, is inserted at boundary *n* + 1. Because the scan depends only
+first sample, is inserted at boundary *n* + 1. The unit keeps only a valid
+bit for the waiting peak. Its fields stay in the correlator's result registers
+until the next publish, at least one visit slot later, and the boundary copies
+them for the scan. Because the scan depends only
 on the order of samples and peaks, its outcome is the same at any sample
 spacing, and the model reproduces it exactly. The next boundary must not come
 before the scan has ended, which the closest spacing of 144 cycles a sample
@@ -425,7 +428,7 @@ Clock gating
 
 Each register group has its own clock gate, enabled by ``capture_en`` and
 the group's load condition: the sample stage, the boundary copy of the
-configuration, the waiting peak and its copy for the scan, the working copy of
+configuration, the waiting peak's copy for the scan, the working copy of
 a slot, each of the eight slots, the armed capture (loaded when it is armed or
 moved), each of the eight
 ``CARRIER_CELL`` entries, the write data, the read data, the held PSS sample,
@@ -558,7 +561,7 @@ Synthesized alone at the slow corner (1.08 V, 125 C) with a 7.142 ns clock:
 The worst paths run through the two 17 by 8 halves of the multiplier. Before
 any repair, with ideal clocks and wires by fan-out, they miss by up to
 0.61 ns, so their timing rests on sizing in the layout. The metrics held for
-the same-cell rule cost 504 registers at four lanes: two of 24 bits in each
-carrier's slot and in the working copy, and one each in the waiting peak, its
+the same-cell rule cost 480 registers at four lanes: two of 24 bits in each
+carrier's slot and in the working copy, and one each in the waiting peak's
 copy for the scan and the capture. These are estimates of synthesis without
 placement.

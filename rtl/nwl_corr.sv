@@ -135,8 +135,7 @@ module nwl_corr #(
   logic [3:0]  vis_epoch;
   logic [6:0]  vis_fill;
   logic        vis_preload_ok;
-  logic [23:0] vis_span_start;
-  logic [23:0] vis_publish;
+  logic [23:0] vis_dsn;
   logic        preload_match;
   logic        tag_gclk;
 
@@ -152,8 +151,7 @@ module nwl_corr #(
     vis_epoch <= carrier_epoch[mix_carrier];
     vis_fill <= fill_next;
     vis_preload_ok <= preload_match;
-    vis_span_start <= mix_dsn - 24'd126;
-    vis_publish <= mix_dsn + 24'(SLOT);
+    vis_dsn <= mix_dsn;
   end
 
   // next slot in position order
@@ -537,10 +535,10 @@ module nwl_corr #(
   always_ff @(posedge result_gclk) begin
     result_carrier <= vis_carrier;
     result_epoch <= vis_epoch;
-    result_publish <= vis_publish;
+    result_publish <= vis_dsn + 24'(SLOT);
     result_valid <= best_valid;
     result_nid2 <= best_valid ? best_nid2 : 2'd0;
-    result_pos <= best_valid ? vis_span_start + {17'd0, best_lag} : 24'd0;
+    result_pos <= best_valid ? vis_dsn - 24'd126 + {17'd0, best_lag} : 24'd0;
     result_metric <= best_valid ? best_metric : 24'd0;
     result_corr <= best_valid ? {best_q, best_i} : 32'd0;
   end

@@ -461,7 +461,7 @@ shut gate never drops a load.
        ``last_position``
      - ``capture_en & mix_valid``
    * - ``u_tag_gate``
-     - visit tags (``vis_carrier`` to ``vis_publish``)
+     - visit tags (``vis_carrier`` to ``vis_dsn``)
      - ``capture_en & trigger``
    * - ``g_read[b].u_read_gate``
      - read data of buffer *b*

@@ -638,3 +638,36 @@ Synthesis and sign-off runs
      - ``.ci/run``
      - 7 of 7 targets pass on each, in 1,592 and 1,602 s
      - `F10 and R6, release 1.3 <f10_release.rst>`_
+   * - A1
+     - RTL, constraints and synthesis script of release 1.3 (5a99f7f) at
+       7.142 ns
+     - synthesis; the floorplan generator; the area profile by unit and kind
+     - 64,395 cells, 10,813 registers; 1,199,520 um2 of standard cells with
+       scan, 57% of it scan flip-flops; die 3,277,619 um2
+     - `A1 to A12, where the area goes <a1_area_runs.rst>`_
+   * - A2 to A8
+     - A1 with the register policy (A2), area mapping (A3), both (A4), the
+       hierarchy kept (A5), inferred clock gating on A2 and A1 (A6, A7),
+       and A6 with area mapping and gates of 8 bits or more (A8)
+     - synthesis; the floorplan generator on A2; the area profile of A1
+       against A2
+     - A2, A4, A6 and A8 64,070 cells, 10,743 registers, die 3,257,985 um2;
+       A3 1,104 um2 below A1; A7 equal to A1; no clock gate inferred; A5 for
+       module areas only
+     - `A1 to A12, where the area goes <a1_area_runs.rst>`_
+   * - A9
+     - release 1.3's flow at 7.142 ns on the netlist of A1
+     - flow to the ECO stage, four threads, 8 min 47 s; the area profile of
+       the cells that each stage adds
+     - setup 0.000 ns, hold +0.084 ns; 18,258 cells (149,931 um2) added, of
+       them 9,634 in repair, 2,360 ties, 2,244 in the clock tree and 1,927
+       in the ``scan_en`` tree
+     - `A1 to A12, where the area goes <a1_area_runs.rst>`_
+   * - A10 to A12
+     - A2 with high mapping effort (A10) and with area mapping at high effort
+       (A11), and A11 with the copies that the RTL makes on purpose held
+       (A12, release 2.0's settings)
+     - synthesis; the floorplan generator
+     - 63,053, 62,058 and 62,949 cells; dies 3,248,191, 3,238,411 and
+       3,243,299 um2, A12's 1.05% below release 1.3's
+     - `A1 to A12, where the area goes <a1_area_runs.rst>`_

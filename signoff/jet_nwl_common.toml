@@ -115,6 +115,11 @@ names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "the AXI slave answers every access OKAY, as the interface description states"
 
 [[allow]]
+what = "constant_output"
+names = ["rpt_data[62]", "rpt_data[63]"]
+reason = "a report word's kind field, bits 63 to 60, holds 1 to 3, so synthesis ties its two upper bits low"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a whole 32-bit word, so the byte address bits are not decoded"

@@ -13,6 +13,12 @@ through timing after routing, the scan shift run or the top-level and
 three-lane testbenches, which the sign-off run and the project's own checks
 cover. SG1 to SG5 are the findings of the review of the plan for the 160 MHz
 speed grade of release 1.3, each folded into that plan before work began.
+AC1 to AC3 are the findings of the review of three changes that take
+registers out of the filter bank, the SSS unit and the correlator to save
+area, which worked each changed RTL against the RTL before it and found no
+functional fault. That review did not work through timing after layout,
+gate-level or scan shift simulation, or a run at the wrap of ``mix_dsn``, and
+it ran no testbench of its own.
 Every
 fix below is part of the specification, the floorplan chapter or the
 integration notes, and each row names the test or run that covers it.
@@ -276,3 +282,67 @@ integration notes, and each row names the test or run that covers it.
        workload, and the leaf slew aim stays at 180 ps.
      - runs H1 to H9 (33.6 to 34.1 mW at the clock tree stage); sign-off
        power in F10
+   * - AC1
+     - Hop *m* ends at edge *T*, and the multiplier stage now reads tap 0
+       straight from hop *m*'s half of the hop bank, last for group 3 in the
+       cycle after *T* + 26. At 9 cycles a sample hop *m* + 2 writes its first
+       sample into that half at *T* + 81, and enable drops inside hop *m* + 1
+       can bring it forward to the first enabled cycle after hop *m* + 1 ends.
+     - low
+     - No fault was found. The engine's assertion holds the end of hop
+       *m* + 1 to *T* + 32 enabled cycles or later, so the first sample of hop
+       *m* + 2 is written at *T* + 33 at the earliest, and bank writes, tags
+       and products all wait in frozen cycles. The coefficients come from the
+       same group and tap one stage later, so every product and branch output
+       is the same in every cycle as before. Schedule, SRAM use and the eight
+       multipliers are unchanged, the removed gate clocked only the removed
+       registers, and nothing crosses clocks. The unit chapter's synthesis
+       table still gives the ``nwl_pfb`` figures of the RTL with ``coeff_q``
+       and ``bank_q``, and the integration notes name ``u_pfb.coeff_q[1][0]``
+       as a reference pin, which a new netlist will not have.
+     - the assertion in ``nwl_pfb``; the filter bank unit testbench, its R1
+       and long-drop segments; bench run ``capture_drops``
+   * - AC2
+     - A found peak of carrier 3 is published at decimated sample *P* and
+       sets the waiting bit, and the scan now copies its fields from the
+       correlator's ``vr_*`` registers at boundary *P* + 1. Every publish
+       reloads them, including one that is not found or whose epoch has
+       changed, so a publish before that boundary would hand the scan another
+       peak's fields. The cases worked were a peak in the cycle before a
+       boundary and in a boundary's own cycle, an enable drop between publish
+       and boundary, and ``rst_n`` and BIST with a peak waiting.
+     - low
+     - No fault was found. Publishes are at least ``SLOT`` decimated samples
+       apart and the mixer gives each decimated sample number to one hop pair,
+       so boundary *P* + 1 always comes first, and the copy loads at its edge
+       before a later publish can change the fields. Both units freeze on the
+       enable and reset on ``core_rst_n``, and reset clears the waiting bit.
+       Schedule, memory use and arithmetic are unchanged, the removed gate
+       clocked only the removed registers, and the new path stays on ``clk``.
+       The SSS unit now relies on ``pk_*`` holding until the next publish,
+       which its chapter states but the specification's table of unit
+       boundaries does not, and the correlator chapter says that no output
+       changes on an epoch mismatch, while the ``vr_*`` fields do reload.
+     - the SSS unit testbench, which holds the fields from one peak to the
+       next; bench runs ``sss_abort``, ``capture_drops``, ``resets`` and
+       ``bist``
+   * - AC3
+     - A visit triggered at ``mix_dsn`` = 2\ :sup:`24` - 3 now takes its
+       position and publish point from ``vis_dsn`` in the result stage. A
+       narrower sum, or a trigger that reloads ``vis_dsn`` before the result
+       stage loads, would give a wrong ``vr_pos`` or a publish point that
+       never matches. Enable drops and ``rst_n`` during a visit were worked
+       too.
+     - low
+     - No fault was found. Every operand is 24 bits wide, so the position
+       2\ :sup:`24` - 129 + *j* and the publish point 5 come out as before,
+       modulo 2\ :sup:`24`. ``vis_dsn`` loads through the same tag gate as the
+       two registers it replaces, and the next trigger cannot come before the
+       result stage loads. A reset clears the pending result as before.
+       Schedule, memory use and the lanes are unchanged, and the two adders
+       move from the trigger to the result stage. The synthesis of commit
+       dbd9b6d has 22 fewer registers than that of commit 575ae23 but 574
+       more cells and 4,110 um2 more area, so in that run it saves no area.
+     - the assertions in ``nwl_corr``; the correlator unit testbench, epoch
+       change between trigger and publish point; bench runs ``workload``,
+       ``carrier_changes`` and ``resets``; no run reaches the wrap

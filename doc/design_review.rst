@@ -13,12 +13,14 @@ through timing after routing, the scan shift run or the top-level and
 three-lane testbenches, which the sign-off run and the project's own checks
 cover. SG1 to SG5 are the findings of the review of the plan for the 160 MHz
 speed grade of release 1.3, each folded into that plan before work began.
-AC1 to AC3 are the findings of the review of three changes that take
+AC1 to AC4 are the findings of the review of three changes that take
 registers out of the filter bank, the SSS unit and the correlator to save
-area, which worked each changed RTL against the RTL before it and found no
-functional fault. That review did not work through timing after layout,
-gate-level or scan shift simulation, or a run at the wrap of ``mix_dsn``, and
-it ran no testbench of its own.
+area, and of a fourth that drives the kind and zero fields of the loop unit's
+report word as constants rather than from register bits that synthesis
+removes. That review worked each changed RTL against the RTL before
+it and found no functional fault. It did not work through timing after
+layout, gate-level or scan shift simulation, a run at the wrap of ``mix_dsn``
+or a synthesis of the changed loop unit, and it ran no testbench of its own.
 Every
 fix below is part of the specification, the floorplan chapter or the
 integration notes, and each row names the test or run that covers it.
@@ -346,3 +348,39 @@ integration notes, and each row names the test or run that covers it.
      - the assertions in ``nwl_corr``; the correlator unit testbench, epoch
        change between trigger and publish point; bench runs ``workload``,
        ``carrier_changes`` and ``resets``; no run reaches the wrap
+   * - AC4
+     - A lock change of carrier 5 commits at edge *E*, ``loop_rpt_valid``
+       rises at *E*, and the report FIFO takes the word at the next enabled
+       edge. Bits 63 to 60 and 9 to 0 of ``loop_rpt_data`` are now driven as
+       3 and zero and no longer held in the report register, which has no
+       reset. Before the first report after power-up the old register held an
+       unknown value there, so a reader that took the word without
+       ``loop_rpt_valid`` would now see a different word. The cases worked
+       were a commit with the enable high, the enable falling in the commit
+       cycle and in the cycle after it, ``rst_n`` with a word valid, the first
+       cycles after ``rst_n`` and after BIST, and scan shift.
+     - low
+     - No fault was found. Every load of the old register wrote 3 and zero
+       into these bits, so from the first report on the port is the same in
+       every cycle as before. Before it ``loop_rpt_valid`` is low from
+       ``rst_n``, and the only reader, the report FIFO, masks the word with
+       its take, which needs ``loop_rpt_valid``, so an unknown value never
+       reached an entry in simulation either. A frozen cycle holds
+       ``loop_rpt_valid``, the state machine and the 50 bits together, so the
+       word is taken once at the next enabled edge. ``rst_n`` and BIST clear
+       ``loop_rpt_valid`` and the FIFO write pointer in the same cycle, and
+       the first lock change after either needs a third matching visit of one
+       carrier. ``u_report_gate`` keeps its enable and clocks the 50 variable
+       bits. Runs A1 and A2 show that the register policy already removed the
+       14 constant bits, so the netlist and its scan chains should keep their
+       flip-flops, and only the register names change, which no constraint or
+       script names. Schedule, memory use and arithmetic are unchanged, and
+       the field layout matches the interface description (Report words) and
+       the unit chapter (Status and reports). The FIFO's own bits 63 and 62
+       (``word_q`` and ``rpt_data``) still load only zero in the RTL, and this
+       change leaves them as they are.
+     - the mixer and loop unit testbench, which compares every report word
+       bit for bit; bench runs ``frame_sync`` and ``frame_staggered``, the
+       only runs with a kind 3 word, neither with an enable drop; Verilator's
+       lint of the changed ``nwl_loop``, which gives the same single warning
+       as before

@@ -698,9 +698,13 @@ module nwl_loop #(
     .gclk        (report_clk)
   );
 
+  // the kind and the zero field are constants, so only the other fields are registered
+  logic [49:0] report_fields;
+
   always_ff @(posedge report_clk) begin
-    loop_rpt_data <= {4'd3, res_carrier, res_epoch, work_ctx.locked, work_ctx.ref_nid2,
-                      work_ctx.position, freq_status, 10'd0};
+    report_fields <= {res_carrier, res_epoch, work_ctx.locked, work_ctx.ref_nid2, work_ctx.position, freq_status};
   end
+
+  assign loop_rpt_data = {4'd3, report_fields, 10'd0};
 
 endmodule

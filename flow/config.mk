@@ -25,8 +25,9 @@ export CORNERS = slow fast
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.53
 export FLOORPLAN_ASPECT = 2
-# Releases 1.0 to 1.3 held a die width of 2,560.32 um. Release 2.0 takes the outline that its netlist
-# gives, and that width is then held for its later layouts.
+# the outline of release 2.0, set by its netlist at 53% and held for its later layouts (releases 1.0 to
+# 1.3 held 2,560.32 um)
+export FLOORPLAN_DIE_WIDTH = 2538.24
 export FLOORPLAN_MARGIN = 10
 export FLOORPLAN_EAST_STRIP = 150
 export FLOORPLAN_BUFFER_GAP = 80

@@ -25,8 +25,8 @@ Running the checks
      - Runs
    * - ``make signoff-own``
      - ``scan-shift``, ``reset-x``, ``clock-skew``, ``current-density``,
-       ``utilization`` and ``top-layers``, each to its end, and fails if any
-       of them failed
+       ``ir-share``, ``utilization`` and ``top-layers``, each to its end, and
+       fails if any of them failed
    * - ``make signoff-own-cases``
      - each script on its spoiled inputs, and passes only if every one of
        them fails with the expected line
@@ -65,6 +65,9 @@ The inputs are make variables, so that the checks follow the flow's stages.
    * - ``CURRENT_DEF``, ``CURRENT_DIR``
      - ``build/flow/final/jet_nwl.def``, ``build/signoff/full/ir``
      - ``current-density``
+   * - ``IR_SHARE_DEF``
+     - ``build/flow/eco/jet_nwl.def``
+     - ``ir-share``
    * - ``UTILIZATION_DEF``
      - ``build/flow/place/jet_nwl.def``
      - ``utilization``
@@ -287,6 +290,44 @@ the placed design, with OpenROAD's default activity at 136 mW, had put the
 Metal1 rail beside a via stack at 104.7%. The sign-off power is 3.6 times
 lower, so the grid has that margin against a busier workload.
 
+IR-drop share
+-------------
+
+The block's share of the static drop is 1% of the supply from its TopMetal1
+pins to its cells and SRAMs (integration notes, IR-drop share), and the
+chip's TopMetal2 straps feed those pins only where they cross them, at most
+200 um apart (integration notes, TopVia2 connection). ``make ir-share``
+judges the block fed in that way at the fewest crossings. ``scripts/ir_share.py
+config`` reads the TopMetal1 straps of both nets from the layout's DEF and
+writes a sign-off configuration that includes ``signoff/jet_nwl.toml``, names
+a corner and puts one feed point on every strap every 200 um, the first
+100 um from the strap's south end. The sign-off command's own power and drop
+analysis then runs with it at the slow and at the typical corner (``--only
+power,ir``, in ``build/signoff/ir_CORNER``), and ``scripts/ir_share.py check``
+reads each run's drop on each net from its report and fails above 1%, on a
+report without the ``ir`` check or its drop items, and on a layout without
+straps of a net. The sign-off run itself keeps the locked bar of 2% on the
+block fed over its whole pins.
+
+On release 2.0's layout (run N16), with 152 feed points on ``VDD`` and 146 on
+``VSS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Power (mW)
+     - ``VDD`` drop
+     - ``VSS`` drop
+   * - slow, 1.08 V, 125 C
+     - 27.405
+     - 0.167% (1.80 mV)
+     - 0.182% (1.97 mV)
+   * - typical, 1.20 V, 25 C
+     - 32.512
+     - 0.164% (1.96 mV)
+     - 0.176% (2.11 mV)
+
 Utilization
 -----------
 
@@ -349,6 +390,17 @@ figures are from the placed netlist of run L3 (commit 6285ad6), in 49 s.
    * - current density
      - a folder without ``VDD.current.csv``
      - the missing file is named
+   * - IR-drop share
+     - ``tests/cases/checks/ir_no_figures.json``, a report whose ``ir`` check
+       has no drop items
+     - the missing drop figures are named
+   * - IR-drop share
+     - ``tests/cases/checks/ir_report.json``, the drop report of release 1.3's
+       layout (0.245% on ``VDD``), against a share of 0.1%
+     - ``VDD`` and ``VSS`` over the share, with their drops
+   * - IR-drop share
+     - ``tests/cases/checks/grid.def``, which has no ``VSS`` straps
+     - no feed points are written, and the missing net is named
    * - layers
      - a small GDS with one TopMetal2 square
        (``tests/cases/checks/topmetal2_gds.py``) and the LEF abstract with a

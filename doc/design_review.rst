@@ -21,9 +21,10 @@ removes. That review worked each changed RTL against the RTL before
 it and found no functional fault. It did not work through timing after
 layout, gate-level or scan shift simulation, a run at the wrap of ``mix_dsn``
 or a synthesis of the changed loop unit, and it ran no testbench of its own.
-Every
-fix below is part of the specification, the floorplan chapter or the
-integration notes, and each row names the test or run that covers it.
+AR1 to AR8 are the findings of the review of the area recovery plan of
+release 2.0, each folded into that plan before work began. Every fix below is
+part of the specification, the floorplan chapter or the integration notes,
+and each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -384,3 +385,93 @@ integration notes, and each row names the test or run that covers it.
        only runs with a kind 3 word, neither with an enable drop; Verilator's
        lint of the changed ``nwl_loop``, which gives the same single warning
        as before
+   * - AR1
+     - The new goal and the locked limit both bound ``die_area_um2``, so a
+       pending row for the missed goal would also turn a die above the locked
+       3,278,000 um2 from FAIL into OPEN. The held outline is only 381 um2
+       under the lock.
+     - high
+     - The goal is a formula with a name of its own (``die_area_target_um2``
+       with ``value = "die_area_um2"``), the floorplan generator fails above
+       the locked limit, and the locked limit is never listed as pending. A
+       missed goal leaves release 2.0 not signed off, and release 1.3 stays
+       the signed-off part for both grades.
+     - the goal ``die_area_target_um2`` in the sign-off configuration; the
+       floorplan generator's refusal of an outline above the limits' die
+       area, and its case in ``make check-floorplan-cases``; the pending row,
+       which names the goal alone
+   * - AR2
+     - The mutant draw follows the RTL text, so an RTL change for area draws
+       new mutants. Release 1.3 catches 27 of 30 against a bar of 26, and the
+       locked top-level testbench cannot take a better test.
+     - high
+     - Sign-off's mutant check runs on each RTL change before it lands. A new
+       survivor is listed with its mutant and the test that would catch it,
+       and that test is named for the lock. The design is never changed to
+       remove a survivor.
+     - sign-off's mutant check after C1 to C3 and again after C5, each 27 of
+       30 over all modules and 17 of 20 in control logic with no new
+       survivor (Jet-NWL runs, N1 to N16)
+   * - AR3
+     - The plan held 2% per rail, but the integration notes (IR-drop share)
+       give the block 1%, 10.8 mV at 1.08 V. A new grid at 1.5% would pass
+       the plan and the lock and use up the chip's share.
+     - high
+     - The block's 1% share is held on the new grid by the project's own
+       check (``make ir-share``), at the slow corner as well as the typical
+       one, with the grid fed only at TopVia2 crossings 200 um apart.
+     - ``make ir-share`` in the release run
+   * - AR4
+     - The plan derived the Metal5 pitch from the rail current. The Metal5
+       straps over the cells only tie the TopMetal1 straps together, and
+       F10's worst Metal1 piece is a rail's feed into a stack under a
+       TopMetal1 strap, so halving the Metal5 pitch would not change it and
+       would undo the overflow fix of run H9.
+     - high
+     - The current is traced at the stacks. The TopMetal1 pitch and the stack
+       cuts follow from the rail current, and the Metal5 pitch from the
+       routing tracks alone.
+     - the rail-current trace on release 1.3's layout (run ir_h9, Jet-NWL
+       runs, N1 to N16); the grid derivation in the floorplan chapter
+       (Jet-NWL floorplan and clocking, Release 2.0)
+   * - AR5
+     - Placement with ideal clocks reads -0.564 ns at 7.142 ns (run L3), and
+       the repair after the clock tree closes it, so no mapping change can
+       show the 0.1 ns margin at placement.
+     - high
+     - Mapping changes are judged after the clock tree and at global routing
+       with the 0.1 ns margin, then on sign-off's extraction.
+     - setup at global routing with the 0.1 ns margin in runs N1 to N16;
+       sign-off's extraction at the ECO stage of N16 (+0.104 ns)
+   * - AR6
+     - The floorplan generator reads only the synthesized netlist, so
+       trimming the ``scan_en`` tree (at least about 1,570 buffers against
+       2,200) or the hold buffers changes placed utilization and power, not
+       the die.
+     - medium
+     - Layout cuts are ranked by placed utilization and power. The die cut
+       comes from synthesis and the RTL.
+     - the ranked layout cuts (Jet-NWL runs, N1 to N16, Layout cuts); the
+       die of runs A2, A12 and N16, set by synthesis and the RTL alone
+   * - AR7
+     - The correlator lanes keep their own copies of the broadcast reference
+       and round start, which hold the broadcast fanout inside each lane.
+       This is the broadcast path of the known risks, and the equivalence
+       checks would accept merging them.
+     - medium
+     - Registers duplicated on purpose are listed and kept.
+     - the held copies (``u_corr.g_lane*.u_lane.first`` and ``signs``, and
+       ``u_bin_out.xfer_*``), kept in the register records of runs A12 and
+       N16
+   * - AR8
+     - The rail-current, spare-count and overflow items need the new outline,
+       which the plan put after the area fixes. The CI time was to be taken
+       before any synthesis change, yet a small change once moved the proof
+       from 33 to 882 s, and its budget of 2,400 s already exceeded the CI
+       aim.
+     - medium
+     - The three items move to the layout step. CI is timed again after the
+       area fixes, and the proof's budget comes back under the CI aim.
+     - the three items on the new outline (Jet-NWL runs, N1 to N16; the
+       floorplan chapter); the proof's budget of 300 s, with N5's placed
+       netlist proved in 46 s; the CI time from the release's CI run

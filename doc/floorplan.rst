@@ -59,10 +59,11 @@ rounded to whole sites and rows, and a 10 um margin for the pins is added on
 every side.
 
 Once a layout is released, its die width is held (``FLOORPLAN_DIE_WIDTH``,
-2,560.32 um since release 1.0), so that a new layout keeps the chip's
-floorplan and the abstract's outline and pins. The generator then keeps that
-outline and reports the utilization that the netlist gives in it. The
-floorplan check still requires 53% within 0.5 points. Revision 1's synthesis
+2,560.32 um in releases 1.0 to 1.3 and 2,538.24 um from release 2.0), so
+that a new layout keeps the chip's floorplan and the abstract's outline and
+pins. The generator then keeps that outline and reports the utilization
+that the netlist gives in it. The floorplan check still requires 53% within
+0.5 points. Revision 1's synthesis
 (65,146 cells) would have widened the die by 6.72 um, and in the held outline
 it fills 53.1%. With the clock gates of release 1.2 (64,395 cells) it fills
 52.9%.
@@ -1074,12 +1075,297 @@ took the flip-flops as sinks without trouble, since they were not dont_touch.
 The chains keep their lengths with the spare gates (1,481 or 1,482 flip-flops
 on each ``clk`` chain and 443 on the ``aclk`` chain).
 
+Release 2.0
+-----------
+
+Release 2.0 is the 140 MHz grade on an outline of its own, sized from its
+synthesized netlist instead of the width that releases 1.0 to 1.3 held. The
+rules of this chapter are kept, and the figures below are those of the
+release layout N16 (Jet-NWL runs, N1 to N16) unless another run is named.
+
+Outline from the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan generator counts the netlist of N16 as below, with every
+flip-flop at its scan size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells as synthesized
+     - 1,017,915
+   * - growth of the 10,497 flip-flops to scan flip-flops
+     - 152,366
+   * - the eight SRAMs
+     - 491,466
+   * - total
+     - 1,661,746
+
+At 53% the core needs 3,135,370 um2, 2,504 um wide at 2:1. The die grows in
+steps of two sites until its core, cut to whole rows, holds that area, and
+the first to do so is 2,538.24 um wide. The step below it gives a core of
+3,130,341 um2, which is too small.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 2.0 (N16)
+     - Release 1.3 (H9)
+   * - die
+     - 2,538.24 x 1,269.12 um (3,221,331 um2)
+     - 2,560.32 x 1,280.16 um (3,277,619 um2)
+   * - core
+     - 5,246 sites (2,518.08 um) by 330 rows (1,247.40 um), from
+       (10.08, 11.34) to (2,528.16, 1,258.74)
+     - 5,292 sites (2,540.16 um) by 333 rows (1,258.74 um)
+   * - starting utilization
+     - 52.9%
+     - 53.3%
+   * - placed cells after the ECO stage
+     - 76,002, covering 56% of the core
+     - 77,223 (F10)
+
+The die is 1.7% smaller than release 1.3's and 9.2% larger than the goal of
+2,950,000 um2 for this grade. Its width is now held
+(``FLOORPLAN_DIE_WIDTH`` = 2538.24), so that the later 2.x layouts keep this
+outline and its pins.
+
+Macro places and the opening
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generator keeps the arrangement of Macro places, with the macros in the
+same rows and orientations. The history pair stays at x = 60.48, behind the
+west passage, the carrier buffers and the edge SRAMs are placed from the east
+strip inward, and the opening between the two groups takes what is left of
+the width. The whole width cut therefore comes out of the opening. It runs
+from the history SRAMs' east edge at x = 763.31 to the carrier buffers' west
+edge, which moves from 1,486.56 to 1,464.48, so the opening narrows from
+723.25 to 701.17 um (681.17 um between the halos). The 22.08 um lost are
+46 vertical tracks on each of Metal2 and Metal4, 3% of the opening's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left
+     - Upper right
+     - Moved from release 1.3 (um)
+   * - ``u_hist0``
+     - R0
+     - (60.48, 786.24)
+     - (763.31, 923.21)
+     - 0, -3.78
+   * - ``u_hist1``
+     - MX
+     - (60.48, 346.87)
+     - (763.31, 483.84)
+     - 0, -3.78
+   * - ``u_cbuf0``
+     - R0
+     - (1,464.48, 748.44)
+     - (1,881.12, 867.22)
+     - -22.08, -3.78
+   * - ``u_cbuf1``
+     - R0
+     - (1,961.28, 748.44)
+     - (2,377.92, 867.22)
+     - -22.08, -3.78
+   * - ``u_cbuf2``
+     - MX
+     - (1,464.48, 402.86)
+     - (1,881.12, 521.64)
+     - -22.08, -3.78
+   * - ``u_cbuf3``
+     - MX
+     - (1,961.28, 402.86)
+     - (2,377.92, 521.64)
+     - -22.08, -3.78
+   * - ``u_ctx``
+     - R0
+     - (1,593.12, 1,190.70)
+     - (2,377.60, 1,255.06)
+     - -22.08, -11.34
+   * - ``u_sss``
+     - MX
+     - (1,593.12, 15.02)
+     - (2,377.60, 79.38)
+     - -22.08, 0
+
+The core is three rows lower. The channels keep their heights, so the cut
+falls on the loop region, which loses two rows, and the SSS region, which
+loses one. Both are now 323.48 um between their macros.
+
+Channels, halos and port strips
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The history channel stays at 302.4 um (80 rows), the channel between the
+carrier buffers at 226.8 um (60 rows), the buffer gap at 80 um, the east
+strip at 150 um, the west passage at 40 um and every halo at 10 um. Each is
+set by what it holds or carries, and the RTL changes of the release alter
+none of it. The filter bank's sample bank, which sets the history channel,
+is unchanged (C1 removes only registers of the multiplier stage's read
+side), the lanes and bins send the same nets east, and the SRAM pins need the
+same reach. Halos of 15 um (N7) gave the same first-route overflow as N5,
+5 tracks, and were not kept.
+
+The port strips keep their settings (``PORT_REGION_MARGIN`` 20 um,
+``PORT_REGION_DENSITY`` 40%, ``PORT_REGION_DEPTH`` 20 um) and follow their
+pins, which keep their edges and order and move with the outline
+(integration notes, Pins).
+
+Caps at the SRAM ends
+~~~~~~~~~~~~~~~~~~~~~
+
+The caps of Density caps are kept and follow the macros. Two more caps hold
+the cells at 50% in a column 30 um wide at the SRAM ends where wires leave a
+channel (``FLOORPLAN_EAST_PASSAGE``, ``FLOORPLAN_EAST_PASSAGE_DENSITY``).
+Like the others they steer global placement only, are lifted before
+legalization and are kept out of the spare grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cap
+     - x
+     - y
+     - Cause
+     - Runs
+   * - east column
+     - 2,387.92 to 2,417.92
+     - 89.38 to 1,180.70
+     - North-south wires from the channel pass the carrier buffers' east
+       ends beside the loop and SSS regions, and the gcells at those SRAM
+       corners were a track or two over in N1.
+     - N2 on
+   * - history mouth
+     - 773.31 to 803.31
+     - 473.84 to 796.24
+     - The filter bank's wires leave the history channel round the history
+       SRAMs' east ends, where gcells were over in every run from G1 on.
+     - N5 on
+
+N3, with the east column and no pin swap in the floorplan's repair, ended
+its first global route 4 tracks over and its repairs 3 over. N5 added the
+history mouth and ended its repairs 2 over, with setup at global routing at
++0.384 ns against +0.217 ns. Both caps at 30% (N6) gave 10 tracks, and the
+channel cap at 40% (N8) gave 8.
+
+Grid pitches
+~~~~~~~~~~~~
+
+The grid is that of release 1.3 on the new outline: TopMetal1 pairs of 8 um
+straps 4 um apart every 100.8 um, centred on the buffer gap (offset
+90.64 um), Metal5 straps of 2.0 um at 90.72 um per net over the cells, the
+SRAMs' Metal5 straps at 15.12 um, and stacks from Metal1 to TopMetal1 with
+one row and two columns of cuts at each level.
+
+The TopMetal1 pitch and the stack cuts follow from the rail current. On
+release 1.3's layout the current was traced at the stacks under F10's
+conditions, with sign-off's drop analysis at the typical corner (run
+ir_h9). The worst Metal1 piece was a rail's feed into the stack at
+(1,632.96, 385.56), under a TopMetal1 ``VDD`` strap, with 0.0993 mA or 22.6%
+of the 0.44 mA limit of a 0.44 um rail. That stack carried 0.048 mA up, from
+Via1 to TopVia1 alike, which is 0.024 mA a cut against 0.4 mA (6%). On N16
+the same analysis was run at both corners with the grid fed only at TopVia2
+crossings 200 um apart, the fewest that the chip may give (``make
+ir-share``), and the project's current check read its currents (``make
+current-density``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Typical corner
+     - Slow corner
+   * - worst Metal1 piece, a 0.16 um piece at a cell pin on ``VSS`` at
+       (1,504.97, 162.10)
+     - 0.0227 mA, 14.2% of its 0.16 mA limit
+     - 13.1%
+   * - worst stack, two cuts a level, at (1,120.72, 230.58) under a ``VSS``
+       strap
+     - 0.046 mA, 5.7% of the cuts' limit
+     - 5.4%
+   * - static drop, ``VDD``
+     - 0.164% (1.96 mV)
+     - 0.167% (1.80 mV)
+   * - static drop, ``VSS``
+     - 0.176% (2.11 mV)
+     - 0.182% (1.97 mV)
+
+The worst piece and the worst stack are the same at both corners. Two cuts
+a level and a pair every 100.8 um therefore carry the current several times
+over, and a wider pitch would still meet the limits. The pitch of 100.8 um is
+held for the drop, which grows with the length of rail that each stack feeds
+and stays within the block's 1% share (integration notes, IR-drop share),
+and for the pins, since the pairs are the block's supply pins and every row
+segment between halos must be crossed by one. The current does not set it.
+
+The Metal5 straps over the cells run the same way as the rails and only tie
+the TopMetal1 straps together, and in ir_h9 they carry none of the rail
+current. Their pitch is therefore set by the routing tracks alone. A 2.0 um
+strap takes about six of Metal5's horizontal tracks at 0.42 um. At 90.72 um
+per net the two nets take 12 of every 216 tracks (5.6%), and at 45.36 um
+they would take 12 of every 108 (11.1%), as they did before run H9, when the
+channels between the SRAM rows overflowed at 160 MHz (Jet-NWL runs, H1 to
+H10). The pitch stays at 90.72 um.
+
+The generated strap table (integration notes, Supply pins) lists 25 ``VDD``
+and 24 ``VSS`` straps at 100.8 um over the full core height, from x = 100.72
+and 112.72 um to x = 2,519.92 and 2,431.12 um. The easternmost ``VDD`` strap
+has no ``VSS`` strap beside it, because that would lie beyond the core edge.
+One more strap of each net, at x = 24.26 (``VDD``) and 37.94 um (``VSS``),
+lies in the west passage in two pieces, one beside each history SRAM (y 332.01
+to 499.59 and 770.49 to 938.07), so the block has 26 ``VDD`` and 25 ``VSS``
+TopMetal1 straps as before.
+
+Spare grid
+~~~~~~~~~~
+
+The rule of Spare cells is unchanged. The pitch starts at 200 um and steps
+down by 5 um until the grid cells with at least a quarter of their area in
+free rows hold 600 gates. On the new outline it steps down to 165 um, which
+gives a grid of 15 columns of 167.9 um and 8 rows of 155.9 um. Its 86
+clusters hold 688 gates with 172 tie cells, 7,645.9 um2 (0.24% of the
+core), and the farthest point of a grid cell is 161.9 um of wire from its
+centre. Release 1.3 had 688 gates in 86 clusters as well, and release 1.2
+had 632 in 79.
+
+Global routing
+~~~~~~~~~~~~~~
+
+N16's first global route ends 5 tracks over the adjusted capacity, on five
+edges that all have free tracks. Four lie under TopMetal1 pairs, where the
+rail stacks take horizontal tracks: two at ``u_hist1``'s north edge (x 705.6
+to 720.0, y 482.4), one in the history channel (x 396.0, y 547.2) and one
+north of ``u_cbuf0`` (x 1,519.2, y 1,029.6). The fifth lies at ``u_hist1``'s
+north-east corner (x 763.2, y 475.2). The incremental routes after the
+stage's repairs leave no edge over, and detailed routing ends with no
+violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - First global route (tracks over)
+     - After the stage's repairs (tracks over)
+   * - release 1.3 (H9)
+     - 2
+     - 4
+   * - release 2.0 (N16)
+     - 5
+     - 0
+
 As built
 --------
 
 The flow keeps the rules of this chapter but not every figure, because the
 synthesized design is about twice the estimated size and the routed runs
-(Jet-NWL runs, L1 to L3, G1 to G14 and H1 to H10) changed these settings.
+(Jet-NWL runs, L1 to L3, G1 to G14, H1 to H10 and N1 to N16) changed these
+settings.
 
 .. list-table::
    :header-rows: 1
@@ -1091,6 +1377,10 @@ synthesized design is about twice the estimated size and the routed runs
      - 2,180.00 x 1,089.74 um
      - 2,560.32 x 1,280.16 um, sized by the floorplan generator from the
        synthesized cells with scan flip-flops at 53%
+   * - die, release 2.0
+     - 2,180.00 x 1,089.74 um
+     - 2,538.24 x 1,269.12 um, sized by the same rule from release 2.0's
+       netlist and held for the later 2.x layouts (run N16, Release 2.0)
    * - history SRAMs
      - 226.8 um apart, against the west halo
      - 302.4 um apart (80 rows), so that the filter bank's 453-register
@@ -1116,11 +1406,20 @@ synthesized design is about twice the estimated size and the routed runs
    * - spare cells
      - none
      - 632 gates in 79 clusters (Spare cells)
+   * - spare cells, releases 1.3 and 2.0
+     - none
+     - 688 gates in 86 clusters, in release 2.0 on a grid of 15 by 8 cells
+       of 167.9 by 155.9 um (run N16, Release 2.0)
    * - TopMetal1 straps
      - 21 pairs, x = 51.04 to 2,067.04 um
      - one pair every 100.8 um over the wider core, centred on the buffer
        gap: 26 ``VDD`` and 25 ``VSS`` straps (integration notes, Supply
        pins)
+   * - TopMetal1 straps, release 2.0
+     - 21 pairs, x = 51.04 to 2,067.04 um
+     - 25 ``VDD`` and 24 ``VSS`` straps at 100.8 um over the full core
+       height, and one short strap of each net in the west passage, 26
+       ``VDD`` and 25 ``VSS`` in all (run N16, Release 2.0)
    * - clock insertion delay at the port registers, slow corner
      - 2.2 ns (estimate)
      - 1.698 ns for ``clk`` and 1.561 ns for ``aclk``, skew 0.208 ns and

@@ -139,7 +139,10 @@ arrays indexed by carrier (``carrier_epoch[7:0][3:0]``).
      - ``pk_valid``, ``pk_carrier[2:0]``, ``pk_epoch[3:0]``, ``pk_nid2[1:0]``,
        ``pk_pos[23:0]``, ``pk_metric[23:0]``
      - a peak: the same best lag, sent only when its metric reaches the
-       threshold
+       threshold. The fields are the correlator's result registers, which
+       hold until its next publish, at least one visit slot later. The SSS
+       unit keeps only a valid bit for a waiting peak and copies the fields
+       at the next sample boundary, so it depends on that hold.
    * - loop
      - correlator
      - ``swap_busy``
@@ -607,37 +610,39 @@ Size
 ----
 
 The requirements estimate about 31,000 placed cells at four lanes. The planned
-size is corrected to the measured one: 64,728 cells after synthesis besides the
-eight SRAM macros, and 76,257 placed cells, both at ``NUM_LANES`` = 4 on layout
-L3 (sign-off run F2). Four is the least lane count that carries eight carriers,
-which the sustained run needs, since three lanes serve six (Clocks and rates).
-The lane count moves the size little. The whole RTL of commit 883f4ca
-synthesized to 61,681 cells at three lanes and 68,392 at six (run S1), so no
-accepted count comes near the estimate. Sign-off holds the size to the
-limits' planned 62,000 cells with a bar of 1.5 times, on a count that leaves
-buffers and tie cells out, which was 61,940 in F2.
+size is corrected to the measured one of release 2.0: 62,949 cells after
+synthesis, the eight SRAM macros among them, with 10,497 registers (run N16),
+and 76,002 placed cells after the ECO stage. Four is the least lane count that
+carries eight carriers, which the sustained run needs, since three lanes serve
+six (Clocks and rates). The lane count moves the size little. The whole RTL of
+commit 883f4ca synthesized to 61,681 cells at three lanes and 68,392 at six
+(run S1), so no accepted count comes near the estimate. Sign-off holds the
+size to the limits' planned 62,000 cells with a bar of 1.5 times, on a count
+that leaves buffers and tie cells out, which is 60,363 in release 2.0
+(sign-off's run on N16).
 
-The table counts the cells of the synthesized netlist of L3, the one that F2
-checked, by top-level instance. The synthesis report gives no breakdown, so the
-count is taken from the netlist's instance names. The netlist is flat, and only
-registers, clock gates and macros keep their hierarchical names. Every other
-cell is counted to the unit that reads its output most, or, for logic that
-feeds only SRAM pins, to the unit that drives its inputs most. The unit totals
-agree with the estimates under Units within 5%.
+The table counts the cells of release 2.0's synthesized netlist by top-level
+instance. The synthesis report gives no breakdown, so the count is taken from
+the netlist's instance names. The netlist is flat, and only registers, clock
+gates and macros keep their hierarchical names. Every other cell is counted to
+the unit that reads its output most, or, for logic that feeds only SRAM pins,
+to the unit that drives its inputs most. The unit totals are within 3% of the
+estimates under Units, except the SSS unit (8.5% below) and the control,
+report and SRAM test modules (7.9% below), whose estimates come from
+synthesis of each unit alone before the register policy and RTL changes of
+release 2.0.
 
 .. include:: generated/unit_cells.rst
 
 The design is larger than the estimate for three reasons, and none of them is
 padding:
 
-* Registers are a sixth of the cells and half of the standard-cell area after
-  synthesis (10,813 flip-flops in F2). The correlator, the SSS unit and the
-  filter bank and FFT hold 2,000 to 2,700 each in their pipelines and working
-  sets, and the report FIFO holds 16 words of 64 bits. Synthesis keeps every
-  register under its own name, constant and duplicate ones included, so that
-  sign-off can compare it with the RTL.
+* Registers are a sixth of the cells, and as scan flip-flops they take 57% of
+  the standard-cell area (666,730 of 1,170,281 um2, run N16). The correlator,
+  the SSS unit and the filter bank and FFT hold 2,000 to 2,500 each in their
+  pipelines and working sets, and the report FIFO holds 16 words of 64 bits.
 * The kit's library has no adder cell, so every adder and multiplier bit is
-  built from XOR, XNOR and AND-OR gates. The synthesized netlist has 5,683 XOR
+  built from XOR, XNOR and AND-OR gates. The synthesized netlist has 5,548 XOR
   and XNOR cells alone, in the filter bank's four multiply-accumulate units,
   the FFT's butterflies and twiddle multipliers, the CORDIC, the twelve
   correlator accumulators and the SSS unit's 64-point transform.
@@ -645,10 +650,21 @@ padding:
   prototype held in logic, four multiply-accumulate units, twelve complex
   accumulators, and a transform and m-sequence tables in the SSS unit.
 
+Synthesis removes registers that hold a constant or that nothing reads, and
+merges duplicate registers into one. Registers that the design duplicates on
+purpose are held. These are each correlator lane's own copies of the
+broadcast reference signs and of its round start (``first``), which keep the
+broadcast fanout inside the lane, and the bin output's transfer registers
+(``xfer_*``). The loop unit drives the kind and zero fields of its report
+word as constants in the RTL instead of from registers that would only ever
+load them, so that sign-off's RTL check finds a register in the RTL for
+every register of the netlist.
+
 No function was cut to approach the estimate, and no logic was added to reach
 a size. The placed count is higher than the synthesized one because the layout
 adds the buffers of the clock and ``scan_en`` trees, the buffers and delay
-cells of timing and hold repair, and antenna diodes.
+cells of timing and hold repair, the port buffers, tie cells and the spare
+gates.
 
 Open points
 -----------
@@ -664,8 +680,7 @@ resolved.
      - State
    * - size
      - The requirements estimate about 31,000 placed cells. The planned size
-       is corrected to the measured one, 64,728 cells after synthesis and
-       76,257 placed on layout L3 (see Size).
+       is corrected to the measured one (see Size).
    * - drops at three lanes
      - At the closest spacing a slot leaves 16 enabled cycles over the visit
        and its result, which allows only two capture-enable drops in 20 hops

@@ -35,6 +35,10 @@ read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
 # fanout inside each lane, and the bin output stage in the east port strip
 set_dont_touch [get_cells {u_corr.g_lane*.u_lane.first* u_corr.g_lane*.u_lane.signs* u_bin_out.xfer_*}]
 
+# Two registers hold one constant in some bits but feed logic that the sign-off RTL check can only pair
+# if they stay: the loop unit's window start and the filter bank's event fill.
+set_dont_touch [get_cells {u_loop.res_start* u_pfb.event_fill*}]
+
 # area-oriented mapping at the clock of the constraints
 synthesize -goal area -effort high -stages $out_dir/stages
 write_netlist $out_dir/jet_nwl.v

@@ -114,10 +114,6 @@ what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "the AXI slave answers every access OKAY, as the interface description states"
 
-[[retimed]]
-registers = ["u_loop.res_start[0]", "u_pfb.event_fill[0]"]
-reason = "synthesis removes these bits, which hold one constant from reset on or, without a reset, load only one, so the RTL check cannot pair them; the project's equivalence proof of the placed netlist proves the registers they feed from reset"
-
 [[allow]]
 what = "constant_output"
 names = ["rpt_data[62]", "rpt_data[63]"]

@@ -411,7 +411,7 @@ and each row names the test or run that covers it.
        remove a survivor.
      - sign-off's mutant check after C1 to C3 and again after C5, each 27 of
        30 over all modules and 17 of 20 in control logic with no new
-       survivor (Jet-NWL runs, N1 to N16)
+       survivor (Jet-NWL runs, N1 to N17)
    * - AR3
      - The plan held 2% per rail, but the integration notes (IR-drop share)
        give the block 1%, 10.8 mV at 1.08 V. A new grid at 1.5% would pass
@@ -432,7 +432,7 @@ and each row names the test or run that covers it.
        cuts follow from the rail current, and the Metal5 pitch from the
        routing tracks alone.
      - the rail-current trace on release 1.3's layout (run ir_h9, Jet-NWL
-       runs, N1 to N16); the grid derivation in the floorplan chapter
+       runs, N1 to N17); the grid derivation in the floorplan chapter
        (Jet-NWL floorplan and clocking, Release 2.0)
    * - AR5
      - Placement with ideal clocks reads -0.564 ns at 7.142 ns (run L3), and
@@ -441,8 +441,9 @@ and each row names the test or run that covers it.
      - high
      - Mapping changes are judged after the clock tree and at global routing
        with the 0.1 ns margin, then on sign-off's extraction.
-     - setup at global routing with the 0.1 ns margin in runs N1 to N16;
-       sign-off's extraction at the ECO stage of N16 (+0.104 ns)
+     - setup at global routing with the 0.1 ns margin in runs N1 to N17;
+       sign-off's extraction at the ECO stage of N16 (+0.104 ns) and of
+       N17 (+0.011 ns)
    * - AR6
      - The floorplan generator reads only the synthesized netlist, so
        trimming the ``scan_en`` tree (at least about 1,570 buffers against
@@ -451,8 +452,8 @@ and each row names the test or run that covers it.
      - medium
      - Layout cuts are ranked by placed utilization and power. The die cut
        comes from synthesis and the RTL.
-     - the ranked layout cuts (Jet-NWL runs, N1 to N16, Layout cuts); the
-       die of runs A2, A12 and N16, set by synthesis and the RTL alone
+     - the ranked layout cuts (Jet-NWL runs, N1 to N17, Layout cuts); the
+       die of runs A2, A12 and N17, set by synthesis and the RTL alone
    * - AR7
      - The correlator lanes keep their own copies of the broadcast reference
        and round start, which hold the broadcast fanout inside each lane.
@@ -461,8 +462,8 @@ and each row names the test or run that covers it.
      - medium
      - Registers duplicated on purpose are listed and kept.
      - the held copies (``u_corr.g_lane*.u_lane.first`` and ``signs``, and
-       ``u_bin_out.xfer_*``), kept in the register records of runs A12 and
-       N16
+       ``u_bin_out.xfer_*``), kept in the register records of runs A12,
+       N16 and N17
    * - AR8
      - The rail-current, spare-count and overflow items need the new outline,
        which the plan put after the area fixes. The CI time was to be taken
@@ -472,6 +473,6 @@ and each row names the test or run that covers it.
      - medium
      - The three items move to the layout step. CI is timed again after the
        area fixes, and the proof's budget comes back under the CI aim.
-     - the three items on the new outline (Jet-NWL runs, N1 to N16; the
+     - the three items on the new outline (Jet-NWL runs, N1 to N17; the
        floorplan chapter); the proof's budget of 300 s, with N5's placed
        netlist proved in 46 s; the CI time from the release's CI run

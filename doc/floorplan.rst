@@ -1081,12 +1081,13 @@ Release 2.0
 Release 2.0 is the 140 MHz grade on an outline of its own, sized from its
 synthesized netlist instead of the width that releases 1.0 to 1.3 held. The
 rules of this chapter are kept, and the figures below are those of the
-release layout N16 (Jet-NWL runs, N1 to N16) unless another run is named.
+release layout N17 (Jet-NWL runs, N1 to N17) unless another run is named.
+N16, the layout before it, has the same outline, grid and pins.
 
 Outline from the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan generator counts the netlist of N16 as below, with every
+The floorplan generator counts the netlist of N17 as below, with every
 flip-flop at its scan size.
 
 .. list-table::
@@ -1095,24 +1096,26 @@ flip-flop at its scan size.
    * - Item
      - Area (um2)
    * - standard cells as synthesized
-     - 1,017,915
-   * - growth of the 10,497 flip-flops to scan flip-flops
-     - 152,366
+     - 1,015,685
+   * - growth of the 10,501 flip-flops to scan flip-flops
+     - 152,424
    * - the eight SRAMs
      - 491,466
    * - total
-     - 1,661,746
+     - 1,659,574
 
-At 53% the core needs 3,135,370 um2, 2,504 um wide at 2:1. The die grows in
+At 53% the core needs 3,131,273 um2, 2,503 um wide at 2:1. The die grows in
 steps of two sites until its core, cut to whole rows, holds that area, and
 the first to do so is 2,538.24 um wide. The step below it gives a core of
-3,130,341 um2, which is too small.
+3,130,341 um2, which is 932 um2 too small. The width was first set in this
+way from N16's netlist (1,661,746 um2, 0.529 of the core), and N17's netlist
+gives the same width and fills 0.528 of the core.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Release 2.0 (N16)
+     - Release 2.0 (N17)
      - Release 1.3 (H9)
    * - die
      - 2,538.24 x 1,269.12 um (3,221,331 um2)
@@ -1122,10 +1125,10 @@ the first to do so is 2,538.24 um wide. The step below it gives a core of
        (10.08, 11.34) to (2,528.16, 1,258.74)
      - 5,292 sites (2,540.16 um) by 333 rows (1,258.74 um)
    * - starting utilization
-     - 52.9%
+     - 52.8%
      - 53.3%
    * - placed cells after the ECO stage
-     - 76,002, covering 56% of the core
+     - 76,134, covering 56% of the core
      - 77,223 (F10)
 
 The die is 1.7% smaller than release 1.3's and 9.2% larger than the goal of
@@ -1337,14 +1340,16 @@ had 632 in 79.
 Global routing
 ~~~~~~~~~~~~~~
 
-N16's first global route ends 5 tracks over the adjusted capacity, on five
-edges that all have free tracks. Four lie under TopMetal1 pairs, where the
-rail stacks take horizontal tracks: two at ``u_hist1``'s north edge (x 705.6
-to 720.0, y 482.4), one in the history channel (x 396.0, y 547.2) and one
-north of ``u_cbuf0`` (x 1,519.2, y 1,029.6). The fifth lies at ``u_hist1``'s
-north-east corner (x 763.2, y 475.2). The incremental routes after the
-stage's repairs leave no edge over, and detailed routing ends with no
-violation.
+N17's first global route ends 8 tracks over the adjusted capacity, on eight
+edges that all have free tracks. Five lie under the TopMetal1 pairs at
+x = 1,618.7 and 2,122.7 um north of the carrier buffers (x 1,605.6 to
+1,627.2, y 1,108.8 to 1,173.6, and x 2,109.6 to 2,131.2, y 1,058.4 to
+1,072.8), where the rail stacks take horizontal tracks. The other three lie
+at ``u_cbuf3``'s north-east corner (x 2,383.2 to 2,419.2, y 511.2). The
+stage's repairs and incremental routes leave 3 tracks over on three edges,
+and detailed routing ends with no violation. N16's first route had ended
+5 tracks over, on other edges at ``u_hist1`` and under pairs in the history
+channel and north of ``u_cbuf0``, and its repairs had left none.
 
 .. list-table::
    :header-rows: 1
@@ -1355,16 +1360,19 @@ violation.
    * - release 1.3 (H9)
      - 2
      - 4
-   * - release 2.0 (N16)
+   * - N16
      - 5
      - 0
+   * - release 2.0 (N17)
+     - 8
+     - 3
 
 As built
 --------
 
 The flow keeps the rules of this chapter but not every figure, because the
 synthesized design is about twice the estimated size and the routed runs
-(Jet-NWL runs, L1 to L3, G1 to G14, H1 to H10 and N1 to N16) changed these
+(Jet-NWL runs, L1 to L3, G1 to G14, H1 to H10 and N1 to N17) changed these
 settings.
 
 .. list-table::
@@ -1380,7 +1388,7 @@ settings.
    * - die, release 2.0
      - 2,180.00 x 1,089.74 um
      - 2,538.24 x 1,269.12 um, sized by the same rule from release 2.0's
-       netlist and held for the later 2.x layouts (run N16, Release 2.0)
+       netlist and held for the later 2.x layouts (run N17, Release 2.0)
    * - history SRAMs
      - 226.8 um apart, against the west halo
      - 302.4 um apart (80 rows), so that the filter bank's 453-register
@@ -1409,7 +1417,7 @@ settings.
    * - spare cells, releases 1.3 and 2.0
      - none
      - 688 gates in 86 clusters, in release 2.0 on a grid of 15 by 8 cells
-       of 167.9 by 155.9 um (run N16, Release 2.0)
+       of 167.9 by 155.9 um (run N17, Release 2.0)
    * - TopMetal1 straps
      - 21 pairs, x = 51.04 to 2,067.04 um
      - one pair every 100.8 um over the wider core, centred on the buffer
@@ -1419,7 +1427,7 @@ settings.
      - 21 pairs, x = 51.04 to 2,067.04 um
      - 25 ``VDD`` and 24 ``VSS`` straps at 100.8 um over the full core
        height, and one short strap of each net in the west passage, 26
-       ``VDD`` and 25 ``VSS`` in all (run N16, Release 2.0)
+       ``VDD`` and 25 ``VSS`` in all (run N17, Release 2.0)
    * - clock insertion delay at the port registers, slow corner
      - 2.2 ns (estimate)
      - 1.698 ns for ``clk`` and 1.561 ns for ``aclk``, skew 0.208 ns and

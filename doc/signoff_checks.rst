@@ -309,8 +309,8 @@ report without the ``ir`` check or its drop items, and on a layout without
 straps of a net. The sign-off run itself keeps the locked bar of 2% on the
 block fed over its whole pins.
 
-On release 2.0's layout (run N16), with 152 feed points on ``VDD`` and 146 on
-``VSS``:
+On N16, which has the straps of release 2.0's layout N17, with 152 feed
+points on ``VDD`` and 146 on ``VSS``:
 
 .. list-table::
    :header-rows: 1

@@ -610,25 +610,25 @@ Size
 ----
 
 The requirements estimate about 31,000 placed cells at four lanes. The planned
-size is corrected to the measured one of release 2.0: 62,949 cells after
-synthesis, the eight SRAM macros among them, with 10,497 registers (run N16),
-and 76,002 placed cells after the ECO stage. Four is the least lane count that
-carries eight carriers, which the sustained run needs, since three lanes serve
-six (Clocks and rates). The lane count moves the size little. The whole RTL of
-commit 883f4ca synthesized to 61,681 cells at three lanes and 68,392 at six
-(run S1), so no accepted count comes near the estimate. Sign-off holds the
-size to the limits' planned 62,000 cells with a bar of 1.5 times, on a count
-that leaves buffers and tie cells out, which is 60,363 in release 2.0
-(sign-off's run on N16).
+size is corrected to the measured one of release 2.0: 62,921 cells after
+synthesis, the eight SRAM macros among them, with 10,501 registers, and
+76,134 placed cells after the ECO stage (run N17). Four is the least lane
+count that carries eight carriers, which the sustained run needs, since three
+lanes serve six (Clocks and rates). The lane count moves the size little. The
+whole RTL of commit 883f4ca synthesized to 61,681 cells at three lanes and
+68,392 at six (run S1), so no accepted count comes near the estimate.
+Sign-off holds the size to the limits' planned 62,000 cells with a bar of 1.5
+times, on a count that leaves buffers and tie cells out, which was 60,363 in
+sign-off's run on N16, the layout before N17.
 
 The table counts the cells of release 2.0's synthesized netlist by top-level
 instance. The synthesis report gives no breakdown, so the count is taken from
 the netlist's instance names. The netlist is flat, and only registers, clock
 gates and macros keep their hierarchical names. Every other cell is counted to
 the unit that reads its output most, or, for logic that feeds only SRAM pins,
-to the unit that drives its inputs most. The unit totals are within 3% of the
-estimates under Units, except the SSS unit (8.5% below) and the control,
-report and SRAM test modules (7.9% below), whose estimates come from
+to the unit that drives its inputs most. The unit totals are within 3.0% of
+the estimates under Units, except the SSS unit (8.8% below) and the control,
+report and SRAM test modules (8.0% below), whose estimates come from
 synthesis of each unit alone before the register policy and RTL changes of
 release 2.0.
 
@@ -638,11 +638,11 @@ The design is larger than the estimate for three reasons, and none of them is
 padding:
 
 * Registers are a sixth of the cells, and as scan flip-flops they take 57% of
-  the standard-cell area (666,730 of 1,170,281 um2, run N16). The correlator,
+  the standard-cell area (666,957 of 1,168,109 um2, run N17). The correlator,
   the SSS unit and the filter bank and FFT hold 2,000 to 2,500 each in their
   pipelines and working sets, and the report FIFO holds 16 words of 64 bits.
 * The kit's library has no adder cell, so every adder and multiplier bit is
-  built from XOR, XNOR and AND-OR gates. The synthesized netlist has 5,548 XOR
+  built from XOR, XNOR and AND-OR gates. The synthesized netlist has 5,494 XOR
   and XNOR cells alone, in the filter bank's four multiply-accumulate units,
   the FFT's butterflies and twiddle multipliers, the CORDIC, the twelve
   correlator accumulators and the SSS unit's 64-point transform.

@@ -240,5 +240,5 @@ No layout of A2 to A12 was run in this series, so their timing and routing
 at 140 MHz are not known. The layouts of release 2.0 are their own series.
 A3 to A8 were not floorplanned. The candidates were synthesized or estimated
 only, and none was simulated, proved equivalent or landed. C1, C2, C3 and
-C5 landed later and C9 was dropped (N1 to N16, release 2.0's layout). A9's
-global-route overflow and DRC count were not kept.
+C5 landed later and C9 was dropped (N1 to N17, release 2.0's layout).
+A9's global-route overflow and DRC count were not kept.

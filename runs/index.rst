@@ -691,7 +691,7 @@ Synthesis and sign-off runs
      - first global route 7, 7, 4 and 5 tracks over, 3 after N3's repairs;
        setup at global routing +0.403, +0.182, +0.217 and +0.337 ns; N4 not
        kept
-     - `N1 to N16, release 2.0's layout <n1_release_2_0.rst>`_
+     - `N1 to N17, release 2.0's layout <n1_release_2_0.rst>`_
    * - N5
      - N3 and the history channel's mouth held to 50%, commit 5ca8acb,
        working build
@@ -701,35 +701,47 @@ Synthesis and sign-off runs
        +0.384 ns; routed with no violation, setup +0.132 ns and hold
        +0.052 ns on sign-off's parasitics; 33.198 mW; RTL check fail (33
        registers); proof 46 s
-     - `N1 to N16, release 2.0's layout <n1_release_2_0.rst>`_
+     - `N1 to N17, release 2.0's layout <n1_release_2_0.rst>`_
    * - N6 to N10
      - N5 with both caps at 30% (N6), halos of 15 um (N7), the channel cap at
        40% (N8), and 60 and 100 congestion rounds (N9, N10)
      - flow to global routing, four threads
      - first global route 10, 5, 8, 5 and 5 tracks over, N9 and N10 the
        same routes; none kept
-     - `N1 to N16, release 2.0's layout <n1_release_2_0.rst>`_
+     - `N1 to N17, release 2.0's layout <n1_release_2_0.rst>`_
    * - N11
      - N5's flow on the RTL changes C1 to C3 (fc89649), working build
      - flow to the ECO stage, four threads
      - 6 tracks at the first global route, 2 after the repairs, setup
        +0.291 ns; the ECO stage left -0.0067 ns at one endpoint
        (``u_pfb.s2_tap[2]`` to ``product_q[1][23]``)
-     - `N1 to N16, release 2.0's layout <n1_release_2_0.rst>`_
+     - `N1 to N17, release 2.0's layout <n1_release_2_0.rst>`_
    * - N12 to N15
      - the RTL changes under the keep policy, which keeps every register, at
        high effort (N12), with a setup margin of 0.15 ns (N13) and at default
        effort (N14); N15 with release 1.3's script, whose netlist equalled N14's
      - flow to global routing, four threads; N15 to global placement
      - first global route 81, 59 and 38 tracks over; none kept
-     - `N1 to N16, release 2.0's layout <n1_release_2_0.rst>`_
+     - `N1 to N17, release 2.0's layout <n1_release_2_0.rst>`_
    * - N16
-     - release 2.0's netlist, C1 to C3 and C5 (fb08039), on N5's flow,
-       working build
+     - the netlist of C1 to C3 and C5 (fb08039) on N5's flow, working build
      - flow to the ECO stage, four threads; the ECO stage on sign-off's
-       parasitics
+       parasitics; sign-off's run, then its RTL check alone with two
+       registers under ``[[retimed]]``
      - die 2,538.24 x 1,269.12 um (3,221,331 um2); 5 tracks at the first
        global route, 0 after the repairs, setup +0.275 ns; no router
        violation, 4.719 m of wire; 1 hold buffer; setup +0.104 ns, hold
-       +0.055 ns; 76,002 cells, 56% of the core
-     - `N1 to N16, release 2.0's layout <n1_release_2_0.rst>`_
+       +0.055 ns; 76,002 cells, 56% of the core; RTL check fail (2
+       registers), then error (nothing behind ``[[retimed]]`` changed)
+     - `N1 to N17, release 2.0's layout <n1_release_2_0.rst>`_
+   * - N17
+     - release 2.0's netlist, N16 with ``u_loop.res_start`` and
+       ``u_pfb.event_fill`` held in synthesis (74bdb71), working build
+     - synthesis; flow to the ECO stage, four threads, 7 min 16 s; the ECO
+       stage on sign-off's parasitics
+     - 62,921 cells, 10,501 registers, 1,168,109 um2 with scan; die held at
+       3,221,331 um2, 0.528 of the core; 8 tracks at the first global
+       route, 3 after the repairs, setup +0.265 ns; no router violation,
+       4.809 m of wire; 10 hold buffers; setup +0.011 ns, hold +0.065 ns;
+       76,134 cells, 56% of the core
+     - `N1 to N17, release 2.0's layout <n1_release_2_0.rst>`_

@@ -1,15 +1,15 @@
-N1 to N16, release 2.0's layout
+N1 to N17, release 2.0's layout
 ===============================
 
 Release 2.0 is the 140 MHz grade (``clk`` 7.142 ns, ``aclk`` 14.284 ns) on
-an outline of its own. Runs N1 to N16 take the synthesis settings of area run
+an outline of its own. Runs N1 to N17 take the synthesis settings of area run
 A12 and the RTL changes to a routed layout, on four threads. Each run is
 judged by the overflow of its first global route, the overflow left after the
 stage's repairs, and the flow's worst setup slack at global routing with the
 repairs' 0.1 ns margin at the slow corner.
 
 The die goal of 2,950,000 um2 is missed. The best die is 2,538.24 x
-1,269.12 um (3,221,331 um2, run N16), 9.2% over the goal and 1.7% below
+1,269.12 um (3,221,331 um2, run N17), 9.2% over the goal and 1.7% below
 release 1.3's 2,560.32 x 1,280.16 um (3,277,619 um2). Release 2.0 is
 therefore not signed off and its die goal stays pending. Release 1.3 (commit
 5a99f7f) stays the signed-off part for both grades, and release 1.2 (commit
@@ -21,12 +21,14 @@ Outline
 Releases 1.0 to 1.3 held a die width of 2,560.32 um. From N1 on, the
 floorplan generator sizes the outline from the synthesized netlist at 2:1,
 with every flip-flop at its scan size, so that cells and macros start at 53%.
-For the release netlist it gives a core of 2,518.08 x 1,247.40 um from
+For the netlist of N16 it gives a core of 2,518.08 x 1,247.40 um from
 (10.08, 11.34) to (2,528.16, 1,258.74), at a starting utilization of 0.529
 by the generator's rule. That width is now set in the flow's settings
 (``FLOORPLAN_DIE_WIDTH = 2538.24``) and held for the later 2.x layouts. The
-generator refuses an outline above the die area of the limits, and ``make
-check-floorplan-cases`` holds a case that must fail on it.
+release netlist of N17 fills 0.528 of the same core by that rule, within the
+floorplan check's band. The generator refuses an outline above the die area
+of the limits, and ``make check-floorplan-cases`` holds a case that must fail
+on it.
 
 Release 2.0 is not a drop-in replacement for release 1.x. Its outline, pin
 positions (integration notes, Pins), LEF and timing models are new, while
@@ -43,6 +45,7 @@ generator's.
    "1, constant and unread registers removed and duplicates merged (70 bits)", A2, "1,191,489", "3,257,985"
    "2, area mapping at high effort, with the intended copies held", A12, "1,183,798", "3,243,299"
    "3, RTL changes C1, C2 and C3, then C5", "N11, N16", "1,170,281", "3,221,331"
+   "3, as N16 with two constant registers held for the RTL check", N17, "1,168,109", "3,221,331"
 
 Floorplan fixes
 ---------------
@@ -101,9 +104,9 @@ the sign-off configuration lists them under ``[[allow]]`` with that reason.
 
 The same RTL under the keep policy, which removes and merges no register,
 routed far worse. Its first global route ended 38 to 81 tracks over (N12 to
-N14), against 4 to 10 for every netlist of the free policy (N1 to N11 and
-N16). This was not traced further. N12's picture shows the correlator split
-into two lumps, north and south of the opening.
+N14), against 4 to 10 for every netlist of the free policy (N1 to N11, N16
+and N17). This was not traced further. N12's picture shows the correlator
+split into two lumps, north and south of the opening.
 
 RTL changes
 -----------
@@ -135,20 +138,20 @@ six survivors of release 1.3 and none in changed code. The locked testbench
 on the release RTL gives 8,233 block cycles and a bin latency of 49, and
 coverage passes.
 
-Synthesis of the release netlist (N16) gives 62,949 cells, 10,497 registers
-and 1,509,058.5 um2 including 491,466 um2 of SRAMs, in 150 s, and its
-estimate meets 7.142 ns by 0.03 ns. Scan flip-flops take 666,730 um2 (57%)
+Synthesis of N16's netlist gives 62,949 cells, 10,497 registers and
+1,509,058.5 um2 including 491,466 um2 of SRAMs, in 150 s, and its estimate
+meets 7.142 ns by 0.03 ns. Scan flip-flops take 666,730 um2 (57%)
 of the 1,170,281 um2 with scan.
 
-The final layout
-----------------
+Layout N16
+----------
 
-N16 is the release netlist on N5's floorplan. N11, with C1 to C3 alone, had
-left the ECO stage at -0.0067 ns on one endpoint that sizing did not mend
-(``u_pfb.s2_tap[2]`` to ``product_q[1][23]``, the path that C1 changed). N16
-ends its first global route 5 tracks over on five edges, all with free
-tracks. Two lie under the TopMetal1 pair at ``u_hist1``'s north edge (x 705.6
-to 720.0, y 482.4), one in the history channel beside a pair (x 396.0,
+N16 is the netlist with C1 to C3 and C5 on N5's floorplan. N11, with C1 to
+C3 alone, had left the ECO stage at -0.0067 ns on one endpoint that sizing
+did not mend (``u_pfb.s2_tap[2]`` to ``product_q[1][23]``, the path that C1
+changed). N16 ends its first global route 5 tracks over on five edges, all
+with free tracks. Two lie under the TopMetal1 pair at ``u_hist1``'s north
+edge (x 705.6 to 720.0, y 482.4), one in the history channel beside a pair (x 396.0,
 y 547.2), one under a pair north of ``u_cbuf0`` (x 1,519.2, y 1,029.6) and
 one at ``u_hist1``'s north-east corner (x 763.2, y 475.2). The incremental
 routes after the stage's repairs store no congestion markers, so no edge is
@@ -174,20 +177,185 @@ the clock tree (30,281 um2), 2,312 ties (16,780 um2), 2,132 in the
 ``scan_en`` tree (14,180 um2), 1,014 hold buffers (10,393 um2), 688 spares
 (6,398 um2) and 324 port buffers (2,351 um2).
 
+The RTL check on N16
+--------------------
+
+Sign-off's run on N16 failed its RTL check on two registers of the loop
+unit:
+
+::
+
+  registers  fail  2 of 10562 registers' next states differ from the RTL:
+                   u_loop.match_expected, u_loop.match_hit
+  note             2 registers of the RTL have no partner: u_pfb.event_fill[0],
+                   u_loop.res_start[0]
+
+The next states of both registers read ``u_loop.res_start[0]`` and
+``u_pfb.event_fill[0]``, which synthesis removed as constants.
+``u_loop.res_start`` has no reset, and at four lanes it only ever loads 1 in
+bit 0. ``u_pfb.event_fill[0]`` holds 0 from reset on. The check finds no
+partner in the netlist for a register that synthesis removed, and so it
+fails on the registers that read one.
+
+Both bits were then listed under ``[[retimed]]``, which is sign-off's way of
+naming registers that synthesis moved. The RTL check alone, run again on
+N16 with that entry, ended in an error:
+
+::
+
+  run  error  nothing behind [[retimed]] changed in the random cycles
+              (u_loop.match_expected, u_loop.match_hit); check the design's
+              clocks and each reset's level
+
+Random inputs never move the loop unit's match registers, so the check had
+no cycle in which to compare what the listed bits feed. The entry was
+removed. Synthesis now holds ``u_loop.res_start`` and ``u_pfb.event_fill``
+whole, in the same way as the copies that the RTL makes on purpose, and the
+sign-off configuration lists no register as moved.
+
+Layout N17
+----------
+
+N17 is the release layout. It takes the RTL and settings of N16 and holds
+the two registers in synthesis. Synthesis gives 62,921 cells, 10,501
+registers and 1,506,824.0 um2 including the SRAMs, and its estimate meets
+7.142 ns by 0.008 ns. Scan flip-flops take 666,957 um2 (57.1%) of the
+1,168,109 um2 with scan, and the netlist has 242 flip-flops fewer than A12's
+10,743. N17 holds four registers more than N16 but 2,172 um2 less area with
+scan, which is the synthesis draw of the changed script. The die is the held
+one, and the layout took 7 min 16 s from floorplan to the ECO stage on four
+threads.
+
+The first global route ends 8 tracks over on eight edges, all with free
+tracks. Five lie under the TopMetal1 pairs at x = 1,618.7 and 2,122.7 um
+north of the carrier buffers (x 1,605.6 to 1,627.2, y 1,108.8 to 1,173.6,
+and x 2,109.6 to 2,131.2, y 1,058.4 to 1,072.8), where the rail stacks take
+horizontal tracks. Three lie at ``u_cbuf3``'s north-east corner (x 2,383.2
+to 2,419.2, y 511.2). The stage's repairs and incremental routes leave
+3 tracks on three edges:
+
+::
+
+  [INFO GRT-9010] 8 gcell edges exceed the adjusted capacity by 8 tracks; all have free tracks.
+  [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+
+Setup at global routing is +0.265 ns with the 0.1 ns margin. Detailed
+routing ends with no router violation and 4.809 m of signal wire. The ECO
+stage added 10 hold buffers and resized nothing. On sign-off's parasitics at
+the ECO stage:
+
+::
+
+  corner check  worst before  worst after
+  slow   setup        0.0112       0.0112
+  slow   hold         0.1560       0.2574
+  fast   hold         0.0224       0.0647
+
+The layout removed two constant flip-flops,
+``u_corr.u_metric.s2_square_i[0]`` and ``s2_square_q[0]``, so the ECO
+netlist holds 10,499 scan flip-flops of the 10,501 registers (N16: 10,495
+of 10,497). It holds 76,134 placed cells with the eight SRAMs, spares and
+ties, and covers 1,767,183 um2, 56% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - N16
+     - N17
+   * - cells after synthesis
+     - 62,949
+     - 62,921
+   * - registers after synthesis
+     - 10,497
+     - 10,501
+   * - synthesis area, SRAMs included (um2)
+     - 1,509,058.5
+     - 1,506,824.0
+   * - standard cells with scan (um2)
+     - 1,170,281
+     - 1,168,109
+   * - synthesis estimate of setup (ns)
+     - +0.03
+     - +0.008
+   * - first global route, tracks over (edges)
+     - 5 (5)
+     - 8 (8)
+   * - after the stage's repairs, tracks over (edges)
+     - 0 (0)
+     - 3 (3)
+   * - setup at global routing (ns)
+     - +0.275
+     - +0.265
+   * - signal wire (m)
+     - 4.719
+     - 4.809
+   * - hold buffers of the ECO stage
+     - 1
+     - 10
+   * - setup, slow corner, sign-off's parasitics (ns)
+     - +0.104
+     - +0.011
+   * - hold, fast corner, sign-off's parasitics (ns)
+     - +0.055
+     - +0.065
+   * - placed cells after the ECO stage
+     - 76,002
+     - 76,134
+   * - placed design area (um2)
+     - 1,765,575
+     - 1,767,183
+
+The layout adds 16,912 cells (138,139 um2) to N17's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added cells
+     - N16 cells (um2)
+     - N17 cells (um2)
+   * - placement and timing repair
+     - 10,280 (74,334)
+     - 8,427 (59,587)
+   * - clock tree
+     - 2,336 (30,281)
+     - 2,238 (29,747)
+   * - ties
+     - 2,312 (16,780)
+     - 2,308 (16,751)
+   * - ``scan_en`` tree
+     - 2,132 (14,180)
+     - 1,849 (12,675)
+   * - hold buffers
+     - 1,014 (10,393)
+     - 1,065 (10,560)
+   * - spares
+     - 688 (6,398)
+     - 688 (6,398)
+   * - port buffers
+     - 324 (2,351)
+     - 324 (2,351)
+   * - antenna diodes
+     - none
+     - 13 (71)
+   * - total
+     - 19,086 (154,716)
+     - 16,912 (138,139)
+
 Layout cuts
 -----------
 
 The floorplan generator reads only the synthesized netlist, so no layout cut
-shrinks the die. None was made. Ranked by placed utilization and power, the
-cuts are:
+shrinks the die. None was made. Ranked by placed utilization and power on
+N17, the cuts are:
 
-1. repair buffers, 74,334 um2 (2.4% of the core)
-2. ties, 16,780 um2 (0.5%)
-3. the ``scan_en`` tree, 14,180 um2 (0.45%). About 10,500 loads at a
-   fanout of 8 need about 1,500 buffers, so at most about 4,000 um2 (0.13%)
-   could go, and the cut saves no dynamic power, because ``scan_en`` is
-   static in functional mode.
-4. hold buffers, 10,393 um2 (0.33%)
+1. repair buffers, 59,587 um2 (1.9% of the core)
+2. ties, 16,751 um2 (0.5%)
+3. the ``scan_en`` tree, 12,675 um2 (0.40%). About 10,500 loads at a
+   fanout of 8 need about 1,500 buffers against its 1,849, so at most about
+   2,400 um2 (0.08%) could go, and the cut saves no dynamic power, because
+   ``scan_en`` is static in functional mode.
+4. hold buffers, 10,560 um2 (0.34%)
 
 Spare cells
 -----------
@@ -246,14 +414,16 @@ Setup is the flow's at global routing.
    N13, N12 with a setup margin of 0.15 ns, "59, not kept", not kept
    N14, keep policy at default effort, "38, not kept", not kept
    N15, "release 1.3's synthesis script (no area mapping) on the RTL changes; its netlist equalled N14's, so it was stopped in global placement", not run, not run
-   N16, N5 with C1 to C3 and C5 (the release netlist), "5, 0", +0.275
+   N16, N5 with C1 to C3 and C5, "5, 0", +0.275
+   N17, "N16 with ``u_loop.res_start`` and ``u_pfb.event_fill`` held in synthesis (the release netlist)", "8, 3", +0.265
 
 Not run
 -------
 
-No full sign-off run of N16 is recorded here, so its RTL check, power, IR
-drop and DRC are not given, and N5's quick run holds the only power figure of
-the series. The block's 1% IR-drop share on the new grid and the CI time
+No sign-off run of N17 is recorded here, so its RTL check, sign-off's
+timing, power, IR drop and DRC are not given. Of N16's sign-off run
+only the RTL check is recorded here, and N5's quick run holds the only power
+figure of the series. The block's 1% IR-drop share on the new grid and the CI time
 after the area changes are left to the release run and its CI run. The poor
 routing of the keep policy and the current at ``u_corr.s1_index[1]``'s pin
 were not traced, and no layout cut was made.

@@ -71,6 +71,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Routed wires can load a driver past its Liberty limit, as an SRAM output in run N17 (66.5 fF on a 64 fF
+# pin), so the design rules are repaired first, with a buffer where sizing cannot serve.
+repair_design
+
 # Setup is repaired by sizing alone. The wire of a new buffer is only known once it is routed, and in a
 # trial with a setup margin of 0.25 ns the routed wires of 249 such buffers cost up to 0.54 ns more than
 # the repair had counted on.

@@ -745,3 +745,23 @@ Synthesis and sign-off runs
        4.809 m of wire; 10 hold buffers; setup +0.011 ns, hold +0.065 ns;
        76,134 cells, 56% of the core
      - `N1 to N17, release 2.0's layout <n1_release_2_0.rst>`_
+   * - F11
+     - release 2.0, commit c430d28 from a clean checkout beside the project,
+       then commit 669cadf in the same clone
+     - ``make signoff SIGNOFF_ARGS=--record``: flow from synthesis at
+       c430d28; at 669cadf the ECO stage, views, full sign-off on eight
+       threads, own checks and unit testbenches
+     - SIGNOFF OPEN, 30 checks pass, the die goal open; rebuilt 3 of 3;
+       setup +0.012 ns, hold +0.064 ns, 32.298 mW; own checks and unit
+       testbenches pass
+     - `F11, release 2.0 <f11_release.rst>`_
+   * - C4
+     - ``.ci/run`` on a clean clone of c430d28
+     - the CI targets
+     - 7 of 7 in 14 min 15 s; the placed netlist's proof 40 s
+     - `F11, release 2.0 <f11_release.rst>`_
+   * - V10
+     - views of release 2.0 against F11
+     - ``make check-views``
+     - 24 of 24 port groups within 0.05 ns at both corners
+     - `F11, release 2.0 <f11_release.rst>`_

@@ -241,8 +241,12 @@ to 2,419.2, y 511.2). The stage's repairs and incremental routes leave
 
 Setup at global routing is +0.265 ns with the 0.1 ns margin. Detailed
 routing ends with no router violation and 4.809 m of signal wire. The ECO
-stage added 10 hold buffers and resized nothing. On sign-off's parasitics at
-the ECO stage:
+stage added 10 hold buffers and resized nothing. The first release run on it
+then failed sign-off's electrical check on one pin, ``u_ctx.u_macro/A_DOUT[47]``
+at 66.5 fF against its 64 fF limit at the slow corner, so the ECO stage now
+repairs the design rules on sign-off's parasitics before timing, and added one
+buffer on that net beside the 10 hold buffers. On sign-off's parasitics at the
+ECO stage:
 
 ::
 
@@ -251,10 +255,10 @@ the ECO stage:
   slow   hold         0.1560       0.2574
   fast   hold         0.0224       0.0647
 
-The layout removed two constant flip-flops,
-``u_corr.u_metric.s2_square_i[0]`` and ``s2_square_q[0]``, so the ECO
-netlist holds 10,499 scan flip-flops of the 10,501 registers (N16: 10,495
-of 10,497). It holds 76,134 placed cells with the eight SRAMs, spares and
+The layout's repairs removed three constant flip-flops,
+``u_corr.u_metric.s2_square_i[0]``, ``s2_square_q[0]`` and
+``u_pfb.event_fill[0]``, so the ECO netlist holds 10,498 scan flip-flops of
+the 10,501 registers (N16: 10,495 of 10,497). It holds 76,134 placed cells with the eight SRAMs, spares and
 ties, and covers 1,767,183 um2, 56% of the core.
 
 .. list-table::
@@ -420,10 +424,10 @@ Setup is the flow's at global routing.
 Not run
 -------
 
-No sign-off run of N17 is recorded here, so its RTL check, sign-off's
-timing, power, IR drop and DRC are not given. Of N16's sign-off run
-only the RTL check is recorded here, and N5's quick run holds the only power
-figure of the series. The block's 1% IR-drop share on the new grid and the CI time
-after the area changes are left to the release run and its CI run. The poor
-routing of the keep policy and the current at ``u_corr.s1_index[1]``'s pin
-were not traced, and no layout cut was made.
+The sign-off run of N17 is the release run F11 (``runs/f11_release.rst``),
+on the layout after the ECO stage's design-rule repair, and the block's 1%
+IR-drop share and the CI time after the area changes are given there. Of
+N16's sign-off run only the RTL check is recorded here, and N5's quick run
+holds the only power figure of this series. The poor routing of the keep
+policy and the current at ``u_corr.s1_index[1]``'s pin were not traced, and
+no layout cut was made.

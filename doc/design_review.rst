@@ -420,7 +420,8 @@ and each row names the test or run that covers it.
      - The block's 1% share is held on the new grid by the project's own
        check (``make ir-share``), at the slow corner as well as the typical
        one, with the grid fed only at TopVia2 crossings 200 um apart.
-     - ``make ir-share`` in the release run
+     - ``make ir-share`` in the release run F11: at most 0.165% at the slow
+       and typical corners
    * - AR4
      - The plan derived the Metal5 pitch from the rail current. The Metal5
        straps over the cells only tie the TopMetal1 straps together, and
@@ -475,4 +476,5 @@ and each row names the test or run that covers it.
        area fixes, and the proof's budget comes back under the CI aim.
      - the three items on the new outline (Jet-NWL runs, N1 to N17; the
        floorplan chapter); the proof's budget of 300 s, with N5's placed
-       netlist proved in 46 s; the CI time from the release's CI run
+       netlist proved in 46 s; CI on a clean clone of c430d28, 7 of 7
+       targets in 14 min 15 s with the proof in 40 s (run C4)

@@ -1299,7 +1299,12 @@ current-density``).
      - 0.176% (2.11 mV)
      - 0.182% (1.97 mV)
 
-The worst piece and the worst stack are the same at both corners. Two cuts
+In the release run F11 on N17 the project's current check read 12.1% on
+its worst Metal1 piece (0.0315 of 0.26 mA, at a cell pin) and 5.1% on its
+worst stack (0.041 mA over two cuts), on the currents of the pin-fed drop
+analysis, and ``make ir-share`` read at most 0.165% at the slow corner and
+0.162% at the typical one. On N16 the worst piece and the worst stack are the
+same at both corners. Two cuts
 a level and a pair every 100.8 um therefore carry the current several times
 over, and a wider pitch would still meet the limits. The pitch of 100.8 um is
 held for the drop, which grows with the length of rail that each stack feeds

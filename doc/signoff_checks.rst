@@ -309,21 +309,29 @@ report without the ``ir`` check or its drop items, and on a layout without
 straps of a net. The sign-off run itself keeps the locked bar of 2% on the
 block fed over its whole pins.
 
-On N16, which has the straps of release 2.0's layout N17, with 152 feed
-points on ``VDD`` and 146 on ``VSS``:
+On release 2.0's layout in the release run F11, and before it on N16, which
+has the same straps, with 152 feed points on ``VDD`` and 146 on ``VSS``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Run and corner
      - Power (mW)
      - ``VDD`` drop
      - ``VSS`` drop
-   * - slow, 1.08 V, 125 C
+   * - F11, slow, 1.08 V, 125 C
+     - 27.232
+     - 0.165% (1.79 mV)
+     - 0.153% (1.66 mV)
+   * - F11, typical, 1.20 V, 25 C
+     - 32.298
+     - 0.162% (1.94 mV)
+     - 0.150% (1.81 mV)
+   * - N16, slow
      - 27.405
      - 0.167% (1.80 mV)
      - 0.182% (1.97 mV)
-   * - typical, 1.20 V, 25 C
+   * - N16, typical
      - 32.512
      - 0.164% (1.96 mV)
      - 0.176% (2.11 mV)

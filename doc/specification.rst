@@ -618,8 +618,8 @@ lanes serve six (Clocks and rates). The lane count moves the size little. The
 whole RTL of commit 883f4ca synthesized to 61,681 cells at three lanes and
 68,392 at six (run S1), so no accepted count comes near the estimate.
 Sign-off holds the size to the limits' planned 62,000 cells with a bar of 1.5
-times, on a count that leaves buffers and tie cells out, which was 60,363 in
-sign-off's run on N16, the layout before N17.
+times, on a count that leaves buffers and tie cells out, which was 60,491 in
+the release run F11.
 
 The table counts the cells of release 2.0's synthesized netlist by top-level
 instance. The synthesis report gives no breakdown, so the count is taken from

@@ -25,12 +25,11 @@ export CORNERS = slow fast
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.53
 export FLOORPLAN_ASPECT = 2
-# the outline of release 2.0, set by its netlist at 53% and held for its later layouts (releases 1.0 to
-# 1.3 held 2,560.32 um)
-export FLOORPLAN_DIE_WIDTH = 2538.24
+export FLOORPLAN_RATIO_TOLERANCE = 0.001
+export FLOORPLAN_UTILIZATION_BAND = 0.005
 export FLOORPLAN_MARGIN = 10
 export FLOORPLAN_EAST_STRIP = 150
-export FLOORPLAN_BUFFER_GAP = 80
+export FLOORPLAN_BUFFER_GAP = 100
 export FLOORPLAN_WEST_PASSAGE = 40
 export FLOORPLAN_EAST_PASSAGE = 30
 export FLOORPLAN_EAST_PASSAGE_DENSITY = 50
@@ -43,7 +42,6 @@ export FLOORPLAN_STRAP_MOUTH = 100
 export FLOORPLAN_PIN_PITCH = 4
 export MACRO_HALO = 10
 export MACRO_CHANNEL = 226.8
-export MACRO_HISTORY_CHANNEL = 302.4
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 # The floorplan's timing repair runs on wire load estimates that placement redoes. Its pin swaps gain
 # nothing there and leave logic that the equivalence proof can no longer follow through the synthesis

@@ -85,10 +85,11 @@ def main():
     settings = {
         "utilization": float(os.environ["FLOORPLAN_UTILIZATION"]),
         "aspect": float(os.environ["FLOORPLAN_ASPECT"]),
+        "ratio_tolerance": float(os.environ["FLOORPLAN_RATIO_TOLERANCE"]),
+        "utilization_band": float(os.environ["FLOORPLAN_UTILIZATION_BAND"]),
         "margin": float(os.environ["FLOORPLAN_MARGIN"]),
         "halo": float(os.environ["MACRO_HALO"]),
         "channel": float(os.environ["MACRO_CHANNEL"]),
-        "history_channel": float(os.environ["MACRO_HISTORY_CHANNEL"]),
         "east_strip": float(os.environ["FLOORPLAN_EAST_STRIP"]),
         "opening": float(os.environ["FLOORPLAN_OPENING"]),
         "buffer_gap": float(os.environ["FLOORPLAN_BUFFER_GAP"]),
@@ -97,6 +98,7 @@ def main():
         "east_passage": float(os.environ["FLOORPLAN_EAST_PASSAGE"]),
         "east_passage_density": float(os.environ["FLOORPLAN_EAST_PASSAGE_DENSITY"]),
         "pin_pitch": float(os.environ["FLOORPLAN_PIN_PITCH"]),
+        "port_margin": float(os.environ["PORT_REGION_MARGIN"]),
         "top_width": float(os.environ["PDN_TOP_WIDTH"]),
         "top_spacing": float(os.environ["PDN_TOP_SPACING"]),
         "top_pitch": float(os.environ["PDN_TOP_PITCH"]),
@@ -152,7 +154,10 @@ def main():
     edge_macros = max(size["u_ctx"][1], size["u_sss"][1])
     least_height = channel + 2 * (row_macros + 2 * halo + edge_macros + halo + settings["opening"])
 
-    # outline at the target utilization, 2:1, with the core on the site grid
+    # Outline at the target utilization and 2:1. The width is a whole number of two sites and the height
+    # a whole number of rows, each snapped on its own, so that both die edges lie on the Metal1 to Metal5
+    # tracks. An exact 2:1 on every grid would move in steps of about 2.5% of the die, so the ratio may
+    # differ from the aspect by a small tolerance.
     placed_area = cell_area + scan_growth + macro_area
     core_area = placed_area / settings["utilization"]
     core_width = math.sqrt(core_area * settings["aspect"])
@@ -169,20 +174,29 @@ def main():
     # A released outline is kept, so that the chip takes a new layout with the same abstract.
     if outline_width:
         die_width = float(outline_width)
+        if abs(die_width / die_step - round(die_width / die_step)) > 1e-6:
+            sys.exit(f"floorplan: held die width {die_width:g} um is not a whole number of {die_step:g} um steps")
         bound = "outline"
     while True:
-        die_height = round(die_width / settings["aspect"], 4)
+        die_height = round(round(die_width / settings["aspect"] / row_height) * row_height, 4)
         core_width = round(die_width - 2 * margin_x, 4)
-        core_height = snap_down(die_height - margin_y - settings["margin"], row_height)
-        if bound != "utilization" or core_width * core_height >= core_area:
+        core_height = round(die_height - 2 * margin_y, 4)
+        ratio_error = abs(die_width / die_height / settings["aspect"] - 1)
+        fits = core_width * core_height >= core_area and ratio_error <= settings["ratio_tolerance"]
+        if bound != "utilization" or fits:
             break
         die_width = round(die_width + die_step, 4)
+    if ratio_error > settings["ratio_tolerance"]:
+        sys.exit(f"floorplan: die {die_width:g} x {die_height:g} um is {ratio_error:.2%} off {settings['aspect']:g}:1")
     core = (margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4))
     die = (0.0, 0.0, die_width, die_height)
     if die_width * die_height > die_limit:
         sys.exit(f"floorplan: die {die_width:g} x {die_height:g} um ({die_width * die_height:.0f} um2) exceeds the "
                  f"limit of {die_limit:.0f} um2")
     utilization = placed_area / (core_width * core_height)
+    if abs(utilization - settings["utilization"]) > settings["utilization_band"]:
+        sys.exit(f"floorplan: utilization {utilization:.4f} lies outside {settings['utilization']:g} "
+                 f"+/- {settings['utilization_band']:g} on the die {die_width:g} x {die_height:g} um")
 
     # Macro places in core coordinates. Each edge that faces the channel or a unit lies on a row boundary
     # and each x on the site grid.
@@ -191,14 +205,12 @@ def main():
     west = snap_up(settings["passage"] + halo, site_width)
     east = core_width - settings["east_strip"]
 
-    # The history pair stands further apart than the carrier buffers, so that the filter bank's sample
-    # bank fits between them with its MAC units.
-    history_lower = round(lower - snap_up((settings["history_channel"] - channel) / 2, row_height), 4)
-    history_upper = round(history_lower + settings["history_channel"], 4)
-
+    # The history pair stands flush with the north and south core edges, so that the whole height
+    # between them is rows for the filter bank and the units west of the opening, and no row lies
+    # behind either SRAM.
     place = {}
-    place["u_hist0"] = (west, history_upper, "R0")
-    place["u_hist1"] = (west, round(history_lower - size["u_hist1"][1], 4), "MX")
+    place["u_hist0"] = (west, round(core_height - size["u_hist0"][1], 4), "R0")
+    place["u_hist1"] = (west, 0.0, "MX")
     cbuf1_x = snap_down(east - size["u_cbuf1"][0], site_width)
     cbuf0_x = snap_down(cbuf1_x - gap - size["u_cbuf0"][0], site_width)
     place["u_cbuf0"] = (cbuf0_x, upper, "R0")
@@ -218,10 +230,11 @@ def main():
         plan_macros[name] = {"instance": instance, "master": master, "orientation": orientation, "box": box}
 
     # pins in bus order at a fixed pitch, each group centred on its units
-    # The areas behind the history SRAMs hold no cells, so the north and south groups start east of
-    # them, next to the units that they serve.
+    # The history SRAMs reach the north and south core edges, so the groups there start east of them,
+    # past the port strip's margin, next to the units that they serve.
     pitch = settings["pin_pitch"]
-    behind_east = snap_up(max(plan_macros["u_hist0"]["box"][2], plan_macros["u_hist1"]["box"][2]) + halo + 2 * pitch, pitch)
+    hist_east = max(plan_macros["u_hist0"]["box"][2], plan_macros["u_hist1"]["box"][2])
+    behind_east = snap_up(hist_east + halo + settings["port_margin"] + 2 * pitch, pitch)
     channel_middle = core[1] + lower + channel / 2
     upper_edge = core[1] + upper
     sss_west = plan_macros["u_sss"]["box"][0] - halo
@@ -291,7 +304,6 @@ def main():
         boxes = {name: plan_macros[name]["box"] for name in plan_macros}
         mouth = settings["strap_mouth"]
         channels = [
-            [boxes["u_hist1"][0], boxes["u_hist1"][3] + halo, boxes["u_hist0"][2] + mouth, boxes["u_hist0"][1] - halo],
             [boxes["u_cbuf0"][0] - mouth, boxes["u_cbuf2"][3] + halo, boxes["u_cbuf1"][2] + mouth, boxes["u_cbuf0"][1] - halo],
             [boxes["u_cbuf0"][0] - mouth, boxes["u_cbuf0"][3] + halo, boxes["u_cbuf1"][2] + mouth, boxes["u_ctx"][1] - halo],
             [boxes["u_cbuf2"][0] - mouth, boxes["u_sss"][3] + halo, boxes["u_cbuf3"][2] + mouth, boxes["u_cbuf2"][1] - halo],
@@ -314,24 +326,11 @@ def main():
         east_column = [boxes["u_cbuf1"][2] + halo, boxes["u_sss"][3] + halo,
                        boxes["u_cbuf1"][2] + halo + settings["east_passage"], boxes["u_ctx"][1] - halo]
         out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in east_column)}}} -max_density {settings['east_passage_density']:g}\n")
-        # Wires from the filter bank leave the history channel round the SRAMs' east ends, where gcells
-        # overflowed in every run from G1 on, so the channel's mouth is kept sparse as well.
-        history_mouth = [boxes["u_hist0"][2] + halo, boxes["u_hist1"][3] - halo,
-                         boxes["u_hist0"][2] + halo + settings["east_passage"], boxes["u_hist0"][1] + halo]
-        out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in history_mouth)}}} -max_density {settings['east_passage_density']:g}\n")
         # The passage west of each history SRAM is kept free of cells for the wires that pass its west end.
         for name in ("u_hist0", "u_hist1"):
             x0, y0, x1, y1 = plan_macros[name]["box"]
-            passage = [core[0], y0 - halo, x0 - halo, y1 + halo]
+            passage = [core[0], max(y0 - halo, core[1]), x0 - halo, min(y1 + halo, core[3])]
             out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in passage)}}}\n")
-        # Cells behind the history SRAMs reach the channel only round their ends, so that area holds none.
-        # A density cap does not serve here, because the legalizer empties such an area anyway and moves
-        # what global placement put there up to 600 um, across the SRAM.
-        hist0 = plan_macros["u_hist0"]["box"]
-        hist1 = plan_macros["u_hist1"]["box"]
-        behind = [[core[0], hist0[3] + halo, hist0[2] + halo, core[3]], [core[0], core[1], hist1[2] + halo, hist1[1] - halo]]
-        for box in behind:
-            out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in box)}}}\n")
 
     with open(os.path.join(args.out, "pins.tcl"), "w") as out:
         out.write("# generated by flow/floorplan.py\n")

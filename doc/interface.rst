@@ -595,8 +595,8 @@ counted from the edge at which the port register first holds the new
        enters reset
      - last BIST access at the macros
    * - 3
-     - macros' BIST enable rises
-     - macros' BIST enable falls
+     - memories' BIST enable rises
+     - memories' BIST enable falls
    * - 5
      - the first request, sampled at edge 4, is loaded
      - ``STATUS`` [1] falls, the core leaves reset
@@ -638,7 +638,17 @@ and ``bist_rdata`` loads the word at *P* + 4 and holds it until the next read.
      - ignored
      - ignored
 
-``bist_addr`` bits 5 to 0 address the 64-word memories. A write to a 64-bit
+The BIST enable of the memories is the macros' own BIST enable pin for
+``u_cbuf0`` to ``u_cbuf3``, ``u_ctx`` and ``u_sss``. The history macros have no
+BIST pins, and their wrappers switch the functional pins over to the BIST
+request while the enable is high. No access is made on the edges at which
+the enable changes, for both kinds of memory.
+
+``bist_addr`` bits 5 to 0 address the 64-word memories, and the history
+memories (``bist_sel`` 0 and 1) are among them. Their wrappers ignore bits 7
+and 6, so a history access at an address *a* above 63 reaches word *a* mod 64,
+and a write there changes that word. A history read is loaded into
+``bist_rdata`` at *P* + 4, as for every other memory. A write to a 64-bit
 memory changes only the selected half. A request with both ``bist_wen`` and
 ``bist_ren`` writes the word and returns it. A request with a select of 8 or
 more makes no access and leaves ``bist_rdata`` unchanged.

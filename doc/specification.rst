@@ -404,8 +404,8 @@ Memories
      - Holds
      - Owner
    * - ``u_hist0``, ``u_hist1``
-     - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - filter history, even and odd samples
+     - RM_IHPSG13_2P_64x32_c2, 64 words, 702.83 by 74.87 um (52,621 um2)
+     - filter history, even and odd samples, 16 hops
      - filter bank
    * - ``u_cbuf0`` to ``u_cbuf3``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -432,6 +432,32 @@ since reset, the carrier buffers by fill counts per carrier, the loop's words
 by ``loop_ctx_valid``, and the mixer's words are written in each epoch before
 they are read. Every SSS capture rewrites all 64 words of ``u_sss`` before the
 detector reads them.
+
+From release 3.0 the history memories are the kit's 64-word two-port macro,
+which has no BIST pins and no bit mask. The filter bank keeps 64 live words
+of each history (Filter bank and FFT, SRAM use), and the wrapper
+``nwl_sram_2p64x32`` switches the functional pins to the BIST request while
+the BIST enable is high and drops bits 7 and 6 of the BIST address. The other
+six macros are unchanged.
+
+The macro's views were read as follows. The supply pins are ``VDD``,
+``VDDARRAY`` and ``VSS`` in Liberty and ``VDD!``, ``VDDARRAY!`` and ``VSS!`` in
+the LEF, so the array supply must be connected like the other macros'. The
+Liberty model has setup and hold arcs from ``A_CLK`` and ``B_CLK`` to their
+own port's pins, a minimum pulse width on each clock and a clock-to-output
+arc of 5.10 to 5.52 ns at the slow corner. It has no arc on ``A_DLY`` or
+``B_DLY`` and no arc between the two ports' clocks, so a collision of the two
+ports on one word is not timed. Address bit 5 has no capacitance of its own
+and takes the bus value. The Verilog model writes through on one port with
+both enables high, and a read on one port of the word that the other port
+writes in the same cycle returns the old word, because the array is updated
+after both ports have sampled. The datasheet promises nothing for that case.
+The model's words and outputs start unknown.
+``A_DLY`` and ``B_DLY`` are tied to 1 as the datasheet requires. The
+datasheet gives the row address as ``ADDR[6:2]``, a bit that the macro does
+not have (the four row bits are ``ADDR[5:2]``), and the array as 2 by 64 by
+64 bit cells, four times the 2,048 bits of the macro. Neither affects the
+design, which relies only on the pin list, the models and the LEF.
 
 Clocks, resets and modes
 ------------------------
@@ -602,7 +628,7 @@ loop together, and the control modules one by one.
      - about 62,200, with the control figure of four lanes
 
 The top level ``jet_nwl`` holds the units, the SRAM wrappers
-(``nwl_sram_2p256x32``, ``nwl_sram_1p256x32``, ``nwl_sram_1p64x64``), the
+(``nwl_sram_2p64x32``, ``nwl_sram_1p256x32``, ``nwl_sram_1p64x64``), the
 clock gate wrapper ``nwl_clock_gate`` and the two reset synchronizers
 (``nwl_reset_sync``). The size of the whole design is given under Size.
 

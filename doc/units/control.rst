@@ -5,8 +5,8 @@ Three modules sit at the edges of the core and are not part of the sample
 path. ``nwl_axi_regs`` is the AXI4-Lite slave and register file on ``aclk``.
 ``nwl_report`` merges the report words of the correlator, the SSS unit and the
 loop unit into a FIFO that feeds the east-edge report port. ``nwl_bist`` takes
-the registered SRAM test port from the south edge to the BIST pins of all
-eight memories. The register map and the ports of the block are given in the
+the registered SRAM test port from the south edge to the BIST pins of six
+memories and to the BIST inputs of the two history wrappers. The register map and the ports of the block are given in the
 interface description. This chapter gives what the modules add to it.
 
 Register file
@@ -396,7 +396,8 @@ Ports
        ``mem_bist_din``
      - out
      - 1, 1, 8, 32
-     - shared by every memory (the 64x64 memories use address bits 5 to 0)
+     - shared by every memory (the history and 64x64 memories use address
+       bits 5 to 0)
    * - ``wide_bist_din``, ``wide_bist_bm``
      - out
      - 64 each
@@ -454,7 +455,9 @@ Entry and exit
 ~~~~~~~~~~~~~~
 
 The macros forbid an access on the last edge that sees the old BIST enable
-and on the first that sees the new one. The sequence below keeps one more
+and on the first that sees the new one. The history macros have no BIST pins,
+and their wrappers switch the functional pins to the BIST request on the same
+edges, so they keep the same rule. The sequence below keeps one more
 quiet edge on each side. Edges are counted from the edge at which the port
 register first holds the new ``bist_en``.
 

@@ -153,29 +153,67 @@ still busy.
 SRAM use
 ~~~~~~~~
 
+Each history SRAM has 64 words of 32 bits. Word *a* holds the samples of hop
+*h* with *a* = (4\ *h* + *g*) mod 64, where *g* is the group that writes it.
+Addresses are six bits wide, so the hop count of the address is the hop number
+mod 16.
+
 .. list-table::
    :header-rows: 1
 
    * - Memory
-     - Word *a* holds
+     - Word 4\ *h* + *g* mod 64 holds
      - Writes
      - Reads
    * - ``u_hist0``
-     - even sample *n*, *a* = (*n*/2) mod 256
-     - port A, engine cycles 0, 8, 16 and 24: sample 8\ *m* + 2\ *g*
-       at address 4\ *m* + *g* mod 256
-     - ports A and B, every other engine cycle
+     - even sample 8\ *h* + 2\ *g*
+     - port A, engine cycle 8\ *g* of each group *g*
+     - ports A and B, engine cycles 8\ *g* + 1 to 8\ *g* + 7 of group *g*,
+       each only if its tap is filled
    * - ``u_hist1``
-     - odd sample *n*, *a* = ((*n* − 1)/2) mod 256
-     - port A, the same cycles: sample 8\ *m* + 2\ *g* + 1
-     - ports A and B, every other engine cycle
+     - odd sample 8\ *h* + 2\ *g* + 1
+     - port A, the same cycles
+     - ports A and B, the same cycles
 
-The filter bank is the only writer of both memories. Port B never writes. The
-oldest sample read is 127 samples before the hop's last one, so 64 words of
-each memory are live and the rest hold older samples.
+The filter bank is the only writer of both memories, and port B never writes.
+In engine cycle 8\ *g* + *j* of hop *m* (tap *j* from 1 to 7) the read base is
+4\ *m* − 8\ *j* mod 64. Groups 0 and 2 read words base + 3 (port A) and
+base + 1 (port B), and groups 1 and 3 read base + 2 and base + 0. Every read of
+tap *j* in hop *m* is therefore a word that hop *m* − 2\ *j* wrote, in its
+group *r* = 0 to 3, because 4\ *m* − 8\ *j* + *r* = 4(*m* − 2\ *j*) + *r*.
+Groups 2 and 3 compute branches 8 to 15 of hop *m* + 1, which use the same
+hops as groups 0 and 1 of hop *m*.
+
+The 64-word map holds for these reasons:
+
+- The words of hop *h* are read only in hops *h* + 2 to *h* + 14 (taps 1 to
+  7), and the last read is at the latest in engine cycle 31 of hop *h* + 14. The same words
+  are next written by hop *h* + 16, in engine cycle 8\ *r*. Hops run their
+  engines one after another, at least 32 enabled cycles apart, so every word
+  is read for the last time one whole hop (hop *h* + 15) before it is
+  overwritten. This holds for every group, groups 2 and 3 included, because
+  each group writes and reads only words of its own residue *r*.
+- Hops *h* + 1 to *h* + 15 write other words, because 4(*h* + *d*) + *r*
+  differs from 4\ *h* + *r* mod 64 for *d* = 1 to 15. A read of hop *h*'s
+  words finds the value that hop *h* wrote.
+- Hop *m* reads words of hops *m* − 2 to *m* − 14 only, and never the four
+  words that it writes itself, because 8\ *j* is not a multiple of 64 for
+  *j* = 1 to 7.
+- Writes use only the tap-0 cycles (8\ *g*), in which nothing is read. No
+  cycle reads and writes one address, on one port or across the two.
+- After reset the hop number restarts at 0 and the fill count masks every tap
+  whose hop *m* − 2\ *j* does not exist, so no word is read before the
+  current run has written it. Old words from before the reset are never used.
+
+The outcome is that the history needs only 64 words, and the bins are the
+same as with a 256-word history. An assertion in ``nwl_pfb`` keeps, in
+simulation, the full hop number that last wrote each word and fails when a
+read finds a word written by a hop other than *m* − 2\ *j*. The
+``nwl_sram_2p64x32`` wrapper also fails an assertion when one port writes a
+word in the same cycle as the other port reads it.
 
 History not written since reset reads as zero. A saturating count of hops
-since reset gives the taps that exist: tap *j* of event *m* is read only if
+since reset gives the taps that exist: tap *j* of hop *m* is read only if
 *m* ≥ 2\ *j*, and otherwise the SRAM is not enabled and the operand is forced
 to zero. Branches 8 to 15 of hop 0 are never computed. The FFT keeps a flag
 per quarter of its input store, cleared by reset, and reads an unwritten
@@ -273,7 +311,11 @@ Requests that meet
      - cannot happen: writes use only the tap-0 cycles, in which nothing is
        read
    * - write and read of one SRAM word in one cycle on the two ports
-     - cannot happen, for the same reason
+     - cannot happen, for the same reason, and the wrapper's assertion fails
+       if it does
+   * - hop *h* + 16 writes a word of hop *h*
+     - one hop after the last read of that word, in hop *h* + 14 (see SRAM
+       use)
    * - a sample arrives while the engine runs
      - it goes to the other hop bank, which the engine does not read
    * - hop *m* + 2 overwrites the hop bank of hop *m*
@@ -370,7 +412,7 @@ Ports
        ``hist1_b_*``
    * - ``hist0_a_addr``
      - out
-     - 8
+     - 6
      - word address
    * - ``hist0_a_din``
      - out

@@ -22,7 +22,7 @@
     "rtl/nwl_reset_sync.sv",
     "rtl/nwl_sram_1p256x32.sv",
     "rtl/nwl_sram_1p64x64.sv",
-    "rtl/nwl_sram_2p256x32.sv",
+    "rtl/nwl_sram_2p64x32.sv",
     "rtl/nwl_sss.sv",
     "rtl/nwl_sss_coeff.sv",
     "rtl/nwl_sss_detect.sv",
@@ -85,7 +85,7 @@
   "spec": "doc/specification.rst",
   "model": "model/jet_nwl/engine.py",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_64x32_c2",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],

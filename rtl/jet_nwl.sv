@@ -157,25 +157,25 @@ module jet_nwl #(
   logic         hist0_a_men;
   logic         hist0_a_wen;
   logic         hist0_a_ren;
-  logic [7:0]   hist0_a_addr;
+  logic [5:0]   hist0_a_addr;
   logic [31:0]  hist0_a_din;
   logic [31:0]  hist0_a_dout;
   logic         hist0_b_men;
   logic         hist0_b_wen;
   logic         hist0_b_ren;
-  logic [7:0]   hist0_b_addr;
+  logic [5:0]   hist0_b_addr;
   logic [31:0]  hist0_b_din;
   logic [31:0]  hist0_b_dout;
   logic         hist1_a_men;
   logic         hist1_a_wen;
   logic         hist1_a_ren;
-  logic [7:0]   hist1_a_addr;
+  logic [5:0]   hist1_a_addr;
   logic [31:0]  hist1_a_din;
   logic [31:0]  hist1_a_dout;
   logic         hist1_b_men;
   logic         hist1_b_wen;
   logic         hist1_b_ren;
-  logic [7:0]   hist1_b_addr;
+  logic [5:0]   hist1_b_addr;
   logic [31:0]  hist1_b_din;
   logic [31:0]  hist1_b_dout;
   logic [3:0]        cbuf_men;
@@ -552,7 +552,7 @@ module jet_nwl #(
   );
 
   // filter history
-  nwl_sram_2p256x32 u_hist0 (
+  nwl_sram_2p64x32 u_hist0 (
     .clk        (clk),
     .a_men      (hist0_a_men & ~mem_hold),
     .a_wen      (hist0_a_wen),
@@ -575,7 +575,7 @@ module jet_nwl #(
     .bist_din   (mem_bist_din)
   );
 
-  nwl_sram_2p256x32 u_hist1 (
+  nwl_sram_2p64x32 u_hist1 (
     .clk        (clk),
     .a_men      (hist1_a_men & ~mem_hold),
     .a_wen      (hist1_a_wen),

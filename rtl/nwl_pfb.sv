@@ -9,25 +9,25 @@ module nwl_pfb (
   output logic         hist0_a_men,
   output logic         hist0_a_wen,
   output logic         hist0_a_ren,
-  output logic [7:0]   hist0_a_addr,
+  output logic [5:0]   hist0_a_addr,
   output logic [31:0]  hist0_a_din,
   input  logic [31:0]  hist0_a_dout,
   output logic         hist0_b_men,
   output logic         hist0_b_wen,
   output logic         hist0_b_ren,
-  output logic [7:0]   hist0_b_addr,
+  output logic [5:0]   hist0_b_addr,
   output logic [31:0]  hist0_b_din,
   input  logic [31:0]  hist0_b_dout,
   output logic         hist1_a_men,
   output logic         hist1_a_wen,
   output logic         hist1_a_ren,
-  output logic [7:0]   hist1_a_addr,
+  output logic [5:0]   hist1_a_addr,
   output logic [31:0]  hist1_a_din,
   input  logic [31:0]  hist1_a_dout,
   output logic         hist1_b_men,
   output logic         hist1_b_wen,
   output logic         hist1_b_ren,
-  output logic [7:0]   hist1_b_addr,
+  output logic [5:0]   hist1_b_addr,
   output logic [31:0]  hist1_b_din,
   input  logic [31:0]  hist1_b_dout,
   output logic         br_valid,
@@ -55,7 +55,7 @@ module nwl_pfb (
 
   // hop position and history fill
   logic [2:0] sample_count;
-  logic [5:0] hop_count;
+  logic [3:0] hop_count;
   logic [3:0] fill;
   logic       hop_done;
 
@@ -69,7 +69,7 @@ module nwl_pfb (
     end else if (capture_en & smp_valid) begin
       sample_count <= sample_count + 3'd1;
       if (hop_done) begin
-        hop_count <= hop_count + 6'd1;
+        hop_count <= hop_count + 4'd1;
         if (fill != 4'd15)
           fill <= fill + 4'd1;
       end
@@ -100,7 +100,7 @@ module nwl_pfb (
   // MAC engine, 4 groups of 8 taps per hop
   logic       engine_busy;
   logic [4:0] engine_cycle;
-  logic [5:0] event_hop;
+  logic [3:0] event_hop;
   logic [3:0] event_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -137,10 +137,10 @@ module nwl_pfb (
   logic       tap_ready;
   logic       read_cycle;
   logic       write_cycle;
-  logic [7:0] read_base;
-  logic [7:0] read_addr_a;
-  logic [7:0] read_addr_b;
-  logic [7:0] write_addr;
+  logic [5:0] read_base;
+  logic [5:0] read_addr_a;
+  logic [5:0] read_addr_b;
+  logic [5:0] write_addr;
 
   assign group       = engine_cycle[4:3];
   assign tap         = engine_cycle[2:0];
@@ -148,10 +148,10 @@ module nwl_pfb (
   assign tap_ready   = ({tap, 1'b0} <= event_fill);
   assign read_cycle  = engine_busy & ~tap_zero & tap_ready;
   assign write_cycle = engine_busy & tap_zero;
-  assign read_base   = {event_hop, 2'b00} - {2'b00, tap, 3'b000};
-  assign read_addr_a = read_base + {6'd0, 1'b1, ~group[0]};
-  assign read_addr_b = read_base + {6'd0, 1'b0, ~group[0]};
-  assign write_addr  = {event_hop, 2'b00} + {6'd0, group};
+  assign read_base   = {event_hop, 2'b00} - {tap, 3'b000};
+  assign read_addr_a = read_base + {4'd0, 1'b1, ~group[0]};
+  assign read_addr_b = read_base + {4'd0, 1'b0, ~group[0]};
+  assign write_addr  = {event_hop, 2'b00} + {4'd0, group};
 
   // tap 0 comes from the hop bank, so the ports are free to take the
   // hop's samples, one even and one odd per group
@@ -176,6 +176,39 @@ module nwl_pfb (
   assign hist1_b_ren  = read_cycle;
   assign hist1_b_addr = read_addr_b;
   assign hist1_b_din  = '0;
+
+`ifndef SYNTHESIS
+  // Every word holds the serial number of the hop that wrote it, since the
+  // six-bit address alone repeats every 16 hops. A read must find hop m - 2j.
+  int hop_serial;
+  int event_serial;
+  int word_hop [64];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_serial   <= 0;
+      event_serial <= 0;
+      for (int word = 0; word < 64; word++)
+        word_hop[word] <= -1;
+    end else if (capture_en) begin
+      if (hop_done) begin
+        hop_serial   <= hop_serial + 1;
+        event_serial <= hop_serial;
+      end
+      if (write_cycle)
+        word_hop[write_addr] <= event_serial;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n & capture_en & read_cycle) begin
+      assert (word_hop[read_addr_a] == event_serial - 2 * int'(tap))
+        else $error("nwl_pfb: history word %0d read in hop %0d holds hop %0d", read_addr_a, event_serial, word_hop[read_addr_a]);
+      assert (word_hop[read_addr_b] == event_serial - 2 * int'(tap))
+        else $error("nwl_pfb: history word %0d read in hop %0d holds hop %0d", read_addr_b, event_serial, word_hop[read_addr_b]);
+    end
+  end
+`endif
 
   // pipeline tags
   logic       s1_valid;

@@ -2,7 +2,7 @@ lassign $argv out_dir sdc_file threads
 set sources [lrange $argv 3 end]
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set macros {RM_IHPSG13_2P_64x32_c2 RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 
 set_thread_count $threads
 

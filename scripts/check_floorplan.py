@@ -7,8 +7,8 @@ import sys
 MANUFACTURING_GRID = 0.005
 
 MACROS = {
-    "u_hist0": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "N"),
-    "u_hist1": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "FS"),
+    "u_hist0": ("RM_IHPSG13_2P_64x32_c2", "N"),
+    "u_hist1": ("RM_IHPSG13_2P_64x32_c2", "FS"),
     "u_cbuf0": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "N"),
     "u_cbuf1": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "N"),
     "u_cbuf2": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "FS"),
@@ -211,15 +211,15 @@ def check_macros(report, design, sizes, settings, core):
 
     # arrangement
     middle_west = (boxes["u_hist0"][1] + boxes["u_hist1"][3]) / 2
-    report.check("macros", boxes["u_hist0"][1] > boxes["u_hist1"][3],
-                 "u_hist0 faces u_hist1 across the central channel")
+    edge_gap = halo + row_height
+    report.check("macros", 0 <= core[3] - boxes["u_hist0"][3] < edge_gap and 0 <= boxes["u_hist1"][1] - core[1] < edge_gap,
+                 "u_hist0 on the north edge and u_hist1 on the south edge, with no row beyond either")
     report.check("macros", max(boxes["u_hist0"][2], boxes["u_hist1"][2]) < min(box[0] for name, box in boxes.items() if name.startswith("u_cbuf")),
                  "history SRAMs west of the carrier buffers")
     upper = [boxes["u_cbuf0"], boxes["u_cbuf1"]]
     lower = [boxes["u_cbuf2"], boxes["u_cbuf3"]]
     report.check("macros", min(b[1] for b in upper) > max(b[3] for b in lower) and min(b[1] for b in upper) > middle_west > max(b[3] for b in lower),
                  "carrier buffers face each other across the central channel")
-    edge_gap = halo + row_height
     report.check("macros", 0 <= core[3] - boxes["u_ctx"][3] < edge_gap and boxes["u_ctx"][1] > max(b[3] for b in upper),
                  "u_ctx on the north edge above the loop, with no row beyond it")
     report.check("macros", 0 <= boxes["u_sss"][1] - core[1] < edge_gap and boxes["u_sss"][3] < min(b[1] for b in lower),

@@ -72,7 +72,7 @@ scan-shift-cases:
 # four-state reset of the RTL
 RESET_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_ideal.v \
   $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v)
 RESET_X = python3 scripts/reset_x.py --define FUNCTIONAL $(foreach model,$(RESET_MODELS),--model $(model)) \
   --simulator "$(SIMULATE_CHECK)"

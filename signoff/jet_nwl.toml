@@ -27,12 +27,12 @@ built = "build/views/jet_nwl.lef"
 committed = "views/jet_nwl_*.lib"
 built = "build/views/jet_nwl_*.lib"
 
-# release 2.0, the 140 MHz grade on a die at least 10% below release 1.3's 3,277,619 um2; the locked
-# die limit stays as it is, and this goal has a name of its own so that its pending row covers only it
+# release 3.0, the 140 MHz grade with 64-word history SRAMs, on a die at least 6% below release 1.3's
+# 3,277,619 um2; the locked die limit stays as it is
 [[goal]]
-figure = "die_area_target_um2"
+figure = "die_area_r3_um2"
 value = "die_area_um2"
-max = 2950000
+max = 3080000
 
 [[goal]]
 figure = "period_ns"

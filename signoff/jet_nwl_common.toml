@@ -12,7 +12,7 @@ extra_rules = false
 # from Activ to TopMetal1 for that run.
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name = "RM_IHPSG13_2P_64x32_c2"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -300,7 +300,8 @@ def main():
         out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in gap_box)}}} -max_density {settings['gap_density']:g}\n")
         # The rail stacks under each TopMetal1 pair take horizontal tracks, and where a pair crosses a
         # channel between SRAM rows its gcells overflowed by a track or two. Cells under those pairs are
-        # kept sparse, so that the tracks left serve the nets that pass.
+        # kept sparse, so that the tracks left serve the nets that pass. The pair in the buffer gap is
+        # capped too where it runs on into the loop and SSS regions, beyond the gap's own cap.
         boxes = {name: plan_macros[name]["box"] for name in plan_macros}
         mouth = settings["strap_mouth"]
         channels = [
@@ -317,7 +318,8 @@ def main():
         out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in box)}}} -max_density {settings['channel_density']:g}\n")
         for x0, y0, x1, y1 in channels:
             for centre in centres:
-                if x0 <= centre <= x1 and not gap_box[0] <= centre <= gap_box[2]:
+                inside_gap = gap_box[0] <= centre <= gap_box[2] and gap_box[1] <= y0 and y1 <= gap_box[3]
+                if x0 <= centre <= x1 and not inside_gap:
                     box = [round(max(centre - pair_width / 2, core[0]), 2), round(y0, 2), round(min(centre + pair_width / 2, core[2]), 2), round(y1, 2)]
                     out.write(f"create_blockage -region {{{' '.join(f'{value:g}' for value in box)}}} -max_density {settings['strap_density']:g}\n")
         # North-south wires from the channel pass the carrier buffers' east ends beside the loop and SSS

@@ -231,6 +231,18 @@ check-floorplan-cases: $(PLACE_DIR)/jet_nwl.def
 	  --out $(FLOW_BUILD)/cases/small_die > $(FLOW_BUILD)/cases/small_die.log 2>&1; then \
 	  echo "floorplan generator made an outline above the die limit"; exit 1; fi
 	grep "^floorplan: die .* exceeds the limit of 1000000 um2" $(FLOW_BUILD)/cases/small_die.log
+	$(call outline_case,wide_outline,2540.16,utilization 0.50.. lies outside 0.53 +/- 0.005)
+	$(call outline_case,narrow_outline,2396.16,utilization 0.56.. lies outside 0.53 +/- 0.005)
+	$(call outline_case,off_grid_outline,2470.5,held die width 2470.5 um is not a whole number of 0.96 um steps)
+	$(call outline_case,off_ratio_outline,2474.88,die 2474.88 x 1236.06 um is 0.11% off 2:1)
+
+# $(1) the case, $(2) a held die width that the generator must refuse, $(3) its message
+define outline_case
+	if FLOORPLAN_DIE_WIDTH=$(2) $(FLOORPLAN_GENERATOR) --netlist $(SYNTH_DIR)/jet_nwl.v --limits signoff/jet_nwl.limits.toml \
+	  --out $(FLOW_BUILD)/cases/$(1) > $(FLOW_BUILD)/cases/$(1).log 2>&1; then \
+	  echo "floorplan generator took the die width $(2)"; exit 1; fi
+	grep "^floorplan: $(3)" $(FLOW_BUILD)/cases/$(1).log
+endef
 
 # hand-off views: GDS, DEF and netlist after the ECO stage, LEF, Liberty and SPEF at both corners, SDC
 VIEWS_DIR = build/views

@@ -27,6 +27,9 @@ export FLOORPLAN_UTILIZATION = 0.53
 export FLOORPLAN_ASPECT = 2
 export FLOORPLAN_RATIO_TOLERANCE = 0.001
 export FLOORPLAN_UTILIZATION_BAND = 0.005
+# the outline of release 3.0, set by its netlist at 53% and held for its later layouts (release 2.0 held
+# 2,538.24 um, releases 1.0 to 1.3 2,560.32 um)
+export FLOORPLAN_DIE_WIDTH = 2470.08
 export FLOORPLAN_MARGIN = 10
 export FLOORPLAN_EAST_STRIP = 150
 export FLOORPLAN_BUFFER_GAP = 100

@@ -478,3 +478,204 @@ and each row names the test or run that covers it.
        floorplan chapter); the proof's budget of 300 s, with N5's placed
        netlist proved in 46 s; CI on a clean clone of c430d28, 7 of 7
        targets in 14 min 15 s with the proof in 40 s (run C4)
+
+Review of the memory derivative specification
+---------------------------------------------
+
+Release 3.0 replaces the two history SRAMs by the kit's 64-word two-port
+macro RM_IHPSG13_2P_64x32_c2, which has no BIST pins and no bit mask. MR1 to
+MR8 are the findings of the review of its specification (commit 2990ad2) and
+RTL (commit 8174e85) against the filter bank schedule, the interface and the
+kit's views. The review worked the history map through groups 0 to 3 hop by
+hop, across the wrap of the four-bit hop count, and through the first hops
+after ``rst_n`` and after BIST. A short script that replays the engine's
+reads and writes over runs of 1 to 40 hops, with resets between them, found
+every one of 12,816 operand reads holding the sample that the branch sum
+needs, and every masked tap belonging to a sample before sample 0. The unit
+testbenches and the top-level testbench were run at commit 129e6fd. Synthesis,
+layout, gate-level simulation and the mutant check were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - MR1
+     - ``make unit`` stops at the control unit testbench, and the filter bank
+       unit testbench does not build either. Both still instantiate
+       ``nwl_sram_2p256x32``, which commit 8174e85 deletes, and only their
+       file lists were changed. The figures in the Verification section of
+       the filter bank chapter (417 hops, latency 49, seeds 5, 11 and 23) are
+       therefore those of the 256-word RTL, and neither the history check in
+       ``nwl_pfb`` nor the wrapper's cross-port assertion has run in a
+       committed testbench. R1, R2 and R3 name these testbenches as cover.
+     - high
+     - Both testbenches instantiate ``nwl_sram_2p64x32`` with six-bit history
+       address nets, and the chapter's figures are taken again from that
+       run. Copies of the two testbenches with only the module name changed
+       pass: the filter bank copy checks 417 hops over 4 resets with 0
+       errors and no assertion message, and the control copy ends with
+       ``BENCH PASS``.
+     - open: ``make unit`` once the testbenches are changed
+   * - MR2
+     - Bench run ``bist`` fails with 12 errors. The case generator
+       (``model/make_cases.py``) still gives selects 0 and 1 256 words, so
+       the case writes addresses 0 to 255 through each history port and
+       reads back addresses 0, 1, 128 and 255. The wrapper drops address bits
+       7 and 6, so words 0 and 1 hold the patterns written at 192 and 193,
+       and the reads at 0, 1 and 128 return them on both ports of both
+       memories (0xA99A17F6 where 0 is expected at select 0, address 0). The
+       RTL does what the interface says, and the case is stale. CI's bench
+       group fails, R3 loses its bench run, and sign-off's mutant check,
+       which AR2 requires before an RTL change lands, cannot pass while a run
+       fails with no mutant on.
+     - high
+     - The generator's memory table gives the history 64 words, the ``bist``
+       case is written again, and one read at an address above 63 checks the
+       wrap that the interface now states. The testbench itself does not
+       change.
+     - open: bench run ``bist``. The other seven runs pass at 129e6fd, and
+       in ``bist`` the bins after BIST exit match the model.
+   * - MR3
+     - A chip-level memory test written from release 2.0's interface walks
+       256 words through selects 0 and 1 and compares every read. On release
+       3.0 it fails as MR2 does, although nothing is broken. The change is
+       visible at the SRAM test port, and the integration notes (SRAM test)
+       still give a full pass as 4,608 accesses in 9,216 cycles (65.8 us),
+       which become 3,072 accesses in 6,144 cycles (43.9 us).
+     - medium
+     - The integration notes must give selects 0 and 1 as 64 words, state
+       that an address above 63 reaches word *a* mod 64, and give the new
+       pass length. The release notes name the port change, because the
+       chip's BIST sequence must follow it.
+     - open: the integration notes of release 3.0
+   * - MR4
+     - The SRAM use section proves the map for groups 2 and 3 with "each
+       group writes and reads only words of its own residue *r*". That is
+       not so. Group *g* writes residue *g*, while groups 0 and 2 read
+       residues 3 and 1 and groups 1 and 3 read residues 2 and 0. In hop 20,
+       group 0 writes word 16 and at tap 1 reads words 11 and 9 of hop 18.
+     - low
+     - The conclusion holds on the hop argument alone, which the sentence
+       should give instead. Every word of hop *h* is read only by the engines
+       of hops *h* + 2 to *h* + 14 and written again only by that of hop
+       *h* + 16, and 8\ *j* is never a multiple of 64 for taps 1 to 7. Writes
+       use the tap-0 cycles, in which ``read_cycle`` is low and port B is
+       idle, and BIST drives one port per access, so no cycle reads and
+       writes one word. ``event_fill`` belongs to the engine's own hop, so
+       the mask ``2j <= event_fill`` is also right for branches 8 to 15 of
+       hop *m* + 1, which need hop *m* − 2\ *j*. No design change.
+     - the history check in ``nwl_pfb`` and the wrapper's cross-port
+       assertion, in the filter bank unit testbench (open until MR1 is
+       fixed); bench runs ``workload``, ``capture_drops`` and ``resets``,
+       which pass at 129e6fd
+   * - MR5
+     - Figures in the changed chapters still rest on the 256-word macro. The
+       specification (Memories) gives the clock-to-output as 5.2 to 5.4 ns
+       two paragraphs before it gives the new macro's 5.10 to 5.52 ns. The
+       control chapter's two-cycle BIST read path quotes 0.78 ns with the
+       macro output at 5.4 ns. The Synthesis section of the filter bank
+       chapter (17,541 cells, 1.46 ns into ``read_q`` at 5.26 ns) was run
+       with the 256x32 Liberty.
+     - low
+     - The figures are taken again from a synthesis of the release 3.0 RTL
+       with the 64x32 Liberty. The new macro's slow table reaches 5.52 ns
+       only at its largest clock slew and load, so no path is expected to
+       change its verdict.
+     - open: a synthesis of the release 3.0 RTL
+   * - MR6
+     - The views were read against the specification's account of them: the
+       supply pins in Liberty and LEF, the arcs on ``A_DLY``, ``B_DLY`` and
+       between the two clocks, the capacitance of address bit 5, the
+       Verilog model's write-through, cross-port read and start values, and
+       the datasheet's row address and array size.
+     - low
+     - No fault was found. The LEF puts ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+       on Metal4, and the power grid script joins ``VDDARRAY!`` to ``VDD``.
+       The shortest supply band is ``VDDARRAY!`` at 21.46 um, more than the
+       17.12 um (15.12 um pitch and a 2 um strap) that the SRAM grid needs
+       for a whole strap to cross it. The model updates the array with a
+       nonblocking assignment, so a read of the word that the other port
+       writes returns the old word only when both ports share one clock
+       edge, as they do here. The datasheet states that the macro has no
+       conflict handling. Hold at the slow corner is 0.99 ns on data, under
+       the 1.03 ns of the floorplan's hold table, and 0.85 ns on address, as
+       before.
+     - the wrapper's cross-port assertion; sign-off checks macros, grid and
+       lvs on the release layout (open)
+   * - MR7
+     - BIST entry and exit were worked edge by edge through the wrapper's
+       select, with a reset in BIST mode and the unknown select after
+       power-up, and BIST reads and writes at addresses above 63.
+     - low
+     - No fault was found. On entry the functional enables are low from
+       edge 2, the select changes after edge 3 and the first BIST access is
+       at edge 6. On exit the last BIST access is at edge 1, the select
+       changes after edge 3 and the first functional access is at edge 6, so
+       edges 2 to 5 are quiet both ways. ``rst_n`` in BIST mode clears the
+       BIST enables at once while the select falls at the synchronous copy.
+       An unknown select after power-up chooses between two low enables. An
+       access above 63 reaches word *a* mod 64 on the port that
+       ``bist_half`` selects, and its read data reaches ``bist_rdata`` at
+       *P* + 4, as for every other memory. In bench run ``bist`` every read
+       was compared at that edge: address 255 matched, and the reads at 0, 1
+       and 128 returned the words at 192 and 193 (MR2).
+     - the assertions in ``nwl_sram_2p64x32`` and ``nwl_bist``; the control
+       unit testbench (open until MR1 is fixed, whose copy passes); bench run
+       ``bist`` (open until MR2 is fixed)
+   * - MR8
+     - Chapters outside the change still describe the 256-word history. The
+       floorplan chapter lists the pair as 2 x 702.83 x 136.97 (192,533 um2)
+       in the outline table, against 2 x 702.83 x 74.87 (105,242 um2). It
+       counts 20 SRAM clock pins, 16 now, and up to 990 switching SRAM
+       inputs, a count that held the history BIST pins and left out port B's
+       data inputs, which now switch in BIST. Its power table prices the
+       history at 26.0 pJ a read and 33.4 pJ a write (6.9 mW), where the
+       64x32 typical Liberty gives 20.4 and 26.5 pJ (about 5.4 mW). The flow
+       chapter still places the pair 302.40 um apart across the channel with
+       a 40 um west passage and density limits behind the SRAMs, which the
+       floorplan generator no longer has. The README and the run records do
+       not yet mention release 3.0.
+     - low
+     - The chapters, the README and the run records are brought up to date
+       with the release 3.0 layout. The stale figures are all on the safe
+       side and change no verdict.
+     - open: the release 3.0 layout and its records
+
+Review of the memory derivative plan
+------------------------------------
+
+MD1 and MD2 are the findings of the review of the release 3.0 plan, which
+moves the history pair to the core edges and sizes a smaller outline. Their
+handling and the runs that cover them are filled in with the trial floorplan
+and the release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - MD1
+     - With the history pair kept against the west edge at release 2.0's
+       places, the height that the shorter macros free turns into blocked
+       rows rather than placeable ones, and the opening between the history
+       pair and the carrier buffers becomes narrower.
+     - high
+     - open: the trial floorplan and release layout runs
+     - open: the trial floorplan and release layout runs
+   * - MD2
+     - An outline held to exactly 2:1 on every track grid can move only in
+       coarse steps of about 2.5% of the die. The plan therefore snaps the
+       width to two sites and the height to whole rows, each on its own,
+       within 0.1% of 2:1.
+     - medium
+     - open: the trial floorplan and release layout runs
+     - open: the trial floorplan and release layout runs

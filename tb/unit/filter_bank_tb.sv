@@ -291,6 +291,139 @@ module filter_bank_tb;
     end
   end
 
+  // history reference, indexed as the 256-word map had it: word 4h + g of
+  // u_hist0 holds sample 8h + 2g, and of u_hist1 sample 8h + 2g + 1
+  localparam int HISTORY_WORDS = 256;
+
+  logic [23:0] taken [1024];
+  logic [31:0] history [2][HISTORY_WORDS];
+  bit          history_written [2][HISTORY_WORDS];
+  int          model_samples = 0;
+  int          model_hop = 0;
+  bit          model_busy = 1'b0;
+  int          model_cycle = 0;
+  int          history_reads = 0;
+  int          history_writes = 0;
+  bit          read_pending = 1'b0;
+  logic [31:0] read_expected [4];
+  string       read_label [4];
+
+  function automatic logic [31:0] pack_sample(input logic [23:0] sample);
+    return {{4{sample[23]}}, sample[23:12], {4{sample[11]}}, sample[11:0]};
+  endfunction
+
+  // branch of MAC units 0 to 3 in each group; units 0 and 1 read u_hist1
+  // ports A and B, units 2 and 3 read u_hist0 ports A and B
+  function automatic int group_branch(input int group, input int unit);
+    int branches [4][4] = '{'{0, 4, 1, 5}, '{2, 6, 3, 7}, '{8, 12, 9, 13}, '{10, 14, 11, 15}};
+    return branches[group][unit];
+  endfunction
+
+  task automatic history_expect(input int unit, input int group, input int tap);
+    int newest;
+    int sample;
+    int memory;
+    int word;
+
+    // groups 2 and 3 hold branches 8 to 15 of the next hop
+    newest = (group < 2) ? 8 * model_hop + 7 : 8 * model_hop + 15;
+    sample = newest - group_branch(group, unit) - 16 * tap;
+    memory = sample % 2;
+    word   = (sample / 2) % HISTORY_WORDS;
+    read_label[unit] = $sformatf("hop %0d group %0d tap %0d: u_hist%0d port %s, sample %0d",
+                                 model_hop, group, tap, memory, (unit % 2 == 0) ? "A" : "B", sample);
+    if (sample < 0)
+      fail($sformatf("%s is before sample 0 but is read", read_label[unit]));
+    else if (memory != ((unit < 2) ? 1 : 0))
+      fail($sformatf("%s has the wrong parity for the port", read_label[unit]));
+    else if (!history_written[memory][word])
+      fail($sformatf("%s was not written since reset", read_label[unit]));
+    read_expected[unit] = history[memory][word];
+  endtask
+
+  always @(posedge clk) begin
+    logic [3:0] reads;
+    logic [1:0] writes;
+    int         group;
+    int         tap;
+    bit         ready;
+
+    reads  = {hist0_b_men & hist0_b_ren, hist0_a_men & hist0_a_ren,
+              hist1_b_men & hist1_b_ren, hist1_a_men & hist1_a_ren};
+    writes = {hist1_a_men & hist1_a_wen, hist0_a_men & hist0_a_wen};
+
+    if (!rst_n) begin
+      model_samples = 0;
+      model_busy    = 1'b0;
+      for (int memory = 0; memory < 2; memory++)
+        for (int word = 0; word < HISTORY_WORDS; word++)
+          history_written[memory][word] = 1'b0;
+      if (reads != 4'd0 || writes != 2'd0)
+        fail("history access in reset");
+    end else if (!capture_en) begin
+      if (reads != 4'd0 || writes != 2'd0)
+        fail("history access in a frozen cycle");
+    end else begin
+      // engine cycle at this edge
+      if (model_busy) begin
+        group = model_cycle / 8;
+        tap   = model_cycle % 8;
+        if (tap == 0) begin
+          if (reads != 4'd0 || writes != 2'b11)
+            fail($sformatf("hop %0d group %0d: tap 0 accesses %b %b, expected writes alone",
+                           model_hop, group, reads, writes));
+          for (int memory = 0; memory < 2; memory++) begin
+            history[memory][(4 * model_hop + group) % HISTORY_WORDS] =
+              pack_sample(taken[(8 * model_hop + 2 * group + memory) % 1024]);
+            history_written[memory][(4 * model_hop + group) % HISTORY_WORDS] = 1'b1;
+          end
+          history_writes++;
+        end else begin
+          // tap j of hop m exists once m >= 2j
+          ready = (model_hop >= 2 * tap);
+          if (writes != 2'd0 || reads != {4{ready}})
+            fail($sformatf("hop %0d group %0d tap %0d: accesses %b %b, expected reads %b",
+                           model_hop, group, tap, reads, writes, {4{ready}}));
+          if (ready && reads == 4'hF) begin
+            for (int unit = 0; unit < 4; unit++)
+              history_expect(unit, group, tap);
+            read_pending = 1'b1;
+            history_reads++;
+          end
+        end
+        model_cycle++;
+        if (model_cycle == 32)
+          model_busy = 1'b0;
+      end else if (reads != 4'd0 || writes != 2'd0) begin
+        fail($sformatf("history access %b %b with the engine idle", reads, writes));
+      end
+
+      // sample at this edge, and the engine start at a hop's last one
+      if (smp_valid) begin
+        taken[model_samples % 1024] = {smp_q, smp_i};
+        model_samples++;
+        if (model_samples % 8 == 0) begin
+          model_hop   = model_samples / 8 - 1;
+          model_busy  = 1'b1;
+          model_cycle = 0;
+        end
+      end
+    end
+  end
+
+  // read data are on the macro outputs after the edge that took the read
+  always @(negedge clk) begin
+    logic [31:0] returned [4];
+    returned = '{hist1_a_dout, hist1_b_dout, hist0_a_dout, hist0_b_dout};
+    if (read_pending) begin
+      for (int unit = 0; unit < 4; unit++)
+        if (returned[unit] !== read_expected[unit])
+          fail($sformatf("%s read %08x, expected %08x", read_label[unit], returned[unit],
+                         read_expected[unit]));
+      read_pending = 1'b0;
+    end
+  end
+
   // bin_valid falls with the reset
   always @(negedge rst_n) begin
     resets++;
@@ -343,6 +476,9 @@ module filter_bank_tb;
              frozen_bins[7], frozen_bins[15]);
     if (frozen_bins[0] == 0 || frozen_bins[7] == 0 || frozen_bins[15] == 0)
       fail("no drop while bin 0, 7 or 15 was on the port");
+    $display("history: %0d group writes, %0d reads of four ports checked", history_writes, history_reads);
+    if (history_reads == 0)
+      fail("no history read was checked");
     $display("%0d cycles, %0d hops, %0d resets, %0d errors", cycles, hop_out, resets, errors);
     if (errors == 0)
       $display("BENCH PASS");

@@ -33,25 +33,25 @@ module filter_bank_tb;
   logic         hist0_a_men;
   logic         hist0_a_wen;
   logic         hist0_a_ren;
-  logic [7:0]   hist0_a_addr;
+  logic [5:0]   hist0_a_addr;
   logic [31:0]  hist0_a_din;
   logic [31:0]  hist0_a_dout;
   logic         hist0_b_men;
   logic         hist0_b_wen;
   logic         hist0_b_ren;
-  logic [7:0]   hist0_b_addr;
+  logic [5:0]   hist0_b_addr;
   logic [31:0]  hist0_b_din;
   logic [31:0]  hist0_b_dout;
   logic         hist1_a_men;
   logic         hist1_a_wen;
   logic         hist1_a_ren;
-  logic [7:0]   hist1_a_addr;
+  logic [5:0]   hist1_a_addr;
   logic [31:0]  hist1_a_din;
   logic [31:0]  hist1_a_dout;
   logic         hist1_b_men;
   logic         hist1_b_wen;
   logic         hist1_b_ren;
-  logic [7:0]   hist1_b_addr;
+  logic [5:0]   hist1_b_addr;
   logic [31:0]  hist1_b_din;
   logic [31:0]  hist1_b_dout;
   logic         br_valid;
@@ -117,7 +117,7 @@ module filter_bank_tb;
     .br_data      (br_data)
   );
 
-  nwl_sram_2p256x32 u_hist0 (
+  nwl_sram_2p64x32 u_hist0 (
     .clk        (clk),
     .a_men      (hist0_a_men),
     .a_wen      (hist0_a_wen),
@@ -140,7 +140,7 @@ module filter_bank_tb;
     .bist_din   (32'd0)
   );
 
-  nwl_sram_2p256x32 u_hist1 (
+  nwl_sram_2p64x32 u_hist1 (
     .clk        (clk),
     .a_men      (hist1_a_men),
     .a_wen      (hist1_a_wen),

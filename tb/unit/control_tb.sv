@@ -290,18 +290,18 @@ module control_tb;
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_hist
-    nwl_sram_2p256x32 u_hist (
+    nwl_sram_2p64x32 u_hist (
       .clk        (clk),
       .a_men      (core_men[2 * h]),
       .a_wen      (1'b0),
       .a_ren      (1'b1),
-      .a_addr     (core_addr),
+      .a_addr     (core_addr[5:0]),
       .a_din      (32'd0),
       .a_dout     (hist_a_dout[h]),
       .b_men      (core_men[2 * h + 1]),
       .b_wen      (1'b0),
       .b_ren      (1'b1),
-      .b_addr     (~core_addr),
+      .b_addr     (~core_addr[5:0]),
       .b_din      (32'd0),
       .b_dout     (hist_b_dout[h]),
       .bist_en    (mem_bist_en),
@@ -953,6 +953,28 @@ module control_tb;
       @(negedge clk);
     check(bist_rdata == held, "select 9 changed the read data");
     bist_read_check(1, 1'b1, 9, 32'hFEED_F00D);
+
+    // history addresses above 63 reach word a mod 64, written and read on either port
+    for (int sel = 0; sel < 2; sel++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int high = 1; high < 4; high++) begin
+          int word;
+          word = 3 + 17 * high + 2 * sel + half;
+          bist_access(sel, half[0], word + 64 * high, 1'b1, 1'b0, pattern(sel, half, word, 4 + high));
+          bist_read_check(sel, 1'b0, word, pattern(sel, half, word, 4 + high));
+          bist_read_check(sel, 1'b1, word, pattern(sel, half, word, 4 + high));
+          bist_access(sel, half[0], word, 1'b1, 1'b0, pattern(sel, half, word, 8 + high));
+          bist_read_check(sel, 1'b0, word + 64 * high, pattern(sel, half, word, 8 + high));
+          bist_read_check(sel, 1'b1, word + 64 * high, pattern(sel, half, word, 8 + high));
+        end
+      end
+    end
+
+    // the aliased writes reached no other word of either memory
+    bist_read_check(0, 1'b0, 0, pattern(0, 1, 0, 1));
+    bist_read_check(1, 1'b1, 37, pattern(1, 1, 37, 1));
+    bist_read_check(0, 1'b1, 74, pattern(0, 1, 74, 1));
+    bist_read_check(1, 1'b0, 111, pattern(1, 1, 111, 1));
 
     // exit, with an access on the pins as bist_en falls that must not happen
     @(negedge clk);

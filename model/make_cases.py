@@ -856,8 +856,13 @@ def frame_staggered():
 
 
 # bist_sel, words and halves of each memory
-MEMORIES = [(0, 256, 1), (1, 256, 1), (2, 256, 1), (3, 256, 1), (4, 256, 1), (5, 256, 1),
+MEMORIES = [(0, 64, 1), (1, 64, 1), (2, 256, 1), (3, 256, 1), (4, 256, 1), (5, 256, 1),
             (6, 64, 2), (7, 64, 2)]
+
+# The history memories take bist_half as the port and ignore address bits 7
+# and 6, so every address of the 8-bit range reaches word a mod 64.
+HISTORY = (0, 1)
+HISTORY_WORDS = 64
 
 
 def bist_request(select, half, write, read, address):
@@ -869,25 +874,47 @@ def bist_pattern(select, half, address):
     return value ^ (value >> 15)
 
 
+def history_address(word, port, read):
+    # each pass writes one quarter of the words at each of the four aliases
+    # and reads them back two aliases away, above 63 after a write below it
+    # and the reverse
+    offset = (word + port + (2 if read else 0)) % 4
+    return word + HISTORY_WORDS * offset
+
+
 def bist_session(run, tick, words=None):
     # accesses three edges apart from the first edge that the port allows
     tick += 4
-    for select, depth, halves in MEMORIES:
+
+    # history: every word written on one port and read on the other, then
+    # the other way round
+    for select in HISTORY:
+        count = HISTORY_WORDS if words is None else min(words, HISTORY_WORDS)
+        for port in (0, 1):
+            for word in range(count):
+                run.at(tick, BIST_ACCESS, bist_request(select, port, 1, 0, history_address(word, port, False)),
+                       bist_pattern(select, port, word), 0)
+                tick += 3
+            for word in range(count):
+                run.at(tick, BIST_ACCESS, bist_request(select, 1 - port, 0, 1, history_address(word, port, True)),
+                       bist_pattern(select, port, word), 0xFFFFFFFF)
+                tick += 3
+
+    others = [memory for memory in MEMORIES if memory[0] not in HISTORY]
+    for select, depth, halves in others:
         for address in range(depth if words is None else min(words, depth)):
             for half in range(halves):
                 run.at(tick, BIST_ACCESS, bist_request(select, half, 1, 0, address),
                        bist_pattern(select, half, address), 0)
                 tick += 3
-    # read back, through port B as well on the two-port memories
-    for select, depth, halves in MEMORIES:
-        ports = 2 if select < 2 or halves == 2 else 1
+    # read back, both halves of the 64-bit memories
+    for select, depth, halves in others:
         for address in sorted({0, 1, depth // 2, depth - 1}):
             if words is not None and address >= words:
                 continue
-            for half in range(ports):
-                written = half if halves == 2 else 0
+            for half in range(halves):
                 run.at(tick, BIST_ACCESS, bist_request(select, half, 0, 1, address),
-                       bist_pattern(select, written, address), 0xFFFFFFFF)
+                       bist_pattern(select, half, address), 0xFFFFFFFF)
                 tick += 3
     return tick
 

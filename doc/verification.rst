@@ -210,10 +210,12 @@ and the report path is checked through drops, resets and BIST.
      - R6, R14
    * - ``bist``
      - 128,000
-     - BIST entered mid-visit, every word of all eight SRAMs written with a
-       pattern and read back through both ports, the sample path restarted
-       from the edge after it leaves reset; entered and left again during a
-       freeze
+     - BIST entered mid-visit and every word of all eight SRAMs written with
+       a pattern; each word of the two 64-word history memories written on
+       one port and read back on the other, then the reverse, at addresses
+       up to 255, so that a write above word 63 is read below it and the
+       reverse; the sample path restarted from the edge after it leaves
+       reset; entered and left again during a freeze
      - R3
    * - ``sss_abort``
      - 910,000
@@ -306,6 +308,13 @@ recorded for revision 1.
      - 1.1
      - ``block_cycles`` 8,474
 
+On the RTL of release 3.0 the eight sign-off runs pass in 18 s together, with
+``block_cycles`` 8,233 and ``bin_latency`` 49, and coverage passes with 97.6%
+of lines and 97.0% of branches. The ``bist`` case was written again for the
+64-word history memories. It checks 320 BIST reads, 272 of them on the history
+memories, and the other cases are unchanged. A copy of the history wrapper
+that folds ``bist_addr`` bits 7 and 6 into bits 5 and 4 fails 272 of its reads.
+
 ``resets`` and ``carrier_changes`` first failed because the register file
 let two writes to one ``CARRIER_CFG``\ *c* cancel, against the specification
 (Epochs and configuration). The register file now marks a carrier changed
@@ -343,6 +352,92 @@ Not run here: the bench on synthesized or routed netlists. No sign-off run
 reaches a change of lock, which takes three hits of one cell over two
 half-frames, so kind 3 words are checked only in ``frame_sync`` and
 ``frame_staggered``, and neither has a drop of the capture enable.
+
+Unit testbenches
+----------------
+
+Each unit chapter describes its own testbench and cases under Testbench.
+``make unit`` runs the five below with the simulator, one run each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Modules
+     - Checked against
+   * - ``filter_bank_tb``
+     - ``nwl_input``, ``nwl_pfb``, ``nwl_fft16``, ``nwl_bin_out`` and both
+       history wrappers
+     - every bin and its latency from the model's vectors, and every history
+       access against the reference below
+   * - ``control_tb``
+     - ``nwl_axi_regs``, ``nwl_report``, ``nwl_bist`` and all eight SRAM
+       wrappers
+     - the register script and report vectors of the model, and the BIST
+       port against the interface description
+   * - ``correlator_tb``
+     - ``nwl_corr``, its lanes and the carrier buffer wrappers
+     - the model's visit results, peaks and report words
+   * - ``mixer_loop_tb``
+     - ``nwl_mixer``, ``nwl_loop`` and the ``u_ctx`` wrapper
+     - the model's decimated samples, context writes and report words
+   * - ``sss_tb``
+     - ``nwl_sss`` and the ``u_sss`` wrapper
+     - the model's report words, ``CARRIER_CELL`` and ``peak_drops``
+
+Every testbench ends with ``$finish`` after it prints ``BENCH FAIL``, so the
+simulator exits with 0 on a failure and ``make unit`` goes on to the next
+one. A run passes only when its last line is ``BENCH PASS``.
+
+History checks
+~~~~~~~~~~~~~~
+
+The filter bank testbench keeps its own copy of each history memory in 256
+words, indexed as the 256-word map had it, so that word 4\ *h* + *g* of
+``u_hist0`` holds sample 8\ *h* + 2\ *g* and that of ``u_hist1`` sample
+8\ *h* + 2\ *g* + 1, with *h* the hop number mod 64. The copy is filled from
+the samples that ``nwl_input`` passes on, at the engine cycles of the filter
+bank schedule (Filter bank and FFT, Filter bank schedule), and it does not use
+the design's addresses. A word of the copy is written again 512 samples
+later, far beyond the 127 samples that a branch reaches back.
+
+The testbench follows the engine from each hop's last sample for 32 enabled
+cycles. In each cycle it requires exactly the accesses of the schedule: a
+write on port A of both memories at tap 0, a read on all four ports at a tap
+*j* of hop *m* with *m* ≥ 2\ *j*, and nothing otherwise, in reset or in a
+frozen cycle. For every read it finds the sample that each port must return.
+Ports A and B of ``u_hist1`` feed MAC units 0 and 1, and those of ``u_hist0``
+units 2 and 3. A unit that computes branch *p* reads sample
+*s* − *p* − 16\ *j*, with *s* = 8\ *m* + 7 for groups 0 and 1 and
+8\ *m* + 15 for groups 2 and 3, which compute branches 8 to 15 of the next
+hop. After the edge that takes the read, each macro output must equal the
+copy's word of that sample, and the word must have been written since reset.
+A word that the design overwrites before its last read, or writes at another
+address, returns another sample and fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL of ``nwl_pfb``
+     - Result of ``filter_bank_tb``
+   * - release 3.0
+     - pass: 417 hops through 4 resets, 1,668 group writes and 11,048 reads
+       of four ports checked
+   * - write address one hop later (+4)
+     - fail: 46,515 errors, from the first read in hop 2
+   * - address bit 5 dropped, a 32-word history in which hop *h* + 8
+       overwrites the words of hop *h* before its reads of tap 4
+     - fail: 27,410 errors, from hop 8, tap 4
+
+The two faulty copies were simulated without the overwrite assertion of
+``nwl_pfb``, so that only the testbench could see them.
+
+The control testbench writes, for each history memory, each port and *k* from
+1 to 3, one word *a* at *a* + 64\ *k* and reads it back at *a* on both ports,
+then writes it at *a* and reads it back at *a* + 64\ *k* on both ports. Four
+words written earlier are read afterwards to show that no other word changed.
+A copy of the wrapper that folds ``bist_addr`` bits 7 and 6 into bits 5 and 4
+fails 48 reads.
 
 Mutants
 -------
@@ -469,7 +564,8 @@ Revision 1 adds ``PARAMS`` [11:8] and ``STATUS`` [2] (interface description,
 Revisions), and the testbench checks both. The cases were written by the
 model of revision 0, so the testbench puts the revision into the ``PARAMS``
 value that a case expects, and checks ``STATUS`` [2] against a monitor of its
-own rather than the model.
+own rather than the model. The ``bist`` case of release 3.0 was written by
+the model of revision 1 and already expects 0x184.
 
 .. list-table::
    :header-rows: 1

@@ -508,6 +508,10 @@ Six mutants survive in run F2, and the same six in the CI run of release
 1.2's sources, whose line numbers the table gives. Four change no output, one
 changes only the time of an internal fetch, and one needs runs that the bench
 cannot spend.
+The check on the sources of release 3.0 catches 27 of 30 and 17 of 20 again,
+with the same six survivors, in 545 s on three threads. The one mutant drawn in
+the new history wrapper (the BIST switch of port B's write data) is caught by
+``bist``.
 Since the SSS pending table became packed arrays (commit 6064fa7) the draw no
 longer holds the SSS mutant of ``served_match`` that survived run M2, and holds
 the loop mutant below in its place.

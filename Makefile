@@ -311,11 +311,19 @@ MUTANT_THREADS ?= 8
 mutants:
 	signoff run signoff/jet_nwl.toml -j $(MUTANT_THREADS) --only mutants --out $(SIGNOFF_DIR)/mutants
 
-# unit testbenches, one run each
+# unit testbenches, one run each. A testbench ends with BENCH FAIL and a zero exit status when a check
+# fails, so its log must hold BENCH PASS and no BENCH FAIL.
+UNIT_DIR = build/unit
+
 unit:
+	mkdir -p $(UNIT_DIR)
 	for list in $(UNIT_LISTS); do \
+	  name=$$(basename $$list .f); \
 	  echo "unit: $$list"; \
-	  $(SIMULATE) -f $$list --top $$(basename $$list .f)_tb --seed 1 || exit 1; \
+	  $(SIMULATE) -f $$list --top $${name}_tb --seed 1 > $(UNIT_DIR)/$$name.log 2>&1 || { tail -20 $(UNIT_DIR)/$$name.log; exit 1; }; \
+	  grep "^BENCH" $(UNIT_DIR)/$$name.log; \
+	  grep -q "^BENCH PASS" $(UNIT_DIR)/$$name.log || exit 1; \
+	  ! grep -q "^BENCH FAIL" $(UNIT_DIR)/$$name.log || exit 1; \
 	done
 
 CI_TARGETS = lock mutants place equiv early check-floorplan check-floorplan-cases

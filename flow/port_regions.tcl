@@ -46,6 +46,7 @@ set port_sets {
 # A reset reaches every register through its synchronizer, so only the synchronizer is its stage.
 set stage_patterns {resets {u_core_reset.* u_axi_reset.*}}
 
+set strips {}
 foreach {name inputs outputs} $port_sets {
   set members [dict create]
   set places {}
@@ -92,9 +93,37 @@ foreach {name inputs outputs} $port_sets {
   }
   set edge [lindex $edges 0]
   set along [lmap place $places {lindex $place [expr {$edge in {west east} ? 1 : 0}]}]
-  set low [expr {max([tcl::mathfunc::min {*}$along] - $margin, $edge in {west east} ? [$core yMin] : [$core xMin])}]
-  set high [expr {min([tcl::mathfunc::max {*}$along] + $margin, $edge in {west east} ? [$core yMax] : [$core xMax])}]
+  set first [tcl::mathfunc::min {*}$along]
+  set last [tcl::mathfunc::max {*}$along]
+  set low [expr {max($first - $margin, $edge in {west east} ? [$core yMin] : [$core xMin])}]
+  set high [expr {min($last + $margin, $edge in {west east} ? [$core yMax] : [$core xMax])}]
+  lappend strips [dict create name $name members $members edge $edge first $first last $last low $low high $high]
+}
 
+# A cell can belong to one strip only, so where the margins of two groups on one edge meet, both strips
+# end halfway between the groups' nearest pins.
+for {set index 0} {$index < [llength $strips]} {incr index} {
+  for {set other 0} {$other < [llength $strips]} {incr other} {
+    set strip [lindex $strips $index]
+    set next [lindex $strips $other]
+    if {$index == $other || [dict get $strip edge] ne [dict get $next edge]} {
+      continue
+    }
+    if {[dict get $strip first] <= [dict get $next last] && [dict get $next first] <= [dict get $strip last]} {
+      error "port regions: the [dict get $strip name] and [dict get $next name] pins overlap"
+    }
+    if {[dict get $strip last] < [dict get $next first] && [dict get $strip high] > [dict get $next low]} {
+      set middle [expr {([dict get $strip last] + [dict get $next first]) / 2}]
+      dict set strip high $middle
+      dict set next low $middle
+      lset strips $index $strip
+      lset strips $other $next
+    }
+  }
+}
+
+foreach strip $strips {
+  dict with strip {}
   set area 0.0
   dict for {member inst} $members {
     set master [$inst getMaster]

@@ -520,7 +520,9 @@ layout, gate-level simulation and the mutant check were not run.
        pass: the filter bank copy checks 417 hops over 4 resets with 0
        errors and no assertion message, and the control copy ends with
        ``BENCH PASS``.
-     - open: ``make unit`` once the testbenches are changed
+     - ``make unit``: both testbenches now take ``nwl_sram_2p64x32``, and
+       every unit testbench prints ``BENCH PASS`` (History checks in the
+       verification chapter)
    * - MR2
      - Bench run ``bist`` fails with 12 errors. The case generator
        (``model/make_cases.py``) still gives selects 0 and 1 256 words, so
@@ -538,8 +540,9 @@ layout, gate-level simulation and the mutant check were not run.
        case is written again, and one read at an address above 63 checks the
        wrap that the interface now states. The testbench itself does not
        change.
-     - open: bench run ``bist``. The other seven runs pass at 129e6fd, and
-       in ``bist`` the bins after BIST exit match the model.
+     - bench run ``bist``, regenerated with the history at 64 words and
+       reads across the wrap in both directions; the bench passes 12 of 12
+       runs in sign-off's release run F12
    * - MR3
      - A chip-level memory test written from release 2.0's interface walks
        256 words through selects 0 and 1 and compares every read. On release
@@ -552,7 +555,8 @@ layout, gate-level simulation and the mutant check were not run.
        that an address above 63 reaches word *a* mod 64, and give the new
        pass length. The release notes name the port change, because the
        chip's BIST sequence must follow it.
-     - open: the integration notes of release 3.0
+     - integration notes, Release 3.0, which give the new BIST map and
+       pass length
    * - MR4
      - The SRAM use section proves the map for groups 2 and 3 with "each
        group writes and reads only words of its own residue *r*". That is
@@ -569,10 +573,10 @@ layout, gate-level simulation and the mutant check were not run.
        writes one word. ``event_fill`` belongs to the engine's own hop, so
        the mask ``2j <= event_fill`` is also right for branches 8 to 15 of
        hop *m* + 1, which need hop *m* − 2\ *j*. No design change.
-     - the history check in ``nwl_pfb`` and the wrapper's cross-port
-       assertion, in the filter bank unit testbench (open until MR1 is
-       fixed); bench runs ``workload``, ``capture_drops`` and ``resets``,
-       which pass at 129e6fd
+     - the sentence now gives the hop argument; the history check in
+       ``nwl_pfb`` and the wrapper's cross-port assertion in the filter bank
+       unit testbench (``make unit``); bench runs ``workload``,
+       ``capture_drops`` and ``resets``
    * - MR5
      - Figures in the changed chapters still rest on the 256-word macro. The
        specification (Memories) gives the clock-to-output as 5.2 to 5.4 ns
@@ -586,7 +590,11 @@ layout, gate-level simulation and the mutant check were not run.
        with the 64x32 Liberty. The new macro's slow table reaches 5.52 ns
        only at its largest clock slew and load, so no path is expected to
        change its verdict.
-     - open: a synthesis of the release 3.0 RTL
+     - the specification gives 5.1 to 5.5 ns; the filter bank chapter marks
+       its unit synthesis as a run with the 256-word macro, which was not
+       repeated, and the control chapter's 0.78 ns is release 1.0's
+       synthesis; the release layout's timing at every corner (run F12)
+       covers the read paths
    * - MR6
      - The views were read against the specification's account of them: the
        supply pins in Liberty and LEF, the arcs on ``A_DLY``, ``B_DLY`` and
@@ -605,8 +613,8 @@ layout, gate-level simulation and the mutant check were not run.
        conflict handling. Hold at the slow corner is 0.99 ns on data, under
        the 1.03 ns of the floorplan's hold table, and 0.85 ns on address, as
        before.
-     - the wrapper's cross-port assertion; sign-off checks macros, grid and
-       lvs on the release layout (open)
+     - the wrapper's cross-port assertion; sign-off's macros, grid and lvs
+       checks on the release layout (runs W4 and F12)
    * - MR7
      - BIST entry and exit were worked edge by edge through the wrapper's
        select, with a reset in BIST mode and the unknown select after
@@ -625,8 +633,8 @@ layout, gate-level simulation and the mutant check were not run.
        was compared at that edge: address 255 matched, and the reads at 0, 1
        and 128 returned the words at 192 and 193 (MR2).
      - the assertions in ``nwl_sram_2p64x32`` and ``nwl_bist``; the control
-       unit testbench (open until MR1 is fixed, whose copy passes); bench run
-       ``bist`` (open until MR2 is fixed)
+       unit testbench with its writes and reads across the wrap; bench run
+       ``bist``
    * - MR8
      - Chapters outside the change still describe the 256-word history. The
        floorplan chapter lists the pair as 2 x 702.83 x 136.97 (192,533 um2)
@@ -644,15 +652,15 @@ layout, gate-level simulation and the mutant check were not run.
      - The chapters, the README and the run records are brought up to date
        with the release 3.0 layout. The stale figures are all on the safe
        side and change no verdict.
-     - open: the release 3.0 layout and its records
+     - the floorplan chapter's Release 3.0 section, which lists the
+       earlier figures that hold for releases 1.0 to 2.0; the flow chapter;
+       the README and runs W0 to W4 and F12
 
 Review of the memory derivative plan
 ------------------------------------
 
 MD1 and MD2 are the findings of the review of the release 3.0 plan, which
-moves the history pair to the core edges and sizes a smaller outline. Their
-handling and the runs that cover them are filled in with the trial floorplan
-and the release layout.
+moves the history pair to the core edges and sizes a smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -669,13 +677,22 @@ and the release layout.
        rows rather than placeable ones, and the opening between the history
        pair and the carrier buffers becomes narrower.
      - high
-     - open: the trial floorplan and release layout runs
-     - open: the trial floorplan and release layout runs
+     - The history SRAMs stand flush with the north and south core edges,
+       so the height between them is rows that cells use and none lies
+       behind them. The free rows grow from 2,038,924 to 2,477,015 um2, the
+       density east of the history SRAMs falls from 62.6% to 50.1%, and the
+       buffer gap widens to 100 um for the narrower opening.
+     - trial runs W1 and W2 and release layout W4 against W0 (Jet-NWL
+       runs, W0 to W4); the floorplan check's history SRAM edge rule
    * - MD2
      - An outline held to exactly 2:1 on every track grid can move only in
        coarse steps of about 2.5% of the die. The plan therefore snaps the
        width to two sites and the height to whole rows, each on its own,
        within 0.1% of 2:1.
      - medium
-     - open: the trial floorplan and release layout runs
-     - open: the trial floorplan and release layout runs
+     - The generator snaps the width to two sites and the height to the
+       nearest whole row, each on its own, and fails above a 0.1% ratio
+       error, off the two-site grid or outside 53% +/- 0.005. Release 3.0's
+       die is 2,470.08 x 1,236.06 um, 0.083% off 2:1, on the Metal1 to Metal5
+       tracks.
+     - run W4; the four outline cases of ``make check-floorplan-cases``

@@ -423,7 +423,7 @@ Memories
      - SSS unit
 
 Each word has one writer. SRAM read data are registered with no logic ahead
-of the register, because the macros' clock-to-output is 5.2 to 5.4 ns at the
+of the register, because the macros' clock-to-output is 5.1 to 5.5 ns at the
 slow corner. The BIST read mux in front of ``bist_rdata`` is the one exception,
 and it is a two-cycle path (see the Control, reports and SRAM test chapter).
 ``A_DLY`` and ``B_DLY`` are tied to 1. No output depends on a word that has not

@@ -386,8 +386,10 @@ Each unit chapter describes its own testbench and cases under Testbench.
      - the model's report words, ``CARRIER_CELL`` and ``peak_drops``
 
 Every testbench ends with ``$finish`` after it prints ``BENCH FAIL``, so the
-simulator exits with 0 on a failure and ``make unit`` goes on to the next
-one. A run passes only when its last line is ``BENCH PASS``.
+simulator exits with 0 on a failure. ``make unit`` therefore keeps each log
+under ``build/unit`` and stops when a log lacks ``BENCH PASS`` or holds
+``BENCH FAIL``. It was seen to stop on a copy of ``nwl_pfb`` whose history
+writes land one hop late.
 
 History checks
 ~~~~~~~~~~~~~~
@@ -430,7 +432,17 @@ address, returns another sample and fails.
      - fail: 27,410 errors, from hop 8, tap 4
 
 The two faulty copies were simulated without the overwrite assertion of
-``nwl_pfb``, so that only the testbench could see them.
+``nwl_pfb``, so that only the testbench could see them. Which port of a
+memory reads which of its two samples is taken from the RTL, because the
+filter bank chapter does not fix it. A swap of ports A and B would pass this
+check and fail the bin comparison.
+
+The overwrite assertion and the tags that it reads stand in ``nwl_pfb``
+behind ``ifndef SYNTHESIS``, the only such block in the RTL, so that
+synthesis never sees the 64 tag words. The wrapper's assertion covers a read
+of the word that the other port writes. No assertion covers both ports
+writing one word in a cycle. The filter bank writes on port A alone, and the
+BIST unit drives one port at a time.
 
 The control testbench writes, for each history memory, each port and *k* from
 1 to 3, one word *a* at *a* + 64\ *k* and reads it back at *a* on both ports,

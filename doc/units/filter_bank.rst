@@ -192,7 +192,8 @@ The 64-word map holds for these reasons:
   engines one after another, at least 32 enabled cycles apart, so every word
   is read for the last time one whole hop (hop *h* + 15) before it is
   overwritten. This holds for every group, groups 2 and 3 included, because
-  each group writes and reads only words of its own residue *r*.
+  the hop that wrote a word alone decides when it is read and when it is
+  written again, whichever group reads it.
 - Hops *h* + 1 to *h* + 15 write other words, because 4(*h* + *d*) + *r*
   differs from 4\ *h* + *r* mod 64 for *d* = 1 to 15. A read of hop *h*'s
   words finds the value that hop *h* wrote.
@@ -613,7 +614,9 @@ Synthesized together with the two history SRAMs and their slow-corner
 Liberty models, the four modules came to 17,541 cells, 2,671 of them
 registers, and met the clock with 0.12 ns to spare. The SRAM read path into
 ``read_q`` had 1.46 ns of slack on ideal clocks (5.26 ns clock to output), and
-the worst path into an SRAM pin 3.49 ns.
+the worst path into an SRAM pin 3.49 ns. These runs were made with the
+256-word history macro and were not repeated for release 3.0, whose read and
+write paths are timed in the layout of the whole block.
 
 The separate runs with a 5% late derate still met the clock (0.11 ns spare in
 ``nwl_pfb``, 0.06 ns in ``nwl_fft16``). The eight MAC multipliers take about

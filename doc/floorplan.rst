@@ -1372,6 +1372,242 @@ channel and north of ``u_cbuf0``, and its repairs had left none.
      - 8
      - 3
 
+Release 3.0
+-----------
+
+Release 3.0 is the 140 MHz grade with the two history SRAMs replaced by the
+kit's 64-word two-port macro RM_IHPSG13_2P_64x32_c2, 702.83 by 74.87 um
+(52,621 um2), whose signal pins lie on its lower edge like those of the
+256-word macro. The other six SRAMs are unchanged. The west end of the plan
+was designed again before the RTL changed, in trial runs on release 2.0's
+netlist with the new macros (Jet-NWL runs, W0 to W2), and the figures below
+are those of the release layout W6 (runs W3 to W6) unless another run is
+named.
+
+History SRAMs at the core edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The history macros are 62.1 um shorter than the 256-word ones, but at 53% the
+core is only about 34 um lower. Kept at release 2.0's places, 302.4 um apart
+at the west end of the channel, the pair would have freed height behind
+itself, where the plan holds no cell, and the rows that cells use would have
+shrunk east of the channel. The pair therefore moves to the core edges:
+``u_hist0`` stands flush with the north edge in R0 and ``u_hist1`` flush with
+the south edge in MX, each with its pins facing the other across the rows
+between them, and no row lies behind either SRAM. The filter bank, the input
+stage and the west part of the FFT have 1,063.64 um of height between the
+SRAMs, where they had a channel of 302.4 um. The history channel's setting,
+the caps behind the SRAMs, the history mouth cap and the strap caps in the
+history channel go. The west passage of 40 um stays, with its blockage cut at
+the core edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (W0)
+     - Trial, 100 um gap (W2)
+     - Release 3.0 (W6)
+   * - free rows, the core less SRAMs, halos and hard blockages (um2)
+     - 2,038,924
+     - 2,477,015
+     - 2,477,015
+   * - cell density over the free rows after global routing
+     - 62.6%
+     - 51.5%
+     - 51.5%
+   * - east of the history SRAMs' halo (x = 773.31 um)
+     - 62.6%
+     - 50.4%
+     - 50.3%
+   * - west of it
+     - 62.0%
+     - 53.9%
+     - 54.0%
+   * - opening between history SRAMs and carrier buffers
+     - 701.17 um (1,460 tracks a vertical layer)
+     - 612.85 um (1,276)
+     - 612.85 um (1,276)
+   * - first global route, tracks over
+     - 8
+     - 13
+     - 9
+   * - after the stage's repairs
+     - 3
+     - 1
+     - 2
+
+The opening narrows by 88.32 um, because the carrier buffers are placed from
+the east strip inward and the history SRAMs keep their east edge at
+x = 763.31 um. The east loses no density for it, since the rows once held
+behind the history SRAMs are now rows that cells use.
+
+Outline from the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan generator counts the netlist of W6 as below, with every
+flip-flop at its scan size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells as synthesized
+     - 1,016,690
+   * - growth of the 10,496 flip-flops to scan flip-flops
+     - 152,352
+   * - the eight SRAMs
+     - 404,174
+   * - total
+     - 1,573,216
+
+At 53% the core needs 2,968,332 um2. The width is a whole number of two
+sites (0.96 um) and the height the whole number of rows (3.78 um) nearest to
+half the width, so that both edges lie on the Metal1 to Metal5 tracks
+(0.48 um in x and 0.42 um in y), and the ratio may differ from 2:1 by 0.1%.
+An exact 2:1 on both grids would move in steps of 30.24 um in height and
+60.48 um in width, about 2.5% of each side. The generator widens the die in steps of 0.96 um until the
+core holds the area within that ratio. At 2,469.12 um the core holds
+2,971,519 um2 but the die is 0.121% off 2:1, and 2,470.08 um is the first
+width that meets both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 3.0 (W6)
+     - Release 2.0 (N17)
+   * - die
+     - 2,470.08 x 1,236.06 um (3,053,167 um2), ratio 1.9984
+     - 2,538.24 x 1,269.12 um (3,221,331 um2)
+   * - die in tracks
+     - 5,146 of 0.48 um by 2,943 of 0.42 um
+     - 5,288 by 3,021.7
+   * - core
+     - 5,104 sites (2,449.92 um) by 321 rows (1,213.38 um), from
+       (10.08, 11.34) to (2,460.00, 1,224.72)
+     - 5,246 sites by 330 rows
+   * - starting utilization
+     - 52.9%
+     - 52.8%
+
+The die is 0.9% under the goal of 3,080,000 um2, 5.2% below release 2.0 and
+6.8% below release 1.3 (3,277,619 um2). Its width is now held
+(``FLOORPLAN_DIE_WIDTH`` = 2470.08) for the later 3.x layouts. The generator
+refuses a held width off the two-site grid, one whose nearest whole-row
+height is more than 0.1% off 2:1, and one at which the utilization leaves
+53% +/- 0.005, and ``make check-floorplan-cases`` holds a case of each, with
+widths of 2,540.16 um (50.1%), 2,396.16 um (56.3%), 2,470.5 um and
+2,474.88 um (0.11% off).
+
+Macro places
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left
+     - Upper right
+   * - ``u_hist0``
+     - R0
+     - (60.48, 1,149.85)
+     - (763.31, 1,224.72)
+   * - ``u_hist1``
+     - MX
+     - (60.48, 11.34)
+     - (763.31, 86.21)
+   * - ``u_cbuf0``
+     - R0
+     - (1,376.16, 729.54)
+     - (1,792.80, 848.32)
+   * - ``u_cbuf1``
+     - R0
+     - (1,893.12, 729.54)
+     - (2,309.76, 848.32)
+   * - ``u_cbuf2``
+     - MX
+     - (1,376.16, 383.96)
+     - (1,792.80, 502.74)
+   * - ``u_cbuf3``
+     - MX
+     - (1,893.12, 383.96)
+     - (2,309.76, 502.74)
+   * - ``u_ctx``
+     - R0
+     - (1,524.96, 1,156.68)
+     - (2,309.44, 1,221.04)
+   * - ``u_sss``
+     - MX
+     - (1,524.96, 15.02)
+     - (2,309.44, 79.38)
+
+The carrier buffers, ``u_ctx`` and ``u_sss`` keep their arrangement, placed
+from the east strip inward. The central channel stays at 226.8 um (60 rows),
+the east strip at 150 um, the west passage at 40 um and every halo at
+10 um, each set by what it holds or carries as before.
+
+Buffer gap and caps
+~~~~~~~~~~~~~~~~~~~
+
+With the narrower opening, more of the wires between the central channel and
+the SSS region turn through the buffer gap. At 80 um (60 um, 125 tracks a
+vertical layer between the halos) the trial's first route ended 120 tracks
+over, 55 edges of it vertical edges at the gap's south end (run W1). At
+100 um (80 um, 166 tracks) the hot spot went (run W2), so the gap is 100 um
+(``FLOORPLAN_BUFFER_GAP``), and it keeps its cap of 30%.
+
+The TopMetal1 pair in the middle of the gap was left out of the strap caps,
+since the gap has a cap of its own, but the gap's cap ends at the carrier
+buffers' outer halo edges, and the pair runs on into the loop and SSS
+regions uncapped. Release 3.0's first layout ended its first route 26 tracks
+over, 22 of its 23 edges under that pair in the SSS region (run W3). The pair
+is now capped at 40% wherever it runs outside the gap's cap, like every other
+pair, and the first route ended 6 tracks over (run W4). The column cap east
+of the carrier buffers and the channel cap of 50% are kept. The release
+layout W6 ends its first route 9 tracks over, all on horizontal edges under
+the capped pairs at x = 1,439.6 and 1,540.4 um in the SSS region, and its
+repairs leave 2, against release 2.0's 8 and 3.
+
+Pins, grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+Every port group keeps its edge and its pin order at the 4 um pitch. The
+north and south groups start east of the history SRAMs, past the port strip's
+margin (``PORT_REGION_MARGIN``), at x = 804.0 um. The west group lies from
+y = 566.14 to 666.14 um, the east groups from 544.14 to 989.54 um, the north
+group up to x = 1,224.0 um and the south group, with the clocks and resets,
+up to 1,265.04 um (integration notes, Release 3.0).
+
+The north and south groups now start 20 um further east than in release
+2.0, so the strip of the test pins reached the strip of the reset pins on
+the south edge, and the reset synchronizer's cells stood in both. Sign-off's
+placement check failed on them (run W4). Where the margins of two groups on
+one edge meet, both strips now end halfway between the groups' nearest pins
+(``flow/port_regions.tcl``), and the pins keep their places (run W6).
+
+The grid keeps release 2.0's pitches and cuts. The TopMetal1 pairs stand at
+100.8 um, centred on the buffer gap at x = 1,842.80 um (offset 12.32 um).
+The rail current and the drop stay far within their limits (integration
+notes, Release 3.0), and the pitch is held for the drop and the pins.
+
+The spare grid's pitch steps down from 200 um to 188.5 by 173.3 um, where the
+grid cells with a quarter of their area in free rows hold 608 gates in 76
+clusters with 152 tie cells (6,756.8 um2).
+
+Earlier sections
+~~~~~~~~~~~~~~~~
+
+The earlier sections of this chapter describe the 256-word history macro
+where they give its size (702.83 by 136.97 um in Outline), its place across
+the history channel, its 20 SRAM clock pins with the BIST clocks (16 in
+release 3.0), the up to 990 SRAM inputs that switch in BIST, and its read and
+write energy in the power estimate (26.0 and 33.4 pJ). Those figures hold
+for releases 1.0 to 2.0, and release 3.0's power is that of sign-off's run
+on its layout (integration notes, Release 3.0).
+
 As built
 --------
 

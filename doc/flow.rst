@@ -125,16 +125,21 @@ derived in the floorplan chapter (Jet-NWL floorplan and clocking).
 
 - The core holds the cells of the netlist, every flip-flop counted as its scan
   twin, and the macros at 53% utilization, as a 2:1 rectangle. The die is the
-  core with a 10 um margin, and both are on the site grid. If the macro
-  arrangement needs more room than that, the outline grows and the floorplan
-  check fails on utilization.
-- The history SRAMs face each other across the channel at the west end,
-  302.40 um apart (``u_hist0`` R0, ``u_hist1`` MX), and the carrier buffers
-  face each other across it at the east end, 226.80 um apart and 150 um from
-  the east edge, with an 80 um gap between the two columns. Both pairs are
-  centred on the same row. ``u_ctx`` (R0) and ``u_sss`` (MX) stand
-  on the north and south edges, aligned with the carrier buffers' east edge.
-  Every macro edge that faces the channel or a unit lies on a row boundary.
+  core with a 10 um margin. Its width is a whole number of two sites
+  (0.96 um) and its height a whole number of rows (3.78 um), each snapped on
+  its own, and the ratio may differ from 2:1 by 0.1%
+  (``FLOORPLAN_RATIO_TOLERANCE``). A held width (``FLOORPLAN_DIE_WIDTH``) must
+  lie on the two-site grid, and the generator fails if the utilization then
+  leaves 53% +/- 0.005 (``FLOORPLAN_UTILIZATION_BAND``) or the die exceeds the
+  limit.
+- The history SRAMs stand flush with the north (``u_hist0``, R0) and south
+  (``u_hist1``, MX) core edges at the west end, with their pins facing each
+  other across the rows between them. The carrier buffers face each other
+  across the central channel at the east end, 226.80 um apart and 150 um from
+  the east edge, with a 100 um gap between the two columns. ``u_ctx`` (R0)
+  and ``u_sss`` (MX) stand on the north and south edges, aligned with the
+  carrier buffers' east edge. Every macro edge that faces the channel or a
+  unit lies on a row boundary.
 - Every macro has a 10 um halo. The rows are cut around macro and halo, so no
   cell is placed there.
 - A placement blockage holds the buffer gap to 30% cell density
@@ -142,15 +147,13 @@ derived in the floorplan chapter (Jet-NWL floorplan and clocking).
   channel and the loop and SSS regions.
 - The history SRAMs stand 40 um east of their halo's place at the core edge
   (``FLOORPLAN_WEST_PASSAGE``), and the passage between is kept free of cells
-  for the wires that pass their west ends. The areas north of ``u_hist0``
-  and south of ``u_hist1``, out to the opening, are held to 20% cell density
-  (``FLOORPLAN_BEHIND_HISTORY_DENSITY``), since a cell there reaches the
-  channel only round an SRAM's end.
+  for the wires that pass their west ends.
 - Pins are placed one by one at a 4 um pitch, in bus order, on Metal3 at the
   west and east edges and Metal4 at the north and south edges: ``in_*`` centred
   on the channel, ``bin_*`` centred on the channel, ``rpt_*`` above it,
-  ``s_axi_*`` from 200 um along the north edge, scan and SRAM test pins from
-  100 um along the south edge, and the clocks and resets at the south centre.
+  ``s_axi_*`` along the north edge and scan and SRAM test pins along the
+  south edge, each group starting east of the history SRAMs past the port
+  strip's margin, and the clocks and resets at the south centre.
 
 The stock floorplan step reads the netlist and the areas. Its post-floorplan
 hook, ``flow/scan_swap.tcl``, replaces every flip-flop with its scan twin
@@ -254,8 +257,9 @@ overflowed by 974 tracks. At 0.70 the products stay in the channel, and the
 wider channel and the west passage keep the sample bank there too (runs G1 to
 G14).
 
-The areas behind the history SRAMs hold no cell. The legalizer takes a
-placement blockage with a density cap as a full one, and in L3 it moved the
+Up to release 2.0 the areas behind the history SRAMs held no cell. The
+legalizer takes a placement blockage with a density cap as a full one, and in
+L3 it moved the
 1,864 cells that global placement had put into such areas by up to 590 um,
 across the SRAMs, which left the placed layout at -0.564 ns. The gap between
 the carrier buffers keeps its cap for global placement, and the cap is lifted

@@ -209,8 +209,10 @@ Placement
      - Work
    * - port strips
      - ``flow/port_regions.tcl`` holds each port's register stage and the
-       reset synchronizers in a strip at their own edge (floorplan chapter,
-       Port strips)
+       reset synchronizers in a strip at their own edge, and where the
+       margins of two groups on one edge meet, both strips end halfway
+       between the groups' nearest pins (floorplan chapter, Port strips and
+       Release 3.0)
    * - first global placement
      - without pins, at a density of 0.70
    * - scan stitching

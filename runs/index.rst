@@ -765,3 +765,64 @@ Synthesis and sign-off runs
      - ``make check-views``
      - 24 of 24 port groups within 0.05 ns at both corners
      - `F11, release 2.0 <f11_release.rst>`_
+   * - W0
+     - release 2.0, commit 1e91664, rebuilt
+     - flow to global routing, four threads
+     - the same 8 edges as N17 at the first global route and 3 after the
+       repairs, setup +0.265 ns; free-row density 62.6%, east 62.6%
+     - `W0 to W6, release 3.0's layout <w1_release_3_0.rst>`_
+   * - W1, W2
+     - release 2.0's netlist with the 64-word history SRAMs
+       (``scripts/history_swap_trial.py``), history SRAMs at the core
+       edges, buffer gap 80 um (W1) and 100 um (W2)
+     - floorplan generator, flow to global routing, four and eight threads
+     - die 2,470.08 x 1,236.06 um; free rows 2,477,015 um2 at 51.7% and
+       51.5%, east 50.6% and 50.4%; W1 120 tracks over, 55 edges in the
+       buffer gap, and 69 after the repairs; W2 13 and 1, setup +0.242 ns
+     - `W0 to W6, release 3.0's layout <w1_release_3_0.rst>`_
+   * - W3
+     - release 3.0's RTL, working build
+     - synthesis; flow to global routing, four threads
+     - 62,828 cells, 10,496 registers, 1,169,042 um2 with scan, 0.529 of
+       the core; 26 tracks over, 22 edges under the buffer gap's
+       TopMetal1 pair, 25 after the repairs
+     - `W0 to W6, release 3.0's layout <w1_release_3_0.rst>`_
+   * - W4
+     - W3 with the gap's pair capped (276ae4a)
+     - flow to the ECO stage, views; sign-off drc and lvs with ``--only``
+     - 6 and 2 tracks, setup +0.414 ns at global routing; ECO setup
+       +0.239 ns, hold +0.056 ns; drc 3 of 3 and lvs 12 of 12 with the SRAMs
+       as black boxes; sign-off's placement check fails on the overlap of
+       the test and reset port strips
+     - `W0 to W6, release 3.0's layout <w1_release_3_0.rst>`_
+   * - W5
+     - W4 with the clock and reset pins moved east, not kept
+     - flow to the ECO stage
+     - 12 and 5 tracks, setup +0.303 ns at global routing; ECO setup
+       +0.064 ns
+     - `W0 to W6, release 3.0's layout <w1_release_3_0.rst>`_
+   * - W6
+     - W4 with the port strips cut where they meet (6046fdb)
+     - flow to the ECO stage, views; sign-off placement with ``--only``
+     - 9 and 2 tracks, setup +0.486 ns at global routing; no ECO change,
+       setup +0.266 ns, hold +0.063 ns; 4.945 m of wire; placement 3 of 3
+     - `W0 to W6, release 3.0's layout <w1_release_3_0.rst>`_
+   * - F12
+     - release 3.0, commit a328422 from a clean checkout beside the project
+     - ``make signoff SIGNOFF_ARGS=--record``: flow from synthesis, full
+       sign-off on eight threads, own checks and unit testbenches, 44 min
+     - SIGNOFF PASS, 31 checks pass, goals 8 of 8; rebuilt 3 of 3; setup
+       +0.268 ns, hold +0.063 ns, 31.863 mW, die 3,053,167 um2; own checks
+       and unit testbenches pass
+     - `F12, release 3.0 <f12_release.rst>`_
+   * - R7
+     - release 3.0 on F12's build
+     - ``signoff run --release``
+     - SIGNOFF PASS, 32 checks pass, the record 20 of 20 among them
+     - `F12, release 3.0 <f12_release.rst>`_
+   * - V11
+     - views of release 3.0 against F12
+     - ``make check-views``
+     - 24 of 24 port groups within 0.05 ns at both corners, at most
+       0.039 ns apart
+     - `F12, release 3.0 <f12_release.rst>`_

@@ -28,6 +28,10 @@ The ``--release`` run R7 on the same build followed in a folder of its own.
        build/signoff/release`` on F12's build
      - SIGNOFF PASS, 32 checks pass, the record 20 of 20 among them, in
        27 min
+   * - C5
+     - ``.ci/run`` on a clean clone of commit fd56930, whose sources and
+       flow are those of a328422
+     - 7 of 7 targets in 8 min 56 s
    * - V11
      - ``make check-views`` on F12's models against F12's sign-off timing
        and parasitics

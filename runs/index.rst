@@ -826,3 +826,9 @@ Synthesis and sign-off runs
      - 24 of 24 port groups within 0.05 ns at both corners, at most
        0.039 ns apart
      - `F12, release 3.0 <f12_release.rst>`_
+   * - C5
+     - ``.ci/run`` on a clean clone of fd56930
+     - the CI targets
+     - 7 of 7 in 8 min 56 s; the placed netlist's equivalence proof passed
+       within the target's 28 s
+     - `F12, release 3.0 <f12_release.rst>`_

@@ -484,11 +484,13 @@ at six. The table gives the values of revision 1. Revision 0 reads zero in
 
 ``STATUS`` [2] reads 1 while a report word waits at the report port. It is
 ``rpt_valid`` as it stands after the ``clk`` edge before the ``aclk`` edge that
-loads ``s_axi_rdata``, like the other status fields. A word that leaves the
-port at that ``aclk`` edge, which is also a ``clk`` edge, is still read as
-waiting. The bit reads 0 from the first such edge after ``rst_n`` falls,
-because ``rpt_valid`` falls at once, and ``aresetn`` alone leaves it to follow
-the port. While ``rpt_ready`` is held low the bit stays 1, and it keeps
+loads ``s_axi_rdata``, like the other status fields, and it is read from a
+copy that changes only at ``clk`` edges. A word that leaves the port at that
+``aclk`` edge, which is also a ``clk`` edge, is still read as waiting. After
+``rst_n`` falls, the bit reads 0 from the second ``clk`` edge after the fall,
+or from the first if the fall comes before that edge's setup window. A BIST
+entry clears it in the same way, and ``aresetn`` alone leaves it to follow the
+port. While ``rpt_ready`` is held low the bit stays 1, and it keeps
 following the port while the capture enable is low, since the output side
 keeps delivering.
 

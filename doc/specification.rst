@@ -174,7 +174,7 @@ arrays indexed by carrier (``carrier_epoch[7:0][3:0]``).
      - read by the register file as single-cycle paths of ``clk``
    * - report FIFO
      - register file (``aclk``)
-     - ``rpt_valid`` as ``report_waiting``
+     - ``report_waiting``, a copy of ``rpt_valid``
      - read as ``STATUS`` [2], a single-cycle path of ``clk`` (not in
        revision 0)
 
@@ -520,7 +520,7 @@ also hold while the SRAM test unit holds the core (``bist_active``).
        ``peak_drops`` and the valid bits behind ``carrier_cell``
    * - reports
      - ``core_rst_n``
-     - ``core_rst_n_sync``: ``report_drops``
+     - ``core_rst_n_sync``: ``report_drops``, ``report_waiting``
    * - SRAM test
      - ``rst_n`` alone, synchronized
      - ``rst_n`` alone, synchronous copy: the entry and exit sequence,

@@ -102,6 +102,7 @@ module jet_nwl #(
   logic [15:0]      block_cycles_last;
   logic [15:0]      block_cycles_max;
   logic [15:0]      report_drops;
+  logic             report_waiting;
   logic [15:0]      peak_drops;
   logic [7:0]       carrier_locked;
   logic [7:0][3:0]  carrier_epoch;
@@ -460,6 +461,7 @@ module jet_nwl #(
     .rpt_valid       (rpt_valid),
     .rpt_data        (rpt_data),
     .rpt_ready       (rpt_ready),
+    .report_waiting  (report_waiting),
     .report_drops    (report_drops)
   );
 
@@ -502,7 +504,7 @@ module jet_nwl #(
     .peak_drops        (peak_drops),
     .core_in_reset     (~core_rst_n_sync),
     .bist_active       (bist_active),
-    .report_waiting    (rpt_valid),
+    .report_waiting    (report_waiting),
     .carrier_locked    (carrier_locked),
     .carrier_epoch     (carrier_epoch),
     .carrier_freq      (carrier_freq),

@@ -15,6 +15,7 @@ module nwl_report (
   output logic        rpt_valid,
   output logic [63:0] rpt_data,
   input  logic        rpt_ready,
+  output logic        report_waiting,
 
   output logic [15:0] report_drops
 );
@@ -155,6 +156,15 @@ module nwl_report (
       rpt_valid    <= not_empty;
       read_pointer <= read_pointer + 5'(not_empty);
     end
+  end
+
+  // status copy for the register file: the same next value as rpt_valid, but
+  // cleared by the synchronous reset, so that it changes only at clk edges
+  always_ff @(posedge clk) begin
+    if (!core_rst_n_sync)
+      report_waiting <= 1'b0;
+    else if (output_load)
+      report_waiting <= not_empty;
   end
 
   always_ff @(posedge clk) begin

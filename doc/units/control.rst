@@ -91,7 +91,8 @@ Ports
    * - ``report_waiting``
      - in
      - 1
-     - ``rpt_valid`` from the report FIFO, on ``clk``, read as ``STATUS`` [2]
+     - copy of ``rpt_valid`` from the report FIFO, on ``clk``, read as
+       ``STATUS`` [2]
 
 The per-carrier ports are packed arrays indexed by carrier
 (``logic [7:0][15:0] cfg_freq``). The parameter ``NUM_LANES`` sets
@@ -284,6 +285,10 @@ Ports
      - in
      - 1
      - the modem takes ``rpt_data`` at this edge
+   * - ``report_waiting``
+     - out
+     - 1
+     - copy of ``rpt_valid`` for ``STATUS`` [2]
    * - ``report_drops``
      - out
      - 16
@@ -344,8 +349,13 @@ Reset
 ~~~~~
 
 ``rst_n`` clears the pointers, ``rpt_valid`` and the pending drop count at
-once, so ``rpt_valid`` falls at once. ``report_drops`` is read by the register
-file on ``aclk``, so it is cleared by ``core_rst_n_sync`` at a ``clk`` edge.
+once, so ``rpt_valid`` falls at once. ``report_drops`` and ``report_waiting``
+are read by the register file on ``aclk``, so they are cleared by
+``core_rst_n_sync`` at a ``clk`` edge. ``report_waiting`` takes the same next
+value as ``rpt_valid`` at every ``clk`` edge, so the two are equal while the
+core runs. After ``rst_n`` falls, ``report_waiting`` keeps its value up to the
+next ``clk`` edge and is 0 from the second edge, or from the first if the fall
+comes before that edge's setup window.
 The entries and ``rpt_data`` have no reset. A source word presented in the
 first enabled cycle after the reset ends is written.
 

@@ -765,10 +765,10 @@ Requests that meet
        the modem is usable from the next cycle
    * - report source valid while the capture enable is low
      - the word is written in the next enabled cycle
-   * - peak of a cell whose capture is armed or waiting, same N_ID2 and a
-       target within 64 samples
-     - merged; a larger metric moves the entry, or the capture unless it is
-       discarded, to the peak's target
+   * - peak whose target lies within 137 samples of an armed capture or a
+       waiting entry of its carrier, of any N_ID2
+     - merged as one cell; a larger metric moves the entry, or the capture
+       unless it is discarded, to the peak's target and N_ID2
    * - peak of another cell while a capture is armed for the carrier
      - takes a free entry of the carrier's two, and waits its turn
    * - peak for a carrier whose two entries wait for other cells

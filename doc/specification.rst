@@ -262,14 +262,14 @@ Pending peaks
 The SSS unit serves one capture at a time, and keeps up to two pending
 entries per carrier so that two cells on one carrier are both identified. An
 entry is an N_ID2, a target, the position of the PSS window to capture,
-4,800 decimated samples after the peak, and the peak's metric. A peak of a
-cell that already waits or is being captured (same N_ID2, target within 64
-samples) is merged with it, and the larger metric gives the target, so a
-window that holds only part of a PSS cannot take the cell's turn. A peak that
-finds both entries of its carrier taken is dropped and counted in
-``PEAK_DROPS``. An entry whose target comes closer than 70 samples moves on to
-the same cell's next PSS, so a waiting entry is never replaced by another
-cell.
+4,800 decimated samples after the peak, and the peak's metric. A peak whose
+target lies within 137 samples of a waiting entry's or of the capture's, of
+any N_ID2, is taken as the same cell and merged with it, and the larger
+metric gives the target and the N_ID2, so a window that holds the SSS symbol
+or part of the PSS cannot take the cell's turn. A peak that finds both
+entries of its carrier taken is dropped and counted in ``PEAK_DROPS``. An
+entry whose target comes closer than 70 samples moves on to the same cell's
+next PSS, so a waiting entry is never replaced by another cell.
 
 When the unit is free, it chooses from the first carrier with a waiting entry,
 starting with the carrier after the last one served. Within a carrier, an

@@ -225,6 +225,9 @@ The context of a carrier holds:
    * - track, locked, reference valid
      - 1 bit each
      -
+   * - *M*
+     - 16 bits
+     - ``vr_metric`` bits 23 to 8 of the tracked peak
 
 A new epoch's context is zero except *R*, which takes ``cfg_drift[c]``
 sign-extended to 24 bits when the loop processes the epoch's first visit
@@ -233,19 +236,23 @@ and *e* = ``vr_pos`` - *X*, both modulo 2\ :sup:`24` and taken as signed:
 
 #. The visit is expected if track is set and *d* < 64 (a negative *d*
    included). It is a hit if it is expected, ``vr_found`` is 1, *e* is -1, 0
-   or 1, and ``vr_nid2`` equals the reference sequence.
-#. Acquire, if track is clear, or if the visit is expected, not a hit, found
-   and not locked: when ``vr_found`` is 1, set track, *X* = ``vr_pos``,
-   *X*\ :sub:`f` = 0, hits = 1, misses = 0, and take the angle and sequence as
-   the reference. Rules 3 and 4 are then skipped, also when ``vr_found`` is
-   0.
+   or 1, and ``vr_nid2`` equals the reference sequence. It is stronger if
+   track is set, locked is clear, ``vr_found`` is 1, the visit is not
+   expected, *e* or *e* + 4,800 lies between -137 and 137 inclusive, and
+   ``vr_metric`` bits 23 to 8 are greater than *M*.
+#. Acquire, if track is clear, if the visit is expected, not a hit, found
+   and not locked, or if the result is stronger: when ``vr_found`` is 1, set
+   track, *X* = ``vr_pos``, *X*\ :sub:`f` = 0, hits = 1, misses = 0, take the
+   angle and sequence as the reference, and set *M* to ``vr_metric`` bits 23
+   to 8. Rules 3 and 4 are then skipped, also when ``vr_found`` is 0.
 #. Otherwise, on a hit: if the reference is valid, the angle step
    Δ = angle - reference angle (16 bits, wrapped) gives
    *F* += round(Δ / 2\ :sup:`fs`) and *R* += round(Δ / 2\ :sup:`rs`), both
    saturated to 24 bits. The angle becomes the reference. The timing error
    256\ *e* - *X*\ :sub:`f` (in 1/256 sample) gives
    (*X*, *X*\ :sub:`f`) += round(error / 2\ :sup:`ts`). Hits count up to 3,
-   misses clear, and the third hit sets locked.
+   misses clear, *M* takes ``vr_metric`` bits 23 to 8, and the third hit sets
+   locked.
 #. Otherwise, on an expected visit: hits and the reference clear and misses
    count. The fourth miss clears track, locked and misses.
 #. At every processed visit, *F* = saturate(*F* + *R*). If the visit acquired,
@@ -254,6 +261,16 @@ and *e* = ``vr_pos`` - *X*, both modulo 2\ :sup:`24` and taken as signed:
 The angle is that of ``vr_corr`` by 16 vectoring iterations with the same
 constants, in 2\ :sup:`-20` turns with two fraction bits on the vector,
 rounded to 16 bits. It is formed only for found results.
+
+The range of 137 samples is that of the SSS unit's same-cell test (SSS unit
+chapter, Pending table). The visits of one half-frame find a cell's windows
+in position order, so a weaker window that holds the SSS symbol or part of the
+PSS, often with another N_ID2, is often found first. A stronger result of a
+later visit in the same half-frame then acquires again, and the track holds
+the strongest window, normally the PSS window, when the next half-frame's
+expected visit comes. A second cell whose PSS window starts within 137
+samples of the tracked one is treated in the same way. Once the carrier is
+locked, only the expected visit moves the track.
 
 Gains
 ~~~~~
@@ -397,7 +414,7 @@ to 7 are not used.
    * - 2, frequency
      - loop, write-back
      - loop, mixer at configuration points
-     - 23 to 0 *F*, 47 to 24 *R*
+     - 23 to 0 *F*, 47 to 24 *R*, 63 to 48 *M*
    * - 3, tracking
      - loop, write-back
      - loop
@@ -584,10 +601,10 @@ Ports
      - 1 each
      - as for the mixer
    * - ``vr_valid``, ``vr_carrier``, ``vr_epoch``, ``vr_found``, ``vr_nid2``,
-       ``vr_pos``, ``vr_corr``
+       ``vr_pos``, ``vr_metric``, ``vr_corr``
      - in
-     - 1, 3, 4, 1, 2, 24, 32
-     - visit result from the correlator (``vr_metric`` is not used)
+     - 1, 3, 4, 1, 2, 24, 24, 32
+     - visit result from the correlator
    * - ``carrier_active``, ``carrier_epoch``
      - in
      - 8, 8 x 4
@@ -640,12 +657,12 @@ the configuration in force. At each epoch change it calls
 
 ``Loop(num_lanes=4)`` has ``reset()`` and ``visit(result, regs)``, which
 returns the list of report words. *result* has ``carrier``, ``epoch``,
-``found``, ``nid2``, ``pos`` and ``corr`` (packed as ``vr_corr``, or
-``corr_i`` and ``corr_q``). *regs* also gives ``loop_gains`` and
-``report_enable``, which default to 0 and 7. Its lists ``locked``, ``freq`` and
-``timing`` are the status outputs. ``visit`` must be called after the
-``hop`` in which the result is published, and before the carrier's next
-configuration point.
+``found``, ``nid2``, ``pos``, ``metric`` and ``corr`` (packed as
+``vr_corr``, or ``corr_i`` and ``corr_q``). *regs* also gives
+``loop_gains`` and ``report_enable``, which default to 0 and 7. Its lists
+``locked``, ``freq`` and ``timing`` are the status outputs. ``visit`` must be
+called after the ``hop`` in which the result is published, and before the
+carrier's next configuration point.
 
 Verification
 ------------

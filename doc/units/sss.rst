@@ -123,13 +123,17 @@ which its entries were made. Targets are kept as 13-bit values, which is
 enough because every target lies between 70 and 4,869 samples ahead of the
 current boundary.
 
-Two peaks are taken to be of the same cell when they have the same N_ID2 and
-their targets are at most 64 samples (one symbol) apart, modulo 4,800 when a
-waiting entry or the served record is compared. A window that holds only part
-of a PSS can give a weaker peak up to 63 samples before the true one, in the
-visit before the one that finds the PSS. The rules below keep the stronger of
-the two, so that such a peak cannot take the cell's turn. Two cells of one
-N_ID2 at most a symbol apart on one carrier are therefore treated as one.
+Two peaks are taken to be of the same cell when their targets are at most
+137 samples apart, whatever their N_ID2, modulo 4,800 when a waiting entry or
+the served record is compared. Every window that overlaps a cell's PSS
+symbol, or the SSS symbol before it, starts within 137 samples of the PSS
+window (two symbols with their cyclic prefix). The window of the SSS symbol,
+68 to 73 samples before the PSS, and windows that hold part of the PSS give
+weaker peaks, often of another N_ID2, and are often found in a visit before
+the one that finds the PSS. The rules below keep the stronger peak with its
+N_ID2, so that such a peak cannot take the cell's turn. Two cells of any N_ID2
+whose PSS windows start within 137 samples of each other on one carrier are
+therefore treated as one, the stronger.
 
 .. list-table::
    :header-rows: 1
@@ -142,15 +146,15 @@ N_ID2 at most a symbol apart on one carrier are therefore treated as one.
        is not between 70 and 4,869 samples ahead. Otherwise it is compared in
        this order, and the first rule that applies is taken.
    * - Same cell as the capture
-     - The capture in progress is of the same carrier and N_ID2, and its
-       target differs from the peak's by at most 64 samples, without the
-       modulo. If the capture has not been discarded and the peak's metric is
-       strictly larger, the capture and the served record move to the peak's
-       target and the capture takes its metric. Otherwise nothing changes.
+     - The capture in progress is of the same carrier, and its target differs
+       from the peak's by at most 137 samples, without the modulo. If the
+       capture has not been discarded and the peak's metric is strictly
+       larger, the capture takes the peak's N_ID2, target and metric, and the
+       served record moves to the peak's target. Otherwise nothing changes.
    * - Same cell as an entry
      - A waiting entry of the carrier (entry 0 first) has the same cell. If
-       the peak's metric is strictly larger, the entry takes the peak's target
-       and metric. Otherwise nothing changes.
+       the peak's metric is strictly larger, the entry takes the peak's N_ID2,
+       target and metric. Otherwise nothing changes.
    * - New cell
      - The peak takes the first free entry. With both entries taken it is
        dropped and counted.
@@ -177,11 +181,13 @@ of the release of the previous capture, of an abort before the capture
 started, or of any later sample. Its target is at least 70 samples ahead, so
 the capture's first sample comes after the scan that chose it.
 
-A capture can move only to a target at least 70 samples ahead, so its new
-SSS window starts after the boundary that moves it and every word is written
-again. Samples already written for the old target are never read. A capture
-whose PSS window has started is never moved, because a new target must lie
-at least 70 samples ahead and within 64 samples of the old one.
+Only a peak of the half-frame before a capture's target can move it. A peak
+is inserted at most 137 samples after its position and its target lies 4,800
+samples after it, so the boundary that moves a capture comes at least 4,457
+samples before the old or the new SSS window starts. No word has then been
+written for the capture, and the detector takes the N_ID2 in force when the
+PSS window is written. A simulation assertion in ``nwl_sss`` reports a
+capture that moves once its SSS window has started.
 
 With one cell per carrier, each capture and its processing take one
 half-frame when the cells are frame-synchronized, so eight carriers are all
@@ -390,8 +396,8 @@ Collisions
    * - A peak for a carrier whose two entries wait for other cells
      - dropped and counted
    * - A peak and a waiting entry or the armed capture of the same cell
-     - the larger metric gives the target, unless the capture has been
-       discarded; a tie keeps the waiting entry or the capture
+     - the larger metric gives the target and the N_ID2, unless the capture
+       has been discarded; a tie keeps the waiting entry or the capture
    * - A peak in the same cycle as the first sample of a decimated sample
      - inserted at the next boundary
    * - Both drop counts in one cycle

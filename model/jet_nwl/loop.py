@@ -2,6 +2,8 @@ from .fixedpoint import round_shift, round_saturate, saturate, wrap
 from .mixer import ATAN, carriers_and_slot
 
 HALF_FRAME = 4800
+# two symbols with their cyclic prefix at 0.96 Msps
+NEAR = 137
 DSN_MASK = (1 << 24) - 1
 REPORT_KIND = 3
 
@@ -36,6 +38,7 @@ def fresh_context(epoch, drift):
         "track": 0,
         "locked": 0,
         "ref_valid": 0,
+        "metric": 0,
     }
 
 
@@ -102,6 +105,7 @@ class Loop:
         found = int(result["found"]) & 1
         nid2 = int(result["nid2"]) & 3
         pos = int(result["pos"]) & DSN_MASK
+        strength = (int(result["metric"]) >> 8) & 0xFFFF
         if "corr" in result:
             corr_i = wrap(result["corr"] & 0xFFFF, 16)
             corr_q = wrap((result["corr"] >> 16) & 0xFFFF, 16)
@@ -115,14 +119,17 @@ class Loop:
         offset = wrap(pos - ctx["position"], 24)
         near = -1 <= offset <= 1
         hit = expected and found and near and nid2 == ctx["ref_nid2"]
+        same_cell = -NEAR <= offset <= NEAR or -NEAR <= offset + HALF_FRAME <= NEAR
+        stronger = (ctx["track"] and not ctx["locked"] and found and not expected and same_cell
+                    and strength > ctx["metric"])
         timing_error = offset * 256 - ctx["fraction"]
         peak_angle = angle(corr_i, corr_q) if found else 0
 
         advance = False
-        if not ctx["track"] or (expected and not hit and found and not ctx["locked"]):
+        if not ctx["track"] or (expected and not hit and found and not ctx["locked"]) or stronger:
             if found:
                 ctx.update(track=1, position=pos, fraction=0, hits=1, misses=0,
-                           ref_angle=peak_angle, ref_nid2=nid2, ref_valid=1)
+                           ref_angle=peak_angle, ref_nid2=nid2, ref_valid=1, metric=strength)
                 advance = True
         elif expected and hit:
             if ctx["ref_valid"]:
@@ -137,6 +144,7 @@ class Loop:
             ctx["fraction"] = full & 0xFF
             ctx["hits"] = min(ctx["hits"] + 1, 3)
             ctx["misses"] = 0
+            ctx["metric"] = strength
             if ctx["hits"] == 3:
                 ctx["locked"] = 1
             advance = True

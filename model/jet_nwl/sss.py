@@ -13,7 +13,8 @@ GUARD = 56
 RELEASE = 63 + GUARD
 TARGET_BITS = 13
 TARGET_MASK = (1 << TARGET_BITS) - 1
-SAME_CELL = 64
+# two symbols with their cyclic prefix, the spread of windows that overlap one cell's PSS or SSS
+SAME_CELL = 137
 ENTRIES = 2
 REPORT_KIND = 2
 DROP_MAX = 0xFFFF
@@ -203,7 +204,7 @@ def ahead(target, dsn):
 
 
 def same_position(rel_a, rel_b):
-    # one symbol apart at most, modulo a half-frame
+    # the same cell, modulo a half-frame
     d = rel_a - rel_b
     if d < 0:
         d += HALF_FRAME
@@ -359,13 +360,15 @@ class Sss:
                 rel_new = (peak["target"] - n) & DSN_MASK
                 if live(h, peak["epoch"]) and LEAD <= rel_new < LEAD + HALF_FRAME:
                     cap = self.capture
-                    same = [e for e in slot.entries if e.valid and e.nid2 == peak["nid2"]
-                            and same_position(rel_new, ahead(e.target, n))]
-                    if (self.busy and cap["carrier"] == h and cap["nid2"] == peak["nid2"]
+                    same = [e for e in slot.entries if e.valid and same_position(rel_new, ahead(e.target, n))]
+                    if (self.busy and cap["carrier"] == h
                             and abs(sdiff(peak["target"], cap["target"])) <= SAME_CELL):
-                        # a stronger peak of the armed cell moves the capture; its window lies beyond this
-                        # boundary, so every word is written again
+                        # a stronger peak of the armed cell moves the capture, which only a peak of the
+                        # half-frame before its target can do, so neither of its windows has started
                         if not cap["discard"] and peak["metric"] > cap["metric"]:
+                            if sdiff(n, cap["target"]) >= -SSS_OFFSET:
+                                raise AssertionError("sss: capture moved after its SSS window started")
+                            cap["nid2"] = peak["nid2"]
                             cap["target"] = peak["target"]
                             cap["metric"] = peak["metric"]
                             slot.served.target = peak["target"] & TARGET_MASK
@@ -373,6 +376,7 @@ class Sss:
                     elif same:
                         # the same cell as a waiting entry: the stronger peak stays
                         if peak["metric"] > same[0].metric:
+                            same[0].nid2 = peak["nid2"]
                             same[0].target = peak["target"] & TARGET_MASK
                             same[0].metric = peak["metric"]
                     else:
@@ -417,8 +421,7 @@ class Sss:
             return 0 if valid[0] else 1
         rel = [ahead(e.target, n) for e in slot.entries]
         served = slot.served
-        match = [served.valid and e.nid2 == served.nid2
-                 and same_position(rel[i], ahead(served.target, n)) for i, e in enumerate(slot.entries)]
+        match = [served.valid and same_position(rel[i], ahead(served.target, n)) for i in range(ENTRIES)]
         if match[0] != match[1]:
             return 1 if match[0] else 0
         return 1 if rel[1] < rel[0] else 0

@@ -386,6 +386,7 @@ module jet_nwl #(
     .vr_found       (vr_found),
     .vr_nid2        (vr_nid2),
     .vr_pos         (vr_pos),
+    .vr_metric      (vr_metric),
     .vr_corr        (vr_corr),
     .carrier_active (carrier_active),
     .carrier_epoch  (carrier_epoch),

@@ -12,6 +12,7 @@ module nwl_loop #(
   input  logic             vr_found,
   input  logic [1:0]       vr_nid2,
   input  logic [23:0]      vr_pos,
+  input  logic [23:0]      vr_metric,
   input  logic [31:0]      vr_corr,
   input  logic [7:0]       carrier_active,
   input  logic [7:0][3:0]  carrier_epoch,
@@ -42,6 +43,8 @@ module nwl_loop #(
   localparam int SLOT         = (NUM_LANES == 3) ? 10 : 8;
 
   localparam logic [23:0] HALF_FRAME = 24'd4800;
+  localparam logic [23:0] NEAR       = 24'd137;
+  localparam logic [23:0] NEAR_SPAN  = 24'd274;
   localparam logic [2:0]  WORD_FREQ  = 3'd2;
   localparam logic [2:0]  WORD_TRACK = 3'd3;
 
@@ -57,6 +60,7 @@ module nwl_loop #(
     logic        track;
     logic        locked;
     logic        ref_valid;
+    logic [15:0] metric;
   } context_t;
 
   typedef enum logic [3:0] {
@@ -116,6 +120,7 @@ module nwl_loop #(
   logic [1:0]  res_nid2;
   logic [23:0] res_pos;
   logic [23:0] res_start;
+  logic [15:0] res_metric;
   logic [31:0] res_corr;
   logic [5:0]  window_first;
   logic        take_result;
@@ -146,6 +151,7 @@ module nwl_loop #(
     res_nid2    <= vr_nid2;
     res_pos     <= vr_pos;
     res_start   <= vr_pos - {18'd0, vr_pos[5:0] - window_first};
+    res_metric  <= vr_metric[23:8];
     res_corr    <= vr_corr;
   end
 
@@ -271,7 +277,7 @@ module nwl_loop #(
     loop_req  = 1'b0;
     loop_wen  = 1'b0;
     loop_addr = {fetch_carrier, fetch_issued[0] ? WORD_TRACK : WORD_FREQ};
-    loop_din  = {16'd0, pend_ctx.rate, pend_ctx.freq};
+    loop_din  = {pend_ctx.metric, pend_ctx.rate, pend_ctx.freq};
     if (state == FETCH) begin
       loop_req = !fetch_issued[1];
     end else if (state == WRITE) begin
@@ -335,17 +341,28 @@ module nwl_loop #(
 
   logic        match_expected;
   logic        match_hit;
+  logic        match_stronger;
   logic [10:0] match_error;
   logic [15:0] match_delta;
   logic        advance;
   logic [23:0] ahead;
   logic [23:0] offset;
   logic        near;
+  logic        expected;
+  logic [23:0] near_next;
+  logic [23:0] near_last;
+  logic        same_cell;
   logic        match_clk;
 
-  assign ahead  = work_ctx.position - res_start;
-  assign offset = res_pos - work_ctx.position;
-  assign near   = (offset == 24'd0) | (offset == 24'd1) | (offset == 24'hFFFFFF);
+  assign ahead     = work_ctx.position - res_start;
+  assign offset    = res_pos - work_ctx.position;
+  assign near      = (offset == 24'd0) | (offset == 24'd1) | (offset == 24'hFFFFFF);
+  assign expected  = work_ctx.track & (ahead[23] | (ahead[22:6] == 17'd0));
+
+  // within NEAR of the expected window or of the one a half-frame before it
+  assign near_next = offset + NEAR;
+  assign near_last = offset + HALF_FRAME + NEAR;
+  assign same_cell = (near_next <= NEAR_SPAN) | (near_last <= NEAR_SPAN);
 
   nwl_clock_gate u_match_gate (
     .clk         (clk),
@@ -355,9 +372,10 @@ module nwl_loop #(
   );
 
   always_ff @(posedge match_clk) begin
-    match_expected <= work_ctx.track & (ahead[23] | (ahead[22:6] == 17'd0));
-    match_hit      <= work_ctx.track & (ahead[23] | (ahead[22:6] == 17'd0))
-                    & res_found & near & (res_nid2 == work_ctx.ref_nid2);
+    match_expected <= expected;
+    match_hit      <= expected & res_found & near & (res_nid2 == work_ctx.ref_nid2);
+    match_stronger <= work_ctx.track & !work_ctx.locked & res_found & !expected & same_cell
+                    & (res_metric > work_ctx.metric);
     match_error    <= {offset[1], offset[1:0], 8'd0} - {3'd0, work_ctx.fraction};
     match_delta    <= peak_angle - work_ctx.ref_angle;
   end
@@ -377,7 +395,7 @@ module nwl_loop #(
   always_comb begin
     fields         = work_ctx;
     fields_advance = 1'b0;
-    if (!work_ctx.track | (match_expected & !match_hit & res_found & !work_ctx.locked)) begin
+    if (!work_ctx.track | (match_expected & !match_hit & res_found & !work_ctx.locked) | match_stronger) begin
       if (res_found) begin
         fields.track     = 1'b1;
         fields.position  = res_pos;
@@ -387,6 +405,7 @@ module nwl_loop #(
         fields.ref_angle = peak_angle;
         fields.ref_nid2  = res_nid2;
         fields.ref_valid = 1'b1;
+        fields.metric    = res_metric;
         fields_advance   = 1'b1;
       end
     end else if (match_expected & match_hit) begin
@@ -400,6 +419,7 @@ module nwl_loop #(
       fields.fraction  = tracked[7:0];
       fields.hits      = hits_next;
       fields.misses    = 3'd0;
+      fields.metric    = res_metric;
       if (hits_next == 2'd3)
         fields.locked = 1'b1;
       fields_advance   = 1'b1;
@@ -460,8 +480,9 @@ module nwl_loop #(
           work_ctx.locked    <= ctx_rdata[56];
           work_ctx.ref_valid <= ctx_rdata[57];
         end else begin
-          work_ctx.freq <= ctx_rdata[23:0];
-          work_ctx.rate <= ctx_rdata[47:24];
+          work_ctx.freq   <= ctx_rdata[23:0];
+          work_ctx.rate   <= ctx_rdata[47:24];
+          work_ctx.metric <= ctx_rdata[63:48];
         end
       end
       ANGLE_START: begin

@@ -47,6 +47,7 @@ module mixer_loop_tb;
   logic             vr_found;
   logic [1:0]       vr_nid2;
   logic [23:0]      vr_pos;
+  logic [23:0]      vr_metric;
   logic [31:0]      vr_corr;
 
   logic             mix_ctx_men;
@@ -121,6 +122,7 @@ module mixer_loop_tb;
     .vr_found       (vr_found),
     .vr_nid2        (vr_nid2),
     .vr_pos         (vr_pos),
+    .vr_metric      (vr_metric),
     .vr_corr        (vr_corr),
     .carrier_active (carrier_active),
     .carrier_epoch  (carrier_epoch),
@@ -166,7 +168,7 @@ module mixer_loop_tb;
 
   // case files
   logic [31:0]  meta       [6];
-  logic [103:0] hop_mem    [MAX_HOPS];
+  logic [127:0] hop_mem    [MAX_HOPS];
   logic [31:0]  bin_mem    [MAX_HOPS * 16];
   logic [367:0] reg_mem    [MAX_HOPS];
   logic [63:0]  mix_mem    [MAX_MIX];
@@ -320,6 +322,7 @@ module mixer_loop_tb;
     vr_found   = 1'b0;
     vr_nid2    = 2'd0;
     vr_pos     = 24'd0;
+    vr_metric  = 24'd0;
     vr_corr    = 32'd0;
     apply_regs(0);
     repeat (4) @(posedge clk);
@@ -395,6 +398,7 @@ module mixer_loop_tb;
         vr_nid2    = hop_mem[bin_hop][41:40];
         vr_pos     = hop_mem[bin_hop][65:42];
         vr_corr    = hop_mem[bin_hop][97:66];
+        vr_metric  = hop_mem[bin_hop][122:99];
         if (swap_visit > swap_visit_worst)
           swap_visit_worst = swap_visit;
         swap_visit = 0;

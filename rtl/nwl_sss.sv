@@ -166,12 +166,12 @@ module nwl_sss #(
 
   // pending table, two entries and the last served position per carrier
   logic [2:0]       slot_valid [8];
-  logic [2:0][1:0]  slot_nid2 [8];
+  logic [1:0][1:0]  slot_nid2 [8];
   logic [2:0][12:0] slot_target [8];
   logic [1:0][23:0] slot_metric [8];
   logic [3:0]       slot_epoch [8];
   logic [2:0]       work_valid;
-  logic [2:0][1:0]  work_nid2;
+  logic [1:0][1:0]  work_nid2;
   logic [2:0][12:0] work_target;
   logic [2:0][12:0] work_rel;
   logic [1:0][23:0] work_metric;
@@ -194,13 +194,13 @@ module nwl_sss #(
     end
   end
 
-  // a peak of the same N_ID2 within one symbol, modulo a half-frame, is the same cell
+  // targets within two symbols of each other, modulo a half-frame, are of the same cell
   function automatic logic same_position(input logic [12:0] a, input logic [12:0] b);
     logic signed [13:0] diff;
     diff = $signed({1'b0, a}) - $signed({1'b0, b});
     if (diff < 0)
       diff = diff + 14'sd4800;
-    return (diff >= 0) && ((diff <= 14'sd64) || ((diff >= 14'sd4736) && (diff <= 14'sd4799)));
+    return (diff >= 0) && ((diff <= 14'sd137) || ((diff >= 14'sd4663) && (diff <= 14'sd4799)));
   endfunction
 
   // peak insertion
@@ -216,20 +216,19 @@ module nwl_sss #(
   logic        drop_table;
 
   assign insert_rel = peak_target - sample_dsn;
-  assign insert_cap_diff = peak_target - cap_target + 24'd64;
+  assign insert_cap_diff = peak_target - cap_target + 24'd137;
   assign insert_ok = (scan_state == SCAN_INSERT) & peak_valid & (peak_carrier == scan_carrier)
                    & scan_active[scan_carrier] & (scan_epoch[scan_carrier] == peak_epoch)
                    & (insert_rel >= 24'd70) & (insert_rel < 24'd4870);
-  assign insert_cap_match = busy & (cap_carrier == scan_carrier) & (cap_nid2 == peak_nid2)
-                          & (insert_cap_diff <= 24'd128);
+  assign insert_cap_match = busy & (cap_carrier == scan_carrier) & (insert_cap_diff <= 24'd274);
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      insert_entry_match[r] = work_valid[r] & (work_nid2[r] == peak_nid2) & same_position(insert_rel[12:0], work_rel[r]);
+      insert_entry_match[r] = work_valid[r] & same_position(insert_rel[12:0], work_rel[r]);
     end
   end
 
-  // the stronger of two peaks of one cell is kept, so a window that holds only part of the PSS cannot take its turn
+  // the stronger of two peaks of one cell is kept, so a window that holds part of its SSS or PSS cannot take its turn
   assign retarget = insert_ok & insert_cap_match & ~discard & (peak_metric > cap_metric);
   assign insert_stronger[0] = insert_ok & ~insert_cap_match & insert_entry_match[0] & (peak_metric > work_metric[0]);
   assign insert_stronger[1] = insert_ok & ~insert_cap_match & ~insert_entry_match[0] & insert_entry_match[1]
@@ -310,16 +309,11 @@ module nwl_sss #(
           scan_state <= SCAN_INSERT;
         end
         SCAN_INSERT: begin
-          if (retarget) begin
-            assert (~complete & (cap_offset < 0))
-              else $error("sss: capture moved after its PSS window started");
-          end
           scan_state <= SCAN_ORDER;
         end
         SCAN_ORDER: begin
           for (int r = 0; r < 2; r++) begin
-            served_match[r] <= work_valid[2] & work_valid[r] & (work_nid2[2] == work_nid2[r])
-                             & same_position(work_rel[r], work_rel[2]);
+            served_match[r] <= work_valid[2] & work_valid[r] & same_position(work_rel[r], work_rel[2]);
           end
           later <= work_rel[1] < work_rel[0];
           scan_state <= SCAN_CHOOSE;
@@ -360,11 +354,11 @@ module nwl_sss #(
     if (scan_state == SCAN_AGE) begin
       for (int r = 0; r < 3; r++) begin
         work_valid[r] <= age_valid[r];
-        work_nid2[r] <= slot_nid2[scan_carrier][r];
         work_target[r] <= age_move[r] ? slot_target[scan_carrier][r] + HALF_FRAME : slot_target[scan_carrier][r];
         work_rel[r] <= age_move[r] ? age_rel[r] + HALF_FRAME : age_rel[r];
       end
       for (int r = 0; r < 2; r++) begin
+        work_nid2[r] <= slot_nid2[scan_carrier][r];
         work_metric[r] <= slot_metric[scan_carrier][r];
       end
     end else begin
@@ -397,7 +391,7 @@ module nwl_sss #(
       );
 
       logic [2:0]       valid_q;
-      logic [2:0][1:0]  nid2_q;
+      logic [1:0][1:0]  nid2_q;
       logic [2:0][12:0] target_q;
       logic [1:0][23:0] metric_q;
       logic [3:0]       epoch_q;
@@ -418,7 +412,6 @@ module nwl_sss #(
         epoch_q <= scan_epoch[c];
         nid2_q[0] <= work_nid2[0];
         nid2_q[1] <= work_nid2[1];
-        nid2_q[2] <= arm ? pick_nid2 : work_nid2[2];
         target_q[0] <= work_target[0];
         target_q[1] <= work_target[1];
         target_q[2] <= arm ? pick_target : work_target[2];
@@ -450,7 +443,7 @@ module nwl_sss #(
     .gclk        (capture_clk)
   );
 
-  // a retarget keeps the carrier, N_ID2 and epoch, which the match has already compared
+  // a retarget keeps the carrier and the epoch, which the match has already compared
   always_ff @(posedge capture_clk) begin
     cap_carrier <= scan_carrier;
     cap_nid2 <= arm ? pick_nid2 : peak_nid2;
@@ -458,6 +451,16 @@ module nwl_sss #(
     cap_target <= arm ? sample_dsn + {11'd0, pick_rel} : peak_target;
     cap_metric <= arm ? pick_metric : peak_metric;
   end
+
+`ifndef SYNTHESIS
+  // Only a peak of the half-frame before the target can move a capture, so
+  // no word of the old target has been written when it moves.
+  always_ff @(posedge clk) begin
+    if (rst_n & capture_en & retarget)
+      assert (cap_offset < SSS_START)
+        else $error("sss: capture of target %0d moved at sample %0d, after its SSS window started", cap_target, sample_dsn);
+  end
+`endif
 
   // sample stage control
   always_ff @(posedge clk or negedge rst_n) begin

@@ -8,7 +8,8 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
-from jet_nwl.fixedpoint import pack_iq  # noqa: E402
+from jet_nwl.correlator import metric_of  # noqa: E402
+from jet_nwl.fixedpoint import pack_iq, unpack_iq  # noqa: E402
 from jet_nwl.loop import Loop  # noqa: E402
 from jet_nwl.mixer import Mixer, carriers_and_slot  # noqa: E402
 
@@ -186,6 +187,7 @@ class Case:
                 data |= (v["nid2"] & 3) << 8
                 data |= (v["pos"] & DSN_MASK) << 10
                 data |= (v["corr"] & 0xFFFFFFFF) << 34
+                data |= (v["metric"] & 0xFFFFFF) << 67
                 word |= data << 32
             word |= (1 if h["check_status"] else 0) << 16
             if h["reset"]:
@@ -194,7 +196,7 @@ class Case:
                 offset, length = h["drop"]
                 word |= (offset & 0x7F) << 17
                 word |= (length & 0xFF) << 24
-            hop_lines.append("%026x" % word)
+            hop_lines.append("%032x" % word)
             for i, q in h["bins"]:
                 bin_lines.append("%08x" % pack_iq(i, q))
             if h["regs"] != last_regs:
@@ -246,19 +248,23 @@ class Cell:
         q = max(-32768, min(32767, q))
         return pack_iq(i, q)
 
+    def result(self, found, nid2, pos):
+        # the metric that the correlator gives for the value
+        corr = self.corr()
+        return {"carrier": self.carrier, "epoch": self.case.mixer.epoch[self.carrier], "found": int(found),
+                "nid2": nid2, "pos": pos, "corr": corr, "metric": metric_of(*unpack_iq(corr))}
+
     def next_visit(self, kind=None):
         rng = self.rng
         if kind is None:
             kind = rng.choices(["hit", "miss", "other", "between"], [70, 12, 8, 10])[0]
-        epoch = self.case.mixer.epoch[self.carrier]
         if kind == "between":
             # a visit whose windows miss the tracked peak
             skip = 64 * rng.randint(1, 30)
             start = (self.start + skip) & DSN_MASK
             found = rng.random() < 0.3
             pos = (start + rng.randint(0, 63)) & DSN_MASK
-            return {"carrier": self.carrier, "epoch": epoch, "found": int(found),
-                    "nid2": rng.randint(0, 2), "pos": pos, "corr": self.corr()}
+            return self.result(found, rng.randint(0, 2), pos)
         self.start = (self.start + 4800) & DSN_MASK
         self.peak = (self.peak + 4800 + self.drift) & DSN_MASK
         if not (0 <= ((self.peak - self.start) & DSN_MASK) < 64):
@@ -273,8 +279,7 @@ class Cell:
         else:
             pos = (self.start + rng.randint(0, 63)) & DSN_MASK
             found, nid2 = 1, rng.randint(0, 2)
-        return {"carrier": self.carrier, "epoch": epoch, "found": found,
-                "nid2": nid2, "pos": pos, "corr": self.corr()}
+        return self.result(found, nid2, pos)
 
 
 def visit_hop(case, carrier, block):

@@ -176,7 +176,7 @@ class Run:
         return valid[first + 16 * n + 7] + LATENCY + MIXER_TICKS
 
     def publish_tick(self, valid, first, c, block):
-        # a visit's result counts once sample E + SLOT is written
+        # the mixer's output of the hop of sample E + SLOT has ended, so the visit's result has counted
         end = 64 * block + self.slot * c + self.slot - 1
         return valid[first + 16 * (end + self.slot) + 15] + LATENCY + MIXER_TICKS
 
@@ -199,6 +199,8 @@ class Timeline:
         self.events = sorted(run.events, key=lambda e: e[0])
         self.engine = Engine(run.lanes)
         self.latency = self.engine.latency
+        # ticks from bin 15 on the port to a visit's publish, the cycle after the last carrier's mixer beat
+        self.publish_delay = 4 * self.engine.mixer.num_carriers + 15
 
     def play(self):
         engine = self.engine
@@ -285,7 +287,7 @@ class Timeline:
             for word in words:
                 segment["words"].append((cycle, word))
             for visit in engine.visits[visits:]:
-                self.publish_ticks[visit["carrier"]].append(cycle + self.latency)
+                self.publish_ticks[visit["carrier"]].append(cycle + self.latency + self.publish_delay)
             if engine.hops % 2 == 1:
                 dsn = engine.mixer.dsn
                 for c in range(engine.mixer.num_carriers):

@@ -117,6 +117,12 @@ module control_tb;
   logic [7:0][15:0] carrier_freq;
   logic [7:0][31:0] carrier_cell;
   logic [7:0][23:0] carrier_timing;
+  logic             fifo_waiting;
+  logic             waiting_from_fifo = 1'b0;
+  logic             status_waiting;
+
+  // STATUS [2] from the report FIFO as in the top, or driven here for the edge reads
+  assign status_waiting = waiting_from_fifo ? fifo_waiting : report_waiting;
 
   for (genvar c = 0; c < 8; c++) begin : g_status
     assign carrier_epoch[c]  = status_words[8 + c][3:0];
@@ -165,7 +171,7 @@ module control_tb;
     .peak_drops        (status_words[4][15:0]),
     .core_in_reset     (status_words[5][0]),
     .bist_active       (status_words[6][0]),
-    .report_waiting    (report_waiting),
+    .report_waiting    (status_waiting),
     .carrier_locked    (status_words[7][7:0]),
     .carrier_epoch     (carrier_epoch),
     .carrier_freq      (carrier_freq),
@@ -201,6 +207,7 @@ module control_tb;
     .rpt_valid       (rpt_valid),
     .rpt_data        (rpt_data),
     .rpt_ready       (rpt_ready),
+    .report_waiting  (fifo_waiting),
     .report_drops    (report_drops)
   );
 
@@ -1066,6 +1073,206 @@ module control_tb;
     check(!bist_active && core_rst_n, "second BIST exit incomplete");
   endtask
 
+  // rpt_valid as it stood before each aclk edge, and whether it changed at the clk edge before that
+  logic valid_before_clk = 1'b0;
+  logic valid_at_aclk    = 1'b0;
+  logic changed_at_aclk  = 1'b0;
+
+  always @(posedge clk)
+    valid_before_clk <= rpt_valid;
+
+  always @(posedge aclk) begin
+    valid_at_aclk   <= rpt_valid;
+    changed_at_aclk <= rpt_valid !== valid_before_clk;
+  end
+
+  function automatic logic [31:0] status_value(input logic waiting);
+    return {29'd0, waiting, status_words[6][0], status_words[5][0]};
+  endfunction
+
+  // the channel tasks start at a falling edge of aclk
+  task automatic aclk_idle();
+    wait_slave_idle();
+    @(negedge aclk);
+  endtask
+
+  task automatic status_expect(input logic waiting);
+    aclk_idle();
+    fork
+      ar_send(STATUS);
+      r_take(1'b0, STATUS, status_value(waiting));
+    join
+  endtask
+
+  // a STATUS read checked against rpt_valid at the aclk edge that raised rvalid
+  task automatic status_read_port(inout int ones, inout int zeros, inout int edges);
+    aclk_idle();
+    fork
+      ar_send(STATUS);
+      begin
+        while (!s_axi_rvalid)
+          @(negedge aclk);
+        check(s_axi_rdata === status_value(valid_at_aclk),
+              $sformatf("STATUS read 0x%08x with rpt_valid %b at the load edge", s_axi_rdata, valid_at_aclk));
+        if (valid_at_aclk)
+          ones++;
+        else
+          zeros++;
+        if (changed_at_aclk)
+          edges++;
+        @(negedge aclk);
+      end
+    join
+  endtask
+
+  // one word on the port, held there by rpt_ready low
+  task automatic report_hold();
+    @(negedge clk);
+    capture_en     <= 1'b1;
+    rpt_ready      <= 1'b0;
+    loop_rpt_valid <= 1'b1;
+    loop_rpt_data  <= 64'h3000_0000_0000_0001;
+    @(negedge clk);
+    loop_rpt_valid <= 1'b0;
+    repeat (2)
+      @(negedge clk);
+    check(rpt_valid, "no word waiting on the port");
+  endtask
+
+  // rst_n falls after the clk edge before the aclk edge that loads the read, or before that clk edge
+  task automatic status_read_reset(input bit after_clk_edge, input realtime delay, input logic waiting);
+    report_hold();
+    aclk_idle();
+    fork
+      ar_send(STATUS);
+      r_take(1'b0, STATUS, status_value(waiting));
+      begin
+        @(posedge aclk iff (s_axi_arvalid && s_axi_arready));
+        if (after_clk_edge)
+          @(posedge clk);
+        #(delay);
+        check(rpt_valid, "word gone before rst_n fell");
+        rst_n_pin = 1'b0;
+      end
+    join
+
+    // later loads, and the first read after the reset ends, see no word
+    status_expect(1'b0);
+    status_expect(1'b0);
+    rst_n_pin = 1'b1;
+    while (!core_rst_n)
+      @(negedge clk);
+    status_expect(1'b0);
+  endtask
+
+  task automatic run_status_port();
+    int ones;
+    int zeros;
+    int edges;
+    int entry_edges;
+    bit traffic_on;
+
+    waiting_from_fifo = 1'b1;
+    scoreboard_on     = 1'b0;
+
+    // words coming and going while STATUS is read back to back
+    ones       = 0;
+    zeros      = 0;
+    edges      = 0;
+    traffic_on = 1'b1;
+    fork
+      begin
+        int cycle;
+        cycle = 0;
+        while (traffic_on) begin
+          @(negedge clk);
+          capture_en     <= 1'b1;
+          corr_rpt_valid <= ($urandom % 16) < ((cycle / 300) % 2 ? 1 : 5);
+          corr_rpt_data  <= 64'h1000_0000_0000_0000 | 64'(cycle);
+          loop_rpt_valid <= ($urandom % 32) == 0;
+          loop_rpt_data  <= 64'h3000_0000_0000_0000 | 64'(cycle);
+          rpt_ready      <= ($urandom % 16) < ((cycle / 300) % 2 ? 9 : 2);
+          cycle++;
+        end
+        corr_rpt_valid <= 1'b0;
+        loop_rpt_valid <= 1'b0;
+        rpt_ready      <= 1'b1;
+      end
+      begin
+        repeat (400)
+          status_read_port(ones, zeros, edges);
+        traffic_on = 1'b0;
+      end
+    join
+    repeat (40)
+      @(negedge clk);
+    check(!rpt_valid, "port not drained");
+    status_read_port(ones, zeros, edges);
+    check(ones > 20 && zeros > 20 && edges > 20,
+          $sformatf("STATUS reads with traffic: %0d ones, %0d zeros, %0d at a change", ones, zeros, edges));
+    $display("STATUS [2] with traffic: %0d reads of 1, %0d of 0, %0d at a change on the clk edge before the load",
+             ones, zeros, edges);
+
+    status_read_reset(1'b1, 1.0, 1'b1);
+    status_read_reset(1'b1, 7.0, 1'b1);
+    status_read_reset(1'b0, 1.0, 1'b0);
+
+    // clk edges from bist_en to the core reset, on an entry with no word waiting
+    @(negedge clk);
+    bist_en <= 1'b1;
+    entry_edges = 0;
+    while (core_rst_n && entry_edges < 8) begin
+      @(posedge clk);
+      #0.5;
+      entry_edges++;
+    end
+    check(!core_rst_n && entry_edges < 8, "BIST entry did not reset the core");
+    @(negedge clk);
+    bist_en <= 1'b0;
+    while (!core_rst_n || bist_active)
+      @(negedge clk);
+
+    // a BIST entry that resets the core after the clk edge before the load edge, which is the
+    // eighth clk edge from the aclk edge below
+    report_hold();
+    aclk_idle();
+    @(posedge aclk);
+    fork
+      begin
+        repeat (7 - entry_edges)
+          @(posedge clk);
+        @(negedge clk);
+        bist_en <= 1'b1;
+      end
+      begin
+        repeat (2)
+          @(posedge aclk);
+        @(negedge aclk);
+        fork
+          ar_send(STATUS);
+          r_take(1'b0, STATUS, status_value(1'b1));
+          begin
+            @(posedge aclk);
+            check(s_axi_arvalid && s_axi_arready, "STATUS read not taken at the planned edge");
+            @(posedge clk);
+            #0.5;
+            check(!core_rst_n && !rpt_valid, "BIST entry did not reset the core at the planned edge");
+          end
+        join
+      end
+    join
+    status_expect(1'b0);
+    @(negedge clk);
+    bist_en <= 1'b0;
+    while (!core_rst_n || bist_active)
+      @(negedge clk);
+    status_expect(1'b0);
+
+    rpt_ready         <= 1'b1;
+    waiting_from_fifo = 1'b0;
+    $display("STATUS [2] at rst_n and BIST entry: %0d clk edges from bist_en to the core reset", entry_edges);
+  endtask
+
   // run
   initial begin
     $readmemh($sformatf("%s/axi_ops_l%0d.hex", CASES, NUM_LANES), ops);
@@ -1099,6 +1306,7 @@ module control_tb;
     run_report_saturation();
     run_core_reset();
     run_bist();
+    run_status_port();
 
     if (errors == 0)
       $display("BENCH PASS");

@@ -190,7 +190,7 @@ module mixer_loop_tb;
   int swap_visit_worst;
   int swap_block;
   int swap_block_worst;
-  string case_dir;
+  int failed_cases;
 
   task automatic fail(input string text);
     errors++;
@@ -274,7 +274,9 @@ module mixer_loop_tb;
   end
 
   // stimulus in enabled cycles
-  initial begin
+  task automatic run_case(input string case_dir);
+    string files [$] = '{"meta.hex", "hops.hex", "bins.hex", "regs.hex", "mix.hex", "words.hex", "reports.hex",
+                         "state.hex"};
     int ecycle;
     int drop_left;
     int bin_hop;
@@ -282,8 +284,18 @@ module mixer_loop_tb;
     int reset_left;
     int reset_hop;
 
-    if (!$value$plusargs("case=%s", case_dir))
-      case_dir = "tests/cases/mixer_loop/random";
+    // a file that cannot be read fails the case instead of leaving the last case's contents
+    foreach (files[i]) begin
+      int handle;
+      handle = $fopen({case_dir, "/", files[i]}, "r");
+      if (handle == 0) begin
+        fail($sformatf("case %s has no %s", case_dir, files[i]));
+        failed_cases++;
+        return;
+      end
+      $fclose(handle);
+    end
+
     $readmemh({case_dir, "/meta.hex"}, meta);
     $readmemh({case_dir, "/hops.hex"}, hop_mem);
     $readmemh({case_dir, "/bins.hex"}, bin_mem);
@@ -298,10 +310,20 @@ module mixer_loop_tb;
     num_words   = meta[3];
     num_reports = meta[4];
     num_changes = meta[5];
-    errors = 0;
-    if (meta[0] != NUM_LANES) begin
-      $display("BENCH FAIL case %s is for %0d lanes, bench has %0d", case_dir, meta[0], NUM_LANES);
-      $finish;
+    errors           = 0;
+    change_count     = 0;
+    mix_count        = 0;
+    word_count       = 0;
+    report_count     = 0;
+    status_checks    = 0;
+    swap_visit       = 0;
+    swap_visit_worst = 0;
+    swap_block       = 0;
+    swap_block_worst = 0;
+    if (meta[0] !== NUM_LANES) begin
+      fail($sformatf("case %s is for %0d lanes, bench has %0d", case_dir, meta[0], NUM_LANES));
+      failed_cases++;
+      return;
     end
 
     hop_start[0] = FIRST_HOP;
@@ -434,10 +456,35 @@ module mixer_loop_tb;
     $display("case %s: %0d hops, %0d mixer outputs, %0d context writes, %0d reports, %0d status checks",
              case_dir, num_hops, mix_count, word_count, report_count, status_checks);
     $display("swap cycles: worst visit %0d, worst block %0d", swap_visit_worst, swap_block_worst);
-    if (errors == 0)
+    if (errors != 0) begin
+      $display("case %s: %0d mismatches", case_dir, errors);
+      failed_cases++;
+    end
+  endtask
+
+  // one case if +case gives it, else every case of the bench's lane count, each from reset
+  initial begin
+    string case_dir;
+    string names [$];
+
+    if (NUM_LANES == 3)
+      names = '{"lanes3"};
+    else
+      names = '{"random", "single_carrier", "retune", "sweep"};
+    if ($value$plusargs("case=%s", case_dir))
+      names = '{case_dir};
+    else
+      foreach (names[i])
+        names[i] = {"tests/cases/mixer_loop/", names[i]};
+
+    failed_cases = 0;
+    foreach (names[i])
+      run_case(names[i]);
+
+    if (failed_cases == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d mismatches", errors);
+      $display("BENCH FAIL %0d of %0d cases", failed_cases, names.size());
     $finish;
   end
 

@@ -468,9 +468,9 @@ module mixer_loop_tb;
     string names [$];
 
     if (NUM_LANES == 3)
-      names = '{"lanes3"};
+      names = '{"lanes3", "spacing_lanes3"};
     else
-      names = '{"random", "single_carrier", "retune", "sweep"};
+      names = '{"random", "single_carrier", "retune", "sweep", "spacing"};
     if ($value$plusargs("case=%s", case_dir))
       names = '{case_dir};
     else

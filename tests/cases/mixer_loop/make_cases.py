@@ -15,6 +15,10 @@ from jet_nwl.mixer import Mixer, carriers_and_slot  # noqa: E402
 HOP_CYCLES = 72
 DSN_MASK = (1 << 24) - 1
 
+# least enabled cycles over hops that follow each other and over a window of hops
+HOP_LEAST = 64
+SPAN_LEAST = {3: (20, 1424), 4: (16, 1043)}
+
 
 class Regs:
     def __init__(self):
@@ -372,15 +376,75 @@ def slot_case(name, num_lanes, carriers, blocks, seed, sweep=False, retune=None,
     return case
 
 
+def spacing_gaps(count, num_lanes, rng):
+    window, least = SPAN_LEAST[4 if num_lanes >= 4 else 3]
+    most = (HOP_CYCLES * window - least) // (HOP_CYCLES - HOP_LEAST)
+
+    # the longest run of closest hops that the window allows, three times over
+    gaps = []
+    for _ in range(3):
+        gaps += [HOP_LEAST] * most + [HOP_CYCLES] * (window - most)
+
+    while len(gaps) < count:
+        choice = rng.choices([HOP_LEAST, rng.randint(65, 71), HOP_CYCLES, rng.randint(73, 90)],
+                             [60, 10, 25, 5])[0]
+        needed = least - sum(gaps[len(gaps) - window + 1:])
+        gaps.append(max(choice, needed))
+    return gaps[:count]
+
+
+def spacing_case(name, num_lanes, blocks, seed):
+    # every carrier with a result at every visit slot, hops 64 and 72 enabled cycles apart
+    case = Case(name, num_lanes, seed)
+    rng = case.rng
+    carriers = list(range(case.num_carriers))
+    cells = {c: Cell(case, c, rng) for c in carriers}
+    for c in carriers:
+        case.regs.cfg_drift[c] = rng.choice([-700, -90, 150, 411])
+        case.regs.write_carrier(c, 1, rng.randint(0, 15), rng.randint(-8000, 8000))
+
+    schedule = {}
+    for block in range(1, blocks):
+        for c in carriers:
+            schedule[visit_hop(case, c, block)] = c
+
+    total = 2 * 64 * blocks + 4
+    gaps = [HOP_CYCLES] + spacing_gaps(total - 1, num_lanes, rng)
+    visit_count = 0
+    retune_hop = 2 * 64 * (blocks // 2)
+    for h in range(total):
+        visit = None
+        offset = 0
+        if h in schedule and case.mixer.active[schedule[h]]:
+            c = schedule[h]
+            visit = cells[c].next_visit("hit" if visit_count % 5 else "other")
+            offset = rng.randint(0, HOP_LEAST - 1)
+            visit_count += 1
+        drop = None
+        if rng.random() < 0.5:
+            drop = (rng.randint(0, HOP_LEAST - 1), rng.choice([1, 3, 6, 7, 8, rng.randint(9, 60)]))
+        if h == retune_hop:
+            case.regs.write_carrier(1, 1, rng.randint(0, 15), rng.randint(-8000, 8000))
+        case.hop(gap=gaps[h], visit=visit, visit_offset=offset, drop=drop)
+    return case
+
+
 def main():
-    cases = [
-        case_random(),
-        slot_case("single_carrier", 4, [0], 8, 2, retune=[0, 2 * 64 * 4]),
-        slot_case("retune", 4, list(range(8)), 6, 3, retune=[0, 2 * 64 * 2]),
-        slot_case("sweep", 4, list(range(8)), 10, 4, sweep=True),
-        slot_case("lanes3", 3, list(range(6)), 4, 5),
-    ]
-    for case in cases:
+    makers = {
+        "random": case_random,
+        "single_carrier": lambda: slot_case("single_carrier", 4, [0], 8, 2, retune=[0, 2 * 64 * 4]),
+        "retune": lambda: slot_case("retune", 4, list(range(8)), 6, 3, retune=[0, 2 * 64 * 2]),
+        "sweep": lambda: slot_case("sweep", 4, list(range(8)), 10, 4, sweep=True),
+        "lanes3": lambda: slot_case("lanes3", 3, list(range(6)), 4, 5),
+        "spacing": lambda: spacing_case("spacing", 4, 8, 6),
+        "spacing_lanes3": lambda: spacing_case("spacing_lanes3", 3, 5, 7),
+    }
+    names = sys.argv[1:] or list(makers)
+    unknown = [name for name in names if name not in makers]
+    if unknown:
+        raise SystemExit("unknown case %s" % ", ".join(unknown))
+    for name in names:
+        case = makers[name]()
         case.write()
         print("%-16s hops %5d  outputs %5d  context writes %5d  reports %3d" % (
             case.name, len(case.hops), len(case.mix), len(case.words), len(case.reports)))

@@ -9,10 +9,11 @@ module mixer_loop_tb;
   localparam int BLOCK_BUDGET = 9333;
   localparam int SWAP_BLOCK_LIMIT = BLOCK_BUDGET - NUM_CARRIERS * VISIT_CYCLES;
   localparam int SWAP_VISIT_LIMIT = SWAP_BLOCK_LIMIT / NUM_CARRIERS;
-  localparam int MAX_HOPS = 2048;
-  localparam int MAX_MIX = 8192;
-  localparam int MAX_WORDS = 32768;
+  localparam int MAX_HOPS = 4096;
+  localparam int MAX_MIX = 16384;
+  localparam int MAX_WORDS = 65536;
   localparam int MAX_REPORTS = 1024;
+  localparam int MAX_TRACKING = 1024;
   localparam int FIRST_HOP = 20;
 
   logic clk = 1'b0;
@@ -47,6 +48,7 @@ module mixer_loop_tb;
   logic             vr_found;
   logic [1:0]       vr_nid2;
   logic [23:0]      vr_pos;
+  logic [23:0]      vr_metric;
   logic [31:0]      vr_corr;
 
   logic             mix_ctx_men;
@@ -121,6 +123,7 @@ module mixer_loop_tb;
     .vr_found       (vr_found),
     .vr_nid2        (vr_nid2),
     .vr_pos         (vr_pos),
+    .vr_metric      (vr_metric),
     .vr_corr        (vr_corr),
     .carrier_active (carrier_active),
     .carrier_epoch  (carrier_epoch),
@@ -166,20 +169,24 @@ module mixer_loop_tb;
 
   // case files
   logic [31:0]  meta       [6];
-  logic [103:0] hop_mem    [MAX_HOPS];
+  logic [127:0] hop_mem    [MAX_HOPS];
   logic [31:0]  bin_mem    [MAX_HOPS * 16];
   logic [367:0] reg_mem    [MAX_HOPS];
   logic [63:0]  mix_mem    [MAX_MIX];
   logic [71:0]  word_mem   [MAX_WORDS];
   logic [63:0]  report_mem [MAX_REPORTS];
   logic [391:0] state_mem  [MAX_HOPS];
+  logic [71:0]  track_mem  [MAX_TRACKING];
 
   int num_hops;
   int num_mix;
   int num_words;
   int num_reports;
   int num_changes;
+  int num_tracking;
   int change_count;
+  int tracking_count;
+  int tracking_checks;
   int hop_start [MAX_HOPS + 1];
   int errors;
   int mix_count;
@@ -236,6 +243,23 @@ module mixer_loop_tb;
     end
   endtask
 
+  // tracked window and lock state that the case asserts after a visit
+  task automatic check_tracking(input int h);
+    logic [71:0] entry;
+    int          c;
+    while (tracking_count < num_tracking && int'(track_mem[tracking_count][71:56]) == h) begin
+      entry = track_mem[tracking_count];
+      c     = int'(entry[54:52]);
+      if (entry[48] && (carrier_timing[c] < entry[47:24] || carrier_timing[c] > entry[23:0]))
+        fail($sformatf("hop %0d carrier %0d tracks window %0d, the case asserts %0d to %0d",
+                       h, c, carrier_timing[c], entry[47:24], entry[23:0]));
+      if (entry[49] && carrier_locked[c] !== entry[50])
+        fail($sformatf("hop %0d carrier %0d locked %0d, the case asserts %0d", h, c, carrier_locked[c], entry[50]));
+      tracking_checks++;
+      tracking_count++;
+    end
+  endtask
+
   // outputs, taken in enabled cycles only
   always @(posedge clk) begin
     if (rst_n && capture_en) begin
@@ -283,6 +307,7 @@ module mixer_loop_tb;
     int next_check;
     int reset_left;
     int reset_hop;
+    int tracking;
 
     // a file that cannot be read fails the case instead of leaving the last case's contents
     foreach (files[i]) begin
@@ -310,8 +335,23 @@ module mixer_loop_tb;
     num_words   = meta[3];
     num_reports = meta[4];
     num_changes = meta[5];
+
+    // tracking checks, in the cases that have them
+    num_tracking = 0;
+    tracking     = $fopen({case_dir, "/tracking.hex"}, "r");
+    if (tracking != 0) begin
+      $fclose(tracking);
+      foreach (track_mem[i])
+        track_mem[i] = 'x;
+      $readmemh({case_dir, "/tracking.hex"}, track_mem);
+      while (num_tracking < MAX_TRACKING && !$isunknown(track_mem[num_tracking]))
+        num_tracking++;
+    end
+
     errors           = 0;
     change_count     = 0;
+    tracking_count   = 0;
+    tracking_checks  = 0;
     mix_count        = 0;
     word_count       = 0;
     report_count     = 0;
@@ -342,6 +382,7 @@ module mixer_loop_tb;
     vr_found   = 1'b0;
     vr_nid2    = 2'd0;
     vr_pos     = 24'd0;
+    vr_metric  = 24'd0;
     vr_corr    = 32'd0;
     apply_regs(0);
     repeat (4) @(posedge clk);
@@ -417,6 +458,7 @@ module mixer_loop_tb;
         vr_nid2    = hop_mem[bin_hop][41:40];
         vr_pos     = hop_mem[bin_hop][65:42];
         vr_corr    = hop_mem[bin_hop][97:66];
+        vr_metric  = hop_mem[bin_hop][122:99];
         if (swap_visit > swap_visit_worst)
           swap_visit_worst = swap_visit;
         swap_visit = 0;
@@ -425,6 +467,7 @@ module mixer_loop_tb;
       // state at the end of each hop
       if (ecycle == hop_start[next_check + 1] - 1) begin
         check_state(next_check);
+        check_tracking(next_check);
         if ((next_check + 1) % 128 == 0) begin
           if (swap_block > swap_block_worst)
             swap_block_worst = swap_block;
@@ -452,9 +495,13 @@ module mixer_loop_tb;
       fail($sformatf("swap took %0d cycles after one visit, limit %0d", swap_visit_worst, SWAP_VISIT_LIMIT));
     if (swap_block_worst > SWAP_BLOCK_LIMIT)
       fail($sformatf("swaps took %0d cycles in one block, limit %0d", swap_block_worst, SWAP_BLOCK_LIMIT));
+    if (tracking_count != num_tracking)
+      fail($sformatf("%0d of %0d tracking checks reached", tracking_count, num_tracking));
 
     $display("case %s: %0d hops, %0d mixer outputs, %0d context writes, %0d reports, %0d status checks",
              case_dir, num_hops, mix_count, word_count, report_count, status_checks);
+    if (num_tracking > 0)
+      $display("tracking checks: %0d", tracking_checks);
     $display("swap cycles: worst visit %0d, worst block %0d", swap_visit_worst, swap_block_worst);
     if (errors != 0) begin
       $display("case %s: %0d mismatches", case_dir, errors);
@@ -470,7 +517,8 @@ module mixer_loop_tb;
     if (NUM_LANES == 3)
       names = '{"lanes3", "spacing_lanes3"};
     else
-      names = '{"random", "single_carrier", "retune", "sweep", "spacing"};
+      names = '{"random", "single_carrier", "retune", "sweep", "spacing", "strong_cell", "stronger_next",
+                "stronger_far", "stronger_locked"};
     if ($value$plusargs("case=%s", case_dir))
       names = '{case_dir};
     else

@@ -8,12 +8,15 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
-from jet_nwl.fixedpoint import pack_iq  # noqa: E402
+from jet_nwl.correlator import metric_of  # noqa: E402
+from jet_nwl.fixedpoint import pack_iq, unpack_iq  # noqa: E402
 from jet_nwl.loop import Loop  # noqa: E402
 from jet_nwl.mixer import Mixer, carriers_and_slot  # noqa: E402
 
 HOP_CYCLES = 72
 DSN_MASK = (1 << 24) - 1
+HALF_FRAME = 4800
+PEAK_THRESHOLD = 0x1000
 
 # least enabled cycles over hops that follow each other and over a window of hops
 HOP_LEAST = 64
@@ -69,6 +72,7 @@ class Case:
         self.reports = []
         self.states = []
         self.recent_visits = []
+        self.tracking = []
 
     def random_bins(self, extreme=False):
         bins = []
@@ -190,6 +194,7 @@ class Case:
                 data |= (v["nid2"] & 3) << 8
                 data |= (v["pos"] & DSN_MASK) << 10
                 data |= (v["corr"] & 0xFFFFFFFF) << 34
+                data |= (v["metric"] & 0xFFFFFF) << 67
                 word |= data << 32
             word |= (1 if h["check_status"] else 0) << 16
             if h["reset"]:
@@ -198,7 +203,7 @@ class Case:
                 offset, length = h["drop"]
                 word |= (offset & 0x7F) << 17
                 word |= (length & 0xFF) << 24
-            hop_lines.append("%026x" % word)
+            hop_lines.append("%032x" % word)
             for i, q in h["bins"]:
                 bin_lines.append("%08x" % pack_iq(i, q))
             if h["regs"] != last_regs:
@@ -226,6 +231,21 @@ class Case:
             state_lines.append("%098x" % word)
         dump("state.hex", state_lines)
 
+        tracking_lines = []
+        for hop_index, carrier, timing, locked in sorted(self.tracking):
+            word = (hop_index & 0xFFFF) << 56
+            word |= (carrier & 7) << 52
+            if timing is not None:
+                word |= 1 << 48
+                word |= (timing[0] & DSN_MASK) << 24
+                word |= timing[1] & DSN_MASK
+            if locked is not None:
+                word |= 1 << 49
+                word |= (locked & 1) << 50
+            tracking_lines.append("%018x" % word)
+        if tracking_lines:
+            dump("tracking.hex", tracking_lines)
+
 
 class Cell:
     """Synthetic visit results of one cell on one carrier, a half-frame apart."""
@@ -250,19 +270,23 @@ class Cell:
         q = max(-32768, min(32767, q))
         return pack_iq(i, q)
 
+    def result(self, found, nid2, pos):
+        # the metric that the correlator gives for the value
+        corr = self.corr()
+        return {"carrier": self.carrier, "epoch": self.case.mixer.epoch[self.carrier], "found": int(found),
+                "nid2": nid2, "pos": pos, "corr": corr, "metric": metric_of(*unpack_iq(corr))}
+
     def next_visit(self, kind=None):
         rng = self.rng
         if kind is None:
             kind = rng.choices(["hit", "miss", "other", "between"], [70, 12, 8, 10])[0]
-        epoch = self.case.mixer.epoch[self.carrier]
         if kind == "between":
             # a visit whose windows miss the tracked peak
             skip = 64 * rng.randint(1, 30)
             start = (self.start + skip) & DSN_MASK
             found = rng.random() < 0.3
             pos = (start + rng.randint(0, 63)) & DSN_MASK
-            return {"carrier": self.carrier, "epoch": epoch, "found": int(found),
-                    "nid2": rng.randint(0, 2), "pos": pos, "corr": self.corr()}
+            return self.result(found, rng.randint(0, 2), pos)
         self.start = (self.start + 4800) & DSN_MASK
         self.peak = (self.peak + 4800 + self.drift) & DSN_MASK
         if not (0 <= ((self.peak - self.start) & DSN_MASK) < 64):
@@ -277,8 +301,7 @@ class Cell:
         else:
             pos = (self.start + rng.randint(0, 63)) & DSN_MASK
             found, nid2 = 1, rng.randint(0, 2)
-        return {"carrier": self.carrier, "epoch": epoch, "found": found,
-                "nid2": nid2, "pos": pos, "corr": self.corr()}
+        return self.result(found, nid2, pos)
 
 
 def visit_hop(case, carrier, block):
@@ -429,6 +452,267 @@ def spacing_case(name, num_lanes, blocks, seed):
     return case
 
 
+class Tracked:
+    """Visit results of one carrier from the windows of a cell, half-frame by half-frame, with
+    the expected window start and lock state that the tracking rules give after each visit."""
+
+    def __init__(self, case, carrier, first_block, rng):
+        self.carrier = carrier
+        self.rng = rng
+        first = (case.slot * carrier + case.slot + 1) % 64
+        self.base = 64 * first_block + first
+        self.visits = []
+        self.position = None
+        self.locked = 0
+
+    def half_frame(self, n, windows, events, empty=()):
+        # windows: (position, nid2, metric) from the start of the half-frame's first visit range;
+        # events: visit range -> (expected window start after the visit, hits after it)
+        origin = self.base + HALF_FRAME * n
+        ranges = sorted(set(position // 64 for position, _, _ in windows) | set(empty) | set(events))
+        for k in ranges:
+            inside = [w for w in windows if w[0] // 64 == k]
+            visit = self.result(origin, k, inside)
+            if k in events:
+                position, hits = events[k]
+                self.position = origin + position
+                self.locked |= int(hits >= 3)
+            target = None
+            if self.position is not None:
+                target = (self.position - 1, self.position + 1)
+            self.visits.append((visit, target, self.locked))
+
+    def result(self, origin, k, inside):
+        rng = self.rng
+        if inside:
+            position, nid2, metric = max(inside, key=lambda w: (w[2], -w[0]))
+        else:
+            position, nid2, metric = 64 * k + rng.randint(0, 63), rng.randint(0, 2), rng.randint(300, 3800)
+        corr = metric_corr(metric, rng)
+        metric = metric_of(*unpack_iq(corr))
+        return {"carrier": self.carrier, "found": int(metric >= PEAK_THRESHOLD), "nid2": nid2,
+                "pos": (origin + position) & DSN_MASK, "corr": corr, "metric": metric}
+
+
+def metric_corr(metric, rng):
+    # a correlation value whose metric has the same bits 23 to 8 as the one asked for
+    phase = rng.uniform(0, 2 * math.pi)
+    best = None
+    for step in range(-20, 21):
+        magnitude = math.sqrt(metric * 256) + step / 4
+        i = max(-32768, min(32767, int(round(magnitude * math.cos(phase)))))
+        q = max(-32768, min(32767, int(round(magnitude * math.sin(phase)))))
+        error = abs(metric_of(i, q) - metric)
+        if metric_of(i, q) >> 8 == metric >> 8 and (best is None or error < best[0]):
+            best = (error, pack_iq(i, q))
+    return best[1]
+
+
+def tracked_case(name, builders, seed):
+    case = Case(name, 4, seed)
+    rng = case.rng
+    carriers = {}
+    for c, bin_index, freq, first_block, build in builders:
+        case.regs.write_carrier(c, 1, bin_index, freq)
+        carriers[c] = Tracked(case, c, first_block, rng)
+        build(carriers[c], rng)
+
+    schedule = {}
+    for c, carrier in carriers.items():
+        for index in range(len(carrier.visits)):
+            schedule[visit_hop(case, c, index + 1)] = (c, index)
+    last = max(schedule)
+
+    for h in range(last + 8):
+        visit = None
+        offset = 0
+        if h in schedule:
+            c, index = schedule[h]
+            visit, target, locked = carriers[c].visits[index]
+            visit = dict(visit, epoch=case.mixer.epoch[c])
+            offset = rng.randint(0, HOP_CYCLES - 1)
+            case.tracking.append((h + 2, c, target, locked))
+        case.hop(visit=visit, visit_offset=offset)
+
+    # the model must agree with what the case asserts of the tracked window and the lock
+    for h, c, target, locked in case.tracking:
+        timing = case.states[h]["timing"][c]
+        if target is not None and not target[0] <= timing <= target[1]:
+            raise SystemExit("%s: carrier %d tracks %d at hop %d in the model, the case asserts %d to %d"
+                             % (name, c, timing, h, target[0], target[1]))
+        if case.states[h]["locked"][c] != locked:
+            raise SystemExit("%s: carrier %d locked %d at hop %d in the model, the case asserts %d"
+                             % (name, c, case.states[h]["locked"][c], h, locked))
+    return case
+
+
+def vary(rng, metric, spread=0.04):
+    return int(metric * rng.uniform(1 - spread, 1 + spread))
+
+
+def strong_cell(pss, sss, partial, nid2_pss, nid2_sss, metrics, half_frames=4, sss_shift=0):
+    # the SSS symbol's window, and a window half over the PSS, come before the PSS
+    assert sss // 64 < pss // 64 and (partial is None or sss // 64 < partial // 64 < pss // 64)
+
+    def build(carrier, rng):
+        for n in range(half_frames):
+            windows = [(sss - sss_shift * (n % 2), nid2_sss, vary(rng, metrics[0])),
+                       (pss, nid2_pss, vary(rng, metrics[2]))]
+            events = {pss // 64: (pss + HALF_FRAME, n + 1)}
+            if partial is not None:
+                windows.append((partial, nid2_pss, vary(rng, metrics[1])))
+            if n == 0:
+                events[sss // 64] = (sss + HALF_FRAME, 1)
+                if partial is not None:
+                    events[partial // 64] = (partial + HALF_FRAME, 1)
+            carrier.half_frame(n, windows, events, empty=(pss // 64 + 1, 40))
+    return build
+
+
+def weak_then_strong(weak, offset, metrics, nid2s=(0, 0), late=1, half_frames=4, miss=False, spread=0.04):
+    # a weak window acquired first and a stronger one at weak + offset from half-frame late on,
+    # taken where it is first seen and then hit
+    strong = weak + offset
+    assert weak // 64 != strong // 64 and abs(offset) <= 137
+
+    def build(carrier, rng):
+        for n in range(half_frames):
+            windows = [(weak, nid2s[0], vary(rng, metrics[0], spread))]
+            events = {}
+            if n < late:
+                events[weak // 64] = (weak + HALF_FRAME, n + 1)
+            else:
+                # the stronger window moves by a sample at times, within its visit range
+                shift = int(n > late and strong % 64 != 63 and rng.random() < 0.5)
+                windows.append((strong + shift, nid2s[1], vary(rng, metrics[1], spread)))
+                events[strong // 64] = (strong + HALF_FRAME, n - late + 1)
+            if n == late and offset > 0:
+                events[weak // 64] = (weak + HALF_FRAME, 0 if miss else n + 1)
+                if miss:
+                    windows = windows[1:]
+            carrier.half_frame(n, windows, events)
+    return build
+
+
+def weak_kept(weak, offset, metrics, nid2s=(0, 0), first=1, half_frames=4, misses=(), spread=0.04):
+    # a stronger window at weak + offset from half-frame first on that the loop must not take;
+    # in the half-frames of misses the tracked window is not found
+    strong = weak + offset
+    assert weak // 64 != strong // 64
+
+    def build(carrier, rng):
+        hits = 0
+        for n in range(half_frames):
+            windows = []
+            if n not in misses:
+                windows.append((weak, nid2s[0], vary(rng, metrics[0], spread)))
+            if n >= first:
+                windows.append((strong, nid2s[1], vary(rng, metrics[1], spread)))
+            hits = 0 if n in misses else hits + 1
+            carrier.half_frame(n, windows, {weak // 64: (weak + HALF_FRAME, hits)})
+    return build
+
+
+def raised_by_hit(weak, offset, metrics, half_frames=4):
+    # acquired on a weak result, then hit with a stronger one, so a window between the two is not taken
+    def build(carrier, rng):
+        for n in range(half_frames):
+            windows = [(weak, 0, metrics[0] if n == 0 else vary(rng, metrics[1]))]
+            if n > 0:
+                windows.append((weak + offset, 1, vary(rng, metrics[2])))
+            carrier.half_frame(n, windows, {weak // 64: (weak + HALF_FRAME, n + 1)})
+    return build
+
+
+def alone(position, nid2, metric, half_frames):
+    # one window found and hit in every half-frame
+    def build(carrier, rng):
+        for n in range(half_frames):
+            windows = [(position, nid2, vary(rng, metric))]
+            carrier.half_frame(n, windows, {position // 64: (position + HALF_FRAME, n + 1)})
+    return build
+
+
+def strong_after(weak, offset, metrics, nid2s=(0, 0), half_frames=4):
+    # a stronger window later in the half-frame of the acquisition, taken there
+    strong = weak + offset
+    assert weak // 64 < strong // 64 and offset <= 137
+
+    def build(carrier, rng):
+        for n in range(half_frames):
+            windows = [(weak, nid2s[0], vary(rng, metrics[0])), (strong, nid2s[1], vary(rng, metrics[1]))]
+            events = {strong // 64: (strong + HALF_FRAME, n + 1)}
+            if n == 0:
+                events[weak // 64] = (weak + HALF_FRAME, 1)
+            carrier.half_frame(n, windows, events)
+    return build
+
+
+def locked_then_near(build_first, tracked, nid2, near, metric, half_frames, lock_half_frames=3):
+    # after the lock, a much stronger window near the tracked one that must not be taken
+    for offset in near:
+        assert tracked // 64 != (tracked + offset) // 64 and abs(offset) <= 137
+
+    def build(carrier, rng):
+        build_first(carrier, rng)
+        for n in range(lock_half_frames, half_frames):
+            offset = near[(n - lock_half_frames) % len(near)]
+            windows = [(tracked, nid2, vary(rng, 30000)), (tracked + offset, (nid2 + 1) % 3, vary(rng, metric))]
+            carrier.half_frame(n, windows, {tracked // 64: (tracked + HALF_FRAME, n + 1)})
+    return build
+
+
+def case_strong_cell():
+    # the cell of N_ID1 32 and N_ID2 0 on carrier 0 at reset gains, and three other cells
+    return tracked_case("strong_cell", [
+        (0, 3, 0, 0, strong_cell(132, 59, 94, 0, 1, (7670, 16306, 41890), sss_shift=3)),
+        (2, 7, 1200, 3, strong_cell(197, 124, 161, 1, 2, (6000, 11000, 25000))),
+        (5, 12, -3000, 1, strong_cell(127, 57, None, 2, 0, (9000, 0, 60000))),
+        (7, 0, 500, 6, strong_cell(158, 90, None, 0, 0, (7000, 0, 12000))),
+    ], 11)
+
+
+def case_stronger_next():
+    # stronger windows in the half-frame after the acquisition, before and after the expected visit
+    return tracked_case("stronger_next", [
+        (0, 3, 0, 2, weak_then_strong(300, -137, (9000, 30000), (0, 1))),
+        (1, 5, 800, 3, weak_then_strong(320, -1, (12000, 20000), (1, 1))),
+        (2, 9, -800, 4, weak_then_strong(254, 2, (8000, 16000))),
+        (3, 1, 2000, 5, weak_then_strong(200, 137, (10000, 40000), (2, 0))),
+        (4, 14, 0, 6, weak_then_strong(400, -64, (6000, 9000), (2, 0))),
+        (5, 6, -1500, 7, weak_then_strong(160, 40, (7000, 50000), (1, 2), miss=True)),
+        (6, 11, 300, 8, weak_then_strong(420, -100, (0x2F80, 0x3010), spread=0)),
+        (7, 2, -300, 9, weak_then_strong(280, -50, (9000, 26000), late=2, half_frames=5)),
+    ], 12)
+
+
+def case_stronger_far():
+    # windows just outside the range, of equal metric bits and far off, against ones just taken
+    return tracked_case("stronger_far", [
+        (0, 3, 0, 2, weak_kept(300, -138, (9000, 40000))),
+        (1, 5, 800, 3, weak_kept(200, 138, (9000, 40000), (1, 1))),
+        (2, 9, -800, 4, weak_kept(100, 138, (9000, 40000), first=0)),
+        (3, 1, 2000, 5, strong_after(100, 137, (9000, 40000))),
+        (4, 14, 0, 6, weak_kept(420, -40, (0x3A10, 0x3AF0), spread=0)),
+        (5, 6, -1500, 7, weak_then_strong(250, 30, (0x2F80, 0x3010), spread=0)),
+        (6, 11, 300, 8, weak_then_strong(400, -137, (9000, 40000), (2, 2))),
+        (7, 2, -300, 9, weak_kept(300, 600, (9000, 200000))),
+    ], 13)
+
+
+def case_stronger_locked():
+    # once locked, much stronger windows next to the tracked one are not taken, nor before the lock
+    # one weaker than the last hit
+    return tracked_case("stronger_locked", [
+        (0, 3, 0, 0, locked_then_near(strong_cell(132, 59, 94, 0, 1, (7670, 16306, 41890), half_frames=3),
+                                      132, 0, (-50, 60), 200000, 5)),
+        (1, 8, 900, 3, locked_then_near(alone(320, 0, 12000, 3),
+                                        320, 0, (-1, 100), 150000, 5)),
+        (2, 4, -700, 4, weak_kept(254, 2, (8000, 60000), first=3, half_frames=6, misses=(3, 4))),
+        (3, 10, 400, 5, raised_by_hit(150, 70, (9000, 30000, 20000))),
+    ], 14)
+
+
 def main():
     makers = {
         "random": case_random,
@@ -438,6 +722,10 @@ def main():
         "lanes3": lambda: slot_case("lanes3", 3, list(range(6)), 4, 5),
         "spacing": lambda: spacing_case("spacing", 4, 8, 6),
         "spacing_lanes3": lambda: spacing_case("spacing_lanes3", 3, 5, 7),
+        "strong_cell": case_strong_cell,
+        "stronger_next": case_stronger_next,
+        "stronger_far": case_stronger_far,
+        "stronger_locked": case_stronger_locked,
     }
     names = sys.argv[1:] or list(makers)
     unknown = [name for name in names if name not in makers]

@@ -9,10 +9,11 @@ module mixer_loop_tb;
   localparam int BLOCK_BUDGET = 9333;
   localparam int SWAP_BLOCK_LIMIT = BLOCK_BUDGET - NUM_CARRIERS * VISIT_CYCLES;
   localparam int SWAP_VISIT_LIMIT = SWAP_BLOCK_LIMIT / NUM_CARRIERS;
-  localparam int MAX_HOPS = 2048;
-  localparam int MAX_MIX = 8192;
-  localparam int MAX_WORDS = 32768;
+  localparam int MAX_HOPS = 4096;
+  localparam int MAX_MIX = 16384;
+  localparam int MAX_WORDS = 65536;
   localparam int MAX_REPORTS = 1024;
+  localparam int MAX_TRACKING = 1024;
   localparam int FIRST_HOP = 20;
 
   logic clk = 1'b0;
@@ -175,13 +176,17 @@ module mixer_loop_tb;
   logic [71:0]  word_mem   [MAX_WORDS];
   logic [63:0]  report_mem [MAX_REPORTS];
   logic [391:0] state_mem  [MAX_HOPS];
+  logic [71:0]  track_mem  [MAX_TRACKING];
 
   int num_hops;
   int num_mix;
   int num_words;
   int num_reports;
   int num_changes;
+  int num_tracking;
   int change_count;
+  int tracking_count;
+  int tracking_checks;
   int hop_start [MAX_HOPS + 1];
   int errors;
   int mix_count;
@@ -192,7 +197,7 @@ module mixer_loop_tb;
   int swap_visit_worst;
   int swap_block;
   int swap_block_worst;
-  string case_dir;
+  int failed_cases;
 
   task automatic fail(input string text);
     errors++;
@@ -238,6 +243,23 @@ module mixer_loop_tb;
     end
   endtask
 
+  // tracked window and lock state that the case asserts after a visit
+  task automatic check_tracking(input int h);
+    logic [71:0] entry;
+    int          c;
+    while (tracking_count < num_tracking && int'(track_mem[tracking_count][71:56]) == h) begin
+      entry = track_mem[tracking_count];
+      c     = int'(entry[54:52]);
+      if (entry[48] && (carrier_timing[c] < entry[47:24] || carrier_timing[c] > entry[23:0]))
+        fail($sformatf("hop %0d carrier %0d tracks window %0d, the case asserts %0d to %0d",
+                       h, c, carrier_timing[c], entry[47:24], entry[23:0]));
+      if (entry[49] && carrier_locked[c] !== entry[50])
+        fail($sformatf("hop %0d carrier %0d locked %0d, the case asserts %0d", h, c, carrier_locked[c], entry[50]));
+      tracking_checks++;
+      tracking_count++;
+    end
+  endtask
+
   // outputs, taken in enabled cycles only
   always @(posedge clk) begin
     if (rst_n && capture_en) begin
@@ -276,16 +298,29 @@ module mixer_loop_tb;
   end
 
   // stimulus in enabled cycles
-  initial begin
+  task automatic run_case(input string case_dir);
+    string files [$] = '{"meta.hex", "hops.hex", "bins.hex", "regs.hex", "mix.hex", "words.hex", "reports.hex",
+                         "state.hex"};
     int ecycle;
     int drop_left;
     int bin_hop;
     int next_check;
     int reset_left;
     int reset_hop;
+    int tracking;
 
-    if (!$value$plusargs("case=%s", case_dir))
-      case_dir = "tests/cases/mixer_loop/random";
+    // a file that cannot be read fails the case instead of leaving the last case's contents
+    foreach (files[i]) begin
+      int handle;
+      handle = $fopen({case_dir, "/", files[i]}, "r");
+      if (handle == 0) begin
+        fail($sformatf("case %s has no %s", case_dir, files[i]));
+        failed_cases++;
+        return;
+      end
+      $fclose(handle);
+    end
+
     $readmemh({case_dir, "/meta.hex"}, meta);
     $readmemh({case_dir, "/hops.hex"}, hop_mem);
     $readmemh({case_dir, "/bins.hex"}, bin_mem);
@@ -300,10 +335,35 @@ module mixer_loop_tb;
     num_words   = meta[3];
     num_reports = meta[4];
     num_changes = meta[5];
-    errors = 0;
-    if (meta[0] != NUM_LANES) begin
-      $display("BENCH FAIL case %s is for %0d lanes, bench has %0d", case_dir, meta[0], NUM_LANES);
-      $finish;
+
+    // tracking checks, in the cases that have them
+    num_tracking = 0;
+    tracking     = $fopen({case_dir, "/tracking.hex"}, "r");
+    if (tracking != 0) begin
+      $fclose(tracking);
+      foreach (track_mem[i])
+        track_mem[i] = 'x;
+      $readmemh({case_dir, "/tracking.hex"}, track_mem);
+      while (num_tracking < MAX_TRACKING && !$isunknown(track_mem[num_tracking]))
+        num_tracking++;
+    end
+
+    errors           = 0;
+    change_count     = 0;
+    tracking_count   = 0;
+    tracking_checks  = 0;
+    mix_count        = 0;
+    word_count       = 0;
+    report_count     = 0;
+    status_checks    = 0;
+    swap_visit       = 0;
+    swap_visit_worst = 0;
+    swap_block       = 0;
+    swap_block_worst = 0;
+    if (meta[0] !== NUM_LANES) begin
+      fail($sformatf("case %s is for %0d lanes, bench has %0d", case_dir, meta[0], NUM_LANES));
+      failed_cases++;
+      return;
     end
 
     hop_start[0] = FIRST_HOP;
@@ -407,6 +467,7 @@ module mixer_loop_tb;
       // state at the end of each hop
       if (ecycle == hop_start[next_check + 1] - 1) begin
         check_state(next_check);
+        check_tracking(next_check);
         if ((next_check + 1) % 128 == 0) begin
           if (swap_block > swap_block_worst)
             swap_block_worst = swap_block;
@@ -434,14 +495,44 @@ module mixer_loop_tb;
       fail($sformatf("swap took %0d cycles after one visit, limit %0d", swap_visit_worst, SWAP_VISIT_LIMIT));
     if (swap_block_worst > SWAP_BLOCK_LIMIT)
       fail($sformatf("swaps took %0d cycles in one block, limit %0d", swap_block_worst, SWAP_BLOCK_LIMIT));
+    if (tracking_count != num_tracking)
+      fail($sformatf("%0d of %0d tracking checks reached", tracking_count, num_tracking));
 
     $display("case %s: %0d hops, %0d mixer outputs, %0d context writes, %0d reports, %0d status checks",
              case_dir, num_hops, mix_count, word_count, report_count, status_checks);
+    if (num_tracking > 0)
+      $display("tracking checks: %0d", tracking_checks);
     $display("swap cycles: worst visit %0d, worst block %0d", swap_visit_worst, swap_block_worst);
-    if (errors == 0)
+    if (errors != 0) begin
+      $display("case %s: %0d mismatches", case_dir, errors);
+      failed_cases++;
+    end
+  endtask
+
+  // one case if +case gives it, else every case of the bench's lane count, each from reset
+  initial begin
+    string case_dir;
+    string names [$];
+
+    if (NUM_LANES == 3)
+      names = '{"lanes3", "spacing_lanes3"};
+    else
+      names = '{"random", "single_carrier", "retune", "sweep", "spacing", "strong_cell", "stronger_next",
+                "stronger_far", "stronger_locked"};
+    if ($value$plusargs("case=%s", case_dir))
+      names = '{case_dir};
+    else
+      foreach (names[i])
+        names[i] = {"tests/cases/mixer_loop/", names[i]};
+
+    failed_cases = 0;
+    foreach (names[i])
+      run_case(names[i]);
+
+    if (failed_cases == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d mismatches", errors);
+      $display("BENCH FAIL %0d of %0d cases", failed_cases, names.size());
     $finish;
   end
 

@@ -984,7 +984,11 @@ RUNS = {"workload": workload, "capture_drops": capture_drops,
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*")
+    parser.add_argument("--out", help="folder for the files, tests/cases/bench by default")
     arguments = parser.parse_args()
+    global OUT
+    if arguments.out:
+        OUT = arguments.out
     os.makedirs(OUT, exist_ok=True)
     names = arguments.runs or list(RUNS)
     signals = {}

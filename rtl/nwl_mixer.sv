@@ -41,7 +41,8 @@ module nwl_mixer #(
   localparam logic [6:0] STEP_PHASE_WRITE = 7'd17;
   localparam logic [6:0] STEP_EVEN_READ  = 7'd31;
   localparam logic [6:0] STEP_EVEN_WRITE = 7'd35;
-  localparam logic [6:0] STEP_LAST       = 7'd64;
+  localparam logic [6:0] STEP_LAST       = 7'd63;
+  localparam logic [6:0] STEP_IDLE       = 7'd64;
   localparam logic [6:0] STEP_SPAN       = 7'(4 * NUM_CARRIERS);
 
   // bin input register
@@ -100,7 +101,7 @@ module nwl_mixer #(
     if (!rst_n) begin
       started        <= 1'b0;
       hop_odd        <= 1'b0;
-      step           <= STEP_LAST;
+      step           <= STEP_IDLE;
       config_hop     <= 1'b0;
       config_carrier <= 3'd0;
     end else if (capture_en) begin
@@ -110,7 +111,7 @@ module nwl_mixer #(
         step           <= 7'd0;
         config_hop     <= next_config;
         config_carrier <= next_carrier;
-      end else if (step != STEP_LAST) begin
+      end else if (step != STEP_IDLE) begin
         step <= step + 7'd1;
       end
     end
@@ -132,9 +133,10 @@ module nwl_mixer #(
       dsn <= dsn + 24'd1;
   end
 
+  // a hop may start in the cycle of the last step, whose actions still belong to the hop before
   always_ff @(posedge clk) begin
     if (rst_n & capture_en & hop_start)
-      assert (step == STEP_LAST)
+      assert (step == STEP_LAST || step == STEP_IDLE)
       else $error("mixer: hop started before the last one was done");
   end
 

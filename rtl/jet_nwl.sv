@@ -127,6 +127,7 @@ module jet_nwl #(
   logic [31:0]  mix_data;
   logic [23:0]  mix_dsn;
   logic         mix_first;
+  logic         mix_slot;
 
   // visit results and peaks
   logic         vr_valid;
@@ -327,6 +328,7 @@ module jet_nwl #(
     .mix_data       (mix_data),
     .mix_dsn        (mix_dsn),
     .mix_first      (mix_first),
+    .mix_slot       (mix_slot),
     .carrier_active (carrier_active),
     .carrier_epoch  (carrier_epoch),
     .dsn            (dsn)
@@ -343,6 +345,8 @@ module jet_nwl #(
     .mix_data          (mix_data),
     .mix_dsn           (mix_dsn),
     .mix_first         (mix_first),
+    .mix_slot          (mix_slot),
+    .dsn               (dsn),
     .carrier_active    (carrier_active),
     .carrier_epoch     (carrier_epoch),
     .peak_threshold    (peak_threshold),

@@ -11,6 +11,8 @@ module nwl_corr #(
   input  logic [31:0]       mix_data,
   input  logic [23:0]       mix_dsn,
   input  logic              mix_first,
+  input  logic              mix_slot,
+  input  logic [23:0]       dsn,
   input  logic [7:0]        carrier_active,
   input  logic [7:0][3:0]   carrier_epoch,
   input  logic [23:0]       peak_threshold,
@@ -61,10 +63,10 @@ module nwl_corr #(
 
   // mixer beat
   logic [1:0] mix_buffer;
-  logic       trigger;
+  logic       slot_beat;
 
   assign mix_buffer = mix_carrier[2:1];
-  assign trigger    = mix_valid && carrier_active[mix_carrier] && 32'(mix_carrier) < NUM_CARRIERS
+  assign slot_beat  = mix_valid && carrier_active[mix_carrier] && 32'(mix_carrier) < NUM_CARRIERS
                       && mix_dsn[5:0] == slot_end(mix_carrier);
 
   // fill counts
@@ -87,6 +89,47 @@ module nwl_corr #(
     else
       fill[mix_carrier] <= fill_next;
   end
+
+  // the slot beat's tags wait for the slot point, which starts the visit
+  logic       beat_pending;
+  logic [2:0] beat_carrier;
+  logic [3:0] beat_epoch;
+  logic [6:0] beat_fill;
+  logic       beat_gclk;
+  logic       trigger;
+  logic [2:0] trigger_carrier;
+  logic [3:0] trigger_epoch;
+  logic [6:0] trigger_fill;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      beat_pending <= 1'b0;
+    else if (capture_en) begin
+      if (mix_slot)
+        beat_pending <= 1'b0;
+      else if (slot_beat)
+        beat_pending <= 1'b1;
+    end
+  end
+
+  nwl_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (capture_en & slot_beat),
+    .test_enable (scan_en),
+    .gclk        (beat_gclk)
+  );
+
+  always_ff @(posedge beat_gclk) begin
+    beat_carrier <= mix_carrier;
+    beat_epoch <= carrier_epoch[mix_carrier];
+    beat_fill <= fill_next;
+  end
+
+  // the last carrier's slot beat comes in the strobe's own cycle, so its tags are taken directly
+  assign trigger         = mix_slot && (beat_pending || slot_beat);
+  assign trigger_carrier = beat_pending ? beat_carrier : mix_carrier;
+  assign trigger_epoch   = beat_pending ? beat_epoch : carrier_epoch[mix_carrier];
+  assign trigger_fill    = beat_pending ? beat_fill : fill_next;
 
   // visit sequencer
   logic       vis_active;
@@ -113,7 +156,7 @@ module nwl_corr #(
         vis_active <= 1'b1;
         vis_step <= 6'd0;
         vis_round <= 5'd0;
-        read_pointer <= mix_dsn[6:0] + 7'd2 + 7'(NUM_LANES);
+        read_pointer <= dsn[6:0] + 7'd2 + 7'(NUM_LANES);
       end
       else if (vis_round_end) begin
         vis_step <= 6'd0;
@@ -147,11 +190,11 @@ module nwl_corr #(
   );
 
   always_ff @(posedge tag_gclk) begin
-    vis_carrier <= mix_carrier;
-    vis_epoch <= carrier_epoch[mix_carrier];
-    vis_fill <= fill_next;
+    vis_carrier <= trigger_carrier;
+    vis_epoch <= trigger_epoch;
+    vis_fill <= trigger_fill;
     vis_preload_ok <= preload_match;
-    vis_dsn <= mix_dsn;
+    vis_dsn <= dsn;
   end
 
   // next slot in position order
@@ -160,10 +203,19 @@ module nwl_corr #(
   logic       next_known;
   logic [5:0] last_position;
   logic [3:0] position_slot;
+  logic       next_gclk;
 
   assign position_slot = slot_of(mix_dsn[5:0]);
 
-  always_ff @(posedge sample_gclk or negedge rst_n) begin
+  nwl_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (capture_en & (mix_valid | trigger)),
+    .test_enable (scan_en),
+    .gclk        (next_gclk)
+  );
+
+  // a trigger follows a beat of its own hop, so mix_dsn still holds that hop's number
+  always_ff @(posedge next_gclk or negedge rst_n) begin
     if (!rst_n) begin
       next_slot <= 3'd0;
       next_parity <= 1'b0;
@@ -172,8 +224,8 @@ module nwl_corr #(
     end
     else begin
       if (trigger) begin
-        next_slot <= 32'(mix_carrier) == NUM_CARRIERS - 1 ? 3'd0 : mix_carrier + 3'd1;
-        next_parity <= mix_dsn[6] ^ (32'(mix_carrier) == NUM_CARRIERS - 1);
+        next_slot <= 32'(trigger_carrier) == NUM_CARRIERS - 1 ? 3'd0 : trigger_carrier + 3'd1;
+        next_parity <= dsn[6] ^ (32'(trigger_carrier) == NUM_CARRIERS - 1);
       end
       else if (!next_known || mix_dsn[5:0] != last_position) begin
         next_slot <= position_slot[2:0];
@@ -206,7 +258,7 @@ module nwl_corr #(
   assign prefetch_buffer  = prefetch_slot[2:1];
   assign prefetch_issue   = prefetch_active && !prefetch_moved && !vis_active && !queue_nonempty[prefetch_buffer];
   assign prefetch_pointer = {prefetch_parity, slot_end(prefetch_slot)} + 7'd2 + {4'd0, prefetch_count};
-  assign preload_match    = preload_ok && preload_slot == mix_carrier && preload_parity == mix_dsn[6];
+  assign preload_match    = preload_ok && preload_slot == trigger_carrier && preload_parity == dsn[6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -547,7 +599,7 @@ module nwl_corr #(
   logic epoch_same;
   logic found;
 
-  assign publish    = mix_valid && result_pending && mix_carrier == result_carrier && mix_dsn == result_publish;
+  assign publish    = mix_slot && result_pending && dsn == result_publish;
   assign epoch_same = carrier_epoch[result_carrier] == result_epoch;
   assign found      = result_valid && result_metric >= peak_threshold;
 
@@ -603,7 +655,7 @@ module nwl_corr #(
   logic        block_new;
 
   assign block_busy = vis_active | prefetch_active | swap_busy;
-  assign block_new  = trigger && (!block_known || mix_dsn[23:6] != block_current);
+  assign block_new  = trigger && (!block_known || dsn[23:6] != block_current);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -633,7 +685,7 @@ module nwl_corr #(
     end
     else begin
       block_known <= 1'b1;
-      block_current <= mix_dsn[23:6];
+      block_current <= dsn[23:6];
     end
   end
 

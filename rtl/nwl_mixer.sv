@@ -25,6 +25,7 @@ module nwl_mixer #(
   output logic [31:0]      mix_data,
   output logic [23:0]      mix_dsn,
   output logic             mix_first,
+  output logic             mix_slot,
   output logic [7:0]       carrier_active,
   output logic [7:0][3:0]  carrier_epoch,
   output logic [23:0]      dsn
@@ -44,6 +45,7 @@ module nwl_mixer #(
   localparam logic [6:0] STEP_LAST       = 7'd63;
   localparam logic [6:0] STEP_IDLE       = 7'd64;
   localparam logic [6:0] STEP_SPAN       = 7'(4 * NUM_CARRIERS);
+  localparam logic [6:0] STEP_SLOT       = 7'(33 + 4 * (NUM_CARRIERS - 1));
 
   // bin input register
   logic        bin_valid_q;
@@ -409,6 +411,14 @@ module nwl_mixer #(
       mix_valid <= 1'b0;
     else if (capture_en)
       mix_valid <= rot_valid & hop_odd;
+  end
+
+  // slot point strobe, with the last carrier's beat whether or not that carrier is active
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mix_slot <= 1'b0;
+    else if (capture_en)
+      mix_slot <= hop_odd & (step == STEP_SLOT);
   end
 
   // first sample of an epoch

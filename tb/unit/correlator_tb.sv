@@ -5,6 +5,7 @@ module correlator_tb;
   parameter int NUM_LANES = 4;
 
   localparam int ROUNDS      = (64 + NUM_LANES - 1) / NUM_LANES;
+  localparam int CARRIERS    = (NUM_LANES == 3) ? 6 : 8;
   localparam int VISIT       = 64 * ROUNDS;
   localparam int MAX_BEATS   = 8192;
   localparam int MAX_EVENTS  = 512;
@@ -25,6 +26,7 @@ module correlator_tb;
   logic [31:0]       mix_data;
   logic [23:0]       mix_dsn;
   logic              mix_first;
+  logic              mix_slot;
   logic [7:0]        carrier_active;
   logic [7:0][3:0]   carrier_epoch;
   logic [23:0]       peak_threshold;
@@ -63,6 +65,10 @@ module correlator_tb;
 
   assign rst_n_sync = reset_stage[1];
 
+  // The mixer's slot strobe comes with the last carrier's beat. Every scenario keeps that carrier
+  // active, so its beat stands in for the strobe.
+  assign mix_slot = mix_valid && mix_carrier == 3'(CARRIERS - 1);
+
   nwl_corr #(
     .NUM_LANES (NUM_LANES)
   ) dut (
@@ -76,6 +82,8 @@ module correlator_tb;
     .mix_data          (mix_data),
     .mix_dsn           (mix_dsn),
     .mix_first         (mix_first),
+    .mix_slot          (mix_slot),
+    .dsn               (mix_dsn),
     .carrier_active    (carrier_active),
     .carrier_epoch     (carrier_epoch),
     .peak_threshold    (peak_threshold),
@@ -151,6 +159,8 @@ module correlator_tb;
   bit  checking;
   int  visit_left;
   int  visit_buffer;
+  bit  slot_pending;
+  int  slot_buffer;
   int  visits_seen;
   bit  block_known;
   int  block_current;
@@ -178,6 +188,7 @@ module correlator_tb;
       logic [127:0] beat;
       logic [191:0] item;
       bit           taken;
+      bit           slot;
       bit           trigger;
       bit           busy;
       int           block;
@@ -185,7 +196,8 @@ module correlator_tb;
       enabled_cycles++;
       taken = current_beat >= 0;
       beat = taken ? stimulus[current_beat] : '0;
-      trigger = taken && beat[116];
+      slot = taken && beat[58:56] == 3'(CARRIERS - 1);
+      trigger = slot && (beat[116] || slot_pending);
 
       // results
       if (vr_valid) begin
@@ -193,9 +205,9 @@ module correlator_tb;
           fail($sformatf("unexpected visit result for carrier %0d", vr_carrier));
         else begin
           item = expected[events_seen];
-          if (int'(item[19:0]) != current_beat_before)
+          if (slot_beat_of(int'(item[19:0])) != current_beat_before)
             fail($sformatf("result %0d published after beat %0d, expected after beat %0d",
-                           events_seen, current_beat_before, item[19:0]));
+                           events_seen, current_beat_before, slot_beat_of(int'(item[19:0]))));
           if (vr_carrier !== item[26:24] || vr_epoch !== item[31:28] || vr_found !== item[20]
               || vr_nid2 !== item[33:32] || vr_pos !== item[63:40] || vr_metric !== item[87:64]
               || vr_corr !== item[119:88])
@@ -264,9 +276,17 @@ module correlator_tb;
         prefetch_run <= 0;
       end
 
+      // a visit starts at the slot strobe of its slot beat's hop
+      if (slot)
+        slot_pending <= 1'b0;
+      else if (taken && beat[116]) begin
+        slot_pending <= 1'b1;
+        slot_buffer <= int'(beat[58:57]);
+      end
+
       if (trigger) begin
         visit_left <= VISIT;
-        visit_buffer <= int'(beat[58:57]);
+        visit_buffer <= slot_pending ? slot_buffer : int'(beat[58:57]);
         visits_seen <= visits_seen + 1;
       end
       else if (visit_left > 0)
@@ -278,6 +298,17 @@ module correlator_tb;
     if (capture_en)
       current_beat_before <= current_beat;
   end
+
+  // the slot strobe of a beat's hop, the last carrier's beat of the same decimated sample
+  function automatic int slot_beat_of(int index);
+    for (int k = index; k < beat_count; k++) begin
+      if (stimulus[k][55:32] != stimulus[index][55:32])
+        return -1;
+      if (stimulus[k][58:56] == 3'(CARRIERS - 1))
+        return k;
+    end
+    return -1;
+  endfunction
 
   function automatic void check_block(int block, int cycles);
     int visits;
@@ -362,6 +393,7 @@ module correlator_tb;
     events_seen = 0;
     visit_left = 0;
     visits_seen = 0;
+    slot_pending = 1'b0;
     block_known = 1'b0;
     block_busy_count = 0;
     block_last = 0;

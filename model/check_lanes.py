@@ -8,7 +8,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from jet_nwl.correlator import (
-    BUFFER_DEPTH, FILL_MAX, LAGS, SPAN, REFERENCE, best_lag, lag_correlations,
+    BUFFER_DEPTH, FILL_MAX, LAGS, SPAN, REFERENCE, best_lag, carriers_for, lag_correlations,
     metric_of, product_terms, rounds_for, scale, slot_for,
 )
 
@@ -104,29 +104,30 @@ def best_in_order(result, fill):
     return best
 
 
-def overwrite_cycle(sample, end):
-    # at the closest spacing, sample end + x is written 144x cycles after the trigger
+def overwrite_cycle(sample, end, num_lanes):
+    # At the closest spacing sample end + x is written 144x cycles after sample end. The visit
+    # starts at the hop's slot point, up to four cycles a carrier after the carrier's own beat.
     newer = sample + BUFFER_DEPTH
-    return (newer - end) * SAMPLE_CYCLES
+    return (newer - end) * SAMPLE_CYCLES - 4 * (carriers_for(num_lanes) - 1)
 
 
-def queue_peak(num_lanes, offset, visit_cycles):
-    # two writes to the buffer every 144 cycles, offset apart, and one free slot a round
-    free = {64 * r + 63 for r in range(rounds_for(num_lanes))}
-    arrivals = []
+def queue_peak(num_lanes, phase, offset, visit_cycles):
+    # two writes to the buffer every 144 cycles, offset apart, the first at phase, and one free
+    # slot a round; at a cycle an arrival counts before the free slot
+    events = [(64 * r + 63, 1) for r in range(rounds_for(num_lanes))]
     for burst in range(visit_cycles // SAMPLE_CYCLES + 2):
-        arrivals.append(burst * SAMPLE_CYCLES + 1)
-        arrivals.append(burst * SAMPLE_CYCLES + 1 + offset)
-    arrivals.sort()
+        for arrival in (phase, phase + offset):
+            cycle = burst * SAMPLE_CYCLES + arrival
+            if cycle < visit_cycles:
+                events.append((cycle, 0))
+    events.sort()
     occupancy = 0
     peak = 0
-    position = 0
-    for cycle in range(visit_cycles):
-        while position < len(arrivals) and arrivals[position] == cycle:
+    for _, kind in events:
+        if kind == 0:
             occupancy += 1
-            position += 1
-        peak = max(peak, occupancy)
-        if cycle in free and occupancy:
+            peak = max(peak, occupancy)
+        elif occupancy:
             occupancy -= 1
     return peak
 
@@ -179,11 +180,12 @@ def check(num_lanes, cases, broken):
         if best != expected:
             failures.append(f"case {case}: best lag differs from the model")
         for cycle, sample in result["reads"]:
-            if sample <= end and cycle >= overwrite_cycle(sample, end) - HOP_CYCLES:
+            if sample <= end and cycle >= overwrite_cycle(sample, end, num_lanes) - HOP_CYCLES:
                 failures.append(f"case {case}: sample {sample - end:+d} read at cycle {cycle} after it may be overwritten")
                 break
 
-    peak = max(queue_peak(num_lanes, offset, 64 * rounds) for offset in range(HOP_CYCLES))
+    peak = max(queue_peak(num_lanes, phase, offset, 64 * rounds)
+               for phase in range(SAMPLE_CYCLES) for offset in range(HOP_CYCLES))
     if peak > 2:
         failures.append(f"write queue reaches {peak} entries")
     return failures, peak, bests

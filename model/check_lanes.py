@@ -13,7 +13,8 @@ from jet_nwl.correlator import (
 )
 
 HOP_CYCLES = 72
-SAMPLE_CYCLES = 2 * HOP_CYCLES
+# decimated samples at the closest sample spacing, and two hops of the least 64 enabled cycles
+SAMPLE_SPACINGS = (2 * HOP_CYCLES, 128)
 
 
 class Schedule:
@@ -104,20 +105,20 @@ def best_in_order(result, fill):
     return best
 
 
-def overwrite_cycle(sample, end, num_lanes):
-    # At the closest spacing sample end + x is written 144x cycles after sample end. The visit
-    # starts at the hop's slot point, up to four cycles a carrier after the carrier's own beat.
+def overwrite_cycle(sample, end, num_lanes, spacing):
+    # Sample end + x is written x spacings after sample end. The visit starts at the hop's slot
+    # point, up to four cycles a carrier after the carrier's own beat.
     newer = sample + BUFFER_DEPTH
-    return (newer - end) * SAMPLE_CYCLES - 4 * (carriers_for(num_lanes) - 1)
+    return (newer - end) * spacing - 4 * (carriers_for(num_lanes) - 1)
 
 
-def queue_peak(num_lanes, phase, offset, visit_cycles):
-    # two writes to the buffer every 144 cycles, offset apart, the first at phase, and one free
+def queue_peak(num_lanes, spacing, phase, offset, visit_cycles):
+    # two writes to the buffer a spacing apart, offset apart, the first at phase, and one free
     # slot a round; at a cycle an arrival counts before the free slot
     events = [(64 * r + 63, 1) for r in range(rounds_for(num_lanes))]
-    for burst in range(visit_cycles // SAMPLE_CYCLES + 2):
+    for burst in range(visit_cycles // spacing + 2):
         for arrival in (phase, phase + offset):
-            cycle = burst * SAMPLE_CYCLES + arrival
+            cycle = burst * spacing + arrival
             if cycle < visit_cycles:
                 events.append((cycle, 0))
     events.sort()
@@ -179,13 +180,17 @@ def check(num_lanes, cases, broken):
         bests.append(best)
         if best != expected:
             failures.append(f"case {case}: best lag differs from the model")
-        for cycle, sample in result["reads"]:
-            if sample <= end and cycle >= overwrite_cycle(sample, end, num_lanes) - HOP_CYCLES:
-                failures.append(f"case {case}: sample {sample - end:+d} read at cycle {cycle} after it may be overwritten")
+        for spacing in SAMPLE_SPACINGS:
+            late = [(cycle, sample) for cycle, sample in result["reads"]
+                    if sample <= end and cycle >= overwrite_cycle(sample, end, num_lanes, spacing) - HOP_CYCLES]
+            if late:
+                cycle, sample = late[0]
+                failures.append(f"case {case}: sample {sample - end:+d} read at cycle {cycle} after it may be "
+                                f"overwritten at {spacing} cycles a sample")
                 break
 
-    peak = max(queue_peak(num_lanes, phase, offset, 64 * rounds)
-               for phase in range(SAMPLE_CYCLES) for offset in range(HOP_CYCLES))
+    peak = max(queue_peak(num_lanes, spacing, phase, offset, 64 * rounds)
+               for spacing in SAMPLE_SPACINGS for phase in range(spacing) for offset in range(spacing // 2))
     if peak > 2:
         failures.append(f"write queue reaches {peak} entries")
     return failures, peak, bests

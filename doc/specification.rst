@@ -112,6 +112,13 @@ arrays indexed by carrier (``carrier_epoch[7:0][3:0]``).
        decimated sample number; ``mix_first`` marks the first sample of a new
        epoch of that carrier
    * - mixer
+     - correlator
+     - ``mix_slot``, ``dsn[23:0]``
+     - the slot strobe, high for one enabled cycle in every odd hop with the
+       beat of carrier ``NUM_CARRIERS`` - 1, whether or not that carrier is
+       active, and the decimated sample number of the hop (see Carrier
+       visits)
+   * - mixer
      - correlator, loop, SSS
      - ``carrier_active[7:0]``, ``carrier_epoch[7:0][3:0]``
      - the configuration in force in the core, per carrier
@@ -196,8 +203,8 @@ the front end spaces its samples or drops the capture enable.
      - when the mixer starts decimated sample ``n`` with
        ``n mod 64 = SLOT*c``
    * - a visit's result and peak (visit ending at ``E``)
-     - in the cycle after the mixer presents sample ``E + SLOT`` of that
-       carrier, in the same hop as the next slot's visit trigger
+     - at the slot point of the hop that presents sample ``E + SLOT`` (see
+       Carrier visits)
    * - the loop's new frequency for carrier ``c``
      - at that carrier's next configuration point
    * - the SSS unit's choice of the next capture
@@ -217,9 +224,22 @@ Carrier visits
 
 The visit of carrier ``c`` in block ``k`` tests the 64 lags whose 64-sample
 windows end at decimated samples ``E - 63`` to ``E``, where
-``E = 64k + SLOT*c + SLOT - 1``. It starts once sample ``E`` of that carrier is
-in the carrier buffer. A visit is ``ceil(64 / NUM_LANES)`` rounds of exactly 64
-cycles (1,024 cycles at four lanes, 1,408 at three).
+``E = 64k + SLOT*c + SLOT - 1``. The carrier's beat of sample ``E`` decides the
+visit, which runs if the carrier is active at that beat and takes its epoch
+there. A visit is ``ceil(64 / NUM_LANES)`` rounds of exactly 64 cycles (1,024
+cycles at four lanes, 1,408 at three).
+
+Every visit starts, and every result is published, at a slot point. Each odd
+hop, which presents decimated samples, has one slot point, the cycle after
+the mixer's slot strobe. The strobe comes with the beat of carrier
+``NUM_CARRIERS - 1`` at hop step ``34 + 4*(NUM_CARRIERS - 1)`` (step 62 at
+eight carriers and 54 at six), whether or not that carrier is active, and
+after every other beat of the hop. The visit ending at ``E`` starts at the slot
+point of the hop that presents sample ``E`` and publishes at that of the hop
+that presents ``E + SLOT``, ``2*SLOT`` hops later. That is also the hop and
+the cycle in which the next slot's visit starts, except after the last slot
+of a block at three lanes, whose six slots of 10 samples leave 4 samples of
+the block to the next block's first visit.
 
 Epochs and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,8 +329,9 @@ Cycle budgets
      - 27
    * - loop update and write-back after a result
      - 41
-     - 6,480, the least time to the carrier's next configuration point
-     - 6,439
+     - 6,229, the least time to the mixer's frequency read at the carrier's
+       next configuration point
+     - 6,188
    * - last PSS write and SSS detector, before the release
      - 6,746
      - 8,064, 56 samples at the closest spacing
@@ -345,7 +366,7 @@ seen in the mixer and loop unit testbench.
      - up to 103
      - 8,343
      - 9,333
-     - 8,233
+     - 8,224
    * - 3
      - 6
      - 8,448
@@ -353,10 +374,10 @@ seen in the mixer and loop unit testbench.
      - up to 36
      - 8,514
      - 9,333
-     - 8,474
+     - 8,472
 
 The measured figures are the bench's ``workload`` and ``lanes3`` runs on the
-RTL (Verification, Results).
+RTL.
 
 Hop spacing
 ~~~~~~~~~~~
@@ -386,12 +407,28 @@ by an assertion in simulation.
      - 33 at eight carriers, 25 at six
      - SSS
 
-At the closest sample spacing a hop has 72 enabled cycles, and a slot 1,152
-at four lanes and 1,440 at three, less up to 8 cycles for each drop of the
-capture enable. The mixer's limit and the correlator's limit to the publish
-point are the ones that bind, and the rule that they give the front end is in
-the interface description, Samples. The other limits follow from these, and
-the filter bank alone would take five drops in a hop.
+A hop's steps count enabled cycles from its bin 0, which comes a fixed number
+of enabled cycles after the hop's last input sample, so two slot points are
+as many enabled cycles apart as the last input samples of their hops. A
+visit's publish point and the next slot's trigger both come ``2*SLOT`` hops
+after its trigger, 16 hops at four lanes or more and 20 at three. The last
+slot of a block is no exception. At four lanes or more eight slots of 8
+samples fill the block's 64, so slot 0 of the next block is triggered 16 hops
+after slot 7, and at three lanes six slots of 10 samples leave 4 spare, so it
+follows 28 hops after slot 5. The correlator's limits therefore bound the enabled cycles between the last
+samples of hops 16 apart (20 at three lanes), and the limit to the publish
+point is the larger. Together with the mixer's limit they give the rule of
+the interface description, Samples, for the front end:
+
+* 64 enabled cycles between the last samples of consecutive hops,
+* 1,043 between those of hops 16 apart at four lanes or more,
+* 1,424 between those of hops 20 apart at three lanes.
+
+At the closest sample spacing a hop has 72 enabled cycles, and a drop of the
+capture enable removes up to 8 of them. The rule therefore allows one drop in
+each hop, 13 drops of 8 cycles in 16 hops (1,152 less 1,043 leaves 109) and 2
+in 20 hops (1,440 less 1,424 leaves 16). The other limits follow from these,
+and the filter bank alone would take five drops in a hop.
 
 Memories
 --------

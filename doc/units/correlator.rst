@@ -47,6 +47,11 @@ index *i* to buffer *i*.
      - in
      - 1, 3, 32, 24, 1
      - mixer output as in the specification, Unit boundaries
+   * - ``mix_slot``, ``dsn``
+     - in
+     - 1, 24
+     - the mixer's slot strobe and the hop's decimated sample number, as in
+       the specification, Unit boundaries
    * - ``carrier_active``, ``carrier_epoch``
      - in
      - 8, 8 x 4
@@ -144,12 +149,13 @@ Each cycle a buffer's port serves one request in this order:
 Every mixer beat enters its buffer's two-entry queue and is written from
 there, one cycle later at the earliest. Outside a visit of the buffer that is
 the next cycle, and during a visit it is the free step 63 of a round. The
-carrier's two samples of a decimated sample arrive at least 144 cycles after
-the previous two, and a visit frees one cycle in every 64, so the queue never
-holds more than two entries (``model/check_lanes.py`` checks this for every
-offset of the two carriers within a hop). A third entry would be dropped, and
-an assertion in ``nwl_corr_queue`` reports it. A visit never waits for a
-write.
+buffer's two samples of a decimated sample arrive at least 128 cycles after
+the previous two (two hops of 64), and a visit frees one cycle in every 64, so
+the queue never holds more than two entries (``model/check_lanes.py`` checks
+this at 128 and 144 cycles a sample, for every offset of the two carriers
+within a hop and every phase of their writes against the visit's rounds). A
+third entry would be dropped, and an assertion in ``nwl_corr_queue`` reports
+it. A visit never waits for a write.
 
 The read data of each buffer is registered in its own register, with nothing
 ahead of it, in the cycle after the read.
@@ -158,10 +164,15 @@ Visits
 ------
 
 The visit of carrier *c* in block *k* covers the windows that end at samples
-*E* - 63 to *E*, with *E* = 64\ *k* + ``SLOT``\ *c* + ``SLOT`` - 1. It starts in
-the cycle after the mixer presents sample *E* of carrier *c*, if the carrier is
-active and *c* < ``NUM_CARRIERS``. Lag *j* (0 to 63) is the window whose
-first sample is *E* - 126 + *j*, so lags are tested oldest first.
+*E* - 63 to *E*, with *E* = 64\ *k* + ``SLOT``\ *c* + ``SLOT`` - 1. The mixer's
+beat of sample *E* of carrier *c* decides the visit, which runs if the carrier
+is active at that beat and *c* < ``NUM_CARRIERS``. The beat's carrier, epoch
+and fill count wait in the beat registers until the slot strobe ``mix_slot``
+of the same hop, and the visit starts in the cycle after the strobe, the
+hop's slot point (specification, Carrier visits). Carrier ``NUM_CARRIERS`` - 1
+beats in the strobe's own cycle, so its values are taken from the beat
+directly. Lag *j* (0 to 63) is the window whose first sample is
+*E* - 126 + *j*, so lags are tested oldest first.
 
 A visit is ``ROUNDS`` = ceil(64 / ``NUM_LANES``) rounds of exactly 64 cycles.
 Round *r* tests lags *r* ``NUM_LANES`` to *r* ``NUM_LANES`` + ``NUM_LANES`` - 1 in
@@ -186,8 +197,8 @@ masks lags 0 to ``NUM_LANES`` - 1, so no result depends on a stale preload.
 Pipeline
 ~~~~~~~~
 
-Cycle *T* is the cycle in which the mixer presents sample *E*. The visit runs
-in cycles *T* + 1 to *T* + 64 ``ROUNDS``.
+Cycle *T* is the cycle of the slot strobe in the hop that presents sample
+*E*. The visit runs in cycles *T* + 1 to *T* + 64 ``ROUNDS``.
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +229,10 @@ in cycles *T* + 1 to *T* + 64 ``ROUNDS``.
 Cycle budget
 ~~~~~~~~~~~~
 
-At the closest sample spacing (9 cycles a sample) a carrier's decimated samples
-are 144 cycles apart, so the next slot's trigger and this visit's publish
-point come at least 144 ``SLOT`` cycles after *T*. The result is ready
+The next slot's trigger and this visit's publish point come 2 ``SLOT`` hops
+after *T*. That is 144 ``SLOT`` cycles at the closest sample spacing (9 cycles
+a sample), and at least 1,043 cycles at four lanes or more and 1,424 at three
+at the spacings of the interface description, Samples. The result is ready
 64 ``ROUNDS`` + 7 + 3 ``NUM_LANES`` cycles after *T*, and the prefetch takes
 ``NUM_LANES`` cycles, plus one for each queued write that it waits for.
 
@@ -258,16 +270,19 @@ point come at least 144 ``SLOT`` cycles after *T*. The result is ready
      - 729
      - 710 to 712
 
-The mixer presents the carriers of a hop in ascending order. At three lanes
-the next slot's trigger therefore comes no earlier than this visit's publish
-point, and the margin of 16 cycles rests on that order. After the last slot of
-a block at four lanes or more, the next block's first trigger comes earlier in
-the same hop than the publish point, so the result waits in registers of its
-own and not in the metric unit.
+Triggers and publish points are at slot points, so these spacings hold for
+every slot, from the last slot of a block to slot 0 of the next included. A
+visit's publish point is the cycle in which the next slot's visit starts,
+except after the last slot at three lanes, where it comes 8 hops earlier. The
+result therefore waits in registers of its own, and a trigger clears only the
+metric unit.
 
 Two assertions report the spacing hazards: a trigger while a visit runs, and a
 result that is ready while the previous one still waits for its publish
-point.
+point. At the least spacings of the interface description the result is ready
+no later than the cycle of its publish point, and the visit and its prefetch
+end at least 13 cycles (11 at three lanes) before the next trigger, so neither
+fires.
 
 Numerics
 --------
@@ -317,11 +332,12 @@ sequence 0 and metric 0.
 Results
 -------
 
-The visit's result is published in the cycle after the mixer presents sample
-*E* + ``SLOT`` of the same carrier, the same point as in the specification,
-Decisions at stated positions. ``vr_valid`` rises for one enabled cycle if
-``carrier_epoch`` of the carrier still equals the epoch sampled at *E*.
-Otherwise the result is discarded and no output changes.
+The visit's result is published at the slot point of the hop that presents
+sample *E* + ``SLOT``, the cycle after the slot strobe at which ``dsn`` is
+*E* + ``SLOT``, as in the specification, Decisions at stated positions.
+``vr_valid`` rises for one enabled cycle if ``carrier_epoch`` of the carrier
+still equals the epoch sampled at *E*. Otherwise the result is discarded and
+no output changes.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +438,10 @@ Collisions
    * - visit result ready while the last one waits for its publish point
      - cannot happen at the specified spacing; the new result replaces it and
        an assertion fails
+   * - publish point and the next slot's trigger in one cycle
+     - the normal case; the publish reads the result registers and the
+       trigger loads the visit tags and clears the metric unit, so neither
+       changes the other
    * - epoch change between trigger and publish point
      - the result is discarded
    * - ``capture_en`` low
@@ -431,16 +451,16 @@ Collisions
 Reset
 -----
 
-``rst_n`` clears the sequencer, the prefetch state, the fill counts, the queue
-counts, the pipeline flags, the metric unit's flags, the pending result, the
-valid outputs and the count of the block in progress. Every buffer enable is
-low while it is asserted. ``block_cycles_last`` and ``block_cycles_max`` are
-read by the register file on ``aclk``, so they are cleared by ``rst_n_sync``
-instead and change only at a clock edge. They load only at a visit trigger,
-which cannot come while ``rst_n`` holds the sequencer. Data registers (window,
-preload, accumulators, read data, held sums and result fields) are not reset,
-and the fill counts and flags keep them from reaching an output. A reset
-during a visit abandons it and its result.
+``rst_n`` clears the sequencer, the pending slot beat, the prefetch state, the
+fill counts, the queue counts, the pipeline flags, the metric unit's flags,
+the pending result, the valid outputs and the count of the block in progress.
+Every buffer enable is low while it is asserted. ``block_cycles_last`` and
+``block_cycles_max`` are read by the register file on ``aclk``, so they are
+cleared by ``rst_n_sync`` instead and change only at a clock edge. They load
+only at a visit trigger, which cannot come while ``rst_n`` holds the
+sequencer. Data registers (window, preload, accumulators, read data, held sums
+and result fields) are not reset, and the fill counts and flags keep them from
+reaching an output. A reset during a visit abandons it and its result.
 
 Clock gating
 ------------
@@ -457,9 +477,14 @@ shut gate never drops a load.
      - Registers
      - Enable
    * - ``u_sample_gate``
-     - ``fill``, ``next_slot``, ``next_parity``, ``next_known``,
-       ``last_position``
+     - ``fill``
      - ``capture_en & mix_valid``
+   * - ``u_beat_gate``
+     - ``beat_carrier``, ``beat_epoch``, ``beat_fill``
+     - ``capture_en & slot_beat``
+   * - ``u_next_gate``
+     - ``next_slot``, ``next_parity``, ``next_known``, ``last_position``
+     - ``capture_en & (mix_valid | trigger)``
    * - ``u_tag_gate``
      - visit tags (``vis_carrier`` to ``vis_dsn``)
      - ``capture_en & trigger``
@@ -511,9 +536,10 @@ Verification
 ``model/check_lanes.py`` runs the lane, round, window and preload schedule at
 3, 4, 5 and 6 lanes on random buffers. It checks that each visit tests lags 0
 to 63 once each in order, that every round takes 64 cycles with 63 reads, that
-no sample is read after the mixer may have overwritten it, that the write
-queue holds at most two entries, and that every lane count gives the model's
-sums and best lag bit for bit. It exits non-zero on a miss. With
+no sample is read after the mixer may have overwritten it and that the write
+queue holds at most two entries, both at 128 and at 144 cycles a decimated
+sample, and that every lane count gives the model's sums and best lag bit for
+bit. It exits non-zero on a miss. With
 ``--broken fixed-window`` (a four-sample window), ``--broken no-mask`` or
 ``--broken no-preload`` it fails at the lane counts that the design review
 describes.
@@ -523,7 +549,9 @@ describes.
 noise with embedded PSS symbols of several amplitudes, a carrier of zeros, an
 enable, a disable, retunes with ``mix_first``, and an epoch change between
 trigger and publish point. It compares every visit result, peak and report
-word with the model, including the beat after which it is published. It
+word with the model, including the slot strobe after which it is published.
+The beat of carrier ``NUM_CARRIERS`` - 1, which every scenario keeps active,
+stands in for the mixer's slot strobe, and ``mix_dsn`` drives ``dsn``. It
 checks that each visit lasts exactly 64 ``ROUNDS`` enabled cycles and reads in
 every step but 63, that each visit after the first finds its preload, the
 length of each prefetch, the block cycle fields against its own count, and

@@ -130,8 +130,10 @@ Hop schedule
 Steps count enabled cycles from the cycle in which the mixer's input register
 holds bin 0 (one cycle after ``fft_index`` 0 at the input). Carrier *c* takes
 four steps, so the schedule is the same for every hop and every sample
-spacing. A hop is at least 72 enabled cycles, and the schedule ends at step 64.
-An assertion reports a hop that starts earlier.
+spacing. A hop is at least 64 enabled cycles. The schedule's last step is 63,
+the even-word write of carrier 7, and the next hop may start in that cycle,
+after which the step count rests at 64. An assertion reports a hop that starts
+earlier.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +165,9 @@ An assertion reports a hop that starts earlier.
    * - 34 + 4\ *c*
      - ``mix_valid`` for *c* (odd hops)
      -
+   * - 34 + 4 (``NUM_CARRIERS`` - 1)
+     - ``mix_slot`` (odd hops)
+     -
    * - 35 + 4\ *c*
      - (even hops)
      - write even word of *c*
@@ -175,7 +180,11 @@ later. A unit that is started while it rotates raises an assertion.
 
 Decimated samples leave in carrier order, one a cycle at most, in every odd
 hop: ``mix_valid``, ``mix_carrier``, ``mix_data`` (I in bits 15 to 0, Q in 31
-to 16), ``mix_dsn`` = *n* and ``mix_first``.
+to 16), ``mix_dsn`` = *n* and ``mix_first``. The slot strobe ``mix_slot`` is
+high for one enabled cycle in every odd hop, with the beat of carrier
+``NUM_CARRIERS`` - 1 whether or not that carrier is active, and the
+correlator starts its visits and publishes its results in the cycle after it
+(specification, Carrier visits).
 
 Loop
 ----
@@ -367,10 +376,18 @@ always free.
      - 1,141
      - 885
 
-The loop's frequency word is written within 41 enabled cycles of the result,
-and the result is published at sample *E* + ``SLOT``, 49 samples (45 at three
-lanes, at least 6,480 cycles) before the carrier's next configuration point.
-The new frequency therefore takes effect exactly at that point.
+The loop's frequency word is written within 41 enabled cycles of the result.
+The result is published at step 63 (55 at three lanes) of the odd hop of
+sample *E* + ``SLOT``, and the mixer reads the frequency word at step 12 of
+the even hop that starts the carrier's next configuration point, 49 samples
+later (45 at three lanes). The two hops are 97 hops apart, six spans of 16
+hops and one more, which take at least 6 x 1,043 + 64 = 6,322 enabled cycles
+at the least spacings of the interface description, Samples. At three lanes
+they are 89 hops apart, four spans of 20 and nine more, at least
+4 x 1,424 + 9 x 64 = 6,272 enabled cycles. Less the 51 steps (43 at three
+lanes) from the publish point to step 12 of a hop, at least 6,271 and 6,229
+enabled cycles remain. The new frequency therefore takes effect exactly at
+that point.
 
 Context SRAM
 ------------
@@ -465,7 +482,7 @@ after it.
    * - hop state, schedule step, active carriers, toggles, bins in force,
        first-sample flags, CORDIC and angle control, loop state machine,
        register set tags, valid flags, read pipeline, ``mix_valid``,
-       ``loop_rpt_valid``
+       ``mix_slot``, ``loop_rpt_valid``
      - ``rst_n``, asserted at once
    * - ``dsn``, ``carrier_epoch``, ``carrier_locked``, ``carrier_freq``,
        ``carrier_timing``
@@ -561,6 +578,10 @@ Ports
      - out
      - 1, 3, 32, 24, 1
      - decimated samples
+   * - ``mix_slot``
+     - out
+     - 1
+     - slot strobe to the correlator
    * - ``carrier_active``, ``carrier_epoch``
      - out
      - 8, 8 x 4
@@ -568,7 +589,7 @@ Ports
    * - ``dsn``
      - out
      - 24
-     - decimated sample number for the register file
+     - decimated sample number for the register file and the correlator
 
 ``nwl_loop`` has the parameter ``NUM_LANES`` (3 to 6).
 

@@ -16,6 +16,7 @@ module sss_tb;
   localparam int KIND_DROPS  = 5;
   localparam int KIND_RESET  = 6;
   localparam int KIND_END    = 7;
+  localparam int KIND_CLAIM  = 8;
 
   logic clk = 1'b0;
 
@@ -129,6 +130,15 @@ module sss_tb;
   longint cycles = 0;
   bit     checking = 1'b0;
 
+  // cells that the stream holds, per carrier, checked apart from the model's words
+  bit          claimed [8];
+  int          claim_count [8];
+  logic [8:0]  claim_cell [8][2];
+  bit          claim_seen [8][2];
+  bit          claim_first [8];
+  logic [23:0] claim_position [8];
+  int          carrier_reports [8];
+
   function automatic logic [31:0] noise_word(int carrier, int dsn);
     logic [31:0] h;
     logic [15:0] i;
@@ -154,6 +164,7 @@ module sss_tb;
         report_errors++;
       end
       reports <= reports + 1;
+      check_claim(sss_rpt_data);
     end
     if (!rst_n && (sss_men !== 1'b0)) begin
       $display("ERROR: memory enabled during reset");
@@ -165,6 +176,32 @@ module sss_tb;
       $finish;
     end
   end
+
+  function automatic void check_claim(logic [63:0] data);
+    int carrier;
+    bit named;
+    carrier = int'(data[59:57]);
+    if (!claimed[carrier])
+      return;
+    named = 1'b0;
+    for (int k = 0; k < claim_count[carrier]; k++) begin
+      if (data[52:44] == claim_cell[carrier][k]) begin
+        claim_seen[carrier][k] = 1'b1;
+        named = 1'b1;
+      end
+    end
+    if (!named) begin
+      $display("ERROR: carrier %0d report names cell %0d at %0d, a cell that the stream does not hold", carrier,
+               data[52:44], data[32:9]);
+      report_errors++;
+    end
+    if (carrier_reports[carrier] == 0 && claim_first[carrier] && data[32:9] !== claim_position[carrier]) begin
+      $display("ERROR: first report of carrier %0d is of the window at %0d, expected the PSS window at %0d",
+               carrier, data[32:9], claim_position[carrier]);
+      report_errors++;
+    end
+    carrier_reports[carrier]++;
+  endfunction
 
   // one clock: inputs set now are sampled at the next rising edge
   task automatic advance(output bit taken);
@@ -251,6 +288,12 @@ module sss_tb;
     for (int i = 0; i < MAX_BURSTS; i++)
       burst_words[i] = 'x;
     bursts.delete();
+    for (int c = 0; c < 8; c++) begin
+      claimed[c] = 1'b0;
+      claim_first[c] = 1'b0;
+      claim_seen[c] = '{1'b0, 1'b0};
+      carrier_reports[c] = 0;
+    end
     path = {"tests/cases/sss/", name, "_stimulus.hex"};
     $readmemh(path, events);
     path = {"tests/cases/sss/", name, "_bursts.hex"};
@@ -331,6 +374,14 @@ module sss_tb;
             errors++;
           end
         end
+        KIND_CLAIM: begin
+          claimed[word[66:64]] = 1'b1;
+          claim_count[word[66:64]] = int'(word[61:60]);
+          claim_cell[word[66:64]][0] = word[40:32];
+          claim_cell[word[66:64]][1] = word[52:44];
+          claim_first[word[66:64]] = word[31];
+          claim_position[word[66:64]] = word[23:0];
+        end
         KIND_RESET: begin
           rst_n = 1'b0;
           repeat (int'(word[95:64])) @(negedge clk);
@@ -349,6 +400,14 @@ module sss_tb;
     if (reports != int'(expect_words[0])) begin
       $display("ERROR: %s: %0d reports, expected %0d", name, reports, expect_words[0]);
       errors++;
+    end
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < claim_count[c] && claimed[c]; k++) begin
+        if (!claim_seen[c][k]) begin
+          $display("ERROR: %s: cell %0d of carrier %0d never reported", name, claim_cell[c][k], c);
+          errors++;
+        end
+      end
     end
     errors += report_errors;
     $display("%s: %0d reports, %0d drops, %0d errors so far, cycle %0d", name, reports, peak_drops, errors, cycles);
@@ -379,7 +438,8 @@ module sss_tb;
     if (NUM_LANES == 3)
       case_names = '{"lanes3"};
     else
-      case_names = '{"basic", "slow", "two_cells", "drops", "sync8", "stagger8", "epochs", "noise", "reset", "partial"};
+      case_names = '{"basic", "slow", "two_cells", "drops", "sync8", "stagger8", "epochs", "noise", "reset", "partial",
+                     "strong_cell", "strong_armed", "apart200", "apart138", "apart137"};
     if ($value$plusargs("case=%s", only))
       case_names = '{only};
 

@@ -8,6 +8,7 @@ HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[2] / "model"))
 
 from jet_nwl import lte_pss, lte_sss  # noqa: E402
+from jet_nwl.correlator import Correlator  # noqa: E402
 from jet_nwl.fixedpoint import saturate  # noqa: E402
 from jet_nwl.sss import DSN_MASK, HALF_FRAME, SSS_OFFSET, Sss, sdiff  # noqa: E402
 
@@ -23,6 +24,7 @@ KIND_CELL = 4
 KIND_DROPS = 5
 KIND_RESET = 6
 KIND_END = 7
+KIND_CLAIM = 8
 
 
 def noise(carrier, dsn):
@@ -95,6 +97,11 @@ class Case:
         self.checks = []
         self.required = {}
         self.report_enable = 0x7
+        # carriers whose peaks come from the correlator model on the stream, not from the cells' positions
+        self.correlated = set()
+        self.correlated_peaks = []
+        # carrier: (identities that its kind 2 words may name, each at least once; position of its first word)
+        self.claims = {}
 
     def add_cell(self, cell):
         self.cells.append(cell)
@@ -102,6 +109,10 @@ class Case:
     def change(self, dsn, carrier, action):
         # action is disable, enable or retune, taken at the carrier's next configuration point
         self.changes.append((dsn, carrier, action))
+
+    def claim(self, carrier, first=None):
+        identities = sorted({cell.identity for cell in self.cells if cell.carrier == carrier})
+        self.claims[carrier] = (identities, None if first is None else first & DSN_MASK)
 
     def check_cells(self, dsn, required=0):
         # required: carriers whose cell must be valid here, or the vectors are not written
@@ -114,12 +125,33 @@ class Case:
 PARTIAL_PSS = {1: 64 * 23 + 15 - 39, 4: 64 * 30 + 39 - 39, 6: 64 * 38 + 55 - 39}
 PARTIAL_LEAD = 38
 
+# PSS positions of the strong cells, each at lag 4 of a visit of its carrier, and the cells of the cases
+STRONG_PSS = {0: 64 * 16 + 13, 5: 64 * 16 + 53, 2: 64 * 16 + 29}
+STRONG_CELL = (32, 0)
+
 
 def visit_end(pos, carrier, slot=8):
     end = pos + 63
     while end % 64 != slot * carrier + slot - 1:
         end += 1
     return end
+
+
+def strong_pattern(case, cell):
+    # per half-frame, the correlator's peaks before the PSS must be the SSS symbol's window of another N_ID2,
+    # then a window of both symbols, then the PSS window, each stronger than the one before
+    peaks = [event for _, event in case.correlated_peaks if event["carrier"] == cell.carrier]
+    for k in range(cell.occurrences):
+        pss = (cell.first + HALF_FRAME * k) & DSN_MASK
+        near = [e for e in peaks if -90 <= sdiff(e["pos"], pss) <= 1]
+        leads = [sdiff(e["pos"], pss) for e in near]
+        if len(near) < 2 and sdiff(pss + 64, case.start + case.length) >= 0:
+            continue
+        if (len(near) != 3 or not -80 <= leads[0] <= -60 or not leads[0] < leads[1] < -1 or abs(leads[2]) > 1
+                or near[0]["nid2"] == cell.nid2 or near[2]["nid2"] != cell.nid2
+                or not near[0]["metric"] < near[1]["metric"] < near[2]["metric"]):
+            found = [(lead, e["nid2"], e["metric"]) for lead, e in zip(leads, near)]
+            raise SystemExit(f"{case.name}: peaks before the PSS at {pss} are {found}")
 
 
 def build(case):
@@ -139,6 +171,8 @@ def build(case):
         for k, start, samples in cell.bursts():
             for n, value in samples.items():
                 bursts[(cell.carrier, n)] = bursts.get((cell.carrier, n), 0) + value
+            if cell.carrier in case.correlated:
+                continue
             pos = (start + (1 if k in cell.jitter else 0)) & DSN_MASK
             slot = 10 if case.num_lanes == 3 else 8
             publish = (visit_end(start, cell.carrier, slot) + slot) & DSN_MASK
@@ -160,11 +194,15 @@ def build(case):
 
     # epoch of each carrier at every visit, for the correlator's discard rule
     epoch_log = {}
+    correlator = Correlator(num_lanes=case.num_lanes)
 
     stream = []
     expected = []
+    case.capture_trace = []
     dsn = case.start & DSN_MASK
     stream.append(("config", active, list(epochs), case.report_enable))
+    for carrier, (identities, first_position) in sorted(case.claims.items()):
+        stream.append(("claim", carrier, identities, first_position))
     for step in range(case.length):
         # configuration points
         if dsn in changes:
@@ -179,6 +217,7 @@ def build(case):
 
         # samples of this decimated sample number
         first_mask = 0
+        found = []
         for carrier in range(8):
             if not (active >> carrier) & 1:
                 continue
@@ -190,6 +229,10 @@ def build(case):
                 stream.append(("data", carrier, dsn, i, q))
             if first[carrier]:
                 first_mask |= 1 << carrier
+            if carrier in case.correlated:
+                for event in correlator.push(carrier, dsn, i, q, first[carrier], active, epochs):
+                    if event["kind"] == "peak":
+                        found.append(event)
             expected += model.sample(carrier, dsn, i, q, first[carrier], active, epochs)
             first[carrier] = False
             epoch_log[(carrier, dsn)] = epochs[carrier] if (active >> carrier) & 1 else None
@@ -205,6 +248,16 @@ def build(case):
             event = {"carrier": carrier, "epoch": epoch_now, "nid2": nid2, "pos": pos, "metric": metric}
             model.peak(event)
             stream.append(("peak", carrier, epoch_now, nid2, pos, metric))
+        for event in found:
+            case.correlated_peaks.append((dsn, event))
+            model.peak(event)
+            stream.append(("peak", event["carrier"], event["epoch"], event["nid2"], event["pos"], event["metric"]))
+
+        # targets of each capture as it is armed and moved, by its number
+        if model.busy:
+            mark = (len(model.captures), model.capture["target"])
+            if not case.capture_trace or case.capture_trace[-1][1:] != mark:
+                case.capture_trace.append((dsn, *mark))
 
         if dsn in case.checks:
             for carrier in range(8):
@@ -302,6 +355,13 @@ def encode(case, stream):
                 words.append(word(KIND_DROPS, 0, 0, 0, item[1]))
             elif kind == "reset":
                 words.append(word(KIND_RESET, 0, 4, 0, 0))
+            elif kind == "claim":
+                _, carrier, identities, first_position = item
+                marked = 0 if first_position is None else (1 << 31) | first_position
+                packed = len(identities) << 28
+                for k, identity in enumerate(identities):
+                    packed |= identity << (12 * k)
+                words.append(word(KIND_CLAIM, 0, carrier, packed, marked))
     flush()
     words.append(word(KIND_END, 0, 0, 0, 0))
     return words, data
@@ -416,11 +476,77 @@ def cases():
     partial.check_cells(PARTIAL_PSS[4] + 3 * HALF_FRAME - 100, required=0x12)
     yield partial
 
+    # a strong cell on carrier 0 whose peaks come from the correlator model: the SSS symbol's window of
+    # another N_ID2, a window of both symbols and the PSS window, each stronger than the one before. Carrier
+    # 3's capture holds the unit meanwhile, so the three peaks meet in a waiting entry
+    pss = STRONG_PSS[0]
+    strong = Case("strong_cell", start=0, length=HALF_FRAME * 3, seed=13)
+    strong.add_cell(Cell(0, *STRONG_CELL, pss, amplitude=3500.0, phase=0.7, fraction=-0.3, occurrences=3))
+    strong.add_cell(Cell(3, 60, 2, pss - 300, phase=phase(), occurrences=3))
+    strong.correlated.add(0)
+    strong.claim(0, first=pss + HALF_FRAME)
+    strong.claim(3)
+    yield strong
+
+    # the same cell on carrier 5 with the unit idle: its SSS window arms the capture, and the stronger peaks
+    # move it and give it their N_ID2
+    pss = STRONG_PSS[5]
+    armed = Case("strong_armed", start=0, length=HALF_FRAME * 3, seed=14)
+    armed.add_cell(Cell(5, *STRONG_CELL, pss, amplitude=3500.0, phase=phase(), fraction=-0.3, occurrences=3))
+    armed.correlated.add(5)
+    armed.claim(5, first=pss + HALF_FRAME)
+    yield armed
+
+    # two cells on carrier 2, their peaks from the correlator model: 200 samples apart both are reported in
+    # every half-frame, 138 apart both are kept, and 137 apart they are one cell, the stronger
+    pss = STRONG_PSS[2]
+    for name, spacing, nid2, amplitude in (("apart200", 200, 0, 2500.0), ("apart138", 138, 0, 3000.0),
+                                           ("apart137", 137, 1, 2500.0)):
+        pair = Case(name, start=0, length=HALF_FRAME * 3, seed=15)
+        pair.add_cell(Cell(2, 45, 0, pss, amplitude=3500.0, phase=phase(), occurrences=3))
+        pair.add_cell(Cell(2, 113, nid2, pss + spacing, amplitude=amplitude, phase=phase(), subframe=5,
+                           occurrences=3))
+        pair.correlated.add(2)
+        pair.claim(2)
+        if spacing == 137:
+            pair.claims[2] = ([pair.cells[0].identity], None)
+        yield pair
+
+
+def check_claims(case, expected):
+    # the model must keep the claims that the testbench checks on the unit
+    for carrier, (identities, first_position) in case.claims.items():
+        words = [w for w in expected if (w >> 57) & 7 == carrier]
+        named = {(w >> 44) & 0x1FF for w in words}
+        if named != set(identities):
+            raise SystemExit(f"{case.name}: carrier {carrier} names cells {sorted(named)}, the stream holds "
+                             f"{identities}")
+        if first_position is not None and (words[0] >> 9) & DSN_MASK != first_position:
+            raise SystemExit(f"{case.name}: first word of carrier {carrier} at {(words[0] >> 9) & DSN_MASK}, "
+                             f"expected {first_position}")
+
 
 def main():
     names = []
+    wanted = set(sys.argv[1:])
     for case in cases():
+        if wanted and case.name not in wanted:
+            continue
         stream, expected, model = build(case)
+        check_claims(case, expected)
+        if case.name.startswith("strong"):
+            for cell in case.cells:
+                if cell.carrier in case.correlated:
+                    strong_pattern(case, cell)
+        if case.name == "strong_armed":
+            first = [target for _, number, target in case.capture_trace if number == 1]
+            if len(first) < 2:
+                raise SystemExit("strong_armed: the first capture must move after it is armed")
+        if case.name == "apart200":
+            for k in range(2):
+                window = [w for w in expected if (((w >> 9) - STRONG_PSS[2]) & DSN_MASK) // HALF_FRAME == k + 1]
+                if len({(w >> 44) & 0x1FF for w in window}) != 2:
+                    raise SystemExit("apart200: both cells must be reported in every half-frame")
         words, data = encode(case, stream)
         write_hex(HERE / f"{case.name}_stimulus.hex", words, 32)
         write_hex(HERE / f"{case.name}_bursts.hex", data, 16)

@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 .PHONY: FORCE all synth floorplan place cts grt route final views update-views image final-image equiv early check-floorplan \
-  check-floorplan-cases ci ci-targets lock bench mutants unit clean
+  check-floorplan-cases ci ci-targets lock bench mutants unit check-model clean
 
 all: place equiv early check-floorplan
 
@@ -325,6 +325,10 @@ unit:
 	  grep -q "^BENCH PASS" $(UNIT_DIR)/$$name.log || exit 1; \
 	  ! grep -q "^BENCH FAIL" $(UNIT_DIR)/$$name.log || exit 1; \
 	done
+
+# the whole-engine model on one strong cell: nine runs on four processes, about half a minute, outside CI
+check-model:
+	python3 tests/cases/strong_cell/check.py --jobs 4
 
 CI_TARGETS = lock mutants place equiv early check-floorplan check-floorplan-cases
 

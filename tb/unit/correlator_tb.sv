@@ -9,6 +9,7 @@ module correlator_tb;
   localparam int MAX_BEATS   = 8192;
   localparam int MAX_EVENTS  = 512;
   localparam int MAX_BLOCKS  = 64;
+  localparam int MAX_DROPS   = 4096;
   localparam int WATCHDOG    = 4000000;
 
   logic clk = 1'b0;
@@ -137,11 +138,15 @@ module correlator_tb;
   logic [127:0] stimulus [0:MAX_BEATS-1];
   logic [191:0] expected [0:MAX_EVENTS-1];
   logic [31:0]  visit_words [0:MAX_BLOCKS-1];
+  logic [39:0]  drop_words [0:MAX_DROPS-1];
   int           beat_count;
   int           event_count;
   int           block_count;
   int           drop_percent;
   int           swap_mode;
+  int           drop_count;
+  int           drop_next;
+  int           driven_cycles;
 
   // checker state, written by the driver with nonblocking assignments
   int  errors;
@@ -325,6 +330,18 @@ module correlator_tb;
       set_beat(index);
       @(posedge clk);
     end
+
+    // drops of the hop schedule, before the enabled cycle that they name
+    if (!release_reset && drop_next < drop_count && int'(drop_words[drop_next][39:8]) == driven_cycles) begin
+      repeat (int'(drop_words[drop_next][7:0])) begin
+        @(negedge clk);
+        capture_en = 1'b0;
+        set_beat(index);
+        @(posedge clk);
+      end
+      drop_next++;
+    end
+    driven_cycles++;
     @(negedge clk);
     if (release_reset) begin
       rst_n = 1'b1;
@@ -347,6 +364,7 @@ module correlator_tb;
 
   task automatic run_scenario(string name);
     logic [31:0] block_fields;
+    config_words = '{default: '0};
     $readmemh({cases, "/", name, "_config.hex"}, config_words);
     $readmemh({cases, "/", name, "_stimulus.hex"}, stimulus);
     $readmemh({cases, "/", name, "_expect.hex"}, expected);
@@ -358,6 +376,11 @@ module correlator_tb;
     drop_percent = int'(config_words[4]);
     swap_mode = int'(config_words[5]);
     block_count = int'(config_words[6]);
+    drop_count = int'(config_words[7]);
+    if (drop_count > 0)
+      $readmemh({cases, "/", name, "_drops.hex"}, drop_words);
+    drop_next = 0;
+    driven_cycles = 0;
 
     events_seen = 0;
     visit_left = 0;
@@ -393,6 +416,8 @@ module correlator_tb;
 
     if (events_seen != event_count)
       fail($sformatf("%s: %0d results seen, %0d expected", name, events_seen, event_count));
+    if (drop_next != drop_count)
+      fail($sformatf("%s: %0d of %0d capture enable drops driven", name, drop_next, drop_count));
     if (block_closed < block_count - 1)
       fail($sformatf("%s: %0d blocks closed, %0d expected", name, block_closed, block_count - 1));
     if (NUM_LANES == 4 && figure_max > 9333)
@@ -443,11 +468,15 @@ module correlator_tb;
 
     repeat (4)
       @(posedge clk);
-    if (NUM_LANES == 3)
+    if (NUM_LANES == 3) begin
       run_scenario("lanes3_closest");
+      run_scenario("lanes3_least");
+    end
     else begin
       run_scenario("lanes4_closest");
       run_scenario("lanes4_drops");
+      run_scenario("lanes4_least");
+      run_scenario("lanes4_hops64");
     end
 
     if (errors == 0)

@@ -352,6 +352,7 @@ module nwl_loop #(
   logic [23:0] near_next;
   logic [23:0] near_last;
   logic        same_cell;
+  logic        near_half;
   logic        match_clk;
 
   assign ahead     = work_ctx.position - res_start;
@@ -364,6 +365,9 @@ module nwl_loop #(
   assign near_last = offset + HALF_FRAME + NEAR;
   assign same_cell = (near_next <= NEAR_SPAN) | (near_last <= NEAR_SPAN);
 
+  // the tracked window itself, seen from the visit beside the expected one
+  assign near_half = (offset + HALF_FRAME + 24'd1) <= 24'd2;
+
   nwl_clock_gate u_match_gate (
     .clk         (clk),
     .enable      (capture_en & (state == UPDATE_MATCH)),
@@ -375,7 +379,7 @@ module nwl_loop #(
     match_expected <= expected;
     match_hit      <= expected & res_found & near & (res_nid2 == work_ctx.ref_nid2);
     match_stronger <= work_ctx.track & !work_ctx.locked & res_found & !expected & same_cell
-                    & (res_metric > work_ctx.metric);
+                    & !near & !near_half & (res_metric > work_ctx.metric);
     match_error    <= {offset[1], offset[1:0], 8'd0} - {3'd0, work_ctx.fraction};
     match_delta    <= peak_angle - work_ctx.ref_angle;
   end

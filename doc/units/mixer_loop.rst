@@ -247,8 +247,9 @@ and *e* = ``vr_pos`` - *X*, both modulo 2\ :sup:`24` and taken as signed:
    included). It is a hit if it is expected, ``vr_found`` is 1, *e* is -1, 0
    or 1, and ``vr_nid2`` equals the reference sequence. It is stronger if
    track is set, locked is clear, ``vr_found`` is 1, the visit is not
-   expected, *e* or *e* + 4,800 lies between -137 and 137 inclusive, and
-   ``vr_metric`` bits 23 to 8 are greater than *M*.
+   expected, *e* or *e* + 4,800 lies between -137 and 137 inclusive, neither
+   lies between -1 and 1, and ``vr_metric`` bits 23 to 8 are greater than
+   *M*.
 #. Acquire, if track is clear, if the visit is expected, not a hit, found
    and not locked, or if the result is stronger: when ``vr_found`` is 1, set
    track, *X* = ``vr_pos``, *X*\ :sub:`f` = 0, hits = 1, misses = 0, take the
@@ -277,9 +278,19 @@ in position order, so a weaker window that holds the SSS symbol or part of the
 PSS, often with another N_ID2, is often found first. A stronger result of a
 later visit in the same half-frame then acquires again, and the track holds
 the strongest window, normally the PSS window, when the next half-frame's
-expected visit comes. A second cell whose PSS window starts within 137
-samples of the tracked one is treated in the same way. Once the carrier is
-locked, only the expected visit moves the track.
+expected visit comes. A result within one sample of the tracked window in a
+visit beside the expected one is that window seen across a visit boundary, so
+it is never stronger and noise between the two cannot restart the track. A
+second cell whose PSS window starts within 137 samples of the tracked one is
+treated as the same cell, and since stronger results can follow one another,
+a track that is not locked can also move through a stronger cell's SSS
+window to that cell, up to 274 samples away. Once the carrier is locked, only
+the expected visit moves the track.
+
+Tracking needs a ``PEAK_THRESHOLD`` above the metric that noise reaches. A
+threshold that noise passes in every visit gives a found result in every
+expected visit, so a track on noise is never missed and moves only by the
+stronger rule.
 
 Gains
 ~~~~~

@@ -120,8 +120,10 @@ class Loop:
         near = -1 <= offset <= 1
         hit = expected and found and near and nid2 == ctx["ref_nid2"]
         same_cell = -NEAR <= offset <= NEAR or -NEAR <= offset + HALF_FRAME <= NEAR
+        # the tracked window itself, seen from the visit beside the expected one
+        same_window = near or -1 <= offset + HALF_FRAME <= 1
         stronger = (ctx["track"] and not ctx["locked"] and found and not expected and same_cell
-                    and strength > ctx["metric"])
+                    and not same_window and strength > ctx["metric"])
         timing_error = offset * 256 - ctx["fraction"]
         peak_angle = angle(corr_i, corr_q) if found else 0
 

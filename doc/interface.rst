@@ -487,9 +487,12 @@ at six. The table gives the values of revision 1. Revision 0 reads zero in
 loads ``s_axi_rdata``, like the other status fields, and it is read from a
 copy that changes only at ``clk`` edges. A word that leaves the port at that
 ``aclk`` edge, which is also a ``clk`` edge, is still read as waiting. After
-``rst_n`` falls, the bit reads 0 from the second ``clk`` edge after the fall,
-or from the first if the fall comes before that edge's setup window. A BIST
-entry clears it in the same way, and ``aresetn`` alone leaves it to follow the
+``rst_n`` falls, the bit reads 0 from the second ``clk`` edge after the fall.
+At the first edge the copy takes its next value from logic that ``rst_n`` has
+already cleared, so it reads 0 from that edge if the fall comes before the
+edge's setup window, and a fall inside the window can leave it at either
+value. A BIST entry clears it at entry edge 2, the
+edge after ``bist_active`` rises. ``aresetn`` alone leaves it to follow the
 port. While ``rpt_ready`` is held low the bit stays 1, and it keeps
 following the port while the capture enable is low, since the output side
 keeps delivering.

@@ -354,8 +354,11 @@ are read by the register file on ``aclk``, so they are cleared by
 ``core_rst_n_sync`` at a ``clk`` edge. ``report_waiting`` takes the same next
 value as ``rpt_valid`` at every ``clk`` edge, so the two are equal while the
 core runs. After ``rst_n`` falls, ``report_waiting`` keeps its value up to the
-next ``clk`` edge and is 0 from the second edge, or from the first if the fall
-comes before that edge's setup window.
+next ``clk`` edge and is 0 from the second edge. At the first edge its next
+value comes from the pointers that ``rst_n`` has already cleared, so a fall
+inside that edge's setup window can leave it at either value, as it can
+every register here that ``core_rst_n_sync`` clears. A BIST entry clears it at entry edge 2, the edge
+after ``bist_active`` rises.
 The entries and ``rpt_data`` have no reset. A source word presented in the
 first enabled cycle after the reset ends is written.
 

@@ -22,7 +22,9 @@ it and found no functional fault. It did not work through timing after
 layout, gate-level or scan shift simulation, a run at the wrap of ``mix_dsn``
 or a synthesis of the changed loop unit, and it ran no testbench of its own.
 AR1 to AR8 are the findings of the review of the area recovery plan of
-release 2.0, each folded into that plan before work began. Every fix below is
+release 2.0, each folded into that plan before work began. RV1 to RV4 are
+defects of release 3.0's RTL seen at the ports with input that the documents
+allow, and RR1 to RR9 the findings of the review of their repairs. Every fix below is
 part of the specification, the floorplan chapter or the integration notes,
 and each row names the test or run that covers it.
 
@@ -696,3 +698,167 @@ moves the history pair to the core edges and sizes a smaller outline.
        die is 2,470.08 x 1,236.06 um, 0.083% off 2:1, on the Metal1 to Metal5
        tracks.
      - run W4; the four outline cases of ``make check-floorplan-cases``
+
+Defects of release 3.0 at the ports
+-----------------------------------
+
+RV1 to RV4 were found with input that the interface description allows. Each
+is repaired at its cause, and each has a unit testbench case that fails on
+release 3.0's RTL and passes on the repaired RTL (Jet-NWL runs, Y1 to Y3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV1
+     - Hops that end 64 enabled cycles apart, with one capture enable drop
+       of 8 cycles in each, stop the simulation at the second hop start with
+       the mixer's assertion, although the interface allows them and the
+       data path keeps up. The assertion compared ``step`` with 64, and the
+       schedule's last step is 63.
+     - medium
+     - The assertion accepts a hop start at step 63, the even-word write of
+       carrier 7, or later. The step counter still rests at 64.
+     - mixer and loop cases ``spacing`` and ``spacing_lanes3``: runs of
+       64-cycle hops up to 13 in 16, every output bit for bit
+   * - RV2
+     - At four lanes, hops that end 65 or 66 enabled cycles apart, 1,043
+       over every 16, bring the trigger of carrier 0's visit 1,015 cycles
+       after carrier 7's, inside the 1,024-cycle visit. The running visit is
+       restarted and carrier 7's result, peak and kind 1 word are lost in
+       every block. Each visit was triggered at its own carrier's beat,
+       which leaves the mixer at step 34 + 4\ *c*.
+     - high
+     - Every visit trigger and publish point is at the hop's slot point, the
+       cycle after the mixer's strobe at the beat step of carrier
+       ``NUM_CARRIERS`` - 1, so that triggers of consecutive slots are 16
+       hops apart (20 at three lanes) and the interface's figures hold
+       unchanged.
+     - correlator scenarios ``lanes4_least``, ``lanes4_hops64`` and
+       ``lanes3_least``: every result against the model and every visit's
+       length; ``model/check_lanes.py`` at 128 cycles a sample
+   * - RV3
+     - One strong cell (300 LSB RMS) whose SSS-symbol window, a window half
+       SSS and half PSS and its PSS window are found in that order. The
+       loop tracks the SSS window and never locks, with ``CARRIER_TIMING``
+       71 to 110 samples early, and the SSS unit captures the SSS window as
+       a second cell and names cells that are not in the signal. The loop
+       took only the first found result, and the SSS unit's same-cell test
+       asked for one N_ID2 within 64 samples.
+     - high
+     - A stronger result within 137 samples of the track acquires again
+       while the carrier is not locked, and the SSS unit takes peaks within
+       137 samples as one cell whatever their N_ID2, the stronger giving
+       target and N_ID2 (mixer and loop chapter, Tracking rules; SSS unit
+       chapter, Pending table).
+     - mixer and loop cases ``strong_cell``, ``stronger_next``,
+       ``stronger_far``, ``stronger_locked``; SSS unit cases ``strong_cell``,
+       ``strong_armed``, ``apart200``, ``apart138``, ``apart137``; ``make
+       check-model`` on the model
+   * - RV4
+     - ``rst_n`` falls between ``clk`` edges while a word waits. ``STATUS``
+       [2] was ``rpt_valid``, which the reset clears at once, so its fall
+       reached ``s_axi_rdata`` [2] through the read mux with no ``clk``
+       register between and no constraint on the path.
+     - medium
+     - ``STATUS`` [2] is read from ``report_waiting``, which takes
+       ``rpt_valid``'s next value and is cleared by ``core_rst_n_sync``.
+     - control unit testbench: a read at the next ``aclk`` edge returns 1,
+       reads after the second edge return 0, a BIST entry, and 400 reads
+       against ``rpt_valid`` with words coming and going
+
+Review of the repairs
+---------------------
+
+RR1 to RR9 are the findings of the review of the documents of RV1 to RV4,
+which worked the interface's closest spacings at three to six lanes, a peak
+at the slot point of a 64-cycle hop, strong cells, noise, two cells 137,
+138, 190 and 200 samples apart and the 24-bit wrap through the rules, partly
+on the Python model. It did not read the RTL, run the top-level testbench or
+look at timing and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RR1
+     - Cell A's PSS window at 1219 with metric 5,000, cell B's 200 samples
+       later with 64,000, and B's SSS-symbol window at 1350 with 6,000. The
+       SSS window lies within 137 samples of A's capture and is stronger,
+       so A's capture moves to B and A is never identified.
+     - high
+     - None in the rules: a window's position and metric cannot tell a
+       stronger cell's SSS window from a weaker cell's PSS window. The SSS
+       chapter and the specification state when two cells on one carrier
+       are both identified: more than 274 samples apart, or with no window
+       of the stronger cell within 137 samples of the weaker cell's PSS
+       window stronger than it.
+     - not covered by a test; ``apart200``, ``apart138`` and ``apart137``
+       cover cells without such a window
+   * - RR2
+     - ``rst_n`` falls inside the setup window of the first ``clk`` edge.
+       ``report_waiting`` takes its next value from logic that the reset
+       has just cleared, so it can be at either value after that edge.
+     - medium
+     - Stated in the interface description and the control chapter. It
+       holds for every register that ``core_rst_n_sync`` clears, and a
+       second stage would move every ``STATUS`` [2] read by one edge.
+     - the control unit testbench's reads after the second edge
+   * - RR3
+     - A stationary cell on a visit boundary is found at lag 0 of the
+       expected visit and at lag 63 of the visit before, one sample apart,
+       with metrics that differ by noise. The neighbour was often stronger
+       and acquired again, so lock came at the second half-frame in only 41%
+       of 400 model runs.
+     - medium
+     - A stronger result also needs *e* and *e* + 4,800 outside -1 to 1.
+     - mixer and loop case ``window_edge``
+   * - RR4
+     - The SSS detector's budget took 144 enabled cycles a decimated sample,
+       while two 64-cycle hops give 128.
+     - low
+     - The budget and the SSS chapter's spacings are restated against the
+       interface's Samples rule.
+     - specification, Cycle budgets
+   * - RR5
+     - Hop spacing said that the last slot of a block is no exception to
+       2 ``SLOT`` hops between triggers, while at three lanes slot 0 follows
+       slot 5 after 28 hops.
+     - low
+     - The sentence gives the three-lane wrap.
+     - specification, Hop spacing
+   * - RR6
+     - "A BIST entry clears it in the same way" left the edge of
+       ``STATUS`` [2] open.
+     - low
+     - Entry edge 2, the edge after ``bist_active`` rises.
+     - control unit testbench, BIST entry
+   * - RR7
+     - "Step 0 modulo 4 of the hop schedule is always free" is false at step
+       12 of a configuration hop, the frequency read.
+     - low
+     - The exception is named.
+     - specification, Context memory port
+   * - RR8
+     - With a threshold that noise passes in every visit, a track on noise
+       is never missed and only moves by the stronger rule.
+     - low
+     - The mixer and loop chapter states that tracking needs a
+       ``PEAK_THRESHOLD`` above the metric that noise reaches.
+     - none
+   * - RR9
+     - The verification chapter kept the same-cell rule of one N_ID2 within
+       64 samples.
+     - low
+     - Restated.
+     - verification chapter

@@ -673,10 +673,11 @@ def case_strong_cell():
 
 
 def case_stronger_next():
-    # stronger windows in the half-frame after the acquisition, before and after the expected visit
+    # stronger windows in the half-frame after the acquisition, before and after the expected visit,
+    # and one a sample before the tracked window, in the visit before it, that is kept out
     return tracked_case("stronger_next", [
         (0, 3, 0, 2, weak_then_strong(300, -137, (9000, 30000), (0, 1))),
-        (1, 5, 800, 3, weak_then_strong(320, -1, (12000, 20000), (1, 1))),
+        (1, 5, 800, 3, weak_kept(320, -1, (12000, 20000), (1, 1))),
         (2, 9, -800, 4, weak_then_strong(254, 2, (8000, 16000))),
         (3, 1, 2000, 5, weak_then_strong(200, 137, (10000, 40000), (2, 0))),
         (4, 14, 0, 6, weak_then_strong(400, -64, (6000, 9000), (2, 0))),

@@ -518,7 +518,7 @@ module mixer_loop_tb;
       names = '{"lanes3", "spacing_lanes3"};
     else
       names = '{"random", "single_carrier", "retune", "sweep", "spacing", "strong_cell", "stronger_next",
-                "stronger_far", "stronger_locked"};
+                "stronger_far", "stronger_locked", "window_edge"};
     if ($value$plusargs("case=%s", case_dir))
       names = '{case_dir};
     else

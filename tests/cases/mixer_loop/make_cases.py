@@ -464,14 +464,21 @@ class Tracked:
         self.visits = []
         self.position = None
         self.locked = 0
+        # tolerance of the asserted window start, for the timing loop's half-sample steps
+        self.slack = 1
 
     def half_frame(self, n, windows, events, empty=()):
-        # windows: (position, nid2, metric) from the start of the half-frame's first visit range;
+        # windows: (position, nid2, metric) from the start of the half-frame's first visit range,
+        # or (position, nid2, metric, range) for a window that another visit range reports;
         # events: visit range -> (expected window start after the visit, hits after it)
         origin = self.base + HALF_FRAME * n
-        ranges = sorted(set(position // 64 for position, _, _ in windows) | set(empty) | set(events))
+
+        def visit_range(window):
+            return window[3] if len(window) > 3 else window[0] // 64
+
+        ranges = sorted(set(visit_range(w) for w in windows) | set(empty) | set(events))
         for k in ranges:
-            inside = [w for w in windows if w[0] // 64 == k]
+            inside = [w for w in windows if visit_range(w) == k]
             visit = self.result(origin, k, inside)
             if k in events:
                 position, hits = events[k]
@@ -479,13 +486,13 @@ class Tracked:
                 self.locked |= int(hits >= 3)
             target = None
             if self.position is not None:
-                target = (self.position - 1, self.position + 1)
+                target = (self.position - self.slack, self.position + self.slack)
             self.visits.append((visit, target, self.locked))
 
     def result(self, origin, k, inside):
         rng = self.rng
         if inside:
-            position, nid2, metric = max(inside, key=lambda w: (w[2], -w[0]))
+            position, nid2, metric = max(inside, key=lambda w: (w[2], -w[0]))[:3]
         else:
             position, nid2, metric = 64 * k + rng.randint(0, 63), rng.randint(0, 2), rng.randint(300, 3800)
         corr = metric_corr(metric, rng)
@@ -662,6 +669,42 @@ def locked_then_near(build_first, tracked, nid2, near, metric, half_frames, lock
     return build
 
 
+def window_edge(track, side, metric, signs, nid2=0, reported_late=False):
+    # a window at lag 0 (side -1) or 63 (side 1) of the expected visit, also seen one sample away
+    # by the visit beside it, a few percent above or below M as signs give
+    assert track % 64 == (0 if side < 0 else 63)
+    assert side > 0 or signs[0] is None or reported_late
+
+    def build(carrier, rng):
+        carrier.slack = 0
+        last = None
+        for n, sign in enumerate(signs):
+            strength = vary(rng, metric, 0.03)
+            windows = [(track, nid2, strength)]
+            if sign is not None:
+                # M is the last hit's metric, which for the visit after is this half-frame's
+                reference = strength if side > 0 or (n == 0 and reported_late) else last
+                beside = int(reference * (1 + sign * rng.uniform(0.015, 0.04)))
+                assert (beside >> 8 > reference >> 8) == (sign > 0) and beside >> 8 != reference >> 8
+                if n == 0 and reported_late:
+                    # the visit order never gives e + 4,800 = -1, but the rule covers it
+                    windows.append((track - 1, nid2, beside, track // 64 + 1))
+                else:
+                    windows.append((track + side, nid2, beside))
+            carrier.half_frame(n, windows, {track // 64: (track + HALF_FRAME, n + 1)},
+                               empty=(track // 64 + side, track // 64 - side, 40))
+            last = strength
+    return build
+
+
+def exact(build):
+    # a track that only hits at e = 0, so the window start is asserted to the sample
+    def exact_build(carrier, rng):
+        carrier.slack = 0
+        build(carrier, rng)
+    return exact_build
+
+
 def case_strong_cell():
     # the cell of N_ID1 32 and N_ID2 0 on carrier 0 at reset gains, and three other cells
     return tracked_case("strong_cell", [
@@ -714,6 +757,21 @@ def case_stronger_locked():
     ], 14)
 
 
+def case_window_edge():
+    # a stationary cell on a visit boundary, seen by two visits one sample apart with metrics that
+    # differ by noise, and windows two samples away that are still taken
+    return tracked_case("window_edge", [
+        (0, 4, 0, 2, window_edge(256, -1, 100000, (None, 1, -1, 1, -1))),
+        (1, 7, 600, 3, window_edge(319, 1, 100000, (1, -1, 1, -1, 1))),
+        (2, 10, -600, 4, window_edge(191, 1, 60000, (-1, 1, -1, 1, -1), nid2=2)),
+        (3, 13, 1500, 5, window_edge(384, -1, 60000, (None, -1, 1, -1, 1), nid2=1)),
+        (4, 2, -1500, 6, window_edge(128, -1, 100000, (1, 1, -1, 1, 1), reported_late=True)),
+        (5, 5, 200, 7, weak_then_strong(256, -2, (90000, 100000), spread=0.03)),
+        (6, 8, -200, 8, strong_after(254, 2, (90000, 100000))),
+        (7, 11, 0, 9, exact(weak_kept(255, 1, (50000, 100000), (0, 2), first=0, half_frames=5))),
+    ], 15)
+
+
 def main():
     makers = {
         "random": case_random,
@@ -727,6 +785,7 @@ def main():
         "stronger_next": case_stronger_next,
         "stronger_far": case_stronger_far,
         "stronger_locked": case_stronger_locked,
+        "window_edge": case_window_edge,
     }
     names = sys.argv[1:] or list(makers)
     unknown = [name for name in names if name not in makers]

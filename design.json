@@ -79,7 +79,11 @@
       "+test=carrier_changes",
       "+test=loop_drift",
       "+test=bist",
-      "+test=sss_abort"
+      "+test=sss_abort",
+      "+test=repaired/workload",
+      "+test=repaired/capture_drops",
+      "+test=repaired/report_backpressure",
+      "+test=repaired/loop_drift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,6 +13,11 @@ synth = "$layout/synth/jet_nwl.v"
 def = "$layout/eco/jet_nwl.def"
 gds = "$layout/eco/jet_nwl.gds"
 
+# The locked workload case keeps one expected read of release 3.0's tracking, so the activity comes
+# from its run with the repaired model's values, which drives the same stimulus.
+[power]
+workload = "test=repaired/workload"
+
 [frozen]
 start = "$layout/final/jet_nwl.def"
 keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]

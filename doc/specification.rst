@@ -280,16 +280,25 @@ Pending peaks
 ~~~~~~~~~~~~~
 
 The SSS unit serves one capture at a time, and keeps up to two pending
-entries per carrier so that two cells on one carrier are both identified. An
-entry is an N_ID2, a target, the position of the PSS window to capture,
+entries per carrier so that two cells on one carrier can both be identified.
+An entry is an N_ID2, a target, the position of the PSS window to capture,
 4,800 decimated samples after the peak, and the peak's metric. A peak whose
 target lies within 137 samples of a waiting entry's or of the capture's, of
 any N_ID2, is taken as the same cell and merged with it, and the larger
 metric gives the target and the N_ID2, so a window that holds the SSS symbol
 or part of the PSS cannot take the cell's turn. A peak that finds both
 entries of its carrier taken is dropped and counted in ``PEAK_DROPS``. An
-entry whose target comes closer than 70 samples moves on to the same cell's
-next PSS, so a waiting entry is never replaced by another cell.
+entry whose target comes closer than 70 samples is not freed but moves on to
+the same cell's next PSS.
+
+Two cells on one carrier are both captured when their PSS windows start more
+than 274 samples apart, or when no window of the stronger cell that starts
+within 137 samples of the weaker cell's PSS window is stronger than that PSS
+window. Otherwise the stronger cell's SSS window, or a window of part of its
+PSS, merges the weaker cell's entry or capture into the stronger cell, and
+the weaker cell is not identified. A peak gives only a window's position,
+N_ID2 and metric, and such a window looks the same as a cell's own PSS window
+after its SSS window, which must merge, so no rule separates the two cells.
 
 When the unit is free, it chooses from the first carrier with a waiting entry,
 starting with the carrier after the last one served. Within a carrier, an

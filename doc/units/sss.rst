@@ -160,8 +160,7 @@ therefore treated as one, the stronger.
        dropped and counted.
    * - Ageing
      - An entry whose target is fewer than 70 samples ahead moves on by 4,800
-       samples, to the same cell's next PSS. A waiting entry is never
-       replaced by another cell.
+       samples, to the same cell's next PSS. Ageing never frees an entry.
    * - Epoch change
      - When the carrier is inactive or its epoch differs from the slot's, the
        entries and the served record of that carrier are dropped.
@@ -191,9 +190,49 @@ capture that moves once its SSS window has started.
 
 With one cell per carrier, each capture and its processing take one
 half-frame when the cells are frame-synchronized, so eight carriers are all
-identified within eight half-frames of their first peaks. Two cells 200
-samples apart on one carrier are both captured in every half-frame, because
-a capture holds the unit for 189 samples.
+identified within eight half-frames of their first peaks.
+
+Two cells on one carrier are both captured when their PSS windows start more
+than 274 samples apart, or when no window of the stronger cell that starts
+within 137 samples of the weaker cell's PSS window is stronger than that PSS
+window. Two such cells 200 samples apart are both captured in every
+half-frame, because a capture holds the unit for 189 samples. Otherwise a
+window of the stronger cell, normally its SSS window about 69 samples before
+its PSS window, is taken as the weaker cell's and, being stronger, moves the
+weaker cell's entry or capture to its own target. The stronger cell's later
+windows then move it on to that cell's PSS window, and the weaker cell is
+never captured. The example below gives the peaks of carrier 0 at four lanes
+in every half-frame. Cell B's SSS window starts 131 samples after cell A's
+PSS window and is stronger, so only B is captured. With B's SSS window at a
+metric of 900, both cells are captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window on one carrier
+     - Start
+     - Metric
+   * - cell A, SSS symbol
+     - 1,150
+     - 300
+   * - cell A, PSS
+     - 1,219
+     - 5,000
+   * - cell B, SSS symbol
+     - 1,350
+     - 6,000
+   * - cell B, partial PSS window
+     - 1,416
+     - 60,000
+   * - cell B, PSS
+     - 1,419
+     - 64,000
+
+No rule of the table can separate the two cells. A peak gives only a
+window's position, N_ID2 and metric, and a stronger window up to 137 samples
+after the weaker cell's PSS window looks the same as a cell's own PSS window
+after its SSS window or a partial window, which the same-cell test must
+merge.
 
 Capture
 -------

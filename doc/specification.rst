@@ -191,8 +191,9 @@ Decisions at stated positions
 Every decision that passes between units takes effect at a stated decimated
 sample number, never at a cycle that depends on the sample spacing. The stated
 number is late enough that the unit that produces the decision has finished at
-the closest sample spacing (9 cycles). The model and the RTL then agree however
-the front end spaces its samples or drops the capture enable.
+the least spacings of the interface description, Samples. The model and the
+RTL then agree however the front end spaces its samples or drops the capture
+enable within them.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +344,9 @@ Cycle budgets
      - 6,188
    * - last PSS write and SSS detector, before the release
      - 6,746
-     - 8,064, 56 samples at the closest spacing
-     - 1,318
+     - 7,273 at four lanes or more and 7,868 at three, 112 hops at the least
+       spacings less the beat offset
+     - 527 at four lanes or more, 1,122 at three
 
 The steps of the bin latency are tabled in the filter bank and FFT chapter,
 and those of a visit in the correlator chapter.

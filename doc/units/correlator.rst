@@ -230,11 +230,11 @@ Cycle budget
 ~~~~~~~~~~~~
 
 The next slot's trigger and this visit's publish point come 2 ``SLOT`` hops
-after *T*. That is 144 ``SLOT`` cycles at the closest sample spacing (9 cycles
-a sample), and at least 1,043 cycles at four lanes or more and 1,424 at three
-at the spacings of the interface description, Samples. The result is ready
-64 ``ROUNDS`` + 7 + 3 ``NUM_LANES`` cycles after *T*, and the prefetch takes
-``NUM_LANES`` cycles, plus one for each queued write that it waits for.
+after *T*. At the least spacings of the interface description, Samples, that
+is at least 1,043 enabled cycles at four lanes or more and 1,424 at three
+(1,152 and 1,440 at the closest sample spacing without drops). The result is
+ready 64 ``ROUNDS`` + 7 + 3 ``NUM_LANES`` cycles after *T*, and the prefetch
+takes ``NUM_LANES`` cycles, plus one for each queued write that it waits for.
 
 .. list-table::
    :header-rows: 1
@@ -242,31 +242,31 @@ at the spacings of the interface description, Samples. The result is ready
    * - ``NUM_LANES``
      - ``ROUNDS``
      - Visit
-     - Slot at closest spacing
+     - Least slot
      - Result ready
      - Visit and prefetch
    * - 3
      - 22
      - 1,408
-     - 1,440
+     - 1,424
      - 1,424
      - 1,411 to 1,413
    * - 4
      - 16
      - 1,024
-     - 1,152
+     - 1,043
      - 1,043
      - 1,028 to 1,030
    * - 5
      - 13
      - 832
-     - 1,152
+     - 1,043
      - 854
      - 837 to 839
    * - 6
      - 11
      - 704
-     - 1,152
+     - 1,043
      - 729
      - 710 to 712
 

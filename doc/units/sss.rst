@@ -110,8 +110,10 @@ until the next publish, at least one visit slot later, and the boundary copies
 them for the scan. Because the scan depends only
 on the order of samples and peaks, its outcome is the same at any sample
 spacing, and the model reproduces it exactly. The next boundary must not come
-before the scan has ended, which the closest spacing of 144 cycles a sample
-leaves far behind. An assertion checks it.
+before the scan has ended. Two boundaries are two hops of at least 64 enabled
+cycles apart, less 4 (``NUM_CARRIERS`` - 1) cycles when the first active
+carrier moves from the last carrier to carrier 0, so at least 100 enabled
+cycles at eight carriers and 108 at six. An assertion checks it.
 
 Pending table
 -------------
@@ -268,11 +270,15 @@ Release and abort
    * - carrier inactive or epoch changed, *n* > *t* - 69
      - The capture is discarded and runs on, unused, until its release.
 
-Between the boundary of the last PSS sample and the release, 56 boundaries
-pass, which is at least 56 x 144 = 8,064 enabled cycles. The last write and
-the detector take 6,746 of them, so the last sample may also arrive up to a
-hop after its own boundary. An assertion checks that the detector has
-finished at the release.
+From the last PSS sample to the release, 56 decimated samples pass, which
+are 112 hops. At the least spacings of the interface description, Samples,
+they take at least 7 x 1,043 = 7,301 enabled cycles at four lanes or more and
+5 x 1,424 + 12 x 64 = 7,888 at three, counted between beats of one carrier.
+The last sample comes with its own carrier's beat and the release with the
+first active carrier's, which can be 28 cycles earlier in its hop (20 at six
+carriers), so at least 7,273 and 7,868 enabled cycles remain. The last write
+and the detector take 6,746 of them, which leaves 527 and 1,122. An assertion
+checks that the detector has finished at the release.
 
 Detector
 --------
@@ -451,8 +457,8 @@ Collisions
    * - A report while ``capture_en`` is low
      - the word waits for the next enabled cycle
    * - A new boundary during a scan
-     - cannot happen at 144 cycles a sample; an assertion stops the
-       simulation
+     - cannot happen, because boundaries are at least 100 enabled cycles
+       apart; an assertion stops the simulation
 
 Reset
 -----

@@ -421,12 +421,13 @@ by an assertion in simulation.
 A hop's steps count enabled cycles from its bin 0, which comes a fixed number
 of enabled cycles after the hop's last input sample, so two slot points are
 as many enabled cycles apart as the last input samples of their hops. A
-visit's publish point and the next slot's trigger both come ``2*SLOT`` hops
-after its trigger, 16 hops at four lanes or more and 20 at three. The last
-slot of a block is no exception. At four lanes or more eight slots of 8
-samples fill the block's 64, so slot 0 of the next block is triggered 16 hops
-after slot 7, and at three lanes six slots of 10 samples leave 4 spare, so it
-follows 28 hops after slot 5. The correlator's limits therefore bound the enabled cycles between the last
+visit's publish point comes ``2*SLOT`` hops after its trigger for every slot,
+16 hops at four lanes or more and 20 at three. The next slot's trigger comes
+as many hops after it, except after the last slot of a block at three lanes,
+whose six slots of 10 samples leave 4 of the block's 64, so that slot 0 of
+the next block follows slot 5 after 28 hops. At four lanes or more eight
+slots of 8 samples fill the block, and slot 0 follows slot 7 after 16 hops.
+The correlator's limits therefore bound the enabled cycles between the last
 samples of hops 16 apart (20 at three lanes), and the limit to the publish
 point is the larger. Together with the mixer's limit they give the rule of
 the interface description, Samples, for the front end:

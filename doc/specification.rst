@@ -314,14 +314,15 @@ Context memory port
 The mixer and the loop share ``u_ctx`` through one port, which ``nwl_loop``
 drives. The mixer requests it with ``mix_ctx_*`` in fixed steps of each hop,
 and its request takes the cycle. The loop uses the cycles that the mixer
-leaves, and step 0 modulo 4 of the hop schedule is always free. Read data are
-registered once in ``nwl_loop`` and reach both units as ``ctx_rdata``, two
-enabled cycles after their read. ``loop_ctx_valid[c]`` is set when the loop
-writes back carrier ``c``'s context in its current epoch, and cleared at reset
-and at every epoch change of the carrier. The mixer adds the loop's frequency
-offset at a configuration point only with it set. The mixer alone writes the
-phase and even words, and the loop alone writes the frequency and tracking
-words.
+leaves. Every step 0 modulo 4 of the hop schedule is free except step 12 of a
+configuration hop, at which the mixer reads the frequency word of the point's
+carrier. Read data are registered once in ``nwl_loop`` and reach both units as
+``ctx_rdata``, two enabled cycles after their read. ``loop_ctx_valid[c]`` is
+set when the loop writes back carrier ``c``'s context in its current epoch,
+and cleared at reset and at every epoch change of the carrier. The mixer adds
+the loop's frequency offset at a configuration point only with it set. The
+mixer alone writes the phase and even words, and the loop alone writes the
+frequency and tracking words.
 
 Cycle budgets
 -------------

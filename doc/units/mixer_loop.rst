@@ -173,9 +173,12 @@ earlier.
      - write even word of *c*
 
 Phase-word accesses fall on steps 1 and 2 modulo 4 and even-word accesses on
-step 3, so step 0 modulo 4 is never the mixer's. Accesses are made for active
-carriers only. A rotation takes 15 iterations and a rounding cycle, so each of
-the four units is free again when its next carrier (*c* + 4) starts, 16 steps
+step 3. Of the steps 0 modulo 4 the mixer takes only step 12 of a
+configuration hop, for the frequency read, and step 13 is free. Phase-word
+and even-word accesses are made for active carriers only, and the frequency
+read in every configuration hop, whether or not the point's carrier is
+active. A rotation takes 15 iterations and a rounding cycle, so each of the
+four units is free again when its next carrier (*c* + 4) starts, 16 steps
 later. A unit that is started while it rotates raises an assertion.
 
 Decimated samples leave in carrier order, one a cycle at most, in every odd
@@ -382,8 +385,8 @@ tag and is replaced by a fresh one.
 
 ``swap_busy`` is high in every enabled cycle of a fetch or a write-back,
 including cycles in which the mixer holds the port. A loop access waits for a
-cycle in which the mixer makes none, and step 0 modulo 4 of the schedule is
-always free.
+cycle in which the mixer makes none, which comes within three cycles, since
+the mixer never holds the port for four steps in a row (Hop schedule).
 
 .. list-table::
    :header-rows: 1

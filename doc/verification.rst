@@ -191,9 +191,8 @@ and the report path is checked through drops, resets and BIST.
    * - ``report_backpressure``
      - 99,000
      - peak threshold 2, so every visit reports; ``rpt_ready`` held low until
-       ``REPORT_DROPS`` shows the FIFO full, then one-cycle pulses and gaps;
-       ``PEAK_DROPS`` with the pending table overflowing
-     - R4, R13
+       ``REPORT_DROPS`` shows the FIFO full, then one-cycle pulses and gaps
+     - R4
    * - ``carrier_changes``
      - 124,000
      - every register address after reset, byte strobes, read-only and
@@ -206,8 +205,9 @@ and the report path is checked through drops, resets and BIST.
      - carrier 0 alone for four blocks, state read after every visit, then all
        eight with their own ``CARRIER_DRIFT``; spacing changed every block so
        the loop's writes sweep the mixer's slots; every visit reports, so the
-       mixer output is checked through the correlation
-     - R6, R14
+       mixer output is checked through the correlation; ``PEAK_DROPS`` with
+       the pending table overflowing on noise peaks
+     - R6, R13, R14
    * - ``bist``
      - 128,000
      - BIST entered mid-visit and every word of all eight SRAMs written with
@@ -244,13 +244,10 @@ and the report path is checked through drops, resets and BIST.
 Results
 -------
 
-The table gives the runs on the RTL of revision 0 with the unit models as
-they stand. The seconds of the eight sign-off runs are those of the sign-off
-command, 25.3 s together against a budget of 40 s. The other three were run
-alone in Verilator on one core of the build machine. The eight sign-off runs
-passed on revision 1 in runs F6 and F7, with ``block_cycles`` 8,233 and
-``bin_latency`` 49 (Jet-NWL runs, F6). The table's other figures were not
-recorded for revision 1.
+The table gives the eleven runs on the current RTL in the simulator, each
+run alone on four threads, with its wall time. All eleven pass. The block
+cycle figures of ``workload`` and ``lanes3`` are those of the specification,
+Correlator work per block.
 
 .. list-table::
    :header-rows: 1
@@ -262,96 +259,79 @@ recorded for revision 1.
      - Figures and misses
    * - ``workload``
      - pass
-     - 1.6
-     - ``block_cycles`` 8,233, ``bin_latency`` 49
+     - 6
+     - ``FIGURE block_cycles`` printed, ``bin_latency`` 49
    * - ``capture_drops``
      - pass
-     - 1.1
+     - 3
      - ``bin_latency`` 49 through every drop
    * - ``resets``
      - pass
-     - 2.0
+     - 7
      - every carrier starts a new epoch after ``aresetn``, with its
        configuration written back before its configuration point, and the
        register file resets and takes writes with ``test_mode`` high
    * - ``report_backpressure``
      - pass
-     - 1.3
+     - 6
      - 63 words received in order, 8 dropped, ``REPORT_DROPS`` 8
    * - ``carrier_changes``
      - pass
-     - 2.1
+     - 7
      - two writes of one value to ``CARRIER_CFG``\ 4 start exactly one epoch
    * - ``loop_drift``
      - pass
-     - 1.9
-     -
+     - 6
+     - ``PEAK_DROPS`` 5
    * - ``bist``
      - pass
-     - 2.6
-     - 72 BIST reads checked
+     - 8
+     - 320 BIST reads checked, 272 of them on the history memories
    * - ``sss_abort``
      - pass
-     - 12.8
+     - 35
      - all three cells of carrier 2 identified, the third with SSS metric
        199; ``PEAK_DROPS`` 1
    * - ``frame_sync``
      - pass
-     - 86
+     - 254
      - all eight identities, the last 8.0 half-frames after the first PSS
    * - ``frame_staggered``
      - pass
-     - 85
-     - all eight identities, the last 8.1 half-frames after the first PSS
+     - 223
+     - all eight identities, the last 8.1 half-frames after the first PSS;
+       all eight carriers lock
    * - ``lanes3``
      - pass
-     - 1.1
-     - ``block_cycles`` 8,474
-
-On the RTL of release 3.0 the eight sign-off runs pass in 18 s together, with
-``block_cycles`` 8,233 and ``bin_latency`` 49, and coverage passes with 97.6%
-of lines and 97.0% of branches. The ``bist`` case was written again for the
-64-word history memories. It checks 320 BIST reads, 272 of them on the history
-memories, and the other cases are unchanged. A copy of the history wrapper
-that folds ``bist_addr`` bits 7 and 6 into bits 5 and 4 fails 272 of its reads.
-
-``resets`` and ``carrier_changes`` first failed because the register file
-let two writes to one ``CARRIER_CFG``\ *c* cancel, against the specification
-(Epochs and configuration). The register file now marks a carrier changed
-until the mixer takes the mark, and both runs pass.
-
-``frame_staggered`` first failed, in the RTL and the model alike, because
-carrier 7 was not identified within nine half-frames. The visit before the one
-that finds its PSS ends its windows 24 samples short of it. Its best window
-starts 38 samples before the PSS and holds the end of the SSS and the start of
-the PSS, and in every other half-frame its metric (4,937) passes the reset
-threshold (4,096). The SSS unit kept this peak as a second pending position of
-the carrier and, as the earlier target, served it first. The unit now takes
-peaks of one N_ID2 within 64 samples as one cell and keeps the stronger (SSS
-unit chapter, Pending table), so the true peak (metric 11,842) replaces it,
-and carrier 7 is identified at its first turn. With the same rule the
-``workload`` run drops no peak, where it dropped two before.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``frame_staggered``, carrier 7
-     - Before
-     - After
-   * - target of its turn
-     - 39,090, the partial window
-     - 39,128, the PSS
-   * - identified
-     - no, next turn eight half-frames later
-     - at decimated sample 39,247
-   * - kind 2 words in the run
      - 7
-     - 8
+     - ``FIGURE block_cycles`` printed
+
+Coverage and the sign-off command's timing of the eight sign-off runs were
+last taken on the RTL of release 3.0 (97.6% of lines and 97.0% of branches,
+18 s together against a budget of 40 s) and are not repeated here. A copy of
+the history wrapper that folds ``bist_addr`` bits 7 and 6 into bits 5 and 4
+fails 272 of the ``bist`` run's reads.
+
+``frame_staggered`` is the run that needs the same-cell rule of the SSS unit
+(SSS unit chapter, Pending table). The visit before the one that finds carrier
+7's PSS ends its windows 24 samples short of it. Its best window starts 38
+samples before the PSS and holds the end of the SSS and the start of the PSS,
+and in every other half-frame its metric (4,937) passes the reset threshold
+(4,096). The SSS unit takes peaks within 137 samples of any N_ID2 as one cell
+and keeps the stronger, so the PSS peak (metric 11,842) takes the entry and
+carrier 7 is captured at its PSS window (39,128) at its first turn and
+identified at decimated sample 39,247. The loop's stronger rule likewise moves
+carrier 7's track from the partial window to the PSS window, and the carrier
+locks.
 
 Not run here: the bench on synthesized or routed netlists. No sign-off run
 reaches a change of lock, which takes three hits of one cell over two
 half-frames, so kind 3 words are checked only in ``frame_sync`` and
-``frame_staggered``, and neither has a drop of the capture enable.
+``frame_staggered``, and neither has a drop of the capture enable. No bench
+run holds its hops at the least spacings of the interface description, which
+are checked only in the unit testbenches (the mixer and loop cases
+``spacing`` and ``spacing_lanes3``, and the correlator scenarios
+``lanes4_least``, ``lanes4_hops64`` and ``lanes3_least``).
 
 Unit testbenches
 ----------------

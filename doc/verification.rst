@@ -336,8 +336,9 @@ are checked only in the unit testbenches (the mixer and loop cases
 Unit testbenches
 ----------------
 
-Each unit chapter describes its own testbench and cases under Testbench.
-``make unit`` runs the five below with the simulator, one run each.
+Each unit chapter describes its own testbench and cases under
+Verification. ``make unit`` runs the five below with the simulator, one run
+each, at the default of four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -363,13 +364,34 @@ Each unit chapter describes its own testbench and cases under Testbench.
      - the model's decimated samples, context writes and report words
    * - ``sss_tb``
      - ``nwl_sss`` and the ``u_sss`` wrapper
-     - the model's report words, ``CARRIER_CELL`` and ``peak_drops``
+     - the model's report words, ``CARRIER_CELL`` and ``peak_drops``, and
+       the cells that each carrier must name
 
 Every testbench ends with ``$finish`` after it prints ``BENCH FAIL``, so the
 simulator exits with 0 on a failure. ``make unit`` therefore keeps each log
 under ``build/unit`` and stops when a log lacks ``BENCH PASS`` or holds
 ``BENCH FAIL``. It was seen to stop on a copy of ``nwl_pfb`` whose history
 writes land one hop late.
+
+On the current RTL ``make unit`` passes all five. The other lane counts are run by
+hand with the ``NUM_LANES`` parameter: the correlator at 3, 5 and 6 lanes,
+and the mixer and loop and the SSS unit at 3 lanes all pass.
+
+Model check
+~~~~~~~~~~~
+
+``make check-model`` runs ``tests/cases/strong_cell/check.py`` outside CI. It
+builds one LTE cell, its PSS and SSS with the normal cyclic prefix and
+nothing else, at 300 LSB RMS over the two symbols with 3 LSB RMS of complex
+noise, on bin 3 with no frequency offset and its PSS window at decimated
+sample 141 modulo 4,800. The whole-engine model takes 200 blocks of samples
+with carrier 0 enabled on bin 3 and every other register at its reset
+value. A run fails unless ``CARRIER_TIMING``\ 0 ends within one sample of
+the next PSS window, the carrier is locked, and at least one kind 2 word
+comes and every one names the cell. The check runs cells 96, 409, 270 and
+112 at four and at three lanes and cell 96 once at 160 LSB RMS, on four
+processes. All nine runs pass in 33 s, each with ``CARRIER_TIMING``\ 0 at
+14,541 and kind 2 words at 4,941 and 9,741.
 
 History checks
 ~~~~~~~~~~~~~~
@@ -579,6 +601,15 @@ the model of revision 1 and already expects 0x184.
      - ``PARAMS`` at four and three lanes, and ``STATUS`` [2] read four times
        with ``report_waiting`` held at 1, held at 0, and changing 0 to 1 to 0
        and 1 to 0 to 1 around the loading edge
+   * - unit testbench, ``STATUS`` [2] from the report FIFO
+     - back-to-back reads with words coming and going at random, each against
+       ``rpt_valid`` before the ``aclk`` edge that raised ``rvalid`` (257
+       reads of 1, 144 of 0, 33 at a change on the ``clk`` edge before the
+       load); with a word held, ``rst_n`` falling 1 ns and 7 ns after the
+       ``clk`` edge before the load edge (1), 1 ns after the read is taken
+       (0), later reads in reset and the first after it (0); a BIST entry
+       whose core reset follows the ``clk`` edge before the load edge (1,
+       then 0)
 
 The testbench reads ``STATUS`` in planned episodes. Before each event it
 lowers the peak threshold so that every visit reports, and holds

@@ -555,13 +555,53 @@ stands in for the mixer's slot strobe, and ``mix_dsn`` drives ``dsn``. It
 checks that each visit lasts exactly 64 ``ROUNDS`` enabled cycles and reads in
 every step but 63, that each visit after the first finds its preload, the
 length of each prefetch, the block cycle fields against its own count, and
-that no buffer is enabled in reset. The scenario ``lanes4_drops`` adds random
-sample spacing, capture enable drops of 12% and random ``swap_busy``, and
-each run ends with a reset during a visit, followed by a beat in the first
-cycle after reset. The block cycle fields must keep their values as ``rst_n``
-falls and read zero by the end of the reset. ``rst_n_sync`` follows ``rst_n``
-two edges later, as the reset synchronizer gives it. The testbench passes at
-3, 4, 5 and 6 lanes in the simulator and in Verilator.
+that no buffer is enabled in reset. Each scenario ends with a reset during a
+visit, followed by a beat in the first cycle after reset. The block cycle
+fields must keep their values as ``rst_n`` falls and read zero by the end of
+the reset. ``rst_n_sync`` follows ``rst_n`` two edges later, as the reset
+synchronizer gives it.
+
+The least-spacing scenarios drive the unit as the mixer does: carrier *c*
+beats at step 34 + 4\ *c* of every odd hop, with hops counted in enabled
+cycles and at most one drop of the capture enable in each hop, at a random
+enabled cycle of it. The generator writes the drops into
+``NAME_drops.hex``, and the testbench freezes the unit before each enabled
+cycle that the file names and fails unless every drop was driven. All
+carriers are active in these scenarios.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Lanes
+     - Spacing and stimulus
+   * - ``lanes4_closest``
+     - 4 to 6
+     - closest sample spacing, no drops; an enable, a disable, a retune and
+       an epoch change between trigger and publish point
+   * - ``lanes4_drops``
+     - 4 to 6
+     - random sample spacing, capture enable low in 12% of cycles, random
+       ``swap_busy``, threshold 0 so that every visit gives a peak
+   * - ``lanes4_least``
+     - 4 to 6
+     - hops of 64 to 66 enabled cycles, every 16 hops exactly 1,043, eight
+       blocks with 1,023 drops
+   * - ``lanes4_hops64``
+     - 4 to 6
+     - 13 drops of 8 cycles in every 16 hops, so hops of 64 and 72 and 1,048
+       enabled cycles a slot, 830 drops
+   * - ``lanes3_closest``
+     - 3
+     - six carriers at the closest sample spacing, a retune, a disable and an
+       enable
+   * - ``lanes3_least``
+     - 3
+     - 2 drops of 8 cycles in every 20 hops, 1,424 enabled cycles a slot, 102
+       drops
+
+The testbench runs the scenarios of its lane count one after the other. It
+passes at 3, 4, 5 and 6 lanes in the simulator and in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -570,14 +610,19 @@ two edges later, as the reset synchronizer gives it. The testbench passes at
      - Covered by
    * - R7, swap at three lanes
      - the unit testbench at ``NUM_LANES`` = 3, six carriers at the closest
-       spacing: visits of 1,408 cycles, every preload in place, results bit
-       for bit
+       and at the least spacing: visits of 1,408 cycles, every preload in
+       place, results bit for bit
    * - R9, window and lag count
      - ``model/check_lanes.py`` at 3, 4, 5 and 6 lanes, and the unit testbench
        at 3 to 6 lanes
    * - R11, visit length
      - the unit testbench: every visit exactly 64 ``ROUNDS`` cycles with the
-       mixer writing, ``FIGURE block_cycles`` printed per scenario
+       mixer writing, also at the least spacings of the interface
+       description, ``FIGURE block_cycles`` printed per scenario
+   * - RV2, trigger at the block wrap
+     - ``lanes4_least``, ``lanes4_hops64`` and ``lanes3_least``: every result
+       of every block, carrier 7's included, against the model, and no
+       trigger while a visit runs
 
 Size
 ----

@@ -705,14 +705,28 @@ Verification
 The testbench ``tb/unit/mixer_loop_tb.sv`` (file list ``tb/unit/mixer_loop.f``)
 connects both units to the ``u_ctx`` wrapper with the kit's functional model,
 whose words start unknown. ``tests/cases/mixer_loop/make_cases.py`` runs the
-models and writes each case into its own folder, chosen with
-``+case=tests/cases/mixer_loop/NAME``. The three-lane case needs the
-testbench parameter ``NUM_LANES`` set to 3. Every case checks, in enabled
-cycles, every decimated sample, every context write of the mixer (phase words
-with *P* and *f*, and even words) and every report word bit for bit, the
-configuration and ``dsn`` at the end of every hop, and the loop's status at
-the end of every hop with no result in it or the hop before. It also checks
-the ``swap_busy`` cycles against the budget of a visit and of a block.
+models and writes each case into its own folder. The testbench runs every
+case of its lane count one after the other, each after four cycles of
+``rst_n`` and ``rst_n_sync`` low, and ends with ``BENCH FAIL`` and the number
+of failed cases when any fails. ``+case=tests/cases/mixer_loop/NAME`` runs
+one folder, and a case whose files cannot be read fails. The three-lane cases
+need the testbench parameter ``NUM_LANES`` set to 3.
+
+Every case checks, in enabled cycles, every decimated sample, every context
+write of the mixer (phase words with *P* and *f*, and even words) and every
+report word bit for bit, the configuration and ``dsn`` at the end of every
+hop, and the loop's status at the end of every hop with no result in it or
+the hop before. It also checks the ``swap_busy`` cycles against the budget of
+a visit and of a block. Each result carries the metric that the correlator
+forms from its correlation value, (I\ :sup:`2` + Q\ :sup:`2` + 128) >> 8, on
+``vr_metric``. A case with a ``tracking.hex`` also requires, at the end of the
+second hop after a visit, that ``carrier_timing`` lies within one sample of
+the window that the tracking rules give and that ``carrier_locked`` has the
+listed value. These checks are written from the case's own windows, not from
+the model, and the generator refuses a case whose model run disagrees with
+them. The four tracking cases run at the reset gains (``LOOP_GAINS``
+0x00010C06) and the 4,096 threshold, with visits that find nothing between
+the listed windows.
 
 .. list-table::
    :header-rows: 1
@@ -745,25 +759,85 @@ the ``swap_busy`` cycles against the budget of a visit and of a block.
        72 cycles of a hop over nine blocks
      - R6: NCO phase, frequency and output against the model at every
        offset of the mixer's slots
+   * - ``spacing``
+     - eight carriers for eight blocks with a result at every visit slot and
+       carrier 1 retuned in block 4; hops 64 or 72 enabled cycles apart,
+       three times 13 hops of 64 and 3 of 72, then a random mix of 64 to 90
+       held to 1,043 cycles over 16 hops (608 of 1,027 spacings are 64); a
+       capture-enable drop of 1 to 60 cycles in half the hops, results and
+       drops at offsets 0 to 63
+     - RV1: hops of 64 enabled cycles, the schedule's last step 63
+   * - ``strong_cell``
+     - carrier 0 on bin 3 finds windows 68 (N_ID2 1, metric about 7,670),
+       103 (16,306) and 141 (41,890) in its first half-frame, and the same
+       windows a half-frame later each time, the SSS window moving by 3
+       samples; carriers 2, 5 and 7 carry cells of other positions and N_ID2
+     - RV3: carrier 0 tracks 141 + 4,800 *n* from the first half-frame on
+       and locks at the visit of half-frame 2
+   * - ``stronger_next``
+     - a stronger window in the half-frame after the acquisition at -137,
+       -100, -64, -50 (a half-frame later), +2, +40 (after a missed expected
+       visit) and +137 samples, and one at -1 in the visit before the
+       expected one
+     - RV3, the range of the stronger rule: each window taken and then hit,
+       the one at -1 kept out and the carrier locked at its third hit
+   * - ``stronger_far``
+     - windows 138 samples before or after, 138 after in the acquisition's
+       own half-frame, 600 away, and one of equal metric bits 23 to 8, against
+       137 in the same half-frame, -137, and metric bits one higher
+     - RV3: the first five kept out, the last three taken
+   * - ``stronger_locked``
+     - much stronger windows next to a locked carrier's window, also through
+       two missed visits, and one between the acquisition's and the last
+       hit's metric
+     - RV3: all kept out
+   * - ``window_edge``
+     - eight carriers at the reset gains; on five a stationary cell whose PSS
+       window sits on a visit boundary, also found one sample away by the
+       visit beside the expected one, with a metric 1.5 to 4% above or below
+       *M* (*e* = -1 on carriers 0, 3 and 4 from the second half-frame on,
+       *e* + 4,800 = +1 on carriers 1 and 2, *e* + 4,800 = -1 on carrier 4 in
+       the half-frame of the acquisition); on carrier 7 a window at lag 63 and one at lag 0 of the
+       next visit with twice the metric and another N_ID2; on carriers 5 and
+       6 stronger windows two samples away
+     - RR3: carriers 0 to 4 and 7 keep the acquired window start to the
+       sample and lock at their third hit, and carriers 5 and 6 take the
+       windows two samples away
    * - ``lanes3``
      - three lanes, six carriers, hops 72 cycles apart (the closest sample
        spacing), a result at every visit slot for three blocks
      - R7: swaps inside the slot and the block budget
+   * - ``spacing_lanes3``
+     - as ``spacing`` with six carriers at three lanes for five blocks,
+       within 1,424 cycles over 20 hops (148 of 643 spacings are 64)
+     - R7 and RV1 at the least spacings of the interface description
 
-All five cases pass in the simulator and in Verilator
-(``verilator --binary --timing``). The four four-lane cases also pass on the
-synthesized netlists of ``nwl_mixer`` and ``nwl_loop`` in the simulator, from
-unknown register and SRAM contents. Altered copies of the RTL were run to see
-that the cases fail. Each of these fails at least one case: a mean rounded
-down, the phase not restarted at an epoch, the mixer or the loop taking a
-stored context without the valid flag, the valid flag not cleared at an epoch
-change, a work-set tag without the epoch, and a work set left stale instead
-of forwarded. Two checks are not reached by any case, and copies without them
-still pass. Under the positional rules a result is processed and written back
-long before its carrier's next configuration point, so neither the
-write-back's epoch check nor the second epoch check at commit ever discards.
-The first epoch check, before the context is sought, discards every result
-of an ended epoch that the cases send.
+All ten four-lane cases and both three-lane cases pass in the simulator.
+Both three-lane cases also pass in Verilator (``verilator --binary
+--timing``). At four lanes Verilator is no judge of this testbench. Its
+memories hold no unknown words, so the unwritten entries of
+``tracking.hex`` count as checks that are never reached, and the run still
+ends with ``BENCH PASS`` after the cases report mismatches. ``random``,
+``single_carrier``, ``retune`` and ``sweep`` passed on the synthesized
+netlists of ``nwl_mixer`` and ``nwl_loop`` of the RTL before release 1.0 in
+the simulator, from unknown register and SRAM contents.
+
+Altered copies of the RTL were run to see that the cases fail. Each of these
+fails at least one case: a mean rounded down, the phase not restarted at an
+epoch, the mixer or the loop taking a stored context without the valid flag,
+the valid flag not cleared at an epoch change, a work-set tag without the
+epoch, and a work set left stale instead of forwarded. Copies of the loop
+with a range of 138 or 136 samples, >= for the metric, no locked or expected
+term, only one of the two half-frame terms, no metric update at a hit, or
+metric bits 15 to 0 each fail at least one tracking case. A loop without the
+one-sample term of the stronger rule fails ``stronger_next`` and, on carriers
+0 to 4 and 7, ``window_edge``. Two checks are not
+reached by any case, and copies without them still pass. Under the positional
+rules a result is processed and written back long before its carrier's next
+configuration point, so neither the write-back's epoch check nor the second
+epoch check at commit ever discards. The first epoch check, before the
+context is sought, discards every result of an ended epoch that the cases
+send.
 
 The testbench starts the wrapper's BIST enable unknown for the first edge,
 because the wrapper compares it with its value at the previous edge.

@@ -525,7 +525,20 @@ two edges later, as the reset synchronizer gives it. Samples are 144 to
 152 enabled cycles apart wherever the unit captures, processes or decides,
 and 80 cycles apart only where it waits for a capture that starts more than
 four samples later, or is idle with an empty table, and no peak or
-configuration change is near.
+configuration change is near. No case runs the detector at the least
+spacings of the interface description, so its budget there rests on the
+figures under Release and abort.
+
+Most cases place one peak at each PSS window. In ``strong_cell``,
+``strong_armed``, ``apart200``, ``apart138`` and ``apart137`` the peaks of one
+carrier come from the correlator model run on the synthesized stream instead,
+so that each half-frame of a strong cell sends the window of its SSS symbol
+(74 to 80 samples early, of another N_ID2 and the weakest), a window of both
+symbols and the PSS window, in that order. The generator refuses a
+``strong_*`` case whose peaks break that order. These five cases also list
+the cells that a carrier's kind 2 words may name, each at least once, and
+where the carrier's first word must capture. The testbench checks these
+claims on the unit, and the generator refuses a model whose words break them.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +554,9 @@ configuration change is near.
        10% of cycles
      - decisions independent of spacing
    * - ``two_cells``
-     - cells of N_ID2 0 and 1, 200 samples apart on one carrier, and a
-       repeated peak one sample off; both identified in every half-frame
+     - cells of N_ID2 0 and 1, 200 samples apart on one carrier, with peaks
+       at their PSS windows only, and a repeated peak one sample off; both
+       identified in every half-frame
      - R13
    * - ``drops``
      - three cells on one carrier; the table fills and ``peak_drops`` counts
@@ -579,10 +593,33 @@ configuration change is near.
        true peak replaces it, on carrier 6 it is stronger and then as strong,
        and stays; the generator requires every capture at those positions
      - R8
+   * - ``strong_cell``
+     - a strong cell (identity 96) on carrier 0 while a cell on carrier 3
+       holds the unit, so that its three peaks meet in a waiting entry; the
+       first kind 2 word of carrier 0 must capture the PSS window of the
+       second half-frame and name cell 96
+     - R8, RV3
+   * - ``strong_armed``
+     - the same cell on carrier 5 with the unit idle: the SSS window arms the
+       capture, and the stronger peaks move it and give it their N_ID2
+     - R8, RV3
+   * - ``apart200``
+     - a strong cell (identity 135) and a weaker one of the same N_ID2 200
+       samples later on carrier 2; both reported in every half-frame
+     - R13, RV3
+   * - ``apart138``
+     - the weaker cell 138 samples after the strong one; both reported
+     - R13, RV3
+   * - ``apart137``
+     - the weaker cell 137 samples after the strong one, of another N_ID2;
+       only the strong cell is reported
+     - R13, RV3
 
 The testbench runs ``lanes3`` when its ``NUM_LANES`` parameter is 3 and the
-other ten cases otherwise. All eleven cases pass bit-exact in the simulator
-(19.4 million cycles at four lanes, 2.9 million at three) and in Verilator.
+other fifteen cases otherwise. All sixteen cases pass bit-exact in the
+simulator and in Verilator (25.6 million cycles at four lanes, 2.9 million at
+three). No case has a stronger cell whose window takes a weaker cell's entry
+or capture, the limit given under Pending table (RR1).
 
 Size
 ----

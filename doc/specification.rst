@@ -624,10 +624,11 @@ Units
 -----
 
 Each unit is specified in its own chapter. The sizes are estimates from
-synthesis of each unit alone at the slow corner against the 7.142 ns clock,
-without placement, scan stitching, clock tree or hold repair. The filter bank
-and FFT were synthesized together with the two history SRAMs, the mixer and
-loop together, and the control modules one by one.
+synthesis of each unit alone, on the RTL before release 1.0, at the slow
+corner against the 7.142 ns clock, without placement, scan stitching, clock
+tree or hold repair. The filter bank and FFT were synthesized together with
+the two history SRAMs, the mixer and loop together, and the control modules
+one by one.
 
 .. list-table::
    :header-rows: 1

@@ -627,7 +627,8 @@ passes at 3, 4, 5 and 6 lanes in the simulator and in Verilator.
 Size
 ----
 
-Synthesis at the slow corner with the 7.142 ns clock gives:
+Synthesis of the RTL before release 1.0 at the slow corner with the
+7.142 ns clock gave:
 
 .. list-table::
    :header-rows: 1
@@ -660,4 +661,5 @@ instead, the four-lane unit reaches a 3.41 ns period with 14,915 cells, so the
 small slack above is a choice of area and not a limit of the logic depth. At
 four lanes the latest path of this synthesis is the enable of the metric
 unit's best-lag clock gate instead, from the squared value. These figures are
-estimates of synthesis without placement.
+estimates of synthesis without placement. They do not include the beat
+registers and the logic of the slot point.

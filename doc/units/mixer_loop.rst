@@ -845,10 +845,11 @@ because the wrapper compares it with its value at the previous edge.
 Synthesis
 ---------
 
-Both units were synthesized together at the slow corner (1.08 V, 125 C)
-against a 7.142 ns clock with 0.2 ns uncertainty, 5.4 ns input delay on
-``ctx_dout``, 1.0 ns output delay on the SRAM inputs, 3.0 ns input delay on
-``capture_en`` and 2.0 ns on the other ports. Slack is synthesis's own
+Both units of the RTL before release 1.0 were synthesized together at the
+slow corner (1.08 V, 125 C) against a 7.142 ns clock with 0.2 ns
+uncertainty, 5.4 ns input delay on ``ctx_dout``, 1.0 ns output delay on the
+SRAM inputs, 3.0 ns input delay on ``capture_en`` and 2.0 ns on the other
+ports. Slack is synthesis's own
 estimate of the layout, and it trades spare time for area.
 
 .. list-table::
@@ -895,4 +896,5 @@ estimate of the layout, and it trades spare time for area.
 The four rotation units take 3,785 cells, most of them in the two 15-way
 shifters of each unit. The first form of the mixer, a pipeline of eight
 stages with two fixed micro-rotations each and a register per carrier for the
-even hop, took 8,230 cells.
+even hop, took 8,230 cells. The figures do not include the loop's metric
+field *M*, its stronger rule or the mixer's slot strobe.

@@ -624,7 +624,8 @@ or capture, the limit given under Pending table (RR1).
 Size
 ----
 
-Synthesized alone at the slow corner (1.08 V, 125 C) with a 7.142 ns clock:
+Synthesized alone at the slow corner (1.08 V, 125 C) with a 7.142 ns clock,
+the RTL before release 1.0 gave:
 
 .. list-table::
    :header-rows: 1
@@ -652,4 +653,5 @@ any repair, with ideal clocks and wires by fan-out, they miss by up to
 the same-cell rule cost 480 registers at four lanes: two of 24 bits in each
 carrier's slot and in the working copy, and one each in the waiting peak's
 copy for the scan and the capture. These are estimates of synthesis without
-placement.
+placement. The table does not include the same-cell test of any N_ID2 over
+137 samples.

@@ -357,8 +357,9 @@ Correlator work per block
 
 ``BLOCK_CYCLES`` counts the enabled cycles of a block's visits, the prefetch
 reads between them and the loop's context swaps, each cycle once. The prefetch
-range follows from the correlator's schedule, and the swap figure is the worst
-seen in the mixer and loop unit testbench.
+range follows from the correlator's schedule, and the swap figure covers the
+worst seen in the mixer and loop unit testbench (Mixer and loop, Context sets
+and swaps).
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +384,8 @@ seen in the mixer and loop unit testbench.
      - 6
      - 8,448
      - 18 to 30
-     - up to 36
-     - 8,514
+     - up to 57
+     - 8,535
      - 9,333
      - 8,472
 

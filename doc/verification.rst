@@ -241,6 +241,10 @@ and the report path is checked through drops, resets and BIST.
        between 8,448 and 8,532, every lag and report against the model
      - R7, R9
 
+The upper bound of ``lanes3`` is its visits with 48 prefetch and 36 swap
+cycles, 3 cycles below the specification's worst total at three lanes
+(Correlator work per block), so a run within the specification can fail it.
+
 Results
 -------
 

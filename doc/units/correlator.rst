@@ -400,7 +400,9 @@ per block (``Correlator.block_visit_cycles``). The prefetch part depends on
 the cycles of queued writes, and the swap part on the loop unit, so neither
 is in the model. At four lanes with eight carriers a block costs 8,192 visit
 cycles, 32 to 48 prefetch cycles and the swap cycles outside visits, against
-9,333 cycles a block.
+9,333 cycles a block. The worst totals and the figures measured on the
+top-level testbench are given in the specification, Correlator work per
+block.
 
 Registers
 ---------

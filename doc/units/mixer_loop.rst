@@ -388,6 +388,11 @@ including cycles in which the mixer holds the port. A loop access waits for a
 cycle in which the mixer makes none, which comes within three cycles, since
 the mixer never holds the port for four steps in a row (Hop schedule).
 
+The swap figures below are the worst over the cases of the unit testbench,
+and those of a block over the cases with one result a visit slot. At four
+lanes they come from ``stronger_far`` and ``spacing``, and at three lanes
+from ``spacing_lanes3``.
+
 .. list-table::
    :header-rows: 1
 
@@ -398,11 +403,11 @@ the mixer never holds the port for four steps in a row (Hop schedule).
      - 41 cycles
      - 36 cycles
    * - ``swap_busy`` cycles after one result, worst
+     - 19
      - 17
-     - 12
    * - ``swap_busy`` cycles in a block, worst at one visit a slot
-     - 103
-     - 36
+     - 85
+     - 57
    * - budget for swaps in a block (9,333 less the visits)
      - 1,141
      - 885

@@ -191,8 +191,9 @@ Decisions at stated positions
 Every decision that passes between units takes effect at a stated decimated
 sample number, never at a cycle that depends on the sample spacing. The stated
 number is late enough that the unit that produces the decision has finished at
-the closest sample spacing (9 cycles). The model and the RTL then agree however
-the front end spaces its samples or drops the capture enable.
+the least spacings of the interface description, Samples. The model and the
+RTL then agree however the front end spaces its samples or drops the capture
+enable within them.
 
 .. list-table::
    :header-rows: 1
@@ -280,16 +281,25 @@ Pending peaks
 ~~~~~~~~~~~~~
 
 The SSS unit serves one capture at a time, and keeps up to two pending
-entries per carrier so that two cells on one carrier are both identified. An
-entry is an N_ID2, a target, the position of the PSS window to capture,
+entries per carrier so that two cells on one carrier can both be identified.
+An entry is an N_ID2, a target, the position of the PSS window to capture,
 4,800 decimated samples after the peak, and the peak's metric. A peak whose
 target lies within 137 samples of a waiting entry's or of the capture's, of
 any N_ID2, is taken as the same cell and merged with it, and the larger
 metric gives the target and the N_ID2, so a window that holds the SSS symbol
 or part of the PSS cannot take the cell's turn. A peak that finds both
 entries of its carrier taken is dropped and counted in ``PEAK_DROPS``. An
-entry whose target comes closer than 70 samples moves on to the same cell's
-next PSS, so a waiting entry is never replaced by another cell.
+entry whose target comes closer than 70 samples is not freed but moves on to
+the same cell's next PSS.
+
+Two cells on one carrier are both captured when their PSS windows start more
+than 274 samples apart, or when no window of the stronger cell that starts
+within 137 samples of the weaker cell's PSS window is stronger than that PSS
+window. Otherwise the stronger cell's SSS window, or a window of part of its
+PSS, merges the weaker cell's entry or capture into the stronger cell, and
+the weaker cell is not identified. A peak gives only a window's position,
+N_ID2 and metric, and such a window looks the same as a cell's own PSS window
+after its SSS window, which must merge, so no rule separates the two cells.
 
 When the unit is free, it chooses from the first carrier with a waiting entry,
 starting with the carrier after the last one served. Within a carrier, an
@@ -304,14 +314,15 @@ Context memory port
 The mixer and the loop share ``u_ctx`` through one port, which ``nwl_loop``
 drives. The mixer requests it with ``mix_ctx_*`` in fixed steps of each hop,
 and its request takes the cycle. The loop uses the cycles that the mixer
-leaves, and step 0 modulo 4 of the hop schedule is always free. Read data are
-registered once in ``nwl_loop`` and reach both units as ``ctx_rdata``, two
-enabled cycles after their read. ``loop_ctx_valid[c]`` is set when the loop
-writes back carrier ``c``'s context in its current epoch, and cleared at reset
-and at every epoch change of the carrier. The mixer adds the loop's frequency
-offset at a configuration point only with it set. The mixer alone writes the
-phase and even words, and the loop alone writes the frequency and tracking
-words.
+leaves. Every step 0 modulo 4 of the hop schedule is free except step 12 of a
+configuration hop, at which the mixer reads the frequency word of the point's
+carrier. Read data are registered once in ``nwl_loop`` and reach both units as
+``ctx_rdata``, two enabled cycles after their read. ``loop_ctx_valid[c]`` is
+set when the loop writes back carrier ``c``'s context in its current epoch,
+and cleared at reset and at every epoch change of the carrier. The mixer adds
+the loop's frequency offset at a configuration point only with it set. The
+mixer alone writes the phase and even words, and the loop alone writes the
+frequency and tracking words.
 
 Cycle budgets
 -------------
@@ -334,8 +345,9 @@ Cycle budgets
      - 6,188
    * - last PSS write and SSS detector, before the release
      - 6,746
-     - 8,064, 56 samples at the closest spacing
-     - 1,318
+     - 7,273 at four lanes or more and 7,868 at three, 112 hops at the least
+       spacings less the beat offset
+     - 527 at four lanes or more, 1,122 at three
 
 The steps of the bin latency are tabled in the filter bank and FFT chapter,
 and those of a visit in the correlator chapter.
@@ -345,8 +357,9 @@ Correlator work per block
 
 ``BLOCK_CYCLES`` counts the enabled cycles of a block's visits, the prefetch
 reads between them and the loop's context swaps, each cycle once. The prefetch
-range follows from the correlator's schedule, and the swap figure is the worst
-seen in the mixer and loop unit testbench.
+range follows from the correlator's schedule, and the swap figure covers the
+worst seen in the mixer and loop unit testbench (Mixer and loop, Context sets
+and swaps).
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +384,8 @@ seen in the mixer and loop unit testbench.
      - 6
      - 8,448
      - 18 to 30
-     - up to 36
-     - 8,514
+     - up to 57
+     - 8,535
      - 9,333
      - 8,472
 
@@ -410,12 +423,13 @@ by an assertion in simulation.
 A hop's steps count enabled cycles from its bin 0, which comes a fixed number
 of enabled cycles after the hop's last input sample, so two slot points are
 as many enabled cycles apart as the last input samples of their hops. A
-visit's publish point and the next slot's trigger both come ``2*SLOT`` hops
-after its trigger, 16 hops at four lanes or more and 20 at three. The last
-slot of a block is no exception. At four lanes or more eight slots of 8
-samples fill the block's 64, so slot 0 of the next block is triggered 16 hops
-after slot 7, and at three lanes six slots of 10 samples leave 4 spare, so it
-follows 28 hops after slot 5. The correlator's limits therefore bound the enabled cycles between the last
+visit's publish point comes ``2*SLOT`` hops after its trigger for every slot,
+16 hops at four lanes or more and 20 at three. The next slot's trigger comes
+as many hops after it, except after the last slot of a block at three lanes,
+whose six slots of 10 samples leave 4 of the block's 64, so that slot 0 of
+the next block follows slot 5 after 28 hops. At four lanes or more eight
+slots of 8 samples fill the block, and slot 0 follows slot 7 after 16 hops.
+The correlator's limits therefore bound the enabled cycles between the last
 samples of hops 16 apart (20 at three lanes), and the limit to the publish
 point is the larger. Together with the mixer's limit they give the rule of
 the interface description, Samples, for the front end:
@@ -611,10 +625,11 @@ Units
 -----
 
 Each unit is specified in its own chapter. The sizes are estimates from
-synthesis of each unit alone at the slow corner against the 7.142 ns clock,
-without placement, scan stitching, clock tree or hold repair. The filter bank
-and FFT were synthesized together with the two history SRAMs, the mixer and
-loop together, and the control modules one by one.
+synthesis of each unit alone, on the RTL before release 1.0, at the slow
+corner against the 7.142 ns clock, without placement, scan stitching, clock
+tree or hold repair. The filter bank and FFT were synthesized together with
+the two history SRAMs, the mixer and loop together, and the control modules
+one by one.
 
 .. list-table::
    :header-rows: 1

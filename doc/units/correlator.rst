@@ -230,11 +230,11 @@ Cycle budget
 ~~~~~~~~~~~~
 
 The next slot's trigger and this visit's publish point come 2 ``SLOT`` hops
-after *T*. That is 144 ``SLOT`` cycles at the closest sample spacing (9 cycles
-a sample), and at least 1,043 cycles at four lanes or more and 1,424 at three
-at the spacings of the interface description, Samples. The result is ready
-64 ``ROUNDS`` + 7 + 3 ``NUM_LANES`` cycles after *T*, and the prefetch takes
-``NUM_LANES`` cycles, plus one for each queued write that it waits for.
+after *T*. At the least spacings of the interface description, Samples, that
+is at least 1,043 enabled cycles at four lanes or more and 1,424 at three
+(1,152 and 1,440 at the closest sample spacing without drops). The result is
+ready 64 ``ROUNDS`` + 7 + 3 ``NUM_LANES`` cycles after *T*, and the prefetch
+takes ``NUM_LANES`` cycles, plus one for each queued write that it waits for.
 
 .. list-table::
    :header-rows: 1
@@ -242,31 +242,31 @@ at the spacings of the interface description, Samples. The result is ready
    * - ``NUM_LANES``
      - ``ROUNDS``
      - Visit
-     - Slot at closest spacing
+     - Least slot
      - Result ready
      - Visit and prefetch
    * - 3
      - 22
      - 1,408
-     - 1,440
+     - 1,424
      - 1,424
      - 1,411 to 1,413
    * - 4
      - 16
      - 1,024
-     - 1,152
+     - 1,043
      - 1,043
      - 1,028 to 1,030
    * - 5
      - 13
      - 832
-     - 1,152
+     - 1,043
      - 854
      - 837 to 839
    * - 6
      - 11
      - 704
-     - 1,152
+     - 1,043
      - 729
      - 710 to 712
 
@@ -400,7 +400,9 @@ per block (``Correlator.block_visit_cycles``). The prefetch part depends on
 the cycles of queued writes, and the swap part on the loop unit, so neither
 is in the model. At four lanes with eight carriers a block costs 8,192 visit
 cycles, 32 to 48 prefetch cycles and the swap cycles outside visits, against
-9,333 cycles a block.
+9,333 cycles a block. The worst totals and the figures measured on the
+top-level testbench are given in the specification, Correlator work per
+block.
 
 Registers
 ---------
@@ -555,13 +557,53 @@ stands in for the mixer's slot strobe, and ``mix_dsn`` drives ``dsn``. It
 checks that each visit lasts exactly 64 ``ROUNDS`` enabled cycles and reads in
 every step but 63, that each visit after the first finds its preload, the
 length of each prefetch, the block cycle fields against its own count, and
-that no buffer is enabled in reset. The scenario ``lanes4_drops`` adds random
-sample spacing, capture enable drops of 12% and random ``swap_busy``, and
-each run ends with a reset during a visit, followed by a beat in the first
-cycle after reset. The block cycle fields must keep their values as ``rst_n``
-falls and read zero by the end of the reset. ``rst_n_sync`` follows ``rst_n``
-two edges later, as the reset synchronizer gives it. The testbench passes at
-3, 4, 5 and 6 lanes in the simulator and in Verilator.
+that no buffer is enabled in reset. Each scenario ends with a reset during a
+visit, followed by a beat in the first cycle after reset. The block cycle
+fields must keep their values as ``rst_n`` falls and read zero by the end of
+the reset. ``rst_n_sync`` follows ``rst_n`` two edges later, as the reset
+synchronizer gives it.
+
+The least-spacing scenarios drive the unit as the mixer does: carrier *c*
+beats at step 34 + 4\ *c* of every odd hop, with hops counted in enabled
+cycles and at most one drop of the capture enable in each hop, at a random
+enabled cycle of it. The generator writes the drops into
+``NAME_drops.hex``, and the testbench freezes the unit before each enabled
+cycle that the file names and fails unless every drop was driven. All
+carriers are active in these scenarios.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Lanes
+     - Spacing and stimulus
+   * - ``lanes4_closest``
+     - 4 to 6
+     - closest sample spacing, no drops; an enable, a disable, a retune and
+       an epoch change between trigger and publish point
+   * - ``lanes4_drops``
+     - 4 to 6
+     - random sample spacing, capture enable low in 12% of cycles, random
+       ``swap_busy``, threshold 0 so that every visit gives a peak
+   * - ``lanes4_least``
+     - 4 to 6
+     - hops of 64 to 66 enabled cycles, every 16 hops exactly 1,043, eight
+       blocks with 1,023 drops
+   * - ``lanes4_hops64``
+     - 4 to 6
+     - 13 drops of 8 cycles in every 16 hops, so hops of 64 and 72 and 1,048
+       enabled cycles a slot, 830 drops
+   * - ``lanes3_closest``
+     - 3
+     - six carriers at the closest sample spacing, a retune, a disable and an
+       enable
+   * - ``lanes3_least``
+     - 3
+     - 2 drops of 8 cycles in every 20 hops, 1,424 enabled cycles a slot, 102
+       drops
+
+The testbench runs the scenarios of its lane count one after the other. It
+passes at 3, 4, 5 and 6 lanes in the simulator and in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -570,19 +612,25 @@ two edges later, as the reset synchronizer gives it. The testbench passes at
      - Covered by
    * - R7, swap at three lanes
      - the unit testbench at ``NUM_LANES`` = 3, six carriers at the closest
-       spacing: visits of 1,408 cycles, every preload in place, results bit
-       for bit
+       and at the least spacing: visits of 1,408 cycles, every preload in
+       place, results bit for bit
    * - R9, window and lag count
      - ``model/check_lanes.py`` at 3, 4, 5 and 6 lanes, and the unit testbench
        at 3 to 6 lanes
    * - R11, visit length
      - the unit testbench: every visit exactly 64 ``ROUNDS`` cycles with the
-       mixer writing, ``FIGURE block_cycles`` printed per scenario
+       mixer writing, also at the least spacings of the interface
+       description, ``FIGURE block_cycles`` printed per scenario
+   * - RV2, trigger at the block wrap
+     - ``lanes4_least``, ``lanes4_hops64`` and ``lanes3_least``: every result
+       of every block, carrier 7's included, against the model, and no
+       trigger while a visit runs
 
 Size
 ----
 
-Synthesis at the slow corner with the 7.142 ns clock gives:
+Synthesis of the RTL before release 1.0 at the slow corner with the
+7.142 ns clock gave:
 
 .. list-table::
    :header-rows: 1
@@ -615,4 +663,5 @@ instead, the four-lane unit reaches a 3.41 ns period with 14,915 cells, so the
 small slack above is a choice of area and not a limit of the logic depth. At
 four lanes the latest path of this synthesis is the enable of the metric
 unit's best-lag clock gate instead, from the squared value. These figures are
-estimates of synthesis without placement.
+estimates of synthesis without placement. They do not include the beat
+registers and the logic of the slot point.

@@ -110,8 +110,10 @@ until the next publish, at least one visit slot later, and the boundary copies
 them for the scan. Because the scan depends only
 on the order of samples and peaks, its outcome is the same at any sample
 spacing, and the model reproduces it exactly. The next boundary must not come
-before the scan has ended, which the closest spacing of 144 cycles a sample
-leaves far behind. An assertion checks it.
+before the scan has ended. Two boundaries are two hops of at least 64 enabled
+cycles apart, less 4 (``NUM_CARRIERS`` - 1) cycles when the first active
+carrier moves from the last carrier to carrier 0, so at least 100 enabled
+cycles at eight carriers and 108 at six. An assertion checks it.
 
 Pending table
 -------------
@@ -160,8 +162,7 @@ therefore treated as one, the stronger.
        dropped and counted.
    * - Ageing
      - An entry whose target is fewer than 70 samples ahead moves on by 4,800
-       samples, to the same cell's next PSS. A waiting entry is never
-       replaced by another cell.
+       samples, to the same cell's next PSS. Ageing never frees an entry.
    * - Epoch change
      - When the carrier is inactive or its epoch differs from the slot's, the
        entries and the served record of that carrier are dropped.
@@ -191,9 +192,49 @@ capture that moves once its SSS window has started.
 
 With one cell per carrier, each capture and its processing take one
 half-frame when the cells are frame-synchronized, so eight carriers are all
-identified within eight half-frames of their first peaks. Two cells 200
-samples apart on one carrier are both captured in every half-frame, because
-a capture holds the unit for 189 samples.
+identified within eight half-frames of their first peaks.
+
+Two cells on one carrier are both captured when their PSS windows start more
+than 274 samples apart, or when no window of the stronger cell that starts
+within 137 samples of the weaker cell's PSS window is stronger than that PSS
+window. Two such cells 200 samples apart are both captured in every
+half-frame, because a capture holds the unit for 189 samples. Otherwise a
+window of the stronger cell, normally its SSS window about 69 samples before
+its PSS window, is taken as the weaker cell's and, being stronger, moves the
+weaker cell's entry or capture to its own target. The stronger cell's later
+windows then move it on to that cell's PSS window, and the weaker cell is
+never captured. The example below gives the peaks of carrier 0 at four lanes
+in every half-frame. Cell B's SSS window starts 131 samples after cell A's
+PSS window and is stronger, so only B is captured. With B's SSS window at a
+metric of 900, both cells are captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window on one carrier
+     - Start
+     - Metric
+   * - cell A, SSS symbol
+     - 1,150
+     - 300
+   * - cell A, PSS
+     - 1,219
+     - 5,000
+   * - cell B, SSS symbol
+     - 1,350
+     - 6,000
+   * - cell B, partial PSS window
+     - 1,416
+     - 60,000
+   * - cell B, PSS
+     - 1,419
+     - 64,000
+
+No rule of the table can separate the two cells. A peak gives only a
+window's position, N_ID2 and metric, and a stronger window up to 137 samples
+after the weaker cell's PSS window looks the same as a cell's own PSS window
+after its SSS window or a partial window, which the same-cell test must
+merge.
 
 Capture
 -------
@@ -229,11 +270,15 @@ Release and abort
    * - carrier inactive or epoch changed, *n* > *t* - 69
      - The capture is discarded and runs on, unused, until its release.
 
-Between the boundary of the last PSS sample and the release, 56 boundaries
-pass, which is at least 56 x 144 = 8,064 enabled cycles. The last write and
-the detector take 6,746 of them, so the last sample may also arrive up to a
-hop after its own boundary. An assertion checks that the detector has
-finished at the release.
+From the last PSS sample to the release, 56 decimated samples pass, which
+are 112 hops. At the least spacings of the interface description, Samples,
+they take at least 7 x 1,043 = 7,301 enabled cycles at four lanes or more and
+5 x 1,424 + 12 x 64 = 7,888 at three, counted between beats of one carrier.
+The last sample comes with its own carrier's beat and the release with the
+first active carrier's, which can be 28 cycles earlier in its hop (20 at six
+carriers), so at least 7,273 and 7,868 enabled cycles remain. The last write
+and the detector take 6,746 of them, which leaves 527 and 1,122. An assertion
+checks that the detector has finished at the release.
 
 Detector
 --------
@@ -412,8 +457,8 @@ Collisions
    * - A report while ``capture_en`` is low
      - the word waits for the next enabled cycle
    * - A new boundary during a scan
-     - cannot happen at 144 cycles a sample; an assertion stops the
-       simulation
+     - cannot happen, because boundaries are at least 100 enabled cycles
+       apart; an assertion stops the simulation
 
 Reset
 -----
@@ -480,7 +525,20 @@ two edges later, as the reset synchronizer gives it. Samples are 144 to
 152 enabled cycles apart wherever the unit captures, processes or decides,
 and 80 cycles apart only where it waits for a capture that starts more than
 four samples later, or is idle with an empty table, and no peak or
-configuration change is near.
+configuration change is near. No case runs the detector at the least
+spacings of the interface description, so its budget there rests on the
+figures under Release and abort.
+
+Most cases place one peak at each PSS window. In ``strong_cell``,
+``strong_armed``, ``apart200``, ``apart138`` and ``apart137`` the peaks of one
+carrier come from the correlator model run on the synthesized stream instead,
+so that each half-frame of a strong cell sends the window of its SSS symbol
+(74 to 80 samples early, of another N_ID2 and the weakest), a window of both
+symbols and the PSS window, in that order. The generator refuses a
+``strong_*`` case whose peaks break that order. These five cases also list
+the cells that a carrier's kind 2 words may name, each at least once, and
+where the carrier's first word must capture. The testbench checks these
+claims on the unit, and the generator refuses a model whose words break them.
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +554,9 @@ configuration change is near.
        10% of cycles
      - decisions independent of spacing
    * - ``two_cells``
-     - cells of N_ID2 0 and 1, 200 samples apart on one carrier, and a
-       repeated peak one sample off; both identified in every half-frame
+     - cells of N_ID2 0 and 1, 200 samples apart on one carrier, with peaks
+       at their PSS windows only, and a repeated peak one sample off; both
+       identified in every half-frame
      - R13
    * - ``drops``
      - three cells on one carrier; the table fills and ``peak_drops`` counts
@@ -534,15 +593,39 @@ configuration change is near.
        true peak replaces it, on carrier 6 it is stronger and then as strong,
        and stays; the generator requires every capture at those positions
      - R8
+   * - ``strong_cell``
+     - a strong cell (identity 96) on carrier 0 while a cell on carrier 3
+       holds the unit, so that its three peaks meet in a waiting entry; the
+       first kind 2 word of carrier 0 must capture the PSS window of the
+       second half-frame and name cell 96
+     - R8, RV3
+   * - ``strong_armed``
+     - the same cell on carrier 5 with the unit idle: the SSS window arms the
+       capture, and the stronger peaks move it and give it their N_ID2
+     - R8, RV3
+   * - ``apart200``
+     - a strong cell (identity 135) and a weaker one of the same N_ID2 200
+       samples later on carrier 2; both reported in every half-frame
+     - R13, RV3
+   * - ``apart138``
+     - the weaker cell 138 samples after the strong one; both reported
+     - R13, RV3
+   * - ``apart137``
+     - the weaker cell 137 samples after the strong one, of another N_ID2;
+       only the strong cell is reported
+     - R13, RV3
 
 The testbench runs ``lanes3`` when its ``NUM_LANES`` parameter is 3 and the
-other ten cases otherwise. All eleven cases pass bit-exact in the simulator
-(19.4 million cycles at four lanes, 2.9 million at three) and in Verilator.
+other fifteen cases otherwise. All sixteen cases pass bit-exact in the
+simulator and in Verilator (25.6 million cycles at four lanes, 2.9 million at
+three). No case has a stronger cell whose window takes a weaker cell's entry
+or capture, the limit given under Pending table (RR1).
 
 Size
 ----
 
-Synthesized alone at the slow corner (1.08 V, 125 C) with a 7.142 ns clock:
+Synthesized alone at the slow corner (1.08 V, 125 C) with a 7.142 ns clock,
+the RTL before release 1.0 gave:
 
 .. list-table::
    :header-rows: 1
@@ -570,4 +653,5 @@ any repair, with ideal clocks and wires by fan-out, they miss by up to
 the same-cell rule cost 480 registers at four lanes: two of 24 bits in each
 carrier's slot and in the working copy, and one each in the waiting peak's
 copy for the scan and the capture. These are estimates of synthesis without
-placement.
+placement. The table does not include the same-cell test of any N_ID2 over
+137 samples.

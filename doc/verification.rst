@@ -249,9 +249,18 @@ Results
 -------
 
 The table gives the eleven runs on the current RTL in the simulator, each
-run alone on four threads, with its wall time. All eleven pass. The block
-cycle figures of ``workload`` and ``lanes3`` are those of the specification,
-Correlator work per block.
+run alone on four threads, with its wall time. The events files of the cases
+are locked, and six of them hold expected register reads that release 3.0's
+tracking and pending-peak rules gave (20 reads of ``CARRIER_TIMING``,
+``CARRIER_STATE7`` and ``PEAK_DROPS``). Those six runs fail at the first such
+read, and each passes as ``repaired/``\ *name*, which differs from the
+locked case only in the repaired model's values of those reads
+(``model/refresh_reads.py --out tests/cases/bench/repaired``; ``make
+bench-repaired``). The sign-off bench runs the eight locked four-lane cases
+and ``repaired/`` ``workload``, ``capture_drops``, ``report_backpressure`` and
+``loop_drift``, twelve runs being its most. The block cycle figures of
+``workload`` and ``lanes3`` are those of the specification, Correlator work
+per block.
 
 .. list-table::
    :header-rows: 1
@@ -262,21 +271,21 @@ Correlator work per block.
      - Seconds
      - Figures and misses
    * - ``workload``
-     - pass
+     - fails at its locked ``CARRIER_TIMING6`` read; ``repaired/workload`` passes
      - 6
      - ``FIGURE block_cycles`` printed, ``bin_latency`` 49
    * - ``capture_drops``
-     - pass
+     - fails at its locked ``CARRIER_TIMING0`` read; ``repaired/capture_drops`` passes
      - 3
      - ``bin_latency`` 49 through every drop
    * - ``resets``
-     - pass
+     - fails at its locked ``PEAK_DROPS`` read; ``repaired/resets`` passes
      - 7
      - every carrier starts a new epoch after ``aresetn``, with its
        configuration written back before its configuration point, and the
        register file resets and takes writes with ``test_mode`` high
    * - ``report_backpressure``
-     - pass
+     - fails at its locked ``CARRIER_TIMING0`` read; ``repaired/report_backpressure`` passes
      - 6
      - 63 words received in order, 8 dropped, ``REPORT_DROPS`` 8
    * - ``carrier_changes``
@@ -284,7 +293,7 @@ Correlator work per block.
      - 7
      - two writes of one value to ``CARRIER_CFG``\ 4 start exactly one epoch
    * - ``loop_drift``
-     - pass
+     - fails at its locked ``CARRIER_TIMING0`` read; ``repaired/loop_drift`` passes
      - 6
      - ``PEAK_DROPS`` 5
    * - ``bist``
@@ -301,7 +310,7 @@ Correlator work per block.
      - 254
      - all eight identities, the last 8.0 half-frames after the first PSS
    * - ``frame_staggered``
-     - pass
+     - fails at its locked ``CARRIER_STATE7`` read; ``repaired/frame_staggered`` passes
      - 223
      - all eight identities, the last 8.1 half-frames after the first PSS;
        all eight carriers lock

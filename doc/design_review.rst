@@ -119,9 +119,9 @@ and each row names the test or run that covers it.
      - medium
      - Carriers are served in turn from the carrier after the last one
        served, so each is served within eight half-frames (see also R13). A
-       peak of a window that holds only part of the PSS is taken as the same
-       cell as the true peak one visit later, and the stronger of the two is
-       kept, so it cannot take the carrier's turn.
+       peak of a window that holds part of the PSS or the SSS symbol before
+       it is taken as the same cell as the PSS peak within 137 samples, and
+       the stronger of the two is kept, so it cannot take the carrier's turn.
      - SSS unit testbench cases ``sync8``, ``stagger8``, ``lanes3`` and
        ``partial``; bench runs ``frame_sync`` and ``frame_staggered``
    * - R9
@@ -178,14 +178,14 @@ and each row names the test or run that covers it.
        identified. If the stronger peak is kept, the weaker cell is never
        served.
      - high
-     - Each carrier holds two pending peaks, told apart by PSS sequence and
-       by position modulo 4,800, more than one symbol apart. A pending peak is
-       never replaced by another cell's peak, and within the carrier's turn
-       the peak at the position served last goes after the other. A peak that
-       finds both entries taken is dropped and counted in ``PEAK_DROPS``.
-     - SSS unit testbench cases ``two_cells`` and ``drops``; bench runs
-       ``sss_abort`` (three cells on carrier 2) and ``report_backpressure``
-       (``PEAK_DROPS``)
+     - Each carrier holds two pending peaks, told apart by position modulo
+       4,800, more than 137 samples apart, whatever their PSS sequence (RV3,
+       with the limit of RR1). Within the carrier's turn the peak at the
+       position served last goes after the other. A peak that finds both
+       entries taken is dropped and counted in ``PEAK_DROPS``.
+     - SSS unit testbench cases ``two_cells``, ``drops``, ``apart200`` and
+       ``apart138``; bench runs ``sss_abort`` (three cells on carrier 2) and
+       ``repaired/loop_drift`` (``PEAK_DROPS`` 5)
    * - R14
      - The delayed write-back of the loop context loses updates when one
        carrier is enabled, because the fetch of the next context (the same
@@ -704,7 +704,7 @@ Defects of release 3.0 at the ports
 
 RV1 to RV4 were found with input that the interface description allows. Each
 is repaired at its cause, and each has a unit testbench case that fails on
-release 3.0's RTL and passes on the repaired RTL (Jet-NWL runs, Y1 to Y3).
+release 3.0's RTL and passes on the repaired RTL (Jet-NWL runs, U1 and U2).
 
 .. list-table::
    :header-rows: 1

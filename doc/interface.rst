@@ -605,7 +605,10 @@ counted from the edge at which the port register first holds the new
      - first functional access, and first counted sample
 
 A ``bist_en`` that falls during entry finishes the entry first, and one that
-rises during exit finishes the exit first.
+rises during exit finishes the exit first. The exit then takes entry edge 4 as
+its edge 0, or the edge that registers the low ``bist_en`` if that is later,
+and an entry after an interrupted exit takes exit edge 5, or the edge that
+registers the high ``bist_en`` if that is later.
 
 A request is the cycle in which ``bist_men`` is high with ``bist_wen`` or
 ``bist_ren`` high. It is performed only between entry and exit, and only if no

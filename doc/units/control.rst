@@ -492,7 +492,10 @@ synchronizer, so the core leaves reset at the edge at which ``bist_active``
 falls and restarts exactly as after ``rst_n``, with a sample at edge 6 as its
 first. A
 ``bist_en`` that falls during entry finishes the entry first, and one that
-rises during exit finishes the exit first.
+rises during exit finishes the exit first. The exit then takes entry edge 4 as
+its edge 0, or the edge that registers the low ``bist_en`` if that is later,
+and an entry after an interrupted exit takes exit edge 5, or the edge that
+registers the high ``bist_en`` if that is later.
 
 Accesses
 ~~~~~~~~

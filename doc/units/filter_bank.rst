@@ -38,9 +38,18 @@ are the negative frequencies. Each bin carries a constant phase of 7\ *k*/16
 turns, the same on every hop, so a steady tone keeps its phase from hop to hop.
 
 The prototype is a Blackman-windowed sinc with its cut-off at half the
-channel spacing, scaled so that the eight taps of each branch sum to about
-2\ :sup:`15`. It is written by ``model/gen_pfb_coeffs.py`` into
-``rtl/nwl_pfb_coeffs.sv``, which must not be edited by hand. A complex tone of
+channel spacing:
+
+.. math::
+
+   h[n] = \left\lfloor K\, w[n]\, \mathrm{sinc}\!\left(\frac{n - 63.5}{16}\right) + 0.5 \right\rfloor,
+   \qquad n = 0 \ldots 127
+
+with sinc(*x*) = sin(π\ *x*)/(π\ *x*),
+*w*\ [*n*] = 0.42 - 0.5 cos(2π\ *n*/127) + 0.08 cos(4π\ *n*/127) and *K* =
+2\ :sup:`19` divided by the sum of *w*\ [*n*] sinc((*n* - 63.5)/16), so the
+taps sum to about 2\ :sup:`19` and the peak is 32,696. It is written by
+``model/gen_pfb_coeffs.py`` into ``rtl/nwl_pfb_coeffs.sv``, which must not be edited by hand. A complex tone of
 amplitude *A* at the centre of a bin gives a bin of magnitude 16\ *A*, so a
 full-scale tone gives a full-scale bin.
 

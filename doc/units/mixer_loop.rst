@@ -252,8 +252,13 @@ and *e* = ``vr_pos`` - *X*, both modulo 2\ :sup:`24` and taken as signed:
    hit or missed without losing track, *X* advances by 4,800.
 
 The angle is that of ``vr_corr`` by 16 vectoring iterations with the same
-constants, in 2\ :sup:`-20` turns with two fraction bits on the vector,
-rounded to 16 bits. It is formed only for found results.
+constants, in 2\ :sup:`-20` turns with two fraction bits on the vector. A
+vector with a negative I is first turned by half a turn, with *z* starting at
+2\ :sup:`19`, and otherwise *z* starts at 0. Both parts are shifted left by 2
+bits, and iterations *k* = 0 to 15 drive *y* to zero, adding a\ :sub:`k` to
+*z* when *y* >= 0 and subtracting it when *y* < 0 (a\ :sub:`15` = 5). *z*
+modulo 2\ :sup:`20`, rounded half up by 4 bits, is the 16-bit angle. It is
+formed only for found results.
 
 Gains
 ~~~~~

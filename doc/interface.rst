@@ -370,8 +370,8 @@ read run as below.
 A write takes effect at the edge after both its address and its data are held,
 unless a response still waits for ``s_axi_bready``. While a response waits,
 one more address and data are taken and held. ``s_axi_arready`` is low from the
-edge that takes an address until the edge after the read data have been
-taken. Byte strobes select the bytes written, as the register table shows.
+edge that takes an address up to the edge that takes the read data, at which
+it rises. Byte strobes select the bytes written, as the register table shows.
 
 The core reads the register file, and the register file reads the core's
 status, as single-cycle paths of ``clk``. A read returns the status of one

@@ -111,7 +111,7 @@ its address and its data are held, unless a write response is still waiting
 for ``s_axi_bready``. ``s_axi_bvalid`` rises at that same edge. A read loads
 ``s_axi_rdata`` at the edge after its address is taken, and ``s_axi_rvalid``
 rises there. ``s_axi_arready`` is low from the edge that takes an address
-until the edge after the read data has been taken. Address bits 1 and 0 are
+up to the edge that takes the read data, at which it rises. Address bits 1 and 0 are
 ignored. Every response is OKAY.
 
 .. list-table::

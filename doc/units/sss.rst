@@ -272,8 +272,9 @@ lower half.
        subframe 5; no match in the 168 pairs gives no result
      - the index is N_ID1
    * - Metric
-     - (512 A + T) div (2 T), with A the sum of the two largest C clamped at
-       zero and T the sum of the 62 values abs(e); 0 when T is 0
+     - (512 A + T) div (2 T), with A = max(C_even, 0) + max(C_odd, 0), the
+       largest C of each test clamped at zero, and T the sum of the 62 values
+       abs(e); 0 when T is 0
      - 9 bits, 256 when every soft value agrees with the sequences
 
 One multiplier of 17 by 16 bits serves the transform and the equalizer. Its

@@ -370,8 +370,8 @@ read run as below.
 A write takes effect at the edge after both its address and its data are held,
 unless a response still waits for ``s_axi_bready``. While a response waits,
 one more address and data are taken and held. ``s_axi_arready`` is low from the
-edge that takes an address until the edge after the read data have been
-taken. Byte strobes select the bytes written, as the register table shows.
+edge that takes an address up to the edge that takes the read data, at which
+it rises. Byte strobes select the bytes written, as the register table shows.
 
 The core reads the register file, and the register file reads the core's
 status, as single-cycle paths of ``clk``. A read returns the status of one
@@ -610,7 +610,10 @@ counted from the edge at which the port register first holds the new
      - first functional access, and first counted sample
 
 A ``bist_en`` that falls during entry finishes the entry first, and one that
-rises during exit finishes the exit first.
+rises during exit finishes the exit first. The exit then takes entry edge 4 as
+its edge 0, or the edge that registers the low ``bist_en`` if that is later,
+and an entry after an interrupted exit takes exit edge 5, or the edge that
+registers the high ``bist_en`` if that is later.
 
 A request is the cycle in which ``bist_men`` is high with ``bist_wen`` or
 ``bist_ren`` high. It is performed only between entry and exit, and only if no

@@ -112,7 +112,7 @@ its address and its data are held, unless a write response is still waiting
 for ``s_axi_bready``. ``s_axi_bvalid`` rises at that same edge. A read loads
 ``s_axi_rdata`` at the edge after its address is taken, and ``s_axi_rvalid``
 rises there. ``s_axi_arready`` is low from the edge that takes an address
-until the edge after the read data has been taken. Address bits 1 and 0 are
+up to the edge that takes the read data, at which it rises. Address bits 1 and 0 are
 ignored. Every response is OKAY.
 
 .. list-table::
@@ -505,7 +505,10 @@ synchronizer, so the core leaves reset at the edge at which ``bist_active``
 falls and restarts exactly as after ``rst_n``, with a sample at edge 6 as its
 first. A
 ``bist_en`` that falls during entry finishes the entry first, and one that
-rises during exit finishes the exit first.
+rises during exit finishes the exit first. The exit then takes entry edge 4 as
+its edge 0, or the edge that registers the low ``bist_en`` if that is later,
+and an entry after an interrupted exit takes exit edge 5, or the edge that
+registers the high ``bist_en`` if that is later.
 
 Accesses
 ~~~~~~~~

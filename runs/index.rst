@@ -832,3 +832,49 @@ Synthesis and sign-off runs
      - 7 of 7 in 8 min 56 s; the placed netlist's equivalence proof passed
        within the target's 28 s
      - `F12, release 3.0 <f12_release.rst>`_
+   * - U1
+     - the new unit cases of RV1 to RV4 and RR3 on release 3.0's RTL
+     - unit testbenches, ``make check-model``
+     - every new case fails: the mixer's assertion, a visit trigger during a
+       visit, tracking and first-capture errors, ``STATUS`` [2] 0 after the
+       reset; the model check 0 of 9
+     - `U1, U2 and Y0 to Y3, the repaired RTL <y1_revision_repairs.rst>`_
+   * - U2
+     - the same cases on the repaired RTL
+     - unit testbenches, ``make check-model``, ``make bench-repaired``
+     - every case passes; the model check 9 of 9; six repaired top-level
+       cases pass
+     - `U1, U2 and Y0 to Y3, the repaired RTL <y1_revision_repairs.rst>`_
+   * - Y0
+     - release 3.0, commit 2632783, rebuilt on this machine
+     - flow to the ECO stage, four and eight threads
+     - repeats W6: 9 and 2 tracks over, ECO setup +0.2656 ns, hold
+       +0.0632 ns
+     - `U1, U2 and Y0 to Y3, the repaired RTL <y1_revision_repairs.rst>`_
+   * - Y1
+     - the repaired RTL without RR3
+     - flow to the ECO stage
+     - 63,268 cells; 27 and 18 tracks over in the buffer gap; ECO setup
+       +0.2697 ns, hold +0.0713 ns; routed clean
+     - `U1, U2 and Y0 to Y3, the repaired RTL <y1_revision_repairs.rst>`_
+   * - Y2
+     - the repaired RTL with RR3 (21d9b06)
+     - flow to the ECO stage, views
+     - 63,650 cells; 53 and 24 tracks over under the TopMetal1 pairs north
+       of ``u_cbuf0``; ECO setup +0.2743 ns, hold +0.0618 ns; 4.946 m,
+       routed clean
+     - `U1, U2 and Y0 to Y3, the repaired RTL <y1_revision_repairs.rst>`_
+   * - Y3
+     - Y2 with the strap density cap at 30%
+     - flow to global routing
+     - 49 and 25 tracks over, setup +0.253 ns; not kept
+     - `U1, U2 and Y0 to Y3, the repaired RTL <y1_revision_repairs.rst>`_
+   * - F13
+     - the repaired RTL, commit 0efe267 from a clean checkout beside the
+       project
+     - ``make signoff SIGNOFF_ARGS=--record``, 48 min; then ``--only
+       power,ir,goals`` and coverage and mutants on the passing runs
+     - SIGNOFF FAIL: 24 checks pass, bench open, gatesim fails on the six
+       locked cases' reads, coverage and mutants do not run, power and ir
+       failed on a run name; see the record
+     - `F13, the repaired RTL <f13_repairs.rst>`_

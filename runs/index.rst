@@ -878,3 +878,9 @@ Synthesis and sign-off runs
        locked cases' reads, coverage and mutants do not run, power and ir
        failed on a run name; see the record
      - `F13, the repaired RTL <f13_repairs.rst>`_
+   * - C6
+     - ``.ci/run`` on a clean clone of cedba39
+     - the CI targets
+     - 7 of 7 in 8 min 17 s; sign-off's bench, coverage and mutants open on
+       the pending rows of the locked cases
+     - `F13, the repaired RTL <f13_repairs.rst>`_

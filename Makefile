@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 .PHONY: FORCE all synth floorplan place cts grt route final views update-views image final-image equiv early check-floorplan \
-  check-floorplan-cases ci ci-targets lock bench mutants unit check-model clean
+  check-floorplan-cases ci ci-targets lock bench mutants unit check-model check-two-cells clean
 
 all: place equiv early check-floorplan
 
@@ -345,6 +345,12 @@ unit:
 # the whole-engine model on one strong cell: nine runs on four processes, about half a minute, outside CI
 check-model:
 	python3 tests/cases/strong_cell/check.py --jobs 4
+
+# two cells on one carrier through the whole-engine model: eight listed pairs and 56 random ones on four
+# processes, about two minutes, outside CI
+check-two-cells:
+	python3 tests/cases/two_cells/check.py --jobs 4
+	python3 tests/cases/two_cells/check.py --jobs 4 --random 56 --seed 11
 
 CI_TARGETS = lock mutants place equiv early check-floorplan check-floorplan-cases
 

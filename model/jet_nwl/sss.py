@@ -13,8 +13,10 @@ GUARD = 56
 RELEASE = 63 + GUARD
 TARGET_BITS = 13
 TARGET_MASK = (1 << TARGET_BITS) - 1
-# two symbols with their cyclic prefix, the spread of windows that overlap one cell's PSS or SSS
-SAME_CELL = 137
+# A window that overlaps a cell's PSS or SSS symbol starts at most 137 samples (two symbols with their
+# cyclic prefix) before the cell's PSS window and at most 63 samples after it.
+BEFORE = 137
+AFTER = 132
 ENTRIES = 2
 REPORT_KIND = 2
 DROP_MAX = 0xFFFF
@@ -203,12 +205,14 @@ def ahead(target, dsn):
     return (target - dsn) & TARGET_MASK
 
 
-def same_position(rel_a, rel_b):
-    # the same cell, modulo a half-frame
-    d = rel_a - rel_b
-    if d < 0:
-        d += HALF_FRAME
-    return 0 <= d <= SAME_CELL or HALF_FRAME - SAME_CELL <= d <= HALF_FRAME - 1
+def fold(d):
+    # a distance modulo a half-frame, between -2,400 and 2,399
+    return (d + HALF_FRAME // 2) % HALF_FRAME - HALF_FRAME // 2
+
+
+def window_of(d):
+    # a window d samples after a PSS window overlaps that cell's PSS or SSS symbol
+    return -BEFORE <= d <= AFTER
 
 
 def report_word(carrier, epoch, nid2, nid1, subframe, position, metric):
@@ -359,35 +363,7 @@ class Sss:
             if peak is not None and peak["carrier"] == h:
                 rel_new = (peak["target"] - n) & DSN_MASK
                 if live(h, peak["epoch"]) and LEAD <= rel_new < LEAD + HALF_FRAME:
-                    cap = self.capture
-                    same = [e for e in slot.entries if e.valid and same_position(rel_new, ahead(e.target, n))]
-                    if (self.busy and cap["carrier"] == h
-                            and abs(sdiff(peak["target"], cap["target"])) <= SAME_CELL):
-                        # a stronger peak of the armed cell moves the capture, which only a peak of the
-                        # half-frame before its target can do, so neither of its windows has started
-                        if not cap["discard"] and peak["metric"] > cap["metric"]:
-                            if sdiff(n, cap["target"]) >= -SSS_OFFSET:
-                                raise AssertionError("sss: capture moved after its SSS window started")
-                            cap["nid2"] = peak["nid2"]
-                            cap["target"] = peak["target"]
-                            cap["metric"] = peak["metric"]
-                            slot.served.target = peak["target"] & TARGET_MASK
-                            self.captures[-1] = (h, cap["nid2"], cap["target"])
-                    elif same:
-                        # the same cell as a waiting entry: the stronger peak stays
-                        if peak["metric"] > same[0].metric:
-                            same[0].nid2 = peak["nid2"]
-                            same[0].target = peak["target"] & TARGET_MASK
-                            same[0].metric = peak["metric"]
-                    else:
-                        free = [e for e in slot.entries if not e.valid]
-                        if free:
-                            free[0].valid = True
-                            free[0].nid2 = peak["nid2"]
-                            free[0].target = peak["target"] & TARGET_MASK
-                            free[0].metric = peak["metric"]
-                        else:
-                            self._drop()
+                    self._insert(slot, h, peak, n, rel_new)
 
             # choose the next capture
             if not self.busy and not armed:
@@ -413,6 +389,54 @@ class Sss:
                     entry.valid = False
         return words
 
+    def _insert(self, slot, h, peak, n, rel_new):
+        metric = peak["metric"]
+        cap = self.capture if self.busy and self.capture["carrier"] == h else None
+        valid = [e for e in slot.entries if e.valid]
+        d_cap = sdiff(peak["target"], cap["target"]) if cap is not None else 0
+        d_entry = [fold(rel_new - ahead(e.target, n)) for e in valid]
+
+        # a window of a cell that is at least as strong is merged with it, and nothing changes
+        if cap is not None and metric <= cap["metric"] and window_of(d_cap):
+            return
+        if any(metric <= e.metric and window_of(d) for e, d in zip(valid, d_entry)):
+            return
+
+        # A stronger peak takes the capture or else the first entry whose target is a window of its cell,
+        # but a window of the cell served last takes no entry of another cell.
+        if cap is not None and metric > cap["metric"] and window_of(-d_cap):
+            if cap["discard"]:
+                return
+            if sdiff(n, cap["target"]) >= -SSS_OFFSET:
+                raise AssertionError("sss: capture moved after its SSS window started")
+            cap["nid2"] = peak["nid2"]
+            cap["target"] = peak["target"]
+            cap["metric"] = metric
+            slot.served.target = peak["target"] & TARGET_MASK
+            self.captures[-1] = (h, cap["nid2"], cap["target"])
+            return
+        served = slot.served
+        rel_served = ahead(served.target, n)
+        in_served = served.valid and window_of(fold(rel_new - rel_served))
+        for e, d in zip(valid, d_entry):
+            if in_served and not window_of(fold(ahead(e.target, n) - rel_served)):
+                continue
+            if metric > e.metric and window_of(-d):
+                e.nid2 = peak["nid2"]
+                e.target = peak["target"] & TARGET_MASK
+                e.metric = metric
+                return
+
+        # a new cell takes a free entry
+        free = [e for e in slot.entries if not e.valid]
+        if free:
+            free[0].valid = True
+            free[0].nid2 = peak["nid2"]
+            free[0].target = peak["target"] & TARGET_MASK
+            free[0].metric = metric
+        else:
+            self._drop()
+
     def _pick(self, slot, n):
         valid = [e.valid for e in slot.entries]
         if not any(valid):
@@ -421,7 +445,7 @@ class Sss:
             return 0 if valid[0] else 1
         rel = [ahead(e.target, n) for e in slot.entries]
         served = slot.served
-        match = [served.valid and same_position(rel[i], ahead(served.target, n)) for i in range(ENTRIES)]
+        match = [served.valid and window_of(fold(rel[i] - ahead(served.target, n))) for i in range(ENTRIES)]
         if match[0] != match[1]:
             return 1 if match[0] else 0
         return 1 if rel[1] < rel[0] else 0

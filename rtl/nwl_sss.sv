@@ -194,21 +194,29 @@ module nwl_sss #(
     end
   end
 
-  // targets within two symbols of each other, modulo a half-frame, are of the same cell
-  function automatic logic same_position(input logic [12:0] a, input logic [12:0] b);
+  // A window that overlaps a cell's PSS or SSS symbol starts at most 137 samples (two symbols with their
+  // cyclic prefix) before the cell's PSS window and at most 63 after it, and the SSS window of a window
+  // that starts at most 132 samples after it takes part of that PSS symbol. A window from 137 samples
+  // before to 132 samples after a stronger one is therefore taken as a window of that cell.
+  function automatic logic in_span(input logic [12:0] a, input logic [12:0] b);
     logic signed [13:0] diff;
     diff = $signed({1'b0, a}) - $signed({1'b0, b});
-    if (diff < 0)
-      diff = diff + 14'sd4800;
-    return (diff >= 0) && ((diff <= 14'sd137) || ((diff >= 14'sd4663) && (diff <= 14'sd4799)));
+    return ((diff >= -14'sd137) && (diff <= 14'sd132))
+        || ((diff >= 14'sd4663) && (diff <= 14'sd4932))
+        || ((diff >= -14'sd4937) && (diff <= -14'sd4668));
   endfunction
 
   // peak insertion
   logic [23:0] insert_rel;
-  logic [23:0] insert_cap_diff;
+  logic signed [23:0] insert_cap_diff;
   logic        insert_ok;
-  logic        insert_cap_match;
-  logic        insert_entry_match [2];
+  logic        cap_near;
+  logic        cap_weak;
+  logic        cap_strong;
+  logic        in_served;
+  logic        entry_weak [2];
+  logic        entry_strong [2];
+  logic        merged;
   logic        insert_stronger [2];
   logic        insert_fill [2];
   logic        insert_new;
@@ -216,24 +224,36 @@ module nwl_sss #(
   logic        drop_table;
 
   assign insert_rel = peak_target - sample_dsn;
-  assign insert_cap_diff = peak_target - cap_target + 24'd137;
+  assign insert_cap_diff = peak_target - cap_target;
   assign insert_ok = (scan_state == SCAN_INSERT) & peak_valid & (peak_carrier == scan_carrier)
                    & scan_active[scan_carrier] & (scan_epoch[scan_carrier] == peak_epoch)
                    & (insert_rel >= 24'd70) & (insert_rel < 24'd4870);
-  assign insert_cap_match = busy & (cap_carrier == scan_carrier) & (insert_cap_diff <= 24'd274);
 
+  // against the capture without the modulo, and against the entries and the served record with it
+  assign cap_near = busy & (cap_carrier == scan_carrier);
+  assign cap_weak = cap_near & (peak_metric <= cap_metric)
+                  & (insert_cap_diff >= -24'sd137) & (insert_cap_diff <= 24'sd132);
+  assign cap_strong = cap_near & (peak_metric > cap_metric)
+                    & (insert_cap_diff >= -24'sd132) & (insert_cap_diff <= 24'sd137);
+  assign in_served = work_valid[2] & in_span(insert_rel[12:0], work_rel[2]);
+
+  // a window of the cell served last takes no entry of another cell
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      insert_entry_match[r] = work_valid[r] & same_position(insert_rel[12:0], work_rel[r]);
+      entry_weak[r] = work_valid[r] & (peak_metric <= work_metric[r]) & in_span(insert_rel[12:0], work_rel[r]);
+      entry_strong[r] = work_valid[r] & (peak_metric > work_metric[r]) & in_span(work_rel[r], insert_rel[12:0])
+                      & ~(in_served & ~in_span(work_rel[r], work_rel[2]));
     end
   end
 
-  // the stronger of two peaks of one cell is kept, so a window that holds part of its SSS or PSS cannot take its turn
-  assign retarget = insert_ok & insert_cap_match & ~discard & (peak_metric > cap_metric);
-  assign insert_stronger[0] = insert_ok & ~insert_cap_match & insert_entry_match[0] & (peak_metric > work_metric[0]);
-  assign insert_stronger[1] = insert_ok & ~insert_cap_match & ~insert_entry_match[0] & insert_entry_match[1]
-                            & (peak_metric > work_metric[1]);
-  assign insert_new = insert_ok & ~insert_cap_match & ~insert_entry_match[0] & ~insert_entry_match[1];
+  // A window of a cell at least as strong changes nothing. A stronger peak whose cell the capture's
+  // target is a window of moves the capture, else it takes the first such entry, and a new cell takes a
+  // free entry.
+  assign merged = cap_weak | entry_weak[0] | entry_weak[1];
+  assign retarget = insert_ok & ~merged & cap_strong & ~discard;
+  assign insert_stronger[0] = insert_ok & ~merged & ~cap_strong & entry_strong[0];
+  assign insert_stronger[1] = insert_ok & ~merged & ~cap_strong & ~entry_strong[0] & entry_strong[1];
+  assign insert_new = insert_ok & ~merged & ~cap_strong & ~entry_strong[0] & ~entry_strong[1];
   assign insert_fill[0] = insert_new & ~work_valid[0];
   assign insert_fill[1] = insert_new & work_valid[0] & ~work_valid[1];
   assign drop_table = insert_new & work_valid[0] & work_valid[1];
@@ -313,7 +333,7 @@ module nwl_sss #(
         end
         SCAN_ORDER: begin
           for (int r = 0; r < 2; r++) begin
-            served_match[r] <= work_valid[2] & work_valid[r] & same_position(work_rel[r], work_rel[2]);
+            served_match[r] <= work_valid[2] & work_valid[r] & in_span(work_rel[r], work_rel[2]);
           end
           later <= work_rel[1] < work_rel[0];
           scan_state <= SCAN_CHOOSE;

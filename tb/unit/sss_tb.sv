@@ -439,7 +439,8 @@ module sss_tb;
       case_names = '{"lanes3"};
     else
       case_names = '{"basic", "slow", "two_cells", "drops", "sync8", "stagger8", "epochs", "noise", "reset", "partial",
-                     "strong_cell", "strong_armed", "apart200", "apart138", "apart137"};
+                     "strong_cell", "strong_armed", "apart200", "apart138", "apart137", "apart133", "apart132",
+                     "weaker_first"};
     if ($value$plusargs("case=%s", only))
       case_names = '{only};
 

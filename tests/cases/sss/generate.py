@@ -129,6 +129,9 @@ PARTIAL_LEAD = 38
 STRONG_PSS = {0: 64 * 16 + 13, 5: 64 * 16 + 53, 2: 64 * 16 + 29}
 STRONG_CELL = (32, 0)
 
+# PSS position of the weaker cell of weaker_first
+WEAKER_PSS = 64 * 18 + 23
+
 
 def visit_end(pos, carrier, slot=8):
     end = pos + 63
@@ -497,20 +500,33 @@ def cases():
     armed.claim(5, first=pss + HALF_FRAME)
     yield armed
 
-    # two cells on carrier 2, their peaks from the correlator model: 200 samples apart both are reported in
-    # every half-frame, 138 apart both are kept, and 137 apart they are one cell, the stronger
+    # two cells on carrier 2, their peaks from the correlator model, the weaker one after the stronger: 200
+    # samples apart both are reported in every half-frame, and 138, 137 and 133 apart both are reported. At
+    # 132 the weaker cell's PSS window is a window of the stronger cell, and only the stronger is reported
     pss = STRONG_PSS[2]
     for name, spacing, nid2, amplitude in (("apart200", 200, 0, 2500.0), ("apart138", 138, 0, 3000.0),
-                                           ("apart137", 137, 1, 2500.0)):
+                                           ("apart137", 137, 1, 2500.0), ("apart133", 133, 1, 2500.0),
+                                           ("apart132", 132, 1, 2500.0)):
         pair = Case(name, start=0, length=HALF_FRAME * 3, seed=15)
         pair.add_cell(Cell(2, 45, 0, pss, amplitude=3500.0, phase=phase(), occurrences=3))
         pair.add_cell(Cell(2, 113, nid2, pss + spacing, amplitude=amplitude, phase=phase(), subframe=5,
                            occurrences=3))
         pair.correlated.add(2)
         pair.claim(2)
-        if spacing == 137:
+        if spacing == 132:
             pair.claims[2] = ([pair.cells[0].identity], None)
         yield pair
+
+    # two cells on carrier 7, their peaks from the correlator model: the weaker cell's PSS window 202 samples
+    # before a cell six times stronger. The idle unit arms the capture on the weaker cell's window, and
+    # windows of the stronger cell move it there. In the next half-frame the weaker cell's peak makes an
+    # entry that the stronger cell's windows, in the span of the position served last, cannot take
+    weaker = Case("weaker_first", start=0, length=HALF_FRAME * 3, seed=16)
+    weaker.add_cell(Cell(7, 83, 2, WEAKER_PSS, amplitude=1000.0, phase=0.4, occurrences=3))
+    weaker.add_cell(Cell(7, 23, 2, WEAKER_PSS + 202, amplitude=6000.0, phase=1.9, subframe=5, occurrences=3))
+    weaker.correlated.add(7)
+    weaker.claim(7)
+    yield weaker
 
 
 def check_claims(case, expected):
@@ -554,9 +570,9 @@ def main():
         names.append(case.name)
         if case.name == "partial":
             for carrier, nid2, target in model.captures:
-                wanted = PARTIAL_PSS[carrier] - (PARTIAL_LEAD if carrier == 6 else 0)
-                if (target - wanted) % HALF_FRAME:
-                    raise SystemExit(f"partial: carrier {carrier} captured at {target}, expected {wanted} "
+                window = PARTIAL_PSS[carrier] - (PARTIAL_LEAD if carrier == 6 else 0)
+                if (target - window) % HALF_FRAME:
+                    raise SystemExit(f"partial: carrier {carrier} captured at {target}, expected {window} "
                                      f"modulo a half-frame")
         if case.name == "two_cells":
             identities = [(w >> 44) & 0x1FF for w in expected]

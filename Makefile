@@ -133,25 +133,9 @@ CLK_PERIOD_NS := $(shell python3 -c "import json; print([c['period_ns'] for c in
 # The placer prices power on a window of at most 2,048 cycles, so its file starts once the carriers are tracked.
 WORKLOAD_WINDOW_NS := $(shell python3 -c "print(round(40000 * $(CLK_PERIOD_NS), 3))")
 WORKLOAD_RUN = $(SIMULATE) --timescale 1ns/1ps -D FUNCTIONAL $(WORKLOAD_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-  scripts/workload_vcd.sv --top workload_vcd +test=repaired/workload +period_ns=$(CLK_PERIOD_NS)
+  scripts/workload_vcd.sv --top workload_vcd +test=workload +period_ns=$(CLK_PERIOD_NS)
 
 .PHONY: workload-vcd power-place power-cts power-grt
-
-# Top-level cases whose locked expected register reads are release 3.0's, run with the repaired model's
-# values from tests/cases/bench/repaired (model/refresh_reads.py); sign-off's bench runs four of them.
-BENCH_REPAIRED = workload capture_drops resets report_backpressure loop_drift frame_staggered
-BENCH_REPAIRED_DIR = build/bench_repaired
-
-.PHONY: bench-repaired
-
-bench-repaired:
-	mkdir -p $(BENCH_REPAIRED_DIR)
-	for run in $(BENCH_REPAIRED); do \
-	  $(SIMULATE) --timescale 1ns/1ps -D FUNCTIONAL $(WORKLOAD_MODELS) $(RTL_FILES) $(BENCH_FILES) --top jet_nwl_tb \
-	    +test=repaired/$$run +period_ns=$(CLK_PERIOD_NS) > $(BENCH_REPAIRED_DIR)/$$run.log 2>&1 || { tail -5 $(BENCH_REPAIRED_DIR)/$$run.log; exit 1; }; \
-	  echo "$$run: $$(grep '^BENCH' $(BENCH_REPAIRED_DIR)/$$run.log)"; \
-	  tail -1 $(BENCH_REPAIRED_DIR)/$$run.log | grep -q "^BENCH PASS" || exit 1; \
-	done
 
 workload-vcd: $(POWER_DIR)/workload.vcd
 

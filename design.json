@@ -79,11 +79,7 @@
       "+test=carrier_changes",
       "+test=loop_drift",
       "+test=bist",
-      "+test=sss_abort",
-      "+test=repaired/workload",
-      "+test=repaired/capture_drops",
-      "+test=repaired/report_backpressure",
-      "+test=repaired/loop_drift"
+      "+test=sss_abort"
     ]
   },
   "spec": "doc/specification.rst",

@@ -80,6 +80,45 @@ repair_design
 # the repair had counted on.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   {*}$::env(ECO_REPAIR_ARGS)
+# The repair weighs area against slack and can leave a setup miss that sizing alone mends. In run Y4 it
+# left 0.100 ns on u_sss_unit's peak_target behind an inv_1 and a nor2b_1 with output slews of 0.78 and
+# 0.89 ns on long wires. Each combinational driver on a path still failing at the slow corner whose output
+# slew passes 0.4 ns takes the next drive strength of its cell, in up to three rounds.
+proc upsize_slow_drivers {} {
+  set resized 0
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100 \
+                      -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_clock]} {
+        break
+      }
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.4} {
+        continue
+      }
+      set inst [$pin instance]
+      if {![regexp {^(.*)_([0-9]+)$} [get_property $inst ref_name] -> base drive]} {
+        continue
+      }
+      foreach stronger {2 4 8 16} {
+        if {$stronger > $drive && [llength [get_lib_cells -quiet */${base}_$stronger]] > 0} {
+          replace_cell $inst ${base}_$stronger
+          incr resized
+          break
+        }
+      }
+    }
+  }
+  return $resized
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set resized [upsize_slow_drivers]
+  puts "setup sizing round $round: $resized drivers resized"
+  if {$resized == 0} {
+    break
+  }
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS) {*}$::env(ECO_HOLD_ARGS)
 
 # what the repair changed

@@ -83,8 +83,31 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -ski
 # The repair weighs area against slack and can leave a setup miss that sizing alone mends. In run Y4 it
 # left 0.100 ns on u_sss_unit's peak_target behind an inv_1 and a nor2b_1 with output slews of 0.78 and
 # 0.89 ns on long wires. Each combinational driver on a path still failing at the slow corner whose output
-# slew passes 0.4 ns takes the next drive strength of its cell, in up to three rounds.
-proc upsize_slow_drivers {} {
+# slew passes 0.4 ns takes the next drive strength of its cell, in up to three rounds, where the larger
+# cell fits in its own place: a resized cell that legalization moves breaks the frozen placement.
+proc fits_in_place {block inst master} {
+  set box [$inst getBBox]
+  set x_low [$box xMin]
+  set x_high [expr {$x_low + [$master getWidth]}]
+  set y_low [$box yMin]
+  set y_high [$box yMax]
+  if {$x_high > [[$block getCoreArea] xMax]} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $x_high && [$other_box xMax] > $x_low
+        && [$other_box yMin] < $y_high && [$other_box yMax] > $y_low} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc upsize_slow_drivers {block db} {
   set resized 0
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100 \
                       -endpoint_path_count 1] {
@@ -99,8 +122,10 @@ proc upsize_slow_drivers {} {
       if {![regexp {^(.*)_([0-9]+)$} [get_property $inst ref_name] -> base drive]} {
         continue
       }
+      set odb_inst [$block findInst [get_full_name $inst]]
       foreach stronger {2 4 8 16} {
-        if {$stronger > $drive && [llength [get_lib_cells -quiet */${base}_$stronger]] > 0} {
+        set master [$db findMaster ${base}_$stronger]
+        if {$stronger > $drive && $master ne "NULL" && [fits_in_place $block $odb_inst $master]} {
           replace_cell $inst ${base}_$stronger
           incr resized
           break
@@ -112,7 +137,7 @@ proc upsize_slow_drivers {} {
 }
 
 for {set round 0} {$round < 3} {incr round} {
-  set resized [upsize_slow_drivers]
+  set resized [upsize_slow_drivers $block $db]
   puts "setup sizing round $round: $resized drivers resized"
   if {$resized == 0} {
     break

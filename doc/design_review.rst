@@ -120,8 +120,9 @@ and each row names the test or run that covers it.
      - Carriers are served in turn from the carrier after the last one
        served, so each is served within eight half-frames (see also R13). A
        peak of a window that holds part of the PSS or the SSS symbol before
-       it is taken as the same cell as the PSS peak within 137 samples, and
-       the stronger of the two is kept, so it cannot take the carrier's turn.
+       it starts from 137 samples before to 63 samples after the PSS window,
+       and is taken as a window of the stronger PSS peak's cell, so it cannot
+       take the carrier's turn.
      - SSS unit testbench cases ``sync8``, ``stagger8``, ``lanes3`` and
        ``partial``; bench runs ``frame_sync`` and ``frame_staggered``
    * - R9
@@ -179,13 +180,14 @@ and each row names the test or run that covers it.
        served.
      - high
      - Each carrier holds two pending peaks, told apart by position modulo
-       4,800, more than 137 samples apart, whatever their PSS sequence (RV3,
-       with the limit of RR1). Within the carrier's turn the peak at the
-       position served last goes after the other. A peak that finds both
-       entries taken is dropped and counted in ``PEAK_DROPS``.
-     - SSS unit testbench cases ``two_cells``, ``drops``, ``apart200`` and
-       ``apart138``; bench runs ``sss_abort`` (three cells on carrier 2) and
-       ``repaired/loop_drift`` (``PEAK_DROPS`` 5)
+       4,800: a peak is a window of a stronger peak's cell when it starts
+       from 137 samples before to 132 samples after it, whatever its PSS
+       sequence (RV3, RR1). Within the carrier's turn the peak in the span
+       of the position served last goes after the other. A peak that finds
+       both entries taken is dropped and counted in ``PEAK_DROPS``.
+     - SSS unit testbench cases ``two_cells``, ``drops``, ``apart200``,
+       ``apart138`` and ``weaker_first``; bench runs ``sss_abort`` (three
+       cells on carrier 2) and ``loop_drift`` (``PEAK_DROPS`` 9)
    * - R14
      - The delayed write-back of the loop context loses updates when one
        carrier is enabled, because the fetch of the next context (the same
@@ -752,10 +754,11 @@ release 3.0's RTL and passes on the repaired RTL (Jet-NWL runs, U1 and U2).
        asked for one N_ID2 within 64 samples.
      - high
      - A stronger result within 137 samples of the track acquires again
-       while the carrier is not locked, and the SSS unit takes peaks within
-       137 samples as one cell whatever their N_ID2, the stronger giving
-       target and N_ID2 (mixer and loop chapter, Tracking rules; SSS unit
-       chapter, Pending table).
+       while the carrier is not locked, and the SSS unit takes a peak from
+       137 samples before to 132 samples after a stronger one as a window of
+       its cell whatever their N_ID2, the stronger giving target and N_ID2
+       (mixer and loop chapter, Tracking rules; SSS unit chapter, Pending
+       table).
      - mixer and loop cases ``strong_cell``, ``stronger_next``,
        ``stronger_far``, ``stronger_locked``; SSS unit cases ``strong_cell``,
        ``strong_armed``, ``apart200``, ``apart138``, ``apart137``; ``make
@@ -797,14 +800,14 @@ look at timing and layout.
        SSS window lies within 137 samples of A's capture and is stronger,
        so A's capture moves to B and A is never identified.
      - high
-     - None in the rules: a window's position and metric cannot tell a
-       stronger cell's SSS window from a weaker cell's PSS window. The SSS
-       chapter and the specification state when two cells on one carrier
-       are both identified: more than 274 samples apart, or with no window
-       of the stronger cell within 137 samples of the weaker cell's PSS
-       window stronger than it.
-     - not covered by a test; ``apart200``, ``apart138`` and ``apart137``
-       cover cells without such a window
+     - A weaker peak in the span of a known cell (137 samples before to 132
+       after its target) is merged before a stronger peak may take an entry,
+       and a peak in the span of the position served last takes no entry
+       outside it (SSS unit chapter, Pending table). A weaker cell is taken
+       as a window of a stronger one only when its PSS window starts 137
+       samples or less before or 132 samples or less after it.
+     - SSS unit cases ``weaker_first``, ``apart132`` and ``apart133``;
+       ``make check-two-cells`` on the model
    * - RR2
      - ``rst_n`` falls inside the setup window of the first ``clk`` edge.
        ``report_waiting`` takes its next value from logic that the reset

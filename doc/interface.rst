@@ -773,10 +773,17 @@ Requests that meet
        the modem is usable from the next cycle
    * - report source valid while the capture enable is low
      - the word is written in the next enabled cycle
-   * - peak whose target lies within 137 samples of an armed capture or a
-       waiting entry of its carrier, of any N_ID2
-     - merged as one cell; a larger metric moves the entry, or the capture
-       unless it is discarded, to the peak's target and N_ID2
+   * - peak whose target lies from 137 samples before to 132 samples after
+       the target of an armed capture or a waiting entry of its carrier, of
+       any N_ID2, with a metric no larger
+     - merged as a window of that cell; nothing changes
+   * - peak that no row above merges, with a larger metric, whose target
+       lies from 132 samples before to 137 samples after the target of an
+       armed capture or a waiting entry of its carrier, of any N_ID2
+     - the capture unless it is discarded, or else the first such entry,
+       moves to the peak's target and N_ID2; a peak whose target lies from
+       137 samples before to 132 samples after the position served last
+       moves no entry whose target lies outside that span
    * - peak of another cell while a capture is armed for the carrier
      - takes a free entry of the carrier's two, and waits its turn
    * - peak for a carrier whose two entries wait for other cells

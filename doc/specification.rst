@@ -283,28 +283,30 @@ Pending peaks
 The SSS unit serves one capture at a time, and keeps up to two pending
 entries per carrier so that two cells on one carrier can both be identified.
 An entry is an N_ID2, a target, the position of the PSS window to capture,
-4,800 decimated samples after the peak, and the peak's metric. A peak whose
-target lies within 137 samples of a waiting entry's or of the capture's, of
-any N_ID2, is taken as the same cell and merged with it, and the larger
-metric gives the target and the N_ID2, so a window that holds the SSS symbol
-or part of the PSS cannot take the cell's turn. A peak that finds both
-entries of its carrier taken is dropped and counted in ``PEAK_DROPS``. An
-entry whose target comes closer than 70 samples is not freed but moves on to
-the same cell's next PSS.
+4,800 decimated samples after the peak, and the peak's metric. Every window
+that overlaps a cell's PSS or SSS symbol starts between 137 samples before and
+63 samples after the cell's PSS window, and a window that starts up to 132
+samples after it has the cell's PSS symbol in its own SSS window. A peak whose
+window starts from 137 samples before to 132 samples after a stronger peak's
+is therefore taken as a window of that peak's cell, of any N_ID2. A weaker
+peak in that span of a waiting entry or of the capture changes nothing, and a
+stronger peak that has the entry's or the capture's target in its own span
+takes it, so a window that holds the SSS symbol or part of the PSS cannot take
+the cell's turn. A peak in that span of the position served last takes no
+entry outside it. A peak that finds both entries of its carrier taken is
+dropped and counted in ``PEAK_DROPS``. An entry whose target comes closer than
+70 samples is not freed but moves on to the same cell's next PSS.
 
-Two cells on one carrier are both captured when their PSS windows start more
-than 274 samples apart, or when no window of the stronger cell that starts
-within 137 samples of the weaker cell's PSS window is stronger than that PSS
-window. Otherwise the stronger cell's SSS window, or a window of part of its
-PSS, merges the weaker cell's entry or capture into the stronger cell, and
-the weaker cell is not identified. A peak gives only a window's position,
-N_ID2 and metric, and such a window looks the same as a cell's own PSS window
-after its SSS window, which must merge, so no rule separates the two cells.
+Two cells on one carrier are both captured when the weaker cell's PSS window
+gives a peak in every half-frame and starts more than 137 samples before or
+more than 132 samples after the stronger cell's. A weaker cell closer than
+that is taken as a window of the stronger cell, because its capture would
+hold the stronger cell's symbols in place of its own.
 
 When the unit is free, it chooses from the first carrier with a waiting entry,
 starting with the carrier after the last one served. Within a carrier, an
-entry at the position served last goes after the other, and otherwise the
-nearer target goes first. Every carrier with a waiting entry is therefore
+entry in the span of the position served last goes after the other, and
+otherwise the nearer target goes first. Every carrier with a waiting entry is therefore
 served within ``NUM_CARRIERS`` captures. The table, scan and capture rules are
 given in full in the SSS unit chapter.
 

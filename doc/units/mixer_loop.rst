@@ -280,8 +280,8 @@ bits, and iterations *k* = 0 to 15 drive *y* to zero, adding a\ :sub:`k` to
 modulo 2\ :sup:`20`, rounded half up by 4 bits, is the 16-bit angle. It is
 formed only for found results.
 
-The range of 137 samples is that of the SSS unit's same-cell test (SSS unit
-chapter, Pending table). The visits of one half-frame find a cell's windows
+The range of 137 samples is the spread of a cell's windows before its PSS
+window (SSS unit chapter, Pending table). The visits of one half-frame find a cell's windows
 in position order, so a weaker window that holds the SSS symbol or part of the
 PSS, often with another N_ID2, is often found first. A stronger result of a
 later visit in the same half-frame then acquires again, and the track holds

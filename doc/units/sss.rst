@@ -123,19 +123,29 @@ last. An entry holds N_ID2, its target, the position of the PSS window to
 capture, and the 24-bit metric of its peak. A slot also holds the epoch in
 which its entries were made. Targets are kept as 13-bit values, which is
 enough because every target lies between 70 and 4,869 samples ahead of the
-current boundary.
+current boundary. Distances from an entry's or the served record's target are
+taken modulo 4,800, and distances from the capture's target without the
+modulo.
 
-Two peaks are taken to be of the same cell when their targets are at most
-137 samples apart, whatever their N_ID2, modulo 4,800 when a waiting entry or
-the served record is compared. Every window that overlaps a cell's PSS
-symbol, or the SSS symbol before it, starts within 137 samples of the PSS
-window (two symbols with their cyclic prefix). The window of the SSS symbol,
-68 to 73 samples before the PSS, and windows that hold part of the PSS give
-weaker peaks, often of another N_ID2, and are often found in a visit before
-the one that finds the PSS. The rules below keep the stronger peak with its
-N_ID2, so that such a peak cannot take the cell's turn. Two cells of any N_ID2
-whose PSS windows start within 137 samples of each other on one carrier are
-therefore treated as one, the stronger.
+A window that overlaps a cell's PSS symbol, or the SSS symbol before it,
+starts at most 137 samples (two symbols with their cyclic prefix) before the
+cell's PSS window and at most 63 samples after it. A window that starts up to
+132 samples after the PSS window holds none of the cell's symbols, but its own
+SSS window takes part of that cell's PSS symbol, so its capture cannot name
+its cell. A window is therefore taken as one of a stronger peak's cell when it
+starts from 137 samples before to 132 samples after that peak's window,
+whatever its N_ID2, and this span is called the peak's span below. Windows of
+a cell give weaker peaks than its PSS window and are often found in a visit
+before the one that finds the PSS, so a target moves on to a stronger peak
+whose span holds it.
+
+A weaker peak that lies in the span of a waiting entry or of the capture is
+merged before any stronger peak's rule is tried, so a window of a cell that
+is already known never takes another cell's entry. The cell served last is
+known in the same way: a peak in the span of the served record takes no entry
+that lies outside that span. A weaker cell's entry that a stronger cell's SSS
+window took in the half-frame that found both cells is therefore made again
+in the next half-frame and kept.
 
 .. list-table::
    :header-rows: 1
@@ -145,18 +155,24 @@ therefore treated as one, the stronger.
    * - Insertion
      - A peak at position *p* has target *p* + 4,800. It is ignored if the
        carrier is inactive, its epoch differs from the peak's, or the target
-       is not between 70 and 4,869 samples ahead. Otherwise it is compared in
-       this order, and the first rule that applies is taken.
-   * - Same cell as the capture
-     - The capture in progress is of the same carrier, and its target differs
-       from the peak's by at most 137 samples, without the modulo. If the
-       capture has not been discarded and the peak's metric is strictly
-       larger, the capture takes the peak's N_ID2, target and metric, and the
-       served record moves to the peak's target. Otherwise nothing changes.
-   * - Same cell as an entry
-     - A waiting entry of the carrier (entry 0 first) has the same cell. If
-       the peak's metric is strictly larger, the entry takes the peak's N_ID2,
-       target and metric. Otherwise nothing changes.
+       is not between 70 and 4,869 samples ahead. Otherwise the rules below
+       are tried in order, and the first that applies is taken.
+   * - Window of a cell as strong
+     - The peak's target lies from 137 samples before to 132 samples after the
+       target of the capture in progress on the same carrier or of a waiting
+       entry of the carrier, and the peak's metric is not larger. Nothing
+       changes.
+   * - Stronger window of the capture's cell
+     - The capture in progress is of the same carrier, its target lies from
+       137 samples before to 132 samples after the peak's target, and the
+       peak's metric is larger. If the capture has not been discarded, it
+       takes the peak's N_ID2, target and metric, and the served record moves
+       to the peak's target. Otherwise nothing changes.
+   * - Stronger window of an entry's cell
+     - The same test with a waiting entry, entry 0 first. An entry is
+       skipped when the peak's target lies from 137 samples before to 132
+       samples after the served record's and the entry's target does not.
+       The entry takes the peak's N_ID2, target and metric.
    * - New cell
      - The peak takes the first free entry. With both entries taken it is
        dropped and counted.
@@ -167,9 +183,9 @@ therefore treated as one, the stronger.
      - When the carrier is inactive or its epoch differs from the slot's, the
        entries and the served record of that carrier are dropped.
    * - Order in a carrier
-     - With two entries, an entry of the same cell as the served record goes
-       after the other one. Otherwise the nearer target goes first, and entry
-       0 on a tie.
+     - With two entries, an entry whose target lies from 137 samples before
+       to 132 samples after the served record's goes after the other one.
+       Otherwise the nearer target goes first, and entry 0 on a tie.
    * - Order of carriers
      - The scan starts with the carrier after the last one served and chooses
        from the first carrier that has an entry, so every carrier with a
@@ -194,47 +210,54 @@ With one cell per carrier, each capture and its processing take one
 half-frame when the cells are frame-synchronized, so eight carriers are all
 identified within eight half-frames of their first peaks.
 
-Two cells on one carrier are both captured when their PSS windows start more
-than 274 samples apart, or when no window of the stronger cell that starts
-within 137 samples of the weaker cell's PSS window is stronger than that PSS
-window. Two such cells 200 samples apart are both captured in every
-half-frame, because a capture holds the unit for 189 samples. Otherwise a
-window of the stronger cell, normally its SSS window about 69 samples before
-its PSS window, is taken as the weaker cell's and, being stronger, moves the
-weaker cell's entry or capture to its own target. The stronger cell's later
-windows then move it on to that cell's PSS window, and the weaker cell is
-never captured. The example below gives the peaks of carrier 0 at four lanes
-in every half-frame. Cell B's SSS window starts 131 samples after cell A's
-PSS window and is stronger, so only B is captured. With B's SSS window at a
-metric of 900, both cells are captured.
+Two cells on one carrier are both captured when the weaker cell's PSS window
+gives a peak in every half-frame and starts more than 137 samples before or
+more than 132 samples after the stronger cell's PSS window. In the
+half-frame that first finds both, a window of the stronger cell that starts
+between the two PSS windows can take the weaker cell's entry or capture, and
+the weaker cell's entry is then made again in the next half-frame. The
+example below gives the peaks of carrier 7 at four lanes in every
+half-frame, with cell A at 128 and cell B at 768 LSB RMS and the unit idle.
+The capture armed for A's window moves to the windows at 253, 319 and 353,
+all of cell B, and B is captured in the second half-frame. In that
+half-frame A's peak makes a new entry, B's windows lie in the span of the
+served record and make an entry of their own instead of taking A's, and A is
+captured in the third half-frame.
 
 .. list-table::
    :header-rows: 1
 
-   * - Window on one carrier
+   * - Window on carrier 7
      - Start
+     - N_ID2
      - Metric
-   * - cell A, SSS symbol
-     - 1,150
-     - 300
    * - cell A, PSS
-     - 1,219
-     - 5,000
-   * - cell B, SSS symbol
-     - 1,350
-     - 6,000
-   * - cell B, partial PSS window
-     - 1,416
-     - 60,000
+     - 151
+     - 2
+     - 8,646
+   * - cell B, part of its SSS symbol
+     - 253
+     - 0
+     - 12,531
+   * - cell B, both symbols
+     - 319
+     - 2
+     - 80,074
    * - cell B, PSS
-     - 1,419
-     - 64,000
+     - 353
+     - 2
+     - 311,456
+   * - cell B, part of its PSS symbol
+     - 388
+     - 2
+     - 39,263
 
-No rule of the table can separate the two cells. A peak gives only a
-window's position, N_ID2 and metric, and a stronger window up to 137 samples
-after the weaker cell's PSS window looks the same as a cell's own PSS window
-after its SSS window or a partial window, which the same-cell test must
-merge.
+A weaker cell whose PSS window starts 137 samples or less before the stronger
+cell's, or 132 samples or less after it, is taken as one of the stronger
+cell's windows and is not identified. Such a cell's SSS window holds part of
+the stronger cell's PSS symbol, or its PSS window holds part of the stronger
+cell's SSS or PSS symbol, so its capture would test the stronger cell's
+symbols.
 
 Capture
 -------
@@ -531,12 +554,12 @@ spacings of the interface description, so its budget there rests on the
 figures under Release and abort.
 
 Most cases place one peak at each PSS window. In ``strong_cell``,
-``strong_armed``, ``apart200``, ``apart138`` and ``apart137`` the peaks of one
+``strong_armed``, ``weaker_first`` and the ``apart`` cases the peaks of one
 carrier come from the correlator model run on the synthesized stream instead,
 so that each half-frame of a strong cell sends the window of its SSS symbol
 (74 to 80 samples early, of another N_ID2 and the weakest), a window of both
 symbols and the PSS window, in that order. The generator refuses a
-``strong_*`` case whose peaks break that order. These five cases also list
+``strong_*`` case whose peaks break that order. These cases also list
 the cells that a carrier's kind 2 words may name, each at least once, and
 where the carrier's first word must capture. The testbench checks these
 claims on the unit, and the generator refuses a model whose words break them.
@@ -613,14 +636,41 @@ claims on the unit, and the generator refuses a model whose words break them.
      - R13, RV3
    * - ``apart137``
      - the weaker cell 137 samples after the strong one, of another N_ID2;
-       only the strong cell is reported
+       both reported
      - R13, RV3
+   * - ``apart133``
+     - the weaker cell 133 samples after the strong one, of another N_ID2;
+       both reported
+     - R13, RV3, RR1
+   * - ``apart132``
+     - the weaker cell 132 samples after the strong one, of another N_ID2;
+       its PSS window is a window of the strong cell, and only the strong
+       cell is reported
+     - R13, RV3, RR1
+   * - ``weaker_first``
+     - cells of identity 251 and 71 on carrier 7, with peaks from the
+       correlator model, the weaker one's PSS window 202 samples before the
+       other's at a sixth of its amplitude; the idle unit arms the capture on
+       the weaker cell and the stronger cell's windows move it there, and in
+       the next half-frame the weaker cell's entry, outside the span of the
+       position served last, is kept; both reported
+     - R13, RR1
 
 The testbench runs ``lanes3`` when its ``NUM_LANES`` parameter is 3 and the
-other fifteen cases otherwise. All sixteen cases pass bit-exact in the
-simulator and in Verilator (25.6 million cycles at four lanes, 2.9 million at
-three). No case has a stronger cell whose window takes a weaker cell's entry
-or capture, the limit given under Pending table (RR1).
+other eighteen cases otherwise. All nineteen cases pass bit-exact in the
+simulator (runs U3 and F15). Verilator was last run on the sixteen cases before
+``apart133``, ``apart132`` and ``weaker_first``. ``weaker_first`` and
+``apart133`` fail on release 3.1's RTL, which never reports cell 251 and
+takes the weaker cell 133 samples after as a window of the strong one.
+
+Beyond the unit, ``make check-two-cells`` runs the whole-engine model on pairs
+of cells on one carrier (``tests/cases/two_cells/check.py``): eight listed
+pairs, among them the weaker cell 202 and 215 samples before a stronger one
+and 78, 130, 133 and 140 samples after it at three and four lanes, and 56
+random pairs with the weaker cell 4 to 6 times weaker, 138 to 215 samples
+before or 64 to 132 after. Every cell whose PSS window gives a peak in every
+half-frame must be named at that window where the rules keep it, and no
+other cell may be named.
 
 Size
 ----
@@ -654,5 +704,6 @@ any repair, with ideal clocks and wires by fan-out, they miss by up to
 the same-cell rule cost 480 registers at four lanes: two of 24 bits in each
 carrier's slot and in the working copy, and one each in the waiting peak's
 copy for the scan and the capture. These are estimates of synthesis without
-placement. The table does not include the same-cell test of any N_ID2 over
-137 samples.
+placement. The table does not include the span test of any N_ID2 from 137
+samples before to 132 after, nor the test against the served record, whose
+whole design synthesizes to 63,315 cells against release 3.1's 63,650.

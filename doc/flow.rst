@@ -439,7 +439,11 @@ again after them, as sign-off does.
 In the repair session every placed cell is locked before the repair, so the
 repair cannot move it, and only new and resized cells are legalized. Setup
 is repaired by sizing alone, with no new buffers, no cloned gates and no
-buffers taken out. Hold is repaired by buffers and sizing, and only at
+buffers taken out. The repair weighs the area of a larger cell against the
+slack it gains, and can leave a miss that sizing mends, so each
+combinational driver on a path that still fails at the slow corner and whose
+output slew passes 0.4 ns then takes the next drive strength of its cell, in
+up to three rounds. Hold is repaired by buffers and sizing, and only at
 endpoints that miss the hold margin. Both corners are loaded in one
 session, so one hold repair serves both. The layout tool's options for this
 are in ``tools/eco.mk`` (Jet-NWL tools).

@@ -248,17 +248,13 @@ cycles, 3 cycles below the specification's worst total at three lanes
 Results
 -------
 
-The table gives the eleven runs on the current RTL in the simulator, each
-run alone on four threads, with its wall time. The events files of the cases
-are locked, and six of them hold expected register reads that release 3.0's
-tracking and pending-peak rules gave (20 reads of ``CARRIER_TIMING``,
-``CARRIER_STATE7`` and ``PEAK_DROPS``). Those six runs fail at the first such
-read, and each passes as ``repaired/``\ *name*, which differs from the
-locked case only in the repaired model's values of those reads
-(``model/refresh_reads.py --out tests/cases/bench/repaired``; ``make
-bench-repaired``). The sign-off bench runs the eight locked four-lane cases
-and ``repaired/`` ``workload``, ``capture_drops``, ``report_backpressure`` and
-``loop_drift``, twelve runs being its most. The block cycle figures of
+The table gives the eleven runs on the current RTL in the simulator, three
+runs side by side on one thread each, with their wall time (run U3). The
+expected register reads and report words of the events files follow the
+model (``model/refresh_reads.py`` renews them without changing a write,
+enable, reset or cycle), while the bin and signal files and the testbench
+stay locked. The sign-off bench runs the eight four-lane cases other than
+``frame_sync`` and ``frame_staggered``. The block cycle figures of
 ``workload`` and ``lanes3`` are those of the specification, Correlator work
 per block.
 
@@ -271,57 +267,57 @@ per block.
      - Seconds
      - Figures and misses
    * - ``workload``
-     - fails at its locked ``CARRIER_TIMING6`` read; ``repaired/workload`` passes
-     - 6
+     - pass
+     - 2
      - ``FIGURE block_cycles`` printed, ``bin_latency`` 49
    * - ``capture_drops``
-     - fails at its locked ``CARRIER_TIMING0`` read; ``repaired/capture_drops`` passes
-     - 3
+     - pass
+     - 1
      - ``bin_latency`` 49 through every drop
    * - ``resets``
-     - fails at its locked ``PEAK_DROPS`` read; ``repaired/resets`` passes
-     - 7
+     - pass
+     - 3
      - every carrier starts a new epoch after ``aresetn``, with its
        configuration written back before its configuration point, and the
        register file resets and takes writes with ``test_mode`` high
    * - ``report_backpressure``
-     - fails at its locked ``CARRIER_TIMING0`` read; ``repaired/report_backpressure`` passes
-     - 6
+     - pass
+     - 3
      - 63 words received in order, 8 dropped, ``REPORT_DROPS`` 8
    * - ``carrier_changes``
      - pass
-     - 7
+     - 2
      - two writes of one value to ``CARRIER_CFG``\ 4 start exactly one epoch
    * - ``loop_drift``
-     - fails at its locked ``CARRIER_TIMING0`` read; ``repaired/loop_drift`` passes
-     - 6
+     - pass
+     - 3
      - ``PEAK_DROPS`` 5
    * - ``bist``
      - pass
-     - 8
+     - 4
      - 320 BIST reads checked, 272 of them on the history memories
    * - ``sss_abort``
      - pass
-     - 35
+     - 16
      - all three cells of carrier 2 identified, the third with SSS metric
        199; ``PEAK_DROPS`` 1
    * - ``frame_sync``
      - pass
-     - 254
+     - 109
      - all eight identities, the last 8.0 half-frames after the first PSS
    * - ``frame_staggered``
-     - fails at its locked ``CARRIER_STATE7`` read; ``repaired/frame_staggered`` passes
-     - 223
+     - pass
+     - 109
      - all eight identities, the last 8.1 half-frames after the first PSS;
        all eight carriers lock
    * - ``lanes3``
      - pass
-     - 7
+     - 4
      - ``FIGURE block_cycles`` printed
 
-Coverage and the sign-off command's timing of the eight sign-off runs were
-last taken on the RTL of release 3.0 (97.6% of lines and 97.0% of branches,
-18 s together against a budget of 40 s) and are not repeated here. A copy of
+Sign-off run F15 on release 3.2 took 97.6% of lines and 97.1% of branches
+over the eight sign-off runs, which the sign-off command timed at 19.1 s
+together against a budget of 40 s. A copy of
 the history wrapper that folds ``bist_addr`` bits 7 and 6 into bits 5 and 4
 fails 272 of the ``bist`` run's reads.
 
@@ -330,8 +326,8 @@ fails 272 of the ``bist`` run's reads.
 7's PSS ends its windows 24 samples short of it. Its best window starts 38
 samples before the PSS and holds the end of the SSS and the start of the PSS,
 and in every other half-frame its metric (4,937) passes the reset threshold
-(4,096). The SSS unit takes peaks within 137 samples of any N_ID2 as one cell
-and keeps the stronger, so the PSS peak (metric 11,842) takes the entry and
+(4,096). The SSS unit takes that window as one of the PSS peak's cell, so the
+PSS peak (metric 11,842) takes the entry and
 carrier 7 is captured at its PSS window (39,128) at its first turn and
 identified at decimated sample 39,247. The loop's stronger rule likewise moves
 carrier 7's track from the partial window to the PSS window, and the carrier

@@ -298,6 +298,16 @@ Layout runs
      - 0
      - 1,803,563 um2, 56%
      - `L4 and K2, the final layout <l4_final.rst>`_
+   * - Y4
+     - 39ade8e, release 3.2 on release 3.0's flow and held die
+     - GDS, ECO and views (four threads)
+     - -0.100 before the ECO on sign-off's extraction, +0.150 after
+     - 0 after the ECO
+     - +0.051 after the ECO
+     - 9 tracks, 2 after repairs
+     - 0
+     - 63,315 cells, 53.1% at synthesis, 55.3% placed
+     - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_
 
 Synthesis and sign-off runs
 ---------------------------
@@ -884,3 +894,33 @@ Synthesis and sign-off runs
      - 7 of 7 in 8 min 17 s; sign-off's bench, coverage and mutants open on
        the pending rows of the locked cases
      - `F13, the repaired RTL <f13_repairs.rst>`_
+   * - U3
+     - 0efe267 and 39ade8e
+     - SSS unit cases ``weaker_first``, ``apart133``, ``apart132`` and
+       ``apart137`` on release 3.1's and release 3.2's RTL
+     - release 3.1 fails ``weaker_first`` (cell 251 never reported) and
+       ``apart133``; release 3.2 passes all four
+     - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_
+   * - U4
+     - 0efe267 and 39ade8e
+     - ``make check-two-cells`` and ``make check-model`` on both models
+     - release 3.1: 4 of 8 listed and 31 of 56 random pairs; release 3.2: 8
+       of 8 and 56 of 56; one strong cell 9 of 9 on both
+     - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_
+   * - U5
+     - releases 1.0 to 3.1 at their commits
+     - the cases of RV1 to RV4 and the two-cell check on each release
+     - RV1 to RV3 held by 1.0 to 3.0, RV4 by 1.1 to 3.0, RR1 by 3.1 alone
+     - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_
+   * - F14
+     - fbdda52 from a clean checkout
+     - ``make signoff SIGNOFF_ARGS=--record``, 44 min
+     - SIGNOFF FAIL: 30 checks pass, frozen placement fails on one resized
+       cell that the ECO's new sizing moved
+     - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_
+   * - F15
+     - 39ade8e from a clean checkout
+     - ``make signoff SIGNOFF_ARGS=--record``, 50 min
+     - SIGNOFF PASS with 31 checks, the project's own checks and the unit
+       testbenches passing; setup +0.150 ns, hold +0.051 ns, 31.28 mW
+     - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_

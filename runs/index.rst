@@ -924,3 +924,9 @@ Synthesis and sign-off runs
      - SIGNOFF PASS with 31 checks, the project's own checks and the unit
        testbenches passing; setup +0.150 ns, hold +0.051 ns, 31.28 mW
      - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_
+   * - C7
+     - ``.ci/run`` on a clean clone of ba7c33e
+     - the CI targets
+     - 7 of 7 in 9 min 12 s: lock with bench and coverage, mutants, place,
+       equiv, early, floorplan check and its cases
+     - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_

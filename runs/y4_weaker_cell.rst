@@ -341,3 +341,6 @@ run, the SSS testbench with all 19 of its four-lane cases.
 ``make check-views`` against flat timing, the kit's extra DRC rules and
 density deck, views at the typical corner and in shift mode, and Verilator on
 the three new SSS cases.
+
+CI run C7, ``.ci/run`` on a clean clone of ba7c33e, passed 7 of 7 targets in
+9 min 12 s.

@@ -662,6 +662,15 @@ simulator (runs U3 and F15). Verilator was last run on the sixteen cases before
 ``apart133``, ``apart132`` and ``weaker_first``. ``weaker_first`` and
 ``apart133`` fail on release 3.1's RTL, which never reports cell 251 and
 takes the weaker cell 133 samples after as a window of the strong one.
+A stream of the same pattern on carrier 4, the cells 170 samples apart, with
+two peaks on noise 1,600 and 1,950 samples after the weaker cell in every
+half-frame, does not name the weaker cell within three half-frames. The
+stronger cell's windows move the capture away from it in the first
+half-frame, the noise peaks hold both entries when its peak comes in the
+second, and in the third, with a noise peak served last, the stronger cell's
+SSS-symbol window takes its entry again, since only the cell served last is
+kept from other cells' entries. No case holds this stream, since the
+generator refuses a case whose model breaks its claims.
 
 Beyond the unit, ``make check-two-cells`` runs the whole-engine model on pairs
 of cells on one carrier (``tests/cases/two_cells/check.py``): eight listed

@@ -299,7 +299,8 @@ dropped and counted in ``PEAK_DROPS``. An entry whose target comes closer than
 
 Two cells on one carrier are both captured when the weaker cell's PSS window
 gives a peak in every half-frame and starts more than 137 samples before or
-more than 132 samples after the stronger cell's. A weaker cell closer than
+more than 132 samples after the stronger cell's, and no third cell or noise
+peak comes on the carrier. A weaker cell closer than
 that is taken as a window of the stronger cell, because its capture would
 hold the stronger cell's symbols in place of its own.
 

@@ -211,8 +211,9 @@ half-frame when the cells are frame-synchronized, so eight carriers are all
 identified within eight half-frames of their first peaks.
 
 Two cells on one carrier are both captured when the weaker cell's PSS window
-gives a peak in every half-frame and starts more than 137 samples before or
-more than 132 samples after the stronger cell's PSS window. In the
+gives a peak in every half-frame, starts more than 137 samples before or
+more than 132 samples after the stronger cell's PSS window, and no third cell
+or noise peak comes on the carrier. In the
 half-frame that first finds both, a window of the stronger cell that starts
 between the two PSS windows can take the weaker cell's entry or capture, and
 the weaker cell's entry is then made again in the next half-frame. The

@@ -805,7 +805,10 @@ look at timing and layout.
        and a peak in the span of the position served last takes no entry
        outside it (SSS unit chapter, Pending table). A weaker cell is taken
        as a window of a stronger one only when its PSS window starts 137
-       samples or less before or 132 samples or less after it.
+       samples or less before or 132 samples or less after it. With a third
+       cell or noise peaks on the carrier, the guard holds only while the
+       stronger cell is the one served last (SSS unit chapter,
+       Verification).
      - SSS unit cases ``weaker_first``, ``apart132`` and ``apart133``;
        ``make check-two-cells`` on the model
    * - RR2

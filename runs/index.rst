@@ -924,6 +924,11 @@ Synthesis and sign-off runs
      - SIGNOFF PASS with 31 checks, the project's own checks and the unit
        testbenches passing; setup +0.150 ns, hold +0.051 ns, 31.28 mW
      - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_
+   * - R8
+     - 39ade8e, F15's build
+     - ``signoff run --release``
+     - SIGNOFF PASS with 32 checks passed, the record among them, 30 min
+     - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_
    * - C7
      - ``.ci/run`` on a clean clone of ba7c33e
      - the CI targets

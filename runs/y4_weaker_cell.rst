@@ -337,8 +337,9 @@ run, the SSS testbench with all 19 of its four-lane cases.
      - 8,224, 49
      - 8,224, 49
 
-``runs/signoff.csv`` is F15's record. Not run on release 3.2: ``--release``,
-``make check-views`` against flat timing, the kit's extra DRC rules and
+``runs/signoff.csv`` is F15's record. The ``--release`` run R8 on F15's build,
+in a folder of its own, gave SIGNOFF PASS with 32 checks passed, the record
+among them, in 30 min. Not run on release 3.2: ``make check-views`` against flat timing, the kit's extra DRC rules and
 density deck, views at the typical corner and in shift mode, and Verilator on
 the three new SSS cases.
 

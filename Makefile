@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 .PHONY: FORCE all synth floorplan place cts grt route final views update-views image final-image equiv early check-floorplan \
-  check-floorplan-cases ci ci-targets lock bench mutants unit check-model check-two-cells clean
+  check-floorplan-cases ci ci-targets lock bench mutants unit check-model check-two-cells check-three-cells clean
 
 all: place equiv early check-floorplan
 
@@ -335,6 +335,12 @@ check-model:
 check-two-cells:
 	python3 tests/cases/two_cells/check.py --jobs 4
 	python3 tests/cases/two_cells/check.py --jobs 4 --random 56 --seed 11
+
+# three or four cells on one carrier through the whole-engine model: two listed runs and 30 random ones of
+# eight half-frames on four processes, about four minutes, outside CI
+check-three-cells:
+	python3 tests/cases/three_cells/check.py --jobs 4
+	python3 tests/cases/three_cells/check.py --jobs 4 --random 30 --seed 31
 
 CI_TARGETS = lock mutants place equiv early check-floorplan check-floorplan-cases
 

@@ -198,6 +198,8 @@ class Slot:
     def __init__(self):
         self.entries = [Record() for _ in range(ENTRIES)]
         self.served = Record()
+        # the last peak dropped for want of an entry, compared without the modulo
+        self.dropped = Record()
         self.epoch = 0
 
 
@@ -358,6 +360,8 @@ class Sss:
                     record.valid = False
                 elif record.valid and ahead(record.target, n) < LEAD:
                     record.target = (record.target + HALF_FRAME) & TARGET_MASK
+            if slot.dropped.valid and (not same or ahead(slot.dropped.target, n) < LEAD):
+                slot.dropped.valid = False
 
             # insert the peak
             if peak is not None and peak["carrier"] == h:
@@ -427,15 +431,20 @@ class Sss:
                 e.metric = metric
                 return
 
-        # a new cell takes a free entry
+        # A new cell takes a free entry. A window of the cell of the last dropped peak takes none, so that
+        # cell's weaker windows are not taken for new cells once an entry frees; its turn comes in a later
+        # half-frame.
+        dropped = slot.dropped
         free = [e for e in slot.entries if not e.valid]
-        if free:
+        if free and not (dropped.valid and window_of(rel_new - ahead(dropped.target, n))):
             free[0].valid = True
             free[0].nid2 = peak["nid2"]
             free[0].target = peak["target"] & TARGET_MASK
             free[0].metric = metric
         else:
             self._drop()
+            dropped.valid = True
+            dropped.target = peak["target"] & TARGET_MASK
 
     def _pick(self, slot, n):
         valid = [e.valid for e in slot.entries]

@@ -133,8 +133,8 @@ module sss_tb;
   // cells that the stream holds, per carrier, checked apart from the model's words
   bit          claimed [8];
   int          claim_count [8];
-  logic [8:0]  claim_cell [8][2];
-  bit          claim_seen [8][2];
+  logic [8:0]  claim_cell [8][3];
+  bit          claim_seen [8][3];
   bit          claim_first [8];
   logic [23:0] claim_position [8];
   int          carrier_reports [8];
@@ -291,7 +291,7 @@ module sss_tb;
     for (int c = 0; c < 8; c++) begin
       claimed[c] = 1'b0;
       claim_first[c] = 1'b0;
-      claim_seen[c] = '{1'b0, 1'b0};
+      claim_seen[c] = '{1'b0, 1'b0, 1'b0};
       carrier_reports[c] = 0;
     end
     path = {"tests/cases/sss/", name, "_stimulus.hex"};
@@ -379,6 +379,7 @@ module sss_tb;
           claim_count[word[66:64]] = int'(word[61:60]);
           claim_cell[word[66:64]][0] = word[40:32];
           claim_cell[word[66:64]][1] = word[52:44];
+          claim_cell[word[66:64]][2] = word[84:76];
           claim_first[word[66:64]] = word[31];
           claim_position[word[66:64]] = word[23:0];
         end
@@ -440,7 +441,7 @@ module sss_tb;
     else
       case_names = '{"basic", "slow", "two_cells", "drops", "sync8", "stagger8", "epochs", "noise", "reset", "partial",
                      "strong_cell", "strong_armed", "apart200", "apart138", "apart137", "apart133", "apart132",
-                     "weaker_first"};
+                     "weaker_first", "three_cells"};
     if ($value$plusargs("case=%s", only))
       case_names = '{only};
 

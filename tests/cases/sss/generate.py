@@ -89,6 +89,8 @@ class Case:
         self.spacing = spacing
         self.jitter = jitter
         self.drop_percent = drop_percent
+        # quiet stretches of the model's stream may come at the shorter spacing
+        self.quiet = True
         self.cells = []
         self.extra_peaks = []
         self.noise_carriers = []
@@ -131,6 +133,9 @@ STRONG_CELL = (32, 0)
 
 # PSS position of the weaker cell of weaker_first
 WEAKER_PSS = 64 * 18 + 23
+
+# cells of three_cells as (N_ID1, N_ID2, PSS window, amplitude)
+THREE_CELLS = ((51, 1, 182, 4220.0), (64, 0, 1242, 7460.0), (87, 1, 3735, 4230.0))
 
 
 def visit_end(pos, carrier, slot=8):
@@ -332,7 +337,7 @@ def encode(case, stream):
         elif kind == "samples":
             _, dsn, mask, first_mask, quiet = item
             near = any(p in events_at for p in (position - 1, position, position + 1))
-            spacing = QUIET_SPACING if quiet and not near else case.spacing
+            spacing = QUIET_SPACING if quiet and case.quiet and not near else case.spacing
             if (run is not None and first_mask == 0 and run[2] == spacing and run[3] == mask
                     and run[0] + run[1] == dsn and run[1] < 0xFFFF):
                 run = (run[0], run[1] + 1, spacing, mask, run[4])
@@ -360,11 +365,15 @@ def encode(case, stream):
                 words.append(word(KIND_RESET, 0, 4, 0, 0))
             elif kind == "claim":
                 _, carrier, identities, first_position = item
+                # up to three identities: two in the second field, the third above the carrier
+                if len(identities) > 3:
+                    raise SystemExit(f"{case.name}: more than three cells claimed on carrier {carrier}")
                 marked = 0 if first_position is None else (1 << 31) | first_position
                 packed = len(identities) << 28
-                for k, identity in enumerate(identities):
+                for k, identity in enumerate(identities[:2]):
                     packed |= identity << (12 * k)
-                words.append(word(KIND_CLAIM, 0, carrier, packed, marked))
+                third = identities[2] << 12 if len(identities) > 2 else 0
+                words.append(word(KIND_CLAIM, 0, carrier | third, packed, marked))
     flush()
     words.append(word(KIND_END, 0, 0, 0, 0))
     return words, data
@@ -528,6 +537,19 @@ def cases():
     weaker.claim(7)
     yield weaker
 
+    # three cells on carrier 0, their peaks from the correlator model, more than the carrier's two entries:
+    # each half-frame drops the PSS peaks of the cell captured last, and that cell's weaker windows that
+    # come after its capture is released and an entry freed are dropped with them, so only the three cells
+    # are named, each at its PSS window
+    three = Case("three_cells", start=0, length=HALF_FRAME * 5, seed=17)
+    # every sample at the real spacing, so that a unit that keeps other entries finishes each detection
+    three.quiet = False
+    for nid1, nid2, window, amplitude in THREE_CELLS:
+        three.add_cell(Cell(0, nid1, nid2, window, amplitude=amplitude, phase=phase(), occurrences=5))
+    three.correlated.add(0)
+    three.claim(0)
+    yield three
+
 
 def check_claims(case, expected):
     # the model must keep the claims that the testbench checks on the unit
@@ -574,6 +596,11 @@ def main():
                 if (target - window) % HALF_FRAME:
                     raise SystemExit(f"partial: carrier {carrier} captured at {target}, expected {window} "
                                      f"modulo a half-frame")
+        if case.name == "three_cells":
+            windows = {3 * nid1 + nid2: window for nid1, nid2, window, _ in THREE_CELLS}
+            for w in expected:
+                if ((w >> 9) & DSN_MASK) % HALF_FRAME != windows[(w >> 44) & 0x1FF]:
+                    raise SystemExit("three_cells: a cell named away from its PSS window")
         if case.name == "two_cells":
             identities = [(w >> 44) & 0x1FF for w in expected]
             if sorted(set(identities)) != sorted(cell.identity for cell in case.cells) or len(expected) < 6:

@@ -164,17 +164,17 @@ module nwl_sss #(
   assign abort_now = (scan_state == SCAN_RELEASE) & busy & ~release_now & ~cap_live;
   assign abort_idle = abort_now & (cap_offset <= SSS_START);
 
-  // pending table, two entries and the last served position per carrier
+  // pending table, two entries, the last served position and the last dropped peak per carrier
   logic [2:0]       slot_valid [8];
   logic [1:0][1:0]  slot_nid2 [8];
   logic [2:0][12:0] slot_target [8];
   logic [1:0][23:0] slot_metric [8];
   logic [3:0]       slot_epoch [8];
+  logic             slot_dropped_valid [8];
+  logic [12:0]      slot_dropped_target [8];
   logic [2:0]       work_valid;
-  logic [1:0][1:0]  work_nid2;
-  logic [2:0][12:0] work_target;
   logic [2:0][12:0] work_rel;
-  logic [1:0][23:0] work_metric;
+  logic             work_dropped_valid;
   logic [1:0]       served_match;
   logic             later;
 
@@ -183,6 +183,8 @@ module nwl_sss #(
   logic        age_valid [3];
   logic [12:0] age_rel [3];
   logic        age_move [3];
+  logic [12:0] age_dropped_rel;
+  logic        age_dropped_valid;
 
   assign age_same = scan_active[scan_carrier] & (scan_epoch[scan_carrier] == slot_epoch[scan_carrier]);
 
@@ -193,6 +195,10 @@ module nwl_sss #(
       age_move[r] = age_valid[r] & (age_rel[r] < LEAD);
     end
   end
+
+  // the dropped record is not moved on but ends when its target is fewer than 70 samples ahead
+  assign age_dropped_rel = slot_dropped_target[scan_carrier] - sample_dsn[12:0];
+  assign age_dropped_valid = slot_dropped_valid[scan_carrier] & age_same & (age_dropped_rel >= LEAD);
 
   // A window that overlaps a cell's PSS or SSS symbol starts at most 137 samples (two symbols with their
   // cyclic prefix) before the cell's PSS window and at most 63 after it, and the SSS window of a window
@@ -222,6 +228,8 @@ module nwl_sss #(
   logic        insert_new;
   logic        retarget;
   logic        drop_table;
+  logic signed [12:0] dropped_diff;
+  logic        in_dropped;
 
   assign insert_rel = peak_target - sample_dsn;
   assign insert_cap_diff = peak_target - cap_target;
@@ -240,8 +248,10 @@ module nwl_sss #(
   // a window of the cell served last takes no entry of another cell
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      entry_weak[r] = work_valid[r] & (peak_metric <= work_metric[r]) & in_span(insert_rel[12:0], work_rel[r]);
-      entry_strong[r] = work_valid[r] & (peak_metric > work_metric[r]) & in_span(work_rel[r], insert_rel[12:0])
+      entry_weak[r] = work_valid[r] & (peak_metric <= slot_metric[scan_carrier][r])
+                    & in_span(insert_rel[12:0], work_rel[r]);
+      entry_strong[r] = work_valid[r] & (peak_metric > slot_metric[scan_carrier][r])
+                      & in_span(work_rel[r], insert_rel[12:0])
                       & ~(in_served & ~in_span(work_rel[r], work_rel[2]));
     end
   end
@@ -254,9 +264,13 @@ module nwl_sss #(
   assign insert_stronger[0] = insert_ok & ~merged & ~cap_strong & entry_strong[0];
   assign insert_stronger[1] = insert_ok & ~merged & ~cap_strong & ~entry_strong[0] & entry_strong[1];
   assign insert_new = insert_ok & ~merged & ~cap_strong & ~entry_strong[0] & ~entry_strong[1];
-  assign insert_fill[0] = insert_new & ~work_valid[0];
-  assign insert_fill[1] = insert_new & work_valid[0] & ~work_valid[1];
-  assign drop_table = insert_new & work_valid[0] & work_valid[1];
+  // Both targets lie 70 to 4,869 samples ahead, so their difference modulo 8,192 is the difference
+  // without the modulo. A window of the last dropped peak's cell takes no free entry and is dropped.
+  assign dropped_diff = $signed(peak_target[12:0] - slot_dropped_target[scan_carrier]);
+  assign in_dropped = work_dropped_valid & (dropped_diff >= -13'sd137) & (dropped_diff <= 13'sd132);
+  assign insert_fill[0] = insert_new & ~in_dropped & ~work_valid[0];
+  assign insert_fill[1] = insert_new & ~in_dropped & work_valid[0] & ~work_valid[1];
+  assign drop_table = insert_new & (in_dropped | (work_valid[0] & work_valid[1]));
 
   // choice of the next capture
   logic choose_any;
@@ -275,14 +289,12 @@ module nwl_sss #(
   assign arm = (scan_state == SCAN_CHOOSE) & ~busy & ~armed & choose_any;
 
   logic [1:0]  pick_nid2;
-  logic [12:0] pick_target;
   logic [12:0] pick_rel;
   logic [23:0] pick_metric;
 
-  assign pick_nid2 = choose_pick ? work_nid2[1] : work_nid2[0];
-  assign pick_target = choose_pick ? work_target[1] : work_target[0];
+  assign pick_nid2 = slot_nid2[scan_carrier][choose_pick];
   assign pick_rel = choose_pick ? work_rel[1] : work_rel[0];
-  assign pick_metric = choose_pick ? work_metric[1] : work_metric[0];
+  assign pick_metric = slot_metric[scan_carrier][choose_pick];
 
   logic [2:0] next_carrier;
   assign next_carrier = (scan_carrier == LAST_CARRIER) ? 3'd0 : scan_carrier + 3'd1;
@@ -374,27 +386,21 @@ module nwl_sss #(
     if (scan_state == SCAN_AGE) begin
       for (int r = 0; r < 3; r++) begin
         work_valid[r] <= age_valid[r];
-        work_target[r] <= age_move[r] ? slot_target[scan_carrier][r] + HALF_FRAME : slot_target[scan_carrier][r];
         work_rel[r] <= age_move[r] ? age_rel[r] + HALF_FRAME : age_rel[r];
       end
-      for (int r = 0; r < 2; r++) begin
-        work_nid2[r] <= slot_nid2[scan_carrier][r];
-        work_metric[r] <= slot_metric[scan_carrier][r];
-      end
+      work_dropped_valid <= age_dropped_valid;
     end else begin
       for (int r = 0; r < 2; r++) begin
         if (insert_fill[r] | insert_stronger[r]) begin
           work_valid[r] <= 1'b1;
-          work_nid2[r] <= peak_nid2;
-          work_target[r] <= peak_target[12:0];
           work_rel[r] <= insert_rel[12:0];
-          work_metric[r] <= peak_metric;
         end
       end
       if (retarget) begin
-        work_target[2] <= peak_target[12:0];
         work_rel[2] <= insert_rel[12:0];
       end
+      if (drop_table)
+        work_dropped_valid <= 1'b1;
     end
   end
 
@@ -411,45 +417,81 @@ module nwl_sss #(
       );
 
       logic [2:0]       valid_q;
-      logic [1:0][1:0]  nid2_q;
       logic [2:0][12:0] target_q;
-      logic [1:0][23:0] metric_q;
       logic [3:0]       epoch_q;
+      logic             dropped_valid_q;
+      logic [12:0]      dropped_target_q;
 
       always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
           valid_q[0] <= 1'b0;
           valid_q[1] <= 1'b0;
           valid_q[2] <= 1'b0;
+          dropped_valid_q <= 1'b0;
         end else begin
           valid_q[0] <= work_valid[0] & ~(arm & ~choose_pick);
           valid_q[1] <= work_valid[1] & ~(arm & choose_pick);
           valid_q[2] <= arm | work_valid[2];
+          dropped_valid_q <= work_dropped_valid;
         end
       end
 
       always_ff @(posedge slot_clk) begin
         epoch_q <= scan_epoch[c];
-        nid2_q[0] <= work_nid2[0];
-        nid2_q[1] <= work_nid2[1];
-        target_q[0] <= work_target[0];
-        target_q[1] <= work_target[1];
-        target_q[2] <= arm ? pick_target : work_target[2];
-        metric_q[0] <= work_metric[0];
-        metric_q[1] <= work_metric[1];
+        target_q[0] <= work_rel[0] + sample_dsn[12:0];
+        target_q[1] <= work_rel[1] + sample_dsn[12:0];
+        target_q[2] <= (arm ? pick_rel : work_rel[2]) + sample_dsn[12:0];
+      end
+
+      // an entry's N_ID2 and metric load at the insertion that fills or moves it
+      for (genvar r = 0; r < 2; r++) begin : g_entry
+        logic        entry_clk;
+        logic [1:0]  nid2_q;
+        logic [23:0] metric_q;
+
+        nwl_clock_gate u_gate_entry (
+          .clk         (clk),
+          .enable      (capture_en & (insert_fill[r] | insert_stronger[r]) & (scan_carrier == 3'(c))),
+          .test_enable (scan_en),
+          .gclk        (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          nid2_q <= peak_nid2;
+          metric_q <= peak_metric;
+        end
+
+        assign slot_nid2[c][r] = nid2_q;
+        assign slot_metric[c][r] = metric_q;
+      end
+
+      // the dropped peak's target loads at the insertion that drops it
+      logic dropped_clk;
+
+      nwl_clock_gate u_gate_dropped (
+        .clk         (clk),
+        .enable      (capture_en & drop_table & (scan_carrier == 3'(c))),
+        .test_enable (scan_en),
+        .gclk        (dropped_clk)
+      );
+
+      always_ff @(posedge dropped_clk) begin
+        dropped_target_q <= peak_target[12:0];
       end
 
       assign slot_valid[c] = valid_q;
-      assign slot_nid2[c] = nid2_q;
       assign slot_target[c] = target_q;
-      assign slot_metric[c] = metric_q;
       assign slot_epoch[c] = epoch_q;
+      assign slot_dropped_valid[c] = dropped_valid_q;
+      assign slot_dropped_target[c] = dropped_target_q;
     end else begin : g_unused
       assign slot_valid[c] = '0;
       assign slot_nid2[c] = '0;
       assign slot_target[c] = '0;
       assign slot_metric[c] = '0;
       assign slot_epoch[c] = 4'd0;
+      assign slot_dropped_valid[c] = 1'b0;
+      assign slot_dropped_target[c] = '0;
     end
   end
 

@@ -24,7 +24,8 @@ or a synthesis of the changed loop unit, and it ran no testbench of its own.
 AR1 to AR8 are the findings of the review of the area recovery plan of
 release 2.0, each folded into that plan before work began. RV1 to RV4 are
 defects of release 3.0's RTL seen at the ports with input that the documents
-allow, and RR1 to RR9 the findings of the review of their repairs. Every fix below is
+allow, and RR1 to RR9 the findings of the review of their repairs. RV5 is a
+defect of release 3.2's RTL of the same kind. Every fix below is
 part of the specification, the floorplan chapter or the integration notes,
 and each row names the test or run that covers it.
 
@@ -774,6 +775,40 @@ release 3.0's RTL and passes on the repaired RTL (Jet-NWL runs, U1 and U2).
      - control unit testbench: a read at the next ``aclk`` edge returns 1,
        reads after the second edge return 0, a BIST entry, and 400 reads
        against ``rpt_valid`` with words coming and going
+
+Defect of release 3.2 at the ports
+----------------------------------
+
+RV5 was found with input that the interface description allows. It is
+repaired at its cause, and the SSS unit case that covers it fails on release
+3.2's RTL and passes on the repaired RTL (Jet-NWL runs, U7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RV5
+     - Three cells on one carrier at four lanes (identities 154, 192 and
+       262 at 182, 1,242 and 3,735, 422 to 746 LSB RMS). The cell captured
+       last finds both entries taken in the next half-frame and its peaks
+       are dropped. Its window 35 samples after its PSS window comes after
+       its capture is released and the next armed, takes the free entry as
+       a new cell, and the capture names cell 52, which is not in the
+       signal. A cell was known only through a waiting entry, the capture
+       or the served record, and a dropped peak left none.
+     - high
+     - Each carrier keeps the target of its last dropped peak, compared
+       without the modulo until it is fewer than 70 samples ahead. A peak
+       that would take a free entry but lies from 137 samples before to 132
+       after it is dropped, counted and becomes the record (SSS unit
+       chapter, Pending table).
+     - SSS unit case ``three_cells``; ``make check-three-cells`` on the
+       model
 
 Review of the repairs
 ---------------------

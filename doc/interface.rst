@@ -446,7 +446,8 @@ domain that drives it.
      - ``PEAK_DROPS``
      - RO
      - 0
-     - [15:0] peaks dropped at a full pending table, saturating at 65,535
+     - [15:0] peaks dropped at a full pending table or as windows of a
+       dropped peak's cell, saturating at 65,535
    * - 0x100 + 0x20 × *c*
      - ``CARRIER_CFG``\ *c*
      - RW
@@ -785,9 +786,16 @@ Requests that meet
        137 samples before to 132 samples after the position served last
        moves no entry whose target lies outside that span
    * - peak of another cell while a capture is armed for the carrier
-     - takes a free entry of the carrier's two, and waits its turn
+     - takes a free entry of the carrier's two, and waits its turn, unless
+       it lies in the span of the carrier's dropped record (below)
    * - peak for a carrier whose two entries wait for other cells
-     - dropped and added to ``PEAK_DROPS``
+     - dropped and added to ``PEAK_DROPS``; its target becomes the carrier's
+       dropped record until it is fewer than 70 samples ahead
+   * - peak that would take a free entry, whose target lies from 137 samples
+       before to 132 samples after the carrier's dropped record, without the
+       modulo
+     - dropped and added to ``PEAK_DROPS``, and its target becomes the
+       dropped record
    * - two peaks in one decimated sample
      - the second is dropped and added to ``PEAK_DROPS``
    * - peak of an old epoch or an inactive carrier

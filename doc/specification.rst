@@ -294,15 +294,24 @@ stronger peak that has the entry's or the capture's target in its own span
 takes it, so a window that holds the SSS symbol or part of the PSS cannot take
 the cell's turn. A peak in that span of the position served last takes no
 entry outside it. A peak that finds both entries of its carrier taken is
-dropped and counted in ``PEAK_DROPS``. An entry whose target comes closer than
-70 samples is not freed but moves on to the same cell's next PSS.
+dropped and counted in ``PEAK_DROPS``, and its target becomes the carrier's
+dropped record. A peak that would take a free entry but lies in that span of
+the dropped record is taken as a window of the dropped peak's cell: it is
+dropped and counted in the same way and becomes the record. The dropped
+record is compared without the modulo and ends when its target comes closer
+than 70 samples, so a window of a cell whose peak was just dropped takes no
+entry that frees after it, and the cell's turn comes in a later half-frame.
+An entry whose target comes closer than 70 samples is not freed but moves on
+to the same cell's next PSS.
 
 Two cells on one carrier are both captured when the weaker cell's PSS window
 gives a peak in every half-frame and starts more than 137 samples before or
 more than 132 samples after the stronger cell's, and no third cell or noise
 peak comes on the carrier. A weaker cell closer than
 that is taken as a window of the stronger cell, because its capture would
-hold the stronger cell's symbols in place of its own.
+hold the stronger cell's symbols in place of its own. With more cells on a
+carrier than its two entries, peaks are dropped in every half-frame and the
+cells are captured in turn as entries free, each at its PSS window.
 
 When the unit is free, it chooses from the first carrier with a waiting entry,
 starting with the carrier after the last one served. Within a carrier, an

@@ -249,7 +249,7 @@ Results
 -------
 
 The table gives the eleven runs on the current RTL in the simulator, three
-runs side by side on one thread each, with their wall time (run U3). The
+runs side by side on one thread each, with their wall time (run U7). The
 expected register reads and report words of the events files follow the
 model (``model/refresh_reads.py`` renews them without changing a write,
 enable, reset or cycle), while the bin and signal files and the testbench
@@ -272,7 +272,7 @@ per block.
      - ``FIGURE block_cycles`` printed, ``bin_latency`` 49
    * - ``capture_drops``
      - pass
-     - 1
+     - 2
      - ``bin_latency`` 49 through every drop
    * - ``resets``
      - pass
@@ -286,7 +286,7 @@ per block.
      - 63 words received in order, 8 dropped, ``REPORT_DROPS`` 8
    * - ``carrier_changes``
      - pass
-     - 2
+     - 3
      - two writes of one value to ``CARRIER_CFG``\ 4 start exactly one epoch
    * - ``loop_drift``
      - pass
@@ -294,25 +294,25 @@ per block.
      - ``PEAK_DROPS`` 5
    * - ``bist``
      - pass
-     - 4
+     - 3
      - 320 BIST reads checked, 272 of them on the history memories
    * - ``sss_abort``
      - pass
-     - 16
+     - 23
      - all three cells of carrier 2 identified, the third with SSS metric
        199; ``PEAK_DROPS`` 1
    * - ``frame_sync``
      - pass
-     - 109
+     - 118
      - all eight identities, the last 8.0 half-frames after the first PSS
    * - ``frame_staggered``
      - pass
-     - 109
+     - 114
      - all eight identities, the last 8.1 half-frames after the first PSS;
        all eight carriers lock
    * - ``lanes3``
      - pass
-     - 4
+     - 2
      - ``FIGURE block_cycles`` printed
 
 Sign-off run F15 on release 3.2 took 97.6% of lines and 97.1% of branches

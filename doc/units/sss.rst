@@ -118,14 +118,15 @@ cycles at eight carriers and 108 at six. An assertion checks it.
 Pending table
 -------------
 
-Each carrier has a slot of two entries and a record of the position served
-last. An entry holds N_ID2, its target, the position of the PSS window to
-capture, and the 24-bit metric of its peak. A slot also holds the epoch in
-which its entries were made. Targets are kept as 13-bit values, which is
-enough because every target lies between 70 and 4,869 samples ahead of the
-current boundary. Distances from an entry's or the served record's target are
-taken modulo 4,800, and distances from the capture's target without the
-modulo.
+Each carrier has a slot of two entries, a record of the position served
+last and a record of the last peak dropped for want of an entry. An entry
+holds N_ID2, its target, the position of the PSS window to capture, and the
+24-bit metric of its peak. The dropped record holds a target alone. A slot
+also holds the epoch in which its entries were made. Targets are kept as
+13-bit values, which is enough because every target lies between 70 and
+4,869 samples ahead of the current boundary. Distances from an entry's or the
+served record's target are taken modulo 4,800, and distances from the
+capture's or the dropped record's target without the modulo.
 
 A window that overlaps a cell's PSS symbol, or the SSS symbol before it,
 starts at most 137 samples (two symbols with their cyclic prefix) before the
@@ -146,6 +147,13 @@ known in the same way: a peak in the span of the served record takes no entry
 that lies outside that span. A weaker cell's entry that a stronger cell's SSS
 window took in the half-frame that found both cells is therefore made again
 in the next half-frame and kept.
+
+A cell whose peak was dropped is known through the dropped record. Its
+weaker windows can come after an entry frees, when a capture is released and
+the next one armed, and a capture of such a window would name a cell that is
+not in the signal. A peak that would take a free entry but lies in the span
+of the dropped record is therefore dropped as well, and the dropped cell's
+turn comes in a later half-frame.
 
 .. list-table::
    :header-rows: 1
@@ -174,14 +182,18 @@ in the next half-frame and kept.
        samples after the served record's and the entry's target does not.
        The entry takes the peak's N_ID2, target and metric.
    * - New cell
-     - The peak takes the first free entry. With both entries taken it is
-       dropped and counted.
+     - The peak takes the first free entry. With both entries taken, or with
+       its target from 137 samples before to 132 samples after the dropped
+       record's, it is dropped and counted, and its target becomes the
+       dropped record.
    * - Ageing
      - An entry whose target is fewer than 70 samples ahead moves on by 4,800
-       samples, to the same cell's next PSS. Ageing never frees an entry.
+       samples, to the same cell's next PSS. Ageing never frees an entry. A
+       dropped record whose target is fewer than 70 samples ahead ends.
    * - Epoch change
      - When the carrier is inactive or its epoch differs from the slot's, the
-       entries and the served record of that carrier are dropped.
+       entries, the served record and the dropped record of that carrier are
+       dropped.
    * - Order in a carrier
      - With two entries, an entry whose target lies from 137 samples before
        to 132 samples after the served record's goes after the other one.
@@ -259,6 +271,18 @@ cell's windows and is not identified. Such a cell's SSS window holds part of
 the stronger cell's PSS symbol, or its PSS window holds part of the stronger
 cell's SSS or PSS symbol, so its capture would test the stronger cell's
 symbols.
+
+With more cells on a carrier than its two entries, the cell captured last
+finds both entries taken in the next half-frame. Three cells on carrier 0 at
+four lanes show it: cell 154 with its PSS window at 182, cell 192 at 1,242
+and cell 262 at 3,735, at 422, 746 and 423 LSB RMS. In the first half-frame
+the idle unit captures cell 154, and cells 192 and 262 take the entries. In
+the second, cell 154's peaks are dropped, and its window at 5,017, 35
+samples after its PSS window, comes after its capture is released and cell
+192's armed. That window lies in the span of the dropped record and is
+dropped as well, so the free entry goes to cell 192's next peak. The kind 2
+words name cell 154 at 4,982, 192 at 6,042 and 262 at 8,535, and go on
+naming the three cells in turn, each at its PSS window.
 
 Capture
 -------
@@ -505,8 +529,10 @@ Clock gating
 Each register group has its own clock gate, enabled by ``capture_en`` and
 the group's load condition: the sample stage, the boundary copy of the
 configuration, the waiting peak's copy for the scan, the working copy of
-a slot, each of the eight slots, the armed capture (loaded when it is armed or
-moved), each of the eight
+a slot's valid bits and offsets, each of the eight slots, each entry's N_ID2
+and metric (loaded by the insertion that fills or moves it), each dropped
+record's target (loaded by the insertion that drops a peak), the armed
+capture (loaded when it is armed or moved), each of the eight
 ``CARRIER_CELL`` entries, the write data, the read data, the held PSS sample,
 and the detector's datapath. The control groups below that hold for long
 stretches are gated too, and the other control registers use plain enables.
@@ -656,13 +682,18 @@ claims on the unit, and the generator refuses a model whose words break them.
        the next half-frame the weaker cell's entry, outside the span of the
        position served last, is kept; both reported
      - R13, RR1
+   * - ``three_cells``
+     - cells of identity 154, 192 and 262 on carrier 0 at 182, 1,242 and
+       3,735, with peaks from the correlator model, for five half-frames at
+       the real sample spacing; the cell captured last loses its peaks to
+       full entries, its later windows are dropped with them, and only the
+       three cells are named, each at its PSS window; ``peak_drops`` 11
+     - RV5
 
 The testbench runs ``lanes3`` when its ``NUM_LANES`` parameter is 3 and the
-other eighteen cases otherwise. All nineteen cases pass bit-exact in the
-simulator (runs U3 and F15). Verilator was last run on the sixteen cases before
-``apart133``, ``apart132`` and ``weaker_first``. ``weaker_first`` and
-``apart133`` fail on release 3.1's RTL, which never reports cell 251 and
-takes the weaker cell 133 samples after as a window of the strong one.
+other nineteen cases otherwise. All twenty cases pass bit-exact in the
+simulator (runs U7 and F16). Verilator was last run on the sixteen cases
+before ``apart133``, ``apart132``, ``weaker_first`` and ``three_cells``.
 A stream of the same pattern on carrier 4, the cells 170 samples apart, with
 two peaks on noise 1,600 and 1,950 samples after the weaker cell in every
 half-frame, does not name the weaker cell within three half-frames. The
@@ -680,7 +711,16 @@ and 78, 130, 133 and 140 samples after it at three and four lanes, and 56
 random pairs with the weaker cell 4 to 6 times weaker, 138 to 215 samples
 before or 64 to 132 after. Every cell whose PSS window gives a peak in every
 half-frame must be named at that window where the rules keep it, and no
-other cell may be named.
+other cell may be named. ``make check-three-cells`` does the same for three
+or four cells on one carrier over eight half-frames
+(``tests/cases/three_cells/check.py``): the stream of the example above at
+three and four lanes, and 30 random runs of three cells at least 600 samples
+apart, of a pair 200 to 215 samples apart with a third cell, and of four
+cells, at 200 to 800 LSB RMS. Every cell whose PSS window gives a peak in
+every half-frame must be named at least once, and every kind 2 word must
+name a cell of the stream at its PSS window. A cell whose PSS window gave no
+peak in the half-frame before a capture, at the start of the stream, may be
+named at the strongest window found, and the check lists it apart.
 
 Size
 ----
@@ -711,9 +751,10 @@ the RTL before release 1.0 gave:
 The worst paths run through the two 17 by 8 halves of the multiplier. Before
 any repair, with ideal clocks and wires by fan-out, they miss by up to
 0.61 ns, so their timing rests on sizing in the layout. The metrics held for
-the same-cell rule cost 480 registers at four lanes: two of 24 bits in each
-carrier's slot and in the working copy, and one each in the waiting peak's
-copy for the scan and the capture. These are estimates of synthesis without
-placement. The table does not include the span test of any N_ID2 from 137
-samples before to 132 after, nor the test against the served record, whose
-whole design synthesizes to 63,315 cells against release 3.1's 63,650.
+the same-cell rule cost 432 registers at four lanes: two of 24 bits in each
+carrier's slot, and one each in the waiting peak's copy for the scan and the
+capture. These are estimates of synthesis without placement. The table does
+not include the span test of any N_ID2 from 137 samples before to 132 after,
+the test against the served record, or the dropped records, 14 registers a
+carrier. With them the whole design synthesizes to 63,542 cells, against
+release 3.2's 63,315 and release 3.1's 63,650.

@@ -2,21 +2,21 @@ name,figure,value
 jet_nwl,bench_bin_latency,49
 jet_nwl,bench_block_cycles,8224
 jet_nwl,bin_latency_spread,0
-jet_nwl,cell_area_um2,1.27226e+06
+jet_nwl,cell_area_um2,1.28011e+06
 jet_nwl,core_area_um2,2.97268e+06
 jet_nwl,die_area_r3_um2,3.05317e+06
 jet_nwl,die_area_um2,3.05317e+06
-jet_nwl,excepted_endpoints,3188
+jet_nwl,excepted_endpoints,3204
 jet_nwl,exceptions,10
-jet_nwl,hold_slack_ns,0.05099
+jet_nwl,hold_slack_ns,0.061178
 jet_nwl,max_delays_ns,13
 jet_nwl,multicycles,3
 jet_nwl,period_ns,7.142
-jet_nwl,power_mw,31.2775
-jet_nwl,setup_slack_ns,0.150165
-jet_nwl,synth_cells,63307
-jet_nwl,timed_endpoints,46144
-jet_nwl,wire_length_um,4.83978e+06
+jet_nwl,power_mw,31.6975
+jet_nwl,setup_slack_ns,0.013835
+jet_nwl,synth_cells,63534
+jet_nwl,timed_endpoints,46296
+jet_nwl,wire_length_um,4.97398e+06
 jet_nwl_rev1,bench_bin_latency,49
 jet_nwl_rev1,bench_block_cycles,8233
 jet_nwl_rev1,bin_latency_spread,0

@@ -441,7 +441,7 @@ module sss_tb;
     else
       case_names = '{"basic", "slow", "two_cells", "drops", "sync8", "stagger8", "epochs", "noise", "reset", "partial",
                      "strong_cell", "strong_armed", "apart200", "apart138", "apart137", "apart133", "apart132",
-                     "weaker_first", "three_cells"};
+                     "weaker_first", "three_cells", "three_cells_carrier1"};
     if ($value$plusargs("case=%s", only))
       case_names = '{only};
 

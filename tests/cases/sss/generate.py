@@ -550,6 +550,16 @@ def cases():
     three.claim(0)
     yield three
 
+    # the same cells on carrier 1, 8 samples later so that they keep their place in its visits, at other
+    # phases; carrier 1's own dropped record keeps its windows out of the entries that free
+    other = Case("three_cells_carrier1", start=0, length=HALF_FRAME * 5, seed=20)
+    other.quiet = False
+    for (nid1, nid2, window, amplitude), angle in zip(THREE_CELLS, (3.9256, 5.6345, 4.8713)):
+        other.add_cell(Cell(1, nid1, nid2, window + 8, amplitude=amplitude, phase=angle, occurrences=5))
+    other.correlated.add(1)
+    other.claim(1)
+    yield other
+
 
 def check_claims(case, expected):
     # the model must keep the claims that the testbench checks on the unit
@@ -596,8 +606,9 @@ def main():
                 if (target - window) % HALF_FRAME:
                     raise SystemExit(f"partial: carrier {carrier} captured at {target}, expected {window} "
                                      f"modulo a half-frame")
-        if case.name == "three_cells":
-            windows = {3 * nid1 + nid2: window for nid1, nid2, window, _ in THREE_CELLS}
+        if case.name.startswith("three_cells"):
+            offset = 8 if case.name.endswith("carrier1") else 0
+            windows = {3 * nid1 + nid2: window + offset for nid1, nid2, window, _ in THREE_CELLS}
             for w in expected:
                 if ((w >> 9) & DSN_MASK) % HALF_FRAME != windows[(w >> 44) & 0x1FF]:
                     raise SystemExit("three_cells: a cell named away from its PSS window")

@@ -315,8 +315,8 @@ per block.
      - 2
      - ``FIGURE block_cycles`` printed
 
-Sign-off run F15 on release 3.2 took 97.6% of lines and 97.1% of branches
-over the eight sign-off runs, which the sign-off command timed at 19.1 s
+Sign-off run F16 on release 3.3 took 97.6% of lines and 97.0% of branches
+over the eight sign-off runs, which the sign-off command timed at 14.0 s
 together against a budget of 40 s. A copy of
 the history wrapper that folds ``bist_addr`` bits 7 and 6 into bits 5 and 4
 fails 272 of the ``bist`` run's reads.
@@ -536,8 +536,15 @@ with the same six survivors, in 545 s on three threads. The one mutant drawn in
 the new history wrapper (the BIST switch of port B's write data) is caught by
 ``bist``.
 Since the SSS pending table became packed arrays (commit 6064fa7) the draw no
-longer holds the SSS mutant of ``served_match`` that survived run M2, and holds
-the loop mutant below in its place.
+longer holds the SSS mutant of ``served_match`` that survived run M2, and held
+a loop mutant, ``next_in_pend`` stuck at 1, in its place, which only delays a
+fetch inside the visit. The check on release 3.3's sources (run F16) catches
+27 of 30 and 17 of 20 again. Its draw no longer holds that loop mutant and
+holds, in its place, the carrier test of the clock gate that loads carrier
+1's dropped record in the SSS unit. No top-level case lets carrier 1's
+dropped record decide an insertion, so the locked cases cannot see it. The
+SSS unit case ``three_cells_carrier1`` fails on it (``peak_drops`` unknown,
+3 reports of 9), while ``three_cells`` on carrier 0 passes.
 
 .. list-table::
    :header-rows: 1
@@ -556,15 +563,13 @@ the loop mutant below in its place.
      - all
      - No effect. The square of a 16-bit two's complement value is at most
        2\ :sup:`30`, so bit 31 is never set.
-   * - ``nwl_loop.sv`` line 233, ``next_in_pend`` stuck at 1
+   * - ``nwl_sss.sv`` line 473, ``scan_carrier == 1`` inverted in the
+       enable of ``g_slot[1].g_used.u_gate_dropped``
      - all
-     - Only the time of a fetch changes. After each commit the loop copies
-       its pending set, tagged with the carrier just served, into the work
-       set instead of fetching the next carrier's context. The tags belong
-       to another carrier or to an epoch that has ended, so they do not match
-       the next result, and the loop fetches that context when the
-       result arrives, a few cycles later than the prefetch would have, and
-       well inside the 1,024-cycle visit. No port shows the delay.
+     - The locked cases never need carrier 1's dropped record. With the
+       mutant, carrier 1's record takes the targets of every other
+       carrier's drops and never its own, which the SSS unit case
+       ``three_cells_carrier1`` shows.
    * - ``nwl_fft16.sv`` line 92, ``quad_written`` set in every cycle
      - control
      - No effect from reset. ``br_pos`` is reset to zero and otherwise holds

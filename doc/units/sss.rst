@@ -689,11 +689,19 @@ claims on the unit, and the generator refuses a model whose words break them.
        full entries, its later windows are dropped with them, and only the
        three cells are named, each at its PSS window; ``peak_drops`` 11
      - RV5
+   * - ``three_cells_carrier1``
+     - the same cells on carrier 1, 8 samples later so that they keep their
+       place in its visits, at other phases; carrier 1's own dropped record
+       keeps the windows of its dropped cells out of freed entries;
+       ``peak_drops`` 10
+     - RV5
 
 The testbench runs ``lanes3`` when its ``NUM_LANES`` parameter is 3 and the
-other nineteen cases otherwise. All twenty cases pass bit-exact in the
-simulator (runs U7 and F16). Verilator was last run on the sixteen cases
-before ``apart133``, ``apart132``, ``weaker_first`` and ``three_cells``.
+other twenty cases otherwise. All twenty-one cases pass bit-exact in the
+simulator (run U7, and the twenty before ``three_cells_carrier1`` in run
+F16). Verilator was last run on the sixteen cases before ``apart133``,
+``apart132``, ``weaker_first``, ``three_cells`` and
+``three_cells_carrier1``.
 A stream of the same pattern on carrier 4, the cells 170 samples apart, with
 two peaks on noise 1,600 and 1,950 samples after the weaker cell in every
 half-frame, does not name the weaker cell within three half-frames. The

@@ -807,8 +807,8 @@ repaired at its cause, and the SSS unit case that covers it fails on release
        that would take a free entry but lies from 137 samples before to 132
        after it is dropped, counted and becomes the record (SSS unit
        chapter, Pending table).
-     - SSS unit case ``three_cells``; ``make check-three-cells`` on the
-       model
+     - SSS unit cases ``three_cells`` and ``three_cells_carrier1``; ``make
+       check-three-cells`` on the model
 
 Review of the repairs
 ---------------------

@@ -308,6 +308,16 @@ Layout runs
      - 0
      - 63,315 cells, 53.1% at synthesis, 55.3% placed
      - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_
+   * - Y5
+     - 823d02d, release 3.3 on release 3.0's flow and held die
+     - GDS, ECO and views (four threads)
+     - -0.013 before the ECO on sign-off's extraction, +0.014 after
+     - 0 after the ECO
+     - +0.061 after the ECO
+     - 12 tracks, 3 after repairs
+     - 0
+     - 63,542 cells, 53.3% at synthesis, 55.6% placed
+     - `U6, U7, Y5, F16, R9, V12 and C8, windows of a dropped peak's cell <y5_dropped_peaks.rst>`_
 
 Synthesis and sign-off runs
 ---------------------------
@@ -935,3 +945,34 @@ Synthesis and sign-off runs
      - 7 of 7 in 9 min 12 s: lock with bench and coverage, mutants, place,
        equiv, early, floorplan check and its cases
      - `U3 to U5, Y4, F14 and F15, the weaker of two cells <y4_weaker_cell.rst>`_
+   * - U6
+     - releases 1.0 to 3.2 at their commits
+     - SSS unit case ``three_cells`` and ``make check-three-cells`` on each
+       release's RTL and model
+     - RV5 held by every release: ``three_cells`` fails and the listed
+       streams pass 0 of 2 in each
+     - `U6, U7, Y5, F16, R9, V12 and C8, windows of a dropped peak's cell <y5_dropped_peaks.rst>`_
+   * - U7
+     - 39ade8e and c0bb3ad, then 730a890
+     - ``three_cells`` and ``three_cells_carrier1`` on both RTLs, the SSS
+       unit testbench, the model checks, the eleven top-level runs
+     - release 3.2 fails both cases and passes 5 of 30 random three-cell
+       runs; release 3.3 passes every case and 30 of 30; top-level output
+       unchanged
+     - `U6, U7, Y5, F16, R9, V12 and C8, windows of a dropped peak's cell <y5_dropped_peaks.rst>`_
+   * - F16
+     - c0bb3ad from a clean checkout
+     - ``make signoff SIGNOFF_ARGS=--record``, 43 min
+     - SIGNOFF PASS with 31 checks, the project's own checks and the unit
+       testbenches passing; setup +0.014 ns, hold +0.061 ns, 31.70 mW
+     - `U6, U7, Y5, F16, R9, V12 and C8, windows of a dropped peak's cell <y5_dropped_peaks.rst>`_
+   * - V12
+     - F16's build
+     - ``make check-views``
+     - all checks passed at the slow and the fast corner, 2 min
+     - `U6, U7, Y5, F16, R9, V12 and C8, windows of a dropped peak's cell <y5_dropped_peaks.rst>`_
+   * - R9
+     - c19f09f, F16's build
+     - ``signoff run --release``
+     - SIGNOFF PASS with 32 checks passed, the record among them, 32 min
+     - `U6, U7, Y5, F16, R9, V12 and C8, windows of a dropped peak's cell <y5_dropped_peaks.rst>`_

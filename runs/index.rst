@@ -976,3 +976,9 @@ Synthesis and sign-off runs
      - ``signoff run --release``
      - SIGNOFF PASS with 32 checks passed, the record among them, 32 min
      - `U6, U7, Y5, F16, R9, V12 and C8, windows of a dropped peak's cell <y5_dropped_peaks.rst>`_
+   * - C8
+     - ``.ci/run`` on a clean clone of e8ae86e
+     - the CI targets
+     - 7 of 7 in 8 min 25 s: lock with bench and coverage, mutants, place,
+       equiv, early, floorplan check and its cases
+     - `U6, U7, Y5, F16, R9, V12 and C8, windows of a dropped peak's cell <y5_dropped_peaks.rst>`_

@@ -295,3 +295,8 @@ flat netlist on sign-off's parasitics at both corners, in 1 min 58 s: all
 checks passed at the slow and the fast corner, 646 port paths each. Ten
 ports are untimed in both the model and the netlist (``rpt_data`` [63:62],
 the two low address bits of each AXI channel and the response bits).
+
+C8 is ``.ci/run`` on a clean clone of e8ae86e, with an empty home: 7 of 7
+targets in 8 min 25 s (lock with bench and coverage, mutants, place, equiv,
+early, the floorplan check and its cases). The commits after e8ae86e change
+only this record and the run table.
